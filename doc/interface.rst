@@ -1,0 +1,640 @@
+Trestle-DDS interface
+=====================
+
+Trestle-DDS is the RF sequencing core of the ion-trap control chip. A host on the
+AHB-Lite fabric pushes timestamped events into a 256-entry ring. The timeline on
+the sample clock hands each event to one of four channel partitions ahead of its
+time, and each channel applies it on its exact cycle. Every channel sums its tones
+into one signed 16-bit sample per sample clock. The block also carries the
+neighbouring electrode-waveform block's 96-bit bus from the west edge to the east
+edge.
+
+This note gives what is seen at the ports and registers, in enough detail to
+verify the design from it. The plan (``doc/plan.rst``) gives the pipelines, the
+floorplan and the clocking behind it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mission frequency
+     - Contents
+   * - ``smp_clk``
+     - 135 MHz (7.407 ns)
+     - timeline, ring read side, the four channels, sample outputs
+   * - ``fab_clk``
+     - 100 MHz (10 ns)
+     - AHB-Lite slave, ring write side, electrode-bus slices
+
+The two clocks are asynchronous. In scan shift both run at 25 MHz.
+
+Both resets are active low and assert asynchronously.
+
+- ``fab_rst_n`` is the fabric's HRESETn. The system releases it synchronously to
+  ``fab_clk``, and the fabric domain uses it without a synchronizer, so the slave
+  can take a transfer in the first cycle after release.
+- ``smp_rst_n`` is synchronized to ``smp_clk`` once, in the top, by two flops. The
+  released reset drives the top's sample domain and all four channels, so every
+  channel leaves reset on the same edge as the time counter ``now``.
+- Each reset also reaches the other domain through a two-flop reset synchronizer.
+  Either reset empties the ring on both sides (both pointers, their Gray copies and
+  their synchronizers), clears the order reference and returns ``LEAD`` to its reset
+  value.
+- After both domains are released, the sample side sets a flag that crosses to the
+  fabric side through two flops. Only then does ``STATUS.ring_open`` rise. Until
+  then every event push and every ``LEAD`` write gets an ERROR response. A stopped
+  ``smp_clk`` after a reset therefore keeps the ring closed.
+
+Each reset must be held low for at least 40 ns, which is four cycles of the slower
+mission clock. Because every flop asserts its reset asynchronously, this length
+covers every pipeline, both synchronizers and the handshake. ``ring_open`` rises
+at most 4 ``smp_clk`` cycles plus 4 ``fab_clk`` cycles after the later of the two
+releases, with both clocks running.
+
+In ``test_mode`` the reset synchronizers are bypassed, so the tester drives the
+resets directly.
+
+Ports
+-----
+
+Every input is driven by ``sg13g2_buf_4`` and every output sees 20 fF. Budgets are
+the specification's limits and are repeated in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock and budget
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1
+     - north
+     - ``fab_clk``, 5.0 ns in
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - north
+     - ``fab_clk``, 5.0 ns in
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - north
+     - ``fab_clk``, 5.0 ns in
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - north
+     - ``fab_clk``, 5.0 ns in
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - north
+     - ``fab_clk``, 5.0 ns in
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - north
+     - ``fab_clk``, 5.0 ns out
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+     - out
+     - 1
+     - north
+     - ``fab_clk``, 5.0 ns out
+   * - ``fab_clk``, ``fab_rst_n``
+     - in
+     - 1
+     - north
+     -
+   * - ``ebus_in_data``
+     - in
+     - 96
+     - west
+     - ``fab_clk``, 4.5 ns in
+   * - ``ebus_in_valid``
+     - in
+     - 1
+     - west
+     - ``fab_clk``, 4.5 ns in
+   * - ``ebus_in_ready``
+     - out
+     - 1
+     - west
+     - ``fab_clk``, 4.0 ns out
+   * - ``ebus_out_data``
+     - out
+     - 96
+     - east
+     - ``fab_clk``, 4.0 ns out
+   * - ``ebus_out_valid``
+     - out
+     - 1
+     - east
+     - ``fab_clk``, 4.0 ns out
+   * - ``ebus_out_ready``
+     - in
+     - 1
+     - east
+     - ``fab_clk``, 4.5 ns in
+   * - ``smp_data``
+     - out
+     - 64
+     - south
+     - ``smp_clk``, 2.6 ns out, from the clock pin
+   * - ``smp_sync``
+     - in
+     - 1
+     - south
+     - ``smp_clk``, 3.0 ns in, from the clock pin
+   * - ``smp_clk``, ``smp_rst_n``
+     - in
+     - 1
+     - south
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - south
+     - static in ``func``
+   * - ``scan_in``
+     - in
+     - 12
+     - south
+     - shift only
+   * - ``scan_out``
+     - out
+     - 12
+     - south
+     - shift only
+
+Channel n drives ``smp_data[16n+15:16n]`` as a two's-complement sample. Scan chains
+0 to 7 belong to the channels (chain ``2n+k`` is chain k of channel n), chains 8
+and 9 to the top's sample domain and chains 10 and 11 to its fabric domain. Each
+chain holds flops of one clock only.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[15:0]``. It takes a transfer when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a
+zero-wait OKAY response.
+
+- Every register is 32 bits wide. A transfer with ``ahb_hsize`` other than 2, or
+  with ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect.
+- A transfer to an address that the map below does not list gets an ERROR
+  response.
+- Reads have no wait state. Read data comes from a flop.
+- Writes to read-only registers are ignored and get OKAY.
+- An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
+  ``ahb_hresp`` high, then both high.
+- While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+
+``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and
+comes from a flop.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x0DD5_0100
+     - block identifier and version
+   * - 0x04
+     - ``CONFIG``
+     - RO
+     - see contents
+     - [3:0] channels (4), [7:4] tones per channel (``TONES``), [15:8] latency in
+       sample clocks (12), [23:16] late threshold in sample clocks (12)
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``ring_open``, [1] ring full, [2] ``lead_busy``, [3] ring low, [4] every
+       channel idle, [5] restart waiting, [24:16] ring level (0 to 256)
+   * - 0x0C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] bad event, [1] push rejected, [2] late commit, [3] coherent mismatch,
+       [4] stray sync, [5] ring low (a live copy of ``STATUS[3]``, not cleared by
+       a write)
+   * - 0x10
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [5:0] one enable for each ``IRQ_STATUS`` bit
+   * - 0x14
+     - ``LEAD``
+     - RW
+     - 1024
+     - [21:0] dispatch lead in sample clocks. Crosses to the sample domain
+   * - 0x20
+     - ``EVENT0``
+     - RW
+     - 0
+     - event word 0
+   * - 0x24
+     - ``EVENT1``
+     - RW
+     - 0
+     - event word 1
+   * - 0x28
+     - ``EVENT2``
+     - RW
+     - 0
+     - event word 2. A write pushes the event
+   * - 0x30
+     - ``PUSH_ERRORS``
+     - RO
+     - 0
+     - [15:0] bad events, [31:16] rejected pushes
+   * - 0x34
+     - ``TIMELINE_ERRORS``
+     - RO
+     - 0
+     - [15:0] coherent mismatches, [31:16] stray sync edges
+   * - 0x38
+     - ``DISPATCHED``
+     - RO
+     - 0
+     - [31:0] events dispatched
+   * - 0x3C
+     - ``NOW_LO``
+     - RO
+     - 0
+     - ``now[31:0]``. A read also copies ``now[47:32]`` of the same snapshot into
+       ``NOW_HI``
+   * - 0x40
+     - ``NOW_HI``
+     - RO
+     - 0
+     - [15:0] ``now[47:32]`` as copied by the last ``NOW_LO`` read
+   * - 0x50 + 4n
+     - ``LATE``\ n (n = 0 to 3)
+     - RO
+     - 0
+     - [15:0] commits of channel n that were late at the FIFO head, [31:16] commits
+       of channel n that arrived with the apply-now flag
+
+Counters are 16 bits wide and wrap, except ``DISPATCHED``, which is 32 bits wide
+and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the event words and
+``PUSH_ERRORS`` are reset by ``fab_rst_n`` alone. ``LEAD``, ``STATUS`` and the
+sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
+``LATE``\ n) are reset by either reset.
+
+"Ring low" is a ring level below 64. "Bad event" is a push with a reserved opcode
+or a time below the order reference. "Push rejected" is a push while the ring is
+full or closed.
+
+Sample-domain figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The sample domain copies ``now``, its counters and its status bits into a snapshot
+register, and hands the snapshot to the fabric domain with a toggle handshake. The
+fabric side loads its mirror registers from the snapshot once the toggle has
+crossed, and acknowledges, after which the sample side takes the next snapshot.
+Every mirror register therefore shows a value that the counter held on one cycle,
+and all mirrors are from the same cycle. With both clocks running at mission speed,
+a snapshot is at most 16 ``fab_clk`` cycles old. ``IRQ_STATUS`` bits 2, 3 and 4 are
+set when a new snapshot shows a late count, the coherent-mismatch count or the
+stray-sync count changed.
+
+The ``LEAD`` register
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``LEAD`` updates the fabric copy and starts a toggle handshake that loads
+the sample-domain copy. ``STATUS.lead_busy`` is high until the acknowledgement has
+returned, at most 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. A ``LEAD`` write while
+``lead_busy`` is high, or while ``ring_open`` is low, gets an ERROR response and
+changes nothing. Reads return the fabric copy.
+
+Events
+------
+
+An event is three 32-bit words, written to ``EVENT0``, ``EVENT1`` and ``EVENT2`` in
+any order. The write to ``EVENT2`` pushes the event formed by the current
+``EVENT0`` and ``EVENT1`` and the data of that write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``time[31:0]``
+     - ``EVENT0[31:0]``
+     - timestamp, low part
+   * - ``time[47:32]``
+     - ``EVENT1[15:0]``
+     - timestamp, high part
+   * - ``opcode``
+     - ``EVENT1[19:16]``
+     - see the opcode table
+   * - ``channel``
+     - ``EVENT1[21:20]``
+     - channel 0 to 3
+   * - ``tone``
+     - ``EVENT1[23:22]``
+     - tone 0 to ``TONES`` - 1
+   * - ``arg[39:32]``
+     - ``EVENT1[31:24]``
+     - argument, high part
+   * - ``arg[31:0]``
+     - ``EVENT2[31:0]``
+     - argument, low part
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Argument
+     - Effect
+   * - 0x1
+     - ``FREQ``
+     - [31:0] frequency word, [32] coherent
+     - stage the tone's frequency; with the coherent flag also stage the phase it
+       would have had if it had run since time zero
+   * - 0x2
+     - ``PHASE``
+     - [31:0] phase
+     - stage an absolute accumulator load
+   * - 0x3
+     - ``OFFSET``
+     - [19:0] phase offset
+     - stage the tone's phase offset
+   * - 0x4
+     - ``AMP``
+     - [13:0] amplitude, [14] envelope enable
+     - stage the tone's amplitude and whether the envelope scales it
+   * - 0x5
+     - ``ENV``
+     - [7:0] start, [15:8] end, [31:16] rate
+     - stage the channel's envelope
+   * - 0x6
+     - ``ENV_WRITE``
+     - [7:0] address, [23:8] value
+     - write one entry of the channel's envelope table
+   * - 0x7
+     - ``COMMIT``
+     - [2:0] tone mask, [3] start envelope
+     - at ``time``, move the staged values of the masked tones into the live
+       registers, and start the staged envelope if bit 3 is set
+   * - 0x8
+     - ``RESTART``
+     - [0] wait for a sync edge
+     - start a new time base (see Restart)
+
+Other opcodes are reserved. A push with a reserved opcode gets an ERROR response,
+is not stored, and counts as a bad event. Argument bits not listed are ignored. A
+stage word for a tone at or above ``TONES`` is ignored by its channel, and so are
+mask bits at or above ``TONES``.
+
+The stage opcodes are ``FREQ``, ``PHASE``, ``OFFSET``, ``AMP`` and ``ENV``. A stage's
+time must be the time of the commit that applies it. The channel ignores it, and
+the top uses it for the order rule and for the coherent phase.
+
+Order rule
+~~~~~~~~~~
+
+Events other than ``RESTART`` are pushed in non-decreasing time order. The fabric
+side keeps the time of the last accepted event as the order reference. A push
+whose time is below it gets an ERROR response, is not stored and counts as a bad
+event. An accepted ``RESTART`` push sets the order reference to zero, and its own
+time field is ignored. Either reset also sets the order reference to zero.
+
+Dispatch
+--------
+
+The timeline keeps the 48-bit time counter ``now``. ``now`` is 0 in the first cycle
+after the sample domain leaves reset and counts up by one each ``smp_clk`` cycle.
+The event at the head of the ring is dispatched when its time is at most
+``now + LEAD`` and its channel's FIFO is not almost full. One event leaves per
+cycle at most, and events leave in ring order, so an event that waits blocks the
+ring for every channel.
+
+A ``COMMIT`` whose time is below ``now + 12`` when it is dispatched is sent with the
+apply-now flag. Lateness is decided in 48 bits, so any late time is recognized,
+however old.
+
+A ``FREQ`` stage with the coherent flag carries, besides its frequency word ``f``,
+the upper 24 bits of ``f * time[31:0] mod 2^32``. The top keeps, for every channel
+and tone, the time of the pending coherent stage. A ``COMMIT`` whose mask includes
+a tone with a pending coherent stage of another time counts one coherent mismatch
+and is still dispatched. The commit clears the pending entries of its tones. A
+plain ``FREQ`` or a ``PHASE`` stage clears the pending entry of its tone.
+
+The update word
+~~~~~~~~~~~~~~~
+
+Each dispatch sends one 64-bit word to one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind ``[63:60]``
+     - Name
+     - Payload (``[59:58]`` is the tone)
+   * - 0x1
+     - ``FREQ``
+     - [31:0] frequency word
+   * - 0x2
+     - ``FREQ_COH``
+     - [31:0] frequency word, [55:32] phase[31:8]
+   * - 0x3
+     - ``PHASE``
+     - [31:0] phase
+   * - 0x4
+     - ``OFFSET``
+     - [19:0] phase offset
+   * - 0x5
+     - ``AMP``
+     - [13:0] amplitude, [14] envelope enable
+   * - 0x6
+     - ``ENV``
+     - [7:0] start, [15:8] end, [31:16] rate
+   * - 0x7
+     - ``ENV_WRITE``
+     - [7:0] address, [23:8] value
+   * - 0x8
+     - ``COMMIT``
+     - [23:0] time[23:0], [26:24] tone mask, [27] start envelope, [28] apply-now
+
+Restart
+~~~~~~~
+
+A ``RESTART`` event stays at the head of the ring until every channel is idle and
+no update word is in flight. A channel is idle when its FIFO is empty, no commit
+waits at its head and its envelope write queue is empty. If the event asks for a
+sync edge, the timeline then arms and waits for the next rising edge of
+``smp_sync``. On that edge, or at once without the flag, ``now`` restarts at 0,
+``now + LEAD`` at ``LEAD``, and every channel's local time follows. The event
+then leaves the ring.
+
+``smp_sync`` is sampled by a flop on every ``smp_clk`` edge. A rising edge is a
+sample of 1 after a sample of 0. The flop's value in reset is 1, so a level held
+high through reset is not an edge. An edge while nothing is armed is ignored and
+counted as a stray sync. Edges are ignored, and not counted, while the sample
+domain is in reset, which lasts two cycles past the rise of ``smp_rst_n``.
+
+Channels
+--------
+
+Each channel takes its update words into a 256-word FIFO. Words leave the FIFO
+head in order, one per clock at most.
+
+- A stage word loads the staged registers of its tone (or of the envelope) when it
+  leaves the head. A later stage of the same kind for the same tone overwrites it.
+- ``FREQ`` loads the staged frequency and clears the staged load flag.
+  ``FREQ_COH`` loads the staged frequency, sets the staged phase to
+  ``{phase[31:8], 8'h00}`` and sets the load flag. ``PHASE`` sets the staged phase
+  and the load flag.
+- ``ENV_WRITE`` enters a four-word write queue beside the envelope engine, which
+  writes the table on cycles that the engine does not read. The head waits only
+  while that queue is full.
+- ``ENV`` waits at the head until the write queue is empty, then pre-reads the start
+  entry and the one after it into a staged pair.
+- A ``COMMIT`` waits at the head until the channel's local time equals its time. It
+  then moves, for every masked tone, the staged frequency, offset, amplitude and
+  envelope enable into the live registers, loads the accumulator if the load flag
+  is set, and clears the flag. With bit 27 it also starts the staged envelope. A
+  commit that starts an envelope first waits until the write queue is empty and
+  the pre-read is done.
+- A ``COMMIT`` with the apply-now flag applies as soon as it reaches the head and
+  counts in ``LATE``\ n[31:16]. A commit without the flag whose time has passed
+  when it reaches the head, or passes while it waits for the write queue, applies
+  at once and counts in ``LATE``\ n[15:0]. "Passed" means that
+  ``(local time - time) mod 2^24`` lies between 1 and 2^23.
+
+The channel's 24-bit local time equals ``now[23:0]`` on every cycle. ``LEAD`` is at
+most 2^22 - 1, so every commit on time reaches the head between 12 and 2^22
+cycles ahead of its time.
+
+Minimum commit spacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two commits of one channel must be at least k + 1 cycles apart, where k is the
+number of update words between them in that channel's FIFO. A closer commit
+reaches the head after its time, applies then, and counts as late.
+
+Sample computation
+~~~~~~~~~~~~~~~~~~
+
+Every value below is indexed by the time t (the value of ``now``) of the sample
+that it makes. For each tone, with the live frequency ``f(t)``, the 32-bit
+accumulator is
+
+- ``acc(t) = P`` if a commit at t loads the staged phase P;
+- ``acc(t) = acc(t-1) + f(t)`` otherwise, where ``f(t)`` already holds a frequency
+  that a commit at t moves in.
+
+Reset sets the accumulator, the frequency, the offset and the amplitude of every
+tone to zero, and the envelope value to zero. A restart does not touch the
+accumulators.
+
+The sine of one tone:
+
+1. ``p = acc(t)[31:12] + offset(t)`` (20 bits, modulo 2^20).
+2. ``q = p[19:18]``. ``x = p[17:0]`` when ``q`` is 0 or 2, else ``x = ~p[17:0]``.
+3. ``i = x[17:10]`` and ``r = x[9:0]``.
+4. ``V[i] = round(65535 * sin(pi/2 * i/256))`` for i = 0 to 256 (so
+   ``V[256] = 65535``), and ``S[i] = V[i+1] - V[i]``. ``m = V[i] + ((S[i] * r) >> 10)``.
+5. ``s = m`` when ``q`` is 0 or 1, else ``s = -m``. ``s`` is a signed 17-bit value.
+
+The amplitude of one tone is ``a = amp(t)`` without the envelope, and
+``a = (amp(t) * env(t)) >> 16`` with it. The tone's output is
+``y = (s * a + 2^14) >>> 15``, a signed 16-bit value.
+
+The channel's sample is the sum of its ``TONES`` outputs, saturated to -32768 and
+32767.
+
+The envelope position is an 8.16 fixed-point value. A commit that starts the
+envelope at time T sets ``pos(T) = start * 2^16``. After that,
+``pos(t+1) = min(pos(t) + rate, end * 2^16)``, where a rate above 0x8000 counts as
+0x8000. If ``end`` is below ``start``, ``pos`` stays at ``start * 2^16``. With
+``e = pos[23:16]`` and ``g = pos[15:0]``,
+``env(t) = E[e] + (((E[e+1] - E[e]) * g) >>> 16)``, where E is the table and
+``E[e+1]`` is not read when ``g`` is zero. Before the first envelope start,
+``env(t)`` is zero.
+
+The staged pair holds ``E[start]`` and ``E[start+1]`` as they stood after every table
+write that came before the ``ENV`` stage in the channel's FIFO.
+
+Latency
+~~~~~~~
+
+A value committed at time T first shows in the sample at ``smp_data`` 12 cycles
+after the edge at which ``now`` becomes T. This holds for every staged value
+(frequency, phase, offset, amplitude, envelope) and on every channel, after reset
+and after a restart alike.
+
+Electrode bus
+-------------
+
+Two register slices carry the bus from ``ebus_in`` to ``ebus_out``. A word moves
+on an edge at which its valid and ready are both high. Words leave in order, none
+is lost or repeated, and the bus takes one word per cycle. A word accepted at
+``ebus_in`` on edge k can show at ``ebus_out`` from edge k + 2. ``ebus_in_ready``
+and ``ebus_out_valid`` come from flops and are low while ``fab_rst_n`` is low; a
+reset drops the words held in the slices.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Push while the ring is full
+     - ERROR, not stored, counted as a rejected push
+   * - Push out of time order, or with a reserved opcode
+     - ERROR, not stored, counted as a bad event
+   * - Push or ``LEAD`` write while the ring is closed (either side in reset, or the
+       handshake after a reset not yet done)
+     - ERROR, nothing changes; pushes count as rejected
+   * - Push while ``smp_clk`` is stopped with no reset
+     - accepted until the ring reads full, then ERROR
+   * - ``LEAD`` write while the previous one is still crossing
+     - ERROR, nothing changes
+   * - Two stage words of one kind for one tone before their commit
+     - the later one wins
+   * - Commits of one channel closer than the minimum spacing
+     - the later commit applies when it reaches the head and counts as late
+   * - ``ENV_WRITE`` to an entry that the engine reads or has read into its live or
+       staged pair
+     - order free: the engine can use the old or the new value for that entry until
+       the pair is read again
+   * - A counter read while the counter changes
+     - returns the value of one snapshot; an increment after the snapshot shows in a
+       later one
+   * - ``smp_sync`` edge while running, or during a restart that does not wait for
+       sync
+     - ignored and counted as a stray sync
+   * - ``RESTART`` event
+     - holds the ring until every channel is idle, then restarts as above
+   * - ``COMMIT`` late at dispatch, or passed at the head
+     - applies at once and counts in ``LATE``\ n
+   * - Coherent stage whose time differs from its commit's
+     - the commit applies the staged values anyway and counts a coherent mismatch
+   * - ``ebus`` valid and ready high in one cycle
+     - the word moves on that edge
+   * - AHB transfer in the first cycle after ``fab_rst_n`` rises
+     - taken as usual; a push or ``LEAD`` write gets ERROR because the ring is still
+       closed
+   * - AHB transfer in the first cycle after ``smp_rst_n`` rises
+     - taken as usual; a push or ``LEAD`` write gets ERROR until ``ring_open``
