@@ -1,0 +1,7 @@
+# CI: the README's test command
+CI_STEPS := signoff-function ci-channel eqcheck-channel signoff-early check-targets
+HELP_TARGETS += ci
+
+.PHONY: ci
+ci:
+	bash scripts/run_steps.sh $(CI_STEPS)
