@@ -1,0 +1,17 @@
+# CLOCK
+create_clock -name smp_clk -period 7.407 [get_ports smp_clk]
+set_clock_uncertainty -setup 0.222 [get_clocks smp_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks smp_clk]
+
+# TEST CONTROLS
+# Scan shift is off in mission use, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in mission use.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] dds_channel.common.sdc]
+
+# SCAN PORTS
+# No tester reads the chains in mission use; zero delays keep both ports clocked without a budget.
+set_input_delay {*}$sample 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$sample 0.0 [get_ports {scan_out[*]}]
