@@ -4,10 +4,12 @@ set_clock_uncertainty -setup 0.222 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks smp_clk]
 
 # TEST CONTROLS
-# Scan shift is off in mission use, so every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
-# Test mode is off in mission use.
-set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
+    # Scan shift is off in mission use, so every clock gate follows its enable.
+    set_case_analysis 0 [get_ports scan_en]
+    # Test mode is off in mission use.
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 source [file join [file dirname [info script]] dds_channel.common.sdc]
 

@@ -1,0 +1,25 @@
+# CLOCKS
+create_clock -name smp_clk -period 40.0 [get_ports smp_clk]
+create_clock -name fab_clk -period 40.0 [get_ports fab_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {smp_clk fab_clk}]
+set_clock_uncertainty -hold 0.050 [get_clocks {smp_clk fab_clk}]
+
+# TEST CONTROLS
+# The tester holds scan_en high while it shifts, so every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high through the whole test, so it drives both resets past their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] dds_top.common.sdc]
+
+# SCAN PORTS
+set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}$sample -max 10.0 $smp_scan_in
+set_input_delay {*}$sample -min 0.0 $smp_scan_in
+set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[10] scan_in[11]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[10] scan_in[11]}]
+set smp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$sample -max 10.0 $smp_scan_out
+set_output_delay {*}$sample -min 0.0 $smp_scan_out
+set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[10] scan_out[11]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[10] scan_out[11]}]
