@@ -1,0 +1,66 @@
+{
+  "top": "dds_channel",
+  "files": [
+    "rtl/dds_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_1p_256x16.sv",
+    "rtl/lib/sram_2p_256x32.sv",
+    "rtl/lib/sync_2ff.sv",
+    "rtl/channel/amp_mult.sv",
+    "rtl/channel/envelope.sv",
+    "rtl/channel/phase_acc.sv",
+    "rtl/channel/sine_lut.sv",
+    "rtl/channel/sine_table.sv",
+    "rtl/channel/tone.sv",
+    "rtl/channel/dds_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "smp_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dds_tb",
+    "files": [
+      "rtl/top/dds_top.sv",
+      "tb/dds_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_chan0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dds_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/channel/config.mk",
+    "sdc": [
+      "constraints/dds_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,89 @@
+include = "signoff/dds_channel.limits.toml"
+design = "designs/dds_channel.json"
+
+[files]
+synth = "build/dds_channel/synth/dds_channel.v"
+def = "build/dds_channel/final/dds_channel.def"
+gds = "build/dds_channel/final/dds_channel.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dds_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dds_channel.shift.sdc"]
+
+# PORT BUDGETS
+# Every functional port is registered at the pin on both sides, and the top drives the reset from its
+# synchronizer's last flop. Each side gets 40% of the sample period and 20% stays as margin, so the
+# partition sees 60% of the period (4.444 ns) outside it.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "time_zero"
+modes = ["func"]
+input_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "fifo_afull"
+modes = ["func"]
+output_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "chan_idle"
+modes = ["func"]
+output_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "sample*"
+modes = ["func"]
+output_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "late_count*"
+modes = ["func"]
+output_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "apply_now_count*"
+modes = ["func"]
+output_ns = [0.0, 4.444]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into two chains after global placement"

@@ -1,0 +1,60 @@
+include = "signoff/dds_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dds_top/synth/dds_top.v"
+def = "build/dds_top/final/dds_top.def"
+gds = "build/dds_top/final/dds_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dds_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dds_top.shift.sdc"]
+
+# TEST PORTS
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "dds_channel"
+lef = "build/dds_channel/views/dds_channel.lef"
+gds = "build/dds_channel/final/dds_channel.gds"
+lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/dds_channel/views/dds_channel_typ.lib", fast = "build/dds_channel/views/dds_channel_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the top's four chains are stitched after global placement; the partitions bring their own"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+modes = ["func"]
+reason = "outside pin, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test mode hands both resets to the tester past their synchronizers, and the tester holds them released while it shifts"
