@@ -1,0 +1,151 @@
+Trestle-DDS design review
+=========================
+
+The plan was reviewed once before design work. Each fault below was shown with a
+concrete case worked through the requirements and the plan, and the plan was then
+fixed. The last column names the bench run, flow run or check that covers the
+fix. Bench runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - The ring holds 37 events when ``fab_rst_n`` falls alone. The write pointer
+       returns to 0 and the read pointer stays at 37, so the sample side sees 475
+       stale entries and plays old pulses again. ``smp_rst_n`` alone replays the 37
+       events, and pushes while ``smp_clk`` is stopped keep advancing the write
+       pointer.
+     - Either reset empties the ring on both sides, with both pointers, their Gray
+       copies and their synchronizers. Pushes get ERROR until a handshake across
+       both clocks shows both sides released. The minimum reset length (40 ns)
+       covers both synchronizers.
+     - bench: each reset alone in mid-traffic with 0, 1, 255 and 256 entries, both
+       together, at the minimum length, from a random start and in each cycle of a
+       pointer transfer, and a push with ``smp_clk`` stopped
+   * - DR-02
+     - serious
+     - A commit dispatched 10^8 clocks after its time looks 663,296 clocks ahead
+       to a 24-bit compare. It holds its channel for 4.9 ms, and the shared ring
+       then stalls every channel.
+     - The timeline decides lateness in 48 bits and sends a late commit with the
+       apply-now flag.
+     - bench: commits late by 1, 2^23 + 1 and 10^8 clocks apply at once and are
+       counted in ``LATE``\ n
+   * - DR-03
+     - serious
+     - A second shot written from time 100 after a shot that ended near 10^6 is
+       either rejected by the order rule or dispatched at once against the old
+       ``now``. A sync edge while commits wait in the FIFOs strands them for about
+       10^6 clocks.
+     - A ``RESTART`` event resets the order reference when it is pushed, waits until
+       every channel is idle, then for the armed sync edge, and restarts ``now``,
+       ``now + LEAD`` and the local times together. A sync edge at any other time
+       is ignored and counted.
+     - bench: two shots back to back with sync, a sync edge while running, and a
+       sync edge in the first cycle after ``smp_rst_n`` ends
+   * - DR-04
+     - serious
+     - A commit for T + 4 behind eight stage words reaches the head at T + 9, fires
+       then, and nothing counts it. Table writes queued while an envelope plays
+       every cycle hold the head for about 200 clocks and stall the ring for all
+       channels.
+     - A commit past its time at the head applies at once and is counted per
+       channel. The specification states the minimum commit spacing. The envelope
+       rate is at most half an entry per clock, and table writes drain from a
+       queue beside the engine on free cycles.
+     - bench: commits at and below the minimum spacing, a full table reload while
+       an envelope plays at the highest rate, and late counts against the model
+   * - DR-05
+     - serious
+     - With a synchronizer on HRESETn the slave leaves reset two ``fab_clk`` cycles
+       after the bus master, so a write in the first cycle completes OKAY and is
+       lost.
+     - ``fab_rst_n`` is used as the synchronously released HRESETn, without a
+       synchronizer, and its recovery and removal are timed from the pin.
+     - bench: a write and a read in the first cycle after ``fab_rst_n`` ends.
+       Sign-off slack: recovery and removal of ``fab_rst_n``
+   * - DR-06
+     - minor
+     - Registering every partition port at the pin would put the partition reset
+       and ``scan_en`` behind scan flops, so shift data would reach an
+       asynchronous reset.
+     - The reset, ``scan_en``, ``test_mode`` and the scan ports are exempt from the
+       pin-register rule.
+     - scan shift simulation through every chain with the resets held, and the
+       sign-off structure check of the partition netlist
+   * - DR-07
+     - serious
+     - The envelope reads its first two entries after the commit and needs three
+       clocks more than the phase path, which pushes the latency to 16 with no
+       margin.
+     - An ``ENV`` stage pre-reads the start entries into a staged set on free
+       cycles, and the envelope multiply sits inside the amplitude path's own
+       delay. Latency was planned at 14 at most and is 12.
+     - bench figure ``event_latency_clk`` for phase, frequency, offset, amplitude
+       and envelope commits on every channel, held to 16 by the sign-off goal
+   * - DR-08
+     - serious
+     - A coherent return to f1, staged with the earlier commit time T1 but
+       committed at T2, loads f1 * T1 at T2 and is off by f1 * (T2 - T1).
+     - A stage's time is the time of the commit that applies it. The top keeps the
+       pending coherent time of every channel and tone and counts a commit whose
+       time differs.
+     - bench: a coherent f1, f2, f1 round trip against the model, and a mismatched
+       stamp counted in ``TIMELINE_ERRORS``
+   * - DR-09
+     - serious
+     - ``time_zero`` passes d registers, so the local time lags ``now`` by d after a
+       restart but not after reset, and a latency counted from the local time
+       breaks the 16-clock limit.
+     - The registered ``time_zero`` loads the local time with d (2), so that it
+       equals ``now[23:0]``. Latency is measured from ``now``.
+     - bench: latency after reset and after a sync restart, which must be equal
+   * - DR-10
+     - serious
+     - A 41 um band between RING0 and RING1 needs about 25,000 um2 of flops, 94% of
+       its rows. The top's 2,000 flops leave 6.4 um2 for each other cell in a
+       355 um spine.
+     - The band is at least 80 um (83.16 um) and holds only ring registers and hold
+       buffers. The west bus stage moves east of the pair. The top's area is
+       recomputed from its flop count and the spine raised to 423.36 um.
+     - first synthesis and placement of both levels with cell and flop counts, and
+       the floorplan check on the placed design in CI
+   * - DR-11
+     - serious
+     - Rails lie on every ninth Metal5 track, so one rail in four is on a reserved
+       track and two more are too close for a TopVia1 landing. Every usable rail
+       then belongs to one net, and the other supply is never tapped.
+     - A Metal4 bar under each TopMetal1 strap ties every rail it crosses. Via4 and
+       TopVia1 sit only where their Metal5 landing clears the reserved tracks.
+     - compliance report of both levels (no shape on a reserved Metal5 track), and
+       sign-off grid, ir and lvs at both levels
+   * - DR-12
+     - serious
+     - With ``TONES`` chosen from synthesized counts, 16,000 synthesized cells place
+       as 19,000 to 20,000 once the tree and repairs are in, and the die comes to
+       about 90,000 cells against 76,000.
+     - ``TONES`` is set from the placed count without fill, which makes about
+       13,500 synthesized cells per partition the target.
+     - run record of the first synthesis and placement with the counts per level
+       and the ``TONES`` decision
+   * - DR-13
+     - minor
+     - TM2.bR applies where either line is wider than 5 um. A 10 um strap 2 um from a
+       4 um ring for 2 mm met the plan's first wording and fails DRC.
+     - The rule is stated as the kit states it, for straps, rings and pins.
+     - own TopMetal2 spacing check on each GDS, seen to fail once on a bad input,
+       and sign-off drc
+   * - DR-14
+     - minor
+     - A 16-bit unsigned table value with its sign is 17 bits, but the amplitude
+       multiplier was planned for 16.
+     - The multiplier takes the 17-bit signed sine.
+     - bench: full-scale sine at full amplitude on every tone, and saturation of the
+       tone sum, against the model
