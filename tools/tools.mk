@@ -1,0 +1,68 @@
+# KIT VIEWS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIBS_FAST := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_LIBS_TYP := $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MACROS)) \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+LIBS_SLOW := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+LIBS_FAST := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
+LIBS_TYP := $(CELL_LIB_TYP) $(SRAM_LIBS_TYP)
+
+export TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW LIBS_FAST LIBS_TYP
+
+# SYNTHESIS
+# Scan twins, latches, delay cells and three-state drivers are left to the layout steps or barred.
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+
+# synth_run TOP,SOURCES,SDC,OUT,THREADS,BLACKBOXES,BLOCK_LIBS,KEEP
+define synth_run
+SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_THREADS='$(5)' \
+SYNTH_BLACKBOXES='$(6)' SYNTH_BLOCK_LIBS='$(7)' SYNTH_KEEP='$(8)' \
+SYNTH_LIBS='$(LIBS_SLOW)' SYNTH_LEFS='$(CELL_LEF) $(SRAM_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+$(SYNTH) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1
+endef
+
+# Constraints may source the sign-off's SDC helper.
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# PLACE AND ROUTE
+# The router takes OpenROAD's Tcl; pictures need OpenROAD itself, which reads DEF only from it.
+PNR := laypnr -exit
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# pnr_run SCRIPT,LOG
+define pnr_run
+$(PNR) $(1) > $(2) 2>&1
+endef
+
+# SIMULATION
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_WALL_S := 3600
+
+# equiv_run TOP,SOURCES,NETLIST,FOLDER,CLOCKS,CONSTANTS,REMOVED_PORTS,HINTS,THREADS,BLACKBOXES,BLOCK_LIBS
+define equiv_run
+EQUIV_TOP='$(1)' EQUIV_SOURCES='$(2)' EQUIV_NETLIST='$(3)' EQUIV_DIR='$(4)' EQUIV_CLOCKS='$(5)' \
+EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED_PORTS='$(7)' EQUIV_HINTS='$(8)' EQUIV_THREADS='$(9)' \
+EQUIV_BLACKBOXES='$(10)' EQUIV_BLOCK_LIBS='$(11)' EQUIV_LIBS='$(LIBS_SLOW)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
+bash $(EQUIV_SCRIPT)
+endef
