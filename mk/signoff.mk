@@ -1,0 +1,54 @@
+# SIGN-OFF RUNS AND FLOORPLAN CHECK
+SIGNOFF_LEVELS := dds_channel dds_top
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECK_OUT := $(BUILD)/checks
+FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+HELP_TARGETS += signoff-design signoff-function signoff-early check-floorplan test-check-floorplan
+
+.PHONY: signoff-design signoff-function signoff-early check-floorplan test-check-floorplan check-targets
+.SECONDEXPANSION:
+
+# LOCK AND DESIGN DESCRIPTION
+signoff-design: $(addprefix signoff-design-,$(SIGNOFF_LEVELS))
+signoff-design-%:
+	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/$*.design
+
+# TESTBENCH ON THE RTL
+signoff-function: $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+
+# CONSTRAINTS BEFORE ROUTING
+# The partition is judged on its placed layout, the top on its synthesized netlist, which CI does not place.
+EARLY_INPUT_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
+EARLY_INPUT_dds_top ?= $(BUILD)/dds_top/synth/dds_top.v
+
+signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
+signoff-early-%: $$(EARLY_INPUT_$$*)
+	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
+
+# FLOORPLAN AND SCAN TARGETS
+PLACED_DEF_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
+PLACED_DEF_dds_top ?= $(BUILD)/dds_top/place/dds_top.def
+FLOORPLAN_SETTINGS_dds_channel = $(wildcard flow/common/*.tcl flow/channel/*.tcl)
+FLOORPLAN_SETTINGS_dds_top = $(wildcard flow/common/*.tcl flow/top/*.tcl)
+FLOORPLAN_BLOCK_LEFS_dds_top = $(BUILD)/dds_channel/views/dds_channel.lef
+
+check-floorplan: check-floorplan-dds_channel
+check-floorplan-%: $$(PLACED_DEF_$$*)
+	mkdir -p $(CHECK_OUT)
+	FLOORPLAN_LEVEL=$* FLOORPLAN_DEF=$< FLOORPLAN_SETTINGS='$(FLOORPLAN_SETTINGS_$*)' \
+	FLOORPLAN_BLOCK_LEFS='$(FLOORPLAN_BLOCK_LEFS_$*)' $(FLOORPLAN_CHECK) 2>&1 | tee $(CHECK_OUT)/floorplan_$*.log | grep -v '^\[INFO'; \
+	exit $${PIPESTATUS[0]}
+
+# The hand-made bad layout must fail, with every planted fault found.
+test-check-floorplan:
+	mkdir -p $(CHECK_OUT)
+	! FLOORPLAN_LEVEL=dds_channel FLOORPLAN_DEF=tests/cases/floorplan/bad_channel.def \
+	  FLOORPLAN_SETTINGS=tests/cases/floorplan/bad_settings.tcl $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan_bad.log 2>&1
+	while read -r line; do \
+	  grep -qF -- "$$line" $(CHECK_OUT)/floorplan_bad.log || { echo "CHECK FAIL floorplan check missed: $$line"; exit 1; }; \
+	done < tests/cases/floorplan/bad_channel.expected
+	@echo "CHECK PASS floorplan check fails the bad layout on every planted fault"
+
+check-targets: check-floorplan test-check-floorplan
