@@ -18,7 +18,8 @@ sdc = ["constraints/dds_channel.shift.sdc"]
 # PORT BUDGETS
 # Every functional port is registered at the pin on both sides, and the top drives the reset from its
 # synchronizer's last flop. Each side gets 40% of the sample period and 20% stays as margin, so the
-# partition sees 60% of the period (4.444 ns) outside it.
+# partition sees 60% of the period (4.444 ns) outside it. Shift keeps the same delays, because the
+# functional inputs still reach the scan flops' data pins there.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -26,42 +27,34 @@ load_ff = 20
 
 [[timing.port]]
 name = "upd_*"
-modes = ["func"]
 input_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "time_zero"
-modes = ["func"]
 input_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "fifo_afull"
-modes = ["func"]
 output_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "chan_idle"
-modes = ["func"]
 output_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "sample*"
-modes = ["func"]
 output_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "late_count*"
-modes = ["func"]
 output_ns = [0.0, 4.444]
 
 [[timing.port]]
 name = "apply_now_count*"
-modes = ["func"]
 output_ns = [0.0, 4.444]
 
 [[timing.port]]

@@ -15,6 +15,32 @@ sdc = ["constraints/dds_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dds_top.shift.sdc"]
 
+# SHIFT BUDGETS
+# The interface budgets hold in shift too, because the functional inputs still reach the scan flops' data pins.
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ebus_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "smp_data*"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+against = "pin"
+
+[[timing.port]]
+name = "smp_sync"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+against = "pin"
+
 # TEST PORTS
 [[timing.port]]
 name = "scan_in*"
