@@ -481,9 +481,11 @@ A ``RESTART`` event stays at the head of the ring until every channel is idle an
 no update word is in flight. A channel is idle when its FIFO is empty, no commit
 waits at its head and its envelope write queue is empty. If the event asks for a
 sync edge, the timeline then arms and waits for the next rising edge of
-``smp_sync``. On that edge, or at once without the flag, ``now`` restarts at 0,
-``now + LEAD`` at ``LEAD``, and every channel's local time follows. The event
-then leaves the ring.
+``smp_sync``. Let edge k be the ``smp_clk`` edge at which the sync flop first holds
+1 after 0. At edge k + 1 ``now`` restarts, so that ``now`` is 0 in the cycle after
+edge k + 1, ``now + LEAD`` restarts at ``LEAD``, and every channel's local time
+follows. Without the flag the restart happens on the edge after the timeline has
+seen every channel idle. The event then leaves the ring.
 
 ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge. A rising edge is a
 sample of 1 after a sample of 0. The flop's value in reset is 1, so a level held
