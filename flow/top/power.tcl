@@ -1,0 +1,75 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# KEEP-OUTS FOR TOPMETAL1
+# The top's TopMetal1 straps belong in the spine and the channels only, since the partitions carry
+# their own straps on that layer. pdngen cuts its straps at blockages, so the partitions are
+# covered on TopMetal1 while the grid is built and uncovered afterwards.
+set topmetal1 [$tech findLayer TopMetal1]
+set keepouts {}
+foreach inst [dict values $partitions] {
+  set box [$inst getBBox]
+  lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# CORE GRID
+# Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the
+# TopMetal1 strap only through short Metal5 straps, and these sit halfway between two reserved
+# tracks (0.84 um above one in die coordinates), so that no Via4 or TopVia1 lands on a reserved
+# track. The TopMetal1 pitch puts one pair in the middle of each channel.
+set core_box [$block getCoreArea]
+set core_x [microns [$core_box xMin]]
+set core_y [microns [$core_box yMin]]
+
+set tm1_width 2.2
+set tm1_pair 10.08
+set tm1_pitch 80.64
+set channel_middle [expr { ($channel_low + $channel_high) / 2.0 }]
+set tm1_offset [expr { fmod($channel_middle - $tm1_pair / 2.0 - $tm1_width / 2.0 - $core_x, $tm1_pitch) }]
+
+set m4_width 1.2
+set m4_offset [expr { $tm1_offset + ($tm1_width - $m4_width) / 2.0 }]
+
+set m5_width 0.96
+set m5_pair 15.12
+set m5_pitch 30.24
+set m5_offset [expr { fmod(0.84 - $m5_width / 2.0 - $core_y, 1.68) + 1.68 }]
+
+set tm2_width 4.0
+set tm2_pair 20.16
+set tm2_pitch 40.32
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $tm1_pitch -offset $m4_offset \
+  -spacing [expr { $tm1_pair - $m4_width }]
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
+  -spacing [expr { $m5_pair - $m5_width }]
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
+  -spacing [expr { $tm1_pair - $tm1_width }]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 2.0 \
+  -spacing [expr { $tm2_pair - $tm2_width }] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# RING SRAMS
+# Their supply pins run upright on Metal4 and meet the core grid's Metal5 straps above them.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_.*} -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+
+# PARTITIONS
+# TopMetal2 comes down onto the partitions' TopMetal1 supply pins.
+define_pdn_grid -name partition -macro -cells {dds_channel} -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
