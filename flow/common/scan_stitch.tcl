@@ -1,0 +1,55 @@
+# Stitches every scan flop into scan_chains chains by location, from scan_in[k] to scan_out[k].
+# Flops are taken in vertical strips from the east edge, up one strip and down the next, and
+# the order is cut into chains of equal length. A chain never ends on the first stage of a
+# synchronizer, because the crossing check fails on such an end.
+set block [ord::get_db_block]
+set strip [ord::microns_to_dbu 40]
+set die_right [[$block getDieArea] xMax]
+
+set keyed {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm SCD] eq "NULL" } { continue }
+  lassign [$inst getLocation] x y
+  set column [expr { ($die_right - $x) / $strip }]
+  lappend keyed [list $column [expr { $column % 2 ? -$y : $y }] $inst]
+}
+set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+set length [expr { ([llength $order] + $scan_chains - 1) / $scan_chains }]
+
+proc output_net { inst } {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set flops [lrange $order [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]]
+  while { [string match $sync_first_stage [[lindex $flops end] getName]] } {
+    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    set iterm [$inst findITerm SCD]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the scan output low; the tie cell goes with its net.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  if { $tied ne "NULL" } {
+    foreach iterm [$tied getITerms] {
+      if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } { odb::dbInst_destroy [$iterm getInst] }
+    }
+    if { [llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0 } { odb::dbNet_destroy $tied }
+  }
+  $port connect $previous
+  puts "scan chain $chain: [llength $flops] flops, ends at [[lindex $flops end] getName]"
+}

@@ -1,0 +1,60 @@
+# CHANNEL PARTITION FLOW
+CHANNEL := dds_channel
+CHANNEL_BUILD := $(BUILD)/$(CHANNEL)
+CHANNEL_THREADS ?= 6
+CHANNEL_CPUS ?= 3-8
+CHANNEL_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/channel/dds_channel.sv,$(wildcard rtl/channel/*.sv)) rtl/channel/dds_channel.sv
+CHANNEL_SDC ?= constraints/dds_channel.func.sdc
+CHANNEL_SDC_FILES := $(wildcard constraints/dds_channel.*.sdc)
+HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES)) channel-picture ci-channel eqcheck-channel
+
+CHANNEL_ENV := FLOW_TOP=$(CHANNEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_SDC=$(CHANNEL_SDC) FLOW_THREADS=$(CHANNEL_THREADS) taskset -c $(CHANNEL_CPUS)
+
+CHANNEL_STAGES := floorplan scan power prelim chains place
+CHANNEL_NETLIST := $(CHANNEL_BUILD)/synth/$(CHANNEL).v
+channel_db = $(CHANNEL_BUILD)/$(1)/$(CHANNEL).odb
+
+# SYNTHESIS
+$(CHANNEL_NETLIST): $(CHANNEL_RTL) $(CHANNEL_SDC_FILES) $(SYNTH_SCRIPT)
+	rm -rf $(CHANNEL_BUILD)/synth
+	mkdir -p $(CHANNEL_BUILD)/synth
+	taskset -c $(CHANNEL_CPUS) env $(call synth_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_SDC),$(CHANNEL_BUILD)/synth,$(CHANNEL_THREADS),,,)
+
+# RULES OF THE MASK SET
+$(CHANNEL_BUILD)/rules/rules.tcl: flow/rules/write_rules.tcl
+	mkdir -p $(dir $@)
+	RULES_OUT=$@ taskset -c $(CHANNEL_CPUS) $(call pnr_run,$<,$(dir $@)rules.log)
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before, so a run restarts at the first stage whose inputs changed.
+$(call channel_db,floorplan): $(CHANNEL_NETLIST) $(CHANNEL_BUILD)/rules/rules.tcl flow/channel/floorplan.tcl flow/common/setup.tcl
+$(call channel_db,scan): $(call channel_db,floorplan) flow/channel/scan.tcl flow/common/scan_swap.tcl
+$(call channel_db,power): $(call channel_db,scan) flow/channel/power.tcl
+$(call channel_db,prelim): $(call channel_db,power) flow/channel/prelim.tcl
+$(call channel_db,chains): $(call channel_db,prelim) flow/channel/chains.tcl flow/common/scan_stitch.tcl
+$(call channel_db,place): $(call channel_db,chains) flow/channel/place.tcl
+
+$(foreach stage,$(CHANNEL_STAGES),$(call channel_db,$(stage))): $(CHANNEL_BUILD)/%/$(CHANNEL).odb:
+	rm -rf $(CHANNEL_BUILD)/$*
+	mkdir -p $(CHANNEL_BUILD)/$*
+	$(CHANNEL_ENV) $(call pnr_run,flow/channel/$*.tcl,$(CHANNEL_BUILD)/$*/$*.log) || (tail -n 30 $(CHANNEL_BUILD)/$*/$*.log; exit 1)
+
+.PHONY: channel-synth $(addprefix channel-,$(CHANNEL_STAGES))
+channel-synth: $(CHANNEL_NETLIST)
+$(foreach stage,$(CHANNEL_STAGES),$(eval channel-$(stage): $(call channel_db,$(stage))))
+
+# CI
+# The flow through placement, held to the CI rules, then the placed netlist proved against the RTL.
+.PHONY: ci-channel eqcheck-channel channel-picture
+ci-channel: $(call channel_db,place)
+	rm -rf $(CHANNEL_BUILD)/checks
+	mkdir -p $(CHANNEL_BUILD)/checks
+	$(CHANNEL_ENV) $(call pnr_run,flow/channel/checks.tcl,$(CHANNEL_BUILD)/checks/checks.log) || (tail -n 30 $(CHANNEL_BUILD)/checks/checks.log; exit 1)
+
+eqcheck-channel: $(call channel_db,place)
+	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)
+
+# PICTURE
+channel-picture: $(CHANNEL_BUILD)/placed.png
+$(CHANNEL_BUILD)/placed.png: $(call channel_db,place) flow/common/picture.tcl
+	PICTURE_DEF=$(CHANNEL_BUILD)/place/$(CHANNEL).def PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1
