@@ -14,6 +14,8 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
 source [file join [file dirname [info script]] dds_channel.common.sdc]
 
 # SCAN PORTS
-# No tester reads the chains in mission use; zero delays keep both ports clocked without a budget.
-set_input_delay {*}$sample 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$sample 0.0 [get_ports {scan_out[*]}]
+# No tester reads the chains in mission use; they keep the shift mode's share, half the period.
+set_input_delay {*}$sample -max 3.704 [get_ports {scan_in[*]}]
+set_input_delay {*}$sample -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$sample -max 3.704 [get_ports {scan_out[*]}]
+set_output_delay {*}$sample -min 0.0 [get_ports {scan_out[*]}]

@@ -34,13 +34,6 @@ set ebus_outputs [get_ports {ebus_out_data[*] ebus_out_valid ebus_in_ready}]
 set_output_delay {*}$fabric -max 4.0 $ebus_outputs
 set_output_delay {*}$fabric -min 0.0 $ebus_outputs
 
-# SAMPLE CLOCK: SAMPLES AND SYNC
-# The DAC sends smp_clk beside these pins, so they are timed from the clock pin and not from the registers.
-set_output_delay -clock smp_clk -max 2.6 [get_ports {smp_data[*]}]
-set_output_delay -clock smp_clk -min 0.0 [get_ports {smp_data[*]}]
-set_input_delay -clock smp_clk -max 3.0 [get_ports smp_sync]
-set_input_delay -clock smp_clk -min 0.0 [get_ports smp_sync]
-
 # RESET CROSSINGS
 # smp_rst_n is asynchronous to both clocks and is released through a reset synchronizer in each domain,
 # so only its wire is bounded, to one sample period.
@@ -49,3 +42,29 @@ set_false_path -hold -from [get_ports smp_rst_n] ;# an asynchronous pin has no h
 # fab_rst_n also empties the ring's sample side through a reset synchronizer on smp_clk, which is asynchronous to it.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks smp_clk] ;# asynchronous clocks have no hold relation
+
+# CLOCK-DOMAIN CROSSINGS
+# Every crossing ends on a synchronizer's first stage or on a register that loads only after a synchronized
+# toggle, so only the wire is bounded, to the shorter period of 7.407 ns from the launching register.
+set smp_synchronizers [get_cells {u_ring.u_wr_gray_sync.meta* u_lead.u_req_sync.meta* u_snapshot.u_ack_sync.meta*}]
+set fab_synchronizers [get_cells {u_ring.u_rd_gray_sync.meta* u_ring.u_open_sync.meta* u_lead.u_ack_sync.meta* u_snapshot.u_req_sync.meta*}]
+set lead_copy [get_cells {u_lead.lead_smp*}]
+set mirrors [get_cells {u_snapshot.mirror_* u_snapshot.late_changed* u_snapshot.mismatch_changed* u_snapshot.stray_changed*}]
+
+# Write pointer in Gray code and the handshake toggles into synchronizers on smp_clk.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
+set_false_path -hold -from [get_clocks fab_clk] -to $smp_synchronizers ;# asynchronous clocks have no hold relation
+
+# Read pointer in Gray code, the ring-open flag and the handshake toggles into synchronizers on fab_clk.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
+set_false_path -hold -from [get_clocks smp_clk] -to $fab_synchronizers ;# asynchronous clocks have no hold relation
+
+# LEAD is held in the fabric register from its request toggle until the acknowledgement returns, and the
+# sample copy loads two smp_clk edges after the toggle reaches its synchronizer.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
+set_false_path -hold -from [get_clocks fab_clk] -to $lead_copy ;# asynchronous clocks have no hold relation
+
+# The snapshot is held from its request toggle until the acknowledgement, and the fabric mirrors and their
+# change flags load only when the synchronized toggle lands.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks smp_clk] -to $mirrors
+set_false_path -hold -from [get_clocks smp_clk] -to $mirrors ;# asynchronous clocks have no hold relation

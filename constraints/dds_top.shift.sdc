@@ -12,6 +12,13 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] dds_top.common.sdc]
 
+# SAMPLE CLOCK: SAMPLES AND SYNC
+# No DAC takes samples while the tester shifts, so these keep their budgets against the registers.
+set_output_delay {*}$sample -max 2.6 [get_ports {smp_data[*]}]
+set_output_delay {*}$sample -min 0.0 [get_ports {smp_data[*]}]
+set_input_delay {*}$sample -max 3.0 [get_ports smp_sync]
+set_input_delay {*}$sample -min 0.0 [get_ports smp_sync]
+
 # SCAN PORTS
 set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_input_delay {*}$sample -max 10.0 $smp_scan_in

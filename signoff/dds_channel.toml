@@ -57,6 +57,17 @@ output_ns = [0.0, 4.444]
 name = "apply_now_count*"
 output_ns = [0.0, 4.444]
 
+# The scan ports keep the shift mode's share of the period in mission use.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.704]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.704]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

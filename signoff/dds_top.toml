@@ -33,15 +33,30 @@ output_ns = [0.0, 4.0]
 name = "smp_data*"
 modes = ["shift"]
 output_ns = [0.0, 2.6]
-against = "pin"
 
 [[timing.port]]
 name = "smp_sync"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-against = "pin"
+
+# FABRIC RESET
+# HRESETn is released by the fabric like any AHB input, so its recovery and removal get the AHB budget.
+[[timing.port]]
+name = "fab_rst_n"
+input_ns = [0.0, 5.0]
 
 # TEST PORTS
+# The scan ports keep the shift mode's share of the period in mission use.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.852]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.852]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
