@@ -1,14 +1,23 @@
-# Stitches every scan flop into scan_chains chains by location, from scan_in[k] to scan_out[k].
-# Flops are taken in vertical strips from the east edge, up one strip and down the next, and
-# the order is cut into chains of equal length. A chain never ends on the first stage of a
-# synchronizer, because the crossing check fails on such an end.
+# Stitches scan flops into scan_chains chains by location, chain k running from
+# scan_in[scan_first_chain + k] to scan_out[scan_first_chain + k]. Without scan_flops every flop
+# with a scan input is taken, and without scan_first_chain the chains start at 0. Flops are taken
+# in vertical strips from the east edge, up one strip and down the next, and the order is cut
+# into chains of equal length. A chain never ends on the first stage of a synchronizer, because
+# the crossing check fails on such an end.
 set block [ord::get_db_block]
 set strip [ord::microns_to_dbu 40]
 set die_right [[$block getDieArea] xMax]
 
+if { ![info exists scan_first_chain] } { set scan_first_chain 0 }
+if { ![info exists scan_flops] } {
+  set scan_flops [lmap inst [$block getInsts] {
+    if { [[$inst getMaster] findMTerm SCD] eq "NULL" } { continue }
+    set inst
+  }]
+}
+
 set keyed {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] findMTerm SCD] eq "NULL" } { continue }
+foreach inst $scan_flops {
   lassign [$inst getLocation] x y
   set column [expr { ($die_right - $x) / $strip }]
   lappend keyed [list $column [expr { $column % 2 ? -$y : $y }] $inst]
@@ -26,8 +35,9 @@ proc output_net { inst } {
   return $net
 }
 
-for { set chain 0 } { $chain < $scan_chains } { incr chain } {
-  set flops [lrange $order [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]]
+for { set index 0 } { $index < $scan_chains } { incr index } {
+  set flops [lrange $order [expr { $index * $length }] [expr { ($index + 1) * $length - 1 }]]
+  set chain [expr { $scan_first_chain + $index }]
   while { [string match $sync_first_stage [[lindex $flops end] getName]] } {
     set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
   }
