@@ -89,10 +89,39 @@ reason = "flops are swapped for scan flops after the floorplan and the top's fou
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.wr_gray", "u_ring.rd_gray", "u_ring.open_smp", "u_lead.req", "u_lead.ack", "u_snapshot.req", "u_snapshot.ack"]
+reason = "Gray-coded ring pointers, the ring-open flag and the request and acknowledge toggles of the LEAD and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.lead"]
+to = ["u_lead.lead_smp"]
+reason = "LEAD stays in the fabric register from its request toggle until the acknowledgement returns, and the sample copy loads on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.snap_*"]
+reason = "the snapshot stays in its registers from its request toggle until the acknowledgement, and the fabric mirrors load on the synchronized toggle"
+
+[[crossing]]
 scheme = "reset"
 from = ["smp_rst_n"]
 modes = ["func"]
-reason = "outside pin, released through a reset synchronizer in each clock domain"
+reason = "outside pin, released through a reset synchronizer on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_smp_sync.*"]
+modes = ["func"]
+reason = "the fabric reset empties the ring's sample side through a reset synchronizer on smp_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "HRESETn, which the fabric releases synchronously to fab_clk; the fabric domain uses it directly, with recovery and removal timed from the pin"
 
 [[crossing]]
 scheme = "other"
