@@ -6,12 +6,20 @@ set_thread_count $::env(FLOW_THREADS)
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(LIBS_FAST) { read_liberty -corner fast $lib }
+# Hardened blocks, where a level holds them
+if { [info exists ::env(FLOW_BLOCK_LIBS_SLOW)] } {
+  foreach lib $::env(FLOW_BLOCK_LIBS_SLOW) { read_liberty -corner slow $lib }
+  foreach lib $::env(FLOW_BLOCK_LIBS_FAST) { read_liberty -corner fast $lib }
+}
 
 # DESIGN
 if { [file extension $design_input] eq ".v" } {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(SRAM_LEFS) { read_lef $lef }
+  if { [info exists ::env(FLOW_BLOCK_LEFS)] } {
+    foreach lef $::env(FLOW_BLOCK_LEFS) { read_lef $lef }
+  }
   read_verilog $design_input
   link_design $design_top
 } else {
