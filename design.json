@@ -8,13 +8,23 @@
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/channel/amp_mult.sv",
+    "rtl/channel/dds_channel.sv",
     "rtl/channel/envelope.sv",
     "rtl/channel/phase_acc.sv",
     "rtl/channel/sine_lut.sv",
     "rtl/channel/sine_table.sv",
     "rtl/channel/tone.sv",
-    "rtl/channel/dds_channel.sv",
-    "rtl/top/dds_top.sv"
+    "rtl/channel/tone_sum.sv",
+    "rtl/channel/update_apply.sv",
+    "rtl/channel/update_fifo.sv",
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/dds_top.sv",
+    "rtl/top/event_ring.sv",
+    "rtl/top/lead_handshake.sv",
+    "rtl/top/phase_mult.sv",
+    "rtl/top/reg_slice.sv",
+    "rtl/top/snapshot_handshake.sv",
+    "rtl/top/timeline.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,9 +54,12 @@
   "bench": {
     "top": "dds_tb",
     "files": [
+      "model/dds_model_pkg.sv",
       "tb/dds_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -57,11 +70,12 @@
   "model": "model/dds_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "dds_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "mk/top.mk",
     "sdc": [
       "constraints/dds_top.func.sdc"
     ]

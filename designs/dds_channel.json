@@ -8,12 +8,15 @@
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/channel/amp_mult.sv",
+    "rtl/channel/dds_channel.sv",
     "rtl/channel/envelope.sv",
     "rtl/channel/phase_acc.sv",
     "rtl/channel/sine_lut.sv",
     "rtl/channel/sine_table.sv",
     "rtl/channel/tone.sv",
-    "rtl/channel/dds_channel.sv"
+    "rtl/channel/tone_sum.sv",
+    "rtl/channel/update_apply.sv",
+    "rtl/channel/update_fifo.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,10 +34,20 @@
   "bench": {
     "top": "dds_tb",
     "files": [
+      "rtl/top/ahb_slave.sv",
       "rtl/top/dds_top.sv",
+      "rtl/top/event_ring.sv",
+      "rtl/top/lead_handshake.sv",
+      "rtl/top/phase_mult.sv",
+      "rtl/top/reg_slice.sv",
+      "rtl/top/snapshot_handshake.sv",
+      "rtl/top/timeline.sv",
+      "model/dds_model_pkg.sv",
       "tb/dds_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -50,7 +63,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/channel/config.mk",
+    "config": "mk/channel.mk",
     "sdc": [
       "constraints/dds_channel.func.sdc"
     ]
