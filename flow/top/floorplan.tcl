@@ -117,15 +117,6 @@ set_io_pin_constraint -pin_names $west_ports -region left:$band
 set_io_pin_constraint -pin_names $east_ports -region right:$band
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
-# POWER GRID
-source flow/top/power.tcl
-
-# RULES OF THE MASK SET
-# The reserved tracks become blockages only after the grid, since pdngen drops every Metal5
-# strap that comes near a blockage, even one that keeps its spacing. The straps keep off the
-# reserved tracks by their placement.
-source $::env(FLOW_BUILD)/rules/rules.tcl
-
 # REPORT
 set core_area [expr { ($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) }]
 set blocked 0.0

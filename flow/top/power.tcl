@@ -1,3 +1,22 @@
+set design_top $::env(FLOW_TOP)
+set design_input $::env(FLOW_BUILD)/scan/$design_top.odb
+set out $::env(FLOW_BUILD)/power
+source flow/common/setup.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc microns { dbu } { return [expr { $dbu / 1000.0 }] }
+
+# PARTITIONS AND CHANNEL
+set partitions [lmap inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "dds_channel" } { continue }
+  set inst
+}]
+set west_edges [lsort -unique -real [lmap inst $partitions { microns [[$inst getBBox] xMin] }]]
+set east_edges [lsort -unique -real [lmap inst $partitions { microns [[$inst getBBox] xMax] }]]
+if { [llength $west_edges] != 2 || [llength $east_edges] != 2 } { error "the partitions are not in two columns" }
+set channel_low [lindex $east_edges 0]
+set channel_high [lindex $west_edges 1]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -13,7 +32,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # covered on TopMetal1 while the grid is built and uncovered afterwards.
 set topmetal1 [$tech findLayer TopMetal1]
 set keepouts {}
-foreach inst [dict values $partitions] {
+foreach inst $partitions {
   set box [$inst getBBox]
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -73,3 +92,12 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 pdngen
 
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+
+# RULES OF THE MASK SET
+# The reserved tracks become blockages only after the grid, since pdngen drops every Metal5
+# strap that comes near a blockage, even one that keeps its spacing. The straps keep off the
+# reserved tracks by their placement.
+source $::env(FLOW_BUILD)/rules/rules.tcl
+
+write_db $out/$design_top.odb
+write_def $out/$design_top.def
