@@ -139,7 +139,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# What a chain reaches from a net: scan inputs, block pins or output ports, through repeaters.
+# What a chain reaches from a net: scan inputs of flops and blocks or scan outputs, through repeaters.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -149,14 +149,14 @@ proc chain_loads {net} {
     if { [dict exists $seen [$current getName]] } { continue }
     dict set seen [$current getName] 1
     foreach bterm [$current getBTerms] {
-      if { [$bterm getIoType] eq "OUTPUT" } { lappend found [list port [$bterm getName]] }
+      if { [string match scan_out* [$bterm getName]] } { lappend found [list port [$bterm getName]] }
     }
     foreach iterm [$current getITerms] {
       if { ![$iterm isInputSignal] } { continue }
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if { [$master isBlock] } {
-        lappend found [list block $inst [[$iterm getMTerm] getName]]
+        if { [string match scan_in* [[$iterm getMTerm] getName]] } { lappend found [list block $inst [[$iterm getMTerm] getName]] }
       } elseif { [[$iterm getMTerm] getName] eq "SCD" } {
         lappend found [list flop $inst]
       } elseif { [is_repeater $master] } {
