@@ -1,10 +1,13 @@
 # KIT VIEWS
+# Cell and technology views come from the installed flow's copy of the kit, which the sign-off
+# reads too; its vias and cell revision differ from the kit's own folder. The SRAMs come from the kit.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-CELL_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
