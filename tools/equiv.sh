@@ -2,7 +2,7 @@
 # Proves a netlist equal to its RTL. Exit 0 only on a proof.
 set -euo pipefail
 
-root=$(pwd)
+netlist=$(realpath "$EQUIV_NETLIST")
 folder=$(realpath -m "$EQUIV_DIR")
 rm -rf "$folder"
 mkdir -p "$folder/in"
@@ -21,7 +21,7 @@ gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${boxes[@]}" "${removed[@]}" \
 
 # CANDIDATE
 # Ports that the reference lost become plain wires of the netlist's copy.
-python3 - "$root/$EQUIV_NETLIST" "$folder/in/net.v" "$EQUIV_TOP" $EQUIV_REMOVED_PORTS <<'PY'
+python3 - "$netlist" "$folder/in/net.v" "$EQUIV_TOP" $EQUIV_REMOVED_PORTS <<'PY'
 import re, sys
 source, target, top, *ports = sys.argv[1:]
 text = open(source).read()
