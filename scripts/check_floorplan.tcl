@@ -363,6 +363,7 @@ dict for {index clock} [dict get $target chains] {
   set net [$start getNet]
   set length 0
   set clocks {}
+  set blocks {}
   set end ""
   while { $end eq "" } {
     set loads [chain_loads $net]
@@ -377,6 +378,7 @@ dict for {index clock} [dict get $target chains] {
       }
       block {
         set next [$what findITerm [string map {scan_in scan_out} $pin]]
+        lappend blocks [$what getName]
         lappend clocks [clock_root [$what findITerm smp_clk]]
         if { ![string match scan_in* $pin] || $next eq "NULL" || [$next getNet] eq "NULL" } {
           fail "chain $index enters [$what getName] at $pin and does not leave it"
@@ -402,8 +404,11 @@ dict for {index clock} [dict get $target chains] {
     }
   }
   set clocks [lsort -unique $clocks]
-  puts "chain $index: $length flops, clocks {$clocks}, ends at {$end}"
+  puts "chain $index: $length flops, through {$blocks}, clocks {$clocks}, ends at {$end}"
   if { $end ne "" && $end ne "scan_out\[$index\]" } { fail "chain $index ends at $end, not at scan_out\[$index\]" }
+  if { $level eq "dds_top" && $index < 8 && $blocks ne [list u_chan[expr { $index / 2 }]] } {
+    fail "chain $index passes {$blocks}, planned u_chan[expr { $index / 2 }]"
+  }
   if { $end ne "" && $clocks ne [list $clock] } { fail "chain $index is clocked by {$clocks}, planned $clock alone" }
 }
 set loose [expr { $flops - [dict size $chained] }]
