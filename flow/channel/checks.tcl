@@ -1,5 +1,3 @@
-# Holds the placed partition to the CI rules: every endpoint constrained, every constraint
-# matching something, legal macros and every supply pin on the grid.
 set design_top $::env(FLOW_TOP)
 set out $::env(FLOW_BUILD)/checks
 set_thread_count $::env(FLOW_THREADS)

@@ -1,4 +1,3 @@
-# Draws a placed DEF into a PNG.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) { read_lef $lef }

@@ -1,13 +1,10 @@
-# Stitches scan flops into scan_chains chains by location, chain k running from
-# scan_in[scan_first_chain + k] to scan_out[scan_first_chain + k]. Without scan_flops every flop
-# with a scan input is taken, and without scan_first_chain the chains start at 0. Flops are taken
-# in vertical strips from the east edge, up one strip and down the next, and the order is cut
-# into chains of equal length. A chain never ends on the first stage of a synchronizer, because
-# the crossing check fails on such an end.
 set block [ord::get_db_block]
 set strip [ord::microns_to_dbu 40]
 set die_right [[$block getDieArea] xMax]
 
+# DEFAULTS
+# Chain k runs from scan_in[scan_first_chain + k] to scan_out[scan_first_chain + k]. A level
+# with several clocks passes the flops of one clock in scan_flops.
 if { ![info exists scan_first_chain] } { set scan_first_chain 0 }
 if { ![info exists scan_flops] } {
   set scan_flops [lmap inst [$block getInsts] {
@@ -16,6 +13,9 @@ if { ![info exists scan_flops] } {
   }]
 }
 
+# ORDER
+# Flops are taken in vertical strips from the east edge, up one strip and down the next, and the
+# order is cut into chains of equal length.
 set keyed {}
 foreach inst $scan_flops {
   lassign [$inst getLocation] x y
@@ -38,6 +38,7 @@ proc output_net { inst } {
 for { set index 0 } { $index < $scan_chains } { incr index } {
   set flops [lrange $order [expr { $index * $length }] [expr { ($index + 1) * $length - 1 }]]
   set chain [expr { $scan_first_chain + $index }]
+  # A chain never ends on the first stage of a synchronizer, which the crossing check fails.
   while { [string match $sync_first_stage [[lindex $flops end] getName]] } {
     set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
   }

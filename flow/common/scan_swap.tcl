@@ -1,5 +1,3 @@
-# Replaces every flop by its scan twin under the same name, with the scan enable on SCE. The scan
-# data pins stay open until the chains are stitched after the first global placement.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if { $scan_enable eq "NULL" } { error "the scan_en port has no net" }
@@ -14,6 +12,8 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if { $net ne "NULL" } { lappend connections [[$iterm getMTerm] getName] $net }
   }
+  # The twin keeps the flop's name, which the equivalence check pairs by. SCD stays open until
+  # the chains are stitched.
   set name [$inst getName]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]

@@ -1,5 +1,3 @@
-# Loads the design of a stage: libraries of both corners, then the netlist or the last database,
-# the functional constraints and the wire values.
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES

@@ -1,4 +1,3 @@
-# Reads the installed kit and writes the rules of this mask set as flow commands.
 set out $::env(RULES_OUT)
 
 read_lef $::env(TECH_LEF)
