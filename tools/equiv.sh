@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Proves a netlist equal to its RTL. Exit 0 only on a proof.
 set -euo pipefail
 
 netlist=$(realpath "$EQUIV_NETLIST")
