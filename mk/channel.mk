@@ -46,10 +46,16 @@ $(foreach stage,$(CHANNEL_STAGES),$(eval channel-$(stage): $(call channel_db,$(s
 # CI
 # The flow through placement, held to the CI rules, then the placed netlist proved against the RTL.
 .PHONY: ci-channel eqcheck-channel channel-picture
+CHANNEL_MODES := func shift
 ci-channel: $(call channel_db,place)
 	rm -rf $(CHANNEL_BUILD)/checks
-	mkdir -p $(CHANNEL_BUILD)/checks
-	$(CHANNEL_ENV) $(call pnr_run,flow/channel/checks.tcl,$(CHANNEL_BUILD)/checks/checks.log) || (tail -n 30 $(CHANNEL_BUILD)/checks/checks.log; exit 1)
+	for mode in $(CHANNEL_MODES); do \
+	  mkdir -p $(CHANNEL_BUILD)/checks/$$mode; \
+	  CHECK_MODE=$$mode FLOW_TOP=$(CHANNEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_SDC=constraints/$(CHANNEL).$$mode.sdc \
+	    FLOW_THREADS=$(CHANNEL_THREADS) taskset -c $(CHANNEL_CPUS) \
+	    $(call pnr_run,flow/channel/checks.tcl,$(CHANNEL_BUILD)/checks/$$mode/checks.log) \
+	    || { tail -n 30 $(CHANNEL_BUILD)/checks/$$mode/checks.log; exit 1; }; \
+	done
 
 eqcheck-channel: $(call channel_db,place)
 	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)

@@ -1,5 +1,5 @@
 set design_top $::env(FLOW_TOP)
-set out $::env(FLOW_BUILD)/checks
+set out $::env(FLOW_BUILD)/checks/$::env(CHECK_MODE)
 set_thread_count $::env(FLOW_THREADS)
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) { read_liberty -corner slow $lib }
