@@ -65,9 +65,12 @@ $(foreach stage,$(TOP_STAGES),$(call top_db,$(stage))): $(TOP_BUILD)/%/$(TOP).od
 	  $(call pnr_run,flow/top/$*.tcl,$(TOP_BUILD)/$*/$*.log) || (tail -n 30 $(TOP_BUILD)/$*/$*.log; exit 1)
 
 # PICTURE
+# The router writes its generated vias under the rule names of the flow's platform LEF, so the
+# DEF is read back with that technology LEF.
+PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 $(TOP_BUILD)/placed.png: $(call top_db,place) flow/top/picture.tcl
 	$(top_pinned) PICTURE_DEF=$(TOP_BUILD)/place/$(TOP).def PICTURE_OUT=$@ \
-	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
+	PICTURE_LEFS='$(PLATFORM_TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
 	  $(VIEWER) flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 .PHONY: top-synth top-picture channel-views $(addprefix top-,$(TOP_STAGES))

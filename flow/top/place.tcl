@@ -1,0 +1,73 @@
+set design_top $::env(FLOW_TOP)
+set design_input $::env(FLOW_BUILD)/chains/$design_top.odb
+set out $::env(FLOW_BUILD)/place
+source flow/common/setup.tcl
+set block [ord::get_db_block]
+
+# RULES OF THE MASK SET
+# Padding and the trunk layers live in the session, so they are set again here.
+source $::env(FLOW_BUILD)/rules/rules.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.68 -skip_io
+
+# REPAIR
+# Both corners are loaded, so repair sees slew and capacitance at the slow one and delay at both.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/$design_top.odb
+write_def $out/$design_top.def
+write_verilog $out/$design_top.v
+
+# CELLS AND AREA
+# Utilization counts standard cells with their scan flops and without padding, over the rows
+# left between the macros, the partitions and their halos.
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+  incr cells
+  set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / 1e6 }]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [$box dx] * [$box dy] / 1e6 }]
+}
+set report [open $out/placed.rpt w]
+puts $report [format "cells %d" $cells]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "row_area_um2 %.0f" $row_area]
+puts $report [format "utilization_pct %.1f" [expr { 100 * $cell_area / $row_area }]]
+close $report
+
+# TIMING BY CLOCK
+proc clock_slack { clock corner } {
+  with_output_to_variable text { report_checks -path_delay max -path_group $clock -corner $corner \
+    -format end -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint }
+  set worst ""
+  set total 0.0
+  foreach line [split $text \n] {
+    if { [llength $line] != 6 || ![string is double -strict [lindex $line 4]] } { continue }
+    set slack [lindex $line 4]
+    if { $worst eq "" || $slack < $worst } { set worst $slack }
+    if { $slack < 0 } { set total [expr { $total + $slack }] }
+  }
+  return [list $worst $total]
+}
+set report [open $out/timing.rpt w]
+foreach clock { smp_clk fab_clk } {
+  lassign [clock_slack $clock slow] worst total
+  puts $report [format "%s slow wns %.3f tns %.3f" $clock $worst $total]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields { slew cap fanout } > $out/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $out/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
+report_design_area
