@@ -26,9 +26,12 @@ fix. Bench runs are selected with ``+test=NAME``.
        copies and their synchronizers. Pushes get ERROR until a handshake across
        both clocks shows both sides released. The minimum reset length (40 ns)
        covers both synchronizers.
-     - bench: each reset alone in mid-traffic with 0, 1, 255 and 256 entries, both
-       together, at the minimum length, from a random start and in each cycle of a
-       pointer transfer, and a push with ``smp_clk`` stopped
+     - bench ``fab_reset`` and ``smp_reset``: each reset alone in mid-traffic with 0,
+       1, 255 and 256 entries, at the minimum length, with transfers from the first
+       cycle after it. Bench ``reset_mix``: both resets from a random start, both
+       together with 37 entries, resets in each cycle of a pointer transfer either
+       way, pushes while ``smp_clk`` is stopped, and a fabric reset while it is
+       stopped
    * - DR-02
      - serious
      - A commit dispatched 10^8 clocks after its time looks 663,296 clocks ahead
@@ -36,8 +39,10 @@ fix. Bench runs are selected with ``+test=NAME``.
        then stalls every channel.
      - The timeline decides lateness in 48 bits and sends a late commit with the
        apply-now flag.
-     - bench: commits late by 1, 2^23 + 1 and 10^8 clocks apply at once and are
-       counted in ``LATE``\ n
+     - bench ``spacing``: commits late by 1, 12, about 1,000 and about 5,000 clocks
+       apply at once and are counted, and events 2^24 and 2^32 clocks ahead stay in
+       the ring. Lateness of 2^23 + 1 and 10^8 clocks is not simulated, since it
+       takes 8 and 100 million clocks
    * - DR-03
      - serious
      - A second shot written from time 100 after a shot that ended near 10^6 is
@@ -48,8 +53,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        every channel is idle, then for the armed sync edge, and restarts ``now``,
        ``now + LEAD`` and the local times together. A sync edge at any other time
        is ignored and counted.
-     - bench: two shots back to back with sync, a sync edge while running, and a
-       sync edge in the first cycle after ``smp_rst_n`` ends
+     - bench ``restart``: a stray sync edge while running, shots back to back with
+       and without sync while a commit still waits, and sync edges around the end of
+       a sample reset
    * - DR-04
      - serious
      - A commit for T + 4 behind eight stage words reaches the head at T + 9, fires
@@ -60,8 +66,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        channel. The specification states the minimum commit spacing. The envelope
        rate is at most half an entry per clock, and table writes drain from a
        queue beside the engine on free cycles.
-     - bench: commits at and below the minimum spacing, a full table reload while
-       an envelope plays at the highest rate, and late counts against the model
+     - bench ``spacing``: commits at and below the minimum spacing with 0, 4 and 8
+       words between them, late counts against the model. Bench ``envelope``: a full
+       table reload while an envelope plays at the highest rate
    * - DR-05
      - serious
      - With a synchronizer on HRESETn the slave leaves reset two ``fab_clk`` cycles
@@ -69,8 +76,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        lost.
      - ``fab_rst_n`` is used as the synchronously released HRESETn, without a
        synchronizer, and its recovery and removal are timed from the pin.
-     - bench: a write and a read in the first cycle after ``fab_rst_n`` ends.
-       Sign-off slack: recovery and removal of ``fab_rst_n``
+     - bench ``fab_reset``: a write and a read in the first cycle after ``fab_rst_n``
+       rises. Sign-off slack check: recovery and removal of ``fab_rst_n`` (not run
+       yet, no routed layout)
    * - DR-06
      - minor
      - Registering every partition port at the pin would put the partition reset
@@ -78,8 +86,8 @@ fix. Bench runs are selected with ``+test=NAME``.
        asynchronous reset.
      - The reset, ``scan_en``, ``test_mode`` and the scan ports are exempt from the
        pin-register rule.
-     - scan shift simulation through every chain with the resets held, and the
-       sign-off structure check of the partition netlist
+     - scan shift simulation through every chain with the resets held (not written
+       yet), and the sign-off structure check of the partition netlist
    * - DR-07
      - serious
      - The envelope reads its first two entries after the commit and needs three
@@ -88,8 +96,9 @@ fix. Bench runs are selected with ``+test=NAME``.
      - An ``ENV`` stage pre-reads the start entries into a staged set on free
        cycles, and the envelope multiply sits inside the amplitude path's own
        delay. Latency was planned at 14 at most and is 12.
-     - bench figure ``event_latency_clk`` for phase, frequency, offset, amplitude
-       and envelope commits on every channel, held to 16 by the sign-off goal
+     - bench ``workload``: figure ``event_latency_clk`` from frequency, phase,
+       coherent frequency, offset, amplitude and envelope commits on every channel,
+       which must all be equal and 12. The sign-off goal holds it to 16
    * - DR-08
      - serious
      - A coherent return to f1, staged with the earlier commit time T1 but
@@ -97,8 +106,9 @@ fix. Bench runs are selected with ``+test=NAME``.
      - A stage's time is the time of the commit that applies it. The top keeps the
        pending coherent time of every channel and tone and counts a commit whose
        time differs.
-     - bench: a coherent f1, f2, f1 round trip against the model, and a mismatched
-       stamp counted in ``TIMELINE_ERRORS``
+     - bench ``spacing``: a coherent f1, f2, f1 round trip against the model, a
+       mismatched stamp counted once and still applied, and a plain stage that
+       clears the pending time. Bench ``ahb``: the mismatch interrupt
    * - DR-09
      - serious
      - ``time_zero`` passes d registers, so the local time lags ``now`` by d after a
@@ -106,17 +116,19 @@ fix. Bench runs are selected with ``+test=NAME``.
        breaks the 16-clock limit.
      - The registered ``time_zero`` loads the local time with d (2), so that it
        equals ``now[23:0]``. Latency is measured from ``now``.
-     - bench: latency after reset and after a sync restart, which must be equal
+     - bench ``restart``: latency probes after reset, after sync restarts and after
+       a restart without sync, which must all be 12
    * - DR-10
      - serious
      - A 41 um band between RING0 and RING1 needs about 25,000 um2 of flops, 94% of
        its rows. The top's 2,000 flops leave 6.4 um2 for each other cell in a
        355 um spine.
-     - The band is at least 80 um (83.16 um) and holds only ring registers and hold
+     - The band is at least 80 um (138.97 um as placed) and holds only ring registers and hold
        buffers. The west bus stage moves east of the pair. The top's area is
        recomputed from its flop count and the spine raised to 423.36 um.
-     - first synthesis and placement of both levels with cell and flop counts, and
-       the floorplan check on the placed design in CI
+     - first placement of each level, with cell and flop counts, and the floorplan
+       check in CI (band of 138.97 um, keep-outs and utilization of the placed
+       design)
    * - DR-11
      - serious
      - Rails lie on every ninth Metal5 track, so one rail in four is on a reserved
@@ -124,8 +136,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        then belongs to one net, and the other supply is never tapped.
      - A Metal4 bar under each TopMetal1 strap ties every rail it crosses. Via4 and
        TopVia1 sit only where their Metal5 landing clears the reserved tracks.
-     - compliance report of both levels (no shape on a reserved Metal5 track), and
-       sign-off grid, ir and lvs at both levels
+     - the power stage of each flow, which stops on any supply shape on a reserved
+       track (seen to fail once), the compliance report of both levels, and sign-off
+       grid, ir and lvs at both levels (not run yet, no routed layout)
    * - DR-12
      - serious
      - With ``TONES`` chosen from synthesized counts, 16,000 synthesized cells place
@@ -133,19 +146,19 @@ fix. Bench runs are selected with ``+test=NAME``.
        about 90,000 cells against 76,000.
      - ``TONES`` is set from the placed count without fill, which makes about
        13,500 synthesized cells per partition the target.
-     - run record of the first synthesis and placement with the counts per level
-       and the ``TONES`` decision
+     - first channel placement: 14,567 synthesized and 16,340 placed cells with
+       ``TONES`` = 2, before the clock tree
    * - DR-13
      - minor
      - TM2.bR applies where either line is wider than 5 um. A 10 um strap 2 um from a
        4 um ring for 2 mm met the plan's first wording and fails DRC.
      - The rule is stated as the kit states it, for straps, rings and pins.
-     - own TopMetal2 spacing check on each GDS, seen to fail once on a bad input,
-       and sign-off drc
+     - own TopMetal2 spacing check on each GDS, seen to fail once on a bad input
+       (not written yet), and sign-off drc
    * - DR-14
      - minor
      - A 16-bit unsigned table value with its sign is 17 bits, but the amplitude
        multiplier was planned for 16.
      - The multiplier takes the 17-bit signed sine.
-     - bench: full-scale sine at full amplitude on every tone, and saturation of the
-       tone sum, against the model
+     - bench ``envelope``: full-scale sine at full amplitude on every tone, with
+       tones in phase saturating the sum, against the model

@@ -1,7 +1,7 @@
 Trestle-DDS integration notes
 =============================
 
-Trestle-DDS is delivered as one hard block, ``dds_top``, of 2080.80 by 1915.20 um,
+Trestle-DDS is delivered as one hard block, ``dds_top``, of 2100.00 by 1965.60 um,
 with its four channel partitions inside. It uses Metal1 to Metal5 for signals and
 TopMetal1 and TopMetal2 for power. Ports, registers and behaviour are specified in
 *Trestle-DDS interface*, and the floorplan and clocking in *Trestle-DDS plan*.
@@ -97,18 +97,17 @@ its east edge through two register slices on ``fab_clk``.
   show at the east edge two edges after it was taken at the west edge.
 - ``fab_rst_n`` drops the words held in the slices, so both neighbours must share
   that reset.
-- The pins sit on Metal3 in the spine, the west ones between the two west ring
-  SRAMs and the east ones below the east ring SRAM. The neighbours should abut at
-  those heights.
+- The pins sit on Metal3 in the spine, between y = 917.13 and 1048.10 um on both
+  edges, so the neighbours should meet the block at that height.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V.
 
-- The supply pins are TopMetal2 straps, 4.0 um wide, one pair every 75.6 um across
-  the whole width, and a ring of 4.0 um TopMetal1 and TopMetal2 lines in the
-  20.16 um margin.
+- Supply reaches the block on its TopMetal2 straps, 4.0 um wide, in ``VDD`` and
+  ``VSS`` pairs 20.16 um apart with a pair every 40.32 um, which run across the
+  whole width to the east and west edges. There is no ring.
 - The chip's TopMetal2 lines beside the block's keep 5 um of space wherever
   either is wider than 5 um and they run side by side for more than 50 um (the
   kit's TM2.bR).

@@ -1,13 +1,13 @@
 Trestle-DDS plan
 ================
 
-Trestle-DDS is the RF sequencing core of the ion-trap control chip, in IHP
-SG13G2. A host on the AHB-Lite fabric writes timestamped events into a 256-entry
-ring. The timeline on the 135 MHz sample clock hands each event ahead of its time
-to one of four channel partitions, and each channel applies its staged values on
-the exact cycle of a commit and sums its tones into one signed 16-bit sample per
-clock. The top also carries the neighbouring electrode-waveform block's 96-bit bus
-from the west edge to the east edge.
+Trestle-DDS is the RF sequencing core of the ion-trap control chip, in IHP SG13G2. A
+host on the AHB-Lite fabric writes timestamped events into a 256-entry ring. The
+timeline on the 135 MHz sample clock hands each event ahead of its time to one of
+four channel partitions, and each channel applies its staged values on the exact
+cycle of a commit and sums its tones into one signed 16-bit sample per clock. The
+top also carries the neighbouring electrode-waveform block's 96-bit bus from the
+west edge to the east edge.
 
 Behaviour at the ports and registers is specified in *Trestle-DDS interface*. This
 note is the rest of the specification: how the block is built, placed, clocked,
@@ -28,19 +28,19 @@ Levels
      - ``dds_top``
      - one
      - ``smp_clk``, ``fab_clk``
-     - AHB-Lite slave, event ring (three ``sram_2p_256x32``), timeline with phase
-       multiplier and dispatch, sample registers, two electrode-bus slices
+     - ``ahb_slave``, ``event_ring`` (three ``sram_2p_256x32``), ``timeline`` with
+       ``phase_mult``, ``lead_handshake``, ``snapshot_handshake``, sample registers,
+       two ``reg_slice`` stages of the electrode bus
    * - channel partition
      - ``dds_channel``
      - ``u_chan0`` to ``u_chan3``
      - ``smp_clk``
-     - update FIFO (two ``sram_2p_256x32``), update apply, ``TONES`` tones, envelope
-       engine (one ``sram_1p_256x16``), tone sum
+     - ``update_fifo`` (two ``sram_2p_256x32``), ``update_apply``, ``TONES`` x
+       ``tone``, ``envelope`` (one ``sram_1p_256x16``), ``tone_sum``
 
-The partition is hardened once and placed four times. ``TONES`` is 2 (the two
-motional sidebands) and is set from the placed cell count, as described under
-Area and utilization. ``dds_top`` instantiates the partition without a parameter
-override, so the package value is the only one.
+The partition is hardened once and placed four times. ``TONES`` is 2, the two
+motional sidebands, and ``dds_top`` instantiates the partition without a parameter
+override.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -61,7 +61,7 @@ register would put shift data on an asynchronous reset or on the shift enable.
      - in
      - 1
      - no
-     - sample clock, pin at the partition's inner corner
+     - sample clock
    * - ``rst_n``
      - in
      - 1
@@ -71,7 +71,7 @@ register would put shift data on an asynchronous reset or on the shift enable.
      - in
      - 1
      - no
-     - scan shift enable (also every clock gate's override), test mode
+     - shift enable (also every clock gate's override), test mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2
@@ -108,7 +108,9 @@ register would put shift data on an asynchronous reset or on the shift enable.
      - yes
      - commits late at the head, and commits that arrived with the apply-now flag
 
-That makes 124 partition pins, of which 116 are registered.
+That makes 124 partition pins, of which 116 are registered. On the top side the
+four ``upd_word`` ports share one 64-bit dispatch register and each channel has its
+own ``upd_valid``. ``time_zero`` is one register for all four.
 
 Pipelines
 ---------
@@ -129,37 +131,54 @@ Event path in the top
      - Registers and logic
    * - push
      - ``fab_clk``
-     - AHB data phase of the ``EVENT2`` write. Opcode, order and ring checks, ERROR
-       or push
+     - the ``EVENT2`` write takes one wait state, in which the slave checks the
+       opcode, the order rule, ``ring_open`` and ``ring_full`` and answers OKAY or
+       ERROR. An accepted event is written on the next edge
    * - store
      - ``fab_clk``
-     - the three ring SRAMs written at one address, write pointer and its Gray copy
-       advanced
+     - the three ring SRAMs are written at one address and the write pointer
+       advances. Its Gray copy follows one cycle later, so an entry is in the SRAM
+       a whole fabric cycle before the read side can see it
    * - cross
      - ``smp_clk``
-     - Gray write pointer through ``sync_2ff`` (two flops). An entry is read only
-       after its pointer has crossed, so never in the cycle it is written
+     - Gray write pointer through ``sync_2ff``
    * - read
      - ``smp_clk``
-     - read enable at the read pointer, data one clock later, registered at the
-       macro pins
-   * - multiply
+     - read issued only against a free slot of the prefetch queue. Read data is
+       taken at the macro pins on every edge
+   * - decode
      - ``smp_clk``
-     - prefetch queue in line with the phase multiplier (``f * time[31:0]`` modulo
-       2^32, three or four stages), one event per clock
+     - update word, pending coherent time per channel and tone, first multiplier
+       stage (8-bit digit products of ``f * time[31:0]``)
+   * - sum
+     - ``smp_clk``
+     - second multiplier stage (partial sums)
+   * - queue
+     - ``smp_clk``
+     - final add into a slot of the six-entry prefetch queue, ``phase[31:8]`` into
+       a coherent word
    * - match
      - ``smp_clk``
-     - head event against the registered ``now + LEAD`` and its channel's
-       ``fifo_afull``. Lateness in 48 bits, coherent pending time, restart
+     - head against the registered ``now + LEAD``, ``now + 12`` and its channel's
+       ``fifo_afull``, restart and sync
    * - dispatch
      - ``smp_clk``
-     - one registered update word per clock to one channel, and ``time_zero`` to
-       all four
+     - ``upd_valid``, ``upd_word`` and ``time_zero`` registers
 
-A word dispatched on edge D is in the channel's pin register after D + 1, written
-into the FIFO on D + 2, read on D + 3 and in the head register after D + 4. A commit
-that leaves with its time 12 cycles ahead therefore waits at least seven cycles at
-an empty channel's head, so the late threshold of 12 covers the dispatch path.
+The queue takes one event per clock, so a burst of due events leaves at one per
+clock. A restart waits at the head until all four registered ``chan_idle`` are
+high and 8 clocks have passed since the last dispatch, which covers a word in the
+dispatch register, the channel's pin register and both ``chan_idle`` registers.
+
+Dispatch to the channel head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word dispatched on edge D is in the channel's pin register after D + 1 and
+written into the FIFO on D + 2. The read is issued in the next cycle, its data is
+registered at the macro pins after D + 4 and enters the four-word prefetch buffer
+in front of the head on D + 5. A commit that leaves 12 cycles ahead of its time
+therefore waits at least six cycles at an empty channel's head, so the late
+threshold of 12 covers the dispatch path.
 
 ``fifo_afull`` travels from the channel's register through the top's pin register
 into the dispatch decision, so up to three more words can leave for a channel after
@@ -168,70 +187,84 @@ its count reaches 16 free words. The threshold leaves 13 words of margin.
 Channel
 ~~~~~~~
 
-Words leave the FIFO head in order, one per clock at most. Stage words load the
-staged registers of their tone, ``ENV_WRITE`` words enter the four-entry write
-queue beside the envelope engine, and an ``ENV`` stage waits for an empty queue and
-then pre-reads the start pair. A commit waits at the head until the 24-bit local
-time equals its time, or applies at once when it carries the apply-now flag or its
-time has passed.
+Words leave the head in order, one per clock at most. Stage words load the staged
+registers of their tone, ``ENV_WRITE`` words enter the four-entry write queue beside
+the envelope engine, and an ``ENV`` stage waits for an empty queue and then
+pre-reads the entries ``start``, ``start + 1`` and ``start + 2``. A commit waits at
+the head until the 24-bit local time equals its time, or leaves at once when it
+carries the apply-now flag or its time has passed. A commit that starts an
+envelope also waits for an empty queue and a finished pre-read.
 
-The tone pipeline then runs in fixed steps from the edge E0 at which ``now``
-becomes the commit's time T. Every value committed at T, whichever kind, enters
-the pipeline at the step that uses it, so all kinds show on the same edge.
+The commit's strobes are registered, and from there the tone pipeline runs in fixed
+steps. Edges are counted from E0, the edge at which ``now`` becomes the commit's
+time T.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Register
-     - Contents
+     - Phase and sine
+     - Amplitude and envelope
    * - E1
-     - live registers, accumulator
-     - commit applied: frequency, offset, amplitude, envelope enable and the
-       staged pair. ``acc`` holds ``acc(T)``
+     - commit strobes of ``update_apply``
+     - envelope start strobe
    * - E2
-     - phase
-     - ``p = acc[31:12] + offset``
+     - ``acc`` holds ``acc(T)``, live frequency and offset loaded
+     - live amplitude and envelope enable loaded, envelope position and pair
+       loaded from the staged set
    * - E3
-     - fold
-     - quadrant ``q``, table index ``i``, fraction ``r``
+     - ``p = acc[31:12] + offset``
+     - amplitude delayed, interpolation products
    * - E4
-     - table
-     - ``V[i]`` and ``S[i]`` from the quarter-wave tables in logic
+     - fold: quadrant, index ``i``, fraction ``r``
+     - amplitude delayed, ``env(T)``
    * - E5
-     - slope
-     - ``S[i] * r``
+     - ``V[i]``, ``S[i]`` and the sign from the quarter-wave tables in logic
+     - amplitude times envelope, two 14 x 8 products
    * - E6
-     - sine
-     - ``m`` and its sign, the 17-bit signed ``s``
+     - ``S[i] * r``
+     - scaled and plain amplitude
    * - E7
-     - amplitude, first half
-     - partial sums of ``s * a``
+     - ``s``, 17 bits signed
+     - ``a``, scaled or plain
    * - E8
-     - amplitude
-     - ``y = (s * a + 2^14) >>> 15``
+     - ``s * a`` in two halves, 17 x 8 each
+     -
    * - E9
-     - sum
-     - sum of the tones' ``y``
+     - ``y = (s * a + 2^14) >>> 15``
+     -
    * - E10
-     - saturate
-     - sum clipped to -32768 and 32767
+     - saturating sum of the tones
+     -
    * - E11
-     - ``sample`` port
-     - the channel's output register
+     - ``sample`` port register
+     -
 
-The amplitude ``a`` is the tone's own or its own times the envelope, computed
-alongside steps E2 to E6 from the envelope's staged pair, so the envelope path
-adds no step. The amplitude committed at T is carried with the sample of T down to
-E7, so a stage word that reaches the head after the commit cannot change it.
+Every staged value committed at T enters the pipeline at the step that uses it,
+so all kinds show on the same edge. The live amplitude is carried down the
+amplitude column with the sample of T, so a stage word that reaches the head after
+the commit cannot change it.
+
+Envelope engine
+~~~~~~~~~~~~~~~
+
+The engine keeps a look-ahead position three samples ahead of the live one. When
+its fraction carries it reads the entry two beyond the current one, so the next
+entry is in hand when the live position crosses into it. The rate is at most half
+an entry per clock, so at least every other cycle is free for the pre-read and
+then for queued table writes, in that order. The pre-read fills the staged set
+(``E[start]``, ``E[start + 1]`` and ``E[start + 2]``), and a start loads the live
+pair from it on the commit's edge, so the envelope reaches the amplitude column
+within its own delay. A table write to ``start + 2`` that drains after the
+pre-read also updates the staged set.
 
 Electrode bus
 ~~~~~~~~~~~~~
 
 Two ``reg_slice`` stages, each a two-entry skid buffer that registers data, valid
 and ready, carry the bus on ``fab_clk``. The west stage sits just east of the west
-ring pair, the east stage beside the third ring SRAM, so the wire between them
-gets a whole fabric period and no path runs pin to pin.
+ring pair and the east stage at the east end, so the wire between them gets a
+whole fabric period and no path runs pin to pin.
 
 Latency
 -------
@@ -243,74 +276,117 @@ between, takes the twelfth. The specification's limit is 16, and we planned at m
 14, so 4 clocks stay as margin.
 
 The figure is equal on all channels because the partition is one hardened block
-and every channel's ``sample`` path to the pins passes one register at the top.
-It is equal after reset and after a restart because the local time equals
-``now[23:0]`` whenever a commit can wait at the head. ``time_zero`` passes two
-registers (the top's output register and the channel's pin register), so the
-channel loads its local time with 2 when its registered copy is high. A restart
-waits until every channel is idle, so no commit is compared in the two cycles
-before that load.
+and each channel passes one register at the top. It is equal after reset and after
+a restart because the local time equals ``now[23:0]`` whenever a commit can wait at
+the head. ``time_zero`` passes two registers (the top's dispatch register and the
+channel's pin register), so the channel loads its local time with 2 when its
+registered copy is high. In the two cycles before that load the local time is
+stale, but a restart waits until every channel is idle, and a word dispatched on
+the restart edge reaches the head five cycles later.
 
 Floorplan
 ---------
 
 The die is near-square, with the partitions two by two about a horizontal spine
-that holds the top's logic. Data converges on the die centre: AHB comes down the
+that holds the top's logic. Data converges on the die centre. AHB comes down the
 north channel, dispatch and samples cross the short gap between the partitions'
 inner corners and the centre of the spine, and samples leave down the south
 channel.
 
 ::
 
-                  north: AHB, fab_clk, fab_rst_n at the channel mouth
-   +--------------------------------+--+--------------------------------+
-   | u_chan0 (R0)                   |  | u_chan1 (MY)                   |
-   | FIFO SRAMs NW       envelope NE|N | envelope NW       FIFO SRAMs NE|
-   |                       pins SE  |  |  pins SW                       |
-   +--------------------------------+--+--------------------------------+
-   | RING0 (R0, pins down)  |          AHB slave       | RING2 (R0,     |
-   | band: ring registers   |  west    timeline        |  pins down)    |
- W | ebus in                |  stage   multiplier  east| ring registers | E
-   | RING1 (MX, pins up)    |          dispatch   stage| ebus out       |
-   |                        |          sample registers|                |
-   +--------------------------------+--+--------------------------------+
-   | u_chan2 (MX)                   |  | u_chan3 (R180)                 |
-   |                       pins NE  |S |  pins NW                       |
-   | FIFO SRAMs SW       envelope SE|  | envelope SW       FIFO SRAMs SE|
-   +--------------------------------+--+--------------------------------+
+                   north: AHB, fab_clk, fab_rst_n at the channel mouth
+   +---------------------------------+--+---------------------------------+
+   | u_chan0 (R0)                    |  | u_chan1 (MY)                    |
+   | FIFO SRAMs NW        envelope NE|N | envelope NW        FIFO SRAMs NE|
+   |                        pins SE  |  |  pins SW                        |
+   +---------------------------------+--+---------------------------------+
+   | RING0 (R0, pins down)  |                          | RING2 (R0,       |
+ W | band: ring registers,  |  west  AHB slave         |  pins down)      | E
+   | ebus in         RING1  |  stage timeline, queue   | east stage,      |
+   | (MX, pins up)          |        dispatch, samples | ebus out         |
+   +---------------------------------+--+---------------------------------+
+   | u_chan2 (MX)                    |  | u_chan3 (R180)                  |
+   |                        pins NE  |S |  pins NW                        |
+   | FIFO SRAMs SW        envelope SE|  | envelope SW        FIFO SRAMs SE|
+   +---------------------------------+--+---------------------------------+
         south: smp_data, smp_sync, smp_clk, smp_rst_n, test at the mouth
 
-Sizes
-~~~~~
-
-Every vertical size is a multiple of 15.12 um, which is four rows of 3.78 um and
-36 Metal5 tracks of 0.42 um, so that rows and the reserved Metal5 tracks (every
+Vertical sizes are multiples of 15.12 um, which is four rows of 3.78 um and 36
+Metal5 tracks of 0.42 um, so that rows and the reserved Metal5 tracks (every
 fourth, 1.68 um apart) line up in every partition orientation. Horizontal sizes
 are multiples of the 0.48 um site.
+
+Partition
+~~~~~~~~~
+
+In R0 the two FIFO SRAMs stack at the north-west corner. The upper one is R0 with
+its pins down and the lower one MX with its pins up, and the 90 um band between
+their pin edges holds the FIFO's write, read and prefetch registers and the hold
+buffers of the macro inputs. The envelope SRAM sits at the north-east corner with
+its pins down. The tones fill the south and east, next to the partition pins at
+the south-east corner. Every SRAM corner is on a multiple of 1.68 um in y, so the
+SRAMs' own Metal5 straps stay between reserved tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size (um)
-     - Derivation
-   * - partition outline
-     - 1000.32 x 725.76
-     - width from the FIFO SRAM (702.83) beside the envelope SRAM (236.80) with a
-       60 um gap for routing and taps. Height from 52% utilization (below)
-   * - channels between partitions
-     - 39.84
-     - at most 40 um, in whole sites
-   * - die margin
-     - 20.16
-     - room for the supply ring and for pin wires that run to a channel mouth
-   * - spine
-     - 423.36
-     - the west ring stack (two SRAMs of 136.97, an 83.16 band, halos) with rows
-       below it, and the spine area kept from the review of the first floorplan
+     - Rule
+     - Value
+   * - core width
+     - the FIFO SRAM (702.83 um) and the envelope SRAM (236.80 um) side by side with
+       their 10 um halos and a column of logic between
+     - 1000.32 um
+   * - core inset
+     - 10 sites in x, 2 rows in y
+     - 4.80 and 7.56 um
+   * - macro halo
+     - on every side
+     - 10 um
+   * - core height
+     - cell area with scan flops at 52%, plus the macros with their halos, over the
+       core width. At least the FIFO stack (two SRAMs, the band, a halo and 10 rows,
+       411.74 um). The die height is then rounded up to 15.12 um
+     - 740.88 um
    * - die
-     - 2080.80 x 1915.20
-     - aspect 1.09
+     -
+     - 1009.92 x 756.00 um
+   * - pins
+     - all 124 within 145 um of the south-east corner, on Metal4 along the south edge
+       and Metal3 along the east edge
+     -
+
+The values are those of the first channel placement (flow at commit c57365e),
+whose synthesis gave 249,583 um2 of cells with scan flops. The macros and their
+halos block 248,440 um2, so the core height comes to 728.17 um before rounding.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value
+   * - die margin
+     - room for pin wires and the supply straps' ends, in whole sites and rows
+     - 20.16 um in x, 15.12 um in y
+   * - channel between partitions
+     - at most 40 um, in whole sites
+     - 39.84 um
+   * - spine
+     - the west ring pair (two SRAMs of 136.97 um, each 5.04 um from a partition)
+       with a band of at least 80 um, raised to about 420 um for the top's area
+       (DR-10)
+     - 423.36 um, band 138.97 um
+   * - top halo
+     - around partitions and ring SRAMs
+     - 4 um
+   * - die
+     - 2 x margin + 2 x partition + channel, and 2 x margin + 2 x partition + spine
+     - 2100.00 x 1965.60 um, aspect 1.07
 
 .. list-table::
    :header-rows: 1
@@ -321,49 +397,27 @@ are multiples of the 0.48 um site.
      - Pin corner
    * - ``u_chan2``
      - MX
-     - 20.16, 20.16
+     - 20.16, 15.12
      - NE
    * - ``u_chan3``
      - R180
-     - 1060.32, 20.16
+     - 1069.92, 15.12
      - NW
    * - ``u_chan0``
      - R0
-     - 20.16, 1169.28
+     - 20.16, 1194.48
      - SE
    * - ``u_chan1``
      - MY
-     - 1060.32, 1169.28
+     - 1069.92, 1194.48
      - SW
 
-Partition
-~~~~~~~~~
-
-In R0 the two FIFO SRAMs stack at the north-west corner. The upper one is R0 with
-its pins down and its top edge on the outline, the lower one MX with its pins up,
-and the 83.16 um band between their pin edges holds the FIFO's write, read and
-pointer registers and the hold buffers of the macro inputs. The envelope SRAM sits
-at the north-east corner with its pins down, 60.69 um east of the FIFO stack. The
-tones fill the south and east, next to the partition pins at the south-east
-corner. The 124 pins sit within 150 um of that corner, on Metal2 and Metal4 along
-the south edge and on Metal3 along the east edge.
-
-Macros keep a 5 um halo on every side that faces rows and sit flush with the
-outline elsewhere, because rows narrower than 14 um beside a macro get no taps.
-SRAMs never face each other back to pins.
-
-Spine
-~~~~~
-
-The west ring pair mirrors the partition's FIFO stack. RING0 (R0, pins down) sits
-5 um below the spine's top edge, RING1 (MX, pins up) 83.16 um below it, and 61.26
-um of rows remain under RING1. The band between them holds only the ring's read
-and write registers and their hold buffers. The electrode bus enters the west
-edge in that band on Metal3, 98 pins at 0.84 um, which is 82.3 um. RING2 sits at
-the east end with its pins down, and the east stage and the ``ebus_out`` pins lie
-below it. The timeline, phase multiplier, dispatch and sample registers sit at
-the centre, between the four partition pin corners, and the AHB slave above them
-at the mouth of the north channel.
+RING0 (R0, pins down) and RING1 (MX, pins up) stand at the west end of the spine
+and face each other across the band, which holds only their read and write
+registers and hold buffers. RING2 stands at the east end with its pins down. The
+timeline, prefetch queue, dispatch and sample registers sit at the centre of the
+spine, between the four partition pin corners, and the AHB slave above them at the
+mouth of the north channel.
 
 Pins
 ~~~~
@@ -378,35 +432,34 @@ Pins
    * - north
      - AHB-Lite, ``fab_clk``, ``fab_rst_n``
      - 93
-     - centred on the north channel, Metal2 and Metal4
+     - in the 39.84 um mouth of the north channel, Metal2 and Metal4
    * - south
      - ``smp_data``, ``smp_sync``, ``smp_clk``, ``smp_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 93
-     - centred on the south channel, Metal2 and Metal4
+     - in the mouth of the south channel, Metal2 and Metal4
    * - west
      - ``ebus_in_data``, ``ebus_in_valid``, ``ebus_in_ready``
      - 98
-     - in the west band, Metal3
+     - in the ring band, Metal3
    * - east
      - ``ebus_out_data``, ``ebus_out_valid``, ``ebus_out_ready``
      - 98
-     - under RING2, Metal3
+     - at the same height, below RING2, Metal3
 
-93 pins at 0.96 um on two layers need 45 um, a little more than the 39.84 um
-mouth, so the outer pins sit over the die margin and turn into the channel on
-Metal3. Each channel then carries its 93 wires on 166 vertical Metal2 and Metal4
-tracks.
+Each mouth has 83 tracks on each of Metal2 and Metal4, 166 in all, for its 93
+pins. The band is 130.97 um wide inside its halos, and 98 pins at 0.84 um need
+82.3 um.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
 
 Every fourth Metal5 track over the whole die is reserved for chip-level nets.
-Metal5 runs horizontally at a 0.42 um pitch from the die origin, so the reserved
-tracks lie 1.68 um apart in die coordinates. Each partition's origin and height
-are multiples of 1.68 um (20.16 um and 725.76 um), so its own reserved tracks,
-counted from its origin, land on the die's in R0, MX, MY and R180 alike. No signal
-or power shape of either level, fill included, may sit on a reserved track.
+Metal5 runs horizontally at 0.42 um from the die origin, so the reserved tracks lie
+at y = 1.68 m um in die coordinates. Each partition's corners and height are
+multiples of 1.68 um, so its own reserved tracks, counted from its origin, land on
+the die's in R0, MX, MY and R180 alike. The rules script turns them into Metal5
+blockages at each level, and no signal or power shape may sit on one.
 
 Area and utilization
 --------------------
@@ -417,48 +470,52 @@ core area outside macros and their halos.
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Partition
-     - Top
-   * - cells (estimate)
-     - 16,000
+   * - Figure
+     - Partition, estimate
+     - Partition, measured
+     - Top, estimate
+     - Top, measured
+   * - cells
+     - 16,000 placed
+     - 14,567 synthesized, 16,340 placed
      - 12,000
-   * - flops (estimate)
+     - 18,534 placed
+   * - flops
      - 1,600
+     - 2,124
      - 2,000
-   * - cell area (estimate)
+     - 3,247
+   * - cell area
      - 256,000 um2
+     - 249,583 um2 synthesized, 264,325 um2 placed
      - 230,000 um2
+     - 341,180 um2 placed
    * - SRAM area
-     - 28,127 + 2 x 96,267 um2
-     - 3 x 96,267 um2
-   * - core area outside macros and halos
-     - 491,467 um2
-     - 562,386 um2 (spine)
-   * - starting utilization
-     - 52.1%
-     - 40.9%
+     - 220,661 um2
+     - same
+     - 288,801 um2
+     - same
+   * - utilization
+     - 52%
+     - 50.7% at the floorplan, 54.2% over the rows placed
+     - 54%
+     - 57.7% over the rows placed
 
-In the partition the outline height comes from the 52% target. The outline is
-726,000 um2, the macros take 220,660 um2 and their halos 13,865 um2, which leaves
-491,467 um2 for 256,000 um2 of cells. Padding on every cell with five or more
-signal pins adds about 2,500 cells of 3.63 um2 each, so the placement density is
-about 54%.
+The measured partition figures are from the first channel placement named above,
+and the top's from the first top placement on the same RTL. Both are before the
+clock tree and without hold repair.
 
-At the top the spine's height is held by the west ring stack and not by area. The
-two ring SRAMs, the band and the halos need 373.94 um at the least, which rounds
-up to 378.00 um on the 15.12 um grid, and the review raised the spine to about
-420 um (DR-10), so it is 423.36 um. The top cannot reach 54% with either height,
-because the die's width is set by the partitions and the three ring SRAMs take
-over a third of the spine. Even at 378.00 um it would start at 49%. We keep
-423.36 um, since the spine also carries the 96-bit bus, dispatch to four
-partitions, the clock trunks and the Metal5 reservation.
+The partition's height follows its measured area, so it starts near 52% by
+construction. Padding adds two sites to each of 4,441 placed cells (the 2,124 scan
+flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings the
+placement density over the rows to 57.5%.
 
-``TONES`` is set after the first synthesis and placement so that the placed
-partition, counted without fill, comes nearest 16,000 cells. The tree and
-repairs add 15 to 20% on this kit, so the synthesized target is about 13,500
-cells. These estimates are replaced by measured figures, naming their run, and
-the outline joins the limits at RTL freeze.
+``TONES`` is set from the placed partition, counted without fill, against 16,000
+cells. With ``TONES`` = 2 the first placement has 16,340, and the tree and hold
+repair will add more. The top came out 50% above its estimate, mainly in flops
+(the six-entry prefetch queue, the pending coherent table, the snapshot and its
+mirrors and both bus stages), so the block is near 84,000 cells against the
+76,000 of the requirements.
 
 Clocks
 ------
@@ -486,9 +543,9 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
 0.3 ns) and hold uncertainty 50 ps.
 
 - ``smp_clk`` enters at the south channel mouth and climbs the channel on Metal4
-  to the centre of the spine, about 960 um. There an H on Metal4 and Metal5, with
-  a 40 um bar and four 212 um legs, reaches the four partition clock pins at the
-  inner corners. The legs are equal by symmetry.
+  to the centre of the spine, about 980 um. There an H on Metal4 and Metal5, with
+  a 40 um bar and four legs of about 212 um, reaches the four partition clock pins
+  at the inner corners. The legs are equal by symmetry.
 - The top's own sample-domain registers hang from the centre of the H on a tree of
   their own, balanced to the partitions' insertion delay as their timing views
   give it.
@@ -503,34 +560,36 @@ The skew limit across the partitions is 0.7 ns. We split it as 0.30 ns inside a
 partition, 0.25 ns between the partitions' insertion delay and the top's balanced
 tree, and 0.05 ns between the legs of the H, which leaves 0.10 ns.
 
-The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies
-that clock beside the data. An output leaves the top's ``smp_data`` register after
-the insertion delay, the register's clock-to-output (about 0.45 ns) and about
-1.0 ns of buffered wire down the south channel, and must reach the pin by
-7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below
-about 3.1 ns at the slow corner. We plan about 1.9 ns: 0.6 ns for the climb,
-0.2 ns for the H and 1.1 ns inside the partition. ``smp_sync`` arrives 3.0 ns after
-the pin's edge and has more than 4 ns of setup slack. Its hold at the fast corner
-needs delay cells worth about the insertion delay, since the budget's minimum is
-zero.
+The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies that
+clock beside the data. An output leaves the top's ``smp_data`` register after the
+insertion delay, the register's clock-to-output (about 0.45 ns) and about 1.0 ns
+of buffered wire down the south channel, and must reach the pin by
+7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below about
+3.1 ns at the slow corner. We plan about 1.9 ns: 0.6 ns for the climb, 0.2 ns for
+the H and 1.1 ns inside the partition. ``smp_sync`` arrives 3.0 ns after the pin's
+edge and has more than 4 ns of setup slack. Its hold at the fast corner needs
+delay cells worth about the insertion delay, since the budget's minimum is zero.
 
 Boundary budgets
 ----------------
 
 - Partition ports are flop to flop through the top. Each side gets 40% of the
   period (2.963 ns) and 20% (1.481 ns) stays as margin. The partition is
-  constrained with 4.444 ns of external delay on every registered port, and the
-  top is timed with the partition's own timing views at each corner.
+  constrained with 4.444 ns of external delay on every registered port, counted
+  from the mean clock arrival at its registers, and the top is timed with the
+  partition's own timing views at each corner. The setup uncertainty and the
+  derates come out of each side's 40%.
+- The partition's ``rst_n`` comes from the last flop of the top's synchronizer and
+  gets the same 4.444 ns, so the partition's reset tree has the remaining 2.963 ns
+  less its recovery time.
 - SRAM read data goes into a flop next to the macro pins. The 2P macro gives data
   5.25 to 5.39 ns after its clock at the slow corner, which leaves about 1.4 ns for
   wire, setup, uncertainty and derate.
-- SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with
-  a slow clock edge. The flow plans hold margin for every macro input, and the
-  area estimate allows two delay cells per input.
+- SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with a
+  slow clock edge. Hold is repaired after the clock tree with 0.1 ns of margin at
+  every macro input.
 - AHB-Lite ports have 5.0 ns in and out, and electrode-bus ports 4.5 ns in and
-  4.0 ns out, both counted from the mean register arrival of ``fab_clk``. The west
-  stage is about 720 um from the west pins, which leaves about 5 ns of the 10 ns
-  period for that wire.
+  4.0 ns out, both counted from the mean register arrival of ``fab_clk``.
 - ``fab_rst_n`` has the AHB inputs' 5.0 ns, so its recovery and removal are timed
   from the pin. Its path into the sample domain's reset synchronizer is bounded to
   one fabric period (10 ns). ``smp_rst_n`` is asynchronous, and every path from its
@@ -547,30 +606,45 @@ top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' array
+supply joins ``VDD``.
 
-- In the partition: Metal1 rails, Metal4 bars, Metal5 straps over the SRAMs'
-  Metal4 supply pins, and TopMetal1 straps 2.2 um wide with one pair every
-  75.6 um. The partition's supply pins are its TopMetal1 straps.
-- At the top: TopMetal1 in the spine, the channels and the margin, and TopMetal2
-  straps 4.0 um wide across the whole die, one pair every 75.6 um, down to the
-  partitions' TopMetal1 pins. Stacked vias reach the top's rails and its SRAMs'
-  Metal4 pins. A ring of 4.0 um TopMetal1 and TopMetal2 lines in the die margin
-  ends every strap.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - Metal1
+     - rails, 0.44 um, every row
+     - rails, 0.44 um, every row
+   * - Metal4
+     - bars 2.2 um wide under each TopMetal1 strap, 50.4 um pitch
+     - bars 1.2 um wide under each TopMetal1 strap
+   * - Metal5
+     - straps 0.84 um wide, 30.24 um pitch, and over the SRAMs every 6.72 um
+     - straps 0.96 um wide in pairs 15.12 um apart, 30.24 um pitch
+   * - TopMetal1
+     - straps 2.2 um wide, 50.4 um pitch, which are the partition's supply pins
+     - pairs 2.2 um wide and 10.08 um apart, 80.64 um pitch, one pair in the
+       middle of each channel, kept off the partitions
+   * - TopMetal2
+     -
+     - straps 4.0 um wide in pairs 20.16 um apart, 40.32 um pitch, across the
+       whole die and down onto the partitions' TopMetal1
 
 Rails sit every 3.78 um, which is every ninth Metal5 track, so one rail in four
-lies on a reserved track and two more lie close enough that a TopVia1 landing
-would touch one. The rails left over would all belong to one net. Each TopMetal1
-strap therefore has a Metal4 bar under it, tied to every rail that it crosses.
-Via4 and TopVia1 sit only where their Metal5 landing (0.62 um for TopVia1) is
-centred between two reserved tracks, 0.84 um from each, which leaves 0.43 um of
-space. A Metal5 strap over an SRAM is at most 0.99 um wide and centred the same
-way.
+lies on a reserved track and two more lie close enough that a TopVia1 landing would
+touch one. The rails left over would all belong to one net (DR-11). The rails
+therefore reach TopMetal1 through the Metal4 bars, which are tied to every rail
+they cross, and the bars meet TopMetal1 only through Metal5 straps centred halfway
+between two reserved tracks. A 0.84 um strap there keeps 0.32 um from the reserved
+wires, and a 0.96 um strap 0.26 um, both above the 0.24 um that the kit asks
+beside a wide line. Via4 and TopVia1 land only on these straps.
 
 TopMetal2 lines keep 5 um apart wherever either is wider than 5 um and they run
 side by side for over 50 um (the kit's TM2.bR), in straps, rings and pins alike.
-Our lines are 4.0 um wide and every gap is at least 5 um, so the rule holds even
-where the chip's own lines join them.
+Our lines are 4.0 um wide and at least 16.16 um apart, and there is no ring.
 
 The static drop budget of 3% is shared as 1.5% (18 mV) in the partition and 1.5%
 at the top. The figures below are estimates from the flops' clock energy and the
@@ -588,12 +662,12 @@ expected activity, and are replaced by the sign-off power and drop of each run.
      - under 1 mV on the rails between bars, a few mV at a hot spot
      - 18 mV
    * - top
-     - 100 mW for the block
-     - about 3 mV along a TopMetal2 strap fed from both ends
+     - 105 mW for the block
+     - about 2 mV along a TopMetal2 strap fed from both ends
      - 18 mV
 
-The grid's pitch is therefore set by the current density limits and by routing
-room rather than by drop. The layers' minimum densities (Metal5 35%, TopMetal1
+The grid's pitch is therefore set by routing room and by the current density
+limits rather than by drop. The layers' minimum densities (Metal5 35%, TopMetal1
 and TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
@@ -602,11 +676,14 @@ Rules of the mask set
 A script at each level reads the installed kit and writes the rules that the flow
 applies and that the compliance report checks. They only tighten the kit.
 
-- Clock trunks have Metal4 as their lowest routing layer.
-- Every cell master with five or more signal pins gets one site of padding on each
-  side. In this kit that is 19 masters, among them every scan flop, ``mux4``,
-  ``a221oi``, ``a22oi`` and the four-input gates.
-- Every fourth Metal5 track over the whole outline is reserved for chip-level nets.
+- Clock trunks have Metal4 as their lowest routing layer (``set_routing_layers
+  -clock Metal4-Metal5``).
+- Every cell master with five or more signal pins, counted in the cell LEF and
+  checked against Liberty, gets one site of padding on each side. In this kit that
+  is 19 masters: every scan flop, ``mux4``, ``a221oi``, ``a22oi``, the four-input
+  gates, ``dfrbp`` and the two latches.
+- Every fourth Metal5 track over the whole outline is reserved for chip-level nets,
+  and becomes a blockage of the track's minimum width.
 
 Resets
 ------
@@ -614,41 +691,47 @@ Resets
 Both resets are active low and assert asynchronously. The minimum length of each
 is the specification's 40 ns, four cycles of the slower mission clock. Every flop
 asserts its reset without a clock, so that length clears every pipeline, both
-synchronizers and the handshake.
+synchronizers and the handshakes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
+   * - Reset net
+     - Made from
      - Reaches
-     - Release
    * - ``fab_rst_n``
-     - the fabric domain directly, and the sample domain's ring read side through
-       a ``reset_sync``
-     - with the pin, since the fabric releases HRESETn on ``fab_clk``. Recovery and
-       removal are timed from the pin
-   * - ``smp_rst_n``
-     - the top's sample domain and all four partitions through one ``reset_sync``,
-       and the fabric domain's ring write side through another
-     - on the second ``smp_clk`` edge after the rise, on the same edge in every
-       partition and for ``now``
+     - the pin, used directly
+     - AHB response, event words, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``PUSH_ERRORS``,
+       both electrode-bus stages
+   * - ``smp_rst_sync_n``
+     - ``smp_rst_n`` through ``reset_sync`` on ``smp_clk``
+     - ``now``, dispatch registers, sync flop, the top's channel pin registers,
+       ``smp_data``, all four partitions
+   * - ``fab_flush_n``
+     - ``fab_rst_n`` and ``smp_rst_n`` synchronized on ``fab_clk``
+     - ring write side, ``LEAD``, order reference, ``STATUS``, ``NOW_HI``, the fabric
+       halves of both handshakes and the mirrors
+   * - ``smp_flush_n``
+     - ``smp_rst_sync_n`` and ``fab_rst_n`` synchronized on ``smp_clk``
+     - ring read side, prefetch queue and multiplier, pending coherent times, sync
+       arming, timeline counters, the sample halves of both handshakes
 
-- ``fab_rst_n`` alone resets the AHB slave, the event words, ``IRQ_STATUS``,
-  ``IRQ_ENABLE``, ``PUSH_ERRORS`` and both electrode-bus stages, whose words are
-  dropped. It empties the ring on both sides and clears the order reference,
-  ``LEAD`` and the sample-domain mirrors. ``now`` and the channels keep running,
-  and the words already in a channel's FIFO still apply.
-- ``smp_rst_n`` alone resets ``now``, the timeline, dispatch and every channel,
-  empties the ring on both sides and clears the order reference, ``LEAD``,
-  ``STATUS`` and the mirrors. The AHB slave keeps answering, and the fabric-only
-  registers keep their values.
-- Together they reset everything. The order of the two releases does not matter.
+- ``fab_rst_n`` alone resets the fabric domain and empties the ring and everything
+  fetched from it on both sides. ``now`` and the channels keep running, and words
+  already dispatched still apply. The channels' late counters keep counting, so
+  ``LATE``\ n shows them again at the first snapshot after the reset.
+- ``smp_rst_n`` alone resets the time base, dispatch and every channel, empties the
+  ring on both sides and clears ``LEAD``, ``STATUS`` and the mirrors. The AHB slave
+  keeps answering, and the fabric-only registers keep their values.
+- Together they reset everything, in either order of release.
 
 After both domains are released the sample side raises a flag that crosses to the
-fabric side through two flops, and only then does ``ring_open`` rise, at most 4
-``smp_clk`` plus 4 ``fab_clk`` cycles after the later release. Until then every push
-and ``LEAD`` write gets an ERROR response, so no port takes a transfer while the
-logic behind it is in reset. A stopped ``smp_clk`` keeps the ring closed.
+fabric side through two flops, and only then does ``ring_open`` rise. The later
+release reaches both flush nets within two edges of each clock, and the flag takes
+one ``smp_clk`` edge and two ``fab_clk`` edges more, which is inside the
+specification's 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. Until then every push and
+``LEAD`` write gets an ERROR response, so no port takes a transfer while the logic
+behind it is in reset. A stopped ``smp_clk`` keeps the ring closed.
 
 Clock gating
 ------------
@@ -660,35 +743,40 @@ Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, who
    :header-rows: 1
 
    * - Gate
-     - Level
      - Count
+     - Gated registers
      - Enable
    * - tone
-     - partition
-     - one per tone
-     - the tone's pipeline runs
+     - one per tone, 2 per partition
+     - fold to amplitude multiply, with the amplitude column
+     - live amplitude not zero, or within 12 clocks of a commit so that a zero
+       amplitude flushes to the sample
    * - envelope engine
-     - partition
-     - one
-     - an envelope plays, a pre-read is pending or the write queue holds a word
+     - 1 per partition
+     - look-ahead and live position, pair, interpolation
+     - a start, a moving look-ahead position, or within 8 clocks of its stop
    * - electrode-bus stage
-     - top
-     - one per stage
-     - the stage loads a word
+     - 1 per stage, 2 at the top
+     - data of the main and skid registers
+     - either register loads
 
-Synthesis infers more gates on register banks with a load enable, such as the
-staged registers, the event words and the snapshot mirrors. Every gate sits in
-the trunk, so its clock input and output count as trunk nets.
+The accumulator, the phase register and the head run on the free clock. Gates on
+the banks with a load enable (staged registers, event words, mirrors) are planned
+for synthesis to infer and are not yet switched on, so the three gates of the
+partition and the two of the top are all there are today. Every gate sits in the
+trunk, so its input and output count as trunk nets.
 
 Scan
 ----
 
-Every flop is scan-replaced and the chains are stitched by location after the
-first global placement. Each chain holds flops of one clock only, so no lockup
-latch is needed. In ``shift`` the tester drives both clock ports at 25 MHz with
-``scan_en`` and ``test_mode`` high, and ``test_mode`` bypasses both reset
-synchronizers so that the tester holds the resets. SRAM BIST inputs are tied off,
-and ``A_DLY`` and ``B_DLY`` are tied high.
+Every flop is scan-replaced after the floorplan, and the chains are stitched by
+location after the first global placement, in 40 um strips from the east edge, up
+one strip and down the next. Each chain holds flops of one clock only, so no
+lockup latch is needed, and no chain ends on the first stage of a synchronizer. In
+``shift`` the tester drives both clock ports at 25 MHz with ``scan_en`` and
+``test_mode`` high, and ``test_mode`` bypasses the reset synchronizers so that the
+tester holds the resets. SRAM BIST inputs are tied off, and ``A_DLY`` and ``B_DLY``
+are tied high. ``scan_en`` gets a buffer tree of its own at each level.
 
 .. list-table::
    :header-rows: 1
@@ -696,20 +784,19 @@ and ``A_DLY`` and ``B_DLY`` are tied high.
    * - Chains
      - Level
      - Clock
-     - Flops per chain (estimate)
+     - Flops per chain
    * - 0 to 7 (chain ``2n+k`` is chain k of ``u_chan``\ n)
      - partition
      - ``smp_clk``
-     - 800
+     - 1,062
    * - 8, 9
      - top
      - ``smp_clk``
-     - 575
+     - 1,133 and 1,132
    * - 10, 11
      - top
      - ``fab_clk``
-     - 425
+     - 491
 
-The longest chain sets the load time, about 800 cycles or 32 us at 25 MHz.
-``scan_en`` gets a buffer tree of its own in each level, because it reaches every
-flop and every clock gate.
+The counts are from the first placement of each level. The longest chain sets the
+load time, 1,133 cycles or 45 us at 25 MHz.
