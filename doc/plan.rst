@@ -281,8 +281,8 @@ a restart because the local time equals ``now[23:0]`` whenever a commit can wait
 the head. ``time_zero`` passes two registers (the top's dispatch register and the
 channel's pin register), so the channel loads its local time with 2 when its
 registered copy is high. In the two cycles before that load the local time is
-stale, but a restart waits until every channel is idle, and a word dispatched on
-the restart edge reaches the head five cycles later.
+stale, but a restart waits until every channel is idle, and the first word
+dispatched after it reaches a head six cycles after ``now`` restarts.
 
 Floorplan
 ---------
@@ -295,22 +295,22 @@ channel.
 
 ::
 
-                   north: AHB, fab_clk, fab_rst_n at the channel mouth
+                  north: AHB, fab_clk, fab_rst_n at the channel mouth
    +---------------------------------+--+---------------------------------+
    | u_chan0 (R0)                    |  | u_chan1 (MY)                    |
-   | FIFO SRAMs NW        envelope NE|N | envelope NW        FIFO SRAMs NE|
-   |                        pins SE  |  |  pins SW                        |
+   | FIFO SRAMs NW       envelope NE |N | envelope NW       FIFO SRAMs NE |
+   |                         pins SE |  | pins SW                         |
    +---------------------------------+--+---------------------------------+
-   | RING0 (R0, pins down)  |                          | RING2 (R0,       |
- W | band: ring registers,  |  west  AHB slave         |  pins down)      | E
-   | ebus in         RING1  |  stage timeline, queue   | east stage,      |
-   | (MX, pins up)          |        dispatch, samples | ebus out         |
+   | RING0 (R0, pins down) |                           | RING2 (R0, pins  |
+ W | band: ring registers, | west   AHB slave          | down)            | E
+   | ebus in               | stage  timeline, queue,   | east stage,      |
+   | RING1 (MX, pins up)   |        dispatch, samples  | ebus out         |
    +---------------------------------+--+---------------------------------+
    | u_chan2 (MX)                    |  | u_chan3 (R180)                  |
-   |                        pins NE  |S |  pins NW                        |
-   | FIFO SRAMs SW        envelope SE|  | envelope SW        FIFO SRAMs SE|
+   |                         pins NE |S | pins NW                         |
+   | FIFO SRAMs SW       envelope SE |  | envelope SW       FIFO SRAMs SE |
    +---------------------------------+--+---------------------------------+
-        south: smp_data, smp_sync, smp_clk, smp_rst_n, test at the mouth
+         south: smp_data, smp_sync, smp_clk, smp_rst_n, test at the mouth
 
 Vertical sizes are multiples of 15.12 um, which is four rows of 3.78 um and 36
 Metal5 tracks of 0.42 um, so that rows and the reserved Metal5 tracks (every
