@@ -51,7 +51,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spacing",
+      "+test=envelope",
+      "+test=restart",
+      "+test=fab_reset",
+      "+test=smp_reset",
+      "+test=reset_mix",
+      "+test=ahb"
     ],
     "instance": "dut.u_chan0"
   },
