@@ -14,7 +14,7 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
 source [file join [file dirname [info script]] dds_channel.common.sdc]
 
 # SCAN PORTS
-# No tester reads the chains in mission use; they keep the shift mode's share, half the period.
+# No tester reads the chains in mission use, but they keep the shift mode's share of half the period.
 set_input_delay {*}$sample -max 3.704 [get_ports {scan_in[*]}]
 set_input_delay {*}$sample -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$sample -max 3.704 [get_ports {scan_out[*]}]

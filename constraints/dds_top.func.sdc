@@ -23,7 +23,7 @@ set_input_delay -clock smp_clk -max 3.0 [get_ports smp_sync]
 set_input_delay -clock smp_clk -min 0.0 [get_ports smp_sync]
 
 # SCAN PORTS
-# No tester reads the chains in mission use; they keep the shift mode's share, a quarter of the period.
+# No tester reads the chains in mission use, but they keep the shift mode's share of a quarter period.
 set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_input_delay {*}$sample -max 1.852 $smp_scan_in
 set_input_delay {*}$sample -min 0.0 $smp_scan_in

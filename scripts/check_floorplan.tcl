@@ -217,7 +217,7 @@ if { abs($utilization - $planned) > $utilization_tolerance } {
 }
 
 # MACRO KEEP-OUTS
-# A macro side that faces rows keeps a halo free of rows and cells; a side on the outline needs none.
+# A macro side that faces rows keeps a halo free of rows and cells. A side on the outline needs none.
 set rows {}
 foreach row [$block getRows] { lappend rows [box_of [$row getBBox]] }
 set blockages {}

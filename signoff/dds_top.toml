@@ -85,7 +85,7 @@ lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the top's four chains are stitched after global placement; the partitions bring their own"
+reason = "flops are swapped for scan flops after the floorplan and the top's four chains are stitched after global placement, while the partitions bring their own"
 
 # CROSSINGS
 [[crossing]]
@@ -121,7 +121,7 @@ reason = "the fabric reset empties the ring's sample side through a reset synchr
 scheme = "other"
 from = ["fab_rst_n"]
 modes = ["func"]
-reason = "HRESETn, which the fabric releases synchronously to fab_clk; the fabric domain uses it directly, with recovery and removal timed from the pin"
+reason = "HRESETn, which the fabric releases synchronously to fab_clk, so the fabric domain uses it directly with recovery and removal timed from the pin"
 
 [[crossing]]
 scheme = "other"
