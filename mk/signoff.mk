@@ -23,6 +23,10 @@ signoff-function-%:
 EARLY_INPUT_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
 EARLY_INPUT_dds_top ?= $(BUILD)/dds_top/synth/dds_top.v
 
+# The flow writes each stage's DEF beside its database.
+$(BUILD)/dds_channel/place/dds_channel.def: $(BUILD)/dds_channel/place/dds_channel.odb
+$(BUILD)/dds_top/place/dds_top.def: $(BUILD)/dds_top/place/dds_top.odb
+
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 signoff-early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
