@@ -101,6 +101,16 @@ foreach inst [concat [dict values $partitions] $rings] { $inst setPlacementStatu
 set halo 4.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# CHANNELS
+# The channels carry the ports of the north and south edges and the partitions' supply to the
+# spine. A soft blockage keeps the placer's logic out of them, so their tracks stay free for
+# those wires, while repair can still put buffers on the long runs.
+foreach { low high } [list $south_y $spine_low $spine_high [expr { $die_height - $margin_y }]] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_low] [ord::microns_to_dbu $low] \
+    [ord::microns_to_dbu $channel_high] [ord::microns_to_dbu $high]]
+  $blockage setSoft
+}
+
 # PINS
 # AHB, the fabric clock and its reset leave at the north channel mouth; samples, sync, the sample
 # clock, its reset and the test ports at the south mouth. The electrode bus enters the west edge
