@@ -38,7 +38,7 @@ foreach inst $partitions {
 }
 
 # CORE GRID
-# Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the
+# Strap offsets count to the strap's centre line. Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the
 # TopMetal1 strap only through short Metal5 straps, and these sit halfway between two reserved
 # tracks (0.84 um above one in die coordinates), so that no Via4 or TopVia1 lands on a reserved
 # track. The TopMetal1 pitch puts one pair in the middle of each channel.
@@ -50,15 +50,14 @@ set tm1_width 2.2
 set tm1_pair 10.08
 set tm1_pitch 80.64
 set channel_middle [expr { ($channel_low + $channel_high) / 2.0 }]
-set tm1_offset [expr { fmod($channel_middle - $tm1_pair / 2.0 - $tm1_width / 2.0 - $core_x, $tm1_pitch) }]
+set tm1_offset [expr { fmod($channel_middle - $tm1_pair / 2.0 - $core_x, $tm1_pitch) }]
 
 set m4_width 1.2
-set m4_offset [expr { $tm1_offset + ($tm1_width - $m4_width) / 2.0 }]
 
 set m5_width 0.96
 set m5_pair 15.12
 set m5_pitch 30.24
-set m5_offset [expr { fmod(0.84 - $m5_width / 2.0 - $core_y, 1.68) + 1.68 }]
+set m5_offset [expr { fmod(0.84 - $core_y, 1.68) + 1.68 }]
 
 set tm2_width 4.0
 set tm2_pair 20.16
@@ -66,7 +65,7 @@ set tm2_pitch 40.32
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $tm1_pitch -offset $m4_offset \
+add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $tm1_pitch -offset $tm1_offset \
   -spacing [expr { $tm1_pair - $m4_width }]
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
   -spacing [expr { $m5_pair - $m5_width }]
