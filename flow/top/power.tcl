@@ -63,7 +63,7 @@ set tm2_width 4.0
 set tm2_pair 20.16
 set tm2_pitch 40.32
 
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $tm1_pitch -offset $tm1_offset \
   -spacing [expr { $tm1_pair - $m4_width }]
