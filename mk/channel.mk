@@ -6,7 +6,8 @@ CHANNEL_CPUS ?= 3-8
 CHANNEL_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/channel/dds_channel.sv,$(wildcard rtl/channel/*.sv)) rtl/channel/dds_channel.sv
 CHANNEL_SDC ?= constraints/dds_channel.func.sdc
 CHANNEL_SDC_FILES := $(wildcard constraints/dds_channel.*.sdc)
-HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES)) channel-picture ci-channel eqcheck-channel
+HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES) $(CHANNEL_ROUTE_STAGES)) channel-picture ci-channel eqcheck-channel \
+  channel-gds channel-handoff channel-routed-picture
 
 CHANNEL_ENV := FLOW_TOP=$(CHANNEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_SDC=$(CHANNEL_SDC) FLOW_THREADS=$(CHANNEL_THREADS) taskset -c $(CHANNEL_CPUS)
 
@@ -43,6 +44,52 @@ $(foreach stage,$(CHANNEL_STAGES),$(call channel_db,$(stage))): $(CHANNEL_BUILD)
 channel-synth: $(CHANNEL_NETLIST)
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel-$(stage): $(call channel_db,$(stage))))
 
+# CLOCK TREE TO ROUTED LAYOUT
+# Each stage saves a database, so a change restarts at the stage that it touches.
+CHANNEL_ROUTE_STAGES := cts groute droute fill eco final
+$(call channel_db,cts): $(call channel_db,place) flow/channel/cts.tcl flow/common/clock_report.tcl
+$(call channel_db,groute): $(call channel_db,cts) flow/channel/groute.tcl
+$(call channel_db,droute): $(call channel_db,groute) flow/channel/droute.tcl
+$(call channel_db,fill): $(call channel_db,droute) flow/channel/fill.tcl
+$(call channel_db,eco): $(call channel_db,fill) flow/channel/eco.tcl
+$(call channel_db,final): $(call channel_db,eco) flow/channel/final.tcl
+
+$(foreach stage,$(CHANNEL_ROUTE_STAGES),$(call channel_db,$(stage))): $(CHANNEL_BUILD)/%/$(CHANNEL).odb:
+	rm -rf $(CHANNEL_BUILD)/$*
+	mkdir -p $(CHANNEL_BUILD)/$*
+	$(CHANNEL_ENV) $(call pnr_run,flow/channel/$*.tcl,$(CHANNEL_BUILD)/$*/$*.log) || (tail -n 30 $(CHANNEL_BUILD)/$*/$*.log; exit 1)
+
+.PHONY: $(addprefix channel-,$(CHANNEL_ROUTE_STAGES))
+$(foreach stage,$(CHANNEL_ROUTE_STAGES),$(eval channel-$(stage): $(call channel_db,$(stage))))
+
+# The final stage writes the DEF and netlist beside its database.
+$(CHANNEL_BUILD)/final/$(CHANNEL).def: $(call channel_db,final)
+
+# GDS
+# KLayout puts the kit's cell and SRAM layouts under the routed DEF, with pins and their labels
+# on the kit's pin and text datatypes.
+STREAM := klayout -zz -r flow/common/stream.py
+CHANNEL_GDS := $(CHANNEL_BUILD)/final/$(CHANNEL).gds
+.PHONY: channel-gds
+channel-gds: $(CHANNEL_GDS)
+$(CHANNEL_GDS): $(CHANNEL_BUILD)/final/$(CHANNEL).def flow/common/stream.py
+	$(STREAM) -rd def_file=$< -rd gds_out=$@ -rd top=$(CHANNEL) -rd map_file=$(LAYER_MAP) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' -rd gds_files='$(CELL_GDS) $(SRAM_GDS)' \
+	  > $(CHANNEL_BUILD)/final/stream.log 2>&1 || (tail -n 20 $(CHANNEL_BUILD)/final/stream.log; rm -f $@; exit 1)
+
+# HAND-OFF VIEWS
+# The abstract and one timing view a corner, each in a session of its own, from the routed layout.
+CHANNEL_HANDOFF := $(CHANNEL_BUILD)/views
+CHANNEL_VIEW_FILES := $(CHANNEL_HANDOFF)/$(CHANNEL).lef $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib)
+.PHONY: channel-handoff
+channel-handoff: $(CHANNEL_VIEW_FILES) $(CHANNEL_GDS)
+$(CHANNEL_HANDOFF)/$(CHANNEL).lef: $(call channel_db,final) flow/channel/views.tcl
+	mkdir -p $(CHANNEL_HANDOFF)
+	VIEW_KIND=lef $(CHANNEL_ENV) $(call pnr_run,flow/channel/views.tcl,$(CHANNEL_HANDOFF)/lef.log)
+$(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib): $(CHANNEL_HANDOFF)/$(CHANNEL)_%.lib: $(call channel_db,final) flow/channel/views.tcl $(CHANNEL_SDC_FILES)
+	mkdir -p $(CHANNEL_HANDOFF)
+	VIEW_KIND=$* $(CHANNEL_ENV) $(call pnr_run,flow/channel/views.tcl,$(CHANNEL_HANDOFF)/$*.log)
+
 # CI
 # The flow through placement, held to the CI rules, then the placed netlist proved against the RTL.
 .PHONY: ci-channel eqcheck-channel channel-picture
@@ -60,7 +107,12 @@ ci-channel: $(call channel_db,place)
 eqcheck-channel: $(call channel_db,place)
 	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)
 
-# PICTURE
+# PICTURES
+.PHONY: channel-routed-picture
+channel-routed-picture: $(CHANNEL_BUILD)/routed.png
+$(CHANNEL_BUILD)/routed.png: $(CHANNEL_BUILD)/final/$(CHANNEL).def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(CHANNEL_BUILD)/final/picture.log 2>&1
+
 channel-picture: $(CHANNEL_BUILD)/placed.png
 $(CHANNEL_BUILD)/placed.png: $(call channel_db,place) flow/common/picture.tcl
 	PICTURE_DEF=$(CHANNEL_BUILD)/place/$(CHANNEL).def PICTURE_PNG=$@ $(VIEWER) flow/common/picture.tcl > $(CHANNEL_BUILD)/place/picture.log 2>&1

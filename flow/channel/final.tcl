@@ -1,0 +1,59 @@
+set design_top $::env(FLOW_TOP)
+set design_input $::env(FLOW_BUILD)/eco/$design_top.odb
+set out $::env(FLOW_BUILD)/final
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# LAYOUT
+# The DEF and the netlist are written before extraction, which drops the router's patches.
+write_db $out/$design_top.odb
+write_def $out/$design_top.def
+write_verilog $out/$design_top.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/${design_top}_power.v
+
+# CHECKS
+check_placement
+check_antennas -report_file $out/antenna.rpt
+detailed_route -check_only -output_drc $out/route_drc.rpt
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $out/$design_top.spef
+foreach corner { slow fast } {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$corner.rpt
+}
+set report [open $out/timing.rpt w]
+foreach corner { slow fast } {
+  puts $report [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
+source flow/common/clock_report.tcl
+clock_report $out/clock.rpt
+
+# AREA
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match sg13g2_fill_* [$master getName]] } { continue }
+  incr cells
+  set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / 1e6 }]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [$box dx] * [$box dy] / 1e6 }]
+}
+set report [open $out/placed.rpt w]
+puts $report [format "cells %d" $cells]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "row_area_um2 %.0f" $row_area]
+puts $report [format "utilization_pct %.1f" [expr { 100 * $cell_area / $row_area }]]
+close $report
