@@ -128,18 +128,29 @@ set_io_pin_constraint -pin_names $east_ports -region right:$band
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 # REPORT
-set core_area [expr { ($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) }]
-set blocked 0.0
-foreach inst [concat [dict values $partitions] $rings] {
-  set box [$inst getBBox]
-  set blocked [expr { $blocked + ([microns [$box dx]] + 2 * $halo) * ([microns [$box dy]] + 2 * $halo) }]
+# Utilization counts standard cells with their scan twins and without padding, over the rows left
+# between the macros, the partitions and their halos.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } { continue }
+  set name [$master getName]
+  if { [dict exists $scan_twins $name] } { set master [[ord::get_db] findMaster [dict get $scan_twins $name]] }
+  set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / 1e6 }]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [$box dx] * [$box dy] / 1e6 }]
 }
 set report [open $out/floorplan.rpt w]
 puts $report [format "die_um %.2f x %.2f" $die_width $die_height]
 puts $report [format "partition_um %.2f x %.2f" $part_width $part_height]
 puts $report [format "spine_um %.2f to %.2f" $spine_low $spine_high]
 puts $report [format "ring_band_um %.2f" [expr { $band_high - $band_low }]]
-puts $report [format "free_core_area_um2 %.0f" [expr { $core_area - $blocked }]]
+puts $report [format "cell_area_scan_um2 %.0f" $cell_area]
+puts $report [format "row_area_um2 %.0f" $row_area]
+puts $report [format "utilization_pct %.1f" [expr { 100 * $cell_area / $row_area }]]
 close $report
 
 write_db $out/$design_top.odb
