@@ -1,6 +1,7 @@
 # SIGN-OFF RUNS AND FLOORPLAN CHECK
 SIGNOFF_LEVELS := dds_channel dds_top
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 2
 CHECK_OUT := $(BUILD)/checks
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 HELP_TARGETS += signoff-design signoff-function signoff-early check-floorplan test-check-floorplan
@@ -11,12 +12,12 @@ HELP_TARGETS += signoff-design signoff-function signoff-early check-floorplan te
 # LOCK AND DESIGN DESCRIPTION
 signoff-design: $(addprefix signoff-design-,$(SIGNOFF_LEVELS))
 signoff-design-%:
-	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/$*.design
+	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/$*.design
 
 # TESTBENCH ON THE RTL
 signoff-function: $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist, which CI does not place.
@@ -29,7 +30,7 @@ $(BUILD)/dds_top/place/dds_top.def: $(BUILD)/dds_top/place/dds_top.odb
 
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 signoff-early-%: $$(EARLY_INPUT_$$*)
-	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
+	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DEF_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
