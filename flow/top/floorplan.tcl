@@ -115,8 +115,13 @@ foreach { low high } [list $south_y $spine_low $spine_high [expr { $die_height -
 # AHB, the fabric clock and its reset leave at the north channel mouth; samples, sync, the sample
 # clock, its reset and the test ports at the south mouth. The electrode bus enters the west edge
 # in the ring band on Metal3 and leaves the east edge at the same height.
-set north_ports [get_ports {ahb_* fab_clk fab_rst_n}]
-set south_ports [get_ports {smp_* scan_* test_mode}]
+# Both clocks enter on Metal4 in the middle of their mouth, because the trunk from the pin to its
+# first buffer must stay on Metal4 and Metal5.
+set mouth_middle [expr { round(($channel_low + $channel_high) / 2.0 / 0.48) * 0.48 }]
+place_pin -pin_name smp_clk -layer Metal4 -location [list $mouth_middle 0] -pin_size {0.2 0.72} -force_to_die_boundary
+place_pin -pin_name fab_clk -layer Metal4 -location [list $mouth_middle $die_height] -pin_size {0.2 0.72} -force_to_die_boundary
+set north_ports [get_ports {ahb_* fab_rst_n}]
+set south_ports [get_ports {smp_data* smp_sync smp_rst_n scan_* test_mode}]
 set west_ports [get_ports {ebus_in_*}]
 set east_ports [get_ports {ebus_out_*}]
 set mouth [format "%.2f-%.2f" $channel_low $channel_high]
