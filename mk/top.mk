@@ -8,33 +8,19 @@ top_pinned = taskset -cp $(TOP_CPUS) $$BASHPID > /dev/null &&
 TOP_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) rtl/channel/dds_channel.sv $(filter-out rtl/top/dds_top.sv,$(wildcard rtl/top/*.sv)) rtl/top/dds_top.sv
 TOP_SDC ?= constraints/dds_top.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/dds_top.*.sdc)
-HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture channel-views
+HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture
 
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 TOP_STAGES := floorplan scan power prelim chains place
 top_db = $(TOP_BUILD)/$(1)/$(TOP).odb
 
 # PARTITION VIEWS
-# The top sees the channel through its abstract and one timing view a corner, written from the
-# channel's placed layout. Until the channel is placed, its floorplan gives the abstract.
+# The channel flow writes the abstract and one timing view a corner from the routed partition.
 CHANNEL_VIEWS := $(BUILD)/dds_channel/views
-CHANNEL_PLACED ?= $(BUILD)/dds_channel/place/dds_channel.odb
-CHANNEL_LAYOUT ?= $(firstword $(wildcard $(CHANNEL_PLACED)) $(BUILD)/dds_channel/floorplan/dds_channel.odb)
 CHANNEL_LEF ?= $(CHANNEL_VIEWS)/dds_channel.lef
 CHANNEL_LIB_SLOW ?= $(CHANNEL_VIEWS)/dds_channel_slow.lib
 CHANNEL_LIB_FAST ?= $(CHANNEL_VIEWS)/dds_channel_fast.lib
 CHANNEL_LIB_TYP ?= $(CHANNEL_VIEWS)/dds_channel_typ.lib
-
-$(CHANNEL_VIEWS)/dds_channel.lef: $(CHANNEL_LAYOUT) flow/top/channel_views.tcl
-	mkdir -p $(CHANNEL_VIEWS)
-	$(top_pinned) VIEW_KIND=lef VIEW_INPUT=$< VIEW_OUT=$@ FLOW_THREADS=$(TOP_THREADS) \
-	  $(call pnr_run,flow/top/channel_views.tcl,$(CHANNEL_VIEWS)/lef.log)
-
-# One corner a session: with several corners loaded, every view gets the slow clock-to-output.
-$(CHANNEL_VIEWS)/dds_channel_%.lib: $(CHANNEL_PLACED) flow/top/channel_views.tcl $(wildcard constraints/dds_channel.*.sdc)
-	mkdir -p $(CHANNEL_VIEWS)
-	$(top_pinned) VIEW_KIND=lib VIEW_CORNER=$* VIEW_INPUT=$< VIEW_SDC=constraints/dds_channel.func.sdc VIEW_OUT=$@ FLOW_THREADS=$(TOP_THREADS) \
-	  $(call pnr_run,flow/top/channel_views.tcl,$(CHANNEL_VIEWS)/$*.log)
 
 # SYNTHESIS
 # The channel is a hard macro here: synthesis sees its ports and its slow timing view.
@@ -73,8 +59,7 @@ $(TOP_BUILD)/placed.png: $(call top_db,place) flow/top/picture.tcl
 	PICTURE_LEFS='$(PLATFORM_TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
 	  $(VIEWER) flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-.PHONY: top-synth top-picture channel-views $(addprefix top-,$(TOP_STAGES))
+.PHONY: top-synth top-picture $(addprefix top-,$(TOP_STAGES))
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 top-picture: $(TOP_BUILD)/placed.png
-channel-views: $(CHANNEL_LEF) $(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_FAST) $(CHANNEL_LIB_TYP)
 $(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(call top_db,$(stage))))
