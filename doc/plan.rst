@@ -479,7 +479,7 @@ core area outside macros and their halos.
      - 16,000 placed
      - 14,567 synthesized, 16,340 placed
      - 12,000
-     - 18,534 placed
+     - 15,493 synthesized, 18,460 placed
    * - flops
      - 1,600
      - 2,124
@@ -489,7 +489,7 @@ core area outside macros and their halos.
      - 256,000 um2
      - 249,583 um2 synthesized, 264,325 um2 placed
      - 230,000 um2
-     - 341,180 um2 placed
+     - 318,093 um2 synthesized, 340,610 um2 placed
    * - SRAM area
      - 220,661 um2
      - same
@@ -499,22 +499,28 @@ core area outside macros and their halos.
      - 52%
      - 50.7% at the floorplan, 54.2% over the rows placed
      - 54%
-     - 57.7% over the rows placed
+     - 53.8% at synthesis, 57.6% over the rows placed
 
-The measured partition figures are from the first channel placement named above,
-and the top's from the first top placement on the same RTL. Both are before the
-clock tree and without hold repair.
+Synthesized areas count scan flops. The partition's figures are from the first
+channel placement (flow at commit c57365e) and the top's from the first top
+placement (flow at commit 9903776), on the same RTL. Both are before the clock tree
+and without hold repair. The top's rows outside the partitions, the ring SRAMs and
+their 4 um halos cover 591,763 um2.
 
 The partition's height follows its measured area, so it starts near 52% by
 construction. Padding adds two sites to each of 4,441 placed cells (the 2,124 scan
 flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings the
 placement density over the rows to 57.5%.
 
+At the top the spine was sized from the ring stack and the review (DR-10), not from
+the estimate, which would have left it at 41%. The measured area fills it to 53.8%
+at synthesis, close to the 54% target. The top came out 38% above its estimate,
+mainly in flops: the six-entry prefetch queue, the pending coherent table, the
+snapshot with its mirrors and both bus stages.
+
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
 cells. With ``TONES`` = 2 the first placement has 16,340, and the tree and hold
-repair will add more. The top came out 50% above its estimate, mainly in flops
-(the six-entry prefetch queue, the pending coherent table, the snapshot and its
-mirrors and both bus stages), so the block is near 84,000 cells against the
+repair will add more. With the top the block places about 84,000 cells against the
 76,000 of the requirements.
 
 Clocks
@@ -542,23 +548,36 @@ Clocks
 The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
 0.3 ns) and hold uncertainty 50 ps.
 
-- ``smp_clk`` enters at the south channel mouth and climbs the channel on Metal4
-  to the centre of the spine, about 980 um. There an H on Metal4 and Metal5, with
+- ``smp_clk`` enters on Metal4 in the middle of the south channel mouth and climbs
+  the channel on Metal4 to the centre of the spine, about 980 um. There an H on Metal4 and Metal5, with
   a 40 um bar and four legs of about 212 um, reaches the four partition clock pins
   at the inner corners. The legs are equal by symmetry.
 - The top's own sample-domain registers hang from the centre of the H on a tree of
   their own, balanced to the partitions' insertion delay as their timing views
   give it.
-- ``fab_clk`` enters at the north channel mouth, comes down the channel on Metal4
-  and runs along the spine on Metal5 to the AHB slave, both ring write sides and
-  both electrode-bus stages.
+- ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, comes down
+  the channel on Metal4 and runs along the spine on Metal5 to the AHB slave, both
+  ring write sides and both electrode-bus stages.
 - A trunk is every clock net that drives a clock buffer, gate or inverter, and it
   runs on Metal4 and Metal5 only. A leaf net drives only register and macro clock
   pins, at most 8 of them.
 
-The skew limit across the partitions is 0.7 ns. We split it as 0.30 ns inside a
-partition, 0.25 ns between the partitions' insertion delay and the top's balanced
-tree, and 0.05 ns between the legs of the H, which leaves 0.10 ns.
+Inside the partition the tree is built from the ``smp_clk`` pin with a
+``sg13g2_buf_16`` root, leaf clusters of 8 sinks and a skew bound of 0.15 ns. The
+bound keeps the tree builder from spending skew on data paths, which would move
+the port registers away from the mean arrival that the port budgets count from.
+
+The SRAMs' clock pins are taken off that tree. A branch of their own, two
+``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
+clocks them about 0.5 ns ahead of the registers. This pays most of the SRAM input
+hold (below) with setup slack that the write paths have in excess, and gives the
+read paths as much.
+
+The skew limit across the partitions is 0.7 ns, counted over the registers. We
+split it as 0.15 ns inside a partition, 0.25 ns between the partitions' insertion
+delay and the top's balanced tree and 0.05 ns between the legs of the H, which
+leaves 0.25 ns. The SRAM branch is a deliberate offset and is left out of that
+count.
 
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies that
 clock beside the data. An output leaves the top's ``smp_data`` register after the
@@ -584,10 +603,13 @@ Boundary budgets
   less its recovery time.
 - SRAM read data goes into a flop next to the macro pins. The 2P macro gives data
   5.25 to 5.39 ns after its clock at the slow corner, which leaves about 1.4 ns for
-  wire, setup, uncertainty and derate.
+  wire, setup, uncertainty and derate, and 1.9 ns with the partition's early SRAM
+  clock.
 - SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with a
-  slow clock edge. Hold is repaired after the clock tree with 0.1 ns of margin at
-  every macro input.
+  slow clock edge. In the partition the early SRAM clock covers about 0.5 ns of it,
+  and hold repair after the tree adds delay with 0.1 ns of margin. At the top the
+  same choice between delay cells and a clock offset is made when its tree is
+  built.
 - AHB-Lite ports have 5.0 ns in and out, and electrode-bus ports 4.5 ns in and
   4.0 ns out, both counted from the mean register arrival of ``fab_clk``.
 - ``fab_rst_n`` has the AHB inputs' 5.0 ns, so its recovery and removal are timed
@@ -631,7 +653,8 @@ supply joins ``VDD``.
    * - TopMetal2
      -
      - straps 4.0 um wide in pairs 20.16 um apart, 40.32 um pitch, across the
-       whole die and down onto the partitions' TopMetal1
+       whole die and down onto the partitions' TopMetal1. They are the block's
+       supply pins
 
 Rails sit every 3.78 um, which is every ninth Metal5 track, so one rail in four
 lies on a reserved track and two more lie close enough that a TopVia1 landing would
