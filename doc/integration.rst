@@ -18,12 +18,12 @@ Clocks
      - Scan shift
      - Notes
    * - ``smp_clk``
-     - south edge
+     - south edge, Metal4, x = 1050.24 um
      - 135 MHz
      - 25 MHz
      - from the DAC side, beside ``smp_data`` and ``smp_sync``
    * - ``fab_clk``
-     - north edge
+     - north edge, Metal4, x = 1050.24 um
      - 100 MHz
      - 25 MHz
      - the AHB-Lite fabric clock, which also clocks the electrode bus
@@ -141,8 +141,9 @@ Hand-off views
      - whole block, partitions merged
      - the partition
    * - LEF abstract
-     - pins, supply straps and obstructions
-     - used inside the top
+     - pins, supply straps and obstructions, with the reserved Metal5 tracks left
+       open
+     - used inside the top only
    * - Liberty
      - slow, typical and fast
      - slow, typical and fast
