@@ -8,13 +8,8 @@ source $::env(FLOW_BUILD)/rules/rules.tcl
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-set rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-proc extract { rules } {
-  extract_parasitics -ext_model_file $rules -for_timing
-}
-# Sign-off extracts with its own rules, about 11% off nominal in either direction, so slack
-# under these margins counts as a miss here.
+source flow/common/extract.tcl
+# Slack under these margins counts as a miss, which leaves room for the sign-off's own timer.
 set setup_margin 0.05
 set hold_margin 0.03
 proc misses { } {
@@ -29,6 +24,8 @@ proc misses { } {
   return $count
 }
 proc summary { file } {
+  report_checks -corner slow -path_delay max -group_path_count 5 -fields {cap slew} -format full_clock_expanded > [file rootname $file]_setup_slow.rpt
+  report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > [file rootname $file]_hold_fast.rpt
   set report [open $file w]
   foreach corner { slow fast } {
     puts $report [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" $corner \
@@ -40,7 +37,7 @@ proc summary { file } {
   }
   close $report
 }
-extract $rules
+extract_corners $out before
 summary $out/before.rpt
 
 # REPAIR ROUND
@@ -59,7 +56,7 @@ if { [misses] > 0 } {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  extract $rules
+  extract_corners $out after
 }
 summary $out/after.rpt
 

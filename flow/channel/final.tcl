@@ -19,9 +19,8 @@ check_antennas -report_file $out/antenna.rpt
 detailed_route -check_only -output_drc $out/route_drc.rpt
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $out/$design_top.spef
+source flow/common/extract.tcl
+extract_corners $out $design_top
 foreach corner { slow fast } {
   report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$corner.rpt

@@ -91,12 +91,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 # All ports leave within 145 um of the south-east corner, on the south edge, which faces the
-# spine, and on the east edge, which faces the channel to the neighbouring partition.
+# spine. The east edge faces the 40 um channel to the neighbouring partition, which the top
+# needs for its own wires, so it gets no pins.
 set pin_reach 145.0
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 5 \
-  -exclude top:* -exclude left:* \
-  -exclude bottom:0-[expr { $die_width - $pin_reach }] \
-  -exclude right:$pin_reach-$die_height
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 5 \
+  -exclude top:* -exclude left:* -exclude right:* \
+  -exclude bottom:0-[expr { $die_width - $pin_reach }]
 
 # RULES OF THE MASK SET
 source $::env(FLOW_BUILD)/rules/rules.tcl

@@ -32,6 +32,15 @@ read_sdc $::env(FLOW_SDC)
 # WIRES
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
+# The platform's via values are a tenth of the kit's, which extraction uses.
+foreach { via ohms } { Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2 } {
+  set_layer_rc -via $via -resistance [expr { $ohms / 1000.0 }]
+}
+
+# SLEW
+# Edges over 1 ns leave the timing at the mercy of small load errors, and extracted slack fell
+# 0.6 ns below the global-route estimate through such nets, so layout repairs keep under it.
+set_max_transition 1.0 [current_design]
 
 # CELLS
 # Scan twins enter only by the swap, delay cells only by hold repair.
