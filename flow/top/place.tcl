@@ -16,6 +16,9 @@ global_placement -timing_driven -routability_driven -density 0.68 -skip_io
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Timing repair resizes and moves drivers, so slew and load are repaired once more after it.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,19 +17,15 @@ if { [llength $buffers] > 0 } { remove_buffers {*}$buffers }
 # the pin, so that no buffer tree spreads the constant over the SRAM's edge.
 repair_tie_fanout -separation 1
 
-# RING BAND
-# The band between RING0 and RING1 holds only what sits at their pins: the registers on their
-# inputs and outputs and the tie cells of their unused pins. An exclusive region keeps all other
-# logic out of it.
+# RING SRAM PINS
+# Each SRAM pin with its neighbour: the cell that drives an input, or the register that an
+# output feeds.
 set rings [lmap inst [$block getInsts] {
   if { ![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]] } { continue }
   set inst
 }]
-set west_pair [lrange [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $rings] 0 1]
-lassign [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $west_pair] lower upper
-
-set band_members {}
-foreach sram $west_pair {
+proc pin_neighbours { sram } {
+  set pairs {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$iterm isSpecial] } { continue }
@@ -37,18 +33,94 @@ foreach sram $west_pair {
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if { $inst eq $sram } { continue }
-      if { $sram_input && [[$other getMTerm] getIoType] eq "OUTPUT" } { lappend band_members $inst }
-      if { !$sram_input && [$other isInputSignal] && [[$inst getMaster] findMTerm SCD] ne "NULL" } { lappend band_members $inst }
+      set register [expr { [[$inst getMaster] findMTerm SCD] ne "NULL" }]
+      if { ($sram_input && [[$other getMTerm] getIoType] eq "OUTPUT") || (!$sram_input && $register && [$other isInputSignal]) } {
+        lappend pairs $iterm $inst
+      }
     }
   }
+  return $pairs
 }
 
+# RING BAND
+# The band between RING0 and RING1 holds only what sits at their pins: the registers on their
+# inputs and outputs and the tie cells of their unused pins. An exclusive region keeps all other
+# logic out of it.
+set west_pair [lrange [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $rings] 0 1]
+lassign [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $west_pair] lower upper
 odb::dbRegion_create $block ring_band
 set band [$block findRegion ring_band]
 $band setRegionType EXCLUSIVE
 odb::dbBox_create $band [[$lower getBBox] xMin] [[$lower getBBox] yMax] [[$lower getBBox] xMax] [[$upper getBBox] yMin]
-foreach inst [lsort -unique $band_members] { $band addInst $inst }
+foreach sram $west_pair {
+  foreach { iterm inst } [pin_neighbours $sram] { $band addInst $inst }
+}
 puts "ring band: [llength [$band getRegionInsts]] cells"
+
+# READ DATA REGISTERS
+# Read data leaves a ring SRAM 5.3 ns after the clock and its pins drive at most 60 fF, so each
+# read data register is fixed in front of its pin, in the nearest free place of the rows that
+# the pin edge faces. Both neighbours' padding is kept free between two of them. The registers
+# on the SRAM inputs have 5 ns to spare and stay free, inside the band where it applies.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set reach [ord::microns_to_dbu 40]
+proc free_place { y width target } {
+  upvar row_spans row_spans taken taken site_width site_width reach reach
+  set best ""
+  foreach span [dict get $row_spans $y] {
+    lassign $span low high orient
+    set x [expr { $low + round(double($target - $low) / $site_width) * $site_width }]
+    set x [expr { max($low + $site_width, min($x, $high - $width - $site_width)) }]
+    foreach step { 0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 } {
+      set left [expr { $x + $step * $site_width * 8 }]
+      if { $left < $low + $site_width || $left + $width + $site_width > $high } { continue }
+      set clear 1
+      foreach used [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }] {
+        if { $left - 2 * $site_width < [lindex $used 1] && $left + $width + 2 * $site_width > [lindex $used 0] } { set clear 0; break }
+      }
+      if { !$clear || abs($left - $target) > $reach } { continue }
+      if { $best eq "" || abs($left - $target) < abs([lindex $best 0] - $target) } { set best [list $left $orient] }
+    }
+  }
+  return $best
+}
+set fixed 0
+foreach sram $rings {
+  set box [$sram getBBox]
+  set pins_down [expr { [$sram getOrient] eq "R0" }]
+  set rows [lsort -integer [dict keys $row_spans]]
+  if { $pins_down } {
+    set rows [lreverse [lmap y $rows { if { $y + 3780 > [$box yMin] } { continue }; set y }]]
+  } else {
+    set rows [lmap y $rows { if { $y < [$box yMax] } { continue }; set y }]
+  }
+  foreach { iterm inst } [pin_neighbours $sram] {
+    if { [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$inst getPlacementStatus] eq "FIRM" } { continue }
+    set pin [$iterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set target [expr { ([$pin xMin] + [$pin xMax]) / 2 - $width / 2 }]
+    foreach y [lrange $rows 0 5] {
+      set place [free_place $y $width $target]
+      if { $place eq "" } { continue }
+      lassign $place x orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr { $x + $width }]]
+      incr fixed
+      break
+    }
+    if { [$inst getPlacementStatus] ne "FIRM" } { error "no place in front of [$sram getName]/[[$iterm getMTerm] getName] for [$inst getName]" }
+  }
+}
+puts "read data registers: $fixed fixed"
 
 # FIRST GLOBAL PLACEMENT
 # Only the places of the flops count here, for the scan order; padding comes later.
