@@ -38,10 +38,11 @@ foreach inst $partitions {
 }
 
 # CORE GRID
-# Strap offsets count to the strap's centre line. Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the
-# TopMetal1 strap only through short Metal5 straps, and these sit halfway between two reserved
+# Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the strap
+# only where a Metal5 strap crosses both, and every Metal5 strap sits halfway between two reserved
 # tracks (0.84 um above one in die coordinates), so that no Via4 or TopVia1 lands on a reserved
-# track. The TopMetal1 pitch puts one pair in the middle of each channel.
+# track. The TopMetal1 pitch puts one pair in the middle of each channel. Strap offsets count to
+# the strap's centre line.
 set core_box [$block getCoreArea]
 set core_x [microns [$core_box xMin]]
 set core_y [microns [$core_box yMin]]

@@ -97,7 +97,7 @@ foreach sram $rings {
   set pins_down [expr { [$sram getOrient] eq "R0" }]
   set rows [lsort -integer [dict keys $row_spans]]
   if { $pins_down } {
-    set rows [lreverse [lmap y $rows { if { $y + 3780 > [$box yMin] } { continue }; set y }]]
+    set rows [lreverse [lmap y $rows { if { $y + [$site getHeight] > [$box yMin] } { continue }; set y }]]
   } else {
     set rows [lmap y $rows { if { $y < [$box yMax] } { continue }; set y }]
   }
