@@ -57,6 +57,31 @@ foreach sram $west_pair {
 }
 puts "ring band: [llength [$band getRegionInsts]] cells"
 
+# ELECTRODE BUS STAGES
+# The west stage stands just east of the west SRAM pair and the east stage at the east edge below
+# RING2, so that the wire between them is the one that gets a whole fabric period. The placer
+# would otherwise pull both stages to one end. Each stage is fenced in a strip 100 um wide.
+set core [$block getCoreArea]
+set strip [ord::microns_to_dbu 100]
+set halo [ord::microns_to_dbu 4]
+set east_ring [lindex [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $rings] end]
+set spine_low [expr { [[$lower getBBox] yMin] - $halo }]
+set west_low [expr { [[$lower getBBox] xMax] + $halo }]
+set stages [dict create \
+  u_ebus_west [list $west_low $spine_low [expr { $west_low + $strip }] [expr { [[$upper getBBox] yMax] + $halo }]] \
+  u_ebus_east [list [expr { [$core xMax] - $strip }] $spine_low [$core xMax] [expr { [[$east_ring getBBox] yMin] - $halo }]]]
+dict for { stage box } $stages {
+  odb::dbRegion_create $block $stage
+  set region [$block findRegion $stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  foreach inst [$block getInsts] {
+    if { [string match "$stage.*" [$inst getName]] } { $region addInst $inst }
+  }
+  if { [llength [$region getRegionInsts]] == 0 } { error "no cells of $stage" }
+  puts "$stage: [llength [$region getRegionInsts]] cells"
+}
+
 # READ DATA REGISTERS
 # Read data leaves a ring SRAM 5.3 ns after the clock and its pins drive at most 60 fF, so each
 # read data register is fixed in front of its pin, in the nearest free place of the rows that
