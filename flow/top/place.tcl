@@ -24,6 +24,7 @@ proc adopt_band_buffers { block } {
   set band [$block findRegion ring_band]
   set adopted 0
   foreach inst [$block getInsts] {
+    # a buffer or an inverter has one input, one output and the two supplies
     if { [$inst getRegion] ne "NULL" || [llength [[$inst getMaster] getMTerms]] != 4 } { continue }
     set outputs [lmap iterm [$inst getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }]
     if { [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL" } { continue }
