@@ -353,8 +353,9 @@ SRAMs' own Metal5 straps stay between reserved tracks.
      -
      - 1009.92 x 756.00 um
    * - pins
-     - all 124 within 145 um of the south-east corner, on Metal4 along the south edge
-       and Metal3 along the east edge
+     - all 124 on the south edge within 145 um of the south-east corner, on Metal2
+       and Metal4. The east edge faces the channel, which the top needs for its own
+       wires
      -
 
 The values are those of the first channel placement (flow at commit c57365e),
@@ -731,18 +732,20 @@ synchronizers and the handshakes.
      - ``now``, dispatch registers, sync flop, the top's channel pin registers,
        ``smp_data``, all four partitions
    * - ``fab_flush_n``
-     - ``fab_rst_n`` and ``smp_rst_n`` synchronized on ``fab_clk``
+     - both pins ANDed, through ``reset_sync`` on ``fab_clk``
      - ring write side, ``LEAD``, order reference, ``STATUS``, ``NOW_HI``, the fabric
        halves of both handshakes and the mirrors
    * - ``smp_flush_n``
-     - ``smp_rst_sync_n`` and ``fab_rst_n`` synchronized on ``smp_clk``
+     - both pins ANDed, through ``reset_sync`` on ``smp_clk``
      - ring read side, prefetch queue and multiplier, pending coherent times, sync
        arming, timeline counters, the sample halves of both handshakes
 
 - ``fab_rst_n`` alone resets the fabric domain and empties the ring and everything
-  fetched from it on both sides. ``now`` and the channels keep running, and words
-  already dispatched still apply. The channels' late counters keep counting, so
-  ``LATE``\ n shows them again at the first snapshot after the reset.
+  fetched from it on both sides. The AHB slave leaves reset with the pin and the
+  fabric's flush net two edges later, so a push or ``LEAD`` write in the first
+  cycles still finds the ring closed. ``now`` and the channels keep running, and
+  words already dispatched still apply. The channels' late counters keep counting,
+  so ``LATE``\ n shows them again at the first snapshot after the reset.
 - ``smp_rst_n`` alone resets the time base, dispatch and every channel, empties the
   ring on both sides and clears ``LEAD``, ``STATUS`` and the mirrors. The AHB slave
   keeps answering, and the fabric-only registers keep their values.
