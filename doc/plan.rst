@@ -414,11 +414,15 @@ Die
      - SW
 
 RING0 (R0, pins down) and RING1 (MX, pins up) stand at the west end of the spine
-and face each other across the band, which holds only their read and write
-registers and hold buffers. RING2 stands at the east end with its pins down. The
-timeline, prefetch queue, dispatch and sample registers sit at the centre of the
-spine, between the four partition pin corners, and the AHB slave above them at the
-mouth of the north channel.
+and face each other across the band. The band is an exclusive region that holds
+only the registers at their pins, the tie cells of their unused pins and the
+buffers that drive nothing else. RING2 stands at the east end with its pins down.
+Each ring SRAM's read data registers are fixed in front of its pins, since the data
+arrives 5.3 ns after the clock. Each electrode-bus stage is fenced in a strip
+100 um wide, the west one just east of the west pair and the east one at the east
+edge below RING2. The timeline, prefetch queue, dispatch and sample registers sit
+at the centre of the spine, between the four partition pin corners, and the AHB
+slave above them at the mouth of the north channel.
 
 Pins
 ~~~~
