@@ -113,9 +113,9 @@ reason = "outside pin, released through a reset synchronizer on each clock"
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_fab_reset_smp_sync.*"]
+to = ["u_smp_flush_sync.*", "u_fab_flush_sync.*"]
 modes = ["func"]
-reason = "the fabric reset empties the ring's sample side through a reset synchronizer on smp_clk"
+reason = "either reset empties the ring on both sides, through a reset synchronizer on each clock"
 
 [[crossing]]
 scheme = "other"
