@@ -122,3 +122,9 @@ scheme = "other"
 from = ["fab_rst_n"]
 modes = ["func"]
 reason = "HRESETn, which the fabric releases synchronously to fab_clk, so the fabric domain uses it directly with recovery and removal timed from the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test mode hands both resets to the tester past their synchronizers, and the tester holds them released while it shifts"
