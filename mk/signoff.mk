@@ -21,16 +21,15 @@ signoff-function-%:
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist, which CI does not place.
+# A placed DEF is only read, never rebuilt from here, so a missing one fails the run.
 EARLY_INPUT_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
 EARLY_INPUT_dds_top ?= $(BUILD)/dds_top/synth/dds_top.v
 
-# The flow writes each stage's DEF beside its database.
-$(BUILD)/dds_channel/place/dds_channel.def: $(BUILD)/dds_channel/place/dds_channel.odb
-$(BUILD)/dds_top/place/dds_top.def: $(BUILD)/dds_top/place/dds_top.odb
-
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
-signoff-early-%: $$(EARLY_INPUT_$$*)
-	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
+signoff-early-dds_channel: | $(EARLY_INPUT_dds_channel)
+signoff-early-dds_top: $(EARLY_INPUT_dds_top)
+signoff-early-%:
+	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/$*.early
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DEF_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
@@ -40,9 +39,9 @@ FLOORPLAN_SETTINGS_dds_top = $(wildcard flow/common/*.tcl flow/top/*.tcl)
 FLOORPLAN_BLOCK_LEFS_dds_top = $(BUILD)/dds_channel/views/dds_channel.lef
 
 check-floorplan: check-floorplan-dds_channel
-check-floorplan-%: $$(PLACED_DEF_$$*)
+check-floorplan-%: | $$(PLACED_DEF_$$*)
 	mkdir -p $(CHECK_OUT)
-	FLOORPLAN_LEVEL=$* FLOORPLAN_DEF=$< FLOORPLAN_SETTINGS='$(FLOORPLAN_SETTINGS_$*)' \
+	FLOORPLAN_LEVEL=$* FLOORPLAN_DEF=$(PLACED_DEF_$*) FLOORPLAN_SETTINGS='$(FLOORPLAN_SETTINGS_$*)' \
 	FLOORPLAN_BLOCK_LEFS='$(FLOORPLAN_BLOCK_LEFS_$*)' $(FLOORPLAN_CHECK) 2>&1 | tee $(CHECK_OUT)/floorplan_$*.log | grep -v '^\[INFO'; \
 	exit $${PIPESTATUS[0]}
 
