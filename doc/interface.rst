@@ -530,8 +530,15 @@ Minimum commit spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Two commits of one channel must be at least k + 1 cycles apart, where k is the
-number of update words between them in that channel's FIFO. A closer commit
-reaches the head after its time, applies then, and counts as late.
+number of update words between them in that channel's FIFO. An ``ENV`` stage
+counts as 8 words, because it holds the head until the write queue is empty and
+its pre-read is done, and a commit that starts an envelope needs the same 8 cycles
+after an ``ENV`` stage. ``ENV_WRITE`` words count as one each while the write queue
+has room. A closer commit reaches the head after its time, applies then, and
+counts as late.
+
+Update words of an unused kind (0 and 9 to 15) are taken off the head and
+ignored.
 
 Sample computation
 ~~~~~~~~~~~~~~~~~~
@@ -571,7 +578,8 @@ envelope at time T sets ``pos(T) = start * 2^16``. After that,
 ``e = pos[23:16]`` and ``g = pos[15:0]``,
 ``env(t) = E[e] + (((E[e+1] - E[e]) * g) >>> 16)``, where E is the table and
 ``E[e+1]`` is not read when ``g`` is zero. Before the first envelope start,
-``env(t)`` is zero.
+``env(t)`` is zero. Reset does not clear the table, so an entry that was never
+written holds an undefined value.
 
 The staged pair holds ``E[start]`` and ``E[start+1]`` as they stood after every table
 write that came before the ``ENV`` stage in the channel's FIFO.
