@@ -108,9 +108,9 @@ register would put shift data on an asynchronous reset or on the shift enable.
      - yes
      - commits late at the head, and commits that arrived with the apply-now flag
 
-That makes 124 partition pins, of which 116 are registered. On the top side the
-four ``upd_word`` ports share one 64-bit dispatch register and each channel has its
-own ``upd_valid``. ``time_zero`` is one register for all four.
+That makes 124 partition pins, of which 116 are registered. On the top side each
+channel has its own ``upd_valid`` and ``upd_word`` registers, loaded only on its own
+dispatch, and ``time_zero`` is one register for all four.
 
 Pipelines
 ---------
@@ -160,10 +160,11 @@ Event path in the top
    * - match
      - ``smp_clk``
      - head against the registered ``now + LEAD``, ``now + 12`` and its channel's
-       ``fifo_afull``, restart and sync
+       ``fifo_afull``, restart and sync. The 48-bit time base and both sums are
+       built in 24-bit halves over two clocks, so no carry chain exceeds 25 bits
    * - dispatch
      - ``smp_clk``
-     - ``upd_valid``, ``upd_word`` and ``time_zero`` registers
+     - ``upd_valid`` and ``upd_word`` registers of each channel, ``time_zero``
 
 The queue takes one event per clock, so a burst of due events leaves at one per
 clock. A restart waits at the head until all four registered ``chan_idle`` are
