@@ -522,7 +522,10 @@ At the top the spine was sized from the ring stack and the review (DR-10), not f
 the estimate, which would have left it at 41%. The measured area fills it to 53.8%
 at synthesis, close to the 54% target. The top came out 38% above its estimate,
 mainly in flops: the six-entry prefetch queue, the pending coherent table, the
-snapshot with its mirrors and both bus stages.
+snapshot with its mirrors and both bus stages. Repair buffers for ``scan_en``, the
+resets and long wires raise it after placement. Should the placed top stay above
+58%, the spine grows in steps of 15.12 um, each of which adds about 30,800 um2 of
+rows across the die's width.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
 cells. With ``TONES`` = 2 the first placement has 16,340, and the tree and hold
@@ -555,9 +558,9 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
 0.3 ns) and hold uncertainty 50 ps.
 
 - ``smp_clk`` enters on Metal4 in the middle of the south channel mouth and climbs
-  the channel on Metal4 to the centre of the spine, about 980 um. There an H on Metal4 and Metal5, with
-  a 40 um bar and four legs of about 212 um, reaches the four partition clock pins
-  at the inner corners. The legs are equal by symmetry.
+  the channel on Metal4 to the centre of the spine, about 980 um. There an H on
+  Metal4 and Metal5, with a 40 um bar and four legs of about 212 um, reaches the
+  four partition clock pins at the inner corners. The legs are equal by symmetry.
 - The top's own sample-domain registers hang from the centre of the H on a tree of
   their own, balanced to the partitions' insertion delay as their timing views
   give it.
