@@ -54,7 +54,7 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # pnr_run SCRIPT,LOG
 # Settings that only this router takes stand in tools/hooks, which the layout scripts source.
 define pnr_run
-FLOW_HOOKS=tools/hooks $(PNR) $(1) > $(2) 2>&1
+env FLOW_HOOKS=tools/hooks $(PNR) $(1) > $(2) 2>&1
 endef
 
 # SIMULATION
