@@ -48,10 +48,10 @@ $(foreach stage,$(CHANNEL_STAGES),$(eval channel-$(stage): $(call channel_db,$(s
 # Each stage saves a database, so a change restarts at the stage that it touches.
 CHANNEL_ROUTE_STAGES := cts groute droute fill eco final
 $(call channel_db,cts): $(call channel_db,place) flow/channel/cts.tcl flow/common/clock_report.tcl
-$(call channel_db,groute): $(call channel_db,cts) flow/channel/groute.tcl
+$(call channel_db,groute): $(call channel_db,cts) flow/channel/groute.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl
 $(call channel_db,droute): $(call channel_db,groute) flow/channel/droute.tcl
 $(call channel_db,fill): $(call channel_db,droute) flow/channel/fill.tcl
-$(call channel_db,eco): $(call channel_db,fill) flow/channel/eco.tcl
+$(call channel_db,eco): $(call channel_db,fill) flow/channel/eco.tcl flow/common/trunks.tcl
 $(call channel_db,final): $(call channel_db,eco) flow/channel/final.tcl
 
 $(foreach stage,$(CHANNEL_ROUTE_STAGES),$(call channel_db,$(stage))): $(CHANNEL_BUILD)/%/$(CHANNEL).odb:

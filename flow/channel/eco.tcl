@@ -51,6 +51,8 @@ if { [misses] > 0 } {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
+  source flow/common/trunks.tcl
+  hold_trunk_layers
   set_routing_layers -signal Metal2-Metal5
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

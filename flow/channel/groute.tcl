@@ -18,6 +18,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# CLOCK TRUNKS
+source flow/common/trunks.tcl
+hold_trunk_layers
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $out/congestion.rpt
 
