@@ -8,7 +8,8 @@ top_pinned = taskset -cp $(TOP_CPUS) $$BASHPID > /dev/null &&
 TOP_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) rtl/channel/dds_channel.sv $(filter-out rtl/top/dds_top.sv,$(wildcard rtl/top/*.sv)) rtl/top/dds_top.sv
 TOP_SDC ?= constraints/dds_top.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/dds_top.*.sdc)
-HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture
+HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture \
+  top-cts top-groute top-droute top-fill top-eco top-final top-gds top-skew top-routed-picture
 
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 TOP_STAGES := floorplan scan power prelim chains place
@@ -41,9 +42,19 @@ $(call top_db,scan): $(call top_db,floorplan) flow/top/scan.tcl flow/common/scan
 $(call top_db,power): $(call top_db,scan) $(TOP_BUILD)/rules/rules.tcl flow/top/power.tcl
 $(call top_db,prelim): $(call top_db,power) flow/top/prelim.tcl
 $(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/scan_stitch.tcl
-$(call top_db,place): $(call top_db,chains) flow/top/place.tcl
+$(call top_db,place): $(call top_db,chains) flow/top/place.tcl flow/top/band.tcl
 
-$(foreach stage,$(TOP_STAGES),$(call top_db,$(stage))): $(TOP_BUILD)/%/$(TOP).odb:
+$(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/common/clock_report.tcl
+$(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl
+$(call top_db,droute): $(call top_db,groute) flow/top/droute.tcl flow/common/trunks.tcl
+$(call top_db,fill): $(call top_db,droute) flow/top/fill.tcl
+$(call top_db,eco): $(call top_db,fill) flow/top/eco.tcl flow/top/band.tcl flow/common/trunks.tcl flow/common/extract.tcl
+$(call top_db,final): $(call top_db,eco) flow/top/final.tcl flow/common/extract.tcl flow/common/clock_report.tcl
+
+# Each stage from the clock tree on also reads the database of the one before.
+TOP_ROUTE_STAGES := cts groute droute fill eco final
+
+$(foreach stage,$(TOP_STAGES) $(TOP_ROUTE_STAGES),$(call top_db,$(stage))): $(TOP_BUILD)/%/$(TOP).odb:
 	rm -rf $(TOP_BUILD)/$*
 	mkdir -p $(TOP_BUILD)/$*
 	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) \
@@ -59,7 +70,42 @@ $(TOP_BUILD)/placed.png: $(call top_db,place) flow/top/picture.tcl
 	PICTURE_LEFS='$(PLATFORM_TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
 	  $(VIEWER) flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-.PHONY: top-synth top-picture $(addprefix top-,$(TOP_STAGES))
+.PHONY: top-synth top-picture $(addprefix top-,$(TOP_STAGES) $(TOP_ROUTE_STAGES))
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 top-picture: $(TOP_BUILD)/placed.png
-$(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(call top_db,$(stage))))
+$(foreach stage,$(TOP_STAGES) $(TOP_ROUTE_STAGES),$(eval top-$(stage): $(call top_db,$(stage))))
+
+# The final stage writes the DEF and netlist beside its database.
+$(TOP_BUILD)/final/$(TOP).def: $(call top_db,final)
+
+# GDS
+# KLayout puts the kit's cell and SRAM layouts and the partition's own GDS under the routed DEF.
+# It reads relative LEF paths from the DEF's folder, so the partition's files are given in full.
+TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
+CHANNEL_FINAL := $(BUILD)/dds_channel/final
+.PHONY: top-gds
+top-gds: $(TOP_GDS)
+$(TOP_GDS): $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_channel.gds $(CHANNEL_LEF) flow/common/stream.py
+	$(top_pinned) klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_out=$@ -rd top=$(TOP) -rd map_file=$(LAYER_MAP) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(abspath $(CHANNEL_LEF))' \
+	  -rd gds_files='$(CELL_GDS) $(SRAM_GDS) $(abspath $(CHANNEL_FINAL)/dds_channel.gds)' \
+	  > $(TOP_BUILD)/final/stream.log 2>&1 || (tail -n 20 $(TOP_BUILD)/final/stream.log; rm -f $@; exit 1)
+
+# SKEW ACROSS THE PARTITIONS
+# Flat timing of the sample clock: the top's final netlist with the partition's routed netlist in
+# each copy, and each level's extracted parasitics.
+.PHONY: top-skew
+top-skew: $(TOP_BUILD)/skew/skew.rpt
+$(TOP_BUILD)/skew/skew.rpt: $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_channel.v flow/top/skew.tcl
+	mkdir -p $(dir $@)
+	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) \
+	CHANNEL_NETLIST_FINAL=$(CHANNEL_FINAL)/dds_channel.v CHANNEL_SPEF_PREFIX=$(CHANNEL_FINAL)/dds_channel \
+	  $(call pnr_run,flow/top/skew.tcl,$(TOP_BUILD)/skew/skew.log) || (tail -n 30 $(TOP_BUILD)/skew/skew.log; exit 1)
+
+# ROUTED PICTURE
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_BUILD)/routed.png
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final/$(TOP).def flow/top/picture.tcl
+	$(top_pinned) PICTURE_DEF=$< PICTURE_OUT=$@ \
+	PICTURE_LEFS='$(PLATFORM_TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
+	  $(VIEWER) flow/top/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1

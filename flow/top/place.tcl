@@ -18,36 +18,18 @@ repair_design
 repair_timing -setup
 
 # RING BAND
-# Repair buffers join no region, so a buffer that drives only cells of the ring band is added to
-# it, and legalization then puts it in the band beside its loads.
-proc adopt_band_buffers { block } {
-  set band [$block findRegion ring_band]
-  set adopted 0
-  foreach inst [$block getInsts] {
-    # a buffer or an inverter has one input, one output and the two supplies
-    if { [$inst getRegion] ne "NULL" || [llength [[$inst getMaster] getMTerms]] != 4 } { continue }
-    set outputs [lmap iterm [$inst getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }]
-    if { [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL" } { continue }
-    set loads [lmap iterm [[[lindex $outputs 0] getNet] getITerms] { if { [$iterm getInst] eq $inst } { continue }; $iterm getInst }]
-    if { [llength $loads] == 0 } { continue }
-    set inside 1
-    foreach load $loads {
-      if { [$load getRegion] eq "NULL" || [[$load getRegion] getName] ne "ring_band" } { set inside 0; break }
-    }
-    if { $inside } { $band addInst $inst; incr adopted }
-  }
-  puts "ring band: $adopted repair buffers adopted"
-}
+source flow/top/band.tcl
 
 # Timing repair resizes and moves drivers, and buffers move into the band, so slew and load are
 # repaired once more after each, and setup last.
 repair_design
-adopt_band_buffers $block
+adopt_band_cells
 detailed_placement
 repair_design
-adopt_band_buffers $block
+adopt_band_cells
 detailed_placement
 repair_timing -setup
+adopt_band_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

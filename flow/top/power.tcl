@@ -37,6 +37,30 @@ foreach inst $partitions {
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# KEEP-OUTS FOR METAL4
+# The partitions' signal pins on Metal4 sit on the edge that faces the spine, and a Metal4 bar that
+# ends on one shuts it in. The bars therefore stop 10 um short of each partition along its pin span.
+set metal4 [$tech findLayer Metal4]
+set reach [ord::microns_to_dbu 10]
+foreach inst $partitions {
+  set pins [lmap iterm [$inst getITerms] {
+    if { [$iterm getSigType] in { POWER GROUND } } { continue }
+    $iterm getBBox
+  }]
+  set low [tcl::mathfunc::min {*}[lmap box $pins { $box xMin }]]
+  set high [tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]]
+  set box [$inst getBBox]
+  set pin_y [[lindex $pins 0] yMin]
+  if { abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) } {
+    set bottom [expr { [$box yMin] - $reach }]
+    set top [$box yMin]
+  } else {
+    set bottom [$box yMax]
+    set top [expr { [$box yMax] + $reach }]
+  }
+  lappend keepouts [odb::dbObstruction_create $block $metal4 [expr { $low - $reach }] $bottom [expr { $high + $reach }] $top]
+}
+
 # CORE GRID
 # Rails reach TopMetal1 through a Metal4 bar under each TopMetal1 strap. The bar meets the strap
 # only where a Metal5 strap crosses both, and every Metal5 strap sits halfway between two reserved

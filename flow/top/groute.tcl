@@ -1,0 +1,118 @@
+set design_top $::env(FLOW_TOP)
+set design_input $::env(FLOW_BUILD)/cts/$design_top.odb
+set out $::env(FLOW_BUILD)/groute
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# RULES OF THE MASK SET
+source $::env(FLOW_BUILD)/rules/rules.tcl
+source flow/top/band.tcl
+
+# PARTITION PIN DIODES
+# The partition's abstract states nothing of the gates and wires behind its pins, so a top-level
+# wire into a partition input, or from a partition output to a gate of the top, can break the
+# antenna rule in the GDS while check_antennas passes. A diode therefore goes beside every
+# partition input and beside every gate that a partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode { net x y } {
+  set name partition_diode_$::diodes
+  incr ::diodes
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode $name]
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+set spine_y [expr { ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2 }]
+foreach partition [$block getInsts] {
+  if { ![[$partition getMaster] isBlock] || [[$partition getMaster] getName] ne "dds_channel" } { continue }
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      set toward [expr { $y > $spine_y ? -1 : 1 }]
+      add_diode $net $x [expr { $y + $toward * [ord::microns_to_dbu 6] }]
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [$load getInst] eq $partition || ![$load isInputSignal] } { continue }
+      lassign [$load getAvgXY] found x y
+      add_diode $net $x $y
+    }
+  }
+}
+puts "partition pins: $diodes diodes"
+global_connect
+detailed_placement
+check_placement
+
+# LAYERS
+# Top-level signals stay below TopMetal1, which carries only the supply grid. The top's wires
+# crowd where they run far over few cells, up the channels and out of the ring band, rather than
+# at pins, so Metal2 and Metal3 keep less in reserve than in the partition. Every fourth Metal5
+# track is taken out by the reserved-track obstructions already.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# CLOCK TRUNKS
+source flow/common/trunks.tcl
+hold_trunk_layers
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $out/congestion.rpt
+
+# TIMING REPAIR
+# Global routes give the first wires on real layers, so slew and timing are repaired again
+# against them, and the touched nets are routed anew.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+adopt_band_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# ANTENNAS
+# Diodes go in on the global routes, so that the detailed router has little left to bridge.
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_antenna.rpt
+
+# The diodes load their nets, so slew is repaired once more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+adopt_band_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach corner { slow fast } {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$corner.rpt
+}
+set report [open $out/timing.rpt w]
+foreach corner { slow fast } {
+  puts $report [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
+source flow/common/clock_report.tcl
+clock_report $out/clock.rpt
+
+write_db $out/$design_top.odb
