@@ -54,12 +54,14 @@ check_placement
 
 # LAYERS
 # Top-level signals stay below TopMetal1, which carries only the supply grid. The top's wires
-# crowd where they run far over few cells, up the channels and out of the ring band, rather than
-# at pins, so Metal2 and Metal3 keep less in reserve than in the partition. Every fourth Metal5
-# track is taken out by the reserved-track obstructions already.
+# crowd where they run far over few pins, up the channels and out of the east end of the ring
+# band, which every wire of the west SRAM pair and the electrode bus on Metal3 passes. Metal2
+# therefore keeps less in reserve for pin access than in the partition, and Metal3 no more than
+# the upper layers. Every fourth Metal5 track is taken out by the reserved-track obstructions
+# already.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -11,6 +11,11 @@ source $::env(FLOW_BUILD)/rules/rules.tcl
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.68 -skip_io
 
+# PORT BUFFERS
+# Every port that switches meets a buffer before any logic, so that the wire outside sees one
+# known load and driver. The clock ports get their buffers with the trunks.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # Both corners are loaded, so repair sees slew and capacitance at the slow one and delay at both.
 estimate_parasitics -placement
