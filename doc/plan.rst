@@ -557,19 +557,25 @@ Clocks
 The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
 0.3 ns) and hold uncertainty 50 ps.
 
-- ``smp_clk`` enters on Metal4 in the middle of the south channel mouth and climbs
-  the channel on Metal4 to the centre of the spine, about 980 um. There an H on
-  Metal4 and Metal5, with a 40 um bar and four legs of about 212 um, reaches the
-  four partition clock pins at the inner corners. The legs are equal by symmetry.
-- The top's own sample-domain registers hang from the centre of the H on a tree of
-  their own, balanced to the partitions' insertion delay as their timing views
-  give it.
-- ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, comes down
-  the channel on Metal4 and runs along the spine on Metal5 to the AHB slave, both
-  ring write sides and both electrode-bus stages.
-- A trunk is every clock net that drives a clock buffer, gate or inverter, and it
-  runs on Metal4 and Metal5 only. A leaf net drives only register and macro clock
-  pins, at most 8 of them.
+- ``smp_clk`` enters on Metal4 in the middle of the south channel mouth. A
+  ``sg13g2_buf_16`` at the pin and one halfway up drive the climb on Metal4 to the
+  centre of the spine, about 980 um. There a ``sg13g2_buf_16`` drives an H on
+  Metal4 and Metal5 whose four equal legs end in a ``sg13g2_buf_8`` beside each
+  partition's clock pin at its inner corner.
+- Two more ``sg13g2_buf_16`` at the centre start the top's own branches. One
+  clocks the read ports of the ring SRAMs, with a ``sg13g2_buf_8`` in front of
+  each. The other roots the tree of the top's sample-domain registers, which is
+  then lengthened by ``sg13g2_buf_4`` stages until its mean arrival equals the
+  partitions' registers, as their slow timing view gives them.
+- ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, and a
+  ``sg13g2_buf_16`` at the pin and one halfway down bring it to the top of the
+  spine beside the AHB slave. There one branch clocks the ring SRAMs' write ports
+  and another roots the tree that spreads along the spine to the AHB slave, the
+  ring write side and both bus stages, whose gated clocks get trees of their own.
+- These trunk cells are placed by hand and kept from the repairs. A trunk is every
+  clock net that drives a clock buffer, gate or inverter, and it runs on Metal4 and
+  Metal5 only. A leaf net drives only register and macro clock pins, at most 8 of
+  them.
 
 Inside the partition the tree is built from the ``smp_clk`` pin with a
 ``sg13g2_buf_16`` root, leaf clusters of 8 sinks and a skew bound of 0.15 ns. The
@@ -580,7 +586,8 @@ The SRAMs' clock pins are taken off that tree. A branch of their own, two
 ``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
 clocks them about 0.5 ns ahead of the registers. This pays most of the SRAM input
 hold (below) with setup slack that the write paths have in excess, and gives the
-read paths as much.
+read paths as much. The top's ring SRAMs get the same 0.5 ns on both ports, from
+the branches above.
 
 The skew limit across the partitions is 0.7 ns, counted over the registers. We
 split it as 0.15 ns inside a partition, 0.25 ns between the partitions' insertion
@@ -615,10 +622,8 @@ Boundary budgets
   wire, setup, uncertainty and derate, and 1.9 ns with the partition's early SRAM
   clock.
 - SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with a
-  slow clock edge. In the partition the early SRAM clock covers about 0.5 ns of it,
-  and hold repair after the tree adds delay with 0.1 ns of margin. At the top the
-  same choice between delay cells and a clock offset is made when its tree is
-  built.
+  slow clock edge. At both levels the early SRAM clock covers about 0.5 ns of it,
+  and hold repair after the tree adds delay with 0.1 ns of margin.
 - AHB-Lite ports have 5.0 ns in and out, and electrode-bus ports 4.5 ns in and
   4.0 ns out, both counted from the mean register arrival of ``fab_clk``.
 - ``fab_rst_n`` has the AHB inputs' 5.0 ns, so its recovery and removal are timed
