@@ -656,7 +656,8 @@ supply joins ``VDD``.
      - rails, 0.44 um, every row
    * - Metal4
      - bars 2.2 um wide under each TopMetal1 strap, 50.4 um pitch
-     - bars 1.2 um wide under each TopMetal1 strap
+     - bars 1.2 um wide under each TopMetal1 strap, stopping 10 um short of the
+       partitions' pin spans so that no pin is shut in
    * - Metal5
      - straps 0.84 um wide, 30.24 um pitch, and over the SRAMs every 6.72 um
      - straps 0.96 um wide in pairs 15.12 um apart, 30.24 um pitch
