@@ -85,6 +85,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition declares test_mode with the other test ports so that its pins match the top's test interface, and no channel logic needs it yet"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
