@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 source flow/common/extract.tcl
+source flow/common/trunks.tcl
 # Slack under these margins counts as a miss, which leaves room for the sign-off's own timer.
 set setup_margin 0.05
 set hold_margin 0.03
@@ -44,6 +45,7 @@ summary $out/before.rpt
 # Only a layout that misses gets a round: the fill makes way, repairs work on extracted wires,
 # and only the touched nets are routed again before the fill comes back.
 if { [misses] > 0 } {
+  hold_trunk_layers
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -51,8 +53,6 @@ if { [misses] > 0 } {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
-  source flow/common/trunks.tcl
-  hold_trunk_layers
   set_routing_layers -signal Metal2-Metal5
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt -verbose 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
