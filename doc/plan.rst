@@ -483,7 +483,7 @@ core area outside macros and their halos.
      - Top, measured
    * - cells
      - 16,000 placed
-     - 14,567 synthesized, 16,340 placed
+     - 14,567 synthesized, 16,340 placed, 17,370 routed
      - 12,000
      - 15,493 synthesized, 18,460 placed
    * - flops
@@ -493,7 +493,7 @@ core area outside macros and their halos.
      - 3,247
    * - cell area
      - 256,000 um2
-     - 249,583 um2 synthesized, 264,325 um2 placed
+     - 249,583 um2 synthesized, 264,325 um2 placed, 275,802 um2 routed
      - 230,000 um2
      - 318,093 um2 synthesized, 340,610 um2 placed
    * - SRAM area
@@ -503,14 +503,16 @@ core area outside macros and their halos.
      - same
    * - utilization
      - 52%
-     - 50.7% at the floorplan, 54.2% over the rows placed
+     - 50.7% at the floorplan, 54.2% over the rows placed, 56.6% routed
      - 54%
      - 53.8% at synthesis, 57.6% over the rows placed
 
-Synthesized areas count scan flops. The partition's figures are from the first
-channel placement (flow at commit c57365e) and the top's from the first top
-placement (flow at commit 9903776), on the same RTL. Both are before the clock tree
-and without hold repair. The top's rows outside the partitions, the ring SRAMs and
+Synthesized areas count scan flops. The partition's synthesized and placed figures
+are from the first channel placement (flow at commit c57365e), its routed ones from
+the first whole sign-off run of the routed partition (layout of commit 6fe06d6),
+and the top's from the first top placement (flow at commit 9903776). The placed
+figures are before the clock tree and hold repair, and the routed ones include
+both, fill aside. The top's rows outside the partitions, the ring SRAMs and
 their 4 um halos cover 591,763 um2.
 
 The partition's height follows its measured area, so it starts near 52% by
@@ -584,7 +586,7 @@ the port registers away from the mean arrival that the port budgets count from.
 
 The SRAMs' clock pins are taken off that tree. A branch of their own, two
 ``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
-clocks them about 0.5 ns ahead of the registers. This pays most of the SRAM input
+clocks them about 0.7 ns ahead of the registers in the routed partition. This pays most of the SRAM input
 hold (below) with setup slack that the write paths have in excess, and gives the
 read paths as much. The top's ring SRAMs get the same 0.5 ns on both ports, from
 the branches above.
@@ -600,8 +602,10 @@ clock beside the data. An output leaves the top's ``smp_data`` register after th
 insertion delay, the register's clock-to-output (about 0.45 ns) and about 1.0 ns
 of buffered wire down the south channel, and must reach the pin by
 7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below about
-3.1 ns at the slow corner. We plan about 1.9 ns: 0.6 ns for the climb, 0.2 ns for
-the H and 1.1 ns inside the partition. ``smp_sync`` arrives 3.0 ns after the pin's
+3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns
+for the H and 1.1 ns inside the partition. The routed partition measures 1.26 ns
+from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.074 ns
+among its port registers, in its first whole sign-off run. ``smp_sync`` arrives 3.0 ns after the pin's
 edge and has more than 4 ns of setup slack. Its hold at the fast corner needs
 delay cells worth about the insertion delay, since the budget's minimum is zero.
 
@@ -619,11 +623,12 @@ Boundary budgets
   less its recovery time.
 - SRAM read data goes into a flop next to the macro pins. The 2P macro gives data
   5.25 to 5.39 ns after its clock at the slow corner, which leaves about 1.4 ns for
-  wire, setup, uncertainty and derate, and 1.9 ns with the partition's early SRAM
-  clock.
+  wire, setup, uncertainty and derate, and more with the early SRAM clock.
 - SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with a
-  slow clock edge. At both levels the early SRAM clock covers about 0.5 ns of it,
-  and hold repair after the tree adds delay with 0.1 ns of margin.
+  slow clock edge. At both levels the early SRAM clock covers most of it, and hold
+  repair after the tree adds delay with 0.1 ns of margin. In the partition the
+  offset cut the worst SRAM input hold before repair from -0.374 ns to -0.043 ns,
+  and the hold buffers needed from 153 to 61.
 - AHB-Lite ports have 5.0 ns in and out, and electrode-bus ports 4.5 ns in and
   4.0 ns out, both counted from the mean register arrival of ``fab_clk``.
 - ``fab_rst_n`` has the AHB inputs' 5.0 ns, so its recovery and removal are timed
@@ -685,24 +690,29 @@ side by side for over 50 um (the kit's TM2.bR), in straps, rings and pins alike.
 Our lines are 4.0 um wide and at least 16.16 um apart, and there is no ring.
 
 The static drop budget of 3% is shared as 1.5% (18 mV) in the partition and 1.5%
-at the top. The figures below are estimates from the flops' clock energy and the
-expected activity, and are replaced by the sign-off power and drop of each run.
+at the top. Sign-off measures power and drop on the activity of the workload run,
+which has not passed yet, so the figures below are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Power (estimate)
-     - Worst drop (estimate)
+     - Power
+     - Worst static drop
      - Budget
+     - Source
    * - partition
-     - 20 mW
-     - under 1 mV on the rails between bars, a few mV at a hot spot
+     - 81 mW
+     - 10.5 mV on ``VDD``, 10.2 mV on ``VSS``
      - 18 mV
+     - the channel flow's own estimate on the routed partition of its first whole
+       sign-off run, typical corner, input activity 0.2 without vectors
    * - top
-     - 105 mW for the block
-     - about 2 mV along a TopMetal2 strap fed from both ends
+     - about 425 mW for the block, four partitions and about 100 mW of top logic
+     - about 7 mV along a TopMetal2 strap, 7.6 ohm end to end, with 7.4 mA drawn
+       evenly and fed from both ends
      - 18 mV
+     - hand estimate
 
 The grid's pitch is therefore set by routing room and by the current density
 limits rather than by drop. The layers' minimum densities (Metal5 35%, TopMetal1
