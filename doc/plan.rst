@@ -714,8 +714,9 @@ which has not passed yet, so the figures below are estimates.
      - 18 mV
      - hand estimate
 
-The grid's pitch is therefore set by routing room and by the current density
-limits rather than by drop. The layers' minimum densities (Metal5 35%, TopMetal1
+The partition's drop takes 58% of its share, so its strap pitch stays at 50.4 um.
+The top's grid is set by routing room and the current density limits rather than
+by drop. The layers' minimum densities (Metal5 35%, TopMetal1
 and TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
