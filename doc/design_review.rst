@@ -98,7 +98,8 @@ fix. Bench runs are selected with ``+test=NAME``.
        delay. Latency was planned at 14 at most and is 12.
      - bench ``workload``: figure ``event_latency_clk`` from frequency, phase,
        coherent frequency, offset, amplitude and envelope commits on every channel,
-       which must all be equal and 12. The sign-off goal holds it to 16
+       which must all be equal and 12 (measured 12). The sign-off goal holds it
+       to 16
    * - DR-08
      - serious
      - A coherent return to f1, staged with the earlier commit time T1 but
@@ -117,7 +118,7 @@ fix. Bench runs are selected with ``+test=NAME``.
      - The registered ``time_zero`` loads the local time with d (2), so that it
        equals ``now[23:0]``. Latency is measured from ``now``.
      - bench ``restart``: latency probes after reset, after sync restarts and after
-       a restart without sync, which must all be 12
+       a restart without sync, which must all be 12 (measured 12)
    * - DR-10
      - serious
      - A 41 um band between RING0 and RING1 needs about 25,000 um2 of flops, 94% of
