@@ -20,8 +20,8 @@ fix. Bench runs are selected with ``+test=NAME``.
      - The ring holds 37 events when ``fab_rst_n`` falls alone. The write pointer
        returns to 0 and the read pointer stays at 37, so the sample side sees 475
        stale entries and plays old pulses again. ``smp_rst_n`` alone replays the 37
-       events, and pushes while ``smp_clk`` is stopped keep advancing the write
-       pointer.
+       events. Pushes taken while ``smp_clk`` is stopped after a reset advance the
+       write pointer against a read side that was never released.
      - Either reset empties the ring on both sides, with both pointers, their Gray
        copies and their synchronizers. Pushes get ERROR until a handshake across
        both clocks shows both sides released. The minimum reset length (40 ns)
