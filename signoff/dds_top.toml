@@ -80,6 +80,12 @@ lef = "build/dds_channel/views/dds_channel.lef"
 gds = "build/dds_channel/final/dds_channel.gds"
 lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/dds_channel/views/dds_channel_typ.lib", fast = "build/dds_channel/views/dds_channel_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave decides on htrans[1] alone, because it answers IDLE and BUSY alike and treats NONSEQ and SEQ alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
