@@ -44,13 +44,15 @@ bench: $(BENCH_DIR)/obj/dds_tb
 	exit $$status
 
 # The same runs in the project's simulator, whose command stands in the tool layer
+-include tools/sim.mk
+
 bench-sim:
-	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set: the tool layer defines it"; exit 1; }
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
 	mkdir -p $(BENCH_DIR)/sim
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(SIM_RUN) -DFUNCTIONAL -Itb --top dds_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
-	    +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/sim/$$run.log 2>&1; \
+	  $(call sim_bench,dds_tb,FUNCTIONAL,tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD)) \
+	    > $(BENCH_DIR)/sim/$$run.log 2>&1; \
 	  last=$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/sim/$$run.log | tail -1); \
 	  printf '%-10s %s\n' $$run "$${last:-no verdict}"; \
 	  grep -q '^BENCH PASS' <<< "$$last" || status=1; \
