@@ -42,7 +42,7 @@ $(call top_db,scan): $(call top_db,floorplan) flow/top/scan.tcl flow/common/scan
 $(call top_db,power): $(call top_db,scan) $(TOP_BUILD)/rules/rules.tcl flow/top/power.tcl
 $(call top_db,prelim): $(call top_db,power) flow/top/prelim.tcl
 $(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/scan_stitch.tcl
-$(call top_db,place): $(call top_db,chains) flow/top/place.tcl flow/top/band.tcl
+$(call top_db,place): $(call top_db,chains) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl
 
 $(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/common/clock_report.tcl
 $(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl

@@ -132,6 +132,8 @@ move_sinks $smp_registers $smp_top
 
 # FABRIC CLOCK: CLIMB
 # From the pin in the north mouth down the channel to the top of the spine, beside the AHB slave.
+# The climb is 770 um, which one strong buffer drives without a repeater, to keep the fabric
+# latency short.
 set fab_port [$block findBTerm fab_clk]
 set fab_net [$fab_port getNet]
 set fab_sinks [lmap iterm [$fab_net getITerms] { set iterm }]
@@ -139,9 +141,7 @@ set port_x [[$fab_port getBBox] xMin]
 set root_y [expr { [$core yMax] - [um 8] }]
 set spine_high [tcl::mathfunc::min {*}[lmap inst $partitions { expr { [[$inst getBBox] yMin] > $centre_y ? [[$inst getBBox] yMin] : [$core yMax] } }]]
 set tap_y [expr { $spine_high - [um 16] }]
-set net [clock_buffer fab_clk_root sg13g2_buf_16 $fab_net $port_x $root_y]
-set net [clock_buffer fab_clk_climb sg13g2_buf_16 $net $port_x [expr { ($root_y + $tap_y) / 2 }]]
-set fab_spine $net
+set fab_spine [clock_buffer fab_clk_root sg13g2_buf_16 $fab_net $port_x $root_y]
 
 # FABRIC CLOCK: RING SRAMS
 set net [clock_buffer fab_clk_sram sg13g2_buf_16 $fab_spine $port_x $tap_y]
@@ -149,17 +149,30 @@ sram_branch fab_clk_sram $net [sram_clock_pins $rings A_CLK]
 
 # FABRIC CLOCK: REGISTERS
 # The tree builder spreads the rest along the spine, to the AHB slave, the ring write side and
-# both electrode-bus stages, whose clock gates get trees of their own behind them.
+# both electrode-bus stages.
 set fab_top [clock_buffer fab_clk_top sg13g2_buf_16 $fab_spine $port_x $tap_y]
 set fab_registers [lmap iterm $fab_sinks {
   if { [$iterm getNet] ne $fab_net } { continue }
   set iterm
 }]
 move_sinks $fab_registers $fab_top
-set gated_nets {}
-foreach inst [$block getInsts] {
+
+# FABRIC CLOCK: BUS STAGE GATES
+# Each electrode-bus stage gates its data registers, and the gate's own tree puts them about
+# 0.6 ns behind the gate. The gates therefore take the clock straight from the spine through a
+# branch of their own, with a buffer beside each gate, rather than from a leaf of the tree.
+set gates [lmap inst [$block getInsts] {
   if { ![string match sg13g2_*gcp_* [[$inst getMaster] getName]] } { continue }
-  lappend gated_nets [[$inst findITerm GCLK] getNet]
+  set inst
+}]
+set gate_net [clock_buffer fab_clk_gates sg13g2_buf_16 $fab_spine $port_x $tap_y]
+set gated_nets {}
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  lassign [pin_xy $clock_pin] x y
+  set name fab_clk_gate_[lindex [split [$gate getName] .] 0]
+  move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_net $x $y]
+  lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
 
 # CLOCK TREES
@@ -214,6 +227,32 @@ proc partition_registers { } {
 proc top_registers { clock } {
   return [mean_clock_arrival $clock slow]
 }
+proc tree_registers { net } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } { continue }
+        set inst [$iterm getInst]
+        set output [lindex [lmap other [$inst getITerms] { if { ![$other isOutputSignal] } { continue }; set other }] 0]
+        set master [[$inst getMaster] getName]
+        if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_*gcp_* $master] } {
+          lappend next [$output getNet]
+        } elseif { ![[$inst getMaster] isBlock] } {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+proc branch_registers { net_name } {
+  set times [lmap pin [tree_registers [[ord::get_db_block] findNet $net_name]] { arrival $pin slow }]
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
 proc sram_pins { pin } {
   set times [lmap sta_pin [get_pins u_ring.u_sram*.u_macro/$pin] { arrival $sta_pin slow }]
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
@@ -221,6 +260,7 @@ proc sram_pins { pin } {
 
 # BALANCE
 # Buffers go in front of a branch until its arrival comes within half a buffer of the aim.
+set delay_cells 0
 proc lengthen { head measure aim } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -229,7 +269,7 @@ proc lengthen { head measure aim } {
   set added 0
   while { $aim - $now > $step / 2 } {
     if { $added == 40 } { error "[$head getName] is still [expr { $aim - $now }] ns short after 40 buffers" }
-    set name [$head getName]_delay$added
+    set name [$head getName]_delay[incr ::delay_cells]
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
@@ -260,6 +300,17 @@ set smp_top_cell [$block findInst smp_clk_top]
 lengthen $smp_top_cell { top_registers smp_clk } [partition_registers]
 set sram_offset 0.5
 lengthen [$block findInst smp_clk_sram] { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
+
+# A gated branch that comes out early is delayed to the free fabric registers. The free ones are
+# never delayed for the gated ones, because every fabric input budget, and with it the reset
+# paths from fab_rst_n, counts from their mean arrival. The write ports keep at least the same
+# offset as the read ports.
+set branches [list fab_clk_top_out {*}[lmap gate $gates { [[$gate findITerm CLK] getNet] getName }]]
+set aim [branch_registers fab_clk_top_out]
+foreach net [lrange $branches 1 end] {
+  set driver [[lindex [lmap iterm [[$block findNet $net] getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }] 0] getInst]
+  lengthen $driver [list branch_registers $net] $aim
+}
 lengthen [$block findInst fab_clk_top] { top_registers fab_clk } [expr { [sram_pins A_CLK] + $sram_offset }]
 
 # The trunk cells are legalized once and then stay where they are, and their nets are kept from
@@ -305,6 +356,9 @@ puts $report [format "smp_clk partition registers (view) %.3f" [partition_regist
 puts $report [format "smp_clk top registers mean %.3f" [top_registers smp_clk]]
 puts $report [format "smp_clk ring read clocks %.3f" [sram_pins B_CLK]]
 puts $report [format "fab_clk top registers mean %.3f" [top_registers fab_clk]]
+foreach net $branches {
+  puts $report [format "fab_clk %s registers mean %.3f" $net [branch_registers $net]]
+}
 puts $report [format "fab_clk ring write clocks %.3f" [sram_pins A_CLK]]
 foreach pin [get_pins u_chan*/smp_clk] {
   puts $report [format "%s arrival %.3f slew %.3f" [get_full_name $pin] [arrival $pin slow] [get_property $pin slew_max_rise]]

@@ -16,6 +16,10 @@ global_placement -timing_driven -routability_driven -density 0.68 -skip_io
 # known load and driver. The clock ports get their buffers with the trunks.
 buffer_ports -inputs -outputs
 
+# CONTROL NETS
+source flow/top/control_trees.tcl
+build_control_trees
+
 # REPAIR
 # Both corners are loaded, so repair sees slew and capacitance at the slow one and delay at both.
 estimate_parasitics -placement
