@@ -572,11 +572,14 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
   each. The other roots the tree of the top's sample-domain registers, which is
   then lengthened by ``sg13g2_buf_4`` stages until its mean arrival equals the
   partitions' registers, as their slow timing view gives them.
-- ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, and a
-  ``sg13g2_buf_16`` at the pin and one halfway down bring it to the top of the
-  spine beside the AHB slave. There one branch clocks the ring SRAMs' write ports
-  and another roots the tree that spreads along the spine to the AHB slave, the
-  ring write side and both bus stages, whose gated clocks get trees of their own.
+- ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, and one
+  ``sg13g2_buf_16`` at the pin drives the 770 um climb to the top of the spine
+  beside the AHB slave, without a repeater, to keep the fabric latency short.
+  There three branches start. One clocks the ring SRAMs' write ports, one roots the
+  tree that spreads along the spine to the AHB slave and the ring write side, and
+  one feeds the two bus-stage clock gates, with a ``sg13g2_buf_8`` beside each.
+  Taking the gates off a leaf brings the gated registers within 0.36 ns of the
+  free ones.
 - These trunk cells are placed by hand and kept from the repairs. A trunk is every
   clock net that drives a clock buffer, gate or inverter, and it runs on Metal4 and
   Metal5 only. A leaf net drives only register and macro clock pins, at most 8 of
@@ -623,7 +626,9 @@ Boundary budgets
   derates come out of each side's 40%.
 - The partition's ``rst_n`` comes from the last flop of the top's synchronizer and
   gets the same 4.444 ns, so the partition's reset tree has the remaining 2.963 ns
-  less its recovery time.
+  less its recovery time. At the top the resets and ``scan_en`` get buffer trees of
+  their own, at most 8 loads a buffer, because slew repair alone strings chains of
+  twenty buffers and more across the spine.
 - SRAM read data goes into a flop next to the macro pins. The 2P macro gives data
   5.25 to 5.39 ns after its clock at the slow corner, which leaves about 1.4 ns for
   wire, setup, uncertainty and derate, and more with the early SRAM clock.
