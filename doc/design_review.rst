@@ -139,8 +139,8 @@ fix. Bench runs are selected with ``+test=NAME``.
        TopVia1 sit only where their Metal5 landing clears the reserved tracks.
      - the power stage of each flow, which stops on any supply shape on a reserved
        track (seen to fail once), and the compliance report of both levels.
-       Sign-off grid and lvs pass on the routed partition in its first whole run
-       (layout of commit 6fe06d6). Sign-off ir waits for the workload's activity,
+       Sign-off grid and lvs pass on the routed partition in its first two whole
+       runs (layouts of commits 6fe06d6 and 6f16c35). Sign-off ir waits for the workload's activity,
        and the top's whole run is still to come
    * - DR-12
      - serious
@@ -150,7 +150,7 @@ fix. Bench runs are selected with ``+test=NAME``.
      - ``TONES`` is set from the placed count without fill, which makes about
        13,500 synthesized cells per partition the target.
      - first channel placement: 14,567 synthesized and 16,340 placed cells with
-       ``TONES`` = 2, before the clock tree, and 17,370 in the routed partition
+       ``TONES`` = 2, before the clock tree, and 17,226 in the routed partition
    * - DR-13
      - minor
      - TM2.bR applies where either line is wider than 5 um. A 10 um strap 2 um from a

@@ -486,7 +486,7 @@ core area outside macros and their halos.
      - Top, measured
    * - cells
      - 16,000 placed
-     - 14,567 synthesized, 16,340 placed, 17,370 routed
+     - 14,567 synthesized, 16,340 placed, 17,226 routed
      - 12,000
      - 15,493 synthesized, 18,460 placed
    * - flops
@@ -496,7 +496,7 @@ core area outside macros and their halos.
      - 3,247
    * - cell area
      - 256,000 um2
-     - 249,583 um2 synthesized, 264,325 um2 placed, 275,802 um2 routed
+     - 249,583 um2 synthesized, 264,325 um2 placed, 275,725 um2 routed
      - 230,000 um2
      - 318,093 um2 synthesized, 340,610 um2 placed
    * - SRAM area
@@ -512,7 +512,7 @@ core area outside macros and their halos.
 
 Synthesized areas count scan flops. The partition's synthesized and placed figures
 are from the first channel placement (flow at commit c57365e), its routed ones from
-the first whole sign-off run of the routed partition (layout of commit 6fe06d6),
+the second whole sign-off run of the routed partition (layout of commit 6f16c35),
 and the top's from the first top placement (flow at commit 9903776). The placed
 figures are before the clock tree and hold repair, and the routed ones include
 both, fill aside. The top's rows outside the partitions, the ring SRAMs and
@@ -610,8 +610,8 @@ of buffered wire down the south channel, and must reach the pin by
 7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below about
 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns
 for the H and 1.1 ns inside the partition. The routed partition measures 1.26 ns
-from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.074 ns
-among its port registers, in its first whole sign-off run. ``smp_sync`` arrives 3.0 ns after the pin's
+from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.080 ns
+among its port registers, in its second whole sign-off run. ``smp_sync`` arrives 3.0 ns after the pin's
 edge and has more than 4 ns of setup slack. Its hold at the fast corner needs
 delay cells worth about the insertion delay, since the budget's minimum is zero.
 
