@@ -151,8 +151,8 @@ Hand-off views
      - Verilog, with the partitions as instances
      - Verilog
    * - SPEF
-     - at the slow and fast corners
-     - at the slow and fast corners
+     - slow, typical and fast
+     - slow, typical and fast
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
