@@ -188,7 +188,11 @@ zero-wait OKAY response.
   with ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect.
 - A transfer to an address that the map below does not list gets an ERROR
   response.
-- Reads have no wait state. Read data comes from a flop.
+- Reads have no wait state. Read data comes from a flop. A read right behind a
+  write returns the written value.
+- A write to ``EVENT2`` takes one wait state, in which the push is decided. It then
+  gets OKAY, or the two-cycle ERROR. After an ERROR, ``EVENT2`` keeps its old value.
+- Other writes have no wait state.
 - Writes to read-only registers are ignored and get OKAY.
 - An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high.
@@ -296,9 +300,14 @@ and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the event words a
 sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
 ``LATE``\ n) are reset by either reset.
 
-"Ring low" is a ring level below 64. "Bad event" is a push with a reserved opcode
+"Ring low" is a ring level below 64 while the ring is open; it reads 0 while the
+ring is closed. "Bad event" is a push with a reserved opcode
 or a time below the order reference. "Push rejected" is a push while the ring is
-full or closed.
+full or closed. A push that is both rejected and bad counts as rejected only.
+``DISPATCHED`` counts update words sent to the channels, so a ``RESTART`` leaving
+the ring is not counted. A push that is both rejected and bad counts as rejected only.
+``DISPATCHED`` counts update words sent to the channels, so a ``RESTART`` leaving
+the ring is not counted.
 
 Sample-domain figures
 ~~~~~~~~~~~~~~~~~~~~~
@@ -400,7 +409,7 @@ any order. The write to ``EVENT2`` pushes the event formed by the current
      - start a new time base (see Restart)
 
 Other opcodes are reserved. A push with a reserved opcode gets an ERROR response,
-is not stored, and counts as a bad event. Argument bits not listed are ignored. A
+is not stored, and counts as a bad event. Argument bits not listed are ignored and reach the channel as zeros. A
 stage word for a tone at or above ``TONES`` is ignored by its channel, and so are
 mask bits at or above ``TONES``.
 
@@ -489,9 +498,10 @@ seen every channel idle. The event then leaves the ring.
 
 ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge. A rising edge is a
 sample of 1 after a sample of 0. The flop's value in reset is 1, so a level held
-high through reset is not an edge. An edge while nothing is armed is ignored and
-counted as a stray sync. Edges are ignored, and not counted, while the sample
-domain is in reset, which lasts two cycles past the rise of ``smp_rst_n``.
+high through reset is not an edge. An edge while nothing is armed, including an
+edge in the cycle in which the restart arms, is ignored and counted as a stray
+sync. Edges are ignored, and not counted, while the sample domain is in reset,
+which lasts two cycles past the rise of ``smp_rst_n``.
 
 Channels
 --------
@@ -597,7 +607,8 @@ Electrode bus
 
 Two register slices carry the bus from ``ebus_in`` to ``ebus_out``. A word moves
 on an edge at which its valid and ready are both high. Words leave in order, none
-is lost or repeated, and the bus takes one word per cycle. A word accepted at
+is lost or repeated, and the bus takes one word per cycle. ``ebus_in_ready`` rises
+on the first edge after ``fab_rst_n`` is released. A word accepted at
 ``ebus_in`` on edge k can show at ``ebus_out`` from edge k + 2. ``ebus_in_ready``
 and ``ebus_out_valid`` come from flops and are low while ``fab_rst_n`` is low; a
 reset drops the words held in the slices.
