@@ -698,8 +698,7 @@ side by side for over 50 um (the kit's TM2.bR), in straps, rings and pins alike.
 Our lines are 4.0 um wide and at least 16.16 um apart, and there is no ring.
 
 The static drop budget of 3% is shared as 1.5% (18 mV) in the partition and 1.5%
-at the top. Sign-off measures power and drop on the activity of the workload run,
-which has not passed yet, so the figures below are estimates.
+at the top.
 
 .. list-table::
    :header-rows: 1
@@ -710,22 +709,22 @@ which has not passed yet, so the figures below are estimates.
      - Budget
      - Source
    * - partition
-     - 81 mW
-     - 10.5 mV on ``VDD``, 10.2 mV on ``VSS``
+     - 17.9 mW, of which 4.4 mW in the clock network
+     - 0.64 mV (0.05%)
      - 18 mV
-     - the channel flow's own estimate on the routed partition of its first whole
-       sign-off run, typical corner, input activity 0.2 without vectors
+     - sign-off power and drop checks on the routed partition, with the
+       activity of the testbench's workload
    * - top
-     - about 425 mW for the block, four partitions and about 100 mW of top logic
-     - about 7 mV along a TopMetal2 strap, 7.6 ohm end to end, with 7.4 mA drawn
+     - about 100 mW for the block, four partitions and about 30 mW of top logic
+     - about 2 mV along a TopMetal2 strap, 7.6 ohm end to end, with 1.7 mA drawn
        evenly and fed from both ends
      - 18 mV
-     - hand estimate
+     - hand estimate until the top's own sign-off run
 
-The partition's drop takes 58% of its share, so its strap pitch stays at 50.4 um.
-The top's grid is set by routing room and the current density limits rather than
-by drop. The layers' minimum densities (Metal5 35%, TopMetal1
-and TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
+The channel flow's own estimate without vectors, at an input activity of 0.2, gave
+81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even for a
+much busier workload. The layers' minimum densities (Metal5 35%, TopMetal1 and
+TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
 ---------------------
