@@ -165,6 +165,12 @@ Event path in the top
    * - dispatch
      - ``smp_clk``
      - ``upd_valid`` and ``upd_word`` registers of each channel, ``time_zero``
+   * - release
+     - ``smp_clk``, then ``fab_clk``
+     - the release pointer advances one clock after an event leaves the head, and
+       its Gray copy crosses back through ``sync_2ff`` to free the slot. The
+       prefetch queue holds copies, so the ring level and the full flag count
+       every event that has not left the head
 
 The queue takes one event per clock, so a burst of due events leaves at one per
 clock. The testbench's workload run measures 1,001 dispatches per 1,000 clocks in
