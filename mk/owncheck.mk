@@ -4,9 +4,9 @@ OWN_OUT := $(BUILD)/owncheck
 OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
-HELP_TARGETS += own-checks own-flat-timing test-own-flat-timing
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -41,3 +41,24 @@ test-own-flat-timing:
 	  echo "TEST FAIL flat timing passed the 3 ns sample clock"; exit 1; fi
 	@grep -q '^FAIL flat timing func slow: .*smp_clk setup -' $(OWN_OUT)/flat_bad/verdict.txt || { cat $(OWN_OUT)/flat_bad/verdict.txt; echo "TEST FAIL flat timing failed for another reason"; exit 1; }
 	@echo "TEST PASS flat timing fails a 3 ns sample clock: $$(cut -c1-160 $(OWN_OUT)/flat_bad/verdict.txt)"
+
+# SAMPLE CLOCK SKEW
+# The top's flat skew measure runs afresh on the routed files as they stand, and its report is judged here.
+SKEW_LIMIT := 0.7
+SKEW_REPORT := $(BUILD)/dds_top/skew/skew.rpt
+skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(FLAT_CHANNEL_FINAL)/dds_channel.v SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
+
+own-skew:
+	@mkdir -p $(OWN_OUT)/skew
+	@$(MAKE) --no-print-directory -W flow/top/skew.tcl -o $(FLAT_TOP_FINAL)/dds_top.def -o $(FLAT_CHANNEL_FINAL)/dds_channel.v \
+	  TOP_THREADS=$(OWN_THREADS) TOP_CPUS=$(OWN_CPUS) $(SKEW_REPORT) > $(OWN_OUT)/skew/measure.log 2>&1 \
+	  || { tail -n 5 $(OWN_OUT)/skew/measure.log; echo "FAIL sample clock skew: the measure stopped, see $(OWN_OUT)/skew/measure.log"; exit 1; }
+	@$(call skew_judge,$(SKEW_REPORT))
+
+# Hand-made reports: one partition clocked 0.5 ns late, and one with a partition missing.
+test-own-skew:
+	@if $(call skew_judge,tests/cases/skew/over_limit.rpt) > $(OWN_OUT)/skew_over.txt; then echo "TEST FAIL skew passed a late partition"; exit 1; fi
+	@grep -q '^FAIL sample clock skew over the limit of 0.7 ns: slow 0.825 ns;' $(OWN_OUT)/skew_over.txt || { cat $(OWN_OUT)/skew_over.txt; echo "TEST FAIL skew failed for another reason"; exit 1; }
+	@if $(call skew_judge,tests/cases/skew/partition_unmeasured.rpt) > $(OWN_OUT)/skew_missing.txt; then echo "TEST FAIL skew passed a report without u_chan2"; exit 1; fi
+	@grep -q 'has no u_chan2 registers' $(OWN_OUT)/skew_missing.txt || { cat $(OWN_OUT)/skew_missing.txt; echo "TEST FAIL skew failed for another reason"; exit 1; }
+	@echo "TEST PASS skew fails a partition 0.5 ns late ($$(cut -d';' -f1 $(OWN_OUT)/skew_over.txt)) and a report without u_chan2"
