@@ -4,9 +4,9 @@ OWN_OUT := $(BUILD)/owncheck
 OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -62,3 +62,17 @@ test-own-skew:
 	@if $(call skew_judge,tests/cases/skew/partition_unmeasured.rpt) > $(OWN_OUT)/skew_missing.txt; then echo "TEST FAIL skew passed a report without u_chan2"; exit 1; fi
 	@grep -q 'has no u_chan2 registers' $(OWN_OUT)/skew_missing.txt || { cat $(OWN_OUT)/skew_missing.txt; echo "TEST FAIL skew failed for another reason"; exit 1; }
 	@echo "TEST PASS skew fails a partition 0.5 ns late ($$(cut -d';' -f1 $(OWN_OUT)/skew_over.txt)) and a report without u_chan2"
+
+# CLOCK-PIN SLEW
+# The check applies only where a constraint limits slew on clock paths.
+SLEW_SDCS ?= $(sort $(wildcard constraints/*.sdc))
+
+own-clock-slew:
+	@SLEW_SDCS='$(SLEW_SDCS)' tclsh scripts/check_clock_slew.tcl
+
+test-own-clock-slew:
+	@mkdir -p $(OWN_OUT)
+	@if SLEW_SDCS=tests/cases/clock_slew/limited.sdc tclsh scripts/check_clock_slew.tcl > $(OWN_OUT)/clock_slew_bad.txt; then \
+	  echo "TEST FAIL clock-pin slew passed constraints that limit clock slew"; exit 1; fi
+	@grep -q '^FAIL clock-pin slew: the constraints limit clock slew' $(OWN_OUT)/clock_slew_bad.txt || { cat $(OWN_OUT)/clock_slew_bad.txt; exit 1; }
+	@echo "TEST PASS clock-pin slew fails constraints with set_max_transition -clock_path and no measure"
