@@ -4,9 +4,9 @@ OWN_OUT := $(BUILD)/owncheck
 OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -76,3 +76,43 @@ test-own-clock-slew:
 	  echo "TEST FAIL clock-pin slew passed constraints that limit clock slew"; exit 1; fi
 	@grep -q '^FAIL clock-pin slew: the constraints limit clock slew' $(OWN_OUT)/clock_slew_bad.txt || { cat $(OWN_OUT)/clock_slew_bad.txt; exit 1; }
 	@echo "TEST PASS clock-pin slew fails constraints with set_max_transition -clock_path and no measure"
+
+# COMPLIANCE WITH THE RULES OF THE MASK SET
+# The partition runs first and lists its Metal5 shapes, which the top then places in each copy.
+COMPLIANCE_DB_dds_channel ?= $(BUILD)/dds_channel/final/dds_channel.odb
+COMPLIANCE_DB_dds_top ?= $(BUILD)/dds_top/final/dds_top.odb
+COMPLIANCE_CLOCKS_dds_channel := smp_clk
+COMPLIANCE_CLOCKS_dds_top := smp_clk fab_clk
+PARTITION_METAL5 := $(OWN_OUT)/compliance/dds_channel.metal5
+
+# compliance_run LEVEL,LAYOUT,RULES,CLOCKS,REPORT,LOG,EXTRA
+define compliance_run
+$(own_pinned) env COMPLIANCE_LEVEL=$(1) COMPLIANCE_LAYOUT=$(2) COMPLIANCE_RULES=$(3) COMPLIANCE_CLOCKS='$(4)' \
+  COMPLIANCE_REPORT=$(5) COMPLIANCE_BLOCK_LEFS= $(7) $(call pnr_run,scripts/compliance.tcl,$(6)); status=$$?; \
+  grep -E '^(PASS|FAIL) ' $(6) || echo "FAIL compliance $(1): the session stopped without a verdict, see $(6)"; \
+  exit $$status
+endef
+
+own-compliance:
+	@mkdir -p $(OWN_OUT)/compliance
+	@failed=0; \
+	( $(call compliance_run,dds_channel,$(COMPLIANCE_DB_dds_channel),$(BUILD)/dds_channel/rules,$(COMPLIANCE_CLOCKS_dds_channel),$(BUILD)/dds_channel/compliance.rpt,$(OWN_OUT)/compliance/dds_channel.log,COMPLIANCE_METAL5_OUT=$(PARTITION_METAL5)) ) || failed=1; \
+	( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(BUILD)/dds_top/compliance.rpt,$(OWN_OUT)/compliance/dds_top.log,COMPLIANCE_PARTITION_METAL5=$(PARTITION_METAL5)) ) || failed=1; \
+	exit $$failed
+
+# The hand-made layout holds one fault of each kind beside shapes that must pass. Then the
+# partition's shapes, moved up by one Metal5 track, must fail at the top.
+COMPLIANCE_BAD := $(OWN_OUT)/compliance_bad
+test-own-compliance:
+	@mkdir -p $(COMPLIANCE_BAD)/rules
+	@RULES_OUT=$(COMPLIANCE_BAD)/rules/rules.tcl $(own_pinned) $(call pnr_run,flow/rules/write_rules.tcl,$(COMPLIANCE_BAD)/rules/rules.log)
+	@if ( $(call compliance_run,bad_layout,tests/cases/compliance/bad_layout.def,$(COMPLIANCE_BAD)/rules,clk,$(COMPLIANCE_BAD)/bad_layout.rpt,$(COMPLIANCE_BAD)/bad_layout.log,) ) > $(COMPLIANCE_BAD)/verdict.txt; then \
+	  echo "TEST FAIL compliance passed the hand-made layout"; exit 1; fi
+	@grep -q '^FAIL compliance bad_layout: 1 trunk segments below Metal4; 1 padded cells without a free site; 2 Metal5 shapes on or beside reserved tracks' $(COMPLIANCE_BAD)/verdict.txt \
+	  || { cat $(COMPLIANCE_BAD)/verdict.txt; echo "TEST FAIL compliance did not find exactly the planted faults"; exit 1; }
+	@test -f $(PARTITION_METAL5) || { echo "TEST FAIL $(PARTITION_METAL5) is missing: run make own-compliance first"; exit 1; }
+	@awk 'NR == 1 { print; next } { $$2 += 420; $$4 += 420; print }' $(PARTITION_METAL5) > $(COMPLIANCE_BAD)/shifted.metal5
+	@if ( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(COMPLIANCE_BAD)/shifted_top.rpt,$(COMPLIANCE_BAD)/shifted_top.log,COMPLIANCE_PARTITION_METAL5=$(COMPLIANCE_BAD)/shifted.metal5) ) > $(COMPLIANCE_BAD)/shifted.txt; then \
+	  echo "TEST FAIL compliance passed partitions moved onto the reserved tracks"; exit 1; fi
+	@grep -q 'Metal5 shapes on or beside reserved tracks' $(COMPLIANCE_BAD)/shifted.txt || { cat $(COMPLIANCE_BAD)/shifted.txt; echo "TEST FAIL compliance failed the moved partitions for another reason"; exit 1; }
+	@echo "TEST PASS compliance finds the three planted faults, and $$(grep -o '[0-9]* Metal5 shapes on or beside' $(COMPLIANCE_BAD)/shifted.txt) reserved tracks once the partitions move by one track"
