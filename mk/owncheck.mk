@@ -4,9 +4,10 @@ OWN_OUT := $(BUILD)/owncheck
 OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance
+PYTHON_EXE ?= python3
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -116,3 +117,31 @@ test-own-compliance:
 	  echo "TEST FAIL compliance passed partitions moved onto the reserved tracks"; exit 1; fi
 	@grep -q 'Metal5 shapes on or beside reserved tracks' $(COMPLIANCE_BAD)/shifted.txt || { cat $(COMPLIANCE_BAD)/shifted.txt; echo "TEST FAIL compliance failed the moved partitions for another reason"; exit 1; }
 	@echo "TEST PASS compliance finds the three planted faults, and $$(grep -o '[0-9]* Metal5 shapes on or beside' $(COMPLIANCE_BAD)/shifted.txt) reserved tracks once the partitions move by one track"
+
+# TOPMETAL2 SPACING (TM2.bR)
+# The top's grid must have TopMetal2 straps, so an empty layer there means the layer was not read.
+TM2_GDS_dds_channel ?= $(BUILD)/dds_channel/final/dds_channel.gds
+TM2_GDS_dds_top ?= $(BUILD)/dds_top/final/dds_top.gds
+TM2_EXPECT_dds_channel := 0
+TM2_EXPECT_dds_top := 1
+tm2_run = $(own_pinned) env TM2_GDS=$(1) TM2_TOP=$(2) TM2_REPORT=$(3) TM2_EXPECT_SHAPES=$(4) $(PYTHON_EXE) scripts/check_tm2_spacing.py
+
+own-tm2:
+	@mkdir -p $(OWN_OUT)/tm2
+	@failed=0; \
+	for level in dds_channel dds_top; do \
+	  case $$level in dds_channel) gds=$(TM2_GDS_dds_channel) expect=$(TM2_EXPECT_dds_channel);; \
+	    *) gds=$(TM2_GDS_dds_top) expect=$(TM2_EXPECT_dds_top);; esac; \
+	  $(call tm2_run,$$gds,$$level,$(OWN_OUT)/tm2/$$level.rpt,$$expect) || failed=1; \
+	done; \
+	exit $$failed
+
+# A generated layout with one strap too close to a line, beside five near misses that keep the rule.
+test-own-tm2:
+	@mkdir -p $(OWN_OUT)/tm2_bad
+	@$(PYTHON_EXE) tests/cases/tm2/bad_tm2.py $(OWN_OUT)/tm2_bad/bad_tm2.gds
+	@if $(call tm2_run,$(OWN_OUT)/tm2_bad/bad_tm2.gds,bad_tm2,$(OWN_OUT)/tm2_bad/bad_tm2.rpt,1) > $(OWN_OUT)/tm2_bad/verdict.txt; then \
+	  echo "TEST FAIL TopMetal2 spacing passed a 10 um strap 2 um from a line"; exit 1; fi
+	@grep -q '^FAIL TopMetal2 spacing bad_tm2: 1 places closer than 5.0 um over more than 50.0 um, closest 2.000 um at (10.00, 0.00)' $(OWN_OUT)/tm2_bad/verdict.txt \
+	  || { cat $(OWN_OUT)/tm2_bad/verdict.txt; echo "TEST FAIL TopMetal2 spacing did not find exactly the planted fault"; exit 1; }
+	@echo "TEST PASS TopMetal2 spacing finds the strap 2 um from a line and none of the five near misses"
