@@ -613,8 +613,27 @@ the branches above.
 The skew limit across the partitions is 0.7 ns, counted over the registers. We
 split it as 0.15 ns inside a partition, 0.25 ns between the partitions' insertion
 delay and the top's balanced tree and 0.05 ns between the legs of the H, which
-leaves 0.25 ns. The SRAM branch is a deliberate offset and is left out of that
-count.
+leaves 0.25 ns. The SRAM branches are a deliberate offset and are left out of that
+count. The flat measure traces the clock from the pin to every register, with the
+partition's netlist and parasitics in all four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partitions, 8,496 registers
+     - All, 11,059 registers
+   * - slow
+     - 0.142 ns (0.325 ns late to early)
+     - 0.198 ns (0.383 ns late to early)
+   * - fast
+     - 0.066 ns (0.144 ns late to early)
+     - 0.099 ns (0.179 ns late to early)
+
+The figures are skews of the latency midway between early and late arrival, with
+the spread from the latest late to the earliest early arrival in brackets, on the
+routed top of commit 37b5767. At the slow corner the partitions' registers see
+their clock 1.82 to 1.83 ns after the pin and the top's 1.89 ns.
 
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies that
 clock beside the data. An output leaves the top's ``smp_data`` register after the
@@ -624,9 +643,10 @@ of buffered wire down the south channel, and must reach the pin by
 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns
 for the H and 1.1 ns inside the partition. The routed partition measures 1.26 ns
 from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.080 ns
-among its port registers, in its second whole sign-off run. ``smp_sync`` arrives 3.0 ns after the pin's
-edge and has more than 4 ns of setup slack. Its hold at the fast corner needs
-delay cells worth about the insertion delay, since the budget's minimum is zero.
+among its port registers, in its second whole sign-off run, and the whole tree
+1.83 ns. ``smp_sync`` arrives 3.0 ns after the pin's edge and has more than 4 ns of
+setup slack. Its hold at the fast corner needs delay cells worth about the
+insertion delay, since the budget's minimum is zero.
 
 Boundary budgets
 ----------------
