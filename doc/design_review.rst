@@ -77,8 +77,8 @@ fix. Bench runs are selected with ``+test=NAME``.
      - ``fab_rst_n`` is used as the synchronously released HRESETn, without a
        synchronizer, and its recovery and removal are timed from the pin.
      - bench ``fab_reset``: a write and a read in the first cycle after ``fab_rst_n``
-       rises. Sign-off slack check: recovery and removal of ``fab_rst_n`` (not run
-       yet, no routed layout)
+       rises. Sign-off slack check: recovery and removal of ``fab_rst_n``, which pass
+       on the routed top of commit 37b5767 in both modes at every corner
    * - DR-06
      - minor
      - Registering every partition port at the pin would put the partition reset
@@ -86,8 +86,10 @@ fix. Bench runs are selected with ``+test=NAME``.
        asynchronous reset.
      - The reset, ``scan_en``, ``test_mode`` and the scan ports are exempt from the
        pin-register rule.
-     - scan shift simulation through every chain with the resets held (not written
-       yet), and the sign-off structure check of the partition netlist
+     - ``make scan-shift``: shift simulation through every chain of both routed
+       netlists with the resets held, seen to fail on a cut, an inverted link and a
+       low ``scan_en`` (``make scan-shift-bad``). Sign-off structure check of the
+       partition netlist
    * - DR-07
      - serious
      - The envelope reads its first two entries after the commit and needs three
@@ -138,7 +140,9 @@ fix. Bench runs are selected with ``+test=NAME``.
      - A Metal4 bar under each TopMetal1 strap ties every rail it crosses. Via4 and
        TopVia1 sit only where their Metal5 landing clears the reserved tracks.
      - the power stage of each flow, which stops on any supply shape on a reserved
-       track (seen to fail once), and the compliance report of both levels.
+       track (seen to fail once), and ``make own-compliance`` on both routed levels,
+       with the partitions' Metal5 placed in their four orientations, seen to fail
+       on a hand-made layout and on partitions moved by one track.
        Sign-off grid and lvs pass on the routed partition in its first two whole
        runs (layouts of commits 6fe06d6 and 6f16c35). Sign-off ir waits for the workload's activity,
        and the top's whole run is still to come
@@ -156,8 +160,8 @@ fix. Bench runs are selected with ``+test=NAME``.
      - TM2.bR applies where either line is wider than 5 um. A 10 um strap 2 um from a
        4 um ring for 2 mm met the plan's first wording and fails DRC.
      - The rule is stated as the kit states it, for straps, rings and pins.
-     - own TopMetal2 spacing check on each GDS, seen to fail once on a bad input
-       (not written yet), and sign-off drc
+     - ``make own-tm2`` on each GDS, seen to fail on a generated 10 um strap 2 um
+       from a line (``make test-own-tm2``), and sign-off drc
    * - DR-14
      - minor
      - A 16-bit unsigned table value with its sign is 17 bits, but the amplitude
