@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+from scan_chains import trace_design
+
+
+def instance_span(text, cell, name):
+    spelled = name if not name.startswith("\\") else name + " "
+    match = re.search(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(spelled) + r"\s*\(", text, flags=re.M)
+    if not match:
+        raise SystemExit(f"instance {name} of {cell} not found")
+    end = text.index(";", match.end())
+    return match.start(), end
+
+
+def reconnect(text, cell, name, pin, net):
+    start, end = instance_span(text, cell, name)
+    statement = text[start:end]
+    changed, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({net})", statement)
+    if count != 1:
+        raise SystemExit(f"{name} has no pin {pin}")
+    return text[:start] + changed + text[end:]
+
+
+def add_lines(text, module, lines):
+    start = re.search(r"^module\s+" + re.escape(module) + r"\b", text, flags=re.M)
+    if not start:
+        raise SystemExit(f"module {module} not found")
+    end = text.index("endmodule", start.end())
+    return text[:end] + "".join(f" {line}\n" for line in lines) + text[end:]
+
+
+def chain_flop(chains, chain, position):
+    entry = chains[chain]["flops"][position - 1]
+    if entry[1] != 1:
+        raise SystemExit(f"position {position} of chain {chain} is the partition {entry[0]}, not a flop")
+    return entry[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--fault", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--block", action="append", default=[], help="NETLIST:MODULE:CHAINS of a placed partition")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    words = open(args.fault).read().split()
+    module, kind = words[0], words[1]
+    settings = dict(word.split("=", 1) for word in words[2:])
+    text = open(args.netlist).read()
+    tracer, chains, _ = trace_design(args.netlist, module, args.chains, args.models, args.block)
+
+    # FAULTS
+    if kind in ("invert_link", "tie_scan_enable", "cut_link"):
+        chain = int(settings["chain"])
+        name = chain_flop(chains, chain, int(settings["flop"]))
+        cell, pins = tracer.instance[name]
+        if kind == "invert_link":
+            source = pins["SCD"][0]
+            text = reconnect(text, cell, name, "SCD", "fault_inverted")
+            text = add_lines(text, module, ["wire fault_inverted;",
+                                            f"sg13g2_inv_1 fault_inverter (.A({source} ), .Y(fault_inverted));"])
+        elif kind == "tie_scan_enable":
+            text = reconnect(text, cell, name, "SCE", "fault_low")
+            text = add_lines(text, module, ["wire fault_low;", "sg13g2_tielo fault_tie (.L_LO(fault_low));"])
+        else:
+            text = reconnect(text, cell, name, "SCD", "fault_open")
+            text = add_lines(text, module, ["wire fault_open;"])
+        where = f"chain {chain}, flop {settings['flop']} ({name})"
+    elif kind == "float_output":
+        port = settings["port"]
+        cell, name, pin = tracer.driver[port]
+        text = reconnect(text, cell, name, pin, "fault_dangling")
+        text = add_lines(text, module, ["wire fault_dangling;"])
+        where = f"port {port} (driver {name})"
+    else:
+        raise SystemExit(f"unknown fault {kind}")
+
+    with open(args.output, "w") as out:
+        out.write(text)
+    print(f"{module}: {kind} at {where}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
