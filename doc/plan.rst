@@ -774,6 +774,12 @@ applies and that the compliance report checks. They only tighten the kit.
 - Every fourth Metal5 track over the whole outline is reserved for chip-level nets,
   and becomes a blockage of the track's minimum width.
 
+The compliance report of each routed level (``make own-compliance``) reads the
+routed database and lists every clock-trunk piece below Metal4, every listed cell
+without its padding and every signal or supply shape on a reserved track. At the
+top it places the partition's Metal5 shapes in each of the four orientations, so a
+partition whose height or origin leaves the grid fails there.
+
 Resets
 ------
 
