@@ -775,8 +775,10 @@ applies and that the compliance report checks. They only tighten the kit.
   and becomes a blockage of the track's minimum width.
 
 The compliance report of each routed level (``make own-compliance``) reads the
-routed database and lists every clock-trunk piece below Metal4, every listed cell
-without its padding and every signal or supply shape on a reserved track. At the
+routed database and lists every clock-trunk piece below Metal4 other than pin
+access (a short jog within reach of one of the net's pins), every listed cell
+without a free site on each side, and every signal or supply shape on a reserved
+track or within spacing of it. At the
 top it places the partition's Metal5 shapes in each of the four orientations, so a
 partition whose height or origin leaves the grid fails there.
 
