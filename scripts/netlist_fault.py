@@ -72,6 +72,13 @@ def main():
             text = reconnect(text, cell, name, "SCD", "fault_open")
             text = add_lines(text, module, ["wire fault_open;"])
         where = f"chain {chain}, flop {settings['flop']} ({name})"
+    elif kind == "tie_gate_enable":
+        gates = sorted(name for cell, name, _ in tracer.module.instances if cell.startswith("sg13g2_slgcp"))
+        name = gates[int(settings["gate"])]
+        cell, _ = tracer.instance[name]
+        text = reconnect(text, cell, name, "SCE", "fault_low")
+        text = add_lines(text, module, ["wire fault_low;", "sg13g2_tielo fault_tie (.L_LO(fault_low));"])
+        where = f"clock gate {name}"
     elif kind == "float_output":
         port = settings["port"]
         cell, name, pin = tracer.driver[port]
