@@ -447,12 +447,14 @@ Pins
    * - north
      - AHB-Lite, ``fab_clk``, ``fab_rst_n``
      - 93
-     - in the 39.84 um mouth of the north channel, Metal2 and Metal4
+     - in the 39.84 um mouth of the north channel, Metal2 and Metal4, with
+       ``fab_clk`` on Metal4 in its middle
    * - south
      - ``smp_data``, ``smp_sync``, ``smp_clk``, ``smp_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 93
-     - in the mouth of the south channel, Metal2 and Metal4
+     - in the mouth of the south channel, Metal2 and Metal4, with ``smp_clk`` on
+       Metal4 in its middle
    * - west
      - ``ebus_in_data``, ``ebus_in_valid``, ``ebus_in_ready``
      - 98
