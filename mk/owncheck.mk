@@ -5,9 +5,9 @@ OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
 PYTHON_EXE ?= python3
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -145,3 +145,35 @@ test-own-tm2:
 	@grep -q '^FAIL TopMetal2 spacing bad_tm2: 1 places closer than 5.0 um over more than 50.0 um, closest 2.000 um at (10.00, 0.00)' $(OWN_OUT)/tm2_bad/verdict.txt \
 	  || { cat $(OWN_OUT)/tm2_bad/verdict.txt; echo "TEST FAIL TopMetal2 spacing did not find exactly the planted fault"; exit 1; }
 	@echo "TEST PASS TopMetal2 spacing finds the strap 2 um from a line and none of the five near misses"
+
+# CURRENT DENSITY
+# Each level is judged on the drop analysis of a whole or power,ir sign-off run, named by its output folder.
+EM_RUN_dds_channel ?= $(BUILD)/signoff/channel_power_final
+EM_RUN_dds_top ?= $(BUILD)/signoff/top_full
+EM_NETS := VDD VSS
+EM_CHECK := openroad -no_init -no_splash -exit scripts/check_current_density.tcl
+em_run = $(own_pinned) env EM_LEVEL=$(1) EM_RUN=$(2) EM_REPORT=$(3) EM_NETS='$(EM_NETS)' $(EM_CHECK) > $(4) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) ' $(4) || echo "FAIL current density $(1): the session stopped without a verdict, see $(4)"; exit $$status
+
+own-current-density:
+	@mkdir -p $(OWN_OUT)/em
+	@failed=0; \
+	( $(call em_run,dds_channel,$(EM_RUN_dds_channel),$(OWN_OUT)/em/dds_channel.rpt,$(OWN_OUT)/em/dds_channel.log) ) || failed=1; \
+	( $(call em_run,dds_top,$(EM_RUN_dds_top),$(OWN_OUT)/em/dds_top.rpt,$(OWN_OUT)/em/dds_top.log) ) || failed=1; \
+	exit $$failed
+
+# A copy of the partition's run with 1 mA in one Metal1 segment and in one Via4 segment of VDD.
+EM_BAD := $(OWN_OUT)/em_bad/run
+test-own-current-density:
+	@rm -rf $(EM_BAD) && mkdir -p $(EM_BAD)/ir $(EM_BAD)/layout
+	@test -f $(EM_RUN_dds_channel)/ir/VDD.current.csv || { echo "TEST FAIL $(EM_RUN_dds_channel) has no drop analysis"; exit 1; }
+	@ln -s $(abspath $(EM_RUN_dds_channel))/layout/final.odb $(EM_BAD)/layout/final.odb
+	@cp $(EM_RUN_dds_channel)/ir/VSS.current.csv $(EM_BAD)/ir/
+	@awk -F, -v OFS=, '$$1 == "Metal1" && $$4 == "Metal1" && !metal { $$7 = "1.0e-03"; metal = 1 } \
+	  $$1 == "Metal4" && $$4 == "Metal5" && !via { $$7 = "-1.0e-03"; via = 1 } { print }' \
+	  $(EM_RUN_dds_channel)/ir/VDD.current.csv > $(EM_BAD)/ir/VDD.current.csv
+	@if ( $(call em_run,bad_run,$(EM_BAD),$(OWN_OUT)/em_bad/bad.rpt,$(OWN_OUT)/em_bad/bad.log) ) > $(OWN_OUT)/em_bad/verdict.txt; then \
+	  echo "TEST FAIL current density passed 1 mA in a Metal1 rail and a Via4 cut"; exit 1; fi
+	@grep -q '^FAIL current density bad_run: VDD Metal1 1 segments over, .*; VDD Via4 1 segments over, worst 2.50 times' $(OWN_OUT)/em_bad/verdict.txt \
+	  || { cat $(OWN_OUT)/em_bad/verdict.txt; echo "TEST FAIL current density did not find exactly the two raised segments"; exit 1; }
+	@echo "TEST PASS current density fails the two raised segments: $$(cut -c1-200 $(OWN_OUT)/em_bad/verdict.txt)"
