@@ -4,6 +4,8 @@ module xcheck_tb;
   localparam real RESET_NS = 40.0;
   localparam int RUN_CYCLES = 200;
 
+  string phase = "power-up reset";
+
   // CLOCKS
   logic smp_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -71,11 +73,10 @@ module xcheck_tb;
                                   dut.u_chan1.chan_idle, dut.u_chan1.fifo_afull, dut.u_chan0.chan_idle, dut.u_chan0.fifo_afull,
                                   ebus_out_valid, ebus_in_ready, ahb_irq, ahb_hresp, ahb_hreadyout};
 
-  // RESET
-  // The fabric releases its reset just after a fabric edge, and the sample reset is released
-  // asynchronously, halfway between two sample edges.
-  initial begin
-    #(RESET_NS);
+  // RESETS
+  // The fabric releases its reset just after a fabric edge, as the bus master does, and the
+  // sample reset rises halfway between two sample edges, since it comes from outside that domain.
+  task automatic release_resets();
     @(posedge fab_clk);
     ahb_hsel = 1'b0;
     ahb_hready = 1'b1;
@@ -87,8 +88,26 @@ module xcheck_tb;
     #1.0 fab_rst_n = 1'b1;
     @(posedge smp_clk);
     #(7.407 / 2.0) smp_rst_n = 1'b1;
-  end
+  endtask
 
+  task automatic reset_alone(int which);
+    if (which == 0) begin
+      phase = "sample reset alone";
+      #2.9 smp_rst_n = 1'b0;
+      #(RESET_NS);
+      @(posedge smp_clk);
+      #(7.407 / 2.0) smp_rst_n = 1'b1;
+    end else begin
+      phase = "fabric reset alone";
+      @(posedge fab_clk);
+      #1.0 fab_rst_n = 1'b0;
+      #(RESET_NS);
+      @(posedge fab_clk);
+      #1.0 fab_rst_n = 1'b1;
+    end
+  endtask
+
+  localparam int SINGLE_RESETS = 2;
   wire released = fab_rst_n && smp_rst_n;
 `else
   localparam int CONTROLS = 2;
@@ -123,17 +142,26 @@ module xcheck_tb;
 
   wire [CONTROLS-1:0] controls = {chan_idle, fifo_afull};
 
-  // RESET
-  // The partition's reset comes from the top's synchronizer flop, so it rises just after an edge.
-  initial begin
-    #(RESET_NS);
+  // RESETS
+  // The partition's reset comes from the top's synchronizer flop, so it changes just after an edge.
+  task automatic release_resets();
     @(posedge smp_clk);
     upd_valid = 1'b0;
     time_zero = 1'b0;
     @(posedge smp_clk);
     #0.5 rst_n = 1'b1;
-  end
+  endtask
 
+  task automatic reset_alone(int which);
+    phase = "second reset";
+    @(posedge smp_clk);
+    #0.5 rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge smp_clk);
+    #0.5 rst_n = 1'b1;
+  endtask
+
+  localparam int SINGLE_RESETS = 1;
   wire released = rst_n;
 `endif
 
@@ -156,7 +184,7 @@ module xcheck_tb;
         else
           unknown_in_reset++;
         if ((released ? unknown_after_reset : unknown_in_reset) <= 5)
-          $display("%0.1f ns, %s falling edge, %s: %s is %b", $realtime, clock,
+          $display("%0.1f ns, %s falling edge, %s, %s: %s is %b", $realtime, clock, phase,
                    released ? "after reset" : "in reset", NAMES[index], controls[index]);
       end
   endtask
@@ -171,19 +199,26 @@ module xcheck_tb;
       look("fab_clk");
 `endif
 
+  // SEQUENCE
+  // Both resets from power-up, then each reset alone in the middle of a run.
   initial begin
     #(RESET_NS);
     checking = 1;
-    wait (released);
+    release_resets();
     repeat (RUN_CYCLES) @(posedge smp_clk);
     repeat (RUN_CYCLES) @(posedge fab_clk);
+    for (int which = 0; which < SINGLE_RESETS; which++) begin
+      reset_alone(which);
+      repeat (RUN_CYCLES) @(posedge smp_clk);
+      repeat (RUN_CYCLES) @(posedge fab_clk);
+    end
     checking = 0;
 
     for (int index = 0; index < CONTROLS; index++)
       $display("%s = %b at %0.1f ns", NAMES[index], controls[index], $realtime);
     if (unknown == 0)
-      $display("XCHECK PASS: %0d control outputs known at %0d samples from %0.1f ns to %0.1f ns",
-               CONTROLS, samples, RESET_NS, $realtime);
+      $display("XCHECK PASS: %0d control outputs known at %0d samples from %0.1f ns to %0.1f ns, through %0d resets",
+               CONTROLS, samples, RESET_NS, $realtime, SINGLE_RESETS + 1);
     else
       $error("XCHECK FAIL: %0d unknown control values in %0d samples, %0d in reset and %0d after it",
              unknown, samples, unknown_in_reset, unknown_after_reset);
