@@ -5,9 +5,9 @@ OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
 PYTHON_EXE ?= python3
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -177,3 +177,30 @@ test-own-current-density:
 	@grep -q '^FAIL current density bad_run: VDD Metal1 1 segments over, .*; VDD Via4 1 segments over, worst 2.50 times' $(OWN_OUT)/em_bad/verdict.txt \
 	  || { cat $(OWN_OUT)/em_bad/verdict.txt; echo "TEST FAIL current density did not find exactly the two raised segments"; exit 1; }
 	@echo "TEST PASS current density fails the two raised segments: $$(cut -c1-200 $(OWN_OUT)/em_bad/verdict.txt)"
+
+# STARTING UTILIZATION
+# The floorplan check judges the placed layout. This judges the start: the scan-replaced netlist in
+# its floorplan, before placement adds padding, repair buffers or fill, with the same 4-point band.
+UTIL_PLANNED_dds_channel := 52.0
+UTIL_PLANNED_dds_top := 54.0
+UTIL_TOLERANCE := 4.0
+util_run = $(own_pinned) env UTIL_LEVEL=$(1) UTIL_LAYOUT=$(2) UTIL_PLANNED=$(3) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+  $(call pnr_run,scripts/start_utilization.tcl,$(4)); status=$$?; \
+  grep -E '^(PASS|FAIL) ' $(4) || echo "FAIL starting utilization $(1): the session stopped without a verdict, see $(4)"; exit $$status
+
+own-utilization:
+	@mkdir -p $(OWN_OUT)/utilization
+	@failed=0; \
+	for level in dds_channel dds_top; do \
+	  case $$level in dds_channel) planned=$(UTIL_PLANNED_dds_channel);; *) planned=$(UTIL_PLANNED_dds_top);; esac; \
+	  ( $(call util_run,$$level,$(BUILD)/$$level/scan/$$level.odb,$$planned,$(OWN_OUT)/utilization/$$level.log) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# Two rows with 86.2% of their area in cells.
+test-own-utilization:
+	@mkdir -p $(OWN_OUT)/utilization_bad
+	@if ( $(call util_run,crowded,tests/cases/utilization/crowded.def,$(UTIL_PLANNED_dds_channel),$(OWN_OUT)/utilization_bad/crowded.log) ) > $(OWN_OUT)/utilization_bad/verdict.txt; then \
+	  echo "TEST FAIL starting utilization passed rows 86.2% full"; exit 1; fi
+	@grep -q '^FAIL starting utilization crowded: 86.2% ' $(OWN_OUT)/utilization_bad/verdict.txt || { cat $(OWN_OUT)/utilization_bad/verdict.txt; echo "TEST FAIL starting utilization failed for another reason"; exit 1; }
+	@echo "TEST PASS starting utilization fails rows 86.2% full against the planned 52%"
