@@ -45,7 +45,7 @@ grep -q '^XCHECK PASS' $(4)/xcheck.log
 endef
 
 # netlist_missing NETLIST...
-netlist_missing = for file in $(1); do test -f $$file || { echo "missing netlist $$file"; exit 1; }; done
+netlist_missing = (for file in $(1); do test -f $$file || { echo "missing netlist $$file"; exit 1; }; done)
 
 # SCAN SHIFT
 scan-shift: $(addprefix scan-shift-,$(GATE_LEVELS))
