@@ -79,6 +79,12 @@ def main():
         text = reconnect(text, cell, name, "SCE", "fault_low")
         text = add_lines(text, module, ["wire fault_low;", "sg13g2_tielo fault_tie (.L_LO(fault_low));"])
         where = f"clock gate {name}"
+    elif kind == "tie_input":
+        port = settings["port"]
+        for cell, name, pin in tracer.loads.get(port, []):
+            text = reconnect(text, cell, name, pin, "fault_high")
+        text = add_lines(text, module, ["wire fault_high;", "sg13g2_tiehi fault_tie (.L_HI(fault_high));"])
+        where = f"port {port}, {len(tracer.loads.get(port, []))} loads held high"
     elif kind == "float_output":
         port = settings["port"]
         cell, name, pin = tracer.driver[port]
