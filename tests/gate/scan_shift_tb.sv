@@ -82,8 +82,8 @@ module scan_shift_tb;
 `endif
 
   // CLOCKS
-  // The fabric clock trails by a quarter period, so that every chain is driven and read at the
-  // falling edge of smp_clk, and no edge of one clock meets an edge of the other.
+  // The fabric clock runs a quarter period ahead, so that no edge of one clock meets an edge of the
+  // other, and every chain of either clock is driven and read at the falling edge of smp_clk.
   always #(PERIOD / 2.0) smp_clk = ~smp_clk;
 
   initial begin
