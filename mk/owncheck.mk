@@ -204,3 +204,29 @@ test-own-utilization:
 	  echo "TEST FAIL starting utilization passed rows 86.2% full"; exit 1; fi
 	@grep -q '^FAIL starting utilization crowded: 86.2% ' $(OWN_OUT)/utilization_bad/verdict.txt || { cat $(OWN_OUT)/utilization_bad/verdict.txt; echo "TEST FAIL starting utilization failed for another reason"; exit 1; }
 	@echo "TEST PASS starting utilization fails rows 86.2% full against the planned 52%"
+
+# ALL CHECKS AND THEIR BAD INPUTS
+# A check that fails while its key (the target's name with underscores) stands in signoff/pending
+# is reported as open. One that passes while listed fails, so that its row is removed.
+OWN_CHECKS := own-flat-timing own-skew own-utilization own-compliance own-tm2 own-current-density own-clock-slew
+OWN_TESTS := $(addprefix test-,$(OWN_CHECKS))
+PENDING := signoff/pending
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr - _); \
+	  row=$$(grep -E "^$$key[[:space:]]" $(PENDING) 2>/dev/null | head -n 1); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ -n "$$row" ]; then echo "CHECK FAIL $$key passes while signoff/pending lists it: remove the row"; failed=1; \
+	    else echo "CHECK PASS $$key"; fi; \
+	  elif [ -n "$$row" ]; then echo "OPEN $$row"; \
+	  else echo "CHECK FAIL $$key"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The compliance test moves the partition's shapes that own-compliance lists, so that runs first.
+own-tests: own-compliance
+	@failed=0; \
+	for test in $(OWN_TESTS); do $(MAKE) --no-print-directory $$test || failed=1; done; \
+	exit $$failed
