@@ -893,11 +893,14 @@ are tied high. ``scan_en`` gets a buffer tree of its own at each level.
    * - 8, 9
      - top
      - ``smp_clk``
-     - 1,133 and 1,132
+     - 1,282 and 1,281
    * - 10, 11
      - top
      - ``fab_clk``
-     - 491
+     - 487 and 486
 
-The counts are from the first placement of each level. The longest chain sets the
-load time, 1,133 cycles or 45 us at 25 MHz.
+The counts are traced from the routed netlists (partition layout of commit 6f16c35,
+top layout of commit 37b5767), 12,032 scan flops in all. The longest chain sets the
+load time, 1,282 cycles or 51.3 us at 25 MHz. The scan shift check shifts a
+pattern through all twelve chains of the routed top with the resets held and finds
+every bit after exactly its chain's length.
