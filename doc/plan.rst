@@ -758,7 +758,9 @@ at the top.
 
 The channel flow's own estimate without vectors, at an input activity of 0.2, gave
 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even for a
-much busier workload. The layers' minimum densities (Metal5 35%, TopMetal1 and
+much busier workload. ``make own-current-density`` holds the currents of each
+level's drop analysis to the technology LEF's DC limits, every segment at its
+net's narrowest supply shape and every via as a single cut. The layers' minimum densities (Metal5 35%, TopMetal1 and
 TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
