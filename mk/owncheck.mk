@@ -44,14 +44,15 @@ test-own-flat-timing:
 	@echo "TEST PASS flat timing fails a 3 ns sample clock: $$(cut -c1-160 $(OWN_OUT)/flat_bad/verdict.txt)"
 
 # SAMPLE CLOCK SKEW
-# The top's flat skew measure runs afresh on the routed files as they stand, and its report is judged here.
+# The top's flat skew measure runs afresh on the routed files of both levels' final folders as they
+# stand, and its report is judged here.
 SKEW_LIMIT := 0.7
 SKEW_REPORT := $(BUILD)/dds_top/skew/skew.rpt
-skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(FLAT_CHANNEL_FINAL)/dds_channel.v SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
+skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(BUILD)/dds_channel/final/dds_channel.v SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
 
 own-skew:
 	@mkdir -p $(OWN_OUT)/skew
-	@$(MAKE) --no-print-directory -W flow/top/skew.tcl -o $(FLAT_TOP_FINAL)/dds_top.def -o $(FLAT_CHANNEL_FINAL)/dds_channel.v \
+	@$(MAKE) --no-print-directory -W flow/top/skew.tcl -o $(BUILD)/dds_top/final/dds_top.def -o $(BUILD)/dds_channel/final/dds_channel.v \
 	  TOP_THREADS=$(OWN_THREADS) TOP_CPUS=$(OWN_CPUS) $(SKEW_REPORT) > $(OWN_OUT)/skew/measure.log 2>&1 \
 	  || { tail -n 5 $(OWN_OUT)/skew/measure.log; echo "FAIL sample clock skew: the measure stopped, see $(OWN_OUT)/skew/measure.log"; exit 1; }
 	@$(call skew_judge,$(SKEW_REPORT))
