@@ -168,7 +168,8 @@ Event path in the top
    * - release
      - ``smp_clk``, then ``fab_clk``
      - the release pointer advances one clock after an event leaves the head, and
-       its Gray copy crosses back through ``sync_2ff`` to free the slot. The
+       its Gray copy crosses back through ``sync_2ff`` and one more register to
+       free the slot. The
        prefetch queue holds copies, so the ring level and the full flag count
        every event that has not left the head
 
@@ -861,7 +862,8 @@ Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, who
    * - electrode-bus stage
      - 1 per stage, 2 at the top
      - data of the main and skid registers
-     - either register loads
+     - the main register is free or the skid register empty, so that
+       ``in_valid`` reaches only the control flops and not 192 load enables
 
 The accumulator, the phase register and the head run on the free clock. Gates on
 the banks with a load enable (staged registers, event words, mirrors) are planned
