@@ -61,8 +61,11 @@ proc build_control_trees { } {
       if { [[$iterm getMTerm] getName] in { RESET_B SCE rst_n scan_en } } { incr controls }
     }
     if { $controls < 0.9 * [llength $loads] } { continue }
+    # Logic that derives another reset from this one stays at the root, so that the derived
+    # reset does not start behind the levels of this tree.
     set placed {}
     foreach iterm $loads {
+      if { [[$iterm getMTerm] getName] ni { RESET_B SCE rst_n scan_en } } { continue }
       lassign [$iterm getAvgXY] found x y
       $iterm disconnect
       lappend placed [list $iterm $x $y]
