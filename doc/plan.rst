@@ -497,17 +497,17 @@ core area outside macros and their halos.
      - 16,000 placed
      - 14,567 synthesized, 16,340 placed, 17,226 routed
      - 12,000
-     - 15,493 synthesized, 18,460 placed
+     - 15,493 synthesized, 18,460 placed, 22,344 routed
    * - flops
      - 1,600
      - 2,124
      - 2,000
-     - 3,247
+     - 3,546
    * - cell area
      - 256,000 um2
      - 249,583 um2 synthesized, 264,325 um2 placed, 275,725 um2 routed
      - 230,000 um2
-     - 318,093 um2 synthesized, 340,610 um2 placed
+     - 339,376 um2 synthesized, 395,579 um2 routed
    * - SRAM area
      - 220,661 um2
      - same
@@ -517,12 +517,14 @@ core area outside macros and their halos.
      - 52%
      - 50.7% at the floorplan, 54.2% over the rows placed, 56.6% routed
      - 54%
-     - 53.8% at synthesis, 57.6% over the rows placed
+     - 57.4% at the floorplan, 66.8% over the rows routed
 
 Synthesized areas count scan flops. The partition's synthesized and placed figures
 are from the first channel placement (flow at commit c57365e), its routed ones from
-the second whole sign-off run of the routed partition (layout of commit 6f16c35),
-and the top's from the first top placement (flow at commit 9903776). The placed
+the second whole sign-off run of the routed partition (layout of commit 6f16c35).
+The top's cell count at synthesis and placement is from the first top placement
+(flow at commit 9903776), and its other figures from the routed top of commit
+bc36455, whose RTL gives each channel its own dispatch registers. The placed
 figures are before the clock tree and hold repair, and the routed ones include
 both, fill aside. The top's rows outside the partitions, the ring SRAMs and
 their 4 um halos cover 591,763 um2.
@@ -533,10 +535,11 @@ flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings the
 placement density over the rows to 57.5%.
 
 At the top the spine was sized from the ring stack and the review (DR-10), not from
-the estimate, which would have left it at 41%. The measured area fills it to 53.8%
-at synthesis, close to the 54% target. The top came out 38% above its estimate,
-mainly in flops: the six-entry prefetch queue, the pending coherent table, the
-snapshot with its mirrors and both bus stages.
+the estimate, which would have left it at 41%. The measured area fills it to 57.4%
+at the floorplan, inside the band around 54%. The top came out 48% above its
+estimate, mainly in flops: the six-entry prefetch queue, the pending coherent
+table, the snapshot with its mirrors, a dispatch register for each channel and
+both bus stages.
 
 Both levels meet their starting figure, which ``make own-utilization`` takes on
 the scan-replaced netlist in its floorplan and holds within 4 points of 52% and
@@ -549,9 +552,11 @@ step of the spine would add 30,852 um2 of rows, and two steps (a spine of 453.60
 and a die 1995.84 um high) would bring the placed top to 56.8%.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
-cells. With ``TONES`` = 2 the first placement has 16,340, and the tree and hold
-repair will add more. With the top the block places about 84,000 cells against the
-76,000 of the requirements.
+cells. With ``TONES`` = 2 the first placement has 16,340 and the routed partition
+17,226. With the top's 22,344 the routed block has 91,248 cells against the about
+76,000 of the requirements. The excess is the top's, 86% over its estimate. The
+rule for ``TONES`` looks at the partition alone, where two tones come nearest
+16,000, so we keep two.
 
 Clocks
 ------
@@ -623,20 +628,25 @@ partition's netlist and parasitics in all four copies.
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Partitions, 8,496 registers
-     - All, 11,059 registers
-   * - slow
-     - 0.142 ns (0.325 ns late to early)
-     - 0.198 ns (0.383 ns late to early)
-   * - fast
-     - 0.066 ns (0.144 ns late to early)
-     - 0.099 ns (0.179 ns late to early)
+   * - Figure (routed top of commit bc36455)
+     - Slow corner
+     - Fast corner
+   * - skew over the 8,496 partition registers, midway between early and late
+     - 0.143 ns
+     -
+   * - skew over all 11,069 registers, midway between early and late
+     - 0.315 ns
+     -
+   * - latest late to earliest early arrival, all registers
+     - 0.505 ns
+     - 0.234 ns
+   * - mean arrival at the partitions' and the top's registers
+     - 1.83 and 1.96 ns
+     -
 
-The figures are skews of the latency midway between early and late arrival, with
-the spread from the latest late to the earliest early arrival in brackets, on the
-routed top of commit 37b5767. At the slow corner the partitions' registers see
-their clock 1.82 to 1.83 ns after the pin and the top's 1.89 ns.
+Every figure is inside 0.7 ns. The top's own registers now sit 0.13 ns behind the
+partitions', which is most of the spread, and the balance of the top's tree is
+where margin can be won back.
 
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies that
 clock beside the data. An output leaves the top's ``smp_data`` register after the
@@ -646,8 +656,8 @@ of buffered wire down the south channel, and must reach the pin by
 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns
 for the H and 1.1 ns inside the partition. The routed partition measures 1.26 ns
 from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.080 ns
-among its port registers, in its second whole sign-off run, and the whole tree
-1.83 ns. ``smp_sync`` arrives 3.0 ns after the pin's edge and has more than 4 ns of
+among its port registers, in its second whole sign-off run, and the whole tree to
+the partitions' registers 1.83 ns. ``smp_sync`` arrives 3.0 ns after the pin's edge and has more than 4 ns of
 setup slack. Its hold at the fast corner needs delay cells worth about the
 insertion delay, since the budget's minimum is zero.
 
@@ -751,17 +761,22 @@ at the top.
      - sign-off power and drop checks on the routed partition, with the
        activity of the testbench's workload
    * - top
-     - about 100 mW for the block, four partitions and about 30 mW of top logic
-     - about 2 mV along a TopMetal2 strap, 7.6 ohm end to end, with 1.7 mA drawn
-       evenly and fed from both ends
+     - 30.6 mW for the top's cells and ring SRAMs, about 102 mW for the block with
+       four partitions
+     - 2.69 mV on ``VDD``, 2.64 mV on ``VSS``, without the partitions' current
      - 18 mV
-     - hand estimate until the top's own sign-off run
+     - sign-off power and drop checks on the routed top of commit 37b5767, which
+       does not count the partitions yet. With their 72 mW the TopMetal2 straps,
+       7.6 ohm end to end and fed from both ends, add about 2 mV by hand estimate
 
 The channel flow's own estimate without vectors, at an input activity of 0.2, gave
 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even for a
 much busier workload. ``make own-current-density`` holds the currents of each
 level's drop analysis to the technology LEF's DC limits, every segment at its
-net's narrowest supply shape and every via as a single cut. The layers' minimum densities (Metal5 35%, TopMetal1 and
+net's narrowest supply shape and every via as a single cut. The partition's worst
+segment carries 22% of its limit. The top's worst Metal1 rail segments carry 91%
+of their limit on ``VSS`` and 79% on ``VDD``, which leaves little room for a busier
+workload there. The partitions' current does not pass through the top's rails. The layers' minimum densities (Metal5 35%, TopMetal1 and
 TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
@@ -897,14 +912,14 @@ are tied high. ``scan_en`` gets a buffer tree of its own at each level.
    * - 8, 9
      - top
      - ``smp_clk``
-     - 1,282 and 1,281
+     - 1,287 and 1,286
    * - 10, 11
      - top
      - ``fab_clk``
      - 487 and 486
 
 The counts are traced from the routed netlists (partition layout of commit 6f16c35,
-top layout of commit 37b5767), 12,032 scan flops in all. The longest chain sets the
-load time, 1,282 cycles or 51.3 us at 25 MHz. The scan shift check shifts a
+top layout of commit bc36455), 12,042 scan flops in all. The longest chain sets the
+load time, 1,287 cycles or 51.5 us at 25 MHz. The scan shift check shifts a
 pattern through all twelve chains of the routed top with the resets held and finds
 every bit after exactly its chain's length.
