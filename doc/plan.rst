@@ -698,6 +698,34 @@ in and out from the mean arrival of their chain's clock. The top passes chains 0
 to 7 to the partitions without a register, so a partition's scan ports get the
 top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
 
+Flat timing across the hierarchy (``make own-flat-timing``) checks these budgets
+from the other side, with the partition's routed netlist and parasitics in all four
+copies of the routed top of commit bc36455.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Setup, slow
+     - Hold, fast
+   * - ``smp_clk``
+     - +0.070 ns
+     - +0.084 ns
+   * - ``fab_clk``
+     - +0.675 ns
+     - +0.104 ns
+   * - recovery and removal
+     - +0.515 ns (+0.082 ns in ``shift``)
+     - +1.096 ns (slow)
+   * - crossing bounds
+     - +4.345 ns
+     -
+
+The worst ``smp_clk`` path lies inside each partition copy, from the FIFO's read
+index to the head's stage data, and is 0.106 ns below the partition's own sign-off
+figure because the flat run extracts with the flow's slightly pessimistic rules. No
+path across a partition boundary is near its budget.
+
 Power
 -----
 
