@@ -723,8 +723,8 @@ copies of the routed top of commit bc36455.
 
 The worst ``smp_clk`` path lies inside each partition copy, from the FIFO's read
 index to the head's stage data, and is 0.106 ns below the partition's own sign-off
-figure because the flat run extracts with the flow's slightly pessimistic rules. No
-path across a partition boundary is near its budget.
+figure because the flat run extracts with the flow's slightly pessimistic rules.
+Every path across a partition boundary has more slack than that.
 
 Power
 -----
