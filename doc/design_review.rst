@@ -101,7 +101,7 @@ fix. Bench runs are selected with ``+test=NAME``.
      - bench ``workload``: figure ``event_latency_clk`` from frequency, phase,
        coherent frequency, offset, amplitude and envelope commits on every channel,
        which must all be equal and 12 (measured 12). The sign-off goal holds it
-       to 16
+       to 16 and passes
    * - DR-08
      - serious
      - A coherent return to f1, staged with the earlier commit time T1 but
@@ -129,9 +129,10 @@ fix. Bench runs are selected with ``+test=NAME``.
      - The band is at least 80 um (138.97 um as placed) and holds only ring registers and hold
        buffers. The west bus stage moves east of the pair. The top's area is
        recomputed from its flop count and the spine raised to 423.36 um.
-     - first placement of each level, with cell and flop counts, and the floorplan
-       check in CI (band of 138.97 um, keep-outs and utilization of the placed
-       design)
+     - first placement of each level, with cell and flop counts. ``make
+       own-utilization``: the top starts at 57.4%, inside the band around 54%. The
+       floorplan check in CI holds the band of 138.97 um, the keep-outs and the
+       placed utilization, where the top's 63.6% stands open
    * - DR-11
      - serious
      - Rails lie on every ninth Metal5 track, so one rail in four is on a reserved
@@ -142,10 +143,11 @@ fix. Bench runs are selected with ``+test=NAME``.
      - the power stage of each flow, which stops on any supply shape on a reserved
        track (seen to fail once), and ``make own-compliance`` on both routed levels,
        with the partitions' Metal5 placed in their four orientations, seen to fail
-       on a hand-made layout and on partitions moved by one track.
-       Sign-off grid and lvs pass on the routed partition in its first two whole
-       runs (layouts of commits 6fe06d6 and 6f16c35). Sign-off ir waits for the workload's activity,
-       and the top's whole run is still to come
+       on a hand-made layout and on partitions moved by one track. It passes on
+       both routed levels with no shape on or beside a reserved track. Sign-off
+       grid passes at both levels, lvs on the partition and ir on the partition
+       and, without the partitions' current, on the top. The top's lvs waits for
+       the partition's whole run to pass
    * - DR-12
      - serious
      - With ``TONES`` chosen from synthesized counts, 16,000 synthesized cells place
