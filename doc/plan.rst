@@ -545,11 +545,11 @@ Both levels meet their starting figure, which ``make own-utilization`` takes on
 the scan-replaced netlist in its floorplan and holds within 4 points of 52% and
 54%. Placement raises both. At the top the buffers on every switching port, the
 trees of the resets and ``scan_en`` and timing repair bring the latest placement
-to 373,082 um2 over 594,673 um2 of rows, 62.7%, above the same band, which the
-floorplan check applies to the placed design and lists as open. The routed top has
-no router violation and meets setup and hold, so we keep the spine. Each 15.12 um
-step of the spine would add 30,852 um2 of rows, and two steps (a spine of 453.60 um
-and a die 1995.84 um high) would bring the placed top to 56.8%.
+to 63.6% of its rows, above the same band, which the floorplan check applies to the
+placed design and lists as open. The routed top has no router violation and meets
+setup and hold, so we keep the spine. Each 15.12 um step of the spine would add
+30,852 um2 of rows, and two steps (a spine of 453.60 um and a die 1995.84 um
+high) would bring the placed top to about 57.6%.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
 cells. With ``TONES`` = 2 the first placement has 16,340 and the routed partition
