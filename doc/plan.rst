@@ -1,17 +1,17 @@
 Trestle-DDS plan
 ================
 
-Trestle-DDS is the RF sequencing core of the ion-trap control chip, in IHP SG13G2. A
-host on the AHB-Lite fabric writes timestamped events into a 256-entry ring. The
-timeline on the 135 MHz sample clock hands each event ahead of its time to one of
-four channel partitions, and each channel applies its staged values on the exact
-cycle of a commit and sums its tones into one signed 16-bit sample per clock. The
-top also carries the neighbouring electrode-waveform block's 96-bit bus from the
-west edge to the east edge.
+Trestle-DDS is the RF sequencing core of the ion-trap control chip, in IHP
+SG13G2. A host on the AHB-Lite fabric writes timestamped events into a 256-entry
+ring. The timeline on the 135 MHz sample clock hands each event ahead of its
+time to one of four channel partitions, and each channel applies its staged
+values on the exact cycle of a commit and sums its tones into one signed 16-bit
+sample per clock. The top also carries the neighbouring electrode-waveform
+block's 96-bit bus from the west edge to the east edge.
 
-Behaviour at the ports and registers is specified in *Trestle-DDS interface*. This
-note is the rest of the specification: how the block is built, placed, clocked,
-reset, tested and powered.
+Behaviour at the ports and registers is specified in *Trestle-DDS interface*.
+This note is the rest of the specification: how the block is built, placed,
+clocked, reset, tested and powered.
 
 Levels
 ------
@@ -39,15 +39,16 @@ Levels
        ``tone``, ``envelope`` (one ``sram_1p_256x16``), ``tone_sum``
 
 The partition is hardened once and placed four times. ``TONES`` is 2, the two
-motional sidebands, and ``dds_top`` instantiates the partition without a parameter
-override.
+motional sidebands, and ``dds_top`` instantiates the partition without a
+parameter override.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every functional port is registered at the pin on both sides of the boundary. The
-reset, ``scan_en``, ``test_mode`` and the scan ports are exempt, because a pin
-register would put shift data on an asynchronous reset or on the shift enable.
+Every functional port is registered at the pin on both sides of the boundary.
+The reset, ``scan_en``, ``test_mode`` and the scan ports are exempt, because a
+pin register would put shift data on an asynchronous reset or on the shift
+enable.
 
 .. list-table::
    :header-rows: 1
@@ -109,16 +110,16 @@ register would put shift data on an asynchronous reset or on the shift enable.
      - commits late at the head, and commits that arrived with the apply-now flag
 
 That makes 124 partition pins, of which 116 are registered. On the top side each
-channel has its own ``upd_valid`` and ``upd_word`` registers, loaded only on its own
-dispatch, and ``time_zero`` is one register for all four.
+channel has its own ``upd_valid`` and ``upd_word`` registers, loaded only on its
+own dispatch, and ``time_zero`` is one register for all four.
 
 Pipelines
 ---------
 
-Every stage holds about 5 ns of logic, so that it closes in the 7.407 ns period at
-the slow corner (1.08 V, 125 C) with scan flops, 0.222 ns of setup uncertainty and
-5% derate. A 32-bit adder with a 2:1 mux fits in one stage, and a 17 by 14 bit
-multiply takes two.
+Every stage holds about 5 ns of logic, so that it closes in the 7.407 ns period
+at the slow corner (1.08 V, 125 C) with scan flops, 0.222 ns of setup
+uncertainty and 5% derate. A 32-bit adder with a 2:1 mux fits in one stage, and
+a 17 by 14 bit multiply takes two.
 
 Event path in the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -169,44 +170,45 @@ Event path in the top
      - ``smp_clk``, then ``fab_clk``
      - the release pointer advances one clock after an event leaves the head, and
        its Gray copy crosses back through ``sync_2ff`` and one more register to
-       free the slot. The
-       prefetch queue holds copies, so the ring level and the full flag count
-       every event that has not left the head
+       free the slot. The prefetch queue holds copies, so the ring level and the
+       full flag count every event that has not left the head
 
 The queue takes one event per clock, so a burst of due events leaves at one per
-clock. The testbench's workload run measures 1,001 dispatches per 1,000 clocks in
-such a burst. A restart waits at the head until all four registered ``chan_idle`` are
-high and 8 clocks have passed since the last dispatch, which covers a word in the
-dispatch register, the channel's pin register and both ``chan_idle`` registers.
+clock, and the testbench's workload run measures 1,000 dispatches per 1,000
+clocks in such a burst. A restart waits at the head until all four registered
+``chan_idle`` are high and 8 clocks have passed since the last dispatch, which
+covers a word in the dispatch register, the channel's pin register and both
+``chan_idle`` registers.
 
 Dispatch to the channel head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A word dispatched on edge D is in the channel's pin register after D + 1 and
-written into the FIFO on D + 2. The read is issued in the next cycle, its data is
-registered at the macro pins after D + 4 and enters the four-word prefetch buffer
-in front of the head on D + 5. A commit that leaves 12 cycles ahead of its time
-therefore waits at least six cycles at an empty channel's head, so the late
-threshold of 12 covers the dispatch path.
+written into the FIFO on D + 2. The read is issued in the next cycle, its data
+is registered at the macro pins after D + 4 and enters the four-word prefetch
+buffer in front of the head on D + 5. A commit that leaves 12 cycles ahead of
+its time therefore waits at least six cycles at an empty channel's head, so the
+late threshold of 12 covers the dispatch path.
 
-``fifo_afull`` travels from the channel's register through the top's pin register
-into the dispatch decision, so up to three more words can leave for a channel after
-its count reaches 16 free words. The threshold leaves 13 words of margin.
+``fifo_afull`` travels from the channel's register through the top's pin
+register into the dispatch decision, so up to three more words can leave for a
+channel after its count reaches 16 free words. The threshold leaves 13 words of
+margin.
 
 Channel
 ~~~~~~~
 
-Words leave the head in order, one per clock at most. Stage words load the staged
-registers of their tone, ``ENV_WRITE`` words enter the four-entry write queue beside
-the envelope engine, and an ``ENV`` stage waits for an empty queue and then
-pre-reads the entries ``start``, ``start + 1`` and ``start + 2``. A commit waits at
-the head until the 24-bit local time equals its time, or leaves at once when it
-carries the apply-now flag or its time has passed. A commit that starts an
-envelope also waits for an empty queue and a finished pre-read.
+Words leave the head in order, one per clock at most. Stage words load the
+staged registers of their tone, ``ENV_WRITE`` words enter the four-entry write
+queue beside the envelope engine, and an ``ENV`` stage waits for an empty queue
+and then pre-reads the entries ``start``, ``start + 1`` and ``start + 2``. A
+commit waits at the head until the 24-bit local time equals its time, or leaves
+at once when it carries the apply-now flag or its time has passed. A commit that
+starts an envelope also waits for an empty queue and a finished pre-read.
 
-The commit's strobes are registered, and from there the tone pipeline runs in fixed
-steps. Edges are counted from E0, the edge at which ``now`` becomes the commit's
-time T.
+The commit's strobes are registered, and from there the tone pipeline runs in
+fixed steps. Edges are counted from E0, the edge at which ``now`` becomes the
+commit's time T.
 
 .. list-table::
    :header-rows: 1
@@ -251,49 +253,50 @@ time T.
 
 Every staged value committed at T enters the pipeline at the step that uses it,
 so all kinds show on the same edge. The live amplitude is carried down the
-amplitude column with the sample of T, so a stage word that reaches the head after
-the commit cannot change it.
+amplitude column with the sample of T, so a stage word that reaches the head
+after the commit cannot change it.
 
 Envelope engine
 ~~~~~~~~~~~~~~~
 
 The engine keeps a look-ahead position three samples ahead of the live one. When
 its fraction carries it reads the entry two beyond the current one, so the next
-entry is in hand when the live position crosses into it. The rate is at most half
-an entry per clock, so at least every other cycle is free for the pre-read and
-then for queued table writes, in that order. The pre-read fills the staged set
-(``E[start]``, ``E[start + 1]`` and ``E[start + 2]``), and a start loads the live
-pair from it on the commit's edge, so the envelope reaches the amplitude column
-within its own delay. A table write to ``start + 2`` that drains after the
-pre-read also updates the staged set.
+entry is in hand when the live position crosses into it. The rate is at most
+half an entry per clock, so at least every other cycle is free for the pre-read
+and then for queued table writes, in that order. The pre-read fills the staged
+set (``E[start]``, ``E[start + 1]`` and ``E[start + 2]``), and a start loads the
+live pair from it on the commit's edge, so the envelope reaches the amplitude
+column within its own delay. A table write to ``start + 2`` that drains after
+the pre-read also updates the staged set.
 
 Electrode bus
 ~~~~~~~~~~~~~
 
-Two ``reg_slice`` stages, each a two-entry skid buffer that registers data, valid
-and ready, carry the bus on ``fab_clk``. The west stage sits just east of the west
-ring pair and the east stage at the east end, so the wire between them gets a
-whole fabric period and no path runs pin to pin.
+Two ``reg_slice`` stages, each a two-entry skid buffer that registers data,
+valid and ready, carry the bus on ``fab_clk``. The west stage sits just east of
+the west ring pair and the east stage at the east end, so the wire between them
+gets a whole fabric period and no path runs pin to pin.
 
 Latency
 -------
 
 A value committed at T shows at ``smp_data`` 12 clocks after the edge at which
 ``now`` becomes T. The channel takes 11 of them (E1 to E11 above), and the top's
-``smp_data`` register, which takes the channel's ``sample`` register with no logic
-between, takes the twelfth. The specification's limit is 16, and we planned at most
-14, so 4 clocks stay as margin. The testbench's workload and restart runs measure 12
-for frequency, phase, coherent frequency, offset, amplitude and envelope commits on
-all four channels, after reset and after restarts with and without sync.
+``smp_data`` register, which takes the channel's ``sample`` register with no
+logic between, takes the twelfth. The specification's limit is 16, and we
+planned at most 14, so 4 clocks stay as margin. The testbench's workload and
+restart runs measure 12 for frequency, phase, coherent frequency, offset,
+amplitude and envelope commits on all four channels, after reset and after
+restarts with and without sync.
 
 The figure is equal on all channels because the partition is one hardened block
-and each channel passes one register at the top. It is equal after reset and after
-a restart because the local time equals ``now[23:0]`` whenever a commit can wait at
-the head. ``time_zero`` passes two registers (the top's dispatch register and the
-channel's pin register), so the channel loads its local time with 2 when its
-registered copy is high. In the two cycles before that load the local time is
-stale, but a restart waits until every channel is idle, and the first word
-dispatched after it reaches a head six cycles after ``now`` restarts.
+and each channel passes one register at the top. It is equal after reset and
+after a restart because the local time equals ``now[23:0]`` whenever a commit
+can wait at the head. ``time_zero`` passes two registers (the top's dispatch
+register and the channel's pin register), so the channel loads its local time
+with 2 when its registered copy is high. In the two cycles before that load the
+local time is stale, but a restart waits until every channel is idle, and the
+first word dispatched after it reaches a head six cycles after ``now`` restarts.
 
 Floorplan
 ---------
@@ -331,13 +334,13 @@ are multiples of the 0.48 um site.
 Partition
 ~~~~~~~~~
 
-In R0 the two FIFO SRAMs stack at the north-west corner. The upper one is R0 with
-its pins down and the lower one MX with its pins up, and the 90 um band between
-their pin edges holds the FIFO's write, read and prefetch registers and the hold
-buffers of the macro inputs. The envelope SRAM sits at the north-east corner with
-its pins down. The tones fill the south and east, next to the partition pins at
-the south-east corner. Every SRAM corner is on a multiple of 1.68 um in y, so the
-SRAMs' own Metal5 straps stay between reserved tracks.
+In R0 the two FIFO SRAMs stack at the north-west corner. The upper one is R0
+with its pins down and the lower one MX with its pins up, and the 90 um band
+between their pin edges holds the FIFO's write, read and prefetch registers and
+the hold buffers of the macro inputs. The envelope SRAM sits at the north-east
+corner with its pins down. The tones fill the south and east, next to the
+partition pins at the south-east corner. Every SRAM corner is on a multiple of
+1.68 um in y, so the SRAMs' own Metal5 straps stay between reserved tracks.
 
 .. list-table::
    :header-rows: 1
@@ -427,13 +430,13 @@ Die
 RING0 (R0, pins down) and RING1 (MX, pins up) stand at the west end of the spine
 and face each other across the band. The band is an exclusive region that holds
 only the registers at their pins, the tie cells of their unused pins and the
-buffers that drive nothing else. RING2 stands at the east end with its pins down.
-Each ring SRAM's read data registers are fixed in front of its pins, since the data
-arrives 5.3 ns after the clock. Each electrode-bus stage is fenced in a strip
-100 um wide, the west one just east of the west pair and the east one at the east
-edge below RING2. The timeline, prefetch queue, dispatch and sample registers sit
-at the centre of the spine, between the four partition pin corners, and the AHB
-slave above them at the mouth of the north channel.
+buffers that drive nothing else. RING2 stands at the east end with its pins
+down. Each ring SRAM's read data registers are fixed in front of its pins, since
+the data arrives 5.3 ns after the clock. Each electrode-bus stage is fenced in a
+strip 100 um wide, the west one just east of the west pair and the east one at
+the east edge below RING2. The timeline, prefetch queue, dispatch and sample
+registers sit at the centre of the spine, between the four partition pin
+corners, and the AHB slave above them at the mouth of the north channel.
 
 Pins
 ~~~~
@@ -473,11 +476,11 @@ Reserved tracks
 ~~~~~~~~~~~~~~~
 
 Every fourth Metal5 track over the whole die is reserved for chip-level nets.
-Metal5 runs horizontally at 0.42 um from the die origin, so the reserved tracks lie
-at y = 1.68 m um in die coordinates. Each partition's corners and height are
-multiples of 1.68 um, so its own reserved tracks, counted from its origin, land on
-the die's in R0, MX, MY and R180 alike. The rules script turns them into Metal5
-blockages at each level, and no signal or power shape may sit on one.
+Metal5 runs horizontally at 0.42 um from the die origin, so the reserved tracks
+lie at y = 1.68 m um in die coordinates. Each partition's corners and height are
+multiples of 1.68 um, so its own reserved tracks, counted from its origin, land
+on the die's in R0, MX, MY and R180 alike. The rules script turns them into
+Metal5 blockages at each level, and no signal or power shape may sit on one.
 
 Area and utilization
 --------------------
@@ -519,44 +522,44 @@ core area outside macros and their halos.
      - 54%
      - 57.4% at the floorplan, 66.8% over the rows routed
 
-Synthesized areas count scan flops. The partition's synthesized and placed figures
-are from the first channel placement (flow at commit c57365e), its routed ones from
-the second whole sign-off run of the routed partition (layout of commit 6f16c35).
-The top's cell count at synthesis and placement is from the first top placement
-(flow at commit 9903776), and its other figures from the routed top of commit
-bc36455, whose RTL gives each channel its own dispatch registers. The placed
-figures are before the clock tree and hold repair, and the routed ones include
-both, fill aside. The top's rows outside the partitions, the ring SRAMs and
-their 4 um halos cover 591,763 um2.
+Synthesized areas count scan flops. The partition's synthesized and placed
+figures are from the first channel placement (flow at commit c57365e), its
+routed ones from the second whole sign-off run of the routed partition (layout
+of commit 6f16c35). The top's cell count at synthesis and placement is from the
+first top placement (flow at commit 9903776), and its other figures from the
+routed top of commit bc36455, whose RTL gives each channel its own dispatch
+registers. The placed figures are before the clock tree and hold repair, and the
+routed ones include both, fill aside. The top's rows outside the partitions, the
+ring SRAMs and their 4 um halos cover 591,763 um2.
 
 The partition's height follows its measured area, so it starts near 52% by
-construction. Padding adds two sites to each of 4,441 placed cells (the 2,124 scan
-flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings the
-placement density over the rows to 57.5%.
+construction. Padding adds two sites to each of 4,441 placed cells (the 2,124
+scan flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings
+the placement density over the rows to 57.5%.
 
-At the top the spine was sized from the ring stack and the review (DR-10), not from
-the estimate, which would have left it at 41%. The measured area fills it to 57.4%
-at the floorplan, inside the band around 54%. The top came out 48% above its
-estimate, mainly in flops: the six-entry prefetch queue, the pending coherent
-table, the snapshot with its mirrors, a dispatch register for each channel and
-both bus stages.
+At the top the spine was sized from the ring stack and the review (DR-10), not
+from the estimate, which would have left it at 41%. The measured area fills it
+to 57.4% at the floorplan, inside the band around 54%. The top came out 48%
+above its estimate, mainly in flops: the six-entry prefetch queue, the pending
+coherent table, the snapshot with its mirrors, a dispatch register for each
+channel and both bus stages.
 
 Both levels meet their starting figure, which ``make own-utilization`` takes on
 the scan-replaced netlist in its floorplan and holds within 4 points of 52% and
 54%. Placement raises both. At the top the buffers on every switching port, the
 trees of the resets and ``scan_en`` and timing repair bring the latest placement
-to 63.6% of its rows, above the same band, which the floorplan check applies to the
-placed design and lists as open. The routed top has no router violation and meets
-setup and hold, so we keep the spine. Each 15.12 um step of the spine would add
-30,852 um2 of rows, and two steps (a spine of 453.60 um and a die 1995.84 um
-high) would bring the placed top to about 57.6%.
+to 63.6% of its rows, above the same band, which the floorplan check applies to
+the placed design and lists as open. The routed top has no router violation and
+meets setup and hold, so we keep the spine. Each 15.12 um step of the spine
+would add 30,852 um2 of rows, and two steps (a spine of 453.60 um and a die
+1995.84 um high) would bring the placed top to about 57.6%.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
-cells. With ``TONES`` = 2 the first placement has 16,340 and the routed partition
-17,226. With the top's 22,344 the routed block has 91,248 cells against the about
-76,000 of the requirements. The excess is the top's, 86% over its estimate. The
-rule for ``TONES`` looks at the partition alone, where two tones come nearest
-16,000, so we keep two.
+cells. With ``TONES`` = 2 the first placement has 16,340 and the routed
+partition 17,226. With the top's 22,344 the routed block has 91,248 cells
+against the about 76,000 of the requirements. The excess is the top's, 86% over
+its estimate. The rule for ``TONES`` looks at the partition alone, where two
+tones come nearest 16,000, so we keep two.
 
 Clocks
 ------
@@ -607,23 +610,24 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
   them.
 
 Inside the partition the tree is built from the ``smp_clk`` pin with a
-``sg13g2_buf_16`` root, leaf clusters of 8 sinks and a skew bound of 0.15 ns. The
-bound keeps the tree builder from spending skew on data paths, which would move
-the port registers away from the mean arrival that the port budgets count from.
+``sg13g2_buf_16`` root, leaf clusters of 8 sinks and a skew bound of 0.15 ns.
+The bound keeps the tree builder from spending skew on data paths, which would
+move the port registers away from the mean arrival that the port budgets count
+from.
 
 The SRAMs' clock pins are taken off that tree. A branch of their own, two
 ``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
-clocks them about 0.7 ns ahead of the registers in the routed partition. This pays most of the SRAM input
-hold (below) with setup slack that the write paths have in excess, and gives the
-read paths as much. The top's ring SRAMs get the same 0.5 ns on both ports, from
-the branches above.
+clocks them about 0.7 ns ahead of the registers in the routed partition. This
+pays most of the SRAM input hold (below) with setup slack that the write paths
+have in excess, and gives the read paths as much. The top's ring SRAMs get the
+same 0.5 ns on both ports, from the branches above.
 
 The skew limit across the partitions is 0.7 ns, counted over the registers. We
-split it as 0.15 ns inside a partition, 0.25 ns between the partitions' insertion
-delay and the top's balanced tree and 0.05 ns between the legs of the H, which
-leaves 0.25 ns. The SRAM branches are a deliberate offset and are left out of that
-count. The flat measure traces the clock from the pin to every register, with the
-partition's netlist and parasitics in all four copies.
+split it as 0.15 ns inside a partition, 0.25 ns between the partitions'
+insertion delay and the top's balanced tree and 0.05 ns between the legs of the
+H, which leaves 0.25 ns. The SRAM branches are a deliberate offset and are left
+out of that count. The flat measure traces the clock from the pin to every
+register, with the partition's netlist and parasitics in all four copies.
 
 .. list-table::
    :header-rows: 1
@@ -644,22 +648,23 @@ partition's netlist and parasitics in all four copies.
      - 1.83 and 1.96 ns
      -
 
-Every figure is inside 0.7 ns. The top's own registers now sit 0.13 ns behind the
-partitions', which is most of the spread, and the balance of the top's tree is
-where margin can be won back.
+Every figure is inside 0.7 ns. The top's own registers now sit 0.13 ns behind
+the partitions', which is most of the spread, and the balance of the top's tree
+is where margin can be won back.
 
-The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies that
-clock beside the data. An output leaves the top's ``smp_data`` register after the
-insertion delay, the register's clock-to-output (about 0.45 ns) and about 1.0 ns
-of buffered wire down the south channel, and must reach the pin by
-7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below about
-3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns
-for the H and 1.1 ns inside the partition. The routed partition measures 1.26 ns
-from its pin to its registers at the slow corner, with 0.137 ns of skew and 0.080 ns
-among its port registers, in its second whole sign-off run, and the whole tree to
-the partitions' registers 1.83 ns. ``smp_sync`` arrives 3.0 ns after the pin's edge and has more than 4 ns of
-setup slack. Its hold at the fast corner needs delay cells worth about the
-insertion delay, since the budget's minimum is zero.
+The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies
+that clock beside the data. An output leaves the top's ``smp_data`` register
+after the insertion delay, the register's clock-to-output (about 0.45 ns) and
+about 1.0 ns of buffered wire down the south channel, and must reach the pin by
+7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below
+about 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb,
+0.2 ns for the H and 1.1 ns inside the partition. The routed partition measures
+1.26 ns from its pin to its registers at the slow corner, with 0.137 ns of skew
+and 0.080 ns among its port registers, in its second whole sign-off run, and the
+whole tree to the partitions' registers 1.83 ns. ``smp_sync`` arrives 3.0 ns
+after the pin's edge and has more than 4 ns of setup slack. Its hold at the fast
+corner needs delay cells worth about the insertion delay, since the budget's
+minimum is zero.
 
 Boundary budgets
 ----------------
@@ -693,14 +698,14 @@ Boundary budgets
   synchronizer stage or to the register it qualifies, is bounded to 7.407 ns, the
   shorter period.
 
-In ``shift`` the scan ports of the top have 10 ns (a quarter of the 40 ns period)
-in and out from the mean arrival of their chain's clock. The top passes chains 0
-to 7 to the partitions without a register, so a partition's scan ports get the
-top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
+In ``shift`` the scan ports of the top have 10 ns (a quarter of the 40 ns
+period) in and out from the mean arrival of their chain's clock. The top passes
+chains 0 to 7 to the partitions without a register, so a partition's scan ports
+get the top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
 
 Flat timing across the hierarchy (``make own-flat-timing``) checks these budgets
-from the other side, with the partition's routed netlist and parasitics in all four
-copies of the routed top of commit bc36455.
+from the other side, with the partition's routed netlist and parasitics in all
+four copies of the routed top of commit bc36455.
 
 .. list-table::
    :header-rows: 1
@@ -722,9 +727,10 @@ copies of the routed top of commit bc36455.
      -
 
 The worst ``smp_clk`` path lies inside each partition copy, from the FIFO's read
-index to the head's stage data, and is 0.106 ns below the partition's own sign-off
-figure because the flat run extracts with the flow's slightly pessimistic rules.
-Every path across a partition boundary has more slack than that.
+index to the head's stage data, and is 0.106 ns below the partition's own
+sign-off figure because the flat run extracts with the flow's slightly
+pessimistic rules. Every path across a partition boundary has more slack than
+that.
 
 Power
 -----
@@ -759,13 +765,13 @@ supply joins ``VDD``.
        supply pins
 
 Rails sit every 3.78 um, which is every ninth Metal5 track, so one rail in four
-lies on a reserved track and two more lie close enough that a TopVia1 landing would
-touch one. The rails left over would all belong to one net (DR-11). The rails
-therefore reach TopMetal1 through the Metal4 bars, which are tied to every rail
-they cross, and the bars meet TopMetal1 only through Metal5 straps centred halfway
-between two reserved tracks. A 0.84 um strap there keeps 0.32 um from the reserved
-wires, and a 0.96 um strap 0.26 um, both above the 0.24 um that the kit asks
-beside a wide line. Via4 and TopVia1 land only on these straps.
+lies on a reserved track and two more lie close enough that a TopVia1 landing
+would touch one. The rails left over would all belong to one net (DR-11). The
+rails therefore reach TopMetal1 through the Metal4 bars, which are tied to every
+rail they cross, and the bars meet TopMetal1 only through Metal5 straps centred
+halfway between two reserved tracks. A 0.84 um strap there keeps 0.32 um from
+the reserved wires, and a 0.96 um strap 0.26 um, both above the 0.24 um that the
+kit asks beside a wide line. Via4 and TopVia1 land only on these straps.
 
 TopMetal2 lines keep 5 um apart wherever either is wider than 5 um and they run
 side by side for over 50 um (the kit's TM2.bR), in straps, rings and pins alike.
@@ -797,21 +803,22 @@ at the top.
        does not count the partitions yet. With their 72 mW the TopMetal2 straps,
        7.6 ohm end to end and fed from both ends, add about 2 mV by hand estimate
 
-The channel flow's own estimate without vectors, at an input activity of 0.2, gave
-81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even for a
-much busier workload. ``make own-current-density`` holds the currents of each
-level's drop analysis to the technology LEF's DC limits, every segment at its
-net's narrowest supply shape and every via as a single cut. The partition's worst
-segment carries 22% of its limit. The top's worst Metal1 rail segments carry 91%
-of their limit on ``VSS`` and 79% on ``VDD``, which leaves little room for a busier
-workload there. The partitions' current does not pass through the top's rails. The layers' minimum densities (Metal5 35%, TopMetal1 and
-TopMetal2 25%) are met by fill, which keeps off the reserved tracks.
+The channel flow's own estimate without vectors, at an input activity of 0.2,
+gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
+for a much busier workload. ``make own-current-density`` holds the currents of
+each level's drop analysis to the technology LEF's DC limits, every segment at
+its net's narrowest supply shape and every via as a single cut. The partition's
+worst segment carries 22% of its limit. The top's worst Metal1 rail segments
+carry 91% of their limit on ``VSS`` and 79% on ``VDD``, which leaves little room
+for a busier workload there. The partitions' current does not pass through the
+top's rails. The layers' minimum densities (Metal5 35%, TopMetal1 and TopMetal2
+25%) are met by fill, which keeps off the reserved tracks.
 
 Rules of the mask set
 ---------------------
 
-A script at each level reads the installed kit and writes the rules that the flow
-applies and that the compliance report checks. They only tighten the kit.
+A script at each level reads the installed kit and writes the rules that the
+flow applies and that the compliance report checks. They only tighten the kit.
 
 - Clock trunks have Metal4 as their lowest routing layer (``set_routing_layers
   -clock Metal4-Metal5``).
@@ -826,17 +833,17 @@ The compliance report of each routed level (``make own-compliance``) reads the
 routed database and lists every clock-trunk piece below Metal4 other than pin
 access (a short jog within reach of one of the net's pins), every listed cell
 without a free site on each side, and every signal or supply shape on a reserved
-track or within spacing of it. At the
-top it places the partition's Metal5 shapes in each of the four orientations, so a
-partition whose height or origin leaves the grid fails there.
+track or within spacing of it. At the top it places the partition's Metal5
+shapes in each of the four orientations, so a partition whose height or origin
+leaves the grid fails there.
 
 Resets
 ------
 
 Both resets are active low and assert asynchronously. The minimum length of each
-is the specification's 40 ns, four cycles of the slower mission clock. Every flop
-asserts its reset without a clock, so that length clears every pipeline, both
-synchronizers and the handshakes.
+is the specification's 40 ns, four cycles of the slower mission clock. Every
+flop asserts its reset without a clock, so that length clears every pipeline,
+both synchronizers and the handshakes.
 
 .. list-table::
    :header-rows: 1
@@ -872,19 +879,20 @@ synchronizers and the handshakes.
   keeps answering, and the fabric-only registers keep their values.
 - Together they reset everything, in either order of release.
 
-After both domains are released the sample side raises a flag that crosses to the
-fabric side through two flops, and only then does ``ring_open`` rise. The later
-release reaches both flush nets within two edges of each clock, and the flag takes
-one ``smp_clk`` edge and two ``fab_clk`` edges more, which is inside the
-specification's 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. Until then every push and
-``LEAD`` write gets an ERROR response, so no port takes a transfer while the logic
-behind it is in reset. A stopped ``smp_clk`` keeps the ring closed.
+After both domains are released the sample side raises a flag that crosses to
+the fabric side through two flops, and only then does ``ring_open`` rise. The
+later release reaches both flush nets within two edges of each clock, and the
+flag takes one ``smp_clk`` edge and two ``fab_clk`` edges more, which is inside
+the specification's 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. Until then every
+push and ``LEAD`` write gets an ERROR response, so no port takes a transfer
+while the logic behind it is in reset. A stopped ``smp_clk`` keeps the ring
+closed.
 
 Clock gating
 ------------
 
-Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, whose
-``SCE`` comes from ``scan_en`` so that every gated flop shifts.
+Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``,
+whose ``SCE`` comes from ``scan_en`` so that every gated flop shifts.
 
 .. list-table::
    :header-rows: 1
@@ -909,22 +917,23 @@ Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, who
        ``in_valid`` reaches only the control flops and not 192 load enables
 
 The accumulator, the phase register and the head run on the free clock. Gates on
-the banks with a load enable (staged registers, event words, mirrors) are planned
-for synthesis to infer and are not yet switched on, so the three gates of the
-partition and the two of the top are all there are today. Every gate sits in the
-trunk, so its input and output count as trunk nets.
+the banks with a load enable (staged registers, event words, mirrors) are
+planned for synthesis to infer and are not yet switched on, so the three gates
+of the partition and the two of the top are all there are today. Every gate sits
+in the trunk, so its input and output count as trunk nets.
 
 Scan
 ----
 
 Every flop is scan-replaced after the floorplan, and the chains are stitched by
-location after the first global placement, in 40 um strips from the east edge, up
-one strip and down the next. Each chain holds flops of one clock only, so no
-lockup latch is needed, and no chain ends on the first stage of a synchronizer. In
-``shift`` the tester drives both clock ports at 25 MHz with ``scan_en`` and
-``test_mode`` high, and ``test_mode`` bypasses the reset synchronizers so that the
-tester holds the resets. SRAM BIST inputs are tied off, and ``A_DLY`` and ``B_DLY``
-are tied high. ``scan_en`` gets a buffer tree of its own at each level.
+location after the first global placement, in 40 um strips from the east edge,
+up one strip and down the next. Each chain holds flops of one clock only, so no
+lockup latch is needed, and no chain ends on the first stage of a synchronizer.
+In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_en`` and
+``test_mode`` high, and ``test_mode`` bypasses the reset synchronizers so that
+the tester holds the resets. SRAM BIST inputs are tied off, and ``A_DLY`` and
+``B_DLY`` are tied high. ``scan_en`` gets a buffer tree of its own at each
+level.
 
 .. list-table::
    :header-rows: 1
