@@ -76,9 +76,10 @@ fix. Bench runs are selected with ``+test=NAME``.
        lost.
      - ``fab_rst_n`` is used as the synchronously released HRESETn, without a
        synchronizer, and its recovery and removal are timed from the pin.
-     - bench ``fab_reset``: a write and a read in the first cycle after ``fab_rst_n``
-       rises. Sign-off slack check: recovery and removal of ``fab_rst_n``, which pass
-       on the routed top of commit 37b5767 in both modes at every corner
+     - bench ``fab_reset``: a write and a read in the first cycle after
+       ``fab_rst_n`` rises. Sign-off slack check: recovery and removal of
+       ``fab_rst_n``, which pass on the routed top in both modes at every corner
+       (layouts of commits 37b5767 and bc36455)
    * - DR-06
      - minor
      - Registering every partition port at the pin would put the partition reset
