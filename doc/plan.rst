@@ -811,8 +811,12 @@ its net's narrowest supply shape and every via as a single cut. The partition's
 worst segment carries 22% of its limit. The top's worst Metal1 rail segments
 carry 91% of their limit on ``VSS`` and 79% on ``VDD``, which leaves little room
 for a busier workload there. The partitions' current does not pass through the
-top's rails. The layers' minimum densities (Metal5 35%, TopMetal1 and TopMetal2
-25%) are met by fill, which keeps off the reserved tracks.
+top's rails.
+
+The layers' minimum densities (Metal5 35%, TopMetal1 and TopMetal2 25%) are left to
+the chip's metal fill, which must keep off the reserved tracks. The blocks are
+filled with plain fill cells only, since the kit's decap cells break Metal1
+spacing (M1.b) beside some cells, and their DRC runs without the density rules.
 
 Rules of the mask set
 ---------------------
