@@ -885,9 +885,10 @@ both synchronizers and the handshakes.
 
 After both domains are released the sample side raises a flag that crosses to
 the fabric side through two flops, and only then does ``ring_open`` rise. The
-later release reaches both flush nets within two edges of each clock, and the
-flag takes one ``smp_clk`` edge and two ``fab_clk`` edges more, which is inside
-the specification's 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. Until then every
+later release reaches both flush nets within two edges of each clock, the flag
+takes one ``smp_clk`` edge and two ``fab_clk`` edges more, and ``STATUS`` shows it
+one ``fab_clk`` edge after that, which is inside the specification's 4 ``smp_clk``
+plus 4 ``fab_clk`` cycles. Until then every
 push and ``LEAD`` write gets an ERROR response, so no port takes a transfer
 while the logic behind it is in reset. A stopped ``smp_clk`` keeps the ring
 closed.
