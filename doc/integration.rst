@@ -80,7 +80,8 @@ south edge.
 The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode``
 high. ``test_mode`` takes both resets past their synchronizers, so the tester
 holds ``smp_rst_n`` and ``fab_rst_n`` high while it shifts. Scan inputs and outputs
-have 10 ns budgets from the mean arrival of their chain's clock. In mission mode
+have 10 ns budgets from the mean arrival of their chain's clock. The longest chain
+holds 1,287 flops, so one load takes 51.5 us at 25 MHz. In mission mode
 ``scan_en`` and ``test_mode`` must be held low. SRAM BIST is not brought out.
 
 Electrode-bus neighbours
