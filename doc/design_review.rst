@@ -164,7 +164,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        4 um ring for 2 mm met the plan's first wording and fails DRC.
      - The rule is stated as the kit states it, for straps, rings and pins.
      - ``make own-tm2`` on each GDS, seen to fail on a generated 10 um strap 2 um
-       from a line (``make test-own-tm2``), and sign-off drc
+       from a line (``make test-own-tm2``). On the routed top all 96 TopMetal2
+       shapes are 4.0 um straps, so the rule binds nowhere, and the partition has
+       no TopMetal2. Sign-off drc
    * - DR-14
      - minor
      - A 16-bit unsigned table value with its sign is 17 bits, but the amplitude
