@@ -127,9 +127,10 @@ fix. Bench runs are selected with ``+test=NAME``.
      - A 41 um band between RING0 and RING1 needs about 25,000 um2 of flops, 94% of
        its rows. The top's 2,000 flops leave 6.4 um2 for each other cell in a
        355 um spine.
-     - The band is at least 80 um (138.97 um as placed) and holds only ring registers and hold
-       buffers. The west bus stage moves east of the pair. The top's area is
-       recomputed from its flop count and the spine raised to 423.36 um.
+     - The band is at least 80 um (138.97 um as placed) and holds only ring
+       registers and hold buffers. The west bus stage moves east of the pair. The
+       top's area is recomputed from its flop count and the spine raised to
+       423.36 um.
      - first placement of each level, with cell and flop counts. ``make
        own-utilization``: the top starts at 57.4%, inside the band around 54%. The
        floorplan check in CI holds the band of 138.97 um, the keep-outs and the
@@ -157,7 +158,9 @@ fix. Bench runs are selected with ``+test=NAME``.
      - ``TONES`` is set from the placed count without fill, which makes about
        13,500 synthesized cells per partition the target.
      - first channel placement: 14,567 synthesized and 16,340 placed cells with
-       ``TONES`` = 2, before the clock tree, and 17,226 in the routed partition
+       ``TONES`` = 2, before the clock tree, and 17,226 in the routed partition.
+       The routed block still comes to 91,248 cells, because the top has 22,344
+       against its estimate of 12,000, which stays open
    * - DR-13
      - minor
      - TM2.bR applies where either line is wider than 5 um. A 10 um strap 2 um from a
