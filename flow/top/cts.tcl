@@ -43,7 +43,6 @@ foreach inst [$block getInsts] {
   if { [string match RM_IHPSG13_2P_* $master] } { lappend rings $inst }
 }
 if { [llength $partitions] != 4 || [llength $rings] != 3 } { error "expected four partitions and three ring SRAMs" }
-set band [$block findRegion ring_band]
 set core [$block getCoreArea]
 
 # Each partition's clock pin sits next to its inner corner, so the four pins stand symmetric
@@ -95,7 +94,7 @@ proc sram_branch { prefix input pins } {
 set smp_port [$block findBTerm smp_clk]
 set smp_net [$smp_port getNet]
 set smp_sinks [lmap iterm [$smp_net getITerms] { set iterm }]
-lassign [list [[$smp_port getBBox] xMin] [[$smp_port getBBox] yMax]] port_x port_y
+set port_x [[$smp_port getBBox] xMin]
 set root_y [expr { [$core yMin] + [um 4] }]
 set net [clock_buffer smp_clk_root sg13g2_buf_16 $smp_net $port_x $root_y]
 set net [clock_buffer smp_clk_climb sg13g2_buf_16 $net $port_x [expr { ($root_y + $centre_y) / 2 }]]
