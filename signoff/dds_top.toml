@@ -86,6 +86,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave decides on htrans[1] alone, because it answers IDLE and BUSY alike and treats NONSEQ and SEQ alike"
 
+# POWER
+# Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
+[power]
+macro_mw = { dds_channel = 17.9 }
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
