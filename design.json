@@ -73,7 +73,10 @@
       "+test=ahb"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": [
+    "doc/interface.rst",
+    "doc/plan.rst"
+  ],
   "model": "model/dds_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
