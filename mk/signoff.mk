@@ -27,7 +27,8 @@ EARLY_INPUT_dds_top ?= $(BUILD)/dds_top/synth/dds_top.v
 
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 signoff-early-dds_channel: | $(EARLY_INPUT_dds_channel)
-signoff-early-dds_top: $(EARLY_INPUT_dds_top)
+# The top's configuration names the partition's views at every corner, so they are built first.
+signoff-early-dds_top: $(EARLY_INPUT_dds_top) channel-handoff
 signoff-early-%:
 	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/$*.early
 
