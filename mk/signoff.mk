@@ -57,3 +57,10 @@ test-check-floorplan:
 	@echo "CHECK PASS floorplan check fails the bad layout on every planted fault"
 
 check-targets: check-floorplan test-check-floorplan
+
+# MUTANTS
+# The top's draw covers every module of both levels, since the partition is tested where it stands.
+.PHONY: signoff-mutants
+HELP_TARGETS += signoff-mutants
+signoff-mutants:
+	signoff run -j $(SIGNOFF_CORES) signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
