@@ -63,4 +63,4 @@ check-targets: check-floorplan test-check-floorplan
 .PHONY: signoff-mutants
 HELP_TARGETS += signoff-mutants
 signoff-mutants:
-	signoff run -j $(SIGNOFF_CORES) signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
+	signoff run -j 8 signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
