@@ -795,13 +795,11 @@ at the top.
      - sign-off power and drop checks on the routed partition, with the
        activity of the testbench's workload
    * - top
-     - 30.6 mW for the top's cells and ring SRAMs, about 102 mW for the block with
-       four partitions
-     - 2.69 mV on ``VDD``, 2.64 mV on ``VSS``, without the partitions' current
+     - 102.3 mW for the block, of which 30.6 mW in the top's cells and ring SRAMs
+     - 3.3 mV (0.28%)
      - 18 mV
-     - sign-off power and drop checks on the routed top of commit 37b5767, which
-       does not count the partitions yet. With their 72 mW the TopMetal2 straps,
-       7.6 ohm end to end and fed from both ends, add about 2 mV by hand estimate
+     - sign-off power and drop checks on the routed top, with each partition
+       drawing its measured 17.9 mW
 
 The channel flow's own estimate without vectors, at an input activity of 0.2,
 gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
