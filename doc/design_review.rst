@@ -147,9 +147,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        with the partitions' Metal5 placed in their four orientations, seen to fail
        on a hand-made layout and on partitions moved by one track. It passes on
        both routed levels with no shape on or beside a reserved track. Sign-off
-       grid and ir pass at both levels (drops of 0.64 mV and 3.3 mV, the top
-       counting each partition's 17.9 mW), and lvs on the partition. The top's
-       lvs waits for the partition's whole run to pass
+       grid and ir pass at both levels (drops of 0.65 mV and 3.3 mV, the top
+       counting each partition's 17.9 mW), and lvs and drc on the partition. The
+       top's lvs waits for the partition's whole run to pass
    * - DR-12
      - serious
      - With ``TONES`` chosen from synthesized counts, 16,000 synthesized cells place

@@ -789,17 +789,18 @@ at the top.
      - Budget
      - Source
    * - partition
-     - 17.9 mW, of which 4.4 mW in the clock network
-     - 0.64 mV (0.05%)
+     - 18.0 mW, of which 4.4 mW in the clock network
+     - 0.61 mV on ``VDD``, 0.65 mV on ``VSS`` (0.05%)
      - 18 mV
-     - sign-off power and drop checks on the routed partition, with the
-       activity of the testbench's workload
+     - the partition's third whole sign-off run, on the testbench's workload at
+       the typical corner
+
    * - top
      - 102.3 mW for the block, of which 30.6 mW in the top's cells and ring SRAMs
      - 3.3 mV (0.28%)
      - 18 mV
      - sign-off power and drop checks on the routed top, with each partition
-       drawing its measured 17.9 mW
+       drawing the 17.9 mW of its first power run
 
 The channel flow's own estimate without vectors, at an input activity of 0.2,
 gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
