@@ -660,8 +660,9 @@ about 1.0 ns of buffered wire down the south channel, and must reach the pin by
 about 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb,
 0.2 ns for the H and 1.1 ns inside the partition. The routed partition measures
 1.26 ns from its pin to its registers at the slow corner, with 0.137 ns of skew
-and 0.080 ns among its port registers, in its second whole sign-off run, and the
-whole tree to the partitions' registers 1.83 ns. ``smp_sync`` arrives 3.0 ns
+and 0.080 ns among its port registers, in its second whole sign-off run. The
+whole tree reaches the partitions' registers in 1.83 ns and the top's, the
+``smp_data`` registers among them, in 1.96 ns, well inside the 3.1 ns. ``smp_sync`` arrives 3.0 ns
 after the pin's edge and has more than 4 ns of setup slack. Its hold at the fast
 corner needs delay cells worth about the insertion delay, since the budget's
 minimum is zero.
