@@ -1,0 +1,355 @@
+Trestle-DDS runs
+================
+
+The block is built at two levels. The channel partition ``dds_channel`` is
+hardened once and placed four times in ``dds_top``. Every run below was made on
+25 December 2026, and times are UTC. A flow run is named by the commit of the
+flow and layout it built, and a sign-off run by the layout it read. A record
+under this folder explains each run that decided something.
+
+Slack is in ns at the slow corner (1.08 V, 125 C) for setup and at the fast
+corner (1.32 V, -40 C) for hold unless the cell says otherwise. Sign-off figures
+come from its report of that run, and flow figures from the flow's own reports.
+Figures marked (est.) rest on an abstract model. The top is timed with each
+partition as its Liberty view, not flat, and a trial synthesis estimates wires
+from fan-out. The top's power and drop rest on a typical-corner activity run
+and on the partition's measured power given as a figure, so they are estimates
+too.
+
+Overflow is the global router's count against the real tracks. Where the flow
+held back part of each layer (Metal2 0.3 to 0.65, Metal3 to Metal5 0.15 to 0.5
+of the tracks), the edges over that reduced capacity are given as well. DRC is
+the router's count for a flow run and the sign-off DRC count for a sign-off run.
+A cell reads "not run" where nothing measured the figure, and "not recorded"
+where a run measured it but no report of it was kept.
+
+Run table
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 10 8 16 9 7 9 12 7 14
+
+   * - Run
+     - Time
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area or utilization
+   * - ch-01
+     - 19:13
+     - c57365e
+     - dds_channel
+     - first synthesis and placement, ideal clocks
+     - +0.782
+     - 0
+     - -0.445 at slow, -0.179 at fast (ideal clocks, no hold repair)
+     - 0, trial route (27 edges over reduced capacity)
+     - not run
+     - 14,567 cells synthesized, 16,340 placed, 264,325 um2, 54.2% of rows
+   * - ch-02
+     - 19:20
+     - da0ca3e
+     - dds_channel
+     - trial synthesis, ``TONES`` = 1
+     - -0.778 (est.)
+     - -10.600 (est.)
+     - not run
+     - not run
+     - not run
+     - 10,046 cells, 377,476 um2 with SRAMs
+   * - ch-03
+     - 19:20
+     - da0ca3e
+     - dds_channel
+     - trial synthesis, ``TONES`` = 2
+     - -0.754 (est.)
+     - -28.415 (est.)
+     - not run
+     - not run
+     - not run
+     - 14,662 cells, 439,995 um2 with SRAMs
+   * - ch-04
+     - 19:20
+     - da0ca3e
+     - dds_channel
+     - trial synthesis, ``TONES`` = 3
+     - -0.933 (est.)
+     - -45.986 (est.)
+     - not run
+     - not run
+     - not run
+     - 19,240 cells, 503,335 um2 with SRAMs
+   * - ch-05
+     - 19:24
+     - 932006e
+     - dds_channel
+     - GDS, sign-off slack and electrical
+     - -0.113 (flow +0.265)
+     - -0.114
+     - +0.097
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ch-06
+     - 19:28
+     - 6fe06d6
+     - dds_channel
+     - GDS, sign-off slack and electrical
+     - +0.123
+     - 0
+     - +0.086
+     - not recorded
+     - 0
+     - see ch-07
+   * - ch-07
+     - 19:30 to 19:51
+     - 6fe06d6
+     - dds_channel
+     - whole sign-off run A, SIGNOFF FAIL
+     - +0.123
+     - 0
+     - +0.086
+     - not run
+     - 0
+     - 17,370 cells, 275,802 um2, 67.0% of core with SRAMs
+   * - ch-08
+     - 19:56
+     - f397489
+     - dds_channel
+     - GDS, sign-off slack and electrical
+     - +0.176
+     - 0
+     - +0.075
+     - 0 (49 edges over reduced capacity after antenna repair)
+     - 0
+     - see ch-09
+   * - ch-09
+     - 19:57 to 20:10
+     - f397489
+     - dds_channel
+     - whole sign-off run B, SIGNOFF FAIL
+     - +0.176
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - 17,226 cells, 275,725 um2, 67.0% of core with SRAMs
+   * - ch-10
+     - 21:29 to 21:43
+     - f397489
+     - dds_channel
+     - whole sign-off run C, SIGNOFF FAIL (coverage row only)
+     - +0.176
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - 17,226 cells, 275,725 um2, 67.0% of core with SRAMs
+   * - top-01
+     - before 19:19
+     - before 383bdb1
+     - dds_top
+     - placement, trial global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 846 congested gcells (2,612 with the ring band region)
+     - not run
+     - not recorded
+   * - top-02
+     - 19:36
+     - 630bad2
+     - dds_top
+     - first synthesis and placement, ideal clocks
+     - +0.76 smp_clk, +1.20 fab_clk (est.)
+     - 0 (est.)
+     - -0.26 at fast (ideal clocks, no hold repair)
+     - 0, trial route
+     - not run
+     - 15,521 cells synthesized, 18,841 placed, 345,732 um2, 58.4% of rows
+   * - top-03
+     - 19:51
+     - aea8a77
+     - dds_top
+     - GDS, sign-off slack and electrical
+     - +0.487 (est.)
+     - 0 (est.)
+     - +0.118 (est.)
+     - 0 (2 to 23 edges over reduced capacity at first route)
+     - 0
+     - not recorded
+   * - top-04
+     - 19:57
+     - 96e644a
+     - dds_top
+     - GDS, sign-off slack and electrical
+     - +0.546 (est.)
+     - 0 (est.)
+     - +0.128 (est.)
+     - 0
+     - 0
+     - not recorded
+   * - top-05
+     - 20:01 to 20:03
+     - 96e644a, RTL and partition views moved
+     - dds_top
+     - GDS, sign-off slack, electrical and layout groups
+     - +0.220 (est.)
+     - 0 (est.)
+     - +0.092 (est.)
+     - 0
+     - 0
+     - 22,752 cells, 395,681 um2 (sign-off count)
+   * - top-06
+     - between 20:03 and 20:15
+     - not committed
+     - dds_top
+     - final, flow extraction only
+     - -0.733 (est.)
+     - not recorded
+     - +0.097 (est.)
+     - 0
+     - 0
+     - not recorded
+   * - top-07
+     - 20:15 to 20:17
+     - 37b5767
+     - dds_top
+     - GDS, sign-off slack, electrical and clocks
+     - +0.388 (est.)
+     - 0 (est.)
+     - +0.118 (est.)
+     - 0
+     - 0
+     - not recorded
+   * - top-08
+     - 20:17 to 21:12
+     - 37b5767
+     - dds_top
+     - whole sign-off run 1, stopped in DRC
+     - slack passed, figure not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 1,024, all inside the kit's SRAM of the partition (deck not finished)
+     - not recorded
+   * - top-09
+     - 21:03 to 21:14
+     - bc36455
+     - dds_top
+     - GDS, sign-off slack, electrical and clocks
+     - +0.142 (est.)
+     - 0 (est.)
+     - +0.096 (est.)
+     - 0
+     - 0
+     - 22,344 cells, 395,579 um2, 66.8% of rows
+   * - top-10
+     - 21:29 to 21:40
+     - bc36455
+     - dds_top
+     - sign-off equivalence, power and drop groups
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 102.3 mW with the partitions counted, drop 0.28% (est.)
+   * - top-11
+     - 21:41
+     - e611e46
+     - dds_top
+     - GDS, flow extraction
+     - +0.082 (est.)
+     - 0 (est.)
+     - +0.104 (est.)
+     - 0 (419 edges over reduced capacity)
+     - 0
+     - 22,344 cells, 395,579 um2, 66.8% of rows
+   * - top-12
+     - from 21:49
+     - e611e46
+     - dds_top
+     - whole sign-off run 2, running
+     - +0.142 at this layout in top-09 (est.)
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+
+Notes on the table:
+
+- ch-01 and top-02 time setup with ideal clocks, before the clock tree, so
+  their hold figures are misses that hold repair clears later.
+- The channel's first placement reports 54.2% over its rows, and sign-off
+  reports cells and SRAMs over the core, which gives 67.0% for the routed
+  partition. The flow's figure for that layout is 56.6% over the rows.
+- The top's routed utilization counts its own cells over the 591,763 um2 of
+  rows outside the partitions, the ring SRAMs and their halos.
+- The trial syntheses ch-02 to ch-04 ran on the channel RTL as committed in
+  da0ca3e and are not part of the flow. Their slack is by ideal clocks and
+  fan-out wires, before any repair.
+- top-09 is the layout that top-11 rebuilt unchanged. Flow slack at top-11 reads
+  lower than sign-off because the flow's extraction is 0.06 to 0.3 ns
+  pessimistic at the top.
+- top-10 read the layout of top-09 for equivalence, power and drop (report of
+  21:29, 30.7 mW without the partitions) and again for power and drop with each
+  partition's power set to 17.9 mW (report of 21:40).
+
+Records
+-------
+
+- ``001_channel_first_placement.rst``: first synthesis and placement of the
+  partition and the choice of ``TONES`` (ch-01 to ch-04)
+- ``002_top_channel_blockages.rst``: the top's congestion in its channels
+  (top-01, top-02)
+- ``003_top_first_placement.rst``: first synthesis and placement of the top and
+  its size against the estimate (top-02)
+- ``004_channel_extraction.rst``: the partition's first slack run and the
+  extraction correlation (ch-05, ch-06)
+- ``005_sram_clock_offset.rst``: SRAM input hold at both levels (ch-08, top-07)
+- ``006_top_first_route.rst``: the top's first routes, pin access and port
+  buffers (top-03, top-04)
+- ``007_channel_signoff.rst``: the partition's whole sign-off runs (ch-07,
+  ch-09, ch-10)
+- ``008_top_fabric_clock.rst``: the top's fabric port registers and the
+  ``fab_rst_n`` recovery paths (top-05 to top-07)
+- ``009_ring_level.rst``: the ring level that left out prefetched events
+  (top-08, top-09)
+- ``010_top_signoff.rst``: the top's whole sign-off runs (top-08, top-10,
+  top-12)
+- ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
+  each level
+
+Layout pictures
+---------------
+
+The partition at its first placement (ch-01), with the FIFO SRAM pair along the
+north edge, the envelope SRAM at the north-east corner and the pins at the
+south-east corner:
+
+.. image:: dds_channel_placed.png
+   :width: 600
+
+The routed partition (layout of ch-08 to ch-10):
+
+.. image:: dds_channel_routed.png
+   :width: 600
+
+The top at its first placement (top-02), with the four partitions two by two
+about the spine and the ring SRAMs facing across their band:
+
+.. image:: dds_top_placed.png
+   :width: 600
+
+The routed top (layout of top-11):
+
+.. image:: dds_top_routed.png
+   :width: 600
