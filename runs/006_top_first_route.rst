@@ -68,10 +68,11 @@ Global route
 The global route of every routed top ends with no overflow against the real
 tracks, since it stops otherwise. Against the reduced capacity (Metal2 0.3,
 Metal3 to Metal5 0.15) the routed tops showed 2 to 23 gcell edges at the first
-route and 200 to 340 edges over by 300 to 620 tracks after repair and diodes,
-and the rebuild of top-11 shows 419 edges at the end. They lie in one column at
-the east end of the ring band (x 648 to 705 um, y 900 to 1050 um), where every
-wire of the west SRAM pair and the 98-bit electrode bus leave the band.
+route and 200 to 340 edges over by 300 to 620 tracks after repair and diodes.
+These lie in one column at the east end of the ring band (x 648 to 705 um, y 900
+to 1050 um), where every wire of the west SRAM pair and the 98-bit electrode bus
+leave the band. The rebuild of top-11 ends with 419 edges over the reduced
+capacity.
 
 Not checked
 -----------
