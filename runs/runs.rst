@@ -273,16 +273,16 @@ Run table
      - 0
      - 22,344 cells, 395,579 um2, 66.8% of rows
    * - top-12
-     - from 21:49
+     - 21:49 to 22:08
      - e611e46
      - dds_top
-     - whole sign-off run 2, running
-     - +0.142 at this layout in top-09 (est.)
-     - not recorded
-     - not recorded
+     - whole sign-off run 2, SIGNOFF FAIL (pending rows, partition verdict, record)
+     - +0.142 (est.)
+     - 0 (est.)
+     - +0.096 (est.)
      - not run
-     - not recorded
-     - not recorded
+     - 0
+     - 22,344 cells, 395,579 um2, 66.8% of rows
 
 Notes on the table:
 
