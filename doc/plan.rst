@@ -372,8 +372,8 @@ partition pins at the south-east corner. Every SRAM corner is on a multiple of
        wires
      -
 
-The values are those of the first channel placement (flow at commit c57365e),
-whose synthesis gave 249,583 um2 of cells with scan flops. The macros and their
+The values are those of the first channel placement (ch-01), whose synthesis
+gave 249,583 um2 of cells with scan flops. The macros and their
 halos block 248,440 um2, so the core height comes to 728.17 um before rounding.
 
 Die
@@ -498,19 +498,21 @@ core area outside macros and their halos.
      - Top, measured
    * - cells
      - 16,000 placed
-     - 14,567 synthesized, 16,340 placed, 17,226 routed
+     - 14,567 synthesized and 16,340 placed (ch-01), 17,226 routed (ch-09)
      - 12,000
-     - 15,493 synthesized, 18,460 placed, 22,344 routed
+     - 15,521 synthesized and 18,841 placed (top-02), 22,344 routed (top-09)
    * - flops
      - 1,600
      - 2,124
      - 2,000
-     - 3,546
+     - 3,253 (top-02), 3,546 (top-09)
    * - cell area
      - 256,000 um2
-     - 249,583 um2 synthesized, 264,325 um2 placed, 275,725 um2 routed
+     - 249,583 um2 synthesized, 264,325 um2 placed (ch-01), 275,725 um2 routed
+       (ch-09)
      - 230,000 um2
-     - 339,376 um2 synthesized, 395,579 um2 routed
+     - 318,093 um2 synthesized, 345,732 um2 placed (top-02), 395,579 um2 routed
+       (top-09)
    * - SRAM area
      - 220,661 um2
      - same
@@ -518,19 +520,16 @@ core area outside macros and their halos.
      - same
    * - utilization
      - 52%
-     - 50.7% at the floorplan, 54.2% over the rows placed, 56.6% routed
+     - 50.7% at the floorplan, 54.2% placed (ch-01), 56.6% routed (ch-09)
      - 54%
-     - 57.4% at the floorplan, 66.8% over the rows routed
+     - 53.8% at the floorplan, 58.4% placed (top-02), 66.8% routed (top-09)
 
-Synthesized areas count scan flops. The partition's synthesized and placed
-figures are from the first channel placement (flow at commit c57365e), its
-routed ones from the second whole sign-off run of the routed partition (layout
-of commit 6f16c35). The top's cell count at synthesis and placement is from the
-first top placement (flow at commit 9903776), and its other figures from the
-routed top of commit bc36455, whose RTL gives each channel its own dispatch
-registers. The placed figures are before the clock tree and hold repair, and the
-routed ones include both, fill aside. The top's rows outside the partitions, the
-ring SRAMs and their 4 um halos cover 591,763 um2.
+Runs are named as in the project's run table. Synthesized areas count scan
+flops. The placed figures are before the clock tree and hold repair, and the
+routed ones include both, fill aside. Between top-02 and top-09 the RTL gave each
+channel its own dispatch registers, and on that RTL the starting-utilization
+check reads 51.6% for the partition and 57.4% for the top. The top's rows outside
+the partitions, the ring SRAMs and their 4 um halos cover 591,763 um2.
 
 The partition's height follows its measured area, so it starts near 52% by
 construction. Padding adds two sites to each of 4,441 placed cells (the 2,124
@@ -539,7 +538,7 @@ the placement density over the rows to 57.5%.
 
 At the top the spine was sized from the ring stack and the review (DR-10), not
 from the estimate, which would have left it at 41%. The measured area fills it
-to 57.4% at the floorplan, inside the band around 54%. The top came out 48%
+to 57.4% at the floorplan on the current RTL, inside the band around 54%. The top came out 48%
 above its estimate, mainly in flops: the six-entry prefetch queue, the pending
 coherent table, the snapshot with its mirrors, a dispatch register for each
 channel and both bus stages.
@@ -632,7 +631,7 @@ register, with the partition's netlist and parasitics in all four copies.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (routed top of commit bc36455)
+   * - Figure (routed top of top-09)
      - Slow corner
      - Fast corner
    * - skew over the 8,496 partition registers, midway between early and late
@@ -660,7 +659,7 @@ about 1.0 ns of buffered wire down the south channel, and must reach the pin by
 about 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb,
 0.2 ns for the H and 1.1 ns inside the partition. The routed partition measures
 1.26 ns from its pin to its registers at the slow corner, with 0.137 ns of skew
-and 0.080 ns among its port registers, in its second whole sign-off run. The
+and 0.080 ns among its port registers, in its whole sign-off run ch-09. The
 whole tree reaches the partitions' registers in 1.83 ns and the top's, the
 ``smp_data`` registers among them, in 1.96 ns, well inside the 3.1 ns. ``smp_sync`` arrives 3.0 ns
 after the pin's edge and has more than 4 ns of setup slack. Its hold at the fast
@@ -706,7 +705,7 @@ get the top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
 
 Flat timing across the hierarchy (``make own-flat-timing``) checks these budgets
 from the other side, with the partition's routed netlist and parasitics in all
-four copies of the routed top of commit bc36455.
+four copies of the routed top of top-09.
 
 .. list-table::
    :header-rows: 1
@@ -793,15 +792,16 @@ at the top.
      - 18.0 mW, of which 4.4 mW in the clock network
      - 0.61 mV on ``VDD``, 0.65 mV on ``VSS`` (0.05%)
      - 18 mV
-     - the partition's third whole sign-off run, on the testbench's workload at
+     - the partition's whole sign-off run ch-10, on the testbench's workload at
        the typical corner
-
    * - top
      - 102.3 mW for the block, of which 30.6 mW in the top's cells and ring SRAMs
-     - 3.3 mV (0.28%)
+     - 3.3 mV (0.28%) for the top's own cells
      - 18 mV
-     - sign-off power and drop checks on the routed top, with each partition
-       drawing the 17.9 mW of its first power run
+     - sign-off power and drop groups of top-10, each partition given the 17.9 mW
+       that its own power run measured. The partitions' current does not reach the
+       top's drop analysis. Carried by the TopMetal2 straps, 7.6 ohm end to end
+       and fed from both ends, it adds about 1.2 mV by hand estimate
 
 The channel flow's own estimate without vectors, at an input activity of 0.2,
 gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
@@ -960,8 +960,8 @@ level.
      - ``fab_clk``
      - 487 and 486
 
-The counts are traced from the routed netlists (partition layout of commit 6f16c35,
-top layout of commit bc36455), 12,042 scan flops in all. The longest chain sets the
+The counts are traced from the routed netlists of ch-09 and top-09, 12,042 scan
+flops in all. The longest chain sets the
 load time, 1,287 cycles or 51.5 us at 25 MHz. The scan shift check shifts a
 pattern through all twelve chains of the routed top with the resets held and finds
 every bit after exactly its chain's length.
