@@ -56,7 +56,7 @@ trial abstract had done.
 Not checked
 -----------
 
-- The trial global route is a scratch step after placement, not a flow stage.
+- The trial global route is a step run by hand after placement, not a flow stage.
   The routed top (record 006) gave the figure that counts.
 - Tie cells that repair added later still fell outside the band until commit
   aea8a77 moved them in (record 006).

@@ -1,8 +1,8 @@
 007 Partition: whole sign-off runs
 ==================================
 
-Three whole sign-off runs read the routed partition, each into its own empty
-output folder and on six pinned cores. Run A (ch-07) read the layout of 6fe06d6.
+Three whole sign-off runs read the routed partition, each on six pinned cores
+into ``build/signoff/chan_full``, which every run empties first. Run A (ch-07) read the layout of 6fe06d6.
 Runs B (ch-09) and C (ch-10) read the layout of f397489, which 6f16c35 left
 unchanged. Before run C the final stage was rebuilt at 21:00 and the GDS was
 streamed again at 21:28.
