@@ -4,7 +4,8 @@ Trestle-DDS design review
 The plan was reviewed once before design work. Each fault below was shown with a
 concrete case worked through the requirements and the plan, and the plan was then
 fixed. The last column names the bench run, flow run or check that covers the
-fix. Bench runs are selected with ``+test=NAME``.
+fix. Bench runs are selected with ``+test=NAME``, and flow and sign-off runs are
+named as in the project's run table.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ fix. Bench runs are selected with ``+test=NAME``.
      - bench ``fab_reset``: a write and a read in the first cycle after
        ``fab_rst_n`` rises. Sign-off slack check: recovery and removal of
        ``fab_rst_n``, which pass on the routed top in both modes at every corner
-       (layouts of commits 37b5767 and bc36455)
+       (top-07 and top-09)
    * - DR-06
      - minor
      - Registering every partition port at the pin would put the partition reset
@@ -131,7 +132,8 @@ fix. Bench runs are selected with ``+test=NAME``.
        registers and hold buffers. The west bus stage moves east of the pair. The
        top's area is recomputed from its flop count and the spine raised to
        423.36 um.
-     - first placement of each level, with cell and flop counts. ``make
+     - first placement of each level (ch-01 and top-02), with cell and flop
+       counts. ``make
        own-utilization``: the top starts at 57.4%, inside the band around 54%. The
        floorplan check in CI holds the band of 138.97 um, the keep-outs and the
        placed utilization, where the top's 63.6% stands open
@@ -147,9 +149,8 @@ fix. Bench runs are selected with ``+test=NAME``.
        with the partitions' Metal5 placed in their four orientations, seen to fail
        on a hand-made layout and on partitions moved by one track. It passes on
        both routed levels with no shape on or beside a reserved track. Sign-off
-       grid and ir pass at both levels (drops of 0.65 mV and 3.3 mV, the top
-       counting each partition's 17.9 mW), and lvs and drc on the partition. The
-       top's lvs waits for the partition's whole run to pass
+       grid, ir, lvs and drc pass at both levels (ch-10 and top-12), with drops of
+       0.65 mV in the partition and 3.3 mV in the top's own cells
    * - DR-12
      - serious
      - With ``TONES`` chosen from synthesized counts, 16,000 synthesized cells place
@@ -157,8 +158,9 @@ fix. Bench runs are selected with ``+test=NAME``.
        about 90,000 cells against 76,000.
      - ``TONES`` is set from the placed count without fill, which makes about
        13,500 synthesized cells per partition the target.
-     - first channel placement: 14,567 synthesized and 16,340 placed cells with
-       ``TONES`` = 2, before the clock tree, and 17,226 in the routed partition.
+     - trial synthesis with one, two and three tones (ch-02 to ch-04), and the
+       first channel placement (ch-01): 14,567 synthesized and 16,340 placed cells
+       with ``TONES`` = 2, before the clock tree, and 17,226 routed (ch-09).
        The routed block still comes to 91,248 cells, because the top has 22,344
        against its estimate of 12,000, which stays open
    * - DR-13

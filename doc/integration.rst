@@ -81,7 +81,8 @@ The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode`
 high. ``test_mode`` takes both resets past their synchronizers, so the tester
 holds ``smp_rst_n`` and ``fab_rst_n`` high while it shifts. Scan inputs and outputs
 have 10 ns budgets from the mean arrival of their chain's clock. The longest chain
-holds 1,287 flops, so one load takes 51.5 us at 25 MHz. In mission mode
+holds 1,287 flops in the routed top of top-09, so one load takes 51.5 us at
+25 MHz. In mission mode
 ``scan_en`` and ``test_mode`` must be held low. SRAM BIST is not brought out.
 
 Electrode-bus neighbours
@@ -115,7 +116,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V.
 - The block's static drop stays within 3% of the supply (1.5% in the partitions
   and 1.5% at the top), measured from its supply pins. Any drop in the chip's grid
   up to those pins comes on top. On the testbench's workload at the typical corner
-  the block draws 102.3 mW and drops 3.3 mV inside.
+  the block draws 102.3 mW (sign-off run top-10), and the worst static drop is
+  0.65 mV inside a partition and 3.3 mV in the top's own cells.
 - Minimum metal densities of Metal5, TopMetal1 and TopMetal2 are left to the
   chip's fill, which keeps off the reserved Metal5 tracks.
 
