@@ -1,5 +1,5 @@
-001 Partition: first synthesis, placement and the tone count
-============================================================
+001 First synthesis and placement of the partition, and the tone count
+======================================================================
 
 Run ch-01 took ``dds_channel`` with ``TONES`` = 2 (RTL of cf37c29 and ff7c447)
 through synthesis, floorplan, scan swap, power grid and placement with the flow
@@ -34,8 +34,8 @@ Results
      - not run
      - -0.445 ns slow, -0.179 ns fast
 
-The die is 1009.92 x 756.00 um. Placement added 12% to the synthesized count:
-repair inserted 1,597 buffers, 569 of them behind the tie cells of SRAM
+The die is 1009.92 x 756.00 um. Placement added 12% to the synthesized count.
+Repair inserted 1,597 buffers, 569 of them behind the tie cells of SRAM
 tie-offs, and timing repair removed 467 cells and inserted 438.
 
 The worst setup path runs from ``g_tone[1].u_tone.amplitude_final[*]`` to

@@ -1,5 +1,5 @@
-002 Top: congestion in the channels between partitions
-======================================================
+002 Congestion in the top's channels between partitions
+=======================================================
 
 The four partitions sit two by two about the spine, with channels of 39.84 um
 between the west and east pairs. These channels carry the ports of the north

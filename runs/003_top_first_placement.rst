@@ -1,5 +1,5 @@
-003 Top: first synthesis and placement, and the size of the top
-===============================================================
+003 First synthesis and placement of the top, and its size
+==========================================================
 
 Run top-02 built ``dds_top`` from a clean build folder at 19:36 with the flow of
 630bad2 and the RTL of 4762644. The partitions entered as the abstract and

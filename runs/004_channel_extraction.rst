@@ -1,5 +1,5 @@
-004 Partition: first slack run and extraction correlation
-=========================================================
+004 First slack run of the partition and the extraction correlation
+===================================================================
 
 Run ch-05 was the first partition built through clock tree, routing, fill, an
 ECO round and GDS (flow of 932006e). The flow's own extracted timing showed

@@ -1,5 +1,5 @@
-005 SRAM input hold: clock offset at both levels
-================================================
+005 Clock offset for SRAM input hold at both levels
+===================================================
 
 The kit's SRAMs need long hold at their inputs (0.92 ns of library hold at the
 ring SRAMs' ``A_DIN``), and we repair SRAM inputs to 0.1 ns of margin

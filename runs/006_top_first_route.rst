@@ -1,5 +1,5 @@
-006 Top: first routes, pin access and port buffers
-==================================================
+006 First routes of the top, pin access and port buffers
+========================================================
 
 Run top-03 took the top from placement to GDS for the first time (aea8a77):
 hand-built trunks for both clocks with an H to the partition clock pins, early

@@ -1,5 +1,5 @@
-007 Partition: whole sign-off runs
-==================================
+007 Whole sign-off runs of the partition
+========================================
 
 Three whole sign-off runs read the routed partition, each on six pinned cores
 into ``build/signoff/chan_full``, which every run empties first. Run A (ch-07) read the layout of 6fe06d6.

@@ -1,5 +1,5 @@
-008 Top: fabric port registers and the fab_rst_n recovery paths
-================================================================
+008 Fabric port registers of the top and the fab_rst_n recovery paths
+=====================================================================
 
 The fabric clock enters at the north pin and climbs about 770 um down the north
 channel to a tap at the top of the spine. From there the tree serves the AHB

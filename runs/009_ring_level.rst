@@ -1,5 +1,5 @@
-009 Top: ring level that left out prefetched events
-===================================================
+009 Ring level that left out prefetched events
+==============================================
 
 The host writes events into the 256-entry ring on the fabric clock, and the
 timeline reads them on the sample clock into a six-entry prefetch queue ahead of

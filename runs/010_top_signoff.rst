@@ -1,5 +1,5 @@
-010 Top: whole sign-off runs
-============================
+010 Whole sign-off runs of the top
+==================================
 
 Two whole sign-off runs read the routed top. Run 1 (top-08) read the layout of
 37b5767 with the partition GDS of 19:55. Run 2 (top-12) read the layout of
