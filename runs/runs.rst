@@ -172,7 +172,7 @@ Run table
      - -0.26 at fast (ideal clocks, no hold repair)
      - 0, trial route
      - not run
-     - 15,521 cells synthesized, 18,841 placed, 345,732 um2, 58.4% of rows
+     - 15,514 standard cells synthesized, 18,841 placed, 345,732 um2, 58.4% of rows
    * - top-03
      - 19:51
      - aea8a77
