@@ -107,7 +107,7 @@ The verdict and the lines of its open checks:
    gatesim, record; not applicable: frozen, rebuilt, levels, goals, faults
 
 - coverage: lines and branches are both at 100%. The check fails only on its
-  pending row, which can now be removed.
+  pending row, which has been removed since.
 - gatesim: 14 of 16 tests fail on the synthesized and final netlists from
   random start states, at 5 ns, while ``fab_rst_n`` is still low. Sign-off
   starts a netlist in a random state and asks that no output be judged before

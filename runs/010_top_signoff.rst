@@ -118,7 +118,8 @@ Not signed off
   That run failed on its coverage row and left mutants (83.3% against 85%), gate
   simulation and the record open.
 - The pending rows of coverage, mutants, gate simulation, DRC and LVS at the top
-  must be removed, since their checks now pass.
+  have been removed since, because their checks pass in run 2. No whole run has
+  read the list without them yet.
 - Neither level has a recorded run in ``runs/signoff.csv``. Only a sign-off run
   with ``--record`` writes it.
 
