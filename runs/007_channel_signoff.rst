@@ -117,8 +117,8 @@ The verdict and the lines of its open checks:
 - mutants: 25 of 30 caught against 85% needed. The survivors lie in
   ``envelope.sv``, ``update_apply.sv``, ``tone.sv`` and ``update_fifo.sv`` (for
   example ``u_envelope.moving`` stuck at 1, ``u_update_fifo.empty`` stuck at 1),
-  and call for sharper tests. A mutants run alone at 22:09 on the current
-  testbench gives the same 25 of 30, with the control set at 75% (15 of 20)
+  and call for sharper tests. A mutants run alone at 22:09 on the testbench of
+  ff4626a gives the same 25 of 30, with the control set at 75% (15 of 20)
   against 70% needed.
 - record: the verdict of a run is kept in ``runs/signoff.csv`` only by a run
   with ``--record``, which has not been made.
