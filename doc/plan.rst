@@ -438,6 +438,12 @@ the east edge below RING2. The timeline, prefetch queue, dispatch and sample
 registers sit at the centre of the spine, between the four partition pin
 corners, and the AHB slave above them at the mouth of the north channel.
 
+The channels between the partitions carry the edge ports, both clock climbs and
+the supply straps to the spine. A soft placement blockage over each channel keeps
+logic out of them and still lets repair put buffers on the long runs. Each tied
+SRAM pin has a tie cell of its own at the pin, because one shared tie cell made
+repair carry the constant along the SRAM edge.
+
 Pins
 ~~~~
 
