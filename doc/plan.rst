@@ -506,7 +506,7 @@ core area outside macros and their halos.
      - 16,000 placed
      - 14,567 synthesized and 16,340 placed (ch-01), 17,226 routed (ch-09)
      - 12,000
-     - 15,521 synthesized and 18,841 placed (top-02), 22,344 routed (top-09)
+     - 15,514 synthesized and 18,841 placed (top-02), 22,344 routed (top-09)
    * - flops
      - 1,600
      - 2,124
