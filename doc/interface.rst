@@ -165,12 +165,12 @@ the specification's limits and are repeated in the constraints.
      - in
      - 12
      - south
-     - shift only
+     - both clocks in ``shift``, 10 ns in (a quarter of the 40 ns shift period)
    * - ``scan_out``
      - out
      - 12
      - south
-     - shift only
+     - both clocks in ``shift``, 10 ns out
 
 Channel n drives ``smp_data[16n+15:16n]`` as a two's-complement sample. Scan chains
 0 to 7 belong to the channels (chain ``2n+k`` is chain k of channel n), chains 8
