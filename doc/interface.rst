@@ -106,11 +106,16 @@ the specification's limits and are repeated in the constraints.
      - 1
      - north
      - ``fab_clk``, 5.0 ns out
-   * - ``fab_clk``, ``fab_rst_n``
+   * - ``fab_clk``
      - in
      - 1
      - north
      -
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - north
+     - ``fab_clk``, 5.0 ns in, for recovery and removal
    * - ``ebus_in_data``
      - in
      - 96
@@ -298,14 +303,14 @@ Counters are 16 bits wide and wrap, except ``DISPATCHED``, which is 32 bits wide
 and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the event words and
 ``PUSH_ERRORS`` are reset by ``fab_rst_n`` alone. ``LEAD``, ``STATUS`` and the
 sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
-``LATE``\ n) are reset by either reset.
+``LATE``\ n) are reset by either reset. The counters behind the mirrors sit in the
+sample domain, so after ``fab_rst_n`` alone the next snapshot shows their counts
+again and sets ``IRQ_STATUS`` bit 2 if a late count is not zero.
 
 "Ring low" is a ring level below 64 while the ring is open; it reads 0 while the
 ring is closed. "Bad event" is a push with a reserved opcode
 or a time below the order reference. "Push rejected" is a push while the ring is
 full or closed. A push that is both rejected and bad counts as rejected only.
-``DISPATCHED`` counts update words sent to the channels, so a ``RESTART`` leaving
-the ring is not counted. A push that is both rejected and bad counts as rejected only.
 ``DISPATCHED`` counts update words sent to the channels, so a ``RESTART`` leaving
 the ring is not counted.
 
@@ -532,9 +537,11 @@ head in order, one per clock at most.
   at once and counts in ``LATE``\ n[15:0]. "Passed" means that
   ``(local time - time) mod 2^24`` lies between 1 and 2^23.
 
-The channel's 24-bit local time equals ``now[23:0]`` on every cycle. ``LEAD`` is at
-most 2^22 - 1, so every commit on time reaches the head between 12 and 2^22
-cycles ahead of its time.
+The channel's 24-bit local time equals ``now[23:0]`` on every cycle, except in the
+two cycles after a restart, while ``time_zero`` passes its pin registers. The
+channels are idle then, so no commit sees the difference. ``LEAD`` is at most
+2^22 - 1, so every commit on time is dispatched between 12 and 2^22 cycles ahead
+of its time, and reaches an empty FIFO's head at least 6 cycles ahead.
 
 Minimum commit spacing
 ~~~~~~~~~~~~~~~~~~~~~~
