@@ -64,3 +64,21 @@ check-targets: check-floorplan test-check-floorplan
 HELP_TARGETS += signoff-mutants
 signoff-mutants:
 	signoff run -j 8 signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
+
+# WHOLE SIGN-OFF
+# Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since the
+# top's levels check reads its verdict), the project's own checks and their bad inputs, and the gate-level
+# checks. RECORD=1 renews runs/signoff.csv.
+.PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
+HELP_TARGETS += signoff
+SIGNOFF_WHOLE_CORES ?= 6
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
+
+signoff-whole-dds_channel: channel-handoff
+	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_channel.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_channel.whole
+
+signoff-whole-dds_top: top-gds signoff-whole-dds_channel
+	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
+
+signoff: signoff-whole-dds_top
+	bash scripts/run_steps.sh own-checks own-tests gate-checks check-floorplan-dds_top test-check-floorplan
