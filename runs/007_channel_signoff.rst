@@ -109,17 +109,20 @@ The verdict and the lines of its open checks:
 - coverage: lines and branches are both at 100%. The check fails only on its
   pending row, which has been removed since.
 - gatesim: 14 of 16 tests fail on the synthesized and final netlists from
-  random start states, at 5 ns, while ``fab_rst_n`` is still low. Sign-off
-  starts a netlist in a random state and asks that no output be judged before
-  reset has acted, and the testbench checks the electrode bus ready and valid
-  outputs from the first edge in reset. Moving that check after the first
-  reset edge is the fix we expect, and it is not in yet.
+  random start states, at 5 ns, while ``fab_rst_n`` is still low. The top's RTL
+  registers around the partition netlist start at random, and where a reset
+  already stood low from time zero they saw no falling edge, so they cleared
+  only at the first clock edge, the same edge on which the testbench judged the
+  electrode bus outputs. The common start of the testbench now lets both resets
+  fall after time zero and judges outputs only after each clock's first edge in
+  reset (185c8e3, bcefd10). A gate simulation run alone at 22:45 passes from
+  every start. Record 011 gives the details.
 - mutants: 25 of 30 caught against 85% needed. The survivors lie in
   ``envelope.sv``, ``update_apply.sv``, ``tone.sv`` and ``update_fifo.sv`` (for
   example ``u_envelope.moving`` stuck at 1, ``u_update_fifo.empty`` stuck at 1),
-  and call for sharper tests. A mutants run alone at 22:09 on the testbench of
-  ff4626a gives the same 25 of 30, with the control set at 75% (15 of 20)
-  against 70% needed.
+  and called for sharper tests. A mutants run alone at 22:09 on the testbench of
+  ff4626a gave the same 25 of 30. With the envelope tests of record 011 a run
+  alone at 22:45 passes, catching 29 of 30 and 16 of 20 in the control set.
 - record: the verdict of a run is kept in ``runs/signoff.csv`` only by a run
   with ``--record``, which has not been made.
 

@@ -71,11 +71,11 @@ levels.
      - not run
      - 0.162 ns
      - 0.211 ns
-   * - fabric mean arrival (flow)
+   * - fabric mean arrival
      - 1.483 ns (sign-off)
-     - 1.81 ns
-     - 1.493 ns
-     - not recorded
+     - 1.81 ns (flow)
+     - 1.493 ns (flow)
+     - 1.201 ns (sign-off, top-12)
    * - gated east / west against free registers (flow)
      - not recorded
      - not recorded

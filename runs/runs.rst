@@ -325,6 +325,8 @@ Records
   (top-08, top-09)
 - ``010_top_signoff.rst``: the top's whole sign-off runs (top-08, top-10,
   top-12)
+- ``011_bench_gatesim_mutants.rst``: gate-level starts and mutant survivors of
+  the partition, after ch-10
 - ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
   each level
 
