@@ -92,6 +92,14 @@ levels.
      - +0.388 ns
      - +0.142 ns
 
+The whole sign-off run of the same layout (top-12) reads the fabric port
+registers as:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/fab_clk 0.21061 ns (at most 0.5),
+   u_ebus_west.out_data[44]$_DFFE_PN0P_/CLK at 1.412, mean 1.201; 0 of 615 port registers over
+
 In top-09 the tightest setup path of the whole top is still the ``fab_rst_n``
 recovery path in shift mode at the slow corner:
 
