@@ -151,6 +151,17 @@ Run table
      - not run
      - 0
      - 17,226 cells, 275,725 um2, 67.0% of core with SRAMs
+   * - ch-11
+     - 22:46 to 22:56
+     - f397489
+     - dds_channel
+     - whole sign-off run D with ``--record``, SIGNOFF PASS
+     - +0.176
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - 17,226 cells, 275,725 um2, 67.0% of core with SRAMs
    * - top-01
      - before 19:19
      - before 383bdb1
@@ -318,7 +329,7 @@ Records
 - ``006_top_first_route.rst``: the top's first routes, pin access and port
   buffers (top-03, top-04)
 - ``007_channel_signoff.rst``: the partition's whole sign-off runs (ch-07,
-  ch-09, ch-10)
+  ch-09, ch-10, ch-11)
 - ``008_top_fabric_clock.rst``: the top's fabric port registers and the
   ``fab_rst_n`` recovery paths (top-05 to top-07)
 - ``009_ring_level.rst``: the ring level that left out prefetched events
