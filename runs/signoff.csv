@@ -1,0 +1,15 @@
+name,figure,value
+dds_channel,bench_dispatch_per_kclk,1000
+dds_channel,bench_event_latency_clk,12
+dds_channel,cell_area_um2,275725
+dds_channel,core_area_um2,741117
+dds_channel,die_area_um2,763500
+dds_channel,excepted_endpoints,0
+dds_channel,exceptions,4
+dds_channel,hold_slack_ns,0.075012
+dds_channel,period_ns,7.407
+dds_channel,power_mw,18.0254
+dds_channel,setup_slack_ns,0.17572
+dds_channel,synth_cells,14630
+dds_channel,timed_endpoints,13114
+dds_channel,wire_length_um,841707
