@@ -1,11 +1,13 @@
 007 Whole sign-off runs of the partition
 ========================================
 
-Three whole sign-off runs read the routed partition, each on six pinned cores
-into ``build/signoff/chan_full``, which every run empties first. Run A (ch-07) read the layout of 6fe06d6.
-Runs B (ch-09) and C (ch-10) read the layout of f397489, which 6f16c35 left
-unchanged. Before run C the final stage was rebuilt at 21:00 and the GDS was
-streamed again at 21:28.
+Four whole sign-off runs read the routed partition. Runs A to C ran on six
+pinned cores into ``build/signoff/chan_full``, which every run empties first,
+and run D ran on eight cores into ``build/signoff/dds_channel.whole`` with
+``--record``. Run A (ch-07) read the layout of 6fe06d6. Runs B (ch-09), C
+(ch-10) and D (ch-11) read the layout of f397489, which 6f16c35 left unchanged.
+Before run C the final stage was rebuilt at 21:00 and the GDS was streamed again
+at 21:28, and run D read that same DEF and GDS.
 
 Results
 -------
@@ -17,35 +19,44 @@ Results
      - Run A (ch-07)
      - Run B (ch-09)
      - Run C (ch-10)
+     - Run D (ch-11)
    * - time, wall
      - 19:30, 21 min
      - 19:57, 12.6 min
      - 21:29, 14.1 min
+     - 22:46, 10 min
    * - verdict
      - FAIL, 7 passed
      - FAIL, 7 passed
      - FAIL, 25 passed
+     - PASS, 28 passed
    * - failed
      - 14 checks, each only on its pending row
      - 14 checks, each only on its pending row
      - coverage, only on its pending row
+     - none
    * - open
      - bench, coverage, mutants, gatesim, structure, power, ir, record
      - bench, coverage, mutants, gatesim, structure, power, ir, record
      - mutants, gatesim, record
+     - none
    * - setup WNS, func, slow
      - +0.123 ns
+     - +0.176 ns
      - +0.176 ns
      - +0.176 ns
    * - hold WNS, func, fast
      - +0.086 ns
      - +0.075 ns
      - +0.075 ns
+     - +0.075 ns
    * - placed cells, cell area
      - 17,370, 275,802 um2
      - 17,226, 275,725 um2
      - 17,226, 275,725 um2
+     - 17,226, 275,725 um2
    * - DRC (862 KLayout rules), router violations, antennas
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
@@ -53,17 +64,21 @@ Results
      - clean, 42,559 instances, 17,588 nets, 126 ports
      - clean, 42,404 instances, 17,444 nets, 126 ports
      - pass
+     - clean, 42,404 instances, 17,444 nets, 126 ports
    * - clock latency, skew (slow)
      - 1.262 ns, 0.137 ns
+     - 1.258 ns, 0.137 ns
      - 1.258 ns, 0.137 ns
      - 1.258 ns, 0.137 ns
    * - power, typical corner, workload
      - not run (bench failed)
      - not run (bench failed)
      - 18.03 mW
+     - 18.03 mW
    * - static drop, worst rail
      - not run
      - not run
+     - 0.054% (0.65 mV, VSS)
      - 0.054% (0.65 mV, VSS)
 
 A pending row lists a check that is known to fail. Once the check passes, the
@@ -124,7 +139,25 @@ The verdict and the lines of its open checks:
   ff4626a gave the same 25 of 30. With the envelope tests of record 011 a run
   alone at 22:45 passes, catching 29 of 30 and 16 of 20 in the control set.
 - record: the verdict of a run is kept in ``runs/signoff.csv`` only by a run
-  with ``--record``, which has not been made.
+  with ``--record``, which run D made.
+
+Run D
+-----
+
+Run D read the same layout as run C, with the testbench fixes of record 011 and
+no pending row left for the partition. Every check passed, and the run wrote its
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed, 526 s
+   PASS  mutants      2 of 2 items passed, 593 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dds_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Mutants caught 29 of 30 (96.7%) and 16 of 20 in the control set (80%), and
+coverage stayed at 100% of lines and branches. The layout figures are those of
+runs B and C.
 
 Not checked
 -----------
@@ -132,7 +165,7 @@ Not checked
 - DRC and LVS treat the kit's SRAMs as black boxes, and DRC does not check
   density, which is left to the chip's fill.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0
-  and leave out the scan outputs. In run C, 203 of 7,113 compare points rest on
-  20,000 random cycles rather than a proof.
+  and leave out the scan outputs. Of the 7,113 compare points, 203 in run C and
+  167 in run D rest on 20,000 random cycles rather than a proof.
 - Power comes from a run without cell delays, so glitch power is left out, and
   the drop is static with ideal supplies at the TopMetal1 pins.
