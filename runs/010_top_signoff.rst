@@ -114,14 +114,14 @@ two open checks wait on the partition and on the record:
 Not signed off
 --------------
 
-- The top cannot pass while the partition's latest whole run (ch-10) says FAIL.
-  That run failed on its coverage row and left mutants (83.3% against 85%), gate
-  simulation and the record open.
+- The top could not pass while the partition's latest whole run (ch-10) said
+  FAIL. The partition's run D (ch-11) has since passed, so the levels check can
+  pass on the next whole run of the top.
 - The pending rows of coverage, mutants, gate simulation, DRC and LVS at the top
   have been removed since, because their checks pass in run 2. No whole run has
   read the list without them yet.
-- Neither level has a recorded run in ``runs/signoff.csv``. Only a sign-off run
-  with ``--record`` writes it.
+- Run 2 had no recorded run in ``runs/signoff.csv``. Only a sign-off run with
+  ``--record`` writes it, and the partition's run D was the first.
 
 Not checked
 -----------

@@ -5,61 +5,52 @@ These are the lines that the sign-off command (version 1.6d) printed for the
 latest whole run of each level, one line a check and the verdict last, in the
 order the checks finished. Each run's ``report.json`` in its output folder holds
 the same verdicts with every item and figure. The records ``007`` and ``010``
-explain the checks that did not pass.
+explain the checks that did not pass in these and earlier runs.
 
-dds_channel, run C (ch-10)
+dds_channel, run D (ch-11)
 --------------------------
 
-Read the layout of f397489 with its GDS of 21:28, from 21:29 to 21:43, output in
-``build/signoff/chan_full``.
+Read the layout of f397489 with its GDS of 21:28, from 22:46 to 22:56, output in
+``build/signoff/dds_channel.whole``. Every check passed, so no item line
+follows.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  structure    7 of 7 items passed, 15 s
-   PASS  equiv        6 of 6 items passed, 173 s
-   PASS  placement    3 of 3 items passed, 289 s
-   PASS  crossings    2 of 2 items passed, 292 s
-   PASS  grid         7 of 7 items passed, 294 s
-   PASS  antenna      1 of 1 items passed, 317 s
-   PASS  routing      6 of 6 items passed, 378 s
-   PASS  lvs          11 of 11 items passed, 505 s
-   PASS  bench        11 of 11 items passed, 546 s
-   FAIL  coverage     3 of 4 items passed, 546 s
-   PASS  rtl          7 of 7 items passed, 566 s
-   PASS  electrical   19 of 19 items passed, 612 s
-   PASS  parasitics   3 of 3 items passed, 612 s
-   PASS  corners      12 of 12 items passed, 612 s
-   PASS  slack        42 of 42 items passed, 612 s
-   PASS  macros       11 of 11 items passed, 633 s
-   PASS  exceptions   3 of 3 items passed, 653 s
-   PASS  constrained  19 of 19 items passed, 653 s
-   PASS  clocks       10 of 10 items passed, 653 s
-   PASS  sdc          20 of 20 items passed, 653 s
-   PASS  power        3 of 3 items passed, 663 s
-   PASS  drc          3 of 3 items passed, 684 s
-   PASS  ir           2 of 2 items passed, 699 s
-   OPEN  gatesim      2 of 16 items passed, 785 s
-   OPEN  mutants      1 of 2 items passed, 846 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  placement    3 of 3 items passed, 6 s
+   PASS  grid         7 of 7 items passed, 13 s
+   PASS  antenna      1 of 1 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  routing      6 of 6 items passed, 194 s
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  crossings    2 of 2 items passed, 285 s
+   PASS  lvs          11 of 11 items passed, 319 s
+   PASS  bench        11 of 11 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 352 s
+   PASS  macros       11 of 11 items passed, 360 s
+   PASS  parasitics   3 of 3 items passed, 363 s
+   PASS  electrical   19 of 19 items passed, 364 s
+   PASS  corners      12 of 12 items passed, 364 s
+   PASS  slack        42 of 42 items passed, 364 s
+   PASS  clocks       10 of 10 items passed, 385 s
+   PASS  exceptions   3 of 3 items passed, 385 s
+   PASS  constrained  19 of 19 items passed, 385 s
+   PASS  sdc          20 of 20 items passed, 385 s
+   PASS  rtl          7 of 7 items passed, 464 s
+   PASS  gatesim      16 of 16 items passed, 526 s
+   PASS  power        3 of 3 items passed, 577 s
+   PASS  drc          3 of 3 items passed, 579 s
+   PASS  mutants      2 of 2 items passed, 593 s
+   PASS  ir           2 of 2 items passed, 598 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
-   OPEN  record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL dds_channel (not signed off): 25 passed; failed: coverage; open: mutants, gatesim, record; not applicable: frozen, rebuilt, levels, goals, faults
-
-The first failing item of each check that did not pass (gate simulation fails
-in the same way on 14 items, one for each test on each netlist):
-
-.. code-block:: text
-
-   fail pending/*: nothing fails under the pending row dds_channel:coverage: remove the row
-   fail synth/test=workload: fails from seed1, seed2, seed3: BENCH FAIL 1 failures, after: FAIL [5000] electrode bus ready 0 or valid 1 high in reset
-   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   error run: runs/signoff.csv has no row for dds_channel: run once with --record, and commit it
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dds_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 dds_top, run 2 (top-12)
 -----------------------
