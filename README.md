@@ -12,29 +12,34 @@ Figures come from the sign-off runs named in the last column, whose records are 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock, setup (partition) | 135 MHz, slack >= 0 | +0.176 ns in `func`, +17.27 ns in `shift` | ch-10, layout f397489 |
-| Hold (partition) | slack >= 0 | +0.075 ns | ch-10, layout f397489 |
-| Both clocks, setup (top, partitions as views) | 135 MHz and 100 MHz | +0.453 ns in `func`, +0.142 ns in `shift` | top-12, layout e611e46 |
-| Hold (top) | slack >= 0 | +0.096 ns | top-12, layout e611e46 |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.070 ns, hold +0.084 ns (own script) | own check at c41b670 on top-12 and ch-10 layouts |
+| Sample clock, setup (partition) | 135 MHz, slack >= 0 | +0.176 ns in `func`, +17.27 ns in `shift` | ch-11, layout f397489 |
+| Hold (partition) | slack >= 0 | +0.075 ns | ch-11, layout f397489 |
+| Both clocks, setup (top, partitions as views) | 135 MHz and 100 MHz | +0.453 ns in `func`, +0.142 ns in `shift` | top-13, layout e611e46 |
+| Hold (top) | slack >= 0 | +0.096 ns | top-13, layout e611e46 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.070 ns, hold +0.084 ns (own script) | own check at c41b670 on the same layouts |
 | Latency, event time to sample at the pins | at most 16, equal on all channels | 12 on every channel and kind of commit | bench `workload` |
 | Dispatch rate in a due burst | 1000 per 1000 sample clocks | 1000 | bench `workload` |
-| Sample-clock skew across the partitions | at most 0.7 ns | 0.505 ns over every sample-domain register, 0.143 ns over the partitions' registers | own check on top-12 |
-| Static IR drop | 1.5% per level | 0.054% (partition), 0.28% (top, with the partitions' power as a figure, estimate) | ch-10, top-12 |
-| Power (workload, typical corner) | none | 18.0 mW a partition, 102.3 mW in all | ch-10, top-12 |
-| DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | ch-10, top-12 |
-| Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels | own compliance check on ch-10 and top-12 layouts |
-| Cells (partition, placed, no fill) | about 16,000 | 17,226 | ch-10 |
-| Cells (top's own, placed, no fill) | about 12,000 | 22,344 | top-12 |
+| Sample-clock skew across the partitions | at most 0.7 ns | 0.505 ns over every sample-domain register, 0.143 ns over the partitions' registers | own check on the top-13 layout |
+| Static IR drop | 1.5% per level | 0.054% (partition), 0.28% (top, with the partitions' power as a figure, estimate) | ch-11, top-13 |
+| Power (workload, typical corner) | none | 18.0 mW a partition, 102.3 mW in all | ch-11, top-13 |
+| DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | ch-11, top-13 |
+| Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels | own compliance check on the ch-11 and top-13 layouts |
+| Cells (partition, placed, no fill) | about 16,000 | 16,340 placed, 17,226 routed | ch-01, ch-11 |
+| Cells (top's own, placed, no fill) | about 12,000 | 18,841 placed, 22,344 routed | top-02, top-13 |
 | Utilization at the start | 52% partition, 54% top logic | 51.6% and 57.7% | own check at c41b670 |
-| Coverage | 90% of lines and branches | 99.8% and 99.9% | top-12 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; partition draw 25 of 30 (open) | mutant runs of 22:00, ch-10 |
+| Coverage | 90% of lines and branches | 99.8% and 99.9% at the top, 100% in the partition | top-13, ch-11 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | top-13, ch-11 |
 
 ## What is closed and what is open
 
-Closed at both levels on the layouts above: timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage, the scan shift and reset X checks, the mask-set compliance report, current density and TopMetal2 spacing.
+The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, the mask-set compliance report, current density, TopMetal2 spacing and the starting utilization.
 
-The design is not signed off yet. Every open item stands in [signoff/pending](signoff/pending) with its figure. The main ones are the partition's mutant draw, the top's placed utilization against the floorplan check, commits late by more than 2^23 clocks, which no short simulation reaches, and the records of the sign-off figures.
+The design is not signed off yet, because two of the project's own items are still open in [signoff/pending](signoff/pending):
+
+- The floorplan check holds the placed top at 63.6% against the planned 54%, and finds rows 0.68 um inside the planned 5 um halo at all seven macros of the top.
+- Commits late by 2^23 + 1 and 10^8 clocks are not simulated, since both need more than 8 million sample clocks.
+
+The top's own logic is also larger than planned (22,344 routed cells against about 12,000), so the block holds about 91,000 cells against the 76,000 of the estimate. The cell count stays under the limit of 24,000 for the top, and the plan gives the measured figures.
 
 ## Building
 
