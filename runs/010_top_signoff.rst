@@ -1,7 +1,7 @@
 010 Whole sign-off runs of the top
 ==================================
 
-Two whole sign-off runs read the routed top. Run 1 (top-08) read the layout of
+Three whole sign-off runs read the routed top. Run 1 (top-08) read the layout of
 37b5767 with the partition GDS of 19:55. Run 2 (top-12) read the layout of
 e611e46, whose DEF is identical to that of bc36455, with the partition GDS of
 21:28 that the partition's run C had read. Between them, group runs (top-10)
@@ -111,17 +111,24 @@ two open checks wait on the partition and on the record:
      - not recorded
      - 1.946 ns, 0.342 ns, 0.211 ns
 
-Not signed off
---------------
+Run 3
+-----
 
-- The top could not pass while the partition's latest whole run (ch-10) said
-  FAIL. The partition's run D (ch-11) has since passed, so the levels check can
-  pass on the next whole run of the top.
-- The pending rows of coverage, mutants, gate simulation, DRC and LVS at the top
-  have been removed since, because their checks pass in run 2. No whole run has
-  read the list without them yet.
-- Run 2 had no recorded run in ``runs/signoff.csv``. Only a sign-off run with
-  ``--record`` writes it, and the partition's run D was the first.
+Run 3 (top-13) read the same layout as run 2, from 22:56 to 23:14 with
+``--record``, after the partition's run D had passed and the top's pending rows
+had been removed. Every check passed, and the run wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dds_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+With the partition's run D (ch-11) both levels now say SIGNOFF PASS on the
+layouts of f397489 and e611e46. The figures of run 3 are those of run 2 in the
+table above.
 
 Not checked
 -----------

@@ -294,6 +294,17 @@ Run table
      - not run
      - 0
      - 22,344 cells, 395,579 um2, 66.8% of rows
+   * - top-13
+     - 22:56 to 23:14
+     - e611e46
+     - dds_top
+     - whole sign-off run 3 with ``--record``, SIGNOFF PASS
+     - +0.142 (est.)
+     - 0 (est.)
+     - +0.096 (est.)
+     - not run
+     - 0
+     - 22,344 cells, 395,579 um2, 66.8% of rows
 
 Notes on the table:
 
@@ -335,11 +346,12 @@ Records
 - ``009_ring_level.rst``: the ring level that left out prefetched events
   (top-08, top-09)
 - ``010_top_signoff.rst``: the top's whole sign-off runs (top-08, top-10,
-  top-12)
+  top-12, top-13)
 - ``011_bench_gatesim_mutants.rst``: gate-level starts and mutant survivors of
   the partition, after ch-10
 - ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
   each level
+- ``signoff.csv``: the figures that the recorded runs ch-11 and top-13 wrote
 
 Layout pictures
 ---------------
