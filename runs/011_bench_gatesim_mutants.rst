@@ -8,7 +8,7 @@ the testbench itself, not on the layout.
 Failure
 -------
 
-Gate-level simulation failed 12 of 16 items from random starts, and the
+Gate-level simulation failed 14 of 16 items from random starts in ch-10, and the
 partition's mutant draw caught 25 of 30 against the 26 needed:
 
 .. code-block:: text
@@ -50,7 +50,7 @@ Fix
      - Before
      - After
    * - partition gate-level items failing
-     - 12 of 16
+     - 14 of 16 (ch-10)
      - 0 of 16 (``--only gatesim`` at 22:45)
    * - partition mutants, all and control
      - 25 of 30, 15 of 20
