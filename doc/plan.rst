@@ -566,6 +566,38 @@ against the about 76,000 of the requirements. The excess is the top's, 86% over
 its estimate. The rule for ``TONES`` looks at the partition alone, where two
 tones come nearest 16,000, so we keep two.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of the sign-off runs ch-11 and top-13, which pass at both
+levels with line and branch coverage of 99.8% and 99.9% at the top and 100% in
+the partition. From here on an RTL change needs a reason from a report, a review
+or a failing test, and the coverage run is part of CI.
+
+The outline that the starting figures give joins the limits as a goal on the die
+area of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Starting utilization
+     - Outline
+     - Area
+   * - ``dds_channel``
+     - 51.6% (planned 52%)
+     - 1009.92 x 756.00 um, as built
+     - 763,500 um2
+   * - ``dds_top``
+     - 54.8% with one more 15.12 um step of the spine (57.7% as built)
+     - 2100.00 x 1980.72 um, spine 438.48 um
+     - 4,159,512 um2
+
+The top's row is worked out from the figures above: 341,220 um2 of cells over
+591,763 um2 of rows, plus 30,852 um2 of rows for one step of the spine. It is an
+upper bound on the die, which the built die (2100.00 x 1965.60 um, 4,127,760
+um2) keeps.
+
 Clocks
 ------
 

@@ -82,3 +82,10 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 
 signoff: signoff-whole-dds_top
 	bash scripts/run_steps.sh own-checks own-tests gate-checks check-floorplan-dds_top test-check-floorplan
+
+# COVERAGE
+# Part of CI from the RTL freeze on; the top's runs reach every module of both levels.
+.PHONY: signoff-coverage
+HELP_TARGETS += signoff-coverage
+signoff-coverage:
+	signoff run -j 8 signoff/dds_top.toml --only coverage --out $(SIGNOFF_OUT)/dds_top.coverage

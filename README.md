@@ -32,6 +32,9 @@ Figures come from the sign-off runs named in the last column, whose records are 
 
 ## What is closed and what is open
 
+The RTL is frozen as of the passing sign-off runs below. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI. The outline at freeze joins the limits as a goal on each level's die area (763,500 um2 for the partition, 4,159,512 um2 for the top), as the plan's area section derives it.
+
+
 The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, the mask-set compliance report, current density, TopMetal2 spacing and the starting utilization.
 
 The design is not signed off yet, because two of the project's own items are still open in [signoff/pending](signoff/pending):
@@ -47,7 +50,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function at both levels (lock, design, testbench, mutants), the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
 | `make bench` | the testbench's eight runs on the RTL |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
