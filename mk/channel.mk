@@ -6,7 +6,7 @@ CHANNEL_CPUS ?= 3-8
 CHANNEL_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/channel/dds_channel.sv,$(wildcard rtl/channel/*.sv)) rtl/channel/dds_channel.sv
 CHANNEL_SDC ?= constraints/dds_channel.func.sdc
 CHANNEL_SDC_FILES := $(wildcard constraints/dds_channel.*.sdc)
-HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES) $(CHANNEL_ROUTE_STAGES)) channel-picture ci-channel eqcheck-channel \
+HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES) $(CHANNEL_ROUTE_STAGES)) channel-picture ci-channel equiv-channel \
   channel-gds channel-handoff channel-routed-picture
 
 CHANNEL_ENV := FLOW_TOP=$(CHANNEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_SDC=$(CHANNEL_SDC) FLOW_THREADS=$(CHANNEL_THREADS) taskset -c $(CHANNEL_CPUS)
@@ -92,7 +92,7 @@ $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib): $(C
 
 # CI
 # The flow through placement, held to the CI rules, then the placed netlist proved against the RTL.
-.PHONY: ci-channel eqcheck-channel channel-picture
+.PHONY: ci-channel equiv-channel channel-picture
 CHANNEL_MODES := func shift
 ci-channel: $(call channel_db,place)
 	rm -rf $(CHANNEL_BUILD)/checks
@@ -104,7 +104,7 @@ ci-channel: $(call channel_db,place)
 	    || { tail -n 30 $(CHANNEL_BUILD)/checks/$$mode/checks.log; exit 1; }; \
 	done
 
-eqcheck-channel: $(call channel_db,place)
+equiv-channel: $(call channel_db,place)
 	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)
 
 # PICTURES
