@@ -846,10 +846,13 @@ gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
 for a much busier workload. ``make own-current-density`` holds the currents of
 each level's drop analysis to the technology LEF's DC limits, every segment at
 its net's narrowest supply shape and every via as a single cut. The partition's
-worst segment carries 22% of its limit. The top's worst Metal1 rail segments
-carry 91% of their limit on ``VSS`` and 79% on ``VDD``, which leaves little room
-for a busier workload there. The partitions' current does not pass through the
-top's rails.
+worst segment carries 22% of its limit. On the top's layout of 20:15 the worst
+Metal1 rail segments carried 91% of their limit on ``VSS`` and 79% on ``VDD``.
+On the signed-off layout of top-13 one ``VSS`` Metal1 segment, at (652.655,
+922.320) um in the spine, reads 1.04 times its limit, so the check is open. The
+bound is cautious, since each segment is judged at the narrowest Metal1 supply
+shape, but the fix belongs in the top's grid: more rail taps in the busy centre
+of the spine. The partitions' current does not pass through the top's rails.
 
 The layers' minimum densities (Metal5 35%, TopMetal1 and TopMetal2 25%) are left to
 the chip's metal fill, which must keep off the reserved tracks. The blocks are

@@ -149,8 +149,8 @@ test-own-tm2:
 
 # CURRENT DENSITY
 # Each level is judged on the drop analysis of a whole or power,ir sign-off run, named by its output folder.
-EM_RUN_dds_channel ?= $(BUILD)/signoff/channel_power_final
-EM_RUN_dds_top ?= $(BUILD)/signoff/top_full
+EM_RUN_dds_channel ?= $(BUILD)/signoff/dds_channel.whole
+EM_RUN_dds_top ?= $(BUILD)/signoff/dds_top.whole
 EM_NETS := VDD VSS
 EM_CHECK := openroad -no_init -no_splash -exit scripts/check_current_density.tcl
 em_run = $(own_pinned) env EM_LEVEL=$(1) EM_RUN=$(2) EM_REPORT=$(3) EM_NETS='$(EM_NETS)' $(EM_CHECK) > $(4) 2>&1; status=$$?; \

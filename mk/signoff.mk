@@ -81,7 +81,11 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
 signoff: signoff-whole-dds_top
-	bash scripts/run_steps.sh own-checks own-tests gate-checks check-floorplan-dds_top test-check-floorplan
+	bash scripts/run_steps.sh own-checks own-tests gate-checks check-floorplan-top-listed test-check-floorplan
+
+.PHONY: check-floorplan-top-listed
+check-floorplan-top-listed:
+	bash scripts/run_listed.sh check_floorplan_top check-floorplan-dds_top
 
 # COVERAGE
 # Part of CI from the RTL freeze on; the top's runs reach every module of both levels.

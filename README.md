@@ -34,11 +34,11 @@ Figures come from the sign-off runs named in the last column, whose records are 
 
 The RTL is frozen as of the passing sign-off runs below. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI. The outline at freeze joins the limits as a goal on each level's die area (763,500 um2 for the partition, 4,159,512 um2 for the top), as the plan's area section derives it.
 
+The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, the mask-set compliance report, TopMetal2 spacing and the starting utilization.
 
-The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, the mask-set compliance report, current density, TopMetal2 spacing and the starting utilization.
+The design is not signed off yet, because three of the project's own items are still open in [signoff/pending](signoff/pending):
 
-The design is not signed off yet, because two of the project's own items are still open in [signoff/pending](signoff/pending):
-
+- One `VSS` Metal1 rail segment in the centre of the top's spine carries 1.04 times the kit's DC current limit in the drop analysis of top-13 (the partition's worst is 22%).
 - The floorplan check holds the placed top at 63.6% against the planned 54%, and finds rows 0.68 um inside the planned 5 um halo at all seven macros of the top.
 - Commits late by 2^23 + 1 and 10^8 clocks are not simulated, since both need more than 8 million sample clocks.
 
@@ -53,6 +53,6 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make ci` | the test command: sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
 | `make bench` | the testbench's eight runs on the RTL |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks; on a clean clone at 23:20 it rebuilt both levels, gave SIGNOFF PASS at each with the recorded figures, and ended on the three open items |
 
 The specification is in [doc/interface.rst](doc/interface.rst) and [doc/plan.rst](doc/plan.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
