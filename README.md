@@ -53,6 +53,6 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make ci` | the test command: sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
 | `make bench` | the testbench's eight runs on the RTL |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks; on a clean clone at 23:20 it rebuilt both levels, gave SIGNOFF PASS at each with the recorded figures, and ended on the three open items |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks; on a clean clone at 23:20 it rebuilt both levels and gave SIGNOFF PASS at each with the recorded figures; its own checks then found the current-density miss that is now listed |
 
 The specification is in [doc/interface.rst](doc/interface.rst) and [doc/plan.rst](doc/plan.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
