@@ -86,6 +86,8 @@ COMPLIANCE_DB_dds_top ?= $(BUILD)/dds_top/final/dds_top.odb
 COMPLIANCE_CLOCKS_dds_channel := smp_clk
 COMPLIANCE_CLOCKS_dds_top := smp_clk fab_clk
 PARTITION_METAL5 := $(OWN_OUT)/compliance/dds_channel.metal5
+# The partition's timing view tells its clock pin, whose net is a trunk at the top.
+COMPLIANCE_TOP_EXTRA = COMPLIANCE_BLOCK_LIBS=$(CHANNEL_LIB_SLOW)
 
 # compliance_run LEVEL,LAYOUT,RULES,CLOCKS,REPORT,LOG,EXTRA
 define compliance_run
@@ -99,12 +101,14 @@ own-compliance:
 	@mkdir -p $(OWN_OUT)/compliance
 	@failed=0; \
 	( $(call compliance_run,dds_channel,$(COMPLIANCE_DB_dds_channel),$(BUILD)/dds_channel/rules,$(COMPLIANCE_CLOCKS_dds_channel),$(BUILD)/dds_channel/compliance.rpt,$(OWN_OUT)/compliance/dds_channel.log,COMPLIANCE_METAL5_OUT=$(PARTITION_METAL5)) ) || failed=1; \
-	( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(BUILD)/dds_top/compliance.rpt,$(OWN_OUT)/compliance/dds_top.log,COMPLIANCE_PARTITION_METAL5=$(PARTITION_METAL5)) ) || failed=1; \
+	( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(BUILD)/dds_top/compliance.rpt,$(OWN_OUT)/compliance/dds_top.log,COMPLIANCE_PARTITION_METAL5=$(PARTITION_METAL5) $(COMPLIANCE_TOP_EXTRA)) ) || failed=1; \
 	exit $$failed
 
-# The hand-made layout holds one fault of each kind beside shapes that must pass. Then the
+# The hand-made layout holds one fault of each kind beside shapes that must pass. A second one
+# clocks a hardened block and an SRAM through Metal3: only the block's net is a trunk. Then the
 # partition's shapes, moved up by one Metal5 track, must fail at the top.
 COMPLIANCE_BAD := $(OWN_OUT)/compliance_bad
+COMPLIANCE_CASE_BLOCK := COMPLIANCE_BLOCK_LEFS=tests/cases/compliance/partition_block.lef COMPLIANCE_BLOCK_LIBS=tests/cases/compliance/partition_block.lib
 test-own-compliance:
 	@mkdir -p $(COMPLIANCE_BAD)/rules
 	@RULES_OUT=$(COMPLIANCE_BAD)/rules/rules.tcl $(own_pinned) $(call pnr_run,flow/rules/write_rules.tcl,$(COMPLIANCE_BAD)/rules/rules.log)
@@ -112,12 +116,17 @@ test-own-compliance:
 	  echo "TEST FAIL compliance passed the hand-made layout"; exit 1; fi
 	@grep -q '^FAIL compliance bad_layout: 1 trunk segments below Metal4; 1 padded cells without a free site; 2 Metal5 shapes on or beside reserved tracks' $(COMPLIANCE_BAD)/verdict.txt \
 	  || { cat $(COMPLIANCE_BAD)/verdict.txt; echo "TEST FAIL compliance did not find exactly the planted faults"; exit 1; }
+	@if ( $(call compliance_run,partition_clock,tests/cases/compliance/partition_clock.def,$(COMPLIANCE_BAD)/rules,clk,$(COMPLIANCE_BAD)/partition_clock.rpt,$(COMPLIANCE_BAD)/partition_clock.log,$(COMPLIANCE_CASE_BLOCK)) ) > $(COMPLIANCE_BAD)/partition_clock.txt; then \
+	  echo "TEST FAIL compliance passed a block clock net on Metal3"; exit 1; fi
+	@grep -q '^FAIL compliance partition_clock: 1 trunk segments below Metal4 (2 trunks' $(COMPLIANCE_BAD)/partition_clock.txt \
+	  && grep -q '^  block_clk Metal3 ' $(COMPLIANCE_BAD)/partition_clock.rpt && grep -q '^trunk nets 2, leaf nets 1$$' $(COMPLIANCE_BAD)/partition_clock.rpt \
+	  || { cat $(COMPLIANCE_BAD)/partition_clock.txt; echo "TEST FAIL compliance did not find exactly the block clock net, with the SRAM's net a leaf"; exit 1; }
 	@test -f $(PARTITION_METAL5) || { echo "TEST FAIL $(PARTITION_METAL5) is missing: run make own-compliance first"; exit 1; }
 	@awk 'NR == 1 { print; next } { $$2 += 420; $$4 += 420; print }' $(PARTITION_METAL5) > $(COMPLIANCE_BAD)/shifted.metal5
-	@if ( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(COMPLIANCE_BAD)/shifted_top.rpt,$(COMPLIANCE_BAD)/shifted_top.log,COMPLIANCE_PARTITION_METAL5=$(COMPLIANCE_BAD)/shifted.metal5) ) > $(COMPLIANCE_BAD)/shifted.txt; then \
+	@if ( $(call compliance_run,dds_top,$(COMPLIANCE_DB_dds_top),$(BUILD)/dds_top/rules,$(COMPLIANCE_CLOCKS_dds_top),$(COMPLIANCE_BAD)/shifted_top.rpt,$(COMPLIANCE_BAD)/shifted_top.log,COMPLIANCE_PARTITION_METAL5=$(COMPLIANCE_BAD)/shifted.metal5 $(COMPLIANCE_TOP_EXTRA)) ) > $(COMPLIANCE_BAD)/shifted.txt; then \
 	  echo "TEST FAIL compliance passed partitions moved onto the reserved tracks"; exit 1; fi
 	@grep -q 'Metal5 shapes on or beside reserved tracks' $(COMPLIANCE_BAD)/shifted.txt || { cat $(COMPLIANCE_BAD)/shifted.txt; echo "TEST FAIL compliance failed the moved partitions for another reason"; exit 1; }
-	@echo "TEST PASS compliance finds the three planted faults, and $$(grep -o '[0-9]* Metal5 shapes on or beside' $(COMPLIANCE_BAD)/shifted.txt) reserved tracks once the partitions move by one track"
+	@echo "TEST PASS compliance finds the three planted faults, the block clock net on Metal3 beside an SRAM leaf, and $$(grep -o '[0-9]* Metal5 shapes on or beside' $(COMPLIANCE_BAD)/shifted.txt) reserved tracks once the partitions move by one track"
 
 # TOPMETAL2 SPACING (TM2.bR)
 # The top's grid must have TopMetal2 straps, so an empty layer there means the layer was not read.

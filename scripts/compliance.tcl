@@ -18,7 +18,8 @@ if { $partition_shapes ne "" } { lappend needed $partition_shapes }
 foreach path $needed {
   if { ![file readable $path] } { finish FAIL "compliance $level: $path is missing" }
 }
-foreach lib $::env(LIBS_SLOW) { read_liberty $lib }
+set block_libs [expr { [info exists ::env(COMPLIANCE_BLOCK_LIBS)] ? $::env(COMPLIANCE_BLOCK_LIBS) : "" }]
+foreach lib [concat $::env(LIBS_SLOW) $block_libs] { read_liberty $lib }
 if { [file extension $layout] eq ".def" } {
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEFS) $::env(COMPLIANCE_BLOCK_LEFS)] { read_lef $lef }
   read_def $layout
@@ -39,16 +40,17 @@ set failures {}
 
 # CLOCK NETWORK
 # Walk from the clock ports through buffers, inverters and clock gates. A net that drives one of
-# those is a trunk; a net that drives only register and macro clock pins is a leaf.
+# those is a trunk, and so is a net into the clock pin of a hardened block, whose own tree
+# continues inside. A net that drives only register and SRAM clock pins is a leaf.
 set cell_kinds [dict create]
 proc cell_kind { master } {
   set name [$master getName]
   if { [dict exists $::cell_kinds $name] } { return [dict get $::cell_kinds $name] }
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if { $cell eq "" } { finish FAIL "compliance $::level: no Liberty view of $name, so its clock role is unknown" }
   if { [$master isBlock] } {
-    set kind sink
+    set kind [expr { [get_property $cell is_memory] ? "sink" : "block" }]
   } else {
-    set cell [lindex [get_lib_cells -quiet */$name] 0]
-    if { $cell eq "" } { finish FAIL "compliance $::level: no Liberty view of $name, so its clock role is unknown" }
     if { [get_property $cell is_clock_gate] || [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
       set kind repeater
     } elseif { [get_property $cell is_sequential] } {
@@ -69,10 +71,19 @@ foreach port $clock_ports {
   if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } { finish FAIL "compliance $level: clock port $port is missing" }
   lappend queue [$bterm getNet]
 }
+proc block_clock_pin { iterm } {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  set port [lindex [get_lib_pins -quiet */[$master getName]/$pin] 0]
+  if { $port eq "" } { finish FAIL "compliance $::level: the Liberty view of [$master getName] has no pin $pin" }
+  return [get_property $port is_clock]
+}
+
 set seen [dict create]
 set trunks {}
 set leaves 0
 set logic {}
+set block_trunks [dict create]
 while { [llength $queue] > 0 } {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -83,6 +94,11 @@ while { [llength $queue] > 0 } {
     if { [$iterm isOutputSignal] } { continue }
     set inst [$iterm getInst]
     set kind [cell_kind [$inst getMaster]]
+    if { $kind eq "block" && [block_clock_pin $iterm] } {
+      set trunk 1
+      dict lappend block_trunks [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
     if { $kind ni { repeater logic } } { continue }
     set trunk 1
     if { $kind eq "logic" } { lappend logic [$inst getName] }
@@ -106,6 +122,8 @@ set access 0
 set longest_access 0
 set strays {}
 set lengths [dict create]
+set block_lengths [dict create]
+set block_strays [dict create]
 foreach net $trunks {
   set wire [$net getWire]
   if { $wire eq "NULL" } { lappend unrouted [$net getName]; continue }
@@ -122,6 +140,7 @@ foreach net $trunks {
     set y1 [$shape yMax]
     set length [expr { max($x1 - $x0, $y1 - $y0) }]
     dict incr lengths [$layer getName] $length
+    if { [dict exists $block_trunks [$net getName]] } { dict incr block_lengths "[$net getName] [$layer getName]" $length }
     if { [$layer getRoutingLevel] >= $lowest } { continue }
     set near 0
     foreach pin $pins {
@@ -134,6 +153,7 @@ foreach net $trunks {
       set longest_access [expr { max($longest_access, $length) }]
     } else {
       lappend strays "[$net getName] [$layer getName] [um $length] um at [spot $x0 $y0]"
+      dict incr block_strays [$net getName]
     }
   }
 }
@@ -144,6 +164,15 @@ puts $report "clock ports: $clock_ports"
 puts $report "trunk nets [llength $trunks], leaf nets $leaves"
 foreach layer [lsort [dict keys $lengths]] {
   puts $report "trunk wire on $layer: [um [dict get $lengths $layer]] um"
+}
+puts $report "trunks into block clock pins: [dict size $block_trunks]"
+foreach name [lsort [dict keys $block_trunks]] {
+  set wires [lmap key [lsort [dict keys $block_lengths]] {
+    if { [lindex $key 0] ne $name } { continue }
+    format "%s %s um" [lindex $key 1] [um [dict get $block_lengths $key]]
+  }]
+  set below [expr { [dict exists $block_strays $name] ? [dict get $block_strays $name] : 0 }]
+  puts $report "  $name to [join [dict get $block_trunks $name] {, }]: [join $wires {, }]; $below segments below Metal4 beyond pin access"
 }
 puts $report "pin access below Metal4: $access pieces, longest [um $longest_access] um (within [um $reach] um of a pin, shorter than a row of [um $row_height] um)"
 puts $report "trunk segments below Metal4 beyond pin access: [llength $strays]"
