@@ -642,8 +642,9 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
   Taking the gates off a leaf brings the gated registers within 0.36 ns of the
   free ones.
 - These trunk cells are placed by hand and kept from the repairs. A trunk is every
-  clock net that drives a clock buffer, gate or inverter, and it runs on Metal4 and
-  Metal5 only. A leaf net drives only register and macro clock pins, at most 8 of
+  clock net that drives a clock buffer, gate or inverter, or a partition's clock
+  pin, since the partition's own tree continues inside. It runs on Metal4 and
+  Metal5 only. A leaf net drives only register and SRAM clock pins, at most 8 of
   them.
 
 Inside the partition the tree is built from the ``smp_clk`` pin with a
@@ -866,7 +867,9 @@ A script at each level reads the installed kit and writes the rules that the
 flow applies and that the compliance report checks. They only tighten the kit.
 
 - Clock trunks have Metal4 as their lowest routing layer (``set_routing_layers
-  -clock Metal4-Metal5``).
+  -clock Metal4-Metal5``). A net into a hardened block's clock pin is a trunk, and
+  only register and SRAM clock pins end one. The flow and the report find such
+  pins from the block's timing view, where an SRAM is marked as a memory.
 - Every cell master with five or more signal pins, counted in the cell LEF and
   checked against Liberty, gets one site of padding on each side. In this kit that
   is 19 masters: every scan flop, ``mux4``, ``a221oi``, ``a22oi``, the four-input
