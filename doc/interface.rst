@@ -39,20 +39,31 @@ Both resets are active low and assert asynchronously.
 - ``smp_rst_n`` is synchronized to ``smp_clk`` once, in the top, by two flops. The
   released reset drives the top's sample domain and all four channels, so every
   channel leaves reset on the same edge as the time counter ``now``.
-- Each reset also reaches the other domain through a two-flop reset synchronizer.
-  Either reset empties the ring on both sides (both pointers, their Gray copies and
-  their synchronizers), clears the order reference and returns ``LEAD`` to its reset
-  value.
-- After both domains are released, the sample side sets a flag that crosses to the
-  fabric side through two flops. Only then does ``STATUS.ring_open`` rise. Until
-  then every event push and every ``LEAD`` write gets an ERROR response. A stopped
-  ``smp_clk`` after a reset therefore keeps the ring closed.
+- Each reset also reaches the other domain, where it is captured at once by a
+  reset synchronizer, so that a pulse is remembered while that domain's clock is
+  stopped. It takes effect there only on a clock edge, through two more flops,
+  so logic that keeps running in that domain never sees a register clear between
+  its edges. The domain's own reset still asserts at once.
+- Either reset empties the ring on both sides (both pointers, their Gray copies
+  and their synchronizers) and drops every event fetched from it and not yet
+  dispatched: the prefetch queue, the multiplier pipeline and a ``RESTART`` that
+  waits at the head, armed or not. Update words already dispatched to a channel
+  still apply. Either reset also clears the order reference and returns ``LEAD`` to
+  its reset value.
+- Each side of the ring raises an open flag one edge after its flush ends. Either
+  reset clears both flags at once, even with a clock stopped, and each flag
+  crosses to the other side through two flops. The fabric side takes pushes and
+  ``LEAD`` writes only while it sees the sample side's flag
+  (``STATUS.ring_open``), and the sample side fetches only while it sees the
+  fabric side's flag. A stopped clock on either side after a reset therefore
+  keeps the ring closed.
+- The ring's pointers cross through three flops, one more than the flushes, so a
+  pointer that a reset has cleared never reaches the other side ahead of the
+  flush that stops that side reading it.
 
 Each reset must be held low for at least 40 ns, which is four cycles of the slower
-mission clock. Because every flop asserts its reset asynchronously, this length
-covers every pipeline, both synchronizers and the handshake. ``ring_open`` rises
-at most 4 ``smp_clk`` cycles plus 4 ``fab_clk`` cycles after the later of the two
-releases, with both clocks running.
+mission clock. ``ring_open`` rises at most 6 ``smp_clk`` cycles plus 6 ``fab_clk``
+cycles after the later of the two releases, with both clocks running.
 
 In ``test_mode`` the reset synchronizers are bypassed, so the tester drives the
 resets directly.
@@ -493,7 +504,11 @@ Restart
 
 A ``RESTART`` event stays at the head of the ring until every channel is idle and
 no update word is in flight. A channel is idle when its FIFO is empty, no commit
-waits at its head and its envelope write queue is empty. If the event asks for a
+waits at its head and its envelope write queue is empty. A word is in flight from
+its dispatch until the channel's idle flag at the top shows it, which takes 4
+cycles (the dispatch register, the channel's pin register, the FIFO write and the
+idle flag's register in the channel and at the top). The timeline therefore
+ignores the idle flags until 8 cycles after its last dispatch. If the event asks for a
 sync edge, the timeline then arms and waits for the next rising edge of
 ``smp_sync``. Let edge k be the ``smp_clk`` edge at which the sync flop first holds
 1 after 0. At edge k + 1 ``now`` restarts, so that ``now`` is 0 in the cycle after
@@ -507,6 +522,9 @@ high through reset is not an edge. An edge while nothing is armed, including an
 edge in the cycle in which the restart arms, is ignored and counted as a stray
 sync. Edges are ignored, and not counted, while the sample domain is in reset,
 which lasts two cycles past the rise of ``smp_rst_n``.
+
+A ``fab_rst_n`` drops a ``RESTART`` that waits at the head, armed or not, with the
+rest of the ring. A sync edge after that is a stray until a new ``RESTART`` arms.
 
 Channels
 --------
@@ -524,7 +542,8 @@ head in order, one per clock at most.
   writes the table on cycles that the engine does not read. The head waits only
   while that queue is full.
 - ``ENV`` waits at the head until the write queue is empty, then pre-reads the start
-  entry and the one after it into a staged pair.
+  entry and the two after it into a staged set. A table write that drains after
+  the pre-read and hits one of those three entries updates the staged set too.
 - A ``COMMIT`` waits at the head until the channel's local time equals its time. It
   then moves, for every masked tone, the staged frequency, offset, amplitude and
   envelope enable into the live registers, loads the accumulator if the load flag
@@ -598,8 +617,9 @@ envelope at time T sets ``pos(T) = start * 2^16``. After that,
 ``env(t)`` is zero. Reset does not clear the table, so an entry that was never
 written holds an undefined value.
 
-The staged pair holds ``E[start]`` and ``E[start+1]`` as they stood after every table
-write that came before the ``ENV`` stage in the channel's FIFO.
+An envelope that a commit starts reads ``E[start]`` and ``E[start+1]`` as they stand
+after every table write that came before that commit in the channel's FIFO,
+whether the write came before or after the ``ENV`` stage.
 
 Latency
 ~~~~~~~
@@ -643,10 +663,13 @@ Where requests meet
      - the later one wins
    * - Commits of one channel closer than the minimum spacing
      - the later commit applies when it reaches the head and counts as late
-   * - ``ENV_WRITE`` to an entry that the engine reads or has read into its live or
-       staged pair
+   * - ``ENV_WRITE`` to an entry that a running envelope reads or has read into its
+       live pair
      - order free: the engine can use the old or the new value for that entry until
        the pair is read again
+   * - ``ENV_WRITE`` between an ``ENV`` stage and the commit that starts it, to an
+       entry of the staged set
+     - the started envelope uses the written value
    * - A counter read while the counter changes
      - returns the value of one snapshot; an increment after the snapshot shows in a
        later one
@@ -654,7 +677,13 @@ Where requests meet
        sync
      - ignored and counted as a stray sync
    * - ``RESTART`` event
-     - holds the ring until every channel is idle, then restarts as above
+     - holds the ring until every channel is idle and 8 cycles have passed since
+       the last dispatch, then restarts as above
+   * - ``fab_rst_n`` while events wait in the prefetch queue, or a ``RESTART`` waits
+       at the head
+     - all of them are dropped with the ring. Words already dispatched apply
+   * - Push that completes OKAY just before a reset's flush reaches the fabric side
+     - the event is emptied with the ring, like every event pushed before the reset
    * - ``COMMIT`` late at dispatch, or passed at the head
      - applies at once and counts in ``LATE``\ n
    * - Coherent stage whose time differs from its commit's
