@@ -46,16 +46,16 @@ set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks smp_clk] ;# asy
 # CLOCK-DOMAIN CROSSINGS
 # Every crossing ends on a synchronizer's first stage or on a register that loads only after a synchronized
 # toggle, so only the wire is bounded, to the shorter period of 7.407 ns from the launching register.
-set smp_synchronizers [get_cells {u_ring.u_wr_gray_sync.meta* u_lead.u_req_sync.meta* u_snapshot.u_ack_sync.meta*}]
+set smp_synchronizers [get_cells {u_ring.u_wr_gray_sync.meta* u_ring.u_fab_open_sync.meta* u_lead.u_req_sync.meta* u_snapshot.u_ack_sync.meta*}]
 set fab_synchronizers [get_cells {u_ring.u_rd_gray_sync.meta* u_ring.u_open_sync.meta* u_lead.u_ack_sync.meta* u_snapshot.u_req_sync.meta*}]
 set lead_copy [get_cells {u_lead.lead_smp*}]
 set mirrors [get_cells {u_snapshot.mirror_* u_snapshot.late_changed* u_snapshot.mismatch_changed* u_snapshot.stray_changed*}]
 
-# Write pointer in Gray code and the handshake toggles into synchronizers on smp_clk.
+# Write pointer in Gray code, the fabric side's open flag and the handshake toggles into synchronizers on smp_clk.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
 set_false_path -hold -from [get_clocks fab_clk] -to $smp_synchronizers ;# asynchronous clocks have no hold relation
 
-# Read pointer in Gray code, the ring-open flag and the handshake toggles into synchronizers on fab_clk.
+# Read pointer in Gray code, the sample side's open flag and the handshake toggles into synchronizers on fab_clk.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
 set_false_path -hold -from [get_clocks smp_clk] -to $fab_synchronizers ;# asynchronous clocks have no hold relation
 

@@ -888,10 +888,9 @@ leaves the grid fails there.
 Resets
 ------
 
-Both resets are active low and assert asynchronously. The minimum length of each
-is the specification's 40 ns, four cycles of the slower mission clock. Every
-flop asserts its reset without a clock, so that length clears every pipeline,
-both synchronizers and the handshakes.
+Both resets are active low. Each asserts asynchronously in its own domain, and
+reaches the other domain on a clock edge. The minimum length of each is the
+specification's 40 ns, four cycles of the slower mission clock.
 
 .. list-table::
    :header-rows: 1
@@ -907,35 +906,59 @@ both synchronizers and the handshakes.
      - ``smp_rst_n`` through ``reset_sync`` on ``smp_clk``
      - ``now``, dispatch registers, sync flop, the top's channel pin registers,
        ``smp_data``, all four partitions
+   * - ``fab_seen_n``, ``smp_seen_n``
+     - both pins ANDed, through ``reset_sync`` on each clock
+     - the open flag of that side of the ring, and the next row
    * - ``fab_flush_n``
-     - both pins ANDed, through ``reset_sync`` on ``fab_clk``
+     - ``fab_seen_n`` through ``sync_2ff`` on ``fab_clk``, cleared at once by
+       ``fab_rst_n``
      - ring write side, ``LEAD``, order reference, ``STATUS``, ``NOW_HI``, the fabric
        halves of both handshakes and the mirrors
    * - ``smp_flush_n``
-     - both pins ANDed, through ``reset_sync`` on ``smp_clk``
-     - ring read side, prefetch queue and multiplier, pending coherent times, sync
-       arming, timeline counters, the sample halves of both handshakes
+     - ``smp_seen_n`` through ``sync_2ff`` on ``smp_clk``, cleared at once by
+       ``smp_rst_sync_n``
+     - ring read side, prefetch queue and multiplier, pending coherent times, a
+       held or armed restart, timeline counters, the sample halves of both
+       handshakes
+
+A reset that crosses into a running domain must not clear part of that domain's
+registers between two edges. If ``fab_rst_n`` cleared the read pointer or the
+prefetch queue asynchronously, a dispatch register that keeps running on
+``smp_rst_sync_n`` could take a half-cleared word, or go metastable, and send it to
+a channel. The seen nets therefore catch the other domain's reset at once, so that
+it is kept while a clock is stopped, and the flush nets hand it on at an edge, two
+flops later. Static timing then covers the flush like any other register output.
 
 - ``fab_rst_n`` alone resets the fabric domain and empties the ring and everything
-  fetched from it on both sides. The AHB slave leaves reset with the pin and the
-  fabric's flush net two edges later, so a push or ``LEAD`` write in the first
-  cycles still finds the ring closed. ``now`` and the channels keep running, and
-  words already dispatched still apply. The channels' late counters keep counting,
-  so ``LATE``\ n shows them again at the first snapshot after the reset.
+  fetched from it on both sides, a restart that waits at the head included. The
+  AHB slave leaves reset with the pin and the fabric's flush net four edges later,
+  so a push or ``LEAD`` write in the first cycles still finds the ring closed.
+  ``now`` and the channels keep running, and words already dispatched still apply.
+  The channels' late counters keep counting, so ``LATE``\ n shows them again at the
+  first snapshot after the reset.
 - ``smp_rst_n`` alone resets the time base, dispatch and every channel, empties the
   ring on both sides and clears ``LEAD``, ``STATUS`` and the mirrors. The AHB slave
   keeps answering, and the fabric-only registers keep their values.
 - Together they reset everything, in either order of release.
 
-After both domains are released the sample side raises a flag that crosses to
-the fabric side through two flops, and only then does ``ring_open`` rise. The
-later release reaches both flush nets within two edges of each clock, the flag
-takes one ``smp_clk`` edge and two ``fab_clk`` edges more, and ``STATUS`` shows it
-one ``fab_clk`` edge after that, which is inside the specification's 4 ``smp_clk``
-plus 4 ``fab_clk`` cycles. Until then every
-push and ``LEAD`` write gets an ERROR response, so no port takes a transfer
-while the logic behind it is in reset. A stopped ``smp_clk`` keeps the ring
-closed.
+Each side of the ring has an open flag, which either seen net clears at once and
+which rises two edges after that side's flush ends. The flags cross through three
+flops each. The fabric side takes pushes and ``LEAD`` writes only while it sees
+the sample side's flag, and the sample side fetches only while it sees the fabric
+side's flag, so a stopped clock on either side keeps the ring closed. The ring's
+Gray pointers also cross through three flops, one more than the flushes, so a
+pointer cleared by the other side's reset arrives no earlier than the flush that
+stops this side reading it. A flush lasts at least two edges and its flag rises
+two edges after it ends, so a cleared pointer is at least four edges of its own
+clock older than the flag. That covers the extra register behind the read
+pointer's synchronizer and one edge of capture uncertainty at the mission clocks
+and in shift.
+
+After the later release each flush net ends within four edges of its clock, and
+``ring_open`` rises two ``smp_clk`` edges and three ``fab_clk`` edges after that,
+which the specification bounds at 6 ``smp_clk`` plus 6 ``fab_clk`` cycles. Until
+then every push and ``LEAD`` write gets an ERROR response, so no port takes a
+transfer while the logic behind it is in reset.
 
 Clock gating
 ------------

@@ -101,8 +101,8 @@ reason = "flops are swapped for scan flops after the floorplan and the top's fou
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.wr_gray", "u_ring.rd_gray", "u_ring.open_smp", "u_lead.req", "u_lead.ack", "u_snapshot.req", "u_snapshot.ack"]
-reason = "Gray-coded ring pointers, the ring-open flag and the request and acknowledge toggles of the LEAD and snapshot handshakes, each into a two-flop synchronizer"
+from = ["u_ring.wr_gray", "u_ring.rd_gray", "u_ring.open_smp", "u_ring.open_fab", "u_lead.req", "u_lead.ack", "u_snapshot.req", "u_snapshot.ack"]
+reason = "Gray-coded ring pointers and both sides' ring-open flags, each into a three-flop synchronizer, and the request and acknowledge toggles of the LEAD and snapshot handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,9 +124,9 @@ reason = "outside pin, released through a reset synchronizer on each clock"
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_smp_flush_sync.*", "u_fab_flush_sync.*"]
+to = ["u_smp_seen_sync.*", "u_fab_seen_sync.*"]
 modes = ["func"]
-reason = "either reset empties the ring on both sides, through a reset synchronizer on each clock"
+reason = "either reset empties the ring on both sides: a reset synchronizer on each clock catches it, and two more flops hand it to the running logic on an edge"
 
 [[crossing]]
 scheme = "other"
