@@ -266,8 +266,10 @@ half an entry per clock, so at least every other cycle is free for the pre-read
 and then for queued table writes, in that order. The pre-read fills the staged
 set (``E[start]``, ``E[start + 1]`` and ``E[start + 2]``), and a start loads the
 live pair from it on the commit's edge, so the envelope reaches the amplitude
-column within its own delay. A table write to ``start + 2`` that drains after
-the pre-read also updates the staged set.
+column within its own delay. Queued writes drain only after the pre-read, so a
+write that drains later and hits one of the three staged entries is copied into
+the staged set as well, and a start sees every table write that came before its
+commit.
 
 Electrode bus
 ~~~~~~~~~~~~~
