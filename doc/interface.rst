@@ -552,8 +552,8 @@ head in order, one per clock at most.
   the pre-read is done.
 - A ``COMMIT`` with the apply-now flag applies as soon as it reaches the head and
   counts in ``LATE``\ n[31:16]. A commit without the flag whose time has passed
-  when it reaches the head, or passes while it waits for the write queue, applies
-  at once and counts in ``LATE``\ n[15:0]. "Passed" means that
+  when it reaches the head, or passes while it waits for the write queue and the
+  pre-read, applies at once and counts in ``LATE``\ n[15:0]. "Passed" means that
   ``(local time - time) mod 2^24`` lies between 1 and 2^23.
 
 The channel's 24-bit local time equals ``now[23:0]`` on every cycle, except in the
@@ -565,13 +565,25 @@ of its time, and reaches an empty FIFO's head at least 6 cycles ahead.
 Minimum commit spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two commits of one channel must be at least k + 1 cycles apart, where k is the
-number of update words between them in that channel's FIFO. An ``ENV`` stage
-counts as 8 words, because it holds the head until the write queue is empty and
-its pre-read is done, and a commit that starts an envelope needs the same 8 cycles
-after an ``ENV`` stage. ``ENV_WRITE`` words count as one each while the write queue
-has room. A closer commit reaches the head after its time, applies then, and
-counts as late.
+Two commits of one channel must be at least k + 1 cycles apart, and at least
+k + 3 when the later one starts an envelope. Here k counts the update words
+between the two commits in that channel's FIFO, each ``ENV_WRITE`` as 2, each
+``ENV`` stage as 11 and every other word as 1.
+
+These figures hold at every envelope rate and are set by the highest (0x8000), at
+which the engine reads the table on every other cycle. The write queue then
+drains one write per two cycles, and an ``ENV`` stage's pre-read of three entries
+takes up to 11 cycles from the stage leaving the head until the next ``ENV``, or a
+commit that starts an envelope, can leave it. A commit that starts an envelope
+also waits for the queue to empty, and a table write reaches the queue two cycles
+after it leaves the head. While the envelope position stands still from the
+earlier commit's time to the later one's, an ``ENV_WRITE`` counts as 1 and an
+``ENV`` stage as 8.
+
+The rule assumes that every word between the two commits is dispatched at least
+5 cycles ahead of the earlier commit's time. A closer commit can find the channel
+not ready for it until after its time. It then applies as soon as the channel is
+ready and counts as late.
 
 Update words of an unused kind (0 and 9 to 15) are taken off the head and
 ignored.
@@ -662,7 +674,8 @@ Where requests meet
    * - Two stage words of one kind for one tone before their commit
      - the later one wins
    * - Commits of one channel closer than the minimum spacing
-     - the later commit applies when it reaches the head and counts as late
+     - the later commit applies at its time if the channel is ready for it by
+       then, and otherwise as soon as it is ready, counted as late
    * - ``ENV_WRITE`` to an entry that a running envelope reads or has read into its
        live pair
      - order free: the engine can use the old or the new value for that entry until
