@@ -43,7 +43,10 @@ named as in the project's run table.
      - bench ``spacing``: commits late by 1, 12, about 1,000 and about 5,000 clocks
        apply at once and are counted, and events 2^24 and 2^32 clocks ahead stay in
        the ring. Lateness of 2^23 + 1 and 10^8 clocks is not simulated, since it
-       takes 8 and 100 million clocks
+       takes 8 and 100 million clocks. Instead, ``make formal-timeline`` proves by
+       induction that the timeline flags exactly the commits below ``now + 12`` at
+       dispatch, in 48 bits from any reachable state, with both figures as witnesses.
+       The channel's handling of the flag rests on the bench
    * - DR-03
      - serious
      - A second shot written from time 100 after a shot that ended near 10^6 is
