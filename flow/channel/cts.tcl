@@ -10,11 +10,15 @@ source $::env(FLOW_BUILD)/rules/rules.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks.
 # The skew bound keeps the tree builder from spending skew on data paths, which would leave
-# the port registers apart from the mean arrival that the port budgets count from.
+# the port registers apart from the mean arrival that the port budgets count from. Without a
+# diameter, a cluster took in a FIFO register 170 um from its buffer, whose clock pin then
+# broke the slew limit.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
   -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
   -max_skew 0.15
 
 # SRAM CLOCK OFFSET
