@@ -906,8 +906,8 @@ specification's 40 ns, four cycles of the slower mission clock.
        both electrode-bus stages
    * - ``smp_rst_sync_n``
      - ``smp_rst_n`` through ``reset_sync`` on ``smp_clk``
-     - ``now``, dispatch registers, sync flop, the top's channel pin registers,
-       ``smp_data``, all four partitions
+     - ``now``, dispatch registers, sync flop, the timeline's counters, the top's
+       channel pin registers, ``smp_data``, all four partitions
    * - ``fab_seen_n``, ``smp_seen_n``
      - both pins ANDed, through ``reset_sync`` on each clock
      - the open flag of that side of the ring, and the next row
@@ -920,8 +920,7 @@ specification's 40 ns, four cycles of the slower mission clock.
      - ``smp_seen_n`` through ``sync_2ff`` on ``smp_clk``, cleared at once by
        ``smp_rst_sync_n``
      - ring read side, prefetch queue and multiplier, pending coherent times, a
-       held or armed restart, timeline counters, the sample halves of both
-       handshakes
+       held or armed restart, the sample halves of both handshakes
 
 A reset that crosses into a running domain must not clear part of that domain's
 registers between two edges. If ``fab_rst_n`` cleared the read pointer or the
