@@ -81,7 +81,7 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
 signoff: signoff-whole-dds_top
-	bash scripts/run_steps.sh own-checks own-tests gate-checks check-floorplan-top-listed test-check-floorplan
+	bash scripts/run_steps.sh own-checks own-tests gate-checks formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan
 
 .PHONY: check-floorplan-top-listed
 check-floorplan-top-listed:
