@@ -182,3 +182,109 @@ named as in the project's run table.
      - The multiplier takes the 17-bit signed sine.
      - bench ``envelope``: full-scale sine at full amplitude on every tone, with
        tones in phase saturating the sum, against the model
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, after the first full pass to
+GDS, sent the cases below. Each was turned into a bench run, an assertion, a proof
+or a layout check and run on the design as it stood. The last column gives the
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - serious
+     - All channels are idle and ``LEAD`` is 1000. A channel 0 commit for time 5000
+       is dispatched at ``now`` = 4000, and a ``RESTART`` without sync reaches the
+       head one clock later, while the commit is still in the boundary registers
+       and every channel still reports idle. The restart would fire, and the
+       commit would then wait for 5000 of the new run.
+     - Already handled. The timeline ignores the idle flags until 8 cycles after
+       its last dispatch, and a word needs 4 cycles from dispatch to the idle flag
+       at the top. The specification now states both figures.
+     - bench ``restart_flight``: a restart behind an on-time commit, an apply-now
+       commit and a lone stage word, against the model, and an assertion that no
+       word is in flight and every FIFO is empty when ``time_zero`` fires. On a
+       copy of the RTL without the 8-cycle wait the assertion fails in every
+       variant, and the on-time commit also misses its samples
+   * - DR-16
+     - serious
+     - Entry 10 holds 0. A channel's FIFO carries an ``ENV`` stage from 10, a table
+       write of 1000 to entry 10 and the commit that starts the envelope. The write
+       drains after the pre-read, so the pulse starts from 0. A commit straight
+       behind its ``ENV`` stage could also take the previous staged pair.
+     - Fixed. A write that drains after the pre-read and hits the start entry or
+       one of the two after it also updates the staged set, and the specification
+       says that an envelope reads the table as every write before its commit
+       left it. A commit that starts an envelope already waited for the pre-read
+       and the write queue, and counts as late if that makes it late.
+     - bench ``env_stage``: writes to the start entry and the two after it behind
+       the ``ENV`` stage, and a start commit straight behind its stage. It failed
+       on the earlier RTL with the envelope starting from 0
+   * - DR-17
+     - serious
+     - The read pointer is 57 and the synchronized write pointer 60 when
+       ``fab_rst_n`` falls just before a ``smp_clk`` edge. The crossed reset cleared
+       the ring's read side and the prefetch queue asynchronously while the
+       dispatch registers kept running, so a half-cleared word could reach a
+       channel, or a flop go metastable. ``smp_rst_n`` likewise cleared the fabric
+       side's ring-open flag in the middle of a push, which could split one AHB
+       response.
+     - Fixed. Each crossed reset is caught at once by a reset synchronizer and
+       reaches the running logic on a clock edge, two flops later. Each side of the
+       ring raises an open flag after its flush, either reset clears both flags at
+       once, and each side works the ring only while it sees the other's flag, so
+       a stopped clock keeps the ring closed. The pointers cross through three
+       flops, one more than the flushes.
+     - bench ``reset_cross``: crossed resets at eight points inside a cycle with
+       the ring holding entries, during pushes and with the other clock stopped,
+       checking responses, dispatches and the reopened ring, with assertions that
+       each flush falls only on its own clock's edge. The assertions failed on the
+       earlier RTL. Sign-off crossings
+   * - DR-18
+     - serious
+     - An event due in 10 s sits in the prefetch queue when ``fab_rst_n`` is pulsed
+       alone. If the queue and the multiplier were not flushed, the new program
+       would wait behind it, and a prefetched ``RESTART`` waiting for sync would take
+       the sync edge meant for the new one.
+     - Already handled. Either reset flushes the prefetch queue, the multiplier
+       pipeline and the armed restart. The specification now says so, and that
+       words already dispatched still apply. The timeline's counters were moved to
+       the sample reset alone, as the register map has them, which the same run
+       found.
+     - bench ``restart_flight``: a far event and an armed and an unarmed restart
+       dropped by a fabric reset, a new program on time after it, and the stray
+       count across the reset
+   * - DR-19
+     - serious
+     - An envelope plays at 0x8000. A channel's FIFO holds a commit at T, 100
+       table writes and a commit at T + 101, which met the old spacing rule. The
+       write queue drains one write per two clocks, so the second commit applies
+       about 92 clocks late.
+     - Fixed in the specification. A table write counts 2 and an ``ENV`` stage 11,
+       and a commit that starts an envelope needs 2 more. The figures were found
+       from the RTL and a partition-level sweep, which is exact at every boundary
+       for a start commit.
+     - bench ``env_stage``: 15 spacing cases at the rule and one cycle closer,
+       behind 100 writes with the envelope playing and standing still. The test
+       fails with a write counted as 1
+   * - DR-20
+     - serious
+     - At the top the last ``smp_clk`` buffer before a partition drives only its
+       clock pin, so the plan's definition made that net a leaf, free to route
+       below Metal4, and the compliance report passed it. Inside the partition
+       the pin feeds clock buffers, so the mask-set rule counts it as a trunk.
+     - Fixed. Any net that drives a partition's clock pin is a trunk, in the
+       flow's routing rule and in the compliance check. Only SRAM clock pins are
+       macro leaves.
+     - compliance report of the routed top, and its failing case
+       (``make test-own-compliance``): a block and an SRAM clocked on Metal3,
+       which the old definition passed
