@@ -790,8 +790,9 @@ supply joins ``VDD``.
      - rails, 0.44 um, every row
    * - Metal4
      - bars 2.2 um wide under each TopMetal1 strap, 50.4 um pitch
-     - bars 1.2 um wide under each TopMetal1 strap, stopping 10 um short of the
-       partitions' pin spans so that no pin is shut in
+     - bars 1.2 um wide under each TopMetal1 strap and halfway between two
+       pairs, 40.32 um pitch, stopping 10 um short of the partitions' pin spans so
+       that no pin is shut in
    * - Metal5
      - straps 0.84 um wide, 30.24 um pitch, and over the SRAMs every 6.72 um
      - straps 0.96 um wide in pairs 15.12 um apart, 30.24 um pitch
@@ -849,13 +850,18 @@ gave 81 mW and 10.5 mV for the same layout, so the grid keeps its pitches even
 for a much busier workload. ``make own-current-density`` holds the currents of
 each level's drop analysis to the technology LEF's DC limits, every segment at
 its net's narrowest supply shape and every via as a single cut. The partition's
-worst segment carries 22% of its limit. On the top's layout of 20:15 the worst
-Metal1 rail segments carried 91% of their limit on ``VSS`` and 79% on ``VDD``.
-On the signed-off layout of top-13 one ``VSS`` Metal1 segment, at (652.655,
-922.320) um in the spine, reads 1.04 times its limit, so the check is open. The
-bound is cautious, since each segment is judged at the narrowest Metal1 supply
-shape, but the fix belongs in the top's grid: more rail taps in the busy centre
-of the spine. The partitions' current does not pass through the top's rails.
+worst segment carries 22% of its limit. On the signed-off layout of top-13 one
+``VSS`` Metal1 segment, at (652.655, 922.320) um in the spine, read 1.04 times
+its limit. Eight ``sg13g2_buf_16`` leaf buffers of the top's sample-clock tree,
+about 20 uW each, stood in the two rows on that rail between taps 80.64 um
+apart, and their current ran along the rail to the nearest tap. The Metal4 bars
+halfway between the TopMetal1 pairs halve that span. The flow's own drop
+analysis (``make top-drop``) takes the instance power of the last whole
+sign-off run and gives the sign-off's rail currents on the layout of top-13.
+With the extra bars (top-15) it reads 72% of the limit on ``VDD`` and 64% on
+``VSS``. The bound is cautious, since each segment is judged at the narrowest
+Metal1 supply shape (0.16 um, where the rails are 0.44 um). The partitions'
+current does not pass through the top's rails.
 
 The layers' minimum densities (Metal5 35%, TopMetal1 and TopMetal2 25%) are left to
 the chip's metal fill, which must keep off the reserved tracks. The blocks are

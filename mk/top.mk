@@ -9,7 +9,7 @@ TOP_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) rtl/channel/dds_channel.sv $(
 TOP_SDC ?= constraints/dds_top.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/dds_top.*.sdc)
 HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture \
-  top-cts top-groute top-droute top-fill top-eco top-final top-gds top-skew top-routed-picture
+  top-cts top-groute top-droute top-fill top-eco top-final top-gds top-skew top-drop top-routed-picture
 
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 TOP_STAGES := floorplan scan power prelim chains place
@@ -101,6 +101,19 @@ $(TOP_BUILD)/skew/skew.rpt: $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_c
 	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) \
 	CHANNEL_NETLIST_FINAL=$(CHANNEL_FINAL)/dds_channel.v CHANNEL_SPEF_PREFIX=$(CHANNEL_FINAL)/dds_channel \
 	  $(call pnr_run,flow/top/skew.tcl,$(TOP_BUILD)/skew/skew.log) || (tail -n 30 $(TOP_BUILD)/skew/skew.log; exit 1)
+
+# DROP AND CURRENT
+# The flow's own static drop of the routed top, with the instance power of a sign-off power run,
+# written where the current-density check reads a run (EM_RUN_dds_top=$(TOP_BUILD)/drop).
+TOP_DROP_POWER ?= $(BUILD)/signoff/dds_top.whole/power/instances.tsv
+DROP_TOOL := openroad -no_init -no_splash -exit
+.PHONY: top-drop
+top-drop: $(TOP_BUILD)/drop/ir/VSS.current.csv
+$(TOP_BUILD)/drop/ir/VSS.current.csv: $(TOP_BUILD)/final/$(TOP).def $(TOP_DROP_POWER) $(CHANNEL_LEF) flow/top/drop.tcl
+	rm -rf $(TOP_BUILD)/drop
+	mkdir -p $(TOP_BUILD)/drop
+	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_BLOCK_LEFS='$(CHANNEL_LEF)' DROP_POWER=$(TOP_DROP_POWER) \
+	  $(DROP_TOOL) flow/top/drop.tcl > $(TOP_BUILD)/drop/drop.log 2>&1 || (tail -n 20 $(TOP_BUILD)/drop/drop.log; exit 1)
 
 # ROUTED PICTURE
 .PHONY: top-routed-picture

@@ -67,6 +67,9 @@ foreach inst $partitions {
 # tracks (0.84 um above one in die coordinates), so that no Via4 or TopVia1 lands on a reserved
 # track. The TopMetal1 pitch puts one pair in the middle of each channel. Strap offsets count to
 # the strap's centre line.
+# A second pair of bars stands halfway between the TopMetal1 pairs and reaches them over the
+# Metal5 straps. It halves the rail length that each tap drains, because 80.64 um of rail next to
+# the clock buffers at the centre of the spine carried more than the kit's DC limit for Metal1.
 set core_box [$block getCoreArea]
 set core_x [microns [$core_box xMin]]
 set core_y [microns [$core_box yMin]]
@@ -90,7 +93,7 @@ set tm2_pitch 40.32
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $tm1_pitch -offset $tm1_offset \
+add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch [expr { $tm1_pitch / 2 }] -offset $tm1_offset \
   -spacing [expr { $tm1_pair - $m4_width }]
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
   -spacing [expr { $m5_pair - $m5_width }]
