@@ -34,3 +34,54 @@ proc hold_trunk_layers { } {
   uplevel #0 { source $::env(FLOW_HOOKS)/trunk_layers.tcl }
   puts "trunks: [llength $::trunk_nets] clock nets held to $::trunk_layers"
 }
+
+# A piece of a trunk below Metal4 counts as pin access only within 1 um of one of its net's pins
+# and shorter than a row, as the compliance report counts it.
+proc trunk_strays { } {
+  set block [ord::get_db_block]
+  set lowest [[[[ord::get_db] getTech] findLayer Metal4] getRoutingLevel]
+  set reach [ord::microns_to_dbu 1.0]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  set strays {}
+  foreach name [trunk_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire eq "NULL" } { continue }
+    set pins [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
+    $walker begin $wire
+    while { [$walker next $shape] } {
+      if { [$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest } { continue }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set near 0
+      foreach pin $pins {
+        set dx [expr { max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax])) }]
+        set dy [expr { max(0, max([$pin yMin] - $y1, $y0 - [$pin yMax])) }]
+        if { hypot($dx, $dy) <= $reach } { set near 1; break }
+      }
+      if { !$near || max($x1 - $x0, $y1 - $y0) >= $row_height } {
+        lappend strays $name
+        break
+      }
+    }
+  }
+  return $strays
+}
+
+# Where two trunks cross, the router can take one of them under the other on Metal3. Such a net
+# is routed again on its own, which found a way over Metal5 where it was tried.
+proc reroute_trunk_strays { drc_report } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set strays [trunk_strays]
+    puts "trunk round $round: [llength $strays] nets below Metal4 beyond pin access $strays"
+    if { [llength $strays] == 0 } { return }
+    global_route -start_incremental
+    foreach name $strays { odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire] }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $drc_report -verbose 1
+  }
+}

@@ -32,6 +32,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
     -output_drc $out/route_drc.rpt -verbose 1
 }
 
+# TRUNKS BELOW METAL4
+reroute_trunk_strays $out/route_drc.rpt
+
 # CHECKS
 check_antennas -report_file $out/antenna.rpt
 check_placement
