@@ -399,7 +399,8 @@ Die
        (DR-10)
      - 423.36 um, band 138.97 um
    * - top halo
-     - around partitions and ring SRAMs
+     - around partitions and ring SRAMs, for pin escape. Every ring SRAM pin is
+       on Metal2 at the pin edge and leaves straight into the rows in front
      - 4 um
    * - die
      - 2 x margin + 2 x partition + channel, and 2 x margin + 2 x partition + spine
@@ -555,8 +556,9 @@ Both levels meet their starting figure, which ``make own-utilization`` takes on
 the scan-replaced netlist in its floorplan and holds within 4 points of 52% and
 54%. Placement raises both. At the top the buffers on every switching port, the
 trees of the resets and ``scan_en`` and timing repair bring the latest placement
-to 63.6% of its rows, above the same band, which the floorplan check applies to
-the placed design and lists as open. The routed top has no router violation and
+to 62.8% of the core outside the macros and their halos (top-13), above the
+same band, which the floorplan check applies to the placed design and lists as
+open. The routed top has no router violation and
 meets setup and hold, so we keep the spine. Each 15.12 um step of the spine
 would add 30,852 um2 of rows, and two steps (a spine of 453.60 um and a die
 1995.84 um high) would bring the placed top to about 57.6%.

@@ -1,8 +1,8 @@
 # PLANNED TARGETS
 # Utilization in percent, halo in um, band in um in front of SRAM pins, pin corner reach in um.
 set targets {
-  dds_channel {utilization 52.0 halo 5.0 band 80.0 corner_reach 150.0 chains {0 smp_clk 1 smp_clk}}
-  dds_top {utilization 54.0 halo 5.0 band 80.0 chains {
+  dds_channel {utilization 52.0 halo 10.0 band 80.0 corner_reach 150.0 chains {0 smp_clk 1 smp_clk}}
+  dds_top {utilization 54.0 halo 4.0 band 80.0 chains {
     0 smp_clk 1 smp_clk 2 smp_clk 3 smp_clk 4 smp_clk 5 smp_clk 6 smp_clk 7 smp_clk
     8 smp_clk 9 smp_clk 10 fab_clk 11 fab_clk}}
 }

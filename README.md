@@ -34,13 +34,13 @@ Figures come from the sign-off runs named in the last column, whose records are 
 
 The RTL is frozen as of the passing sign-off runs below. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI. The outline at freeze joins the limits as a goal on each level's die area (763,500 um2 for the partition, 4,159,512 um2 for the top), as the plan's area section derives it.
 
-The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, the mask-set compliance report, TopMetal2 spacing and the starting utilization.
+The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, TopMetal2 spacing and the starting utilization.
 
 The design is not signed off yet, because three of the project's own items are still open in [signoff/pending](signoff/pending):
 
-- One `VSS` Metal1 rail segment in the centre of the top's spine carries 1.04 times the kit's DC current limit in the drop analysis of top-13 (the partition's worst is 22%).
-- The floorplan check holds the placed top at 63.6% against the planned 54%, and finds rows 0.68 um inside the planned 5 um halo at all seven macros of the top.
-- Commits late by 2^23 + 1 and 10^8 clocks are not simulated, since both need more than 8 million sample clocks.
+- One `VSS` Metal1 rail segment in the centre of the top's spine carries 1.04 times the kit's DC current limit in the drop analysis of top-13 (the partition's worst is 22%). The top's grid now has a Metal4 bar pair halfway between its TopMetal1 pairs, and the flow's own drop analysis of that grid reads 72% (top-15).
+- The floorplan check holds the placed top at 62.8% against the planned 54%.
+- Top-13 has three clock-trunk segments below Metal4 on the nets into two partitions' clock pins, which were routed before such nets counted as trunks. The top routed under the new rule (top-15) has none.
 
 The top's own logic is also larger than planned (22,344 routed cells against about 12,000), so the block holds about 91,000 cells against the 76,000 of the estimate. The cell count stays under the limit of 24,000 for the top, and the plan gives the measured figures.
 
