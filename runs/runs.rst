@@ -2,8 +2,9 @@ Trestle-DDS runs
 ================
 
 The block is built at two levels. The channel partition ``dds_channel`` is
-hardened once and placed four times in ``dds_top``. Every run below was made on
-25 December 2026, and times are UTC. A flow run is named by the commit of the
+hardened once and placed four times in ``dds_top``. Every run below up to ch-11
+and top-13 was made on 25 December 2026 and the later ones on 26 December, and
+times are UTC. A flow run is named by the commit of the
 flow and layout it built, and a sign-off run by the layout it read. A record
 under this folder explains each run that decided something.
 
@@ -305,6 +306,30 @@ Run table
      - not run
      - 0
      - 22,344 cells, 395,579 um2, 66.8% of rows
+   * - top-14
+     - 00:35
+     - 6b45b09
+     - dds_top
+     - global route to the final stage, partition clock nets held as trunks,
+       flow extraction
+     - +0.056 (est.)
+     - 0 (est.)
+     - +0.092 (est.)
+     - 0 (368 edges over reduced capacity)
+     - 0
+     - 22,415 cells, 399,520 um2, 67.5% of rows
+   * - top-15
+     - 00:41 to 00:50
+     - f8a907f
+     - dds_top
+     - from the power grid to GDS, Metal4 bars at 40.32 um, flow extraction and
+       drop analysis
+     - +0.607 (est.)
+     - 0 (est.)
+     - +0.120 (est.)
+     - 0 (278 edges over reduced capacity)
+     - 0
+     - 22,124 cells, 392,330 um2, 66.3% of rows
 
 Notes on the table:
 
@@ -321,6 +346,9 @@ Notes on the table:
 - top-09 is the layout that top-11 rebuilt unchanged. Flow slack at top-11 reads
   lower than sign-off because the flow's extraction is 0.06 to 0.3 ns
   pessimistic at the top.
+- top-14 and top-15 were built on the netlist synthesized for top-13, before
+  the reset-crossing RTL of b4302d5, and no sign-off group read them. A control
+  run of top-15's stages with the old grid gave top-14's layout and slack again.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
@@ -349,6 +377,11 @@ Records
   top-12, top-13)
 - ``011_bench_gatesim_mutants.rst``: gate-level starts and mutant survivors of
   the partition, after ch-10
+- ``012_partition_clock_trunks.rst``: the nets into the partitions' clock pins as
+  clock trunks, in the compliance report and the flow (top-13 to top-15)
+- ``013_top_rail_current.rst``: the top's Metal1 rail over its DC limit beside the
+  clock buffers, and the extra Metal4 bars (top-13 to top-15)
+- ``014_top_macro_halo.rst``: the floorplan check's macro halo against the plan's
 - ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
   each level
 - ``signoff.csv``: the figures that the recorded runs ch-11 and top-13 wrote
@@ -374,7 +407,7 @@ about the spine and the ring SRAMs facing across their band:
 .. image:: dds_top_placed.png
    :width: 600
 
-The routed top (layout of top-11):
+The routed top (layout of top-15):
 
 .. image:: dds_top_routed.png
    :width: 600
