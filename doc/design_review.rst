@@ -139,7 +139,7 @@ named as in the project's run table.
        counts. ``make
        own-utilization``: the top starts at 57.4%, inside the band around 54%. The
        floorplan check in CI holds the band of 138.97 um, the keep-outs and the
-       placed utilization, where the top's 63.6% stands open
+       placed utilization, where the top's 62.8% stands open
    * - DR-11
      - serious
      - Rails lie on every ninth Metal5 track, so one rail in four is on a reserved
