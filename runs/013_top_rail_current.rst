@@ -126,6 +126,13 @@ Other checks on top-15
      - yes
      - yes
 
+Top-16 ran the same flow on the RTL of 2d1399c, with the reset crossings, and on
+the partition rebuilt at 01:04. There the drop analysis reads 48% on ``VDD`` and
+33% on ``VSS``, though most instances there take the mean of their master
+(8,598 by name, 13,479 by master), since synthesis named the new netlist's cells
+afresh. Its compliance report, TopMetal2 spacing and sample-clock skew (0.358 ns
+at the slow corner) pass as well.
+
 The better setup slack is a placement outcome, since the grid is not meant to
 change timing, and the sign-off's timer may read it otherwise. Top-15 was built
 on the netlist synthesized for top-13, before the reset-crossing RTL of

@@ -330,6 +330,18 @@ Run table
      - 0 (278 edges over reduced capacity)
      - 0
      - 22,124 cells, 392,330 um2, 66.3% of rows
+   * - top-16
+     - 01:13 to 01:17
+     - 2d1399c
+     - dds_top
+     - synthesis to GDS on the RTL of 2d1399c and the partition views of 01:04,
+       flow extraction and drop analysis
+     - +0.304 (est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - 0 (320 edges over reduced capacity)
+     - 0
+     - 22,071 cells, 393,037 um2, 66.4% of rows
 
 Notes on the table:
 
@@ -349,6 +361,8 @@ Notes on the table:
 - top-14 and top-15 were built on the netlist synthesized for top-13, before
   the reset-crossing RTL of b4302d5, and no sign-off group read them. A control
   run of top-15's stages with the old grid gave top-14's layout and slack again.
+- top-16 is a trial of the flow of top-15 on the RTL with the reset crossings of
+  b4302d5 and on the partition rebuilt at 01:04. No sign-off group read it.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
