@@ -110,8 +110,36 @@ while { [llength $queue] > 0 } {
 }
 
 # TRUNK LAYERS
-# The router reaches a pin from Metal4 through vias and short jogs. A piece below Metal4 counts
+# The router reaches a pin from Metal4 through vias and short jogs. A run below Metal4 counts
 # as pin access only when it lies within reach of one of its net's pins and is shorter than a row.
+# Pieces of one layer that touch form one run, since the router often splits a jog in two.
+proc merge_runs { boxes } {
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set runs {}
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set kept {}
+      foreach run $runs {
+        lassign $run other a0 b0 a1 b1
+        if { $other eq $layer && $a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1 } {
+          set x0 [expr { min($x0, $a0) }]
+          set y0 [expr { min($y0, $b0) }]
+          set x1 [expr { max($x1, $a1) }]
+          set y1 [expr { max($y1, $b1) }]
+          set merged 1
+        } else {
+          lappend kept $run
+        }
+      }
+      set runs [linsert $kept end [list $layer $x0 $y0 $x1 $y1]]
+    }
+    set boxes $runs
+  }
+  return $boxes
+}
+
 set lowest [[$tech findLayer Metal4] getRoutingLevel]
 set reach [expr { 1.0 * $dbu }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -130,6 +158,7 @@ foreach net $trunks {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+  set low {}
   $walker begin $wire
   while { [$walker next $shape] } {
     if { [$shape isVia] } { continue }
@@ -141,7 +170,11 @@ foreach net $trunks {
     set length [expr { max($x1 - $x0, $y1 - $y0) }]
     dict incr lengths [$layer getName] $length
     if { [dict exists $block_trunks [$net getName]] } { dict incr block_lengths "[$net getName] [$layer getName]" $length }
-    if { [$layer getRoutingLevel] >= $lowest } { continue }
+    if { [$layer getRoutingLevel] < $lowest } { lappend low [list [$layer getName] $x0 $y0 $x1 $y1] }
+  }
+  foreach run [merge_runs $low] {
+    lassign $run layer_name x0 y0 x1 y1
+    set length [expr { max($x1 - $x0, $y1 - $y0) }]
     set near 0
     foreach pin $pins {
       set dx [expr { max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax])) }]
@@ -152,7 +185,7 @@ foreach net $trunks {
       incr access
       set longest_access [expr { max($longest_access, $length) }]
     } else {
-      lappend strays "[$net getName] [$layer getName] [um $length] um at [spot $x0 $y0]"
+      lappend strays "[$net getName] $layer_name [um $length] um at [spot $x0 $y0]"
       dict incr block_strays [$net getName]
     }
   }

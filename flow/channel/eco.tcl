@@ -55,6 +55,7 @@ if { [misses] > 0 } {
   global_route -end_incremental
   set_routing_layers -signal Metal2-Metal5
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt -verbose 1
+  reroute_trunk_strays $out/route_drc.rpt
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement

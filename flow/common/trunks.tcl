@@ -35,7 +35,35 @@ proc hold_trunk_layers { } {
   puts "trunks: [llength $::trunk_nets] clock nets held to $::trunk_layers"
 }
 
-# A piece of a trunk below Metal4 counts as pin access only within 1 um of one of its net's pins
+# Pieces of one layer that touch form one run, since the router often splits a jog in two.
+proc merge_runs { boxes } {
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set runs {}
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set kept {}
+      foreach run $runs {
+        lassign $run other a0 b0 a1 b1
+        if { $other eq $layer && $a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1 } {
+          set x0 [expr { min($x0, $a0) }]
+          set y0 [expr { min($y0, $b0) }]
+          set x1 [expr { max($x1, $a1) }]
+          set y1 [expr { max($y1, $b1) }]
+          set merged 1
+        } else {
+          lappend kept $run
+        }
+      }
+      set runs [linsert $kept end [list $layer $x0 $y0 $x1 $y1]]
+    }
+    set boxes $runs
+  }
+  return $boxes
+}
+
+# A run of a trunk below Metal4 counts as pin access only within 1 um of one of its net's pins
 # and shorter than a row, as the compliance report counts it.
 proc trunk_strays { } {
   set block [ord::get_db_block]
@@ -50,13 +78,14 @@ proc trunk_strays { } {
     set wire [$net getWire]
     if { $wire eq "NULL" } { continue }
     set pins [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
+    set low {}
     $walker begin $wire
     while { [$walker next $shape] } {
       if { [$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest } { continue }
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
+      lappend low [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    foreach run [merge_runs $low] {
+      lassign $run layer x0 y0 x1 y1
       set near 0
       foreach pin $pins {
         set dx [expr { max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax])) }]
