@@ -58,7 +58,10 @@
       "+test=fab_reset",
       "+test=smp_reset",
       "+test=reset_mix",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=restart_flight",
+      "+test=env_stage",
+      "+test=reset_cross"
     ],
     "instance": "dut.u_chan0"
   },
