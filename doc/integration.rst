@@ -1,7 +1,7 @@
 Trestle-DDS integration notes
 =============================
 
-Trestle-DDS is delivered as one hard block, ``dds_top``, of 2100.00 by 1965.60 um,
+Trestle-DDS is delivered as one hard block, ``dds_top``, of 2100.00 by 1980.72 um,
 with its four channel partitions inside. It uses Metal1 to Metal5 for signals and
 TopMetal1 and TopMetal2 for power. Ports, registers and behaviour are specified in
 *Trestle-DDS interface*, and the floorplan and clocking in *Trestle-DDS plan*.

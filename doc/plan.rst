@@ -396,15 +396,15 @@ Die
    * - spine
      - the west ring pair (two SRAMs of 136.97 um, each 5.04 um from a partition)
        with a band of at least 80 um, raised to about 420 um for the top's area
-       (DR-10)
-     - 423.36 um, band 138.97 um
+       (DR-10), and one 15.12 um step more at the outline of the RTL freeze
+     - 438.48 um, band 154.09 um
    * - top halo
      - around partitions and ring SRAMs, for pin escape. Every ring SRAM pin is
        on Metal2 at the pin edge and leaves straight into the rows in front
      - 4 um
    * - die
      - 2 x margin + 2 x partition + channel, and 2 x margin + 2 x partition + spine
-     - 2100.00 x 1965.60 um, aspect 1.07
+     - 2100.00 x 1980.72 um, aspect 1.06
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +423,11 @@ Die
      - NW
    * - ``u_chan0``
      - R0
-     - 20.16, 1194.48
+     - 20.16, 1209.60
      - SE
    * - ``u_chan1``
      - MY
-     - 1069.92, 1194.48
+     - 1069.92, 1209.60
      - SW
 
 RING0 (R0, pins down) and RING1 (MX, pins up) stand at the west end of the spine
@@ -593,14 +593,16 @@ area of each level:
      - 1009.92 x 756.00 um, as built
      - 763,500 um2
    * - ``dds_top``
-     - 54.8% with one more 15.12 um step of the spine (57.7% as built)
+     - 54.8% with one more 15.12 um step of the spine
      - 2100.00 x 1980.72 um, spine 438.48 um
      - 4,159,512 um2
 
 The top's row is worked out from the figures above: 341,220 um2 of cells over
-591,763 um2 of rows, plus 30,852 um2 of rows for one step of the spine. It is an
-upper bound on the die, which the built die (2100.00 x 1965.60 um, 4,127,760
-um2) keeps.
+591,763 um2 of rows, plus 30,852 um2 of rows for one step of the spine. The top
+was first built on the lower spine (2100.00 x 1965.60 um, 57.7%). The fixes of
+the second review (DR-17) added about 2,200 um2 of registers and took the
+starting utilization on that spine to 58.0%, past the band around 54%, so the
+spine was raised to this outline, which meets the goal exactly.
 
 Clocks
 ------

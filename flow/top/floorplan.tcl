@@ -41,7 +41,7 @@ set ring_height [microns [$ring_master getHeight]]
 set margin_x 20.16
 set margin_y 15.12
 set gap 39.84               ;# channel between partitions, at most 40 um
-set spine 423.36
+set spine 438.48              ;# the outline at RTL freeze, one 15.12 um step above the first
 foreach { value step } [list $part_width 0.48 $part_height 15.12 $spine 15.12 $margin_x 0.48 $margin_y 15.12 $gap 0.48] {
   if { abs($value / $step - round($value / $step)) > 1e-6 } { error "$value um is off the $step um grid" }
 }
