@@ -7,6 +7,7 @@
     "rtl/lib/sram_1p_256x16.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sync_2ff.sv",
+    "rtl/lib/sync_3ff.sv",
     "rtl/channel/amp_mult.sv",
     "rtl/channel/dds_channel.sv",
     "rtl/channel/envelope.sv",

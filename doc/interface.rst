@@ -316,7 +316,9 @@ and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the event words a
 sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
 ``LATE``\ n) are reset by either reset. The counters behind the mirrors sit in the
 sample domain, so after ``fab_rst_n`` alone the next snapshot shows their counts
-again and sets ``IRQ_STATUS`` bit 2 if a late count is not zero.
+again. Because the mirrors were cleared, that snapshot sets ``IRQ_STATUS`` bit 2 if
+either half of any ``LATE``\ n is not zero, bit 3 if the coherent-mismatch count is
+not zero and bit 4 if the stray-sync count is not zero.
 
 "Ring low" is a ring level below 64 while the ring is open; it reads 0 while the
 ring is closed. "Bad event" is a push with a reserved opcode
