@@ -48,7 +48,7 @@ test-own-flat-timing:
 # stand, and its report is judged here.
 SKEW_LIMIT := 0.7
 SKEW_REPORT := $(BUILD)/dds_top/skew/skew.rpt
-skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(BUILD)/dds_channel/final/dds_channel.v SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
+skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(if $(2),$(2),$(BUILD)/dds_channel/final/dds_channel.v) SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
 
 own-skew:
 	@mkdir -p $(OWN_OUT)/skew
@@ -57,11 +57,16 @@ own-skew:
 	  || { tail -n 5 $(OWN_OUT)/skew/measure.log; echo "FAIL sample clock skew: the measure stopped, see $(OWN_OUT)/skew/measure.log"; exit 1; }
 	@$(call skew_judge,$(SKEW_REPORT))
 
-# Hand-made reports: one partition clocked 0.5 ns late, and one with a partition missing.
+# Hand-made reports: one partition clocked 0.5 ns late, and one with a partition missing. They count
+# 2124 registers a partition, so they are judged against a stand-in netlist of as many flops, made here.
+SKEW_TEST_NETLIST := $(OWN_OUT)/skew_case/channel_2124_flops.v
+
 test-own-skew:
-	@if $(call skew_judge,tests/cases/skew/over_limit.rpt) > $(OWN_OUT)/skew_over.txt; then echo "TEST FAIL skew passed a late partition"; exit 1; fi
+	@mkdir -p $(dir $(SKEW_TEST_NETLIST))
+	@for index in $$(seq 1 2124); do echo "  sg13g2_sdfrbpq_1 flop_$$index ();"; done > $(SKEW_TEST_NETLIST)
+	@if $(call skew_judge,tests/cases/skew/over_limit.rpt,$(SKEW_TEST_NETLIST)) > $(OWN_OUT)/skew_over.txt; then echo "TEST FAIL skew passed a late partition"; exit 1; fi
 	@grep -q '^FAIL sample clock skew over the limit of 0.7 ns: slow 0.825 ns;' $(OWN_OUT)/skew_over.txt || { cat $(OWN_OUT)/skew_over.txt; echo "TEST FAIL skew failed for another reason"; exit 1; }
-	@if $(call skew_judge,tests/cases/skew/partition_unmeasured.rpt) > $(OWN_OUT)/skew_missing.txt; then echo "TEST FAIL skew passed a report without u_chan2"; exit 1; fi
+	@if $(call skew_judge,tests/cases/skew/partition_unmeasured.rpt,$(SKEW_TEST_NETLIST)) > $(OWN_OUT)/skew_missing.txt; then echo "TEST FAIL skew passed a report without u_chan2"; exit 1; fi
 	@grep -q 'has no u_chan2 registers' $(OWN_OUT)/skew_missing.txt || { cat $(OWN_OUT)/skew_missing.txt; echo "TEST FAIL skew failed for another reason"; exit 1; }
 	@echo "TEST PASS skew fails a partition 0.5 ns late ($$(cut -d';' -f1 $(OWN_OUT)/skew_over.txt)) and a report without u_chan2"
 

@@ -226,6 +226,7 @@ def trace_design(netlist, top, count, models, block_specs):
         tracer = Tracer(module, outputs, {})
         chains = [tracer.trace(chain) for chain in range(int(block_count))]
         check_coverage(module, chains, report)
+        check_gates(module, tracer, report)
         buses = {port for port in module.ports if port in module.widths}
         blocks[name] = {"ports": module.ports, "buses": buses, "chains": chains}
         for chain, result in enumerate(chains):
@@ -235,6 +236,7 @@ def trace_design(netlist, top, count, models, block_specs):
     tracer = Tracer(module, outputs, blocks)
     chains = [tracer.trace(chain) for chain in range(count)]
     check_coverage(module, chains, report)
+    check_gates(module, tracer, report)
     return tracer, chains, report
 
 
@@ -277,6 +279,31 @@ def check_coverage(module, chains, report):
     if missing:
         raise SystemExit(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
     report.append(f"{module.name}: {len(flops)} scan flops, every one on a chain")
+
+
+# A clock gate whose SCE does not follow scan_en stops its registers in shift whenever the
+# functional enable is low, which random shift data hides, so the path is traced here.
+def check_gates(module, tracer, report):
+    gates = sorted(name for cell, name, _ in module.instances if cell.startswith("sg13g2_slgcp"))
+    for name in gates:
+        net = tracer.input_net(name, "SCE")
+        inversions = 0
+        seen = set()
+        while net != "scan_en":
+            if net in seen or net not in tracer.driver:
+                raise SystemExit(f"{module.name}: clock gate {name} takes SCE from net {net}, not from scan_en")
+            seen.add(net)
+            cell, driver, _ = tracer.driver[net]
+            if PASS_CELLS.match(cell):
+                net = tracer.input_net(driver, "A")
+            elif INVERTERS.match(cell):
+                inversions += 1
+                net = tracer.input_net(driver, "A")
+            else:
+                raise SystemExit(f"{module.name}: clock gate {name} takes SCE from {cell} {driver}, not from scan_en")
+        if inversions % 2:
+            raise SystemExit(f"{module.name}: clock gate {name} takes SCE from scan_en inverted")
+    report.append(f"{module.name}: {len(gates)} clock gates, every one enabled by scan_en")
 
 
 if __name__ == "__main__":
