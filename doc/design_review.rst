@@ -136,10 +136,11 @@ named as in the project's run table.
        top's area is recomputed from its flop count and the spine raised to
        423.36 um.
      - first placement of each level (ch-01 and top-02), with cell and flop
-       counts. ``make
-       own-utilization``: the top starts at 57.4%, inside the band around 54%. The
-       floorplan check in CI holds the band of 138.97 um, the keep-outs and the
-       placed utilization, where the top's 62.8% stands open
+       counts. ``make own-utilization``: the top starts at 55.1% on the spine of
+       438.48 um that the outline at RTL freeze gives (58.0% on the first spine
+       after the second review's fixes). The floorplan check in CI holds the band,
+       the keep-outs and the placed utilization, where the top's 59.4% stands
+       open
    * - DR-11
      - serious
      - Rails lie on every ninth Metal5 track, so one rail in four is on a reserved

@@ -342,6 +342,64 @@ Run table
      - 0 (320 edges over reduced capacity)
      - 0
      - 22,071 cells, 393,037 um2, 66.4% of rows
+   * - ch-12
+     - 01:22 to 01:34
+     - b8700ea
+     - dds_channel
+     - GDS with the review fixes, whole sign-off run without ``--record``: every
+       check passes but the record (wire length 859,030 um against 841,710)
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - 17,115 cells, 274,392 um2
+   * - top-17
+     - 01:23 to 01:45
+     - b8700ea
+     - dds_top
+     - synthesis to GDS on the RTL with the review fixes and the partition of
+       ch-12, whole sign-off run without ``--record``: every check passes but the
+       record and the partition's verdict
+     - +0.373
+     - 0
+     - +0.096
+     - not recorded
+     - 0
+     - 22,071 cells, 393,037 um2, 66.4% of rows
+   * - top-18
+     - 02:00
+     - 6f8a9ed
+     - dds_top
+     - floorplan to GDS on the spine of 438.48 um, flow extraction
+     - +0.356 (est.)
+     - 0 (est.)
+     - +0.033 (est.)
+     - not recorded
+     - 0
+     - 22,240 cells, 396,102 um2, 63.6% of rows; 55.1% at the start
+   * - ch-13
+     - 02:10 to 02:26
+     - fec790f
+     - dds_channel
+     - ``make signoff RECORD=1``: whole sign-off run with ``--record``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - 17,115 cells, 274,392 um2, 66.8% of core with SRAMs
+   * - top-19
+     - 02:26 to 02:51
+     - fec790f
+     - dds_top
+     - the same run at the top, SIGNOFF PASS
+     - +0.621 (func), +1.256 (shift); recovery +0.352 (shift)
+     - 0
+     - +0.030
+     - not recorded
+     - 0
+     - 22,240 cells, 396,102 um2, 63.6% of rows
 
 Notes on the table:
 
@@ -363,6 +421,13 @@ Notes on the table:
   run of top-15's stages with the old grid gave top-14's layout and slack again.
 - top-16 is a trial of the flow of top-15 on the RTL with the reset crossings of
   b4302d5 and on the partition rebuilt at 01:04. No sign-off group read it.
+- ch-12 to top-19 carry the fixes of the second review (record 015). ch-13 and
+  top-19 are the recorded runs, and ``make signoff`` then ran the project's own
+  checks on the same layouts: flat timing (``smp_clk`` setup +0.138, hold +0.109;
+  ``fab_clk`` +1.095 and +0.033), skew 0.331 ns, current density 53% of the limit
+  at the top and 26% in the partition, compliance, TopMetal2 spacing and the
+  starting utilization passed. The floorplan check holds the placed top at
+  59.4% and stays open.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
@@ -399,29 +464,32 @@ Records
 - ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
   each level
 - ``signoff.csv``: the figures that the recorded runs ch-11 and top-13 wrote
+- ``015_second_review.rst``: the second review's cases, the reset crossings,
+  the envelope's staged set, the partition's timing and clock clusters, the
+  trunk runs, the raised spine and the recorded runs ch-13 and top-19
 
 Layout pictures
 ---------------
 
-The partition at its first placement (ch-01), with the FIFO SRAM pair along the
+The partition placed (layout of ch-13), with the FIFO SRAM pair along the
 north edge, the envelope SRAM at the north-east corner and the pins at the
 south-east corner:
 
 .. image:: dds_channel_placed.png
    :width: 600
 
-The routed partition (layout of ch-08 to ch-10):
+The routed partition (layout of ch-13):
 
 .. image:: dds_channel_routed.png
    :width: 600
 
-The top at its first placement (top-02), with the four partitions two by two
+The top placed (layout of top-19), with the four partitions two by two
 about the spine and the ring SRAMs facing across their band:
 
 .. image:: dds_top_placed.png
    :width: 600
 
-The routed top (layout of top-15):
+The routed top (layout of top-19):
 
 .. image:: dds_top_routed.png
    :width: 600

@@ -1,30 +1,30 @@
 name,figure,value
 dds_channel,bench_dispatch_per_kclk,1000
 dds_channel,bench_event_latency_clk,12
-dds_channel,cell_area_um2,275725
+dds_channel,cell_area_um2,274392
 dds_channel,core_area_um2,741117
 dds_channel,die_area_um2,763500
 dds_channel,excepted_endpoints,0
 dds_channel,exceptions,4
-dds_channel,hold_slack_ns,0.075012
+dds_channel,hold_slack_ns,0.085155
 dds_channel,period_ns,7.407
-dds_channel,power_mw,18.0254
-dds_channel,setup_slack_ns,0.17572
-dds_channel,synth_cells,14630
-dds_channel,timed_endpoints,13114
-dds_channel,wire_length_um,841707
+dds_channel,power_mw,17.926
+dds_channel,setup_slack_ns,0.22728
+dds_channel,synth_cells,14577
+dds_channel,timed_endpoints,13126
+dds_channel,wire_length_um,859033
 dds_top,bench_dispatch_per_kclk,1000
 dds_top,bench_event_latency_clk,12
-dds_top,cell_area_um2,395579
-dds_top,core_area_um2,3.98622e+06
-dds_top,die_area_um2,4.12776e+06
-dds_top,excepted_endpoints,11140
+dds_top,cell_area_um2,396102
+dds_top,core_area_um2,4.01736e+06
+dds_top,die_area_um2,4.15951e+06
+dds_top,excepted_endpoints,11114
 dds_top,exceptions,16
-dds_top,hold_slack_ns,0.096046
+dds_top,hold_slack_ns,0.030158
 dds_top,max_delays_ns,17.407
 dds_top,period_ns,7.407
-dds_top,power_mw,102.296
-dds_top,setup_slack_ns,0.141706
-dds_top,synth_cells,16407
-dds_top,timed_endpoints,22561
-dds_top,wire_length_um,1.64826e+06
+dds_top,power_mw,102.34
+dds_top,setup_slack_ns,0.351668
+dds_top,synth_cells,16507
+dds_top,timed_endpoints,22739
+dds_top,wire_length_um,1.65525e+06

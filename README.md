@@ -12,37 +12,34 @@ Figures come from the sign-off runs named in the last column, whose records are 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample clock, setup (partition) | 135 MHz, slack >= 0 | +0.176 ns in `func`, +17.27 ns in `shift` | ch-11, layout f397489 |
-| Hold (partition) | slack >= 0 | +0.075 ns | ch-11, layout f397489 |
-| Both clocks, setup (top, partitions as views) | 135 MHz and 100 MHz | +0.453 ns in `func`, +0.142 ns in `shift` | top-13, layout e611e46 |
-| Hold (top) | slack >= 0 | +0.096 ns | top-13, layout e611e46 |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.070 ns, hold +0.084 ns (own script) | own check at c41b670 on the same layouts |
-| Latency, event time to sample at the pins | at most 16, equal on all channels | 12 on every channel and kind of commit | bench `workload` |
+| Sample clock, setup (partition) | 135 MHz, slack >= 0 | +0.227 ns in `func`, +17.79 ns in `shift` | ch-13, layout fec790f |
+| Hold (partition) | slack >= 0 | +0.085 ns | ch-13, layout fec790f |
+| Both clocks, setup (top, partitions as views) | 135 MHz and 100 MHz | +0.621 ns in `func`, +1.256 ns in `shift`; recovery +0.352 ns | top-19, layout fec790f |
+| Hold (top) | slack >= 0 | +0.030 ns | top-19, layout fec790f |
+| Flat timing across the hierarchy | slack >= 0 | `smp_clk` setup +0.138 ns, hold +0.109 ns; `fab_clk` +1.095 ns, +0.033 ns (own script) | `make signoff` on the layouts of ch-13 and top-19 |
+| Latency, event time to sample at the pins | at most 16, equal on all channels | 12 on every channel and kind of commit | bench `workload`, `restart` |
 | Dispatch rate in a due burst | 1000 per 1000 sample clocks | 1000 | bench `workload` |
-| Sample-clock skew across the partitions | at most 0.7 ns | 0.505 ns over every sample-domain register, 0.143 ns over the partitions' registers | own check on the top-13 layout |
-| Static IR drop | 1.5% per level | 0.054% (partition), 0.28% (top, with the partitions' power as a figure, estimate) | ch-11, top-13 |
-| Power (workload, typical corner) | none | 18.0 mW a partition, 102.3 mW in all | ch-11, top-13 |
-| DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | ch-11, top-13 |
-| Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels | own compliance check on the ch-11 and top-13 layouts |
-| Cells (partition, placed, no fill) | about 16,000 | 16,340 placed, 17,226 routed | ch-01, ch-11 |
-| Cells (top's own, placed, no fill) | about 12,000 | 18,841 placed, 22,344 routed | top-02, top-13 |
-| Utilization at the start | 52% partition, 54% top logic | 51.6% and 57.7% | own check at c41b670 |
-| Coverage | 90% of lines and branches | 99.8% and 99.9% at the top, 100% in the partition | top-13, ch-11 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | top-13, ch-11 |
+| Sample-clock skew across the partitions | at most 0.7 ns | 0.331 ns over every sample-domain register, 0.313 ns over the partitions' registers | own check on the top-19 layout |
+| Static IR drop | 1.5% per level | 0.054% (partition), 0.22% (top, with the partitions' power as a figure, estimate) | ch-13, top-19 |
+| Current density | the kit's DC limits | worst 26% (partition) and 53% (top) of the limit | own check on ch-13 and top-19 |
+| Power (workload, typical corner) | none | 17.9 mW a partition, 102.3 mW in all | ch-13, top-19 |
+| DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | ch-13, top-19 |
+| Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels, with the nets into the partitions' clock pins as trunks | own compliance check on ch-13 and top-19 |
+| Cells (partition, placed, no fill) | about 16,000 | 16,340 placed at the first placement, 17,115 routed | ch-01, ch-13 |
+| Cells (top's own, placed, no fill) | about 12,000 | 18,841 placed at the first placement, 22,240 routed | top-02, top-19 |
+| Utilization at the start | 52% partition, 54% top logic | 51.3% and 55.1% | own check on ch-13 and top-19 |
+| Coverage | 90% of lines and branches | 99.8% and 99.9% at the top, 100% in the partition | top-19, ch-13 |
+| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 17 of 20, partition 29 of 30 and 16 of 20 | top-19, ch-13 |
 
 ## What is closed and what is open
 
-The RTL is frozen as of the passing sign-off runs below. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI. The outline at freeze joins the limits as a goal on each level's die area (763,500 um2 for the partition, 4,159,512 um2 for the top), as the plan's area section derives it.
+The RTL was frozen at ch-11 and top-13 and changed since only for the second review of the plan (DR-15 to DR-20 in [doc/design_review.rst](doc/design_review.rst)) and for the timing and tests that followed from it, as [runs/015_second_review.rst](runs/015_second_review.rst) records. Crossed resets now take effect on a clock edge, the envelope's staged set takes table writes that drain after its pre-read, the commit spacing rule counts table writes and envelope stages as the channel takes them, and nets into a partition's clock pin are clock trunks. The outline at freeze is a goal on each level's die area (763,500 um2 for the partition, 4,159,512 um2 for the top), and the top now uses that outline, with a spine of 438.48 um.
 
-The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-11 and the top in run top-13, each recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, TopMetal2 spacing and the starting utilization.
+The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-13 and the top in run top-19, both made by `make signoff RECORD=1` and recorded in [runs/signoff.csv](runs/signoff.csv). That covers timing in both modes at all three corners, DRC, LVS, antennas, routing, the power grid, IR drop, power, equivalence with the RTL, crossings, the testbench on RTL and gate-level netlists, coverage and mutants. The project's own checks pass for the scan shift through every chain, the four-state reset check, flat timing, sample-clock skew, current density, compliance, TopMetal2 spacing and the starting utilization, and a k-induction proof (`make formal-timeline`) shows that the timeline decides lateness in 48 bits, which covers commits late by 2^23 + 1 and 10^8 clocks that the bench cannot reach.
 
-The design is not signed off yet, because three of the project's own items are still open in [signoff/pending](signoff/pending):
+The design is not signed off yet, because one of the project's own items is still open in [signoff/pending](signoff/pending): the floorplan check holds the placed top at 59.4% against the planned 54% and its band of 4 points. The top's own logic is about twice its estimate (22,240 routed cells against about 12,000), so the block holds about 91,000 cells against the 76,000 of the estimate. The cell count stays under the limit of 24,000 for the top, and the plan gives the measured figures.
 
-- One `VSS` Metal1 rail segment in the centre of the top's spine carries 1.04 times the kit's DC current limit in the drop analysis of top-13 (the partition's worst is 22%). The top's grid now has a Metal4 bar pair halfway between its TopMetal1 pairs, and the flow's own drop analysis of that grid reads 72% (top-15).
-- The floorplan check holds the placed top at 62.8% against the planned 54%.
-- Top-13 has three clock-trunk segments below Metal4 on the nets into two partitions' clock pins, which were routed before such nets counted as trunks. The top routed under the new rule (top-15) has none.
-
-The top's own logic is also larger than planned (22,344 routed cells against about 12,000), so the block holds about 91,000 cells against the 76,000 of the estimate. The cell count stays under the limit of 24,000 for the top, and the plan gives the measured figures.
+Known weaknesses, listed in the records: two top mutants (pre-read tags stuck at 1) survive the bench; the bench's internal probes run in `make bench` and CI but not in sign-off's bench or its mutants; the spacing rule is checked at the partition and at the top with a large `LEAD` only.
 
 ## Building
 
@@ -50,9 +47,10 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
-| `make bench` | the testbench's eight runs on the RTL |
+| `make ci` | the test command: the testbench with its probes, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
+| `make bench` | the testbench's eleven runs on the RTL, with its internal probes |
+| `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks; on a clean clone at 23:20 it rebuilt both levels and gave SIGNOFF PASS at each with the recorded figures; its own checks then found the current-density miss that is now listed |
+| `make signoff` | both levels from the checkout to GDS, then the sign-off command and the project's own checks; the run of 02:10 to 02:53 gave SIGNOFF PASS at both levels, and its own checks pass but the listed floorplan item |
 
 The specification is in [doc/interface.rst](doc/interface.rst) and [doc/plan.rst](doc/plan.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
