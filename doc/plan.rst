@@ -537,8 +537,9 @@ Runs are named as in the project's run table. Synthesized areas count scan
 flops. The placed figures are before the clock tree and hold repair, and the
 routed ones include both, fill aside. Between top-02 and top-09 the RTL gave each
 channel its own dispatch registers, and on that RTL the starting-utilization
-check reads 51.6% for the partition and 57.4% for the top. The top's rows outside
-the partitions, the ring SRAMs and their 4 um halos cover 591,763 um2.
+check reads 51.3% for the partition and 55.1% for the top (ch-13, top-19). The
+top's rows outside the partitions, the ring SRAMs and their 4 um halos cover
+622,905 um2 on the spine of 438.48 um.
 
 The partition's height follows its measured area, so it starts near 52% by
 construction. Padding adds two sites to each of 4,441 placed cells (the 2,124
@@ -546,8 +547,10 @@ scan flops, 2,071 ``a22oi`` and a few others), 16,116 um2 in all, which brings
 the placement density over the rows to 57.5%.
 
 At the top the spine was sized from the ring stack and the review (DR-10), not
-from the estimate, which would have left it at 41%. The measured area fills it
-to 57.4% at the floorplan on the current RTL, inside the band around 54%. The top came out 48%
+from the estimate, which would have left it at 41%. The measured area filled the
+first spine to 57.4% at the floorplan, and to 58.0% once the second review's
+reset crossings were in, so the spine took the step of the RTL freeze's
+outline (438.48 um). The top came out 48%
 above its estimate, mainly in flops: the six-entry prefetch queue, the pending
 coherent table, the snapshot with its mirrors, a dispatch register for each
 channel and both bus stages.
@@ -555,13 +558,12 @@ channel and both bus stages.
 Both levels meet their starting figure, which ``make own-utilization`` takes on
 the scan-replaced netlist in its floorplan and holds within 4 points of 52% and
 54%. Placement raises both. At the top the buffers on every switching port, the
-trees of the resets and ``scan_en`` and timing repair bring the latest placement
-to 62.8% of the core outside the macros and their halos (top-13), above the
-same band, which the floorplan check applies to the placed design and lists as
-open. The routed top has no router violation and
-meets setup and hold, so we keep the spine. Each 15.12 um step of the spine
-would add 30,852 um2 of rows, and two steps (a spine of 453.60 um and a die
-1995.84 um high) would bring the placed top to about 57.6%.
+trees of the resets and ``scan_en`` and timing repair bring the placement to
+62.8% of the core outside the macros and their halos on the first spine
+(top-13), and to 59.4% on the spine of 438.48 um (top-19), above the same band,
+which the floorplan check applies to the placed design and lists as open. The
+routed top has no router violation and meets setup and hold. A further step of
+the spine would pass the die-area goal of the RTL freeze, so we keep it.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
 cells. With ``TONES`` = 2 the first placement has 16,340 and the routed
@@ -863,7 +865,7 @@ halfway between the TopMetal1 pairs halve that span. The flow's own drop
 analysis (``make top-drop``) takes the instance power of the last whole
 sign-off run and gives the sign-off's rail currents on the layout of top-13.
 With the extra bars (top-15) it reads 72% of the limit on ``VDD`` and 64% on
-``VSS``. The bound is cautious, since each segment is judged at the narrowest
+``VSS``, and the whole run of the signed-off top-19 reads 53% and 42%. The bound is cautious, since each segment is judged at the narrowest
 Metal1 supply shape (0.16 um, where the rails are 0.44 um). The partitions'
 current does not pass through the top's rails.
 
