@@ -15,9 +15,14 @@ signoff-design-%:
 	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/$*.design
 
 # TESTBENCH ON THE RTL
-signoff-function: $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
+# Both levels run side by side, since each spends most of its time in the bench.
+FUNCTION_CORES ?= 4
+
+signoff-function:
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
+
 signoff-function-%:
-	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+	signoff run -j $(FUNCTION_CORES) signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist, which CI does not place.
