@@ -181,8 +181,14 @@ Not done
 
 - The bench's probes run in ``make bench`` and in CI, not in sign-off's bench or
   its mutants, which see only the ports.
-- Top mutants 96 and 109 (pre-read tags stuck at 1) survive. A case with an
-  ``ENV`` stage and a start commit under a playing envelope did not kill them.
+- Top mutants 96 and 109 (pre-read tags stuck at 1) survived top-19's bench.
+  A later ``env_stage`` case (bb99a53) plays one envelope while the next one's
+  pre-read and a write to its third entry meet, on all four channels, and kills
+  both: a mutant run on the same layout read 27 of 30 and 19 of 20. Mutants 15
+  (a synchronizer's first flop without reset, overwritten before it is read),
+  31 (``time_zero`` without reset, which lines up with ``now`` = 0 as a restart
+  does), and 29 and 105 (the envelope's clock-gate enable) still survive, each
+  without an effect at the ports.
 - The spacing rule is exact for a start commit and up to 10 cycles loose for a
   plain commit behind an ``ENV`` stage. It holds only for words dispatched at
   least 5 cycles ahead of the earlier commit, which the bench does not check at

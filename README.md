@@ -29,7 +29,7 @@ Figures come from the sign-off runs named in the last column, whose records are 
 | Cells (top's own, placed, no fill) | about 12,000 | 18,841 placed at the first placement, 22,240 routed | top-02, top-19 |
 | Utilization at the start | 52% partition, 54% top logic | 51.3% and 55.1% | own check on ch-13 and top-19 |
 | Coverage | 90% of lines and branches | 99.8% and 99.9% at the top, 100% in the partition | top-19, ch-13 |
-| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 17 of 20, partition 29 of 30 and 16 of 20 | top-19, ch-13 |
+| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 17 of 20 (19 of 20 with the later `env_stage` case, mutant run of 03:30), partition 29 of 30 and 16 of 20 | top-19, ch-13 |
 
 ## What is closed and what is open
 
@@ -39,7 +39,7 @@ The sign-off command gives SIGNOFF PASS at both levels: the partition in run ch-
 
 The design is not signed off yet, because one of the project's own items is still open in [signoff/pending](signoff/pending): the floorplan check holds the placed top at 59.4% against the planned 54% and its band of 4 points. The top's own logic is about twice its estimate (22,240 routed cells against about 12,000), so the block holds about 91,000 cells against the 76,000 of the estimate. The cell count stays under the limit of 24,000 for the top, and the plan gives the measured figures.
 
-Known weaknesses, listed in the records: two top mutants (pre-read tags stuck at 1) survive the bench; the bench's internal probes run in `make bench` and CI but not in sign-off's bench or its mutants; the spacing rule is checked at the partition and at the top with a large `LEAD` only.
+Known weaknesses, listed in the records: four top mutants survive, each without an effect at the ports (a synchronizer's first flop and `time_zero` without reset, two envelope clock-gate enables); the bench's internal probes run in `make bench` and CI but not in sign-off's bench or its mutants; the spacing rule is checked at the partition and at the top with a large `LEAD` only.
 
 ## Building
 
