@@ -29,7 +29,7 @@ Figures come from the sign-off runs named in the last column, whose records are 
 | Cells (top's own, placed, no fill) | about 12,000 | 18,841 placed at the first placement, 22,240 routed | top-02, top-19 |
 | Utilization at the start | 52% partition, 54% top logic | 51.3% and 55.1% | own check on ch-13 and top-19 |
 | Coverage | 90% of lines and branches | 99.8% and 99.9% at the top, 100% in the partition | top-19, ch-13 |
-| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 17 of 20 (19 of 20 with the later `env_stage` case, mutant run of 03:30), partition 29 of 30 and 16 of 20 | top-19, ch-13 |
+| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 17 of 20 (19 of 20 with the later `env_stage` case, mutant run of 03:27 to 03:34), partition 29 of 30 and 16 of 20 | top-19, ch-13 |
 
 ## What is closed and what is open
 
