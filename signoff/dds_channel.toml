@@ -98,8 +98,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into two chains after global placement"
 
-# OUTLINE AT RTL FREEZE
-# The partition's outline at 52% at the start, from the plan's area table
-[[goal]]
-figure = "die_area_um2"
-max = 763500

@@ -140,8 +140,3 @@ from = ["smp_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "test mode hands both resets to the tester past their synchronizers, and the tester holds them released while it shifts"
 
-# OUTLINE AT RTL FREEZE
-# The die that 54% of top logic at the start gives, from the plan's area table
-[[goal]]
-figure = "die_area_um2"
-max = 4159512
