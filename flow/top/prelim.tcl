@@ -17,6 +17,57 @@ if { [llength $buffers] > 0 } { remove_buffers {*}$buffers }
 # the pin, so that no buffer tree spreads the constant over the SRAM's edge.
 repair_tie_fanout -separation 1
 
+# SHARED SRAM TIES
+# A ring SRAM has 254 tied pins, six of them low and one high in each bit's 17.7 um of pin edge.
+# Neighbouring pins of one value share a tie cell, up to eight pins within 16 um of edge, which
+# keeps the net inside the pin escape and takes about 190 cells off each SRAM. The shared nets are
+# kept from repair, which would otherwise put a buffer behind the tie for every further pin.
+proc tie_value { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } { return "" }
+  set drivers [lmap other [$net getITerms] { if { ![$other isOutputSignal] } { continue }; set other }]
+  if { [llength $drivers] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } { return "" }
+  set master [[[lindex $drivers 0] getInst] getMaster]
+  if { [string match sg13g2_tie* [$master getName]] } { return [list [$master getName] [[lindex $drivers 0] getInst]] }
+  return ""
+}
+set shared_span [ord::microns_to_dbu 16]
+set removed_ties 0
+set shared_nets {}
+set srams [lmap inst [$block getInsts] { if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }; set inst }]
+foreach sram $srams {
+  set tied {}
+  foreach iterm [$sram getITerms] {
+    set value [tie_value $iterm]
+    if { $value eq "" } { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend tied [list $x $iterm {*}$value]
+  }
+  foreach master { sg13g2_tielo sg13g2_tiehi } {
+    set group {}
+    foreach item [lsort -integer -index 0 [lmap item $tied { if { [lindex $item 2] ne $master } { continue }; set item }]] {
+      if { [llength $group] == 8 || ([llength $group] > 0 && [lindex $item 0] - [lindex $group 0 0] > $shared_span) } {
+        set group [list $item]
+        continue
+      }
+      if { [llength $group] > 0 } {
+        lassign $item x iterm value tie
+        set net [[lindex $group 0 1] getNet]
+        lappend shared_nets $net
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+        incr removed_ties
+      }
+      lappend group $item
+    }
+  }
+}
+foreach net [lsort -unique $shared_nets] { $net setDoNotTouch 1 }
+puts "shared SRAM ties: $removed_ties tie cells removed"
+
 # RING SRAM PINS
 # Each SRAM pin with its neighbour: the cell that drives an input, or the register that an
 # output feeds.
