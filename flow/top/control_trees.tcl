@@ -1,54 +1,79 @@
 # The resets and the scan enable each reach hundreds to thousands of flops across the whole
 # spine, and slew repair alone strings their buffers into chains of twenty and more. Each such net
-# gets a buffer tree instead: its loads are halved along the wider side of their spread until
-# there are enough groups for the levels below, at most eight, each group gets a buffer at its
-# centre, and the same is done below that buffer until no buffer drives more than eight loads.
+# gets a buffer tree instead, built from the leaves up: the loads are cut into as few groups of at
+# most eight as the kit's fanout limit allows, by halving along the wider side of their spread, and
+# each group gets a buffer at its centre. The buffers' inputs are then grouped the same way, until
+# eight or fewer are left for the net itself. Leaf buffers drive flops close by, so they are small.
+# The two lowest levels are built to meet slew and load as they stand and are kept from repair,
+# which otherwise took them apart and rebuilt them with twice the buffers.
+proc load_weight { load } { return [expr { [llength $load] > 3 ? [lindex $load 3] : 1 }] }
+
 proc split_loads { loads count } {
-  set groups [list $loads]
-  while { [llength $groups] < $count } {
-    set groups [lsort -command { apply { { a b } { expr { [llength $b] - [llength $a] } } } } $groups]
-    set largest [lindex $groups 0]
-    if { [llength $largest] < 2 } { break }
-    set xs [lmap load $largest { lindex $load 1 }]
-    set ys [lmap load $largest { lindex $load 2 }]
-    set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $largest]
-    set half [expr { [llength $sorted] / 2 }]
-    set groups [lreplace $groups 0 0 [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  if { $count <= 1 } { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $loads]
+  set low_count [expr { $count / 2 }]
+  set total [tcl::mathop::+ {*}[lmap load $sorted { load_weight $load }]]
+  set aim [expr { double($total) * $low_count / $count }]
+  set cut 0
+  set weight 0
+  foreach load $sorted {
+    if { $weight + [load_weight $load] / 2.0 > $aim } { break }
+    incr weight [load_weight $load]
+    incr cut
   }
-  return $groups
+  return [concat [split_loads [lrange $sorted 0 [expr { $cut - 1 }]] $low_count] \
+    [split_loads [lrange $sorted $cut end] [expr { $count - $low_count }]]]
+}
+
+# Groups of at most eight by weight, with as few groups as that allows.
+proc fanout_groups { loads } {
+  set total [tcl::mathop::+ {*}[lmap load $loads { load_weight $load }]]
+  set count [expr { ($total + 7) / 8 }]
+  while 1 {
+    set groups [split_loads $loads $count]
+    set heaviest [tcl::mathfunc::max {*}[lmap group $groups { tcl::mathop::+ 0 {*}[lmap load $group { load_weight $load }] }]]
+    if { $heaviest <= 8 } { return $groups }
+    incr count
+  }
 }
 
 proc build_tree { loads net prefix } {
-  if { [llength $loads] <= 8 } {
-    foreach load $loads { [lindex $load 0] connect $net }
-    return 0
-  }
-  # As few groups as keep every level below full, so that no buffer drives a load or two.
-  set reach 8
-  while { $reach * 8 < [llength $loads] } { set reach [expr { $reach * 8 }] }
   set block [ord::get_db_block]
   set added 0
-  set index 0
-  foreach group [split_loads $loads [expr { ([llength $loads] + $reach - 1) / $reach }]] {
-    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
-    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
-    set master [expr { [llength $group] > 64 ? "sg13g2_buf_16" : "sg13g2_buf_8" }]
-    set name ${prefix}_$index
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
-    $inst setLocation [expr { int($x) }] [expr { int($y) }]
-    $inst setPlacementStatus PLACED
-    incr added [expr { 1 + [build_tree $group $out $name] }]
-    incr index
+  set level 0
+  while { [tcl::mathop::+ {*}[lmap load $loads { load_weight $load }]] > 8 } {
+    set master [expr { $level == 0 ? "sg13g2_buf_2" : ($level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8") }]
+    set inputs {}
+    set index 0
+    foreach group [fanout_groups $loads] {
+      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+      set name ${prefix}_${level}_$index
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out [odb::dbNet_create $block ${name}_out]
+      [$inst findITerm X] connect $out
+      foreach load $group { [lindex $load 0] connect $out }
+      if { $level < 2 } { lappend ::tree_nets $out }
+      $inst setLocation [expr { int($x) }] [expr { int($y) }]
+      $inst setPlacementStatus PLACED
+      lappend inputs [list [$inst findITerm A] [expr { int($x) }] [expr { int($y) }]]
+      incr added
+      incr index
+    }
+    set loads $inputs
+    incr level
   }
+  foreach load $loads { [lindex $load 0] connect $net }
   return $added
 }
 
 # A control net has at least 64 loads, nine in ten of them reset, scan enable or the partitions'
 # own reset and scan enable pins.
+set ::tree_nets {}
+
 proc build_control_trees { } {
   set block [ord::get_db_block]
   set trees 0
@@ -68,7 +93,8 @@ proc build_control_trees { } {
       if { [[$iterm getMTerm] getName] ni { RESET_B SCE rst_n scan_en } } { continue }
       lassign [$iterm getAvgXY] found x y
       $iterm disconnect
-      lappend placed [list $iterm $x $y]
+      # A partition pin later gets an antenna diode beside it, which is a second load.
+      lappend placed [list $iterm $x $y [expr { [[[$iterm getInst] getMaster] isBlock] ? 2 : 1 }]]
     }
     set prefix control_[string trim [string map { . _ [ _ ] _ / _ } [$net getName]] _]
     set added [build_tree $placed $net $prefix]
@@ -76,4 +102,5 @@ proc build_control_trees { } {
     incr trees
   }
   if { $trees == 0 } { error "no reset or scan enable net found for a buffer tree" }
+  foreach net $::tree_nets { $net setDoNotTouch 1 }
 }
