@@ -38,6 +38,11 @@ repair_design
 adopt_band_cells
 detailed_placement
 repair_timing -setup
+
+# AREA RECOVERY
+# Repair sizes up on the first estimate, and paths that end with a nanosecond or more to spare
+# give that back. The margin keeps what the clock tree and routing took in earlier runs.
+repair_timing -recover_power 50 -setup_margin 0.8
 adopt_band_cells
 detailed_placement
 optimize_mirroring
