@@ -171,6 +171,7 @@ class Tracer:
         target = f"scan_in[{chain}]"
         net = start
         flops = []
+        segments = []
         inversions = 0
         buffers = 0
         seen = set()
@@ -190,6 +191,7 @@ class Tracer:
                     raise SystemExit(f"{self.module.name}: chain {chain} reaches {name}.{pin}")
                 inner = self.blocks[cell]["chains"][int(index.group(1))]
                 flops.append((name, inner["length"]))
+                segments.append((name, int(index.group(1))))
                 inversions += inner["inversions"]
                 buffers += inner["buffers"]
                 net = self.block_input(name, f"scan_in[{index.group(1)}]")
@@ -205,8 +207,9 @@ class Tracer:
             else:
                 raise SystemExit(f"{self.module.name}: chain {chain} passes through {cell} {name}")
         flops.reverse()
+        segments.reverse()
         length = sum(count for _, count in flops)
-        return {"length": length, "flops": flops, "inversions": inversions, "buffers": buffers}
+        return {"length": length, "flops": flops, "segments": segments, "inversions": inversions, "buffers": buffers}
 
     def block_input(self, name, bit):
         for net, loads in self.loads.items():
