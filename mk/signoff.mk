@@ -3,7 +3,7 @@ SIGNOFF_LEVELS := dds_channel dds_top
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 2
 CHECK_OUT := $(BUILD)/checks
-FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK := $(PNR) scripts/check_floorplan.tcl
 HELP_TARGETS += signoff-design signoff-function signoff-early check-floorplan test-check-floorplan
 
 .PHONY: signoff-design signoff-function signoff-early check-floorplan test-check-floorplan check-targets
@@ -59,7 +59,11 @@ test-check-floorplan:
 	while read -r line; do \
 	  grep -qF -- "$$line" $(CHECK_OUT)/floorplan_bad.log || { echo "CHECK FAIL floorplan check missed: $$line"; exit 1; }; \
 	done < tests/cases/floorplan/bad_channel.expected
-	@echo "CHECK PASS floorplan check fails the bad layout on every planted fault"
+	! FLOORPLAN_LEVEL=dds_channel FLOORPLAN_DEF=tests/cases/utilization/crowded.def \
+	  FLOORPLAN_SETTINGS=flow/channel/groute.tcl $(FLOORPLAN_CHECK) > $(CHECK_OUT)/floorplan_crowded.log 2>&1
+	grep -qF 'FAIL placed utilization 86.2% is over the planned 62.0%' $(CHECK_OUT)/floorplan_crowded.log \
+	  || { echo "CHECK FAIL floorplan check passed rows 86.2% full"; exit 1; }
+	@echo "CHECK PASS floorplan check fails the bad layout on every planted fault, and rows 86.2% full"
 
 check-targets: check-floorplan test-check-floorplan
 

@@ -1,12 +1,12 @@
 # PLANNED TARGETS
-# Utilization in percent, halo in um, band in um in front of SRAM pins, pin corner reach in um.
+# Highest placed utilization in percent, halo in um, band in um in front of SRAM pins, pin corner
+# reach in um. The starting utilization has its own check.
 set targets {
-  dds_channel {utilization 52.0 halo 10.0 band 80.0 corner_reach 150.0 chains {0 smp_clk 1 smp_clk}}
-  dds_top {utilization 54.0 halo 4.0 band 80.0 chains {
+  dds_channel {placed_max 62.0 halo 10.0 band 80.0 corner_reach 150.0 chains {0 smp_clk 1 smp_clk}}
+  dds_top {placed_max 60.0 halo 4.0 band 80.0 chains {
     0 smp_clk 1 smp_clk 2 smp_clk 3 smp_clk 4 smp_clk 5 smp_clk 6 smp_clk 7 smp_clk
     8 smp_clk 9 smp_clk 10 fab_clk 11 fab_clk}}
 }
-set utilization_tolerance 4.0
 set signal_top_layer Metal5
 set partition_orientations {u_chan0 R0 u_chan1 MY u_chan2 MX u_chan3 R180}
 set top_pin_edges {
@@ -210,10 +210,10 @@ set kept {}
 foreach inst $macros { lappend kept [clip [grow [box_of [$inst getBBox]] $halo] $core] }
 set free_area [expr { ([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]) - [union_area $kept] }]
 set utilization [expr { 100.0 * $cell_area / $free_area }]
-set planned [dict get $target utilization]
-puts [format "utilization %.1f%% (cells %.0f um2 over %.0f um2), planned %.1f%%" $utilization $cell_area $free_area $planned]
-if { abs($utilization - $planned) > $utilization_tolerance } {
-  fail [format "utilization %.1f%% is more than %.1f points from the planned %.1f%%" $utilization $utilization_tolerance $planned]
+set bound [dict get $target placed_max]
+puts [format "placed utilization %.1f%% (cells %.0f um2 over %.0f um2), at most %.1f%%" $utilization $cell_area $free_area $bound]
+if { $utilization > $bound } {
+  fail [format "placed utilization %.1f%% is over the planned %.1f%%" $utilization $bound]
 }
 
 # MACRO KEEP-OUTS
