@@ -51,6 +51,10 @@ SIGNOFF_SDC_DIR := /opt/signoff
 PNR := laypnr -exit
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# The top's drop analysis stays on OpenROAD, because the router's grid solver lumps each Metal1
+# rail into a few long pieces and understates the worst rail current that the sign-off finds.
+DROP_ANALYSIS := openroad -no_init -no_splash -exit
+
 # pnr_run SCRIPT,LOG
 # Settings that only this router takes stand in tools/hooks, which the layout scripts source.
 define pnr_run
