@@ -1,5 +1,5 @@
 # TESTBENCH
-# Every run of the self-checking top-level bench, in Verilator and in the simulator.
+# Every run of the self-checking top-level bench, in the simulator and in Verilator.
 BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 3
@@ -19,10 +19,41 @@ BENCH_INCLUDES := tb/dds_tb_tests.svh tb/dds_tb_probes.svh
 # gate-level runs see the design's ports alone
 BENCH_DEFINES := FUNCTIONAL BENCH_PROBES
 BENCH_PERIOD := +period_ns=7.407
-HELP_TARGETS += bench bench-build bench-sim
+HELP_TARGETS += bench bench-verilator bench-build
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench bench-verilator bench-build
 
+# RUNS AND VERDICTS
+# bench_runs COMMAND,LOGS runs COMMAND once for each name in BENCH_RUNS, with $$run set to it.
+# A run passes only when its last verdict is BENCH PASS and its command exits 0, so a run that
+# stops without a verdict fails. The figures are printed under each run.
+define bench_runs
+mkdir -p $(2); \
+status=0; \
+for run in $(BENCH_RUNS); do \
+  start=$$(date +%s.%N); \
+  $(1) > $(2)/$$run.log 2>&1; \
+  code=$$?; \
+  end=$$(date +%s.%N); \
+  last=$$(grep -E 'BENCH (PASS|FAIL)' $(2)/$$run.log | tail -1); \
+  printf '%-15s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${last:-no verdict}$$( [ $$code -eq 0 ] || echo ", exit $$code")"; \
+  grep -q '^BENCH PASS' <<< "$$last" && [ $$code -eq 0 ] || status=1; \
+  grep '^FIGURE' $(2)/$$run.log || true; \
+done; \
+exit $$status
+endef
+
+# SIMULATOR
+# Each run compiles anew, which costs well under a second, so a shared build would save little.
+-include tools/sim.mk
+bench_sim_run = $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD))
+
+bench:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@$(call bench_runs,$(bench_sim_run),$(BENCH_DIR)/sim)
+
+# VERILATOR
+# The sign-off runs the bench in Verilator, so the same runs stay buildable there.
 bench-build: $(BENCH_DIR)/obj/dds_tb
 
 $(BENCH_DIR)/obj/dds_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
@@ -32,32 +63,5 @@ $(BENCH_DIR)/obj/dds_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-# Each run must end in BENCH PASS; the figures go to the run's log.
-bench: $(BENCH_DIR)/obj/dds_tb
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/dds_tb +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
-	  printf '%-15s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${last:-no verdict}"; \
-	  grep -q '^BENCH PASS' <<< "$$last" || status=1; \
-	  grep '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
-	done; \
-	exit $$status
-
-# The same runs in the project's simulator, whose command stands in the tool layer
--include tools/sim.mk
-
-bench-sim:
-	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
-	mkdir -p $(BENCH_DIR)/sim
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD)) \
-	    > $(BENCH_DIR)/sim/$$run.log 2>&1; \
-	  last=$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/sim/$$run.log | tail -1); \
-	  printf '%-15s %s\n' $$run "$${last:-no verdict}"; \
-	  grep -q '^BENCH PASS' <<< "$$last" || status=1; \
-	done; \
-	exit $$status
+bench-verilator: $(BENCH_DIR)/obj/dds_tb
+	@$(call bench_runs,$(BENCH_DIR)/obj/dds_tb +test=$$run $(BENCH_PERIOD),$(BENCH_DIR))
