@@ -328,7 +328,7 @@ set_dont_touch [list [$smp_net getName] [$fab_net getName]]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.3
 
 # What the SRAM clock offset leaves of the SRAM input hold, before hold repair.
 set sram_inputs [get_pins -of_objects [get_cells u_ring.u_sram*.u_macro] -filter "direction == input"]
@@ -343,7 +343,7 @@ repair_timing -hold -hold_margin 0.1
 adopt_band_cells
 detailed_placement
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.3
 adopt_band_cells
 detailed_placement
 check_placement
