@@ -163,18 +163,20 @@ test-own-tm2:
 
 # CURRENT DENSITY
 # Each level is judged on the drop analysis of a whole or power,ir sign-off run, named by its output folder.
+# The run's layout is read from its DEF, since the router cannot open the database that the sign-off writes.
 EM_RUN_dds_channel ?= $(BUILD)/signoff/dds_channel.whole
 EM_RUN_dds_top ?= $(BUILD)/signoff/dds_top.whole
+EM_BLOCK_LEFS_dds_top = $(CHANNEL_LEF)
 EM_NETS := VDD VSS
-EM_CHECK := openroad -no_init -no_splash -exit scripts/check_current_density.tcl
-em_run = $(own_pinned) env EM_LEVEL=$(1) EM_RUN=$(2) EM_REPORT=$(3) EM_NETS='$(EM_NETS)' $(EM_CHECK) > $(4) 2>&1; status=$$?; \
+em_run = $(own_pinned) env EM_LEVEL=$(1) EM_RUN=$(2) EM_REPORT=$(3) EM_NETS='$(EM_NETS)' EM_BLOCK_LEFS='$(5)' \
+  $(call pnr_run,scripts/check_current_density.tcl,$(4)); status=$$?; \
   grep -E '^(PASS|FAIL) ' $(4) || echo "FAIL current density $(1): the session stopped without a verdict, see $(4)"; exit $$status
 
 own-current-density:
 	@mkdir -p $(OWN_OUT)/em
 	@failed=0; \
-	( $(call em_run,dds_channel,$(EM_RUN_dds_channel),$(OWN_OUT)/em/dds_channel.rpt,$(OWN_OUT)/em/dds_channel.log) ) || failed=1; \
-	( $(call em_run,dds_top,$(EM_RUN_dds_top),$(OWN_OUT)/em/dds_top.rpt,$(OWN_OUT)/em/dds_top.log) ) || failed=1; \
+	( $(call em_run,dds_channel,$(EM_RUN_dds_channel),$(OWN_OUT)/em/dds_channel.rpt,$(OWN_OUT)/em/dds_channel.log,) ) || failed=1; \
+	( $(call em_run,dds_top,$(EM_RUN_dds_top),$(OWN_OUT)/em/dds_top.rpt,$(OWN_OUT)/em/dds_top.log,$(EM_BLOCK_LEFS_dds_top)) ) || failed=1; \
 	exit $$failed
 
 # A copy of the partition's run with 1 mA in one Metal1 segment and in one Via4 segment of VDD.
@@ -182,12 +184,12 @@ EM_BAD := $(OWN_OUT)/em_bad/run
 test-own-current-density:
 	@rm -rf $(EM_BAD) && mkdir -p $(EM_BAD)/ir $(EM_BAD)/layout
 	@test -f $(EM_RUN_dds_channel)/ir/VDD.current.csv || { echo "TEST FAIL $(EM_RUN_dds_channel) has no drop analysis"; exit 1; }
-	@ln -s $(abspath $(EM_RUN_dds_channel))/layout/final.odb $(EM_BAD)/layout/final.odb
+	@ln -s $(abspath $(EM_RUN_dds_channel))/layout/final.def $(EM_BAD)/layout/final.def
 	@cp $(EM_RUN_dds_channel)/ir/VSS.current.csv $(EM_BAD)/ir/
 	@awk -F, -v OFS=, '$$1 == "Metal1" && $$4 == "Metal1" && !metal { $$7 = "1.0e-03"; metal = 1 } \
 	  $$1 == "Metal4" && $$4 == "Metal5" && !via { $$7 = "-1.0e-03"; via = 1 } { print }' \
 	  $(EM_RUN_dds_channel)/ir/VDD.current.csv > $(EM_BAD)/ir/VDD.current.csv
-	@if ( $(call em_run,bad_run,$(EM_BAD),$(OWN_OUT)/em_bad/bad.rpt,$(OWN_OUT)/em_bad/bad.log) ) > $(OWN_OUT)/em_bad/verdict.txt; then \
+	@if ( $(call em_run,bad_run,$(EM_BAD),$(OWN_OUT)/em_bad/bad.rpt,$(OWN_OUT)/em_bad/bad.log,) ) > $(OWN_OUT)/em_bad/verdict.txt; then \
 	  echo "TEST FAIL current density passed 1 mA in a Metal1 rail and a Via4 cut"; exit 1; fi
 	@grep -q '^FAIL current density bad_run: VDD Metal1 1 segments over, .*; VDD Via4 1 segments over, worst 2.50 times' $(OWN_OUT)/em_bad/verdict.txt \
 	  || { cat $(OWN_OUT)/em_bad/verdict.txt; echo "TEST FAIL current density did not find exactly the two raised segments"; exit 1; }

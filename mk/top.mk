@@ -106,7 +106,7 @@ $(TOP_BUILD)/skew/skew.rpt: $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_c
 # The flow's own static drop of the routed top, with the instance power of a sign-off power run,
 # written where the current-density check reads a run (EM_RUN_dds_top=$(TOP_BUILD)/drop).
 TOP_DROP_POWER ?= $(BUILD)/signoff/dds_top.whole/power/instances.tsv
-DROP_TOOL := openroad -no_init -no_splash -exit
+DROP_TOOL := $(DROP_ANALYSIS)
 .PHONY: top-drop
 top-drop: $(TOP_BUILD)/drop/ir/VSS.current.csv
 $(TOP_BUILD)/drop/ir/VSS.current.csv: $(TOP_BUILD)/final/$(TOP).def $(TOP_DROP_POWER) $(CHANNEL_LEF) flow/top/drop.tcl

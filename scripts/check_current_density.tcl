@@ -10,7 +10,7 @@ proc finish { verdict message } {
 }
 
 # INPUTS
-set layout $run/layout/final.odb
+set layout $run/layout/final.def
 foreach path [concat $tech_lef $layout [lmap net $nets { string cat $run/ir/$net.current.csv }]] {
   if { ![file readable $path] } { finish FAIL "$path is missing" }
 }
@@ -39,7 +39,8 @@ if { [dict size $limits] == 0 } { finish FAIL "$tech_lef gives no DCCURRENTDENSI
 # WIDTHS
 # The solver's segments carry no width, so each is judged at the narrowest supply shape of its net
 # on its layer (straps, rails and the supply pins of every master), which can only overstate it.
-read_db $layout
+foreach lef [concat $tech_lef $::env(CELL_LEF) $::env(SRAM_LEFS) $::env(EM_BLOCK_LEFS)] { read_lef $lef }
+read_def $layout
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]

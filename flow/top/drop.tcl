@@ -9,6 +9,7 @@ read_def $::env(FLOW_BUILD)/final/$design_top.def
 set block [ord::get_db_block]
 file mkdir $out/ir $out/layout
 write_db $out/layout/final.odb
+write_def $out/layout/final.def
 
 # INSTANCE POWER
 # Each instance takes its power from the table of a sign-off power run. One that the table does
