@@ -201,6 +201,13 @@ test-handoff-manifest:
 
 test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback
 
+# PIN TABLE
+# The integration notes list the top's pins by edge, from its routed DEF.
+.PHONY: handoff-pin-table
+HELP_TARGETS += handoff-pin-table
+handoff-pin-table: $(BUILD)/dds_top/final/dds_top.def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $< --output doc/integration_pins.inc
+
 # READ-BACK
 # A chip that only instantiates the top reads its abstract and its slow and fast views, takes the
 # port budgets of the top's constraints, and is compared port by port with the routed top's own
