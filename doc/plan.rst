@@ -491,6 +491,42 @@ multiples of 1.68 um, so its own reserved tracks, counted from its origin, land
 on the die's in R0, MX, MY and R180 alike. The rules script turns them into
 Metal5 blockages at each level, and no signal or power shape may sit on one.
 
+Hand-off abstract
+~~~~~~~~~~~~~~~~~
+
+The abstract of each level that ``make handoff`` writes is cut from the routed
+database as follows.
+
+- Metal1 to Metal4 are obstructed over the whole outline.
+- Metal5 is obstructed in strips between the reserved tracks, over the whole
+  width and over the partitions as over the top's own rows. Each strip keeps
+  0.34 um from a track's centre: half the 0.20 um minimum width and 0.24 um, the
+  spacing that the kit's table asks beside a line 0.39 um or wider over a run of
+  10 um or more. The strips are 1.00 um wide and run the whole outline, so the
+  wider spacing applies to them.
+- The supply layer (TopMetal1 in the partition, TopMetal2 at the top) keeps its
+  supply pins open and is obstructed elsewhere, at the layer's spacing from the
+  pins (1.64 and 2.0 um). At the top TopMetal1 is obstructed whole.
+- Signal pins stay where the floorplan placed them, on Metal2 to Metal4 at the
+  edges above.
+
+A chip wire of minimum width on a reserved track therefore meets no obstruction,
+and every other Metal5 track over the outline is closed. The partition's own
+abstract, which the top's flow reads, keeps only the minimum spacing of 0.21 um
+beside each track. It is read inside the top alone, where the rules' blockages
+keep the router off the reserved tracks.
+
+``make handoff-check-abstract`` runs a 0.20 um wire along every reserved track
+over the outline (1,180 at the top, 451 in the partition) and fails where a
+Metal5 obstruction or pin lies within the spacing that the table asks for that
+shape. It also fails where Metal1 to Metal4 are open anywhere, where Metal5 is
+open outside 0.34 um of a track, where a signal pin is off its planned edge or
+layer, and where a supply pin has a shape off the supply layer.
+``make test-handoff-check-abstract`` closes Metal5 whole in a copy of the top's
+abstract, and the check fails there on all 1,180 tracks. On the partition's flow
+abstract it finds 900 meetings, each 0.21 um from a track where 0.24 um is
+needed.
+
 Area and utilization
 --------------------
 
