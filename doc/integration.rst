@@ -2,163 +2,497 @@ Trestle-DDS integration notes
 =============================
 
 Trestle-DDS is delivered as one hard block, ``dds_top``, of 2100.00 by 1980.72 um,
-with its four channel partitions inside. It uses Metal1 to Metal5 for signals and
-TopMetal1 and TopMetal2 for power. Ports, registers and behaviour are specified in
-*Trestle-DDS interface*, and the floorplan and clocking in *Trestle-DDS plan*.
+with its four channel partitions inside. It routes signals on Metal1 to Metal5 and
+carries its supply on TopMetal1 and TopMetal2. Ports, registers and behaviour are
+specified in *Trestle-DDS interface*, and the floorplan, clocking and power grid in
+*Trestle-DDS plan*.
+
+Figures below come from the layouts of the sign-off runs ch-13 (partition) and
+top-19 (top), both SIGNOFF PASS, unless a row names another source. The hand-off
+views of those layouts were made with ``make handoff``, whose SPEF files are
+identical to the sign-off runs' own. Figures at the typical corner and the power
+figures rest on the workload's activity with each partition given as its measured
+power, so they are estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 2100.00 x 1980.72 um, origin at the lower-left corner
+   * - orientation as delivered
+     - R0, with AHB-Lite on the north edge and the samples on the south edge
+   * - placement grid
+     - the block's origin on a multiple of 1.68 um in y of the chip's reserved
+       Metal5 grid, and on a multiple of 0.48 um in x
+   * - other orientations
+     - MX keeps the reserved tracks on the grid, because the height is 1,179 x
+       1.68 um. The pin edges then change sides, which the chip's floorplan must
+       follow
+   * - area
+     - 4,159,512 um2, which the timing views give as the cell's area
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um rectangle on Metal2 or Metal4 at the north
+and south edges, or 0.72 x 0.20 um on Metal3 at the east and west edges, with
+its outer edge on the outline. The table gives the span of each bus's pin centres
+along its edge. The hand-off abstract holds every pin's exact shape.
+
+.. include:: integration_pins.inc
 
 Clocks
 ------
+
+The two clocks are asynchronous. The block builds its own trees from the pins,
+so the chip brings each clock to its pin only. The insertion delay is the mean
+clock arrival at the block's registers, midway between early and late, and the
+skew is the spread of the port registers about that mean, both from sign-off run
+top-19.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Pin
-     - Mission
-     - Scan shift
-     - Notes
+     - Mission, shift
+     - Insertion delay (slow, typical, fast)
+     - Skew at the port registers (slow, typical, fast)
    * - ``smp_clk``
-     - south edge, Metal4, x = 1050.24 um
-     - 135 MHz
-     - 25 MHz
-     - from the DAC side, beside ``smp_data`` and ``smp_sync``
+     - south, Metal4, x = 1050.24 um
+     - 135 MHz, 25 MHz
+     - 1.997, 1.263, 0.862 ns
+     - 0.049, 0.029, 0.018 ns over 69 registers
    * - ``fab_clk``
-     - north edge, Metal4, x = 1050.24 um
-     - 100 MHz
-     - 25 MHz
-     - the AHB-Lite fabric clock, which also clocks the electrode bus
+     - north, Metal4, x = 1050.24 um
+     - 100 MHz, 25 MHz
+     - 1.189, 0.781, 0.548 ns
+     - 0.254, 0.182, 0.133 ns over 617 registers
 
-The two clocks are asynchronous. The block builds its own trees from the pins, so
-the chip only brings each clock to its pin. ``smp_data`` (2.6 ns out) and
-``smp_sync`` (3.0 ns in) are timed from the ``smp_clk`` pin, and no balanced tree
-may be added in front of it. The AHB-Lite and electrode-bus budgets count from
-the mean arrival of ``fab_clk`` at the block's registers, so the chip balances
-``fab_clk`` to that insertion delay, which the block's timing views give.
+``smp_data`` and ``smp_sync`` are timed from the ``smp_clk`` pin, because the DAC
+supplies that clock beside them, so no balanced tree may be added in front of
+``smp_clk``. The AHB-Lite, electrode-bus and scan budgets count from the mean
+register arrival, so the chip balances ``fab_clk`` to its insertion delay. In the
+block's constraints each such budget names the register nearest the mean, with
+its own early and late arrival. These are the figures that reproduce the block's
+port slacks exactly (read-back below, layout of top-19):
 
-Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with
-20 fF.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Early, late arrival
+   * - ``fab_clk``
+     - slow
+     - ``u_ring.wr_ptr[8]``
+     - 1.017, 1.124 ns
+   * - ``fab_clk``
+     - fast
+     - ``u_ahb.event0[2]``
+     - 0.471, 0.520 ns
+   * - ``smp_clk``
+     - slow
+     - ``smp_data[32]``
+     - 1.896, 2.095 ns
+   * - ``smp_clk``
+     - fast
+     - ``u_timeline.stage1_word[49]``
+     - 0.819, 0.905 ns
+
+Port budgets
+------------
+
+The budgets are the specification's. Every input is taken as driven by
+``sg13g2_buf_4`` and every output as loaded with 20 fF. Minimum delays are zero.
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, -40 C), with 5% OCV. Setup uncertainty is 0.222 ns on ``smp_clk`` and 0.3
+ns on ``fab_clk``, hold uncertainty 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Counted from
+   * - AHB-Lite, ``fab_rst_n``
+     - ``fab_clk``
+     - 5.0 ns
+     - 5.0 ns
+     - mean register arrival
+   * - electrode bus
+     - ``fab_clk``
+     - 4.5 ns
+     - 4.0 ns
+     - mean register arrival
+   * - ``smp_data``
+     - ``smp_clk``
+     -
+     - 2.6 ns
+     - the ``smp_clk`` pin
+   * - ``smp_sync``
+     - ``smp_clk``
+     - 3.0 ns
+     -
+     - the ``smp_clk`` pin
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - chain's clock
+     - 1.852 ns (chains 0 to 9), 2.5 ns (10, 11)
+     - the same
+     - mean register arrival
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - chain's clock
+     - 10.0 ns
+     - 10.0 ns
+     - mean register arrival
+   * - ``smp_rst_n``
+     - none
+     - asynchronous, its wire inside the block bounded to 7.407 ns
+     -
+     -
+
+``scan_en`` and ``test_mode`` are static, low in ``func`` and high in ``shift``.
 
 Resets
 ------
 
 Both resets are active low and assert asynchronously. Each must stay low for at
-least 40 ns.
+least 40 ns, four cycles of the slower mission clock, which covers both
+synchronizers and the handshake across the ring.
 
-- ``fab_rst_n`` is the fabric's HRESETn. The chip releases it synchronously to
-  ``fab_clk``, with the same 5.0 ns budget as the other AHB-Lite inputs, because
-  the block uses it without a synchronizer and takes a transfer in the first
-  cycle after release.
-- ``smp_rst_n`` can be released at any time. The block synchronizes it on
-  ``smp_clk``.
-- Either reset closes the event ring. It opens (``STATUS.ring_open``) at most 4
-  ``smp_clk`` plus 4 ``fab_clk`` cycles after the later release, and only while
-  both clocks run. Software waits for ``ring_open`` before it pushes events or
-  writes ``LEAD``.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Release
+     - Alone, it
+   * - ``fab_rst_n``
+     - synchronous to ``fab_clk``, with the AHB inputs' 5.0 ns, because the block
+       uses it without a synchronizer and takes a transfer in the first cycle
+     - resets the AHB slave and both electrode-bus slices (their words are
+       dropped), empties the ring on both sides with every event fetched from it,
+       and clears the order reference and ``LEAD``. ``now`` and the channels keep
+       running, and words already dispatched still apply
+   * - ``smp_rst_n``
+     - at any time, synchronized in the block on ``smp_clk``
+     - resets the time base, dispatch and all four channels, empties the ring on
+       both sides and clears ``LEAD``, ``STATUS`` and the mirrors. The AHB slave
+       keeps answering
+
+Either reset closes the ring. ``STATUS.ring_open`` rises at most 6 ``smp_clk``
+plus 6 ``fab_clk`` cycles after the later release, and only while both clocks
+run. Until then a push or a ``LEAD`` write gets an ERROR response, so software
+waits for ``ring_open``. ``ebus_in_ready`` rises on the first edge after
+``fab_rst_n`` is released, so both bus neighbours must share that reset. In
+``test_mode`` the synchronizers are bypassed and the tester holds both resets.
+
+Samples to the DAC
+------------------
+
+Channel n drives ``smp_data[16n+15:16n]`` as a two's-complement sample, one per
+``smp_clk`` cycle, from a register in the top. A value committed at time T first
+shows 12 cycles after the edge at which the block's time reaches T, on every
+channel. ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge, and a rising edge
+starts a restart that waits for it. A level held high through reset is not an
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (layout of top-19, 5% OCV)
+     - Value
+   * - ``smp_data`` changes after the ``smp_clk`` edge at the pin
+     - from 1.12 ns (fast) to 3.75 ns (slow)
+   * - valid before the next edge at the pin
+     - 3.66 ns at the slow corner, against the 2.6 ns that the budget asks
+   * - held after the next edge
+     - 1.12 ns at the fast corner
+   * - ``smp_sync`` setup and hold slack at its 3.0 ns budget
+     - +1.962 ns (slow), +0.474 ns (fast)
+
+The latest change is the worst ``smp_data`` setup slack (+0.834 ns) taken from the
+4.585 ns that the budget leaves, and the earliest is the worst hold slack (+1.072
+ns) plus the 50 ps of hold uncertainty, both from the block's own timing of
+``make handoff-readback``.
+
+Electrode bus
+-------------
+
+Two register slices on ``fab_clk`` carry the bus across the spine. The west
+neighbour drives ``ebus_in_data[95:0]`` and ``ebus_in_valid`` and takes
+``ebus_in_ready``. The east neighbour takes ``ebus_out_data[95:0]`` and
+``ebus_out_valid`` and drives ``ebus_out_ready``. A word moves on an edge at which
+its valid and ready are both high, and a word taken at the west edge on edge k can
+show at the east edge from edge k + 2. The bus takes one word per cycle. No path
+runs from pin to pin, so the block's timing views hold setup and hold at the
+inputs and clock to output at the outputs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (layout of top-19)
+     - Budget
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``ebus_in_data``, ``ebus_in_valid``, ``ebus_out_ready``
+     - 4.5 ns in
+     - +1.898 ns
+     - +0.046 ns
+   * - ``ebus_out_data``, ``ebus_out_valid``, ``ebus_in_ready``
+     - 4.0 ns out
+     - +3.922 ns
+     - +0.316 ns
+
+The hold slack of the inputs is small, so a neighbour whose clock arrives late
+against the block's ``fab_clk`` insertion delay eats into it directly.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V, and no ring. Its
+supply pins are its TopMetal2 straps, 4.0 um wide, across the whole width from the
+west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``VDD`` straps
+     - 49, lower edges at y = 15.12 + 40.32 k um (k = 0 to 48)
+   * - ``VSS`` straps
+     - 48, lower edges at y = 35.28 + 40.32 k um (k = 0 to 47)
+   * - current per rail
+     - 85 mA (102.3 mW at 1.2 V on the workload at the typical corner, top-19,
+       estimate)
+   * - static drop, partition
+     - 0.054% on ``VDD`` (0.64 mV), 0.052% on ``VSS`` (ch-13)
+   * - static drop, top
+     - 0.216% on ``VDD`` (2.59 mV), 0.185% on ``VSS`` (2.22 mV), top-19, estimate
+   * - share of the 3% per rail
+     - 1.5% for the partition and 1.5% for the top. The block uses 0.27% on
+       ``VDD`` and 0.24% on ``VSS``, measured from its supply pins. The drop of the
+       chip's grid up to those pins comes on top
+
+The chip's TopMetal2 lines beside the block's keep 5 um of space wherever either
+is wider than 5 um and they run side by side for more than 50 um (the kit's
+TM2.bR). The layers' minimum densities of Metal5, TopMetal1 and TopMetal2 are left
+to the chip's fill, which keeps off the reserved Metal5 tracks.
+
+Reserved Metal5 tracks and routing over the block
+-------------------------------------------------
+
+Every fourth Metal5 track over the whole block is kept free for chip-level nets.
+Metal5 runs horizontally, so the reserved tracks lie at y = 1.68 m um from the
+block's origin (m = 0 to 1,179). The block puts no signal, power or fill shape on
+them, and its abstract keeps 0.34 um clear on each side of a track's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - The chip may
+   * - Metal1 to Metal4
+     - route nothing over the outline
+   * - Metal5
+     - route its own nets on the reserved tracks at the minimum width of 0.20 um,
+       over the whole outline, partitions included, and nothing else
+   * - TopMetal1
+     - route nothing over the outline
+   * - TopMetal2
+     - join the block's ``VDD`` and ``VSS`` straps, in line with them, and route
+       nothing between them
 
 Scan
 ----
 
-The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, all on the
-south edge.
+The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode``
+high, and holds both resets high. In mission mode ``scan_en`` and ``test_mode``
+must be held low. SRAM BIST is not brought out. The chains, traced from the routed
+netlist of top-19 by ``make handoff``, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
+     - Flops per chain
      - Contents
    * - 0 to 7
      - ``smp_clk``
-     - two per channel partition (chain ``2n+k`` is chain k of channel n)
+     - 1,063
+     - chain k of partition ``u_chan``\ n is chain 2n + k
    * - 8, 9
      - ``smp_clk``
+     - 1,294 and 1,294
      - the top's sample domain
    * - 10, 11
      - ``fab_clk``
+     - 494 and 493
      - the top's fabric domain
 
-The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode``
-high. ``test_mode`` takes both resets past their synchronizers, so the tester
-holds ``smp_rst_n`` and ``fab_rst_n`` high while it shifts. Scan inputs and outputs
-have 10 ns budgets from the mean arrival of their chain's clock. The longest chain
-holds 1,287 flops in the routed top of top-09, so one load takes 51.5 us at
-25 MHz. In mission mode
-``scan_en`` and ``test_mode`` must be held low. SRAM BIST is not brought out.
-
-Electrode-bus neighbours
-------------------------
-
-The block carries the electrode-waveform block's 96-bit bus from its west edge to
-its east edge through two register slices on ``fab_clk``.
-
-- The west neighbour drives ``ebus_in_data[95:0]`` and ``ebus_in_valid`` and takes
-  ``ebus_in_ready``. The east neighbour takes ``ebus_out_data[95:0]`` and
-  ``ebus_out_valid`` and drives ``ebus_out_ready``.
-- Budgets are 4.5 ns in and 4.0 ns out from the mean arrival of ``fab_clk``.
-- A word moves on an edge at which its valid and ready are both high, and can
-  show at the east edge two edges after it was taken at the west edge.
-- ``fab_rst_n`` drops the words held in the slices, so both neighbours must share
-  that reset.
-- The pins sit on Metal3 in the spine, between y = 917.13 and 1048.10 um on both
-  edges, so the neighbours should meet the block at that height.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V.
-
-- Supply reaches the block on its TopMetal2 straps, 4.0 um wide, in ``VDD`` and
-  ``VSS`` pairs 20.16 um apart with a pair every 40.32 um, which run across the
-  whole width to the east and west edges. There is no ring.
-- The chip's TopMetal2 lines beside the block's keep 5 um of space wherever
-  either is wider than 5 um and they run side by side for more than 50 um (the
-  kit's TM2.bR).
-- The block's static drop stays within 3% of the supply (1.5% in the partitions
-  and 1.5% at the top), measured from its supply pins. Any drop in the chip's grid
-  up to those pins comes on top. On the testbench's workload at the typical corner
-  the block draws 102.3 mW (sign-off run top-10), and the worst static drop is
-  0.65 mV inside a partition and 3.3 mV in the top's own cells.
-- Minimum metal densities of Metal5, TopMetal1 and TopMetal2 are left to the
-  chip's fill, which keeps off the reserved Metal5 tracks.
-
-Reserved Metal5 tracks
-----------------------
-
-Every fourth Metal5 track over the whole block is kept free for chip-level nets.
-Metal5 runs horizontally at 0.42 um from the block's origin, and the reserved
-tracks lie at y = 1.68 m um (m = 0, 1, 2 ...). The block's height is a multiple of
-1.68 um, so the same tracks are reserved in every orientation. The block puts no
-signal, power or fill shape on them. The chip places the block so that these
-tracks land on its own reserved grid, and routes its nets over the block on them
-at the minimum Metal5 width.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the hand-off list gives
+every flop's position. Each chain holds flops of one clock only, so no lockup
+latch is needed. The longest chain sets the load time, 1,294 cycles or 51.8 us at
+25 MHz.
 
 Hand-off views
 --------------
 
+``make handoff`` writes a folder for each level, ``build/handoff/dds_top`` and
+``build/handoff/dds_channel``, from the routed database and the files that the
+flow writes beside it. It fails on a missing or empty view.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``dds_top``
-     - ``dds_channel``
-   * - GDS
-     - whole block, partitions merged
-     - the partition
-   * - LEF abstract
-     - pins, supply straps and obstructions, with the reserved Metal5 tracks left
-       open
-     - used inside the top only
-   * - Liberty
-     - slow, typical and fast
-     - slow, typical and fast
-   * - netlist
-     - Verilog, with the partitions as instances
-     - Verilog
-   * - SPEF
-     - slow, typical and fast
-     - slow, typical and fast
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, at the top with the partitions' and SRAMs' layouts merged in
+   * - ``LEVEL.lef``
+     - the abstract, cut as *Trestle-DDS plan* describes under "Hand-off abstract"
+   * - ``abstract_check.rpt``
+     - the abstract's check, with the counts behind its verdict
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views with the supply pins and the outline's area, each written in
+       a session of its own from the functional constraints without port drivers
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, extracted
+       as sign-off extracts them
+   * - ``LEVEL.v``, ``LEVEL_power.v``
+     - the routed netlist without and with supply connections, fill cells left out
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode as the timer resolved them, which read
+       without the sign-off install (``make handoff-check-sdc``)
+   * - ``rules.tcl``, ``rules.masters``
+     - the rules of the mask set as the rule script wrote them for the level
+   * - ``compliance.rpt``
+     - trunk layers, padding and reserved tracks, judged on the routed database
+   * - ``scan_chains.rpt``
+     - each chain's ports, clock, length and order
+   * - ``MANIFEST``
+     - each file's size and SHA-256, the commit and the layout run
 
-The Makefile builds every view from a clean checkout.
+A timing view carries no path exception. The chip therefore bounds the reset
+crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and
+``fab_rst_n`` into the ``smp_clk`` domain to 10 ns, with no hold check on either.
+The views hold no OCV derate, so the chip applies the specification's 5% to the
+block's arcs as to its own cells.
+
+Reading the views back
+----------------------
+
+``make handoff-readback`` reads the top's abstract and its slow and fast timing
+views into the place-and-route tool, as a chip would with a top that only
+instantiates ``dds_top`` (``tests/cases/handoff/chip.v``), and places the block in
+it. The chip takes the budgets of the top's constraints, each counted from the
+reference register's arrival in the table under "Clocks", and the 5% derate. Each
+port's worst slack is then compared with the routed top's own timing at the same
+corner, one corner a session, with the hand-off SPEF. The target fails where a
+port is untimed through the views or reads more than 0.05 ns better there. On the
+layout of top-19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow: block
+     - views
+     - Hold, fast: block
+     - views
+   * - AHB-Lite inputs
+     - +1.040
+     - +1.007
+     - +0.299
+     - +0.316
+   * - AHB-Lite outputs
+     - +3.039
+     - +2.984
+     - +0.258
+     - +0.233
+   * - ``fab_rst_n``
+     - +1.200
+     - +1.199
+     - +0.547
+     - +0.547
+   * - electrode bus inputs
+     - +1.898
+     - +1.897
+     - +0.046
+     - +0.054
+   * - electrode bus outputs
+     - +3.922
+     - +3.867
+     - +0.316
+     - +0.310
+   * - ``smp_data``
+     - +0.834
+     - +0.831
+     - +1.072
+     - +1.073
+   * - ``smp_sync``
+     - +1.962
+     - +1.965
+     - +0.474
+     - +0.472
+   * - ``smp_rst_n``
+     - +4.301
+     - +5.289
+     - not timed
+     - not timed
+   * - ``scan_in``
+     - +3.203
+     - +3.184
+     - +0.164
+     - +0.188
+   * - ``scan_out``
+     - +2.846
+     - +2.812
+     - +0.330
+     - +0.297
+
+Slack is in ns. Port by port the views read from 0.163 ns worse to 0.026 ns
+better than the block, and the sample ports agree within 5 ps.
+
+- Outputs read up to 0.065 ns worse on the fabric clock. The block's own analysis
+  credits the clock path that the launching register shares with the reference
+  register (0.05 ns of clock reconvergence pessimism on ``ahb_hrdata[17]``), which
+  the chip, seeing only the view's arc, cannot. The scan outputs, whose paths start
+  in a partition's own view, read up to 0.163 ns worse, which we have not traced
+  further.
+- Inputs read up to 0.026 ns better in hold, within the target's 0.05 ns, and we
+  have not traced it further.
+- The views' clock-to-output arcs hold no OCV derate. A run of the same comparison
+  without the chip's derate, on the top rebuilt at 04:32 after top-19, read
+  ``smp_data`` up to 0.174 ns better and every other output up to 0.181 ns better,
+  while the inputs stayed within 0.035 ns, since their setup and hold arcs are
+  checks, which a derate leaves alone.
+
+``smp_rst_n`` reads 0.988 ns better through its view. The block bounds the wire
+from that pin with ``-ignore_clock_latency``, but the view folds the clock's
+insertion delay to the reset synchronizer into the arc, where the bound cannot
+take it out. The path lies inside the block and its own sign-off covers it, so
+the target lists the port as excused. The chip needs no timing on ``smp_rst_n``
+beyond its own wire.
+
+What is open
+------------
+
+- The block is not signed off. ``signoff/pending`` lists the placed top's
+  utilization (59.4% against the planned 54%) from the floorplan check of top-19.
+- The partition's flow abstract, which the top's flow reads, keeps 0.21 um beside
+  the reserved tracks where the spacing table asks 0.24 um, and the abstract check
+  fails it (900 meetings). The hand-off abstract keeps 0.34 um. Inside the top the
+  rules' blockages keep the router off those tracks.
+- The manifest names its layout run only when ``make handoff`` is given it
+  (``HANDOFF_RUN_dds_top=top-19``), since the routed database does not record its
+  run.
