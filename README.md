@@ -51,6 +51,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make bench` | the testbench's eleven runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from their routed layouts: GDS, abstract, timing views at three corners, SPEF, netlists, constraints, rules, compliance, scan chains and a manifest, with the abstract and constraint checks; `make handoff-readback` times a chip around the top through its abstract and views |
 | `make signoff` | both levels from the checkout to GDS, then the sign-off command and the project's own checks; the run of 02:10 to 02:53 gave SIGNOFF PASS at both levels, and its own checks pass but the listed floorplan item |
 
 The specification is in [doc/interface.rst](doc/interface.rst) and [doc/plan.rst](doc/plan.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration in [doc/integration.rst](doc/integration.rst).
