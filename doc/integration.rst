@@ -28,11 +28,12 @@ Outline and placement
      - R0, with AHB-Lite on the north edge and the samples on the south edge
    * - placement grid
      - the block's origin on a multiple of 1.68 um in y of the chip's reserved
-       Metal5 grid, and on a multiple of 0.48 um in x
+       Metal5 grid, and on a multiple of 0.48 um in x, the pitch of the Metal2 and
+       Metal4 pins
    * - other orientations
-     - MX keeps the reserved tracks on the grid, because the height is 1,179 x
-       1.68 um. The pin edges then change sides, which the chip's floorplan must
-       follow
+     - MX, MY and R180 keep the reserved tracks on the grid, because the height
+       is 1,179 x 1.68 um. The pin edges then change sides, which the chip's
+       floorplan must follow
    * - area
      - 4,159,512 um2, which the timing views give as the cell's area
 
@@ -212,7 +213,8 @@ edge.
    * - ``smp_data`` changes after the ``smp_clk`` edge at the pin
      - from 1.12 ns (fast) to 3.75 ns (slow)
    * - valid before the next edge at the pin
-     - 3.66 ns at the slow corner, against the 2.6 ns that the budget asks
+     - 3.66 ns at the slow corner, against the budget's 2.6 ns and 0.222 ns of
+       setup uncertainty
    * - held after the next edge
      - 1.12 ns at the fast corner
    * - ``smp_sync`` setup and hold slack at its 3.0 ns budget
