@@ -10,9 +10,9 @@ specified in *Trestle-DDS interface*, and the floorplan, clocking and power grid
 Figures below come from the layouts of the sign-off runs ch-13 (partition) and
 top-19 (top), both SIGNOFF PASS, unless a row names another source. The hand-off
 views of those layouts were made with ``make handoff``, whose SPEF files are
-identical to the sign-off runs' own. Figures at the typical corner and the power
-figures rest on the workload's activity with each partition given as its measured
-power, so they are estimates.
+identical to the sign-off runs' own. The top's power and drop rest on the
+workload's activity at the typical corner, with each partition given as its
+measured power, so they are estimates.
 
 Outline and placement
 ---------------------
@@ -53,8 +53,8 @@ Clocks
 The two clocks are asynchronous. The block builds its own trees from the pins,
 so the chip brings each clock to its pin only. The insertion delay is the mean
 clock arrival at the block's registers, midway between early and late, and the
-skew is the spread of the port registers about that mean, both from sign-off run
-top-19.
+skew is the largest distance of a port register's arrival from that mean, both
+from sign-off run top-19.
 
 .. list-table::
    :header-rows: 1
