@@ -253,8 +253,8 @@ inputs and clock to output at the outputs only.
      - +3.922 ns
      - +0.316 ns
 
-The hold slack of the inputs is small, so a neighbour whose clock arrives late
-against the block's ``fab_clk`` insertion delay eats into it directly.
+The hold slack of the inputs is small. A neighbour whose ``fab_clk`` arrives
+earlier than the block's insertion delay takes the difference out of it.
 
 Power
 -----
