@@ -465,6 +465,14 @@ layout of top-19:
 Slack is in ns. Port by port the views read from 0.163 ns worse to 0.026 ns
 better than the block, and the sample ports agree within 5 ps.
 
+The block's own column is the place-and-route tool's timer on sign-off's SPEF.
+Where sign-off reports a port of top-19, it agrees at the worst output setup
+(+0.834 ns at ``smp_data[32]``) and at recovery from ``fab_rst_n`` (+1.200 against
++1.201 ns), and reads the worst output hold 0.024 ns lower (+0.258 against +0.282
+ns). Sign-off's helper picks the same ``fab_clk`` reference registers, and for
+``smp_clk`` ``u_timeline.high_ahead[4]`` (slow) and ``u_timeline.stage1_chan[0]``
+(fast).
+
 - Outputs read up to 0.065 ns worse on the fabric clock. The block's own analysis
   credits the clock path that the launching register shares with the reference
   register (0.05 ns of clock reconvergence pessimism on ``ahb_hrdata[17]``), which
