@@ -373,8 +373,8 @@ flow writes beside it. It fails on a missing or empty view.
    * - ``LEVEL.v``, ``LEVEL_power.v``
      - the routed netlist without and with supply connections, fill cells left out
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode as the timer resolved them, which read
-       without the sign-off install (``make handoff-check-sdc``)
+     - the constraints of each mode as the timer resolved them, with both corners
+       loaded, which read without the sign-off install (``make handoff-check-sdc``)
    * - ``rules.tcl``, ``rules.masters``
      - the rules of the mask set as the rule script wrote them for the level
    * - ``compliance.rpt``
@@ -383,6 +383,12 @@ flow writes beside it. It fails on a missing or empty view.
      - each chain's ports, clock, length and order
    * - ``MANIFEST``
      - each file's size and SHA-256, the commit and the layout run
+
+Each budget in the written-back constraints names the register that the
+project's constraints found nearest the mean clock arrival with both corners
+loaded. Timed with them in place of the project's, the routed top's port slacks
+agree within 7 ps at both corners (``make handoff-readback``, run on the top
+rebuilt at 04:32 after top-19).
 
 A timing view carries no path exception. The chip therefore bounds the reset
 crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and

@@ -227,9 +227,19 @@ $(HANDOFF_READBACK)/chip_%.ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_
 	  HANDOFF_ARRIVALS=$(HANDOFF_READBACK)/own_$*.ports HANDOFF_WRAPPER=tests/cases/handoff/chip.v \
 	  $(call pnr_run,flow/handoff/readback.tcl,$(HANDOFF_READBACK)/chip_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/chip_$*.log; rm -f $@; exit 1; }
 
-handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_READBACK)/own_$(corner).ports $(HANDOFF_READBACK)/chip_$(corner).ports) scripts/readback_compare.py
+# The routed top is timed once more with its written-back constraints in place of the project's.
+$(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.func.sdc $(HANDOFF)/dds_top/dds_top_%.spef \
+  $(HANDOFF)/dds_channel/dds_channel_%.lib flow/handoff/ports.tcl
+	mkdir -p $(dir $@)
+	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.func.sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF)/dds_channel/dds_channel_$*.lib \
+	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/sdc_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/sdc_$*.log; rm -f $@; exit 1; }
+
+handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(foreach kind,own chip sdc,$(HANDOFF_READBACK)/$(kind)_$(corner).ports)) scripts/readback_compare.py
 	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/comparison.rpt \
 	  --excused 'smp_rst_n=its bound ignores clock latency inside the block, which the view folds into the arc'
+	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/constraints.rpt \
+	  --views sdc --what "the written-back constraints" --both-ways --tolerance 0.02
 
 # The read-back of a view that makes one AHB input 0.2 ns better than the block must fail.
 test-handoff-readback: handoff-readback
@@ -238,6 +248,6 @@ test-handoff-readback: handoff-readback
 	@awk '$$1 == "port" && $$2 == "ahb_hsel" { $$4 += 0.2 } { print }' $(HANDOFF_READBACK)/chip_slow.ports > $(HANDOFF_WORK)/readback_bad/chip_slow.ports
 	@if python3 scripts/readback_compare.py --folder $(HANDOFF_WORK)/readback_bad --report $(HANDOFF_WORK)/readback_bad/comparison.rpt \
 	  --excused 'smp_rst_n=as above' > /dev/null; then echo "TEST FAIL the read-back passed an AHB input 0.2 ns better in the views"; exit 1; fi
-	@grep -qE '^FAIL read-back: AHB-Lite inputs setup reads 0\.[0-9]+ ns better in the views at ahb_hsel$$' $(HANDOFF_WORK)/readback_bad/comparison.rpt \
+	@grep -qE '^FAIL read-back: AHB-Lite inputs setup reads \+0\.[0-9]+ ns off through its views at ahb_hsel$$' $(HANDOFF_WORK)/readback_bad/comparison.rpt \
 	  || { tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt; echo "TEST FAIL the read-back failed for another reason"; exit 1; }
 	@echo "TEST PASS the read-back fails a view 0.2 ns better at ahb_hsel: $$(tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt)"

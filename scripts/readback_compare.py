@@ -39,6 +39,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--tolerance", type=float, default=0.05, help="ns by which the views may read better than the block")
     parser.add_argument("--excused", nargs="*", default=[], help="PORT=REASON, a port whose difference the views cannot avoid")
+    parser.add_argument("--views", default="chip", help="prefix of the ports files timed through the views")
+    parser.add_argument("--both-ways", action="store_true", help="fail on a difference either way")
+    parser.add_argument("--what", default="its views", help="what the second timing goes through, for the verdict")
     args = parser.parse_args()
 
     excused = dict(entry.split("=", 1) for entry in args.excused)
@@ -48,7 +51,7 @@ def main():
     lines = []
     for check, corner, column in checks:
         own, references = read_ports(os.path.join(args.folder, f"own_{corner}.ports"))
-        chip, _ = read_ports(os.path.join(args.folder, f"chip_{corner}.ports"))
+        chip, _ = read_ports(os.path.join(args.folder, f"{args.views}_{corner}.ports"))
         for clock, (pin, early, late, mean) in sorted(references.items()):
             lines.append(f"{corner}: {clock} budgets count from {pin}, early {float(early):.3f} ns, late {float(late):.3f} ns (mean of the registers {float(mean):.3f} ns)")
         rows = []
@@ -77,22 +80,22 @@ def main():
             low = min(differences, key=differences.get)
             rows.append((name, len(members), f"{worst_own:+.3f}", f"{worst_chip:+.3f}",
                          f"{differences[low]:+.3f} to {differences[high]:+.3f}", high))
-            over = [port for port, value in differences.items() if value > args.tolerance and port not in excused]
+            over = [port for port, value in differences.items() if (abs(value) if args.both_ways else value) > args.tolerance and port not in excused]
             if over:
-                worst = max(over, key=differences.get)
-                failures.append(f"{name} {check} reads {differences[worst]:.3f} ns better in the views at {worst}")
+                worst = max(over, key=lambda port: abs(differences[port]))
+                failures.append(f"{name} {check} reads {differences[worst]:+.3f} ns off through {args.what} at {worst}")
         tables.append((check, corner, rows))
 
     for check, corner, rows in tables:
         lines.append("")
-        lines.append(f"{check.upper()} AT THE {corner.upper()} CORNER (slack in ns; views minus block)")
-        lines.append(f"{'ports':<24}{'count':>6}  {'block':>8}  {'views':>8}  {'difference':>18}  most optimistic")
+        lines.append(f"{check.upper()} AT THE {corner.upper()} CORNER (slack in ns; {args.what} minus the block)")
+        lines.append(f"{'ports':<24}{'count':>6}  {'block':>8}  {args.views:>8}  {'difference':>18}  most optimistic")
         for name, count, worst_own, worst_chip, spread, port in rows:
             lines.append(f"{name:<24}{count:>6}  {worst_own:>8}  {worst_chip:>8}  {spread:>18}  {port}")
     if excused:
         lines.append("")
         lines.extend(f"excused: {port}, {reason}" for port, reason in sorted(excused.items()))
-    verdict = f"FAIL read-back: {'; '.join(failures)}" if failures else f"PASS read-back: every timed port of the block is timed through its views, none more than {args.tolerance} ns better but the excused"
+    verdict = f"FAIL read-back: {'; '.join(failures)}" if failures else f"PASS read-back: every timed port of the block is timed through {args.what}, none more than {args.tolerance} ns {'off' if args.both_ways else 'better'}{' but the excused' if excused else ''}"
     lines.append("")
     lines.append(verdict)
     with open(args.report, "w") as out:

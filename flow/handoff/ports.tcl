@@ -15,12 +15,15 @@ read_sdc $::env(HANDOFF_SDC)
 # PORT SLACKS
 set file [open $out w]
 # The budgets count from the register that the helper finds nearest the mean clock arrival, with
-# its late arrival for launch and its early arrival for capture.
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set reference [lindex [at_mean_arrival $name] 3]
-  puts $file [format "reference %s %s %.4f %.4f %.4f" $name [get_full_name $reference] \
-    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] [mean_clock_arrival $name]]
+# its late arrival for launch and its early arrival for capture. Written-back constraints name
+# that register themselves and bring no helper.
+if { [info commands at_mean_arrival] ne "" } {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set reference [lindex [at_mean_arrival $name] 3]
+    puts $file [format "reference %s %s %.4f %.4f %.4f" $name [get_full_name $reference] \
+      [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] [mean_clock_arrival $name]]
+  }
 }
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_name $port }]] {
   set object [get_ports $port]
