@@ -384,6 +384,12 @@ flow writes beside it. It fails on a missing or empty view.
    * - ``MANIFEST``
      - each file's size and SHA-256, the commit and the layout run
 
+The hand-off timing views are timed on the SPEF of their own folder. The
+partition's views that the top's flow reads are timed on the flow's own
+extraction, which gives the partition 149.2 pF of net capacitance at the slow
+corner against sign-off's 143.8 pF, so the hand-off view of the partition reads
+about 10 ps faster at its ``sample`` outputs.
+
 Each budget in the written-back constraints names the register that the
 project's constraints found nearest the mean clock arrival with both corners
 loaded. Timed with them in place of the project's, the routed top's port slacks
