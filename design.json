@@ -74,7 +74,8 @@
       "+test=ahb",
       "+test=restart_flight",
       "+test=env_stage",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=lead_spacing"
     ]
   },
   "spec": [

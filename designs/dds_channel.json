@@ -62,7 +62,8 @@
       "+test=ahb",
       "+test=restart_flight",
       "+test=env_stage",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=lead_spacing"
     ],
     "instance": "dut.u_chan0"
   },

@@ -1,6 +1,6 @@
 # TESTBENCH
 # Every run of the self-checking top-level bench, in the simulator and in Verilator.
-BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross
+BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross lead_spacing
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 3
 BENCH_OPT ?= -O0
@@ -65,3 +65,22 @@ $(BENCH_DIR)/obj/dds_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 
 bench-verilator: $(BENCH_DIR)/obj/dds_tb
 	@$(call bench_runs,$(BENCH_DIR)/obj/dds_tb +test=$$run $(BENCH_PERIOD),$(BENCH_DIR))
+
+# The bench's own bad case: a copy that counts a table write on a moving envelope as one clock
+# puts the start commit behind nine writes eight clocks too close, and lead_spacing must fail there.
+BENCH_BAD_LINES := 'short LEAD, starting commit behind 9 table writes, envelope moving, at the spacing: LATE0 late at the head' \
+  'channel 0: sample of cycle'
+HELP_TARGETS += test-bench-spacing
+
+.PHONY: test-bench-spacing
+test-bench-spacing:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/sim
+	@log=$(BENCH_DIR)/sim/lead_spacing_write1.log; \
+	$(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=lead_spacing +spacing_write=1 $(BENCH_PERIOD)) \
+	  > $$log 2>&1; \
+	grep -q '^BENCH FAIL' $$log || { echo "TEST FAIL lead_spacing ends without BENCH FAIL when a table write counts one clock"; exit 1; }; \
+	for line in $(BENCH_BAD_LINES); do \
+	  grep -F -m 1 -- "$$line" $$log || { echo "TEST FAIL lead_spacing did not fail with: $$line"; exit 1; }; \
+	done; \
+	echo "TEST PASS lead_spacing fails when a table write counts one clock ($$(grep '^BENCH FAIL' $$log))"

@@ -48,7 +48,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the testbench with its probes, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
-| `make bench` | the testbench's eleven runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
+| `make bench` | the testbench's twelve runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, from their routed layouts: GDS, abstract, timing views at three corners, SPEF, netlists, constraints, rules, compliance, scan chains and a manifest, with the abstract and constraint checks; `make handoff-readback` times a chip around the top through its abstract and views |
