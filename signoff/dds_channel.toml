@@ -89,7 +89,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition declares test_mode with the other test ports so that its pins match the top's test interface, and no channel logic needs it yet"
+reason = "the partition declares test_mode so that its test pins match the top's, and no channel logic needs it, because the top already bypasses the synchronizer that drives rst_n in test mode and every clock gate opens on scan_en"
 
 # SCAN
 [[inserted]]
