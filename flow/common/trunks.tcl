@@ -64,8 +64,8 @@ proc merge_runs { boxes } {
 }
 
 # A run of a trunk below Metal4 counts as pin access only within 1 um of one of its net's pins
-# and shorter than a row, as the compliance report counts it.
-proc trunk_strays { } {
+# and shorter than a row, as the compliance report counts it. Each stray is given with its run.
+proc trunk_stray_runs { } {
   set block [ord::get_db_block]
   set lowest [[[[ord::get_db] getTech] findLayer Metal4] getRoutingLevel]
   set reach [ord::microns_to_dbu 1.0]
@@ -92,24 +92,47 @@ proc trunk_strays { } {
         set dy [expr { max(0, max([$pin yMin] - $y1, $y0 - [$pin yMax])) }]
         if { hypot($dx, $dy) <= $reach } { set near 1; break }
       }
-      if { !$near || max($x1 - $x0, $y1 - $y0) >= $row_height } {
-        lappend strays $name
-        break
-      }
+      if { !$near || max($x1 - $x0, $y1 - $y0) >= $row_height } { lappend strays [list $name $run] }
     }
   }
   return $strays
 }
 
+proc trunk_strays { } {
+  return [lsort -unique [lmap stray [trunk_stray_runs] { lindex $stray 0 }]]
+}
+
 # Where two trunks cross, the router can take one of them under the other on Metal3. Such a net
 # is routed again on its own, which found a way over Metal5 where it was tried.
 proc reroute_trunk_strays { drc_report } {
-  for { set round 1 } { $round <= 3 } { incr round } {
-    set strays [trunk_strays]
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 5]
+  for { set round 1 } { 1 } { incr round } {
+    set runs [trunk_stray_runs]
+    set strays [lsort -unique [lmap stray $runs { lindex $stray 0 }]]
     puts "trunk round $round: [llength $strays] nets below Metal4 beyond pin access $strays"
     if { [llength $strays] == 0 } { return }
+    if { $round > 5 } { error "clock trunks still below Metal4 after five rounds: $strays" }
+    # The nets of the cells around each stray run are routed again too, since the same order of
+    # the same nets found the same jog in every earlier round.
+    set nets $strays
+    if { $round > 1 } {
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach stray $runs {
+          lassign [lindex $stray 1] layer x0 y0 x1 y1
+          if { [$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin } { continue }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && [$net getSigType] in { SIGNAL CLOCK } } { lappend nets [$net getName] }
+          }
+          break
+        }
+      }
+      set nets [lsort -unique $nets]
+    }
     global_route -start_incremental
-    foreach name $strays { odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire] }
+    foreach name $nets { odb::dbWire_destroy [[$block findNet $name] getWire] }
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $drc_report -verbose 1
   }
