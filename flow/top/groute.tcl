@@ -48,6 +48,41 @@ foreach partition [$block getInsts] {
   }
 }
 puts "partition pins: $diodes diodes"
+
+# CLOCK BUFFERS BESIDE STRAPS
+# Each trunk climbs to Metal4 straight above the input of every clock buffer it drives. Where that
+# pin lay within a track or two of a Metal4 strap, the router jogged on Metal3 to a free track, so
+# such a buffer moves until its input stands 1.5 um clear of the strap.
+source flow/common/trunks.tcl
+set straps {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { POWER GROUND } } { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "Metal4" || [$box getDY] < [$box getDX] } { continue }
+      lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set clearance [ord::microns_to_dbu 1.5]
+set moved 0
+foreach name [trunk_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in { FIRM LOCKED FIXED } } { continue }
+    lassign [$iterm getAvgXY] found x y
+    foreach strap $straps {
+      lassign $strap low high bottom top
+      if { $y < $bottom || $y > $top || $x < $low - $clearance || $x > $high + $clearance } { continue }
+      set shift [expr { $x < ($low + $high) / 2 ? $low - $clearance - $x : $high + $clearance - $x }]
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr { $inst_x + $shift }] $inst_y
+      incr moved
+      break
+    }
+  }
+}
+puts "clock buffers beside straps: $moved moved"
 global_connect
 detailed_placement
 check_placement
