@@ -16,6 +16,26 @@ global_placement -timing_driven -routability_driven -density 0.68 -skip_io
 # known load and driver. The clock ports get their buffers with the trunks.
 buffer_ports -inputs -outputs
 
+# ELECTRODE BUS INPUTS
+# The bus's input registers sit behind their stage's clock gate and clock about 0.19 ns after the
+# fabric mean that the minimum input delay counts from, and their data path is 0.15 ns. Their port
+# buffers are delay cells, kept from sizing, which give the hold check about 0.08 ns at the fast
+# corner out of 3.5 ns of setup budget.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if { ![string match ebus_in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" } { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      $inst swapMaster $delay_master
+      $inst setDoNotTouch 1
+      incr delayed
+    }
+  }
+}
+puts "electrode bus inputs: $delayed delay cells"
+
 # CONTROL NETS
 source flow/top/control_trees.tcl
 build_control_trees
