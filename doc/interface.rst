@@ -320,8 +320,9 @@ again. Because the mirrors were cleared, that snapshot sets ``IRQ_STATUS`` bit 2
 either half of any ``LATE``\ n is not zero, bit 3 if the coherent-mismatch count is
 not zero and bit 4 if the stray-sync count is not zero.
 
-"Ring low" is a ring level below 64 while the ring is open; it reads 0 while the
-ring is closed. "Bad event" is a push with a reserved opcode
+"Ring low" is a ring level below 64 while the ring is open. While the ring is
+closed, the ring level, ring full and ring low read 0, also when a fabric reset
+came while ``smp_clk`` stood and the sample side still holds its old pointers. "Bad event" is a push with a reserved opcode
 or a time below the order reference. "Push rejected" is a push while the ring is
 full or closed. A push that is both rejected and bad counts as rejected only.
 ``DISPATCHED`` counts update words sent to the channels, so a ``RESTART`` leaving
