@@ -302,15 +302,17 @@ lengthen [$block findInst smp_clk_sram] { sram_pins B_CLK } [expr { [top_registe
 
 # A gated branch that comes out early is delayed to the free fabric registers. The free ones are
 # never delayed for the gated ones, because every fabric input budget, and with it the reset
-# paths from fab_rst_n, counts from their mean arrival. The write ports keep at least the same
-# offset as the read ports.
+# paths from fab_rst_n, counts from their mean arrival. The write ports lead by more than the
+# read ports: their data and address hold is 0.36 ns at the fast corner, where the offset shrinks to
+# about half, and the write paths have 9 ns of setup to spare.
 set branches [list fab_clk_top_out {*}[lmap gate $gates { [[$gate findITerm CLK] getNet] getName }]]
 set aim [branch_registers fab_clk_top_out]
 foreach net [lrange $branches 1 end] {
   set driver [[lindex [lmap iterm [[$block findNet $net] getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }] 0] getInst]
   lengthen $driver [list branch_registers $net] $aim
 }
-lengthen [$block findInst fab_clk_top] { top_registers fab_clk } [expr { [sram_pins A_CLK] + $sram_offset }]
+set write_offset 0.7
+lengthen [$block findInst fab_clk_top] { top_registers fab_clk } [expr { [sram_pins A_CLK] + $write_offset }]
 
 # The trunk cells are legalized once and then stay where they are, and their nets are kept from
 # the repairs, apart from the two roots of the trees.
