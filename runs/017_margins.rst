@@ -389,3 +389,66 @@ Not checked
   its view, puts the electrode-bus inputs first in ``fab_clk`` hold (+0.10 ns) with no SRAM write data among the
   worst eight. The cell names above (``hold*``, ``load_slew*``, ``rebuffer*``)
   belong to top-19 and ch-13.
+
+Fixes made
+----------
+
+Two fixes went into the flow, each at the cause of a class above. Neither uses
+the what-if cells by name, since the layout was rebuilt with the area changes of
+record 016.
+
+- Electrode-bus inputs (61ef93f). The bus's input port buffers are delay cells
+  (``sg13g2_dlygate4sd2_1``), kept from sizing, so that the short data path meets
+  the late, gated capture clock. This is the what-if of class 2 made in the flow.
+- Ring SRAM write data (5181df5). Rather than six delay cells in place of hold
+  buffers, the write clocks now lead the fabric registers by 0.7 ns at the slow
+  corner rather than 0.5 ns. The write paths have about 9 ns of setup to spare,
+  so the lead costs nothing there. It adds 0.22 ns of fabric latency, which the
+  shift recovery from ``fab_rst_n`` pays, as class 1's clock alternative
+  foresaw, but that path had come up to +0.785 ns with the area changes.
+
+Sign-off ``--only slack,electrical`` runs on the top, each on a rebuilt layout,
+func mode unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup
+     - Hold (fast)
+     - Worst hold path
+     - Recovery, ``shift``
+   * - top-19 (fec790f), whole run
+     - +0.621
+     - +0.030
+     - ``u_ahb.event0[26]`` to ``u_ring.u_sram0`` ``A_DIN[26]``
+     - +0.352
+   * - area changes, setup aim 0.3 (e59f8f2)
+     - +0.584
+     - +0.105
+     - ``ebus_in_data[21]`` to ``u_ebus_west.skid_data[21]``
+     - +0.761
+   * - bus input delay cells (61ef93f)
+     - +0.792
+     - +0.137
+     - ``ebus_in_data[12]`` to ``u_ebus_west.skid_data[12]``
+     - +1.188
+   * - STATUS level fix in the RTL (08a8251)
+     - +0.515
+     - +0.109
+     - ``u_ahb.event1[20]`` to ``u_ring.u_sram1`` ``A_DIN[20]``
+     - +0.785
+   * - write clock lead 0.7 ns (5181df5)
+     - +0.758
+     - +0.129
+     - ``u_snapshot.snap_dispatched[6]`` to ``[8]`` ``SCD`` (a scan wall)
+     - +0.605
+
+Setup moves by up to 0.28 ns from one rebuild to the next with no change on its
+path, because each rebuild places and repairs anew. The flat timing of the last
+layout (``make own-flat-timing``) reads ``smp_clk`` +0.138 setup and +0.109
+hold, both the partition's own paths as above, and ``fab_clk`` +0.734 and
++0.124. The top's hold now sits on the scan walls of class 3, which only a wider
+hold margin in repair would move. The setup paths named above bind as before:
+ring read data into the phase multiplier at the top, the prefetch buffer's read
+index in the partition.
