@@ -15,8 +15,9 @@ Growth by class
 ---------------
 
 Areas in um2. top-19 is the layout of fec790f, rebuilt with that commit's flow
-for this table. The new layout is that of 61ef93f, the layout of the closing
-sign-off runs.
+for this table. The new layout is that of 5181df5, the layout of the closing
+sign-off runs, whose RTL reads the ring level as 0 while the ring is closed
+(08a8251), so its synthesized netlist has 16,476 cells against 16,507.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +25,13 @@ sign-off runs.
    * - Class
      - top-19 cells
      - top-19 area
-     - 61ef93f cells
-     - 61ef93f area
+     - 5181df5 cells
+     - 5181df5 area
    * - synthesized cells kept
      - 14,715
      - 275,384
-     - 14,644
-     - 274,818
+     - 15,013
+     - 278,706
    * - scan swap (3,575 flops)
      - 0
      - 51,892
@@ -40,7 +41,7 @@ sign-off runs.
      - 0
      - 646
      - 0
-     - 608
+     - 412
    * - tie cells (ring SRAM pins and reset synchronizers)
      - 765
      - 5,552
@@ -49,43 +50,43 @@ sign-off runs.
    * - port buffers
      - 379
      - 2,898
-     - 378
-     - 3,667
+     - 377
+     - 3,520
    * - reset and ``scan_en`` trees
      - 565
      - 6,590
-     - 1,017
-     - 8,232
+     - 1,015
+     - 8,716
    * - repair buffers
      - 3,744
      - 29,991
-     - 2,787
-     - 22,434
+     - 2,797
+     - 21,911
    * - restructured logic
      - 704
      - 6,701
-     - 714
-     - 6,958
+     - 307
+     - 2,847
    * - hold buffers
      - 182
      - 1,720
-     - 422
-     - 3,826
+     - 90
+     - 1,032
    * - clock trunk and tree
      - 617
      - 11,632
-     - 620
-     - 11,771
+     - 626
+     - 11,893
    * - antenna diodes (496 beside partition pins)
      - 569
      - 3,097
-     - 552
-     - 3,005
+     - 543
+     - 2,956
    * - routed total
      - 22,240
      - 396,102
-     - 21,347
-     - 388,757
+     - 20,981
+     - 385,431
 
 Synthesis also gave 1,000 buffers, which the flow removes before placement so
 that repair buffers the placed nets instead. Of the 5,733 cells that top-19 added
@@ -102,43 +103,43 @@ Repair and restructured logic by net group:
    * - Net group
      - top-19 cells
      - top-19 area
-     - 61ef93f cells
-     - 61ef93f area
+     - 5181df5 cells
+     - 5181df5 area
    * - ring band (west SRAM pair and the east SRAM to the spine)
      - 1,594
      - 12,993
-     - 1,742
-     - 14,388
+     - 995
+     - 7,892
    * - timeline and snapshot
      - 1,005
      - 7,718
-     - 839
-     - 6,442
+     - 1,220
+     - 9,121
    * - reset and ``scan_en`` trees
      - 934
      - 8,063
-     - 54
-     - 809
+     - 61
+     - 1,080
    * - electrode bus
      - 395
      - 3,086
-     - 514
-     - 4,242
+     - 368
+     - 2,792
    * - AHB side
      - 338
      - 3,081
-     - 110
-     - 1,042
+     - 257
+     - 2,067
    * - dispatch and samples (partitions)
      - 161
      - 1,531
-     - 213
-     - 2,175
+     - 184
+     - 1,582
    * - resets and test ports
      - 21
      - 217
-     - 29
-     - 294
+     - 19
+     - 223
 
 Causes and fixes
 ----------------
@@ -219,9 +220,16 @@ trial, against +0.584 ns with the new aim (e59f8f2).
      - 21,347
      - 388,757
      - +0.792 / +0.137
+   * - STATUS fix in the RTL, write clock lead (5181df5)
+     - 19,752
+     - 369,245
+     - 58.3%
+     - 20,981
+     - 385,431
+     - +0.758 / +0.129
 
-The sign-off figures of the last three rows are ``--only slack,electrical`` runs
-(``build/signoff/top_slack1`` to ``top_slack3``). The two lines without routing
+The sign-off figures of the last four rows are ``--only slack,electrical`` runs
+(``build/signoff/top_slack1`` to ``top_slack5``). The two lines without routing
 were placement trials in a scratch folder.
 
 What stays
@@ -238,15 +246,16 @@ What stays
   carries antenna areas, so the router's antenna check sees its pins, but the
   diodes guard against wires that only the GDS shows, and they come after
   placement.
-- Hold buffers rose from 182 to 422, mostly on the global routes. The setup aim
-  of 0.3 ns sizes launching paths up, which shortens them, and hold repair pads
-  them again. Hold at the top improved from +0.030 to +0.137 ns (record 017).
+- Hold buffers rose from 182 to 422 with the setup aim of 0.3 ns, which sizes
+  launching paths up and so shortens them, and fell to 90 once the ring SRAMs'
+  write clocks led by 0.7 ns (record 017). Hold at the top went from +0.030 to
+  +0.129 ns.
 
 The starting figure, which the specification's 54% binds, is unchanged at
 55.1%, since all of the above happens after the floorplan. The plan now holds
 the placed figure to a bound of its own (60% at the top, 62% in the partition,
 from the placer's target density less padding and what the later stages add),
 and the floorplan check applies it (b9af39e). The recovered area takes the
-placed top from 59.4% to 58.2%, 0.2 points above the old band's upper edge. One
+placed top from 59.4% to 58.3%, 0.3 points above the old band's upper edge. One
 trial read 58.0%, so under the old band the row would have closed or stayed
 open on a trial's draw.
