@@ -289,3 +289,107 @@ outcome.
      - compliance report of the routed top, and its failing case
        (``make test-own-compliance``): a block and an SRAM clocked on Metal3,
        which the old definition passed
+
+Closure
+-------
+
+The closure work read the last open item, the margins, the tests and the tools
+again after the second review. Each finding below held on a run or a test, which
+the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - minor
+     - The locked limits came to hold the die-area goals of the RTL-freeze
+       outline, which both configurations also stated.
+     - The limits are copied in unchanged, and the configurations no longer state
+       the goals.
+     - ``signoff lock``, and the goals check of each whole run
+   * - DR-22
+     - serious
+     - The floorplan check held the placed top to the specification's starting
+       figure of 54% and its band of 4 points, although placement adds port
+       buffers, trees, ties and repair by design. The row stayed open at 59.4%.
+     - The starting-utilization check holds the starting figure. The plan bounds
+       the placed figure by the placer's target density less padding and what
+       the later stages add (62% partition, 60% top), and the floorplan check
+       holds it there. The area of the growth table was recovered as well
+       (record 016).
+     - floorplan check and its failing case (rows 86.2% full), starting-
+       utilization check
+   * - DR-23
+     - minor
+     - Every tied pin of a ring SRAM had a tie cell of its own, 765 in all.
+     - Neighbouring pins of one value share a tie cell, at most eight within
+       16 um, and those nets are kept from repair.
+     - growth table (``make top-growth``), sign-off DRC and LVS
+   * - DR-24
+     - minor
+     - The reset and ``scan_en`` trees split their loads unevenly, and timing
+       repair rebuilt them: 1,499 cells on five nets.
+     - The trees are built from the leaves up in full groups of eight, a
+       partition pin counting twice for its diode, and their two lowest levels are
+       kept from repair (1,076 cells).
+     - growth table, sign-off electrical checks (fanout, slew, load)
+   * - DR-25
+     - serious
+     - Hold at the top was +0.030 ns, on ring SRAM write data whose early clock
+       covered only 0.15 ns of the SRAM's 0.36 ns hold at the fast corner. The
+       electrode-bus inputs followed at +0.047 ns.
+     - The write clocks lead the fabric registers by 0.7 ns, and the bus's input
+       port buffers are delay cells.
+     - record 017, sign-off timing (+0.129 ns hold)
+   * - DR-26
+     - serious
+     - On the rebuilt top, two clock trunks kept a Metal3 jog beside Metal4 straps
+       through every reroute round, and the compliance report failed them.
+     - Clock buffers move 1.5 um clear of the straps before global routing, later
+       reroute rounds take the neighbouring nets along, and the stage stops after
+       five rounds instead of passing a stray on.
+     - compliance report of the routed top
+   * - DR-27
+     - minor
+     - The commit spacing rule was checked with a large ``LEAD`` only.
+     - Bench run ``lead_spacing`` with ``LEAD`` at 16, at the spacing and one clock
+       closer, behind writes and stages, on all four channels.
+     - ``lead_spacing``, and ``make test-bench-spacing``, which fails it with a
+       table write counted as one clock
+   * - DR-28
+     - serious
+     - After a fabric reset while ``smp_clk`` stood, ``STATUS`` read a ring level of
+       475 and ring full for an empty, closed ring, from the sample side's stale
+       read pointer. Found while reading top mutant 15.
+     - The ring level and ring full read 0 while the ring is closed, as ring low
+       already did.
+     - bench check with the sample clock stopped through a fabric reset (record
+       018)
+   * - DR-29
+     - minor
+     - Four top mutants survived without a reason that a test could check.
+     - Mutants 29 and 105 (envelope gate enable) and 31 (``time_zero`` without
+       reset) are equivalent, with the reasons in record 018. Mutant 15 differs
+       only while the ring is closed, which DR-28 now reads as 0.
+     - record 018, mutant draw of the closing run
+   * - DR-30
+     - minor
+     - The partition declared ``test_mode`` unread, with a reason that said no
+       logic needed it yet.
+     - The reason states the present fact: the top bypasses the reset
+       synchronizer in test mode, and every clock gate opens on ``scan_en``.
+     - sign-off design check
+   * - DR-31
+     - minor
+     - The bench, the floorplan check and the current-density check ran on open
+       tools where the team's simulator and router serve.
+     - They run on the team's tools. The drop analysis stays on the open tool,
+       whose solver gives the worst rail current that sign-off gives, where the
+       router's reads it at less than half.
+     - ``tools/README.rst``, ``make bench``, the checks' failing cases
