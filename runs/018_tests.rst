@@ -179,6 +179,58 @@ stale level appears tests the implementation, so no test was added. The mutant
 can be killed once the specification decides that window, for example by showing
 the level as 0 while the ring is closed, as ``ring low`` already is.
 
+Ring level while the ring is closed
+-----------------------------------
+
+The interface specification now gives the window left open above: while the ring
+is closed, the ring level, ``ring full`` and ``ring low`` read 0, also when a fabric
+reset came while ``smp_clk`` stood (08a8251). The case in ``reset_cross`` that
+pulses ``fab_rst_n`` with ``smp_clk`` stopped checked only ``ring_open``, and the
+read pointer it left on the sample side was whatever the run had fetched since
+its last reset. It now dispatches 41 events on channel 3 first, so that the read
+pointer stands at 73 with the 32 events of the previous program. With ``smp_clk``
+stopped and ``fab_rst_n`` pulsed, it reads STATUS 16 times back to back from the
+release on and 5 more times 10 fabric cycles apart around a refused push. Every
+read must show ``ring_open``, level, ``ring full`` and ``ring low`` at 0. Once
+``smp_clk`` runs again, ``ring_open`` must rise within the specification's bound,
+and the first read after it must show ``ring_open`` at 1 and level 0. The stale
+events must never be dispatched, and the next program must be pushed and applied
+as before.
+
+On a copy of the RTL with the slave from before 08a8251
+(``build/status_old``), the first nine back-to-back reads showed level 0 and every
+later one the stale pointer, in the simulator and in Verilator alike:
+
+.. code-block:: text
+
+   FAIL [198960000] fab_rst_n while smp_clk stands, read 9: ring level: read 439, expected 0
+   FAIL [198960000] fab_rst_n while smp_clk stands, read 9: ring full: read 1, expected 0
+   FAIL [199730000] fab_rst_n while smp_clk stands, late read 4: ring level: read 439, expected 0
+   FAIL [199730000] fab_rst_n while smp_clk stands, late read 4: ring full: read 1, expected 0
+   BENCH FAIL 24 failures
+
+Reads 9 to 15 and the five late reads each fail on level and ``ring full``. Note
+that ``ring low`` never failed there, because the old slave already gated it with
+``ring_open``, so that part of the check has not been seen to fail. On the current
+RTL all 12 runs pass in the simulator (``make bench``, ``reset_cross`` 1.05 s) and
+in Verilator (``make bench-verilator``, ``reset_cross`` 1.83 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_cross``, ``fab_rst_n`` with ``smp_clk`` stopped
+     - Before
+     - After
+   * - STATUS reads while the ring is closed
+     - 5, ``ring_open`` only
+     - 21, ``ring_open``, level, ``ring full`` and ``ring low``
+   * - read pointer at the reset
+     - events fetched since the last reset
+     - 73
+   * - slave before 08a8251
+     - passes
+     - fails, 24 lines (level 439 and ``ring full``)
+
 The partition's test mode
 -------------------------
 
@@ -224,6 +276,5 @@ Not done
   ``LEAD`` (``env_stage``).
 - The gate-level sign-off runs of the bench were not repeated with the new run.
 - Mutants 29, 31 and 105 stay survivors in the draw, since sign-off's proof
-  leaves them undecided, and 15 stays until the STATUS window above is specified.
-- The stale ring level and ``ring full`` in STATUS while ``smp_clk`` stands after a
-  fabric reset are neither tested nor changed here.
+  leaves them undecided. The mutant run was not repeated after 08a8251 and the
+  new STATUS case, so whether 15 now dies is not known.
