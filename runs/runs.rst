@@ -400,6 +400,77 @@ Run table
      - not recorded
      - 0
      - 22,240 cells, 396,102 um2, 63.6% of rows
+   * - top-20
+     - 04:27
+     - 9510d4a
+     - dds_top
+     - prelim to GDS with shared SRAM ties, full-group reset and ``scan_en`` trees and
+       area recovery after placement; sign-off ``--only slack,electrical``
+     - +0.190
+     - 0
+     - +0.121
+     - not recorded
+     - not recorded
+     - 21,305 cells, 388,087 um2; placed 58.0% by the floorplan check
+   * - top-21
+     - 04:31
+     - e59f8f2
+     - dds_top
+     - clock tree to GDS with the setup aim at 0.3 ns; sign-off ``--only
+       slack,electrical``
+     - +0.584 (func), +1.527 (shift)
+     - 0
+     - +0.105
+     - not recorded
+     - not recorded
+     - 21,221 cells, 388,220 um2
+   * - top-22
+     - 04:41
+     - 61ef93f
+     - dds_top
+     - placement to GDS with delay cells on the bus inputs, clock buffers clear of
+       the straps and the new trunk reroute; sign-off ``--only slack,electrical``
+     - +0.792 (func), +1.500 (shift)
+     - 0
+     - +0.137
+     - not recorded
+     - not recorded
+     - 21,347 cells, 388,757 um2; placed 58.2%
+   * - top-23
+     - 05:02
+     - 08a8251
+     - dds_top
+     - synthesis to GDS on the RTL that reads the ring level as 0 while the ring is
+       closed; sign-off ``--only slack,electrical``
+     - +0.515 (func), +1.978 (shift)
+     - 0
+     - +0.109
+     - not recorded
+     - not recorded
+     - placed 58.3%
+   * - ch-14
+     - 05:08 to 05:28
+     - 40e20e8
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone: RTL to GDS, whole sign-off run
+       with ``--record``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - 17,115 cells, 274,392 um2; placed 53.9%
+   * - top-24
+     - 05:28 to 05:53
+     - 40e20e8
+     - dds_top
+     - the same run at the top, layout of the flow at 5181df5, SIGNOFF PASS
+     - +0.758 (func), +1.382 (shift); recovery +0.605 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - 20,981 cells, 385,431 um2; placed 58.3%; 55.1% at the start
 
 Notes on the table:
 
@@ -428,6 +499,11 @@ Notes on the table:
   at the top and 26% in the partition, compliance, TopMetal2 spacing and the
   starting utilization passed. The floorplan check holds the placed top at
   59.4% and stays open.
+- top-20 to top-23 are flow runs of the closure work (records 016 and 017), each
+  read by a sign-off ``--only slack,electrical`` run alone, whose setup and hold
+  the table gives. A slack run of the same kind on the layout of 5181df5 read
+  the figures that top-24 then gave. ch-14 and top-24 are the closing runs of
+  record 019. ch-14 rebuilt the partition of ch-13 unchanged.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
@@ -461,35 +537,44 @@ Records
 - ``013_top_rail_current.rst``: the top's Metal1 rail over its DC limit beside the
   clock buffers, and the extra Metal4 bars (top-13 to top-15)
 - ``014_top_macro_halo.rst``: the floorplan check's macro halo against the plan's
-- ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
-  each level
-- ``signoff.csv``: the figures that the recorded runs ch-11 and top-13 wrote
 - ``015_second_review.rst``: the second review's cases, the reset crossings,
   the envelope's staged set, the partition's timing and clock clusters, the
   trunk runs, the raised spine and the recorded runs ch-13 and top-19
+- ``016_top_area.rst``: growth of the top's cells by class and net group, the
+  shared SRAM ties, the reset and ``scan_en`` trees and area recovery (top-19 to
+  top-24)
+- ``017_margins.rst``: the worst hold and setup paths of ch-13 and top-19, what
+  the next tenths would cost, and the two hold fixes (top-20 to top-24)
+- ``018_tests.rst``: the short-``LEAD`` spacing run, the top's mutant survivors,
+  the closed-ring ``STATUS`` case and the partition's ``test_mode``
+- ``019_closing.rst``: the closing runs ch-14 and top-24, the hand-off and the
+  release runs
+- ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
+  each level
+- ``signoff.csv``: the figures that the latest recorded runs wrote
 
 Layout pictures
 ---------------
 
-The partition placed (layout of ch-13), with the FIFO SRAM pair along the
+The partition placed (layout of ch-14), with the FIFO SRAM pair along the
 north edge, the envelope SRAM at the north-east corner and the pins at the
 south-east corner:
 
 .. image:: dds_channel_placed.png
    :width: 600
 
-The routed partition (layout of ch-13):
+The routed partition (layout of ch-14):
 
 .. image:: dds_channel_routed.png
    :width: 600
 
-The top placed (layout of top-19), with the four partitions two by two
+The top placed (layout of top-24), with the four partitions two by two
 about the spine and the ring SRAMs facing across their band:
 
 .. image:: dds_top_placed.png
    :width: 600
 
-The routed top (layout of top-19):
+The routed top (layout of top-24):
 
 .. image:: dds_top_routed.png
    :width: 600

@@ -15,16 +15,16 @@ dds_channel,timed_endpoints,13126
 dds_channel,wire_length_um,859033
 dds_top,bench_dispatch_per_kclk,1000
 dds_top,bench_event_latency_clk,12
-dds_top,cell_area_um2,396102
+dds_top,cell_area_um2,385431
 dds_top,core_area_um2,4.01736e+06
 dds_top,die_area_um2,4.15951e+06
 dds_top,excepted_endpoints,11114
 dds_top,exceptions,16
-dds_top,hold_slack_ns,0.030158
+dds_top,hold_slack_ns,0.128966
 dds_top,max_delays_ns,17.407
 dds_top,period_ns,7.407
-dds_top,power_mw,102.34
-dds_top,setup_slack_ns,0.351668
-dds_top,synth_cells,16507
+dds_top,power_mw,102.329
+dds_top,setup_slack_ns,0.60462
+dds_top,synth_cells,16476
 dds_top,timed_endpoints,22739
-dds_top,wire_length_um,1.65525e+06
+dds_top,wire_length_um,1.53014e+06
