@@ -545,7 +545,8 @@ core area outside macros and their halos.
      - 16,000 placed
      - 14,567 synthesized and 16,340 placed (ch-01), 17,226 routed (ch-09)
      - 12,000
-     - 15,514 synthesized and 18,841 placed (top-02), 22,344 routed (top-09)
+     - 15,514 synthesized and 18,841 placed (top-02), 22,344 routed (top-09);
+       16,476 synthesized, 19,752 placed and 20,981 routed (top-24)
    * - flops
      - 1,600
      - 2,124
@@ -557,7 +558,8 @@ core area outside macros and their halos.
        (ch-09)
      - 230,000 um2
      - 318,093 um2 synthesized, 345,732 um2 placed (top-02), 395,579 um2 routed
-       (top-09)
+       (top-09); 343,372 um2 synthesized, 369,245 um2 placed and 385,431 um2
+       routed (top-24)
    * - SRAM area
      - 220,661 um2
      - same
@@ -567,7 +569,8 @@ core area outside macros and their halos.
      - 52%
      - 50.7% at the floorplan, 54.2% placed (ch-01), 56.6% routed (ch-09)
      - 54%
-     - 53.8% at the floorplan, 58.4% placed (top-02), 66.8% routed (top-09)
+     - 53.8% at the floorplan, 58.4% placed (top-02), 66.8% routed (top-09);
+       55.1% at the start and 58.3% placed (top-24)
 
 Runs are named as in the project's run table. Synthesized areas count scan
 flops. The placed figures are before the clock tree and hold repair, and the
@@ -630,8 +633,8 @@ target density or the later stages short of rows. The top's placed figure was
 62.8% on the first spine (top-13) and 59.4% on the spine of 438.48 um (top-19).
 The growth of the top's cells from synthesis to routing is broken down by class
 in the run records, and the ring SRAMs' shared tie cells, the reset and
-``scan_en`` trees built from full groups and area recovery after placement
-took it to the figure in the targets table of the README.
+``scan_en`` trees built from full groups and area recovery after placement took
+it to 58.3% (top-24), with the partition at 53.9%.
 
 ``TONES`` is set from the placed partition, counted without fill, against 16,000
 cells. With ``TONES`` = 2 the first placement has 16,340 and the routed
