@@ -17,9 +17,8 @@ Verdicts
    SIGNOFF PASS dds_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
 The lock check reads N/A because the clone stood in ``/tmp``, where no lock
-folder stands beside it (``there is no ../shared/lock, so nothing was
-compared``). ``signoff lock`` passes in the working checkout, and the release runs
-below ran with the lock beside them. Record is N/A on a recording run by design:
+folder stands beside it, so nothing was compared. ``signoff lock`` passes in the
+working checkout, and the release runs below ran with the lock beside them. Record is N/A on a recording run by design:
 the figures went to ``runs/signoff.csv``. ``runs/signoff_excerpts.rst`` holds each
 level's check lines.
 

@@ -6,8 +6,9 @@ closing whole run of each level, one line a check, then the figures and the
 verdict, in the order the checks finished. Each run's ``report.json`` in its
 output folder holds the same verdicts with every item and figure. Both runs were
 made by ``make signoff RECORD=1`` on a clean clone of 40e20e8, which renewed
-``runs/signoff.csv``. Record ``019`` explains the lock line and gives the release
-runs.
+``runs/signoff.csv``. Their lock check read N/A, because the clone stood where
+no lock folder is beside it, and its line is left out below. Record ``019``
+explains it and gives the release runs.
 
 dds_channel, run ch-14
 ----------------------
@@ -18,7 +19,6 @@ follows.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
@@ -69,7 +69,6 @@ Read the layout of 5181df5 from 05:28 to 05:53, output in
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 2 s
