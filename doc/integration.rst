@@ -7,12 +7,14 @@ carries its supply on TopMetal1 and TopMetal2. Ports, registers and behaviour ar
 specified in *Trestle-DDS interface*, and the floorplan, clocking and power grid in
 *Trestle-DDS plan*.
 
-Figures below come from the layouts of the sign-off runs ch-13 (partition) and
-top-19 (top), both SIGNOFF PASS, unless a row names another source. The hand-off
-views of those layouts were made with ``make handoff``, whose SPEF files are
-identical to the sign-off runs' own. The top's power and drop rest on the
-workload's activity at the typical corner, with each partition given as its
-measured power, so they are estimates.
+Figures below come from the layouts of the sign-off runs ch-14 (partition) and
+top-24 (top), unless a row names another source. Both were made by one ``make
+signoff RECORD=1`` on a clean checkout of 40e20e8, whose RTL and flow are those
+of 5181df5, and both gave SIGNOFF PASS. The hand-off views of those layouts were
+made with ``make handoff`` in the same checkout, and their SPEF files are
+identical to the sign-off runs' own apart from the date line. The top's power
+and drop rest on the workload's activity at the typical corner, with each
+partition given as its measured power, so they are estimates.
 
 Outline and placement
 ---------------------
@@ -54,7 +56,7 @@ The two clocks are asynchronous. The block builds its own trees from the pins,
 so the chip brings each clock to its pin only. The insertion delay is the mean
 clock arrival at the block's registers, midway between early and late, and the
 skew is the largest distance of a port register's arrival from that mean, both
-from sign-off run top-19.
+from sign-off run top-24 in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +69,13 @@ from sign-off run top-19.
    * - ``smp_clk``
      - south, Metal4, x = 1050.24 um
      - 135 MHz, 25 MHz
-     - 1.997, 1.263, 0.862 ns
-     - 0.049, 0.029, 0.018 ns over 69 registers
+     - 1.954, 1.235, 0.837 ns
+     - 0.087, 0.043, 0.019 ns over 69 registers
    * - ``fab_clk``
      - north, Metal4, x = 1050.24 um
      - 100 MHz, 25 MHz
-     - 1.189, 0.781, 0.548 ns
-     - 0.254, 0.182, 0.133 ns over 617 registers
+     - 1.396, 0.903, 0.626 ns
+     - 0.088, 0.065, 0.046 ns over 617 registers
 
 ``smp_data`` and ``smp_sync`` are timed from the ``smp_clk`` pin, because the DAC
 supplies that clock beside them, so no balanced tree may be added in front of
@@ -81,7 +83,7 @@ supplies that clock beside them, so no balanced tree may be added in front of
 register arrival, so the chip balances ``fab_clk`` to its insertion delay. In the
 block's constraints each such budget names the register nearest the mean, with
 its own early and late arrival. These are the figures that reproduce the block's
-port slacks exactly (read-back below, layout of top-19):
+port slacks exactly (read-back below, layout of top-24):
 
 .. list-table::
    :header-rows: 1
@@ -92,20 +94,20 @@ port slacks exactly (read-back below, layout of top-19):
      - Early, late arrival
    * - ``fab_clk``
      - slow
-     - ``u_ring.wr_ptr[8]``
-     - 1.017, 1.124 ns
+     - ``u_snapshot.mirror_mismatch[12]``
+     - 1.324, 1.463 ns
    * - ``fab_clk``
      - fast
-     - ``u_ahb.event0[2]``
-     - 0.471, 0.520 ns
+     - ``u_ebus_west.skid_data[92]``
+     - 0.594, 0.656 ns
    * - ``smp_clk``
      - slow
-     - ``smp_data[32]``
-     - 1.896, 2.095 ns
+     - ``u_snapshot.snap_dispatched[18]``
+     - 1.856, 2.051 ns
    * - ``smp_clk``
      - fast
-     - ``u_timeline.stage1_word[49]``
-     - 0.819, 0.905 ns
+     - ``u_timeline.pending_time[0][1][27]``
+     - 0.795, 0.879 ns
 
 Port budgets
 ------------
@@ -201,29 +203,31 @@ Samples to the DAC
 Channel n drives ``smp_data[16n+15:16n]`` as a two's-complement sample, one per
 ``smp_clk`` cycle, from a register in the top. A value committed at time T first
 shows 12 cycles after the edge at which the block's time reaches T, on every
-channel. ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge, and a rising edge
+channel (the testbench's figure in the sign-off runs ch-14 and top-24).
+``smp_sync`` is sampled by a flop on every ``smp_clk`` edge, and a rising edge
 starts a restart that waits for it. A level held high through reset is not an
 edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (layout of top-19, 5% OCV)
+   * - Figure (layout of top-24, 5% OCV)
      - Value
    * - ``smp_data`` changes after the ``smp_clk`` edge at the pin
-     - from 1.12 ns (fast) to 3.75 ns (slow)
+     - from 1.19 ns (fast) to 3.76 ns (slow)
    * - valid before the next edge at the pin
-     - 3.66 ns at the slow corner, against the budget's 2.6 ns and 0.222 ns of
+     - 3.65 ns at the slow corner, against the budget's 2.6 ns and 0.222 ns of
        setup uncertainty
    * - held after the next edge
-     - 1.12 ns at the fast corner
+     - 1.19 ns at the fast corner
    * - ``smp_sync`` setup and hold slack at its 3.0 ns budget
-     - +1.962 ns (slow), +0.474 ns (fast)
+     - +1.329 ns (slow), +0.682 ns (fast)
 
-The latest change is the worst ``smp_data`` setup slack (+0.834 ns) taken from the
-4.585 ns that the budget leaves, and the earliest is the worst hold slack (+1.072
-ns) plus the 50 ps of hold uncertainty, both from the block's own timing of
-``make handoff-readback``.
+The latest change is the worst ``smp_data`` setup slack (+0.823 ns at
+``smp_data[2]``) taken from the 4.585 ns that the budget leaves, and the earliest
+is the worst hold slack (+1.140 ns at ``smp_data[54]``) plus the 50 ps of hold
+uncertainty, both from the block's own timing of ``make handoff-readback``.
+Sign-off's report of top-24 gives the same two slacks within 1 ps.
 
 Electrode bus
 -------------
@@ -240,21 +244,23 @@ inputs and clock to output at the outputs only.
 .. list-table::
    :header-rows: 1
 
-   * - Ports (layout of top-19)
+   * - Ports (layout of top-24)
      - Budget
      - Setup slack, slow
      - Hold slack, fast
    * - ``ebus_in_data``, ``ebus_in_valid``, ``ebus_out_ready``
      - 4.5 ns in
-     - +1.898 ns
-     - +0.046 ns
+     - +1.964 ns
+     - +0.243 ns
    * - ``ebus_out_data``, ``ebus_out_valid``, ``ebus_in_ready``
      - 4.0 ns out
-     - +3.922 ns
-     - +0.316 ns
+     - +4.217 ns
+     - +0.158 ns
 
-The hold slack of the inputs is small. A neighbour whose ``fab_clk`` arrives
-earlier than the block's insertion delay takes the difference out of it.
+The figures are the block's own timing of ``make handoff-readback``. A neighbour
+whose ``fab_clk`` arrives earlier than the block's insertion delay takes the
+difference out of the inputs' hold slack, and one whose clock arrives later
+takes it out of the outputs' hold slack.
 
 Power
 -----
@@ -269,19 +275,19 @@ west edge to the east edge.
    * - Item
      - Value
    * - ``VDD`` straps
-     - 49, lower edges at y = 15.12 + 40.32 k um (k = 0 to 48)
+     - 49, lower edges at y = 15.12 + 40.32 k um (k = 0 to 48), top-24
    * - ``VSS`` straps
-     - 48, lower edges at y = 35.28 + 40.32 k um (k = 0 to 47)
+     - 48, lower edges at y = 35.28 + 40.32 k um (k = 0 to 47), top-24
    * - current per rail
-     - 85 mA (102.3 mW at 1.2 V on the workload at the typical corner, top-19,
+     - 85 mA (102.3 mW at 1.2 V on the workload at the typical corner, top-24,
        estimate)
    * - static drop, partition
-     - 0.054% on ``VDD`` (0.64 mV), 0.052% on ``VSS`` (ch-13)
+     - 0.054% on ``VDD`` (0.64 mV), 0.052% on ``VSS`` (0.63 mV), ch-14
    * - static drop, top
-     - 0.216% on ``VDD`` (2.59 mV), 0.185% on ``VSS`` (2.22 mV), top-19, estimate
+     - 0.158% on ``VDD`` (1.90 mV), 0.173% on ``VSS`` (2.08 mV), top-24, estimate
    * - share of the 3% per rail
-     - 1.5% for the partition and 1.5% for the top. The block uses 0.27% on
-       ``VDD`` and 0.24% on ``VSS``, measured from its supply pins. The drop of the
+     - 1.5% for the partition and 1.5% for the top. The block uses 0.21% on
+       ``VDD`` and 0.23% on ``VSS``, measured from its supply pins. The drop of the
        chip's grid up to those pins comes on top
 
 The chip's TopMetal2 lines beside the block's keep 5 um of space wherever either
@@ -319,7 +325,7 @@ Scan
 The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode``
 high, and holds both resets high. In mission mode ``scan_en`` and ``test_mode``
 must be held low. SRAM BIST is not brought out. The chains, traced from the routed
-netlist of top-19 by ``make handoff``, are:
+netlist of top-24 by ``make handoff``, are:
 
 .. list-table::
    :header-rows: 1
@@ -386,15 +392,21 @@ flow writes beside it. It fails on a missing or empty view.
 
 The hand-off timing views are timed on the SPEF of their own folder. The
 partition's views that the top's flow reads are timed on the flow's own
-extraction, which gives the partition 149.2 pF of net capacitance at the slow
-corner against sign-off's 143.8 pF, so the hand-off view of the partition reads
-about 10 ps faster at its ``sample`` outputs.
+extraction, which gives the partition of ch-14 149.2 pF of net capacitance at the
+slow corner against sign-off's 143.8 pF, so the hand-off view of the partition
+reads 10 to 15 ps faster at its ``sample`` outputs.
 
 Each budget in the written-back constraints names the register that the
 project's constraints found nearest the mean clock arrival with both corners
-loaded. Timed with them in place of the project's, the routed top's port slacks
-agree within 7 ps at both corners (``make handoff-readback``, run on the top
-rebuilt at 04:32 after top-19).
+loaded. On top-24 that is ``u_ahb.event0[5]`` for ``fab_clk`` and
+``u_timeline.stage1_word[29]`` for ``smp_clk``, while the project's constraints,
+timed one corner a session, take the registers under "Clocks". Timed with the
+written-back constraints in place of the project's, the routed top's inputs and
+``smp_data`` agree within 1 ps and ``scan_out[8]`` within 0.018 ns, but the
+outputs on ``fab_clk``, with ``scan_out[10]`` and ``scan_out[11]``, read up to
+0.056 ns better (``scan_out[11]`` in hold), against the 0.02 ns that ``make
+handoff-readback`` allows, so that target fails on this layout. We have not
+traced it further.
 
 A timing view carries no path exception. The chip therefore bounds the reset
 crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and
@@ -413,7 +425,7 @@ reference register's arrival in the table under "Clocks", and the 5% derate. Eac
 port's worst slack is then compared with the routed top's own timing at the same
 corner, one corner a session, with the hand-off SPEF. The target fails where a
 port is untimed through the views or reads more than 0.05 ns better there. On the
-layout of top-19:
+layout of top-24:
 
 .. list-table::
    :header-rows: 1
@@ -424,82 +436,93 @@ layout of top-19:
      - Hold, fast: block
      - views
    * - AHB-Lite inputs
-     - +1.040
-     - +1.007
-     - +0.299
-     - +0.316
+     - +0.763
+     - +0.751
+     - +0.214
+     - +0.223
    * - AHB-Lite outputs
-     - +3.039
-     - +2.984
-     - +0.258
-     - +0.233
+     - +3.000
+     - +2.907
+     - +0.231
+     - +0.226
    * - ``fab_rst_n``
-     - +1.200
-     - +1.199
-     - +0.547
-     - +0.547
+     - +1.748
+     - +1.745
+     - +0.531
+     - +0.533
    * - electrode bus inputs
-     - +1.898
-     - +1.897
-     - +0.046
-     - +0.054
+     - +1.964
+     - +1.964
+     - +0.243
+     - +0.253
    * - electrode bus outputs
-     - +3.922
-     - +3.867
-     - +0.316
-     - +0.310
+     - +4.217
+     - +4.124
+     - +0.158
+     - +0.142
    * - ``smp_data``
-     - +0.834
-     - +0.831
-     - +1.072
-     - +1.073
+     - +0.823
+     - +0.821
+     - +1.140
+     - +1.141
    * - ``smp_sync``
-     - +1.962
-     - +1.965
-     - +0.474
-     - +0.472
+     - +1.329
+     - +1.331
+     - +0.682
+     - +0.680
    * - ``smp_rst_n``
-     - +4.301
-     - +5.289
+     - +4.605
+     - +5.907
      - not timed
      - not timed
    * - ``scan_in``
-     - +3.203
-     - +3.184
-     - +0.164
-     - +0.188
+     - +2.833
+     - +2.816
+     - +0.135
+     - +0.153
    * - ``scan_out``
-     - +2.846
-     - +2.812
-     - +0.330
-     - +0.297
+     - +2.865
+     - +2.762
+     - +0.371
+     - +0.366
 
-Slack is in ns. Port by port the views read from 0.163 ns worse to 0.026 ns
-better than the block, and the sample ports agree within 5 ps.
+Slack is in ns. Port by port the views read from 0.122 ns worse
+(``scan_out[8]``, setup) to 0.036 ns better (``ebus_in_data[60]``, hold) than the
+block, and the sample ports agree within 4 ps.
 
 The block's own column is the place-and-route tool's timer on sign-off's SPEF.
-Where sign-off reports a port of top-19, it agrees at the worst output setup
-(+0.834 ns at ``smp_data[32]``) and at recovery from ``fab_rst_n`` (+1.200 against
-+1.201 ns), and reads the worst output hold 0.024 ns lower (+0.258 against +0.282
-ns). Sign-off's helper picks the same ``fab_clk`` reference registers, and for
-``smp_clk`` ``u_timeline.high_ahead[4]`` (slow) and ``u_timeline.stage1_chan[0]``
-(fast).
+Where sign-off reports a port of top-24, it agrees within 3 ps at every input and
+at ``smp_data``: the worst output setup is +0.823 ns at ``smp_data[2]`` in both,
+and recovery from ``fab_rst_n`` reads +1.748 against +1.746 ns. Sign-off reads the
+worst AHB-Lite and electrode-bus outputs 0.045 to 0.055 ns better, in setup and
+in hold, and the worst scan output 0.095 ns better. Its worst output hold is +0.203 ns at
+``ebus_out_data[49]``, where the block reads +0.158 ns. Sign-off times the top
+with the partition's flow views rather than the hand-off views, and its mean
+clock arrivals lie within 2 ps of the read-back's. Its helper takes other
+reference registers near them: ``u_ebus_west.skid_data[15]`` (slow) and
+``u_ahb.status_level[4]`` (fast) for ``fab_clk``, ``u_timeline.queue_time[2][32]``
+and ``u_timeline.queue_time[2][0]`` for ``smp_clk``. We have not traced the
+outputs' difference further.
 
-- Outputs read up to 0.065 ns worse on the fabric clock. The block's own analysis
-  credits the clock path that the launching register shares with the reference
-  register (0.05 ns of clock reconvergence pessimism on ``ahb_hrdata[17]``), which
-  the chip, seeing only the view's arc, cannot. The scan outputs, whose paths start
-  in a partition's own view, read up to 0.163 ns worse, which we have not traced
-  further.
-- Inputs read up to 0.026 ns better in hold, within the target's 0.05 ns, and we
+- Outputs read up to 0.122 ns worse in setup through the views. Those on
+  ``fab_clk`` lose up to 0.111 ns (``ebus_in_ready``), the top's sample-domain
+  scan outputs 0.122 and 0.103 ns (``scan_out[8]`` and ``scan_out[9]``) and the
+  partitions' scan outputs 0.03 ns, while ``smp_data``, whose budget counts from the clock pin,
+  agrees within 4 ps. In hold they read up to 0.059 ns worse (``scan_out[8]``). On
+  top-19 such a gap was traced to clock reconvergence pessimism: the block's own
+  analysis credits the clock path that the launching register shares with the
+  reference register, which the chip, seeing only the view's arc, cannot. It was
+  not traced again on top-24.
+- Inputs read up to 0.036 ns better in hold, within the target's 0.05 ns, and we
   have not traced it further.
-- The views' clock-to-output arcs hold no OCV derate. A run of the same comparison
-  without the chip's derate, on the top rebuilt at 04:32 after top-19, read
-  ``smp_data`` up to 0.174 ns better and every other output up to 0.181 ns better,
-  while the inputs stayed within 0.035 ns, since their setup and hold arcs are
-  checks, which a derate leaves alone.
+- The views' clock-to-output arcs hold no OCV derate. The same comparison on
+  top-24 without the chip's derate (a copy of the read-back script without its
+  four derate lines, on the same port files) read ``smp_data`` up to 0.177 ns
+  better and the other outputs up to 0.174 ns better (``scan_out[0]``), while the
+  inputs read at most 0.041 ns better, since their setup and hold arcs are checks,
+  which a derate leaves alone.
 
-``smp_rst_n`` reads 0.988 ns better through its view. The block bounds the wire
+``smp_rst_n`` reads 1.303 ns better through its view. The block bounds the wire
 from that pin with ``-ignore_clock_latency``, but the view folds the clock's
 insertion delay to the reset synchronizer into the arc, where the bound cannot
 take it out. The path lies inside the block and its own sign-off covers it, so
@@ -509,12 +532,23 @@ beyond its own wire.
 What is open
 ------------
 
-- The block is not signed off. ``signoff/pending`` lists the placed top's
-  utilization (59.4% against the planned 54%) from the floorplan check of top-19.
+Both levels pass sign-off (ch-14 and top-24), every check of the project's own
+that ``make signoff`` ran on those layouts passes, and ``signoff/pending`` is
+empty. The hand-off still has these gaps:
+
+- ``make handoff-readback`` fails on the layout of top-24. The read-back of the
+  views passes, but the written-back constraints read the outputs on
+  ``fab_clk`` up to 0.056 ns better than the project's constraints
+  (``scan_out[11]`` in hold, ``ebus_in_ready`` +0.042 ns, ``ahb_hrdata[3]``
+  +0.034 ns), against the 0.02 ns that the target allows.
+  ``make test-handoff`` stops at the same step after its other three cases pass.
+  Its read-back case, run alone on the same port files, still fails a view
+  0.2 ns better at ``ahb_hsel``.
 - The partition's flow abstract, which the top's flow reads, keeps 0.21 um beside
   the reserved tracks where the spacing table asks 0.24 um, and the abstract check
-  fails it (900 meetings). The hand-off abstract keeps 0.34 um. Inside the top the
-  rules' blockages keep the router off those tracks.
+  fails it (900 meetings on 451 tracks, abstract of ch-14). The hand-off abstracts
+  keep 0.34 um and pass. Inside the top the rules' blockages keep the router off
+  those tracks.
 - The manifest names its layout run only when ``make handoff`` is given it
-  (``HANDOFF_RUN_dds_top=top-19``), since the routed database does not record its
+  (``HANDOFF_RUN_dds_top=top-24``), since the routed database does not record its
   run.
