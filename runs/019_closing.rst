@@ -120,3 +120,42 @@ Sign-off's equivalence check passed at both levels, but its notes say that 169
 of 7,119 compare points in the partition (the tones' envelope products) and 44
 of 12,095 at the top (the phase multiplier's partial products) rest on 20,000
 random cycles rather than a proof.
+
+Release runs
+------------
+
+The clone then moved beside the lock folder, and ``signoff run --release`` ran
+on each level's closing layout (ch-15 and top-25), the partition from 05:58 to 06:14 and the top
+from 06:16 to 06:35. The release bars allow nothing open.
+
+.. code-block:: text
+
+   SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared the lock (``PASS lock 2 of 2 items passed``) and the recorded
+figures of the closing runs (``PASS record``), so the release runs read the same
+layouts and gave the same figures.
+
+Hand-off gaps
+-------------
+
+- ``make handoff-readback`` fails on top-24. The views read every port of the
+  block within 0.05 ns of its own timing, but the written-back constraints read
+  some ``fab_clk`` outputs up to 0.056 ns apart from the project's constraints
+  (``scan_out[11]`` in hold), against the 0.02 ns that the target allows. The
+  cause was not traced. The integration notes give the figures.
+- The partition's flow abstract keeps 0.21 um beside the reserved tracks where
+  the spacing table asks 0.24 um (900 meetings on 451 tracks). It is read only
+  inside the top, whose blockages keep the router off those tracks. The hand-off
+  abstracts keep 0.34 um and pass.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 6f6b4f7 with an empty home folder, while the
+top's release run went on beside it: 11 of 11 steps passed in 16 min 53 s (bench
+11 s, its failing spacing copy 1 s, function 223 s, mutants 380 s, then
+coverage, the timeline proof and its failing case, the partition's flow through
+placement, equivalence, early sign-off and the floorplan check with its failing
+cases).

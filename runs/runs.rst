@@ -471,6 +471,30 @@ Run table
      - not recorded
      - 0
      - 20,981 cells, 385,431 um2; placed 58.3%; 55.1% at the start
+   * - ch-15
+     - 05:58 to 06:14
+     - 40e20e8
+     - dds_channel
+     - ``signoff run --release`` on the layout of ch-14, after ``make handoff``,
+       SIGNOFF PASS with the lock and the record compared
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - as ch-14
+   * - top-25
+     - 06:16 to 06:35
+     - 40e20e8
+     - dds_top
+     - ``signoff run --release`` on the layout of top-24, SIGNOFF PASS with the lock
+       and the record compared
+     - +0.758 (func), +1.382 (shift); recovery +0.605 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - as top-24
 
 Notes on the table:
 
@@ -503,7 +527,8 @@ Notes on the table:
   read by a sign-off ``--only slack,electrical`` run alone, whose setup and hold
   the table gives. A slack run of the same kind on the layout of 5181df5 read
   the figures that top-24 then gave. ch-14 and top-24 are the closing runs of
-  record 019. ch-14 rebuilt the partition of ch-13 unchanged.
+  record 019. ch-14 rebuilt the partition of ch-13 unchanged. ch-15 and top-25
+  are the release runs of release 1.0 on the same layouts.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
@@ -548,7 +573,7 @@ Records
 - ``018_tests.rst``: the short-``LEAD`` spacing run, the top's mutant survivors,
   the closed-ring ``STATUS`` case and the partition's ``test_mode``
 - ``019_closing.rst``: the closing runs ch-14 and top-24, the hand-off and the
-  release runs
+  release runs ch-15 and top-25
 - ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
   each level
 - ``signoff.csv``: the figures that the latest recorded runs wrote
