@@ -144,7 +144,11 @@ Hand-off gaps
   block within 0.05 ns of its own timing, but the written-back constraints read
   some ``fab_clk`` outputs up to 0.056 ns apart from the project's constraints
   (``scan_out[11]`` in hold), against the 0.02 ns that the target allows. The
-  cause was not traced. The integration notes give the figures.
+  written-back budgets name one reference register for both corners
+  (``u_ahb.event0[5]`` for ``fab_clk``), chosen with both loaded, where the
+  project's constraints take one a corner, one session each. Why the outputs
+  move and the inputs do not was not traced. The integration notes give the
+  figures.
 - The partition's flow abstract keeps 0.21 um beside the reserved tracks where
   the spacing table asks 0.24 um (900 meetings on 451 tracks). It is read only
   inside the top, whose blockages keep the router off those tracks. The hand-off
