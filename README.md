@@ -34,7 +34,7 @@ Figures come from the closing sign-off runs ch-14 and top-24, made by `make sign
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS, every project check passes with its failing case, and `signoff/pending` is empty. The closure work recovered the top's area at its causes (shared SRAM tie cells, reset and `scan_en` trees built in full groups, area given back after placement), lifted the top's hold margin from +0.030 to +0.129 ns, fixed the ring level that `STATUS` showed while the ring was closed, and moved the bench and the checks onto the team's tools ([runs/016_top_area.rst](runs/016_top_area.rst), [runs/017_margins.rst](runs/017_margins.rst), [runs/018_tests.rst](runs/018_tests.rst), DR-21 to DR-31 in [doc/design_review.rst](doc/design_review.rst)). The plan now holds the placed layout to a bound of its own, from the placer's density, and leaves the specification's starting figure to the starting-utilization check.
+Both levels give SIGNOFF PASS, every project check that `make signoff` runs passes and fails its bad input, and `signoff/pending` is empty. The hand-off's read-back check fails, as the section on release 1.0 says. The closure work recovered the top's area at its causes (shared SRAM tie cells, reset and `scan_en` trees built in full groups, area given back after placement), lifted the top's hold margin from +0.030 to +0.129 ns, fixed the ring level that `STATUS` showed while the ring was closed, and moved the bench and the checks onto the team's tools ([runs/016_top_area.rst](runs/016_top_area.rst), [runs/017_margins.rst](runs/017_margins.rst), [runs/018_tests.rst](runs/018_tests.rst), DR-21 to DR-31 in [doc/design_review.rst](doc/design_review.rst)). The plan now holds the placed layout to a bound of its own, from the placer's density, and leaves the specification's starting figure to the starting-utilization check.
 
 Known weaknesses, listed in the records:
 
@@ -47,13 +47,40 @@ Known weaknesses, listed in the records:
 
 The block holds 89,441 routed cells, 20,981 at the top and 17,115 in each partition, or 71,612 without buffers and tie cells by sign-off's count, against about 76,000 in the estimate. The top's own logic is over its estimate of 12,000 cells and each partition a little over its 16,000, as the plan explains.
 
+## Release 1.0
+
+Release 1.0 is the design at 40e20e8, whose RTL and flow are those of 5181df5. On a clean checkout of that commit, `make signoff RECORD=1` gave the closing runs ch-14 and top-24, `make handoff` built the hand-off views of both layouts, and `signoff run --release` passed at both levels with the lock compared:
+
+```
+SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+```
+
+Both levels are signed off at their targets, with nothing pending. What stays open is listed above and in the integration notes: the known weaknesses of the tests, and two gaps of the hand-off (the written-back constraints name one reference register for both corners and read some `fab_clk` outputs up to 0.056 ns apart from the project's constraints, which take one a corner, so `make handoff-readback` fails, and the partition's flow abstract keeps 0.21 um beside the reserved tracks where the hand-off abstract keeps 0.34 um).
+
+The hand-off views stand in `build/handoff/dds_channel` and `build/handoff/dds_top` after `make handoff`:
+
+| View | Files |
+|---|---|
+| layout | `LEVEL.gds`, the top with the partitions and SRAMs merged in |
+| abstract | `LEVEL.lef`, Metal1 to Metal5 closed but for the reserved Metal5 tracks, and `abstract_check.rpt` |
+| timing views | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
+| parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
+| netlists | `LEVEL.v`, and `LEVEL_power.v` with supply connections |
+| constraints | `LEVEL.func.sdc`, `LEVEL.shift.sdc`, standing alone |
+| rules and compliance | `rules.tcl`, `rules.masters`, `compliance.rpt` |
+| scan | `scan_chains.rpt` |
+| manifest | `MANIFEST`, with size, checksum, commit and run of every file |
+
+`make handoff-check-abstract`, `make handoff-readback` and `make test-handoff` check the views, and [doc/integration.rst](doc/integration.rst) gives what chip integration needs.
+
 ## Building
 
 The project needs the installed `signoff` command, which is its sign-off, and the flow's tools, which are named and versioned in [tools/README.rst](tools/README.rst). Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench with its probes, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: the testbench with its probes and the failing copy of its spacing run, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; about 17 minutes on a clean clone |
 | `make bench` | the testbench's twelve runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
