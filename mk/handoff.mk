@@ -5,6 +5,8 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := dds_channel dds_top
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_SDC_SETS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+handoff_libs = $(if $(filter slow,$(1)),$(LIBS_SLOW),$(if $(filter fast,$(1)),$(LIBS_FAST),$(LIBS_TYP)))
 HANDOFF_CPUS ?= 6-8
 HANDOFF_THREADS ?= 3
 handoff_pinned = taskset -c $(HANDOFF_CPUS)
@@ -76,11 +78,14 @@ $(call handoff_dir,$(1))/$(1).v $(call handoff_dir,$(1))/$(1)_power.v &: $(call 
 	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$(call handoff_dir,$(1)) \
 	  $(call pnr_run,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log) || { tail -n 20 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
 
-$(call handoff_dir,$(1))/$(1).%.sdc: $(call handoff_db,$(1)) constraints/$(1).%.sdc $(wildcard constraints/$(1).*.sdc) flow/handoff/sdc.tcl \
-  $(call handoff_dir,$(1))/$(1)_slow.spef $(call handoff_dir,$(1))/$(1)_fast.spef $(call handoff_block_lib,$(1),slow) $(call handoff_block_lib,$(1),fast)
-	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$$@ HANDOFF_SDC=constraints/$(1).$$*.sdc \
-	  HANDOFF_SPEF_SLOW=$(call handoff_dir,$(1))/$(1)_slow.spef HANDOFF_SPEF_FAST=$(call handoff_dir,$(1))/$(1)_fast.spef \
-	  HANDOFF_BLOCK_LIBS_SLOW='$(call handoff_block_lib,$(1),slow)' HANDOFF_BLOCK_LIBS_FAST='$(call handoff_block_lib,$(1),fast)' \
+# One copy of each mode's constraints a corner, named MODE_CORNER.
+$(call handoff_dir,$(1))/$(1).%.sdc: $(call handoff_db,$(1)) $(wildcard constraints/$(1).*.sdc) flow/handoff/sdc.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).spef $(call handoff_block_lib,$(1),$(corner)))
+	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$$@ \
+	  HANDOFF_SDC=constraints/$(1).$$(word 1,$$(subst _, ,$$*)).sdc \
+	  HANDOFF_LIBS='$$(call handoff_libs,$$(word 2,$$(subst _, ,$$*)))' \
+	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(1)_$$(word 2,$$(subst _, ,$$*)).spef \
+	  HANDOFF_BLOCK_LIBS='$$(call handoff_block_lib,$(1),$$(word 2,$$(subst _, ,$$*)))' \
 	  $(call pnr_run,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; rm -f $$@; exit 1; }
 
@@ -153,7 +158,7 @@ test-handoff-check-abstract: $(HANDOFF)/dds_top/dds_top.lef
 	@echo "TEST PASS the abstract check fails the top with Metal5 closed whole: $$(cat $(HANDOFF_WORK)/abstract_bad/verdict.txt)"
 
 # CONSTRAINTS CHECK
-handoff-check-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/sdc_read_$(mode).log))
+handoff-check-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach set,$(HANDOFF_SDC_SETS),$(HANDOFF_WORK)/$(level)/sdc_read_$(set).log))
 	@for log in $^; do grep -H '^READ ' $$log; done
 
 # The project's own constraints source the sign-off's helper, so in the same fresh session they
@@ -173,13 +178,13 @@ handoff_views = $(1).gds=$(BUILD)/$(1)/final/$(1).gds \
   $(1).lef=flow/handoff/abstract.tcl abstract_check.rpt=scripts/check_abstract.py \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=flow/handoff/liberty.tcl $(1)_$(corner).spef=flow/handoff/spef.tcl) \
   $(1).v=flow/handoff/netlist.tcl $(1)_power.v=flow/handoff/netlist.tcl \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=flow/handoff/sdc.tcl) \
+  $(foreach set,$(HANDOFF_SDC_SETS),$(1).$(set).sdc=flow/handoff/sdc.tcl) \
   rules.tcl=$(BUILD)/$(1)/rules/rules.tcl rules.masters=$(BUILD)/$(1)/rules/rules.masters \
   compliance.rpt=scripts/compliance.tcl scan_chains.rpt=scripts/scan_list.py
 handoff_files = $(addprefix $(call handoff_dir,$(1))/,$(foreach view,$(call handoff_views,$(1)),$(firstword $(subst =, ,$(view)))))
 
 define handoff_manifest
-$(call handoff_dir,$(1))/MANIFEST: $(call handoff_files,$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/sdc_read_$(mode).log) scripts/handoff_manifest.py
+$(call handoff_dir,$(1))/MANIFEST: $(call handoff_files,$(1)) $(foreach set,$(HANDOFF_SDC_SETS),$(HANDOFF_WORK)/$(1)/sdc_read_$(set).log) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --level $(1) --folder $(call handoff_dir,$(1)) --database $(call handoff_db,$(1)) \
 	  --run $(HANDOFF_RUN_$(1)) --view $(call handoff_views,$(1)) --output $$@.new && mv $$@.new $$@
 endef
@@ -227,11 +232,12 @@ $(HANDOFF_READBACK)/chip_%.ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_
 	  HANDOFF_ARRIVALS=$(HANDOFF_READBACK)/own_$*.ports HANDOFF_WRAPPER=tests/cases/handoff/chip.v \
 	  $(call pnr_run,flow/handoff/readback.tcl,$(HANDOFF_READBACK)/chip_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/chip_$*.log; rm -f $@; exit 1; }
 
-# The routed top is timed once more with its written-back constraints in place of the project's.
-$(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.func.sdc $(HANDOFF)/dds_top/dds_top_%.spef \
+# The routed top is timed once more with each corner's written-back constraints in place of the
+# project's.
+$(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.func_%.sdc $(HANDOFF)/dds_top/dds_top_%.spef \
   $(HANDOFF)/dds_channel/dds_channel_%.lib flow/handoff/ports.tcl
 	mkdir -p $(dir $@)
-	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.func.sdc \
+	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.func_$*.sdc \
 	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF)/dds_channel/dds_channel_$*.lib \
 	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/sdc_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/sdc_$*.log; rm -f $@; exit 1; }
 

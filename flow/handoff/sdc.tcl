@@ -4,17 +4,14 @@ set_thread_count $::env(HANDOFF_THREADS)
 
 # CONSTRAINTS AS TIMED
 # The project's constraints place port budgets at the mean clock arrival through the sign-off's
-# helper. Written back from the timer, each budget names the register that the helper chose,
-# nearest the mean at both corners, so the copy reads without the helper.
-define_corners slow fast
-foreach lib $::env(LIBS_SLOW) { read_liberty -corner slow $lib }
-foreach lib $::env(LIBS_FAST) { read_liberty -corner fast $lib }
-foreach lib $::env(HANDOFF_BLOCK_LIBS_SLOW) { read_liberty -corner slow $lib }
-foreach lib $::env(HANDOFF_BLOCK_LIBS_FAST) { read_liberty -corner fast $lib }
+# helper, which takes the register nearest the mean at the corners that a session has loaded.
+# Sign-off times one corner a session, so each corner's copy is written back from a session of
+# that corner alone, and each budget names the register that such a session chooses.
+foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+foreach lib $::env(HANDOFF_BLOCK_LIBS) { read_liberty $lib }
 read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
-read_spef -corner slow $::env(HANDOFF_SPEF_SLOW)
-read_spef -corner fast $::env(HANDOFF_SPEF_FAST)
+read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 write_sdc $out
 
