@@ -378,9 +378,10 @@ flow writes beside it. It fails on a missing or empty view.
        as sign-off extracts them
    * - ``LEVEL.v``, ``LEVEL_power.v``
      - the routed netlist without and with supply connections, fill cells left out
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode as the timer resolved them, with both corners
-       loaded, which read without the sign-off install (``make handoff-check-sdc``)
+   * - ``LEVEL.func_slow.sdc`` to ``LEVEL.shift_fast.sdc``
+     - the constraints of each mode and corner (``slow``, ``typ``, ``fast``) as the
+       timer resolved them in a session of that corner alone, which read without
+       the sign-off install (``make handoff-check-sdc``)
    * - ``rules.tcl``, ``rules.masters``
      - the rules of the mask set as the rule script wrote them for the level
    * - ``compliance.rpt``
@@ -397,16 +398,14 @@ slow corner against sign-off's 143.8 pF, so the hand-off view of the partition
 reads 10 to 15 ps faster at its ``sample`` outputs.
 
 Each budget in the written-back constraints names the register that the
-project's constraints found nearest the mean clock arrival with both corners
-loaded. On top-24 that is ``u_ahb.event0[5]`` for ``fab_clk`` and
-``u_timeline.stage1_word[29]`` for ``smp_clk``, while the project's constraints,
-timed one corner a session, take the registers under "Clocks". Timed with the
-written-back constraints in place of the project's, the routed top's inputs and
-``smp_data`` agree within 1 ps and ``scan_out[8]`` within 0.018 ns, but the
-outputs on ``fab_clk``, with ``scan_out[10]`` and ``scan_out[11]``, read up to
-0.056 ns better (``scan_out[11]`` in hold), against the 0.02 ns that ``make
-handoff-readback`` allows, so that target fails on this layout. We have not
-traced it further.
+project's constraints find nearest the mean clock arrival in a session of that
+corner alone, as sign-off times them, so the chip takes the copy of the corner
+that it times. A single copy written with both corners loaded had named
+``u_ahb.event0[5]`` for ``fab_clk`` at every corner, and the routed top then read
+its ``fab_clk`` outputs up to 0.056 ns better than with the project's constraints
+(``scan_out[11]`` in hold). With a copy a corner, the routed top's every port
+agrees with the project's constraints within 1 ps at the slow and the fast
+corner (``make handoff-readback``, layout of top-24, against its 0.02 ns).
 
 A timing view carries no path exception. The chip therefore bounds the reset
 crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and
@@ -534,16 +533,9 @@ What is open
 
 Both levels pass sign-off (ch-14 and top-24), every check of the project's own
 that ``make signoff`` ran on those layouts passes, and ``signoff/pending`` is
-empty. The hand-off still has these gaps:
+empty. ``make handoff-readback`` and ``make test-handoff`` pass on the layouts
+of ch-14 and top-24. The hand-off still has these gaps:
 
-- ``make handoff-readback`` fails on the layout of top-24. The read-back of the
-  views passes, but the written-back constraints read the outputs on
-  ``fab_clk`` up to 0.056 ns better than the project's constraints
-  (``scan_out[11]`` in hold, ``ebus_in_ready`` +0.042 ns, ``ahb_hrdata[3]``
-  +0.034 ns), against the 0.02 ns that the target allows.
-  ``make test-handoff`` stops at the same step after its other three cases pass.
-  Its read-back case, run alone on the same port files, still fails a view
-  0.2 ns better at ``ahb_hsel``.
 - The partition's flow abstract, which the top's flow reads, keeps 0.21 um beside
   the reserved tracks where the spacing table asks 0.24 um, and the abstract check
   fails it (900 meetings on 451 tracks, abstract of ch-14). The hand-off abstracts
