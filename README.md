@@ -34,7 +34,7 @@ Figures come from the closing sign-off runs ch-14 and top-24, made by `make sign
 
 ## What is closed and what is open
 
-Both levels give SIGNOFF PASS, every project check that `make signoff` runs passes and fails its bad input, and `signoff/pending` is empty. The hand-off's read-back check fails, as the section on release 1.0 says. The closure work recovered the top's area at its causes (shared SRAM tie cells, reset and `scan_en` trees built in full groups, area given back after placement), lifted the top's hold margin from +0.030 to +0.129 ns, fixed the ring level that `STATUS` showed while the ring was closed, and moved the bench and the checks onto the team's tools ([runs/016_top_area.rst](runs/016_top_area.rst), [runs/017_margins.rst](runs/017_margins.rst), [runs/018_tests.rst](runs/018_tests.rst), DR-21 to DR-31 in [doc/design_review.rst](doc/design_review.rst)). The plan now holds the placed layout to a bound of its own, from the placer's density, and leaves the specification's starting figure to the starting-utilization check.
+Both levels give SIGNOFF PASS, every project check that `make signoff` and `make test-handoff` run passes and fails its bad input, and `signoff/pending` is empty. The closure work recovered the top's area at its causes (shared SRAM tie cells, reset and `scan_en` trees built in full groups, area given back after placement), lifted the top's hold margin from +0.030 to +0.129 ns, fixed the ring level that `STATUS` showed while the ring was closed, and moved the bench and the checks onto the team's tools ([runs/016_top_area.rst](runs/016_top_area.rst), [runs/017_margins.rst](runs/017_margins.rst), [runs/018_tests.rst](runs/018_tests.rst), DR-21 to DR-31 in [doc/design_review.rst](doc/design_review.rst)). The plan now holds the placed layout to a bound of its own, from the placer's density, and leaves the specification's starting figure to the starting-utilization check.
 
 Known weaknesses, listed in the records:
 
@@ -56,7 +56,9 @@ SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, fa
 SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-Both levels are signed off at their targets, with nothing pending. What stays open is listed above and in the integration notes: the known weaknesses of the tests, and two gaps of the hand-off (the written-back constraints name one reference register for both corners and read some `fab_clk` outputs up to 0.056 ns apart from the project's constraints, which take one a corner, so `make handoff-readback` fails, and the partition's flow abstract keeps 0.21 um beside the reserved tracks where the hand-off abstract keeps 0.34 um).
+The same checkout, brought to eb8ff2f, rebuilt the hand-off views over the same layouts with the constraints written a mode and corner, and every hand-off check passed on them ([runs/019_closing.rst](runs/019_closing.rst) gives the manifests).
+
+Both levels are signed off at their targets, with nothing pending. What stays open is listed above and in the integration notes: the known weaknesses of the tests, and one gap inside the build, the partition's flow abstract, which keeps 0.21 um beside the reserved tracks where the hand-off abstract keeps 0.34 um and which only the top's own flow reads.
 
 The hand-off views stand in `build/handoff/dds_channel` and `build/handoff/dds_top` after `make handoff`:
 
@@ -67,7 +69,7 @@ The hand-off views stand in `build/handoff/dds_channel` and `build/handoff/dds_t
 | timing views | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
 | parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
 | netlists | `LEVEL.v`, and `LEVEL_power.v` with supply connections |
-| constraints | `LEVEL.func.sdc`, `LEVEL.shift.sdc`, standing alone |
+| constraints | `LEVEL.func_CORNER.sdc` and `LEVEL.shift_CORNER.sdc` for `slow`, `typ` and `fast`, standing alone |
 | rules and compliance | `rules.tcl`, `rules.masters`, `compliance.rpt` |
 | scan | `scan_chains.rpt` |
 | manifest | `MANIFEST`, with size, checksum, commit and run of every file |
