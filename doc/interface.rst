@@ -231,8 +231,9 @@ Register map
    * - 0x00
      - ``ID``
      - RO
-     - 0x0DD5_0100
-     - block identifier and version
+     - see contents
+     - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
+       release 1.1
    * - 0x04
      - ``CONFIG``
      - RO
@@ -262,6 +263,12 @@ Register map
      - RW
      - 1024
      - [21:0] dispatch lead in sample clocks. Crosses to the sample domain
+   * - 0x18
+     - ``RING_LOW``
+     - RW
+     - 64
+     - [8:0] ring-low threshold in ring entries. Release 1.1 on; release 1.0
+       answers ERROR here
    * - 0x20
      - ``EVENT0``
      - RW
@@ -311,8 +318,8 @@ Register map
        of channel n that arrived with the apply-now flag
 
 Counters are 16 bits wide and wrap, except ``DISPATCHED``, which is 32 bits wide
-and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the event words and
-``PUSH_ERRORS`` are reset by ``fab_rst_n`` alone. ``LEAD``, ``STATUS`` and the
+and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``RING_LOW``, the event
+words and ``PUSH_ERRORS`` are reset by ``fab_rst_n`` alone. ``LEAD``, ``STATUS`` and the
 sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
 ``LATE``\ n) are reset by either reset. The counters behind the mirrors sit in the
 sample domain, so after ``fab_rst_n`` alone the next snapshot shows their counts
@@ -320,8 +327,9 @@ again. Because the mirrors were cleared, that snapshot sets ``IRQ_STATUS`` bit 2
 either half of any ``LATE``\ n is not zero, bit 3 if the coherent-mismatch count is
 not zero and bit 4 if the stray-sync count is not zero.
 
-"Ring low" is a ring level below 64 while the ring is open. While the ring is
-closed, the ring level, ring full and ring low read 0, also when a fabric reset
+"Ring low" is a ring level below the threshold while the ring is open. The
+threshold is 64 in release 1.0 and the ``RING_LOW`` register in release 1.1.
+While the ring is closed, the ring level, ring full and ring low read 0, also when a fabric reset
 came while ``smp_clk`` stood and the sample side still holds its old pointers. "Bad event" is a push with a reserved opcode
 or a time below the order reference. "Push rejected" is a push while the ring is
 full or closed. A push that is both rejected and bad counts as rejected only.
@@ -340,6 +348,46 @@ and all mirrors are from the same cycle. With both clocks running at mission spe
 a snapshot is at most 16 ``fab_clk`` cycles old. ``IRQ_STATUS`` bits 2, 3 and 4 are
 set when a new snapshot shows a late count, the coherent-mismatch count or the
 stray-sync count changed.
+
+The ``RING_LOW`` register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``RING_LOW``, so that software can refill the ring earlier or
+later than at 64 entries. Bits [31:9] read 0 and writes to them are ignored. A
+threshold of 0 never raises ring low, and a threshold above 256 raises it whenever
+the ring is open. A write while the ring is closed gets OKAY and is kept, and ring
+low then follows it from the cycle in which the ring opens. ``smp_rst_n`` leaves the
+register as it is.
+
+The flag behind ``STATUS[3]``, ``IRQ_STATUS[5]`` and ``ahb_irq`` is a flop that
+every ``fab_clk`` edge loads with "ring open and level below threshold", where the
+level counts a push from its decision on and a pop once the fabric side has seen
+its read pointer. The threshold in that compare is the value that the register
+holds after the same edge, so a write takes part in the edge that ends its data
+phase. For a write with its address phase in cycle n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - ``RING_LOW`` read with its address phase in cycle n + 1
+     - the written value
+   * - ``STATUS`` or ``IRQ_STATUS`` read with its address phase in cycle n + 1
+     - ring low against the old threshold
+   * - ``STATUS`` or ``IRQ_STATUS`` read with its address phase in cycle n + 2 or
+       later
+     - ring low against the new threshold
+   * - ``ahb_irq`` (with ``IRQ_ENABLE[5]`` set)
+     - follows the new threshold from cycle n + 3 on
+   * - a push or a pop that moves the level across either threshold in cycle
+       n + 1, the write's data phase
+     - the flag loaded at the end of cycle n + 1 compares that level with the new
+       threshold, and every later edge compares the level of its cycle. No push,
+       pop or write is lost
+
+Release 1.0 compares the same level with 64 in the same cycle, so the two releases
+differ only where the register holds another value.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
