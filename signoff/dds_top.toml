@@ -1,142 +1,8 @@
-include = "signoff/dds_top.limits.toml"
+# Modes, budgets, macros and crossings are common to release 1.0 and the ECO of release 1.1.
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/dds_top/synth/dds_top.v"
 def = "build/dds_top/final/dds_top.def"
 gds = "build/dds_top/final/dds_top.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/dds_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dds_top.shift.sdc"]
-
-# SHIFT BUDGETS
-# The interface budgets hold in shift too, because the functional inputs still reach the scan flops' data pins.
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "ebus_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "smp_data*"
-modes = ["shift"]
-output_ns = [0.0, 2.6]
-
-[[timing.port]]
-name = "smp_sync"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-# FABRIC RESET
-# HRESETn is released by the fabric like any AHB input, so its recovery and removal get the AHB budget.
-[[timing.port]]
-name = "fab_rst_n"
-input_ns = [0.0, 5.0]
-
-# TEST PORTS
-# The scan ports keep the shift mode's share of the period in mission use.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 1.852]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.852]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "dds_channel"
-lef = "build/dds_channel/views/dds_channel.lef"
-gds = "build/dds_channel/final/dds_channel.gds"
-lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/dds_channel/views/dds_channel_typ.lib", fast = "build/dds_channel/views/dds_channel_fast.lib" }
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "the slave decides on htrans[1] alone, because it answers IDLE and BUSY alike and treats NONSEQ and SEQ alike"
-
-# POWER
-# Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
-[power]
-macro_mw = { dds_channel = 17.9 }
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the top's four chains are stitched after global placement, while the partitions bring their own"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.wr_gray", "u_ring.rd_gray", "u_ring.open_smp", "u_ring.open_fab", "u_lead.req", "u_lead.ack", "u_snapshot.req", "u_snapshot.ack"]
-reason = "Gray-coded ring pointers and both sides' ring-open flags, each into a three-flop synchronizer, and the request and acknowledge toggles of the LEAD and snapshot handshakes, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.lead"]
-to = ["u_lead.lead_smp"]
-reason = "LEAD stays in the fabric register from its request toggle until the acknowledgement returns, and the sample copy loads on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_snapshot.snap_*"]
-reason = "the snapshot stays in its registers from its request toggle until the acknowledgement, and the fabric mirrors load on the synchronized toggle"
-
-[[crossing]]
-scheme = "reset"
-from = ["smp_rst_n"]
-modes = ["func"]
-reason = "outside pin, released through a reset synchronizer on each clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["fab_rst_n"]
-to = ["u_smp_seen_sync.*", "u_fab_seen_sync.*"]
-modes = ["func"]
-reason = "either reset empties the ring on both sides: a reset synchronizer on each clock catches it, and two more flops hand it to the running logic on an edge"
-
-[[crossing]]
-scheme = "other"
-from = ["fab_rst_n"]
-modes = ["func"]
-reason = "HRESETn, which the fabric releases synchronously to fab_clk, so the fabric domain uses it directly with recovery and removal timed from the pin"
-
-[[crossing]]
-scheme = "other"
-from = ["smp_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "test mode hands both resets to the tester past their synchronizers, and the tester holds them released while it shifts"
-
