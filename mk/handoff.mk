@@ -18,8 +18,12 @@ HANDOFF_RUN_dds_top ?= unnamed
 
 .PHONY: handoff handoff-check-abstract handoff-check-sdc handoff-readback test-handoff test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback
 
+# Each level's routed files come from its build folder, unless a release names another.
+HANDOFF_SOURCE_dds_channel ?= $(BUILD)/dds_channel
+HANDOFF_SOURCE_dds_top ?= $(BUILD)/dds_top
 handoff_dir = $(HANDOFF)/$(1)
-handoff_db = $(BUILD)/$(1)/final/$(1).odb
+handoff_final = $(HANDOFF_SOURCE_$(1))/final
+handoff_db = $(call handoff_final,$(1))/$(1).odb
 
 # LEVEL SETTINGS
 # The top is read with the partition's abstract as the flow built and sign-off read it, and timed
@@ -29,10 +33,11 @@ HANDOFF_SUPPLY_dds_top := TopMetal2
 HANDOFF_BLOCK_LEFS_dds_channel :=
 HANDOFF_CHANNEL_VIEWS := $(BUILD)/dds_channel/views
 HANDOFF_BLOCK_LEFS_dds_top := $(HANDOFF_CHANNEL_VIEWS)/dds_channel.lef
-handoff_block_lib = $(if $(filter dds_top,$(1)),$(HANDOFF)/dds_channel/dds_channel_$(2).lib)
+HANDOFF_CHANNEL ?= $(HANDOFF)/dds_channel
+handoff_block_lib = $(if $(filter dds_top,$(1)),$(HANDOFF_CHANNEL)/dds_channel_$(2).lib)
 HANDOFF_CHAINS_dds_channel := 2
 HANDOFF_CHAINS_dds_top := 12
-HANDOFF_SCAN_BLOCK_dds_top = --block $(HANDOFF)/dds_channel/dds_channel.v:dds_channel:2
+HANDOFF_SCAN_BLOCK_dds_top = --block $(HANDOFF_CHANNEL)/dds_channel.v:dds_channel:2
 HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Parasitics come from OpenROAD's extractor, which sign-off runs, so the hand-off SPEF is the one it times.
 HANDOFF_EXTRACT := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -48,7 +53,7 @@ handoff_env = HANDOFF_TOP=$(1) HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_THREAD
 
 # VIEWS OF A LEVEL
 define handoff_level
-$(call handoff_dir,$(1))/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+$(call handoff_dir,$(1))/$(1).gds: $(call handoff_final,$(1))/$(1).gds
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
@@ -61,7 +66,7 @@ $(call handoff_dir,$(1))/$(1).lef: $(call handoff_db,$(1)) $(BUILD)/$(1)/rules/r
 $(call handoff_dir,$(1))/abstract_check.rpt: $(call handoff_dir,$(1))/$(1).lef $(BUILD)/$(1)/rules/rules.tcl scripts/check_abstract.py
 	$$(call abstract_check,$(1),$$<,$(BUILD)/$(1)/rules/rules.tcl,$$@.new) && mv $$@.new $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final/$(1).def flow/handoff/spef.tcl $(HANDOFF_BLOCK_LEFS_$(1))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).spef) &: $(call handoff_final,$(1))/$(1).def flow/handoff/spef.tcl $(HANDOFF_BLOCK_LEFS_$(1))
 	mkdir -p $(call handoff_dir,$(1)) $(HANDOFF_WORK)/$(1)
 	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_DEF=$$< HANDOFF_OUT=$(call handoff_dir,$(1)) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
 	  $(HANDOFF_EXTRACT) flow/handoff/spef.tcl > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1)/spef.log; exit 1; }
@@ -107,7 +112,7 @@ $(call handoff_dir,$(1))/rules.masters: $(BUILD)/$(1)/rules/rules.tcl
 	mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/rules/rules.masters $$@
 
-$(call handoff_dir,$(1))/scan_chains.rpt: $(call handoff_dir,$(1))/$(1).v $(if $(filter dds_top,$(1)),$(HANDOFF)/dds_channel/dds_channel.v) \
+$(call handoff_dir,$(1))/scan_chains.rpt: $(call handoff_dir,$(1))/$(1).v $(if $(filter dds_top,$(1)),$(HANDOFF_CHANNEL)/dds_channel.v) \
   scripts/scan_list.py scripts/scan_chains.py
 	python3 scripts/scan_list.py --netlist $$< --top $(1) --chains $(HANDOFF_CHAINS_$(1)) $(HANDOFF_SCAN_BLOCK_$(1)) \
 	  --models $(CELL_MODELS) $(SRAM_MODELS) --output $$@.new && mv $$@.new $$@
@@ -116,7 +121,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # COMPLIANCE
 # The partition's report lists its Metal5 shapes, which the top's report places in each copy.
-HANDOFF_METAL5 := $(HANDOFF_WORK)/dds_channel/dds_channel.metal5
+HANDOFF_METAL5 ?= $(HANDOFF_WORK)/dds_channel/dds_channel.metal5
 
 # handoff_compliance LEVEL,CLOCKS,EXTRA
 define handoff_compliance
@@ -174,7 +179,7 @@ test-handoff-check-sdc: $(HANDOFF)/dds_channel/dds_channel.v
 
 # MANIFEST
 # Each view with the script or file that made it. A missing or empty view fails the folder.
-handoff_views = $(1).gds=$(BUILD)/$(1)/final/$(1).gds \
+handoff_views = $(1).gds=$(call handoff_final,$(1))/$(1).gds \
   $(1).lef=flow/handoff/abstract.tcl abstract_check.rpt=scripts/check_abstract.py \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=flow/handoff/liberty.tcl $(1)_$(corner).spef=flow/handoff/spef.tcl) \
   $(1).v=flow/handoff/netlist.tcl $(1)_power.v=flow/handoff/netlist.tcl \
@@ -220,10 +225,10 @@ handoff-pin-table: $(BUILD)/dds_top/final/dds_top.def scripts/pin_table.py
 HANDOFF_READBACK := $(HANDOFF_WORK)/readback
 HANDOFF_READBACK_CORNERS := slow fast
 
-$(HANDOFF_READBACK)/own_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top_%.spef $(HANDOFF)/dds_channel/dds_channel_%.lib flow/handoff/ports.tcl $(wildcard constraints/dds_top.*.sdc)
+$(HANDOFF_READBACK)/own_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top_%.spef $(HANDOFF_CHANNEL)/dds_channel_%.lib flow/handoff/ports.tcl $(wildcard constraints/dds_top.*.sdc)
 	mkdir -p $(dir $@)
 	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=constraints/dds_top.func.sdc \
-	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF)/dds_channel/dds_channel_$*.lib \
+	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$*.lib \
 	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/own_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/own_$*.log; rm -f $@; exit 1; }
 
 $(HANDOFF_READBACK)/chip_%.ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_top/dds_top_%.lib $(HANDOFF_READBACK)/own_%.ports \
@@ -235,10 +240,10 @@ $(HANDOFF_READBACK)/chip_%.ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_
 # The routed top is timed once more with each corner's written-back constraints in place of the
 # project's.
 $(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.func_%.sdc $(HANDOFF)/dds_top/dds_top_%.spef \
-  $(HANDOFF)/dds_channel/dds_channel_%.lib flow/handoff/ports.tcl
+  $(HANDOFF_CHANNEL)/dds_channel_%.lib flow/handoff/ports.tcl
 	mkdir -p $(dir $@)
 	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.func_$*.sdc \
-	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF)/dds_channel/dds_channel_$*.lib \
+	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$*.lib \
 	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/sdc_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/sdc_$*.log; rm -f $@; exit 1; }
 
 handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(foreach kind,own chip sdc,$(HANDOFF_READBACK)/$(kind)_$(corner).ports)) scripts/readback_compare.py
@@ -257,3 +262,33 @@ test-handoff-readback: handoff-readback
 	@grep -qE '^FAIL read-back: AHB-Lite inputs setup reads \+0\.[0-9]+ ns off through its views at ahb_hsel$$' $(HANDOFF_WORK)/readback_bad/comparison.rpt \
 	  || { tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt; echo "TEST FAIL the read-back failed for another reason"; exit 1; }
 	@echo "TEST PASS the read-back fails a view 0.2 ns better at ahb_hsel: $$(tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt)"
+
+# RELEASE 1.1
+# The ECO changes only the top, so its views go to a folder of their own beside release 1.0's, timed
+# with release 1.0's partition views. The two abstracts are compared pin by pin and layer by layer.
+HANDOFF_ECO := $(BUILD)/handoff_1.1
+HANDOFF_RUN_dds_top_eco ?= unnamed
+HANDOFF_ECO_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dds_channel/dds_channel_$(corner).lib) \
+  $(HANDOFF)/dds_channel/dds_channel.v $(HANDOFF_METAL5)
+HELP_TARGETS += handoff-eco handoff-eco-lef
+
+.PHONY: handoff-eco handoff-eco-lef test-handoff-eco-lef
+handoff-eco: $(HANDOFF_ECO_INPUTS)
+	$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_ECO) HANDOFF_LEVELS=dds_top HANDOFF_SOURCE_dds_top=$(ECO_BUILD) \
+	  HANDOFF_CHANNEL=$(HANDOFF)/dds_channel HANDOFF_METAL5=$(HANDOFF_METAL5) HANDOFF_RUN_dds_top=$(HANDOFF_RUN_dds_top_eco) \
+	  $(addprefix -o ,$(HANDOFF_ECO_INPUTS)) $(HANDOFF_ECO)/dds_top/MANIFEST
+	@echo "$(HANDOFF_ECO)/dds_top:"; tail -n +7 $(HANDOFF_ECO)/dds_top/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'
+
+handoff-eco-lef: handoff-eco $(HANDOFF)/dds_top/dds_top.lef scripts/lef_compare.py
+	python3 scripts/lef_compare.py --old $(HANDOFF)/dds_top/dds_top.lef --new $(HANDOFF_ECO)/dds_top/dds_top.lef \
+	  --report $(HANDOFF_ECO)/dds_top/lef_comparison.rpt
+
+# A copy of the abstract with one pin moved by a track and one obstruction grown must fail.
+test-handoff-eco-lef: $(HANDOFF)/dds_top/dds_top.lef
+	@mkdir -p $(HANDOFF_WORK)/lef_bad
+	@python3 tests/cases/handoff/lef_fault.py $< $(HANDOFF_WORK)/lef_bad/dds_top.lef
+	@if python3 scripts/lef_compare.py --old $< --new $(HANDOFF_WORK)/lef_bad/dds_top.lef --report $(HANDOFF_WORK)/lef_bad/comparison.rpt \
+	  > $(HANDOFF_WORK)/lef_bad/verdict.txt; then echo "TEST FAIL the abstract comparison passed a moved pin and a grown obstruction"; exit 1; fi
+	@grep -q '^FAIL abstract comparison: 1 pins differ, 1 obstruction layers differ' $(HANDOFF_WORK)/lef_bad/verdict.txt \
+	  || { cat $(HANDOFF_WORK)/lef_bad/verdict.txt; echo "TEST FAIL the abstract comparison failed for another reason"; exit 1; }
+	@echo "TEST PASS the abstract comparison fails a moved pin and a grown obstruction: $$(cat $(HANDOFF_WORK)/lef_bad/verdict.txt)"
