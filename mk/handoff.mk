@@ -195,8 +195,10 @@ $(call handoff_dir,$(1))/MANIFEST: $(call handoff_files,$(1)) $(foreach set,$(HA
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_manifest,$(level))))
 
+# Release 1.1's top follows in a folder of its own, with its abstract compared to release 1.0's.
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_dir,$(level))/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do echo "$(HANDOFF)/$$level:"; tail -n +7 $(HANDOFF)/$$level/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'; done
+	@$(MAKE) --no-print-directory handoff-eco-lef
 
 # A folder with one view empty and the others missing must fail.
 test-handoff-manifest:
