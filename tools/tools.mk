@@ -77,3 +77,11 @@ EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED_PORTS='$(7)' EQUIV_HINTS='$(8)' EQUIV_THREA
 EQUIV_BLACKBOXES='$(10)' EQUIV_BLOCK_LIBS='$(11)' EQUIV_LIBS='$(LIBS_SLOW)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
 bash $(EQUIV_SCRIPT)
 endef
+
+# equiv_verdict NAME,FOLDER,STATUS,SECONDS,NETLIST,DROPPED,SINKS
+# One line from the check's report, then each difference and each point left open with its cause.
+# Only fill cells may be dropped and only the listed masters let off as loads.
+define equiv_verdict
+python3 tools/equiv_report.py --name '$(1)' --folder $(2) --status $(3) --seconds $(4) --netlist $(5) \
+  --dropped $(6) --sinks $(7)
+endef
