@@ -39,6 +39,31 @@ def chain_flop(chains, chain, position):
     return entry[0]
 
 
+def swap_candidate(tracer, register, first, second):
+    # The nearest gate, breadth first back from the register's D pin, with both pins on different nets.
+    flops = [name for name, (cell, pins) in tracer.instance.items() if pins.get("Q") == ["\\" + register]]
+    if len(flops) != 1:
+        raise SystemExit(f"register {register}: {len(flops)} flops drive it")
+    queue = [tracer.input_net(flops[0], "D")]
+    seen = set(queue)
+    while queue:
+        net = queue.pop(0)
+        if net not in tracer.driver:
+            continue
+        cell, name, _ = tracer.driver[net]
+        if name not in tracer.instance or "Q" in tracer.instance[name][1]:
+            continue
+        pins = tracer.instance[name][1]
+        if first in pins and second in pins and pins[first] != pins[second]:
+            return name
+        for pin, nets in sorted(pins.items()):
+            for source in nets:
+                if source in tracer.driver and source not in seen:
+                    seen.add(source)
+                    queue.append(source)
+    raise SystemExit(f"register {register}: no gate with pins {first} and {second} in its cone")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -72,6 +97,14 @@ def main():
             text = reconnect(text, cell, name, "SCD", "fault_open")
             text = add_lines(text, module, ["wire fault_open;"])
         where = f"chain {chain}, flop {settings['flop']} ({name})"
+    elif kind == "swap_pins":
+        register = settings["register"]
+        first, second = settings["pins"].split(",")
+        name = swap_candidate(tracer, register, first, second)
+        cell, pins = tracer.instance[name]
+        text = reconnect(text, cell, name, first, pins[second][0] + " ")
+        text = reconnect(text, cell, name, second, pins[first][0] + " ")
+        where = f"{cell} {name}, {first} on {pins[second][0]} and {second} on {pins[first][0]}, in the cone of {register}"
     elif kind == "tie_gate_enable":
         gates = sorted(name for cell, name, _ in tracer.module.instances if cell.startswith("sg13g2_slgcp"))
         name = gates[int(settings["gate"])]

@@ -1,0 +1,102 @@
+# EQUIVALENCE OF THE ROUTED NETLISTS
+# Each routed netlist is proved against its RTL with scan_en held at 0 and the scan outputs taken
+# off. The top is compared with the partition as a black box, so the partition counts at its pins.
+# The netlists are only read here: a missing one fails the check rather than starting its flow.
+ROUTED_EQUIV := $(BUILD)/equiv
+ROUTED_EQUIV_CPUS ?= 3-8
+ROUTED_EQUIV_THREADS ?= 6
+HELP_TARGETS += equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed
+
+.PHONY: equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed test-equiv-routed-channel \
+  test-equiv-routed-top test-equiv-eco-top
+
+# Fill cells have no function and are dropped; antenna diodes only load their net.
+ROUTED_EQUIV_DROPPED := sg13g2_fill_% sg13g2_decap_%
+ROUTED_EQUIV_SINKS := sg13g2_antennanp
+
+# CHECKS
+# Settings of each check, read when its recipe runs, after eco-src has made the patched copy.
+equiv_top_routed_channel := dds_channel
+equiv_rtl_routed_channel = $(CHANNEL_RTL)
+equiv_netlist_routed_channel := $(BUILD)/dds_channel/final/dds_channel.v
+equiv_clocks_routed_channel := smp_clk
+equiv_hints_routed_channel := $(BUILD)/dds_channel/synth/hints
+equiv_boxes_routed_channel :=
+equiv_chains_routed_channel := 2
+
+equiv_top_routed_top := dds_top
+equiv_rtl_routed_top = $(TOP_RTL)
+equiv_netlist_routed_top := $(BUILD)/dds_top/final/dds_top.v
+equiv_clocks_routed_top := smp_clk fab_clk
+equiv_hints_routed_top := $(BUILD)/dds_top/synth/hints
+equiv_boxes_routed_top := dds_channel
+equiv_chains_routed_top := 12
+
+equiv_top_eco_top := dds_top
+equiv_rtl_eco_top = $(ECO_SRC)/rtl/dds_pkg.sv $(wildcard $(ECO_SRC)/rtl/lib/*.sv) $(ECO_SRC)/rtl/channel/dds_channel.sv \
+  $(filter-out %/dds_top.sv,$(wildcard $(ECO_SRC)/rtl/top/*.sv)) $(ECO_SRC)/rtl/top/dds_top.sv
+equiv_netlist_eco_top := $(BUILD)/eco/final/dds_top.v
+equiv_clocks_eco_top := smp_clk fab_clk
+equiv_hints_eco_top := $(BUILD)/dds_top/synth/hints
+equiv_boxes_eco_top := dds_channel
+equiv_chains_eco_top := 12
+
+# The partition's scan chains, for tracing a top netlist's cones.
+equiv_block_dds_top := --block $(BUILD)/dds_channel/final/dds_channel.v:dds_channel:2
+
+# routed_equiv CHECK,NETLIST,FOLDER,NAME
+# The verdict names the compare points proved and each one left open, with its cause.
+define routed_equiv
+for file in $(2) $(equiv_hints_$(1)) $(equiv_rtl_$(1)); do \
+  test -e $$file || { echo "FAIL equivalence $(1): $$file is missing"; exit 1; }; \
+done; \
+mkdir -p $(ROUTED_EQUIV) $(ROUTED_EQUIV)/bad; \
+start=$$(date +%s); \
+taskset -c $(ROUTED_EQUIV_CPUS) env $(call equiv_run,$(equiv_top_$(1)),$(equiv_rtl_$(1)),$(2),$(3),$(equiv_clocks_$(1)),scan_en=0,scan_out,$(equiv_hints_$(1)),$(ROUTED_EQUIV_THREADS),$(equiv_boxes_$(1)),) > $(3).log 2>&1; \
+status=$$?; \
+$(call equiv_verdict,$(4),$(3),$$status,$$(( $$(date +%s) - start )),$(2),$(ROUTED_EQUIV_DROPPED),$(ROUTED_EQUIV_SINKS)) | tee $(3).verdict; \
+test $${PIPESTATUS[0]} -eq 0
+endef
+
+equiv-routed-channel:
+	@$(call routed_equiv,routed_channel,$(equiv_netlist_routed_channel),$(ROUTED_EQUIV)/routed_channel,routed_channel)
+
+equiv-routed-top:
+	@$(call routed_equiv,routed_top,$(equiv_netlist_routed_top),$(ROUTED_EQUIV)/routed_top,routed_top)
+
+# Release 1.1's ECO netlist against the patched copy of the RTL.
+equiv-eco-top: eco-src
+	@$(call routed_equiv,eco_top,$(equiv_netlist_eco_top),$(ROUTED_EQUIV)/eco_top,eco_top)
+
+# PLANTED FAULTS
+# Each case in tests/cases/equiv swaps two inputs of one gate in a register's cone, in a copy of
+# a routed netlist made at run time. The check must then find a difference: a pass or a run that
+# ends without an answer fails the test.
+
+# equiv_bad CASE,CHECK
+define equiv_bad
+test -e $(equiv_netlist_$(2)) || { echo "TEST FAIL case $(1): $(equiv_netlist_$(2)) is missing"; exit 1; }; \
+level=$$(cut -d' ' -f1 tests/cases/equiv/$(1).fault); \
+test "$$level" = $(equiv_top_$(2)) || { echo "TEST FAIL case $(1) is for $$level, not $(2)"; exit 1; }; \
+rm -rf $(ROUTED_EQUIV)/bad/$(2)_$(1).* $(ROUTED_EQUIV)/bad/$(2)_$(1) && mkdir -p $(ROUTED_EQUIV)/bad && \
+python3 scripts/netlist_fault.py --netlist $(equiv_netlist_$(2)) --fault tests/cases/equiv/$(1).fault \
+  --chains $(equiv_chains_$(2)) $(equiv_block_$(equiv_top_$(2))) --models $(CELL_MODELS) $(SRAM_MODELS) \
+  --output $(ROUTED_EQUIV)/bad/$(2)_$(1).v > $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log 2>&1 || { cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log; echo "TEST FAIL cannot plant the fault of case $(1)"; exit 1; }; \
+if ( $(call routed_equiv,$(2),$(ROUTED_EQUIV)/bad/$(2)_$(1).v,$(ROUTED_EQUIV)/bad/$(2)_$(1),$(2) with case $(1)) ) > /dev/null; then \
+  echo "TEST FAIL the $(2) check passes case $(1): $$(cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log)"; exit 1; \
+fi; \
+grep -q '^  differs at ' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict && grep -q '^FAIL equivalence .*: differences found (exit 1)' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict \
+  || { cat $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict; echo "TEST FAIL the $(2) check failed case $(1) without finding the difference"; exit 1; }; \
+echo "TEST PASS the $(2) check fails case $(1) ($$(cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log)): $$(grep -m1 '^  differs at' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict | sed 's/^ *//'),$$(sed -n 's/.*; \([0-9]* s\)$$/ \1/p' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict)"
+endef
+
+test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top test-equiv-eco-top
+
+test-equiv-routed-channel:
+	@$(call equiv_bad,envelope_product,routed_channel)
+
+test-equiv-routed-top:
+	@$(call equiv_bad,phase_product,routed_top)
+
+test-equiv-eco-top: eco-src
+	@$(call equiv_bad,phase_product,eco_top)
