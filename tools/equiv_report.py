@@ -36,13 +36,12 @@ def main():
     golden = report["designs"][0]["compare_points"]
     comparison = report["comparison"]
     counted = report["counted"]
-    outputs = counted.get("outputs_compared", 0)
-    pins = counted.get("box_pins_compared", 0)
     compared = comparison.get("compare_points_compared", 0)
     comparable = comparison.get("compare_points_comparable", 0)
     skipped = sum(golden["skipped"].values())
-    points = (f"{compared} of {golden['collected']} compare points ({outputs} outputs, {pins} macro and partition pins, "
-              f"{compared - outputs - pins} others), {golden['open']} open, {golden['broken']} broken, {skipped} skipped")
+    points = (f"{compared} of {golden['collected']} compare points ({golden['top_outputs']} outputs, "
+              f"{golden['other']} macro and partition pins, {golden['sequential_inputs']} sequential-cell inputs), "
+              f"{golden['open']} open, {golden['broken']} broken, {skipped} skipped")
 
     # CELLS LEFT OUT
     problems = []
@@ -69,7 +68,8 @@ def main():
     if report.get("why"):
         print(f"  cause: {report['why']}")
     for reason in report.get("reasons", []):
-        print(f"  reason: {reason}")
+        objects = ", ".join(str(item) for item in reason.get("objects", []))
+        print(f"  reason: {reason.get('code')}: {reason.get('detail')}" + (f" ({objects})" if objects else ""))
     for difference in comparison.get("differences", []):
         print(f"  differs at {difference.get('golden')} in frame {difference.get('frames')}")
     for problem in problems:
