@@ -33,8 +33,10 @@ stays undecided fails with the checker's reason.
 
    PASS equivalence routed_channel: 765 of 765 compare points (50 outputs, 706 macro and partition pins, 9 sequential-cell inputs), 0 open, 0 broken, 0 skipped; 25346 fill cells dropped, 0 antenna cells let off; 7 s
    PASS equivalence routed_top: 1415 of 1415 compare points (197 outputs, 1212 macro and partition pins, 6 sequential-cell inputs), 0 open, 0 broken, 0 skipped; 29771 fill cells dropped, 543 antenna cells let off; 4 s
+   PASS equivalence eco_top: 1415 of 1415 compare points (197 outputs, 1212 macro and partition pins, 6 sequential-cell inputs), 0 open, 0 broken, 0 skipped; 29694 fill cells dropped, 543 antenna cells let off; 3 s
    TEST PASS the routed_channel check fails case envelope_product (dds_channel: swap_pins at sg13g2_a21oi_1 _20310_, A1 on _07845_ and B1 on _07846_, in the cone of u_envelope.product_high[7]): differs at sample[1] in frame 62, 38 s
    TEST PASS the routed_top check fails case phase_product (dds_top: swap_pins at sg13g2_o21ai_1 _20814_, A1 on _07918_ and B1 on net3218, in the cone of u_timeline.u_phase_mult.p11[5]): differs at u_chan3.upd_word[45] in frame 41, 52 s
+   TEST PASS the eco_top check fails case phase_product (dds_top: swap_pins at sg13g2_o21ai_1 _20814_, A1 on _07918_ and B1 on net3218, in the cone of u_timeline.u_phase_mult.p11[5]): differs at u_chan3.upd_word[46] in frame 39, 20 s
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +50,21 @@ stays undecided fails with the checker's reason.
      - 765 of 765
      - 0
      - 7 to 9 s
-     - 38 s
+     - 24 to 39 s
    * - ``equiv-routed-top``
      - 1,415 of 1,415
      - 0
      - 3 to 4 s
-     - 52 s
+     - 37 to 52 s
    * - ``equiv-eco-top``
-     - not run, the ECO netlist was not yet built
-     - not run
-     - not run
-     - not run
+     - 1,415 of 1,415
+     - 0
+     - 3 s
+     - 20 s
+
+The ECO netlist was the one written at 08:36 (MD5 ``a34c16f8``), and
+``make test-equiv-routed`` ran all three cases in 86 s. The differing output of a
+planted case changes from run to run, since the checker searches on six threads.
 
 The checker matches registers freely and compares the outputs and the pins of the
 SRAMs and partitions, so its counts are smaller than sign-off's register by
@@ -67,6 +73,15 @@ and both planted faults sit in their cones, so the points that sign-off left to
 random runs are now proved at both levels. The top's proof with the control rule
 off does not look at glitches on clocks and resets or at crossings, which stay
 with sign-off's crossings check.
+
+Before the ECO netlist was built, ``equiv-eco-top`` was run once on release 1.0's
+routed top against the patched copy. It fails as it must, since release 1.1 changes
+what the AHB slave returns:
+
+.. code-block:: text
+
+   FAIL equivalence eco_top: differences found (exit 1), 1415 of 1415 compare points (197 outputs, 1212 macro and partition pins, 6 sequential-cell inputs), 0 open, 0 broken, 0 skipped; 41 s
+     differs at ahb_hrdata[0] in frame 3
 
 What failed on the way:
 
@@ -171,6 +186,6 @@ part of its timing from it.
 Not done
 --------
 
-- ``equiv-eco-top`` and its planted case were not run, because the ECO netlist was
-  not built while this record was written. Both fail while it is missing.
+- ``equiv-eco-top`` proved the ECO netlist of 08:36 only. A later ECO layout needs
+  the check again, which ``make signoff`` runs.
 - The router's extraction was compared on the release layouts only.
