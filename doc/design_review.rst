@@ -393,3 +393,50 @@ the last column names.
        whose solver gives the worst rail current that sign-off gives, where the
        router's reads it at less than half.
      - ``tools/README.rst``, ``make bench``, the checks' failing cases
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 read its sign-off reports, the hand-off flow and the
+testbench's logs. Each finding below got a fix or a reason, with the run that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - serious
+     - Sign-off's RTL comparison of the routed netlists left 169 compare points of
+       the partition (the envelope products) and 44 of the top (the phase
+       multiplier's partial products) to random simulation, and CI proved only the
+       placed partition. A repair or an ECO in those cones could pass unseen.
+     - ``make signoff`` proves every routed netlist against its RTL with the
+       equivalence checker: the partition, the top with the partition compared at
+       its pins, and release 1.1's ECO against the patched RTL. An undecided point
+       fails.
+     - ``equiv-routed-channel``, ``equiv-routed-top``, ``equiv-eco-top``, and
+       ``test-equiv-routed``, which finds a swapped gate input in an envelope or
+       phase-product cone at each level (record 022)
+   * - DR-33
+     - minor
+     - The hand-off SPEF is extracted with the open tool, and the tools notes gave
+       a reason but no failure of the team's router at that step.
+     - No change. On ch-14 and top-24 the router's extraction reads 3.75% and
+       1.47% more net capacitance than sign-off's, 6.9% a net at the median, and
+       0.089 ns less partition setup slack, where the open tool's file equals
+       sign-off's.
+     - ``tools/README.rst``, record 022
+   * - DR-34
+     - minor
+     - ``restart`` counted 18,894 sample clocks in the simulator and 18,882 in
+       Verilator, with no stated cause, which could hide a testbench race.
+     - No race. The two simulators draw different random streams from one seed,
+       and the run takes eight reset delays from it, so its ring-open polls land
+       in other rounds. With the delays fixed both count 18,894, clock for clock.
+     - ``make bench`` and ``make bench-verilator`` (12 of 12 pass), record 022
