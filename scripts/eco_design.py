@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import os
 import sys
 
 source, copy, target = sys.argv[1:]
@@ -17,5 +18,15 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["model"] = moved(design["model"])
+
+# Bench runs of the release
+# The sign-off takes at most twelve runs, and release 1.0 has twelve, so the new runs follow the register
+# run ahb in the same simulation, each from a reset of its own.
+listed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "bench_runs")
+added = [line.strip() for line in open(listed) if line.strip()]
+runs = design["bench"]["plusargs"]
+if added:
+    runs[runs.index("+test=ahb")] = "+test=" + ",".join(["ahb"] + added)
+
 json.dump(design, open(target, "w"), indent=2)
 open(target, "a").write("\n")
