@@ -103,90 +103,104 @@
      read_ok(REG_CONFIG, value);
      expect_equal("CONFIG channels", value[3:0], 4);
      expect_equal("CONFIG tones", value[7:4], TONES);
-@@ -1291,7 +1319,101 @@
+@@ -1291,7 +1319,115 @@
    `include "dds_tb_probes.svh"
  `endif
  
 -  // WATCHDOG AND RUN SELECTION
 +  // RUN SELECTION
-+  // Each run is a process of its own, which keeps the simulator's build of every run apart and small
++  // Each run is a process of its own, which keeps the simulator's build of every run apart and small.
++  // A process draws from a generator of its own, so each one is seeded as the main process was.
 +  string run_names[$] = '{"workload", "spacing", "envelope", "restart", "fab_reset", "smp_reset", "reset_mix", "ahb", "restart_flight", "env_stage", "lead_spacing", "reset_cross", "ring_low"};
 +  int run_request = -1;
 +
 +  initial begin
 +    wait (run_request == 0);
++    void'($urandom(seed));
 +    test_workload();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 1);
++    void'($urandom(seed));
 +    test_spacing();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 2);
++    void'($urandom(seed));
 +    test_envelope();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 3);
++    void'($urandom(seed));
 +    test_restart();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 4);
++    void'($urandom(seed));
 +    test_fab_reset();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 5);
++    void'($urandom(seed));
 +    test_smp_reset();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 6);
++    void'($urandom(seed));
 +    test_reset_mix();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 7);
++    void'($urandom(seed));
 +    test_ahb();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 8);
++    void'($urandom(seed));
 +    test_restart_flight();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 9);
++    void'($urandom(seed));
 +    test_env_stage();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 10);
++    void'($urandom(seed));
 +    test_lead_spacing();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 11);
++    void'($urandom(seed));
 +    test_reset_cross();
 +    run_request = -1;
 +  end
 +
 +  initial begin
 +    wait (run_request == 12);
++    void'($urandom(seed));
 +    test_ring_low();
 +    run_request = -1;
 +  end
@@ -206,7 +220,7 @@
    initial begin
      realtime limit;
      limit = 3_000_000;
-@@ -1327,21 +1449,22 @@
+@@ -1327,21 +1463,22 @@
      void'($urandom(seed));
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
