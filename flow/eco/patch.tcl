@@ -74,8 +74,8 @@ foreach record $records {
 
 # BOUNDARY NETS
 # A register or gate of the start is met through the net on its pin. A port is met after its port
-# buffer, where it has one; a port that feeds a control tree instead is met on the same pin of the
-# nearest register that it reached, which is chosen once the new cells have places.
+# buffer, past any diode beside it; a port that feeds a control tree instead is met on the same
+# pin of the nearest register that it reached, which is chosen once the new cells have places.
 proc source_net { source } {
   set kind [lindex $source 0]
   if { $kind eq "net" } { return [net_named [lindex $source 1]] }
@@ -86,10 +86,9 @@ proc source_net { source } {
     return $net
   }
   set net [[[ord::get_db_block] findBTerm [lindex $source 1]] getNet]
-  set loads [lmap iterm [$net getITerms] { if { ![$iterm isInputSignal] } { continue }; set iterm }]
-  if { [llength $loads] == 1 } {
-    set buffer [[lindex $loads 0] getInst]
-    if { [string match sg13g2_buf_* [[$buffer getMaster] getName]] } { return [[$buffer findITerm X] getNet] }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]] } { return [[$buffer findITerm X] getNet] }
   }
   return $net
 }
@@ -212,7 +211,7 @@ source flow/eco/places.tcl
 # The first places only average the neighbours, so timing-driven placement of the new cells alone
 # follows, in the room that the fill around them leaves.
 set fill_removed [remove_fill_near $first_places [ord::microns_to_dbu 15] [ord::microns_to_dbu 8]]
-global_placement -incremental -density 0.9
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density 0.9
 set placed_places [lmap name $new_cells { [$block findInst $name] getLocation }]
 incr fill_removed [legalize_near $new_cells $placed_places]
 puts "eco patch: $fill_removed fill cells removed"

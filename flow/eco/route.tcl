@@ -86,8 +86,8 @@ proc summary { file } {
 extract_corners $out patched
 summary $out/patched.rpt
 
-# REPAIR ROUND
-# The repairs may size start cells but not move them. A start cell that grew into a neighbour gets
+# REPAIR ROUNDS
+# Rounds go on while the layout misses, up to four. The repairs may size start cells but not move them. A start cell that grew into a neighbour gets
 # its old size back, and fill under a grown cell goes. Each net whose pins changed loses its wires
 # and is routed again.
 proc row_index { } {
@@ -101,7 +101,14 @@ proc row_index { } {
 }
 set repaired {}
 set resized {}
-if { [misses] > 0 } {
+set crowded {}
+foreach name [split [read [open $::env(FLOW_BUILD)/patch/crowded.txt]] \n] {
+  if { $name ne "" && [$block findNet $name] ne "NULL" } { lappend crowded $name }
+}
+set best [worst_slack -max -corner slow]
+for { set round 1 } { $round <= 4 && [misses] > 0 } { incr round } {
+  begin_trial
+  set kept_lists [list $repaired $resized]
   set masters {}
   set places {}
   foreach inst [$block getInsts] {
@@ -110,20 +117,40 @@ if { [misses] > 0 } {
     dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
   # Control leaves that the patch filled past the fanout limit are opened to buffering.
-  set crowded {}
-  foreach name [split [read [open $::env(FLOW_BUILD)/patch/crowded.txt]] \n] {
-    set net [$block findNet $name]
-    if { $name eq "" || $net eq "NULL" } { continue }
-    $net setDoNotTouch 0
-    lappend crowded $name
-  }
+  foreach name $crowded { [$block findNet $name] setDoNotTouch 0 }
   set pins_before [pin_map]
   set cells_before [cell_names]
   global_route -start_incremental
+
+  # On each path under 0.1 ns of slack, a new gate whose output edge is slower than 0.45 ns drives a buffer
+  # beside it. The repairs judge such nets by their global routes and kept single-strength gates
+  # on the read mux's 200 um wires.
+  with_output_to_variable paths { report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.1 -fields {slew} }
+  set slow_nets {}
+  foreach line [split $paths \n] {
+    if { ![regexp {^\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+)/(\S+) \((\S+)\)} $line -> slew name pin master] } { continue }
+    if { $slew < 0.45 || [dict exists $start_cells $name] || [string match sg13g2_buf_* $master] } { continue }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } { continue }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net ne "NULL" } { dict set slow_nets [$net getName] [$inst getLocation] }
+  }
+  dict for { name place } $slow_nets {
+    set net [get_nets -quiet $name]
+    if { $net eq "" } { continue }
+    lassign $place x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+      -buffer_name eco_drive -net_name eco_drive
+  }
+  puts "eco repair round $round: [dict size $slow_nets] slow nets buffered at their drivers"
+
   # The new cones may be rebuilt and paid for in area, since the start cells keep their places.
   set_opt_config -effort high -keep_cones 0 -area_per_period 30
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  # Repair aims 0.25 ns above the margin, since it judges the rerouted nets on global routes, and
+  # extraction after detailed routing read the long wires of the read mux up to 0.4 ns slower. A
+  # higher aim reaches the release's own paths (0.6 ns at worst) and resized hundreds of cells.
+  repair_timing -setup -setup_margin [expr { $setup_margin + 0.25 }]
   repair_timing -hold -hold_margin $hold_margin
   adopt_band_cells
 
@@ -140,17 +167,19 @@ if { [misses] > 0 } {
     }
     if { [[$inst getMaster] getName] ne [dict get $masters $name] } { lappend grown $inst }
   }
-  puts "eco repair: $restored start cells put back where they stood"
-  # A site is kept clear on each side, since padding belongs to most of the cells that grow.
+  puts "eco repair round $round: $restored start cells put back where they stood"
+  # A cell grows to the right from where it stands. The sites that it gains and one more, since
+  # padding belongs to most of the cells that grow, must hold nothing but fill.
   set index [row_index]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set reverted 0
   foreach inst $grown {
     set box [$inst getBBox]
+    set gained [expr { [$box xMin] + [[[ord::get_db] findMaster [dict get $masters [$inst getName]]] getWidth] }]
     set clash 0
     foreach item [dict get $index [$box yMin]] {
       lassign $item low high other
-      if { $other ne $inst && $low < [$box xMax] + $site && $high > [$box xMin] - $site } { set clash 1; break }
+      if { $other ne $inst && $low < [$box xMax] + $site && $high > $gained } { set clash 1; break }
     }
     if { $clash } {
       $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
@@ -167,13 +196,13 @@ if { [misses] > 0 } {
       if { [$area yMin] == [$box yMin] && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] } { odb::dbInst_destroy $fill }
     }
   }
-  puts "eco repair: [llength $resized] start cells resized in place, $reverted sizes taken back"
+  puts "eco repair round $round: [llength $resized] start cells resized in place, $reverted sizes taken back"
 
   lock_start
   set added [new_cells $cells_before]
   set places [lmap name $added { [$block findInst $name] getLocation }]
   set fill_removed [legalize_near $added $places]
-  puts "eco repair: [llength $added] cells added, $fill_removed fill cells removed"
+  puts "eco repair round $round: [llength $added] cells added, $fill_removed fill cells removed"
   set pins_after [pin_map]
   dict for { name pins } $pins_after {
     if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
@@ -194,6 +223,20 @@ if { [misses] > 0 } {
   foreach name $crowded { [$block findNet $name] setDoNotTouch 1 }
   unlock_start
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt -verbose 1
+  extract_corners $out round
+  summary $out/round_$round.rpt
+
+  # A round that leaves the worst setup slack no better is taken back, wires and all, and ends the
+  # repairs: later rounds were seen to undo earlier gains and then diverge.
+  set slack [worst_slack -max -corner slow]
+  if { $slack <= $best } {
+    end_trial -undo
+    lassign $kept_lists repaired resized
+    puts "eco repair round $round: taken back, setup slack [format %.3f $slack] against [format %.3f $best]"
+    break
+  }
+  end_trial -keep
+  set best $slack
 }
 puts "eco repair: [llength $repaired] nets routed again"
 
