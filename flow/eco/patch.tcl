@@ -211,7 +211,7 @@ source flow/eco/places.tcl
 # The first places only average the neighbours, so timing-driven placement of the new cells alone
 # follows, in the room that the fill around them leaves.
 set fill_removed [remove_fill_near $first_places [ord::microns_to_dbu 15] [ord::microns_to_dbu 8]]
-global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density 0.9
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density 0.95
 set placed_places [lmap name $new_cells { [$block findInst $name] getLocation }]
 incr fill_removed [legalize_near $new_cells $placed_places]
 puts "eco patch: $fill_removed fill cells removed"
