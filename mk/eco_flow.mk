@@ -24,10 +24,10 @@ eco-synth: $(ECO_BUILD)/synth/$(ECO_TOP).v
 # CHANGED CONES
 # The registers whose fan-in changed, the new ones and the gates to build, against the netlist that
 # release 1.0 was placed from. The bounds stop a patch that has grown past the slave's read and
-# write paths: 9 new flops and at most the slave's own 200 registers, and about one gate for each
-# of the read mux's 24 x 32 inputs with its decode.
+# write paths: 200 of its 292 registers, and twice the 296 gates of the read mux, decode and
+# ring-low compare that the routed start lacks.
 ECO_MAX_REGISTERS := 200
-ECO_MAX_CELLS := 1000
+ECO_MAX_CELLS := 600
 $(ECO_BUILD)/cones/patch.txt: $(ECO_BUILD)/synth/$(ECO_TOP).v $(ECO_START_NETLIST) $(ECO_RELEASE)/final/$(ECO_TOP).v scripts/eco_cones.py
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
@@ -80,3 +80,16 @@ $(ECO_GDS): $(ECO_BUILD)/final/$(ECO_TOP).def $$(CHANNEL_FINAL)/dds_channel.gds 
 	  -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(abspath $(CHANNEL_LEF))' \
 	  -rd gds_files='$(CELL_GDS) $(SRAM_GDS) $(abspath $(CHANNEL_FINAL)/dds_channel.gds)' \
 	  > $(ECO_BUILD)/final/stream.log 2>&1 || (tail -n 20 $(ECO_BUILD)/final/stream.log; rm -f $@; exit 1)
+
+# CONE CHECK ON A BAD INPUT
+# Told that only the timeline may change, the cone search must stop on the slave's registers.
+HELP_TARGETS += test-eco-cones
+.PHONY: test-eco-cones
+test-eco-cones: $(ECO_BUILD)/synth/$(ECO_TOP).v
+	mkdir -p $(ECO_BUILD)/cones_bad
+	$(top_pinned) ! python3 scripts/eco_cones.py --old $(ECO_START_NETLIST) --new $< --routed $(ECO_RELEASE)/final/$(ECO_TOP).v \
+	  --lef $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF) --liberty $(CELL_LIB_SLOW) --module u_timeline. \
+	  --max-registers $(ECO_MAX_REGISTERS) --max-cells $(ECO_MAX_CELLS) --out $(ECO_BUILD)/cones_bad/patch.json \
+	  --text $(ECO_BUILD)/cones_bad/patch.txt --report $(ECO_BUILD)/cones_bad/cones.rpt > $(ECO_BUILD)/cones_bad/cones.log 2>&1
+	grep -q "changes outside u_timeline.: \['u_ahb.hrdata\[0\]" $(ECO_BUILD)/cones_bad/cones.log
+	@echo "cone check failed on the bad input as it must"
