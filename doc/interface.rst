@@ -386,8 +386,10 @@ phase. For a write with its address phase in cycle n:
        threshold, and every later edge compares the level of its cycle. No push,
        pop or write is lost
 
-Release 1.0 compares the same level with 64 in the same cycle, so the two releases
-differ only where the register holds another value.
+The level, ring full and ring low in ``STATUS`` are loaded on the same edge from
+the same level, so a ``STATUS`` read shows all three as they stood in the cycle
+before its address phase. Release 1.0 compares the same level with 64 in the same
+cycle, so the two releases differ only where the register holds another value.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
