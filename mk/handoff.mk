@@ -124,12 +124,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 HANDOFF_METAL5 ?= $(HANDOFF_WORK)/dds_channel/dds_channel.metal5
 
 # handoff_compliance LEVEL,CLOCKS,EXTRA
+# The report is named in full, since the partition's rule also makes its Metal5 list.
 define handoff_compliance
 $(handoff_pinned) env COMPLIANCE_LEVEL=$(1) COMPLIANCE_LAYOUT=$(call handoff_db,$(1)) COMPLIANCE_RULES=$(BUILD)/$(1)/rules \
-  COMPLIANCE_CLOCKS='$(2)' COMPLIANCE_REPORT=$@.new COMPLIANCE_BLOCK_LEFS= $(3) \
+  COMPLIANCE_CLOCKS='$(2)' COMPLIANCE_REPORT=$(HANDOFF)/$(1)/compliance.rpt.new COMPLIANCE_BLOCK_LEFS= $(3) \
   $(call pnr_run,scripts/compliance.tcl,$(HANDOFF_WORK)/$(1)/compliance.log); status=$$?; \
   grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/$(1)/compliance.log || echo "FAIL compliance $(1): the session stopped without a verdict"; \
-  test $$status -eq 0 && mv $@.new $@
+  test $$status -eq 0 && mv $(HANDOFF)/$(1)/compliance.rpt.new $(HANDOFF)/$(1)/compliance.rpt
 endef
 
 $(HANDOFF)/dds_channel/compliance.rpt $(HANDOFF_METAL5) &: $(call handoff_db,dds_channel) $(BUILD)/dds_channel/rules/rules.tcl scripts/compliance.tcl
@@ -273,6 +274,7 @@ HANDOFF_RUN_dds_top_eco ?= unnamed
 HANDOFF_ECO_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dds_channel/dds_channel_$(corner).lib) \
   $(HANDOFF)/dds_channel/dds_channel.v $(HANDOFF_METAL5)
 HELP_TARGETS += handoff-eco handoff-eco-lef
+.SECONDARY: $(HANDOFF_ECO_INPUTS)
 
 .PHONY: handoff-eco handoff-eco-lef test-handoff-eco-lef
 handoff-eco: $(HANDOFF_ECO_INPUTS)
