@@ -212,7 +212,8 @@ test-handoff-manifest:
 	  || { cat $(HANDOFF_WORK)/manifest_bad/verdict.txt; echo "TEST FAIL the manifest failed for another reason"; exit 1; }
 	@echo "TEST PASS the manifest fails a folder with the abstract empty and $$(grep -o 'is missing' $(HANDOFF_WORK)/manifest_bad/verdict.txt | wc -l) views missing"
 
-test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback
+test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback \
+  test-handoff-eco-lef test-handoff-eco-lib
 
 # PIN TABLE
 # The integration notes list the top's pins by edge, from its routed DEF.
@@ -283,9 +284,25 @@ handoff-eco: $(HANDOFF_ECO_INPUTS)
 	  $(addprefix -o ,$(HANDOFF_ECO_INPUTS)) $(HANDOFF_ECO)/dds_top/MANIFEST
 	@echo "$(HANDOFF_ECO)/dds_top:"; tail -n +7 $(HANDOFF_ECO)/dds_top/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'
 
-handoff-eco-lef: handoff-eco $(HANDOFF)/dds_top/dds_top.lef scripts/lef_compare.py
+# The timing views are compared arc by arc at each corner, and moved arcs are listed, largest first.
+handoff-eco-lef: handoff-eco $(HANDOFF)/dds_top/dds_top.lef scripts/lef_compare.py scripts/lib_compare.py
 	python3 scripts/lef_compare.py --old $(HANDOFF)/dds_top/dds_top.lef --new $(HANDOFF_ECO)/dds_top/dds_top.lef \
 	  --report $(HANDOFF_ECO)/dds_top/lef_comparison.rpt
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/lib_compare.py --old $(HANDOFF)/dds_top/dds_top_$$corner.lib --new $(HANDOFF_ECO)/dds_top/dds_top_$$corner.lib \
+	    --report $(HANDOFF_ECO)/dds_top/lib_comparison_$$corner.rpt || exit 1; \
+	done
+
+# A copy of the slow view with one pin renamed must fail.
+.PHONY: test-handoff-eco-lib
+test-handoff-eco-lib: $(HANDOFF)/dds_top/dds_top_slow.lib
+	@mkdir -p $(HANDOFF_WORK)/lib_bad
+	@sed 's/pin("ahb_hsel")/pin("ahb_hsel_renamed")/' $< > $(HANDOFF_WORK)/lib_bad/dds_top_slow.lib
+	@if python3 scripts/lib_compare.py --old $< --new $(HANDOFF_WORK)/lib_bad/dds_top_slow.lib --report $(HANDOFF_WORK)/lib_bad/comparison.rpt \
+	  > $(HANDOFF_WORK)/lib_bad/verdict.txt; then echo "TEST FAIL the view comparison passed a renamed pin"; exit 1; fi
+	@grep -q '^FAIL view comparison: 2 pins or arcs differ in kind' $(HANDOFF_WORK)/lib_bad/verdict.txt \
+	  || { cat $(HANDOFF_WORK)/lib_bad/verdict.txt; echo "TEST FAIL the view comparison failed for another reason"; exit 1; }
+	@echo "TEST PASS the view comparison fails a renamed pin: $$(cat $(HANDOFF_WORK)/lib_bad/verdict.txt)"
 
 # A copy of the abstract with one pin moved by a track and one obstruction grown must fail.
 test-handoff-eco-lef: $(HANDOFF)/dds_top/dds_top.lef
