@@ -159,7 +159,22 @@ release run top-25, in ns:
 The worst ``func`` path runs from ``ahb_haddr[2]`` through the old address decode
 into ``u_ahb.write_index[4]``. Electrical passed 19 of 19 items and slack 48 of 48.
 Equivalence with ``build/eco/synth/dds_top.v`` passed (``--only equiv``, 6 of 6
-items, scan held off).
+items, scan held off). Placement (3 of 3), routing (6 of 6) and antenna (1 of 1)
+passed in ``--only placement,routing,antenna``.
+
+DRC (``--only drc``, 69 minutes on four cores) failed on one rule inside the
+partitions, which the ECO does not touch:
+
+.. code-block:: text
+
+   fail rule/metal1_pin_Offgrid: 1024 of '3.1 metal1_pin_Offgrid: metal1_pin layer is
+   Offgrid (All features are on a drawing grid of 5 nm)' at (1309.77, 1871.52) in dds_top ...
+
+The partition's own GDS, as ``build/dds_channel/final`` holds it, has 256 Metal1
+pin corners 1 nm off the grid (the first at 913.431, 661.92), so its four
+placements give 1,024. Release 1.0's top GDS in ``build/dds_top/final`` has the same
+1,024 points. The release run top-25 passed this check, and why it differs was
+not found here.
 
 Frozen figures
 --------------
@@ -212,6 +227,6 @@ What failed on the way
 Not run
 -------
 
-The whole sign-off of the ECO configuration, DRC and LVS on the ECO's GDS, the
-strict antenna deck, static drop, crossings for the new flops, and the project's
+The whole sign-off of the ECO configuration, LVS on the ECO's GDS, the strict
+antenna deck, static drop, crossings for the new flops, and the project's
 scan shift simulation through the lengthened chain were not run here.
