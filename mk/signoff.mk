@@ -92,7 +92,7 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
 signoff: signoff-whole-dds_top_eco
-	bash scripts/run_steps.sh own-checks own-tests gate-checks eco-own-checks eco-gate-checks \
+	bash scripts/run_steps.sh own-checks own-tests gate-checks eco-own-checks eco-gate-checks test-eco-cones \
 	  equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed \
 	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan
 
