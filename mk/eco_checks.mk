@@ -69,3 +69,12 @@ eco-own-checks:
 	  else echo "CHECK FAIL $$key"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# PICTURE
+# Release 1.0's routed top with the ECO's new cells in red and the places of its removed cells in blue.
+HELP_TARGETS += eco-picture
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_cells.png
+$(ECO_BUILD)/eco_cells.png: $(BUILD)/dds_top/final/dds_top.def $(ECO_FINAL)/dds_top.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(BUILD)/dds_top/final/dds_top.def --final $(ECO_FINAL)/dds_top.def \
+	  --lef $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF) --output $@ --scale 0.5
