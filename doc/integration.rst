@@ -344,7 +344,7 @@ netlist of top-24 by ``make handoff``, are:
      - the top's sample domain
    * - 10, 11
      - ``fab_clk``
-     - 494 and 493
+     - 494 and 493 (503 and 493 in release 1.1)
      - the top's fabric domain
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the hand-off list gives
@@ -528,19 +528,152 @@ take it out. The path lies inside the block and its own sign-off covers it, so
 the target lists the port as excused. The chip needs no timing on ``smp_rst_n``
 beyond its own wire.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``RING_LOW`` register, so that software sets the ring level
+below which ring low is raised, and ``ID`` reads 0x0DD5_0101. The change was taken
+as an ECO on the routed top of release 1.0. The partition, its four placements and
+its views, the pins, the pin order, the outline, the placement of every cell of
+release 1.0 and the clock tree's cells are those of release 1.0. Figures in this
+section come from the ECO's sign-off run eco-04 and the hand-off of release 1.1
+in the same checkout (9cb2170).
+
+The register map of release 1.1 follows. *Trestle-DDS interface* gives the
+contents of each register, and what ``RING_LOW`` does where requests meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Release 1.0
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x0DD5_0101
+     - 0x0DD5_0100
+   * - 0x04, 0x08, 0x0C, 0x10, 0x14
+     - ``CONFIG``, ``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``LEAD``
+     - RO, RO, W1C, RW, RW
+     - as in release 1.0
+     - the same
+   * - 0x18
+     - ``RING_LOW``
+     - RW, bits [8:0]
+     - 64, by ``fab_rst_n`` alone
+     - ERROR response; ring low at a level below 64
+   * - 0x20 to 0x28
+     - ``EVENT0`` to ``EVENT2``
+     - RW
+     - 0
+     - the same
+   * - 0x30 to 0x40
+     - ``PUSH_ERRORS``, ``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``
+     - RO
+     - 0
+     - the same
+   * - 0x50 to 0x5C
+     - ``LATE0`` to ``LATE3``
+     - RO
+     - 0
+     - the same
+
+Every other offset answers ERROR in both releases. With ``RING_LOW`` left at 64
+release 1.1 behaves as release 1.0 except for ``ID`` and for the OKAY at 0x18.
+
+Nothing changed at the ports: the same 384 pins on the same edges, layers and
+shapes, and the same constraints. ``make handoff`` writes release 1.1's views of the
+top to ``build/handoff_1.1/dds_top``, with the same files as release 1.0's top
+(below, under "Hand-off views") and the comparisons with release 1.0's abstract
+(``lef_comparison.rpt``) and timing views (``lib_comparison_CORNER.rpt``). A chip
+that takes release 1.1 keeps release 1.0's partition views. The views changed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - ``dds_top.gds``
+     - 348 cells added and 244 removed in the spine beside the AHB slave, 9
+       resized, none of release 1.0's cells moved, 1,332 nets rerouted; the
+       partitions and SRAMs unchanged (``runs/dds_top_eco_cells.png``)
+   * - ``dds_top.lef``
+     - the same outline, pins and obstructions (``make handoff-eco-lef``). The
+       antenna figures of four pins changed with the wiring behind them:
+       ``ahb_hwdata[8]``, ``ahb_hwdata[29]``, ``ahb_hwrite`` and ``scan_en``
+   * - ``dds_top_*.lib``
+     - the same pins and arcs (``make handoff-eco-lef``). At the slow corner the
+       setup times of the AHB-Lite inputs grew by up to 0.815 ns (``ahb_hwdata``)
+       and 0.779 ns (``ahb_haddr``), because the address decode, the read mux and
+       the ring-low compare now pass through the ECO's gates, and the ``fab_clk``
+       minimum period rose from 8.624 to 9.321 ns. ``ahb_hrdata`` clock to output
+       moved by up to 0.258 ns, ``scan_out`` by 0.171 and ``smp_data`` by 0.056 ns.
+       The electrode bus, ``smp_sync`` and the resets moved by less than 0.04 ns.
+       Each figure is the largest entry of a table; record 023 lists them
+   * - ``dds_top_*.spef``, ``dds_top.v``, ``dds_top_power.v``
+     - the new cells and nets
+   * - ``dds_top.*.sdc``
+     - written from the same constraints. Each budget's reference register is
+       found again at each corner
+   * - ``scan_chains.rpt``
+     - the nine ``RING_LOW`` flops stand in chain 10 at positions 413 to 421,
+       which makes it 503 flops long; the other chains are unchanged
+   * - ``compliance.rpt``
+     - 134 trunks, none below Metal4; 7,393 padded cells, none crowded; 80,204
+       Metal5 shapes, none on reserved tracks
+
+The ECO's timing against release 1.0, in ns (sign-off runs top-26 and eco-04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``func`` setup, slow
+     - +0.758
+     - +0.114
+   * - ``func`` hold, fast
+     - +0.129
+     - +0.129
+   * - ``shift`` setup and recovery, slow
+     - +1.382 and +0.605
+     - +1.349 and +0.562
+   * - ``smp_data`` output setup, slow (``smp_data[2]``)
+     - +0.823
+     - +0.809
+   * - flat ``fab_clk`` setup and hold
+     - +0.734 and +0.124
+     - +0.082 and +0.123
+   * - sample-clock skew, slow
+     - 0.353 ns
+     - 0.359 ns
+
+The AHB-Lite budget is still met: the worst ``func`` path now runs from
+``ahb_haddr`` through the address decode into ``u_ahb.write_index`` and
+``u_ahb.hrdata`` with 0.114 ns to spare. A chip that times the block
+through its views sees the same paths as setup times at the AHB-Lite inputs.
+
 What is open
 ------------
 
-Both levels pass sign-off (ch-14 and top-24), every check of the project's own
-that ``make signoff`` ran on those layouts passes, and ``signoff/pending`` is
-empty. ``make handoff-readback`` and ``make test-handoff`` pass on the layouts
-of ch-14 and top-24. The hand-off still has these gaps:
+Both levels pass sign-off (ch-14 and top-24, again as ch-16 and top-26), and so
+does release 1.1's ECO (eco-04). Every check of the project's own that ``make
+signoff`` ran on those layouts passes, and ``signoff/pending`` is empty. ``make
+handoff-readback`` and ``make test-handoff`` pass on the layouts of ch-16, top-26
+and eco-04. The hand-off still has these gaps:
 
 - The partition's flow abstract, which the top's flow reads, keeps 0.21 um beside
   the reserved tracks where the spacing table asks 0.24 um, and the abstract check
   fails it (900 meetings on 451 tracks, abstract of ch-14). The hand-off abstracts
   keep 0.34 um and pass. Inside the top the rules' blockages keep the router off
   those tracks.
+- ``make handoff-readback`` reads release 1.0's top views only. Release 1.1's
+  views were compared with release 1.0's (above) but not read back into a chip.
 - The manifest names its layout run only when ``make handoff`` is given it
   (``HANDOFF_RUN_dds_top=top-24``), since the routed database does not record its
   run.

@@ -495,6 +495,115 @@ Run table
      - not recorded
      - 0
      - as top-24
+   * - eco-01
+     - 08:30 to 08:40
+     - 71ded98
+     - dds_top, ECO
+     - release 1.1's first patch, with reuse searched in release 1.0's
+       synthesized netlist (830 gates), through detailed route; flow timing only
+     - -7.36 (flow, at ``u_ahb.status_flags[2]``)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - eco-02
+     - 08:50 to 08:55
+     - 0f7c437
+     - dds_top, ECO
+     - patch with reuse from the routed start (296 gates), new cells placed by
+       timing at a density of 0.9, repair rounds; sign-off ``--only slack``
+     - -0.030 (sign-off), -0.049 (flow)
+     - not recorded
+     - +0.129
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - eco-03
+     - 08:56 to 10:14
+     - 8eb2026
+     - dds_top, ECO
+     - the same at a density of 0.95; sign-off ``--only`` runs of slack and
+       electrical, frozen, equivalence, placement, routing and antenna (pass) and
+       DRC (fails inside the partition, with no partition verdict in that build)
+     - +0.114 (func); recovery +0.562 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0 (router); 1,024 off-grid pin corners inside the partitions
+     - 21,085 cells, 387,122 um2
+   * - ch-16
+     - 10:21 to 10:44
+     - 9cb2170
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone: RTL to GDS, whole sign-off run
+       with ``--record``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - as ch-14
+   * - top-26
+     - 10:44 to 11:06
+     - 9cb2170
+     - dds_top
+     - the same run at the top, release 1.0's layout rebuilt unchanged, SIGNOFF
+       PASS
+     - +0.758 (func), +1.382 (shift); recovery +0.605 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - as top-24
+   * - eco-04
+     - 11:06 to 11:21
+     - 9cb2170
+     - dds_top, ECO
+     - the same run on release 1.1's ECO (``signoff/dds_top_eco.toml``), the
+       layout of eco-03 rebuilt unchanged, SIGNOFF PASS
+     - +0.114 (func), +1.349 (shift); recovery +0.562 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - 21,085 cells, 387,122 um2; 348 added, 244 removed, 9 resized, 0 moved
+   * - ch-17
+     - 11:32 to 11:50
+     - 9cb2170
+     - dds_channel
+     - ``signoff run --release`` on the layout of ch-16, after ``make handoff``,
+       SIGNOFF PASS with the lock and the record compared
+     - +0.227
+     - 0
+     - +0.085
+     - not run
+     - 0
+     - as ch-14
+   * - top-27
+     - 11:50 to 12:10
+     - 9cb2170
+     - dds_top
+     - ``signoff run --release`` on the layout of top-26 (release 1.0), SIGNOFF PASS
+       with the lock and the record compared
+     - +0.758 (func), +1.382 (shift); recovery +0.605 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - as top-24
+   * - eco-05
+     - 12:10 to 12:21
+     - 9cb2170
+     - dds_top, ECO
+     - ``signoff run --release`` on the layout of eco-04 (release 1.1), SIGNOFF PASS
+       with the lock and the record compared
+     - +0.114 (func), +1.349 (shift); recovery +0.562 (shift)
+     - 0
+     - +0.129
+     - not recorded
+     - 0
+     - as eco-04
 
 Notes on the table:
 
@@ -529,6 +638,17 @@ Notes on the table:
   the figures that top-24 then gave. ch-14 and top-24 are the closing runs of
   record 019. ch-14 rebuilt the partition of ch-13 unchanged. ch-15 and top-25
   are the release runs of release 1.0 on the same layouts.
+- eco-01 to eco-03 are flow runs of release 1.1's ECO on release 1.0's routed top
+  (record 021). eco-03's DRC run found 1,024 Metal1 pin corners 1 nm off the grid
+  inside the partitions' own GDS. That run had no sign-off verdict of the
+  partition beside it, so the partitions were checked inside the top. In the whole
+  runs top-26 and eco-04 the partition's own run ch-16 had passed, the partitions
+  were left out of the top's DRC as in top-24, and DRC passed.
+- ch-16, top-26 and eco-04 are the recorded runs of release 1.1 (record 023), made by
+  one ``make signoff RECORD=1`` on a clean clone of 9cb2170 from 10:19 to 11:25.
+  ch-16 and top-26 rebuilt the layouts of ch-14 and top-24 unchanged, and eco-04
+  read the ECO's layout of eco-03, which the same make rebuilt unchanged (DEF md5
+  ``6a85bae8``). ``runs/dds_top_eco_cells.png`` is drawn by ``make eco-picture``.
 - top-10 read the layout of top-09 for equivalence, power and drop (report of
   21:29, 30.7 mW without the partitions) and again for power and drop with each
   partition's power set to 17.9 mW (report of 21:40).
@@ -574,8 +694,17 @@ Records
   the closed-ring ``STATUS`` case and the partition's ``test_mode``
 - ``019_closing.rst``: the closing runs ch-14 and top-24, the hand-off and the
   release runs ch-15 and top-25
-- ``signoff_excerpts.rst``: verdict and check lines of the latest whole run of
-  each level
+- ``020_ring_low_bench.rst``: release 1.1's testbench, the ``ring_low`` run and
+  its failure on release 1.0's RTL, coverage and mutants of the patched copy
+- ``021_eco_flow.rst``: release 1.1's ECO on release 1.0's routed top (eco-01 to
+  eco-03): cones, patch, repair rounds, the frozen figures and their bounds
+- ``022_review_findings.rst``: the review of release 1.0, with the routed
+  netlists proved against the RTL, the hand-off SPEF's extractor and the
+  ``restart`` count
+- ``023_release_1_1.rst``: the recorded runs ch-16, top-26 and eco-04, the
+  hand-off of both releases and the release runs of release 1.1
+- ``signoff_excerpts.rst``: verdict and check lines of the latest release runs of
+  each configuration
 - ``signoff.csv``: the figures that the latest recorded runs wrote
 
 Layout pictures
@@ -602,4 +731,11 @@ about the spine and the ring SRAMs facing across their band:
 The routed top (layout of top-24):
 
 .. image:: dds_top_routed.png
+   :width: 600
+
+Release 1.1's ECO on the routed top (layout of eco-04): the 348 cells it added in
+red and the places of the 244 it removed in blue, beside the AHB slave at the mouth
+of the north channel, with every other cell of release 1.0 where it was:
+
+.. image:: dds_top_eco_cells.png
    :width: 600
