@@ -229,4 +229,6 @@ Not run
 
 The whole sign-off of the ECO configuration, LVS on the ECO's GDS, the strict
 antenna deck, static drop, crossings for the new flops, and the project's
-scan shift simulation through the lengthened chain were not run here.
+scan shift simulation through the lengthened chain were not run here. All but
+the strict antenna deck ran later on the same layout, in the recorded run eco-04
+and the checks of ``make signoff`` (record 023), and passed.

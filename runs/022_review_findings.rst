@@ -186,6 +186,6 @@ part of its timing from it.
 Not done
 --------
 
-- ``equiv-eco-top`` proved the ECO netlist of 08:36 only. A later ECO layout needs
-  the check again, which ``make signoff`` runs.
+- ``equiv-eco-top`` proved the ECO netlist of 08:36 here. ``make signoff`` ran it
+  again on the final ECO layout, and it passed there (record 023).
 - The router's extraction was compared on the release layouts only.
