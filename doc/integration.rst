@@ -657,6 +657,10 @@ The AHB-Lite budget is still met: the worst ``func`` path now runs from
 ``ahb_haddr`` through the address decode into ``u_ahb.write_index`` and
 ``u_ahb.hrdata`` with 0.114 ns to spare. A chip that times the block
 through its views sees the same paths as setup times at the AHB-Lite inputs.
+``make handoff-eco-readback`` reads release 1.1's abstract and views back as for
+release 1.0 (below). At the slow corner the AHB-Lite inputs read +0.103 ns through
+the views against the block's +0.116 ns, and no port reads more than 0.05 ns
+better through the views, ``smp_rst_n`` excused as in release 1.0.
 
 What is open
 ------------
@@ -672,8 +676,6 @@ and eco-04. The hand-off still has these gaps:
   fails it (900 meetings on 451 tracks, abstract of ch-14). The hand-off abstracts
   keep 0.34 um and pass. Inside the top the rules' blockages keep the router off
   those tracks.
-- ``make handoff-readback`` reads release 1.0's top views only. Release 1.1's
-  views were compared with release 1.0's (above) but not read back into a chip.
 - The manifest names its layout run only when ``make handoff`` is given it
   (``HANDOFF_RUN_dds_top=top-24``), since the routed database does not record its
   run.

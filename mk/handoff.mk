@@ -213,7 +213,7 @@ test-handoff-manifest:
 	@echo "TEST PASS the manifest fails a folder with the abstract empty and $$(grep -o 'is missing' $(HANDOFF_WORK)/manifest_bad/verdict.txt | wc -l) views missing"
 
 test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback \
-  test-handoff-eco-lef test-handoff-eco-lib
+  handoff-eco-readback test-handoff-eco-lef test-handoff-eco-lib
 
 # PIN TABLE
 # The integration notes list the top's pins by edge, from its routed DEF.
@@ -292,6 +292,14 @@ handoff-eco-lef: handoff-eco $(HANDOFF)/dds_top/dds_top.lef scripts/lef_compare.
 	  python3 scripts/lib_compare.py --old $(HANDOFF)/dds_top/dds_top_$$corner.lib --new $(HANDOFF_ECO)/dds_top/dds_top_$$corner.lib \
 	    --report $(HANDOFF_ECO)/dds_top/lib_comparison_$$corner.rpt || exit 1; \
 	done
+
+# Release 1.1's top is read back the same way, against its own routed database and release 1.0's
+# partition views.
+HELP_TARGETS += handoff-eco-readback
+.PHONY: handoff-eco-readback
+handoff-eco-readback: handoff-eco
+	$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_ECO) HANDOFF_SOURCE_dds_top=$(ECO_BUILD) HANDOFF_CHANNEL=$(HANDOFF)/dds_channel \
+	  $(addprefix -o ,$(HANDOFF_ECO_INPUTS)) handoff-readback
 
 # A copy of the slow view with one pin renamed must fail.
 .PHONY: test-handoff-eco-lib

@@ -229,14 +229,19 @@ checked the kit's main deck only, where the recorded runs had checked both. The
 ECO's run left the partitions out of the top's DRC and LVS on the partition's
 release verdict, and its RTL comparison left 45 compare points of the phase
 multiplier to random cycles, which ``equiv-eco-top`` proves. After the release
-runs, ``make test-handoff`` passed in the same checkout: the read-back of release
-1.0's top views, both comparisons and every failing case.
+runs, ``make test-handoff`` passed in the same checkout: the read-back of both
+releases' top views, both comparisons and every failing case. The read-back of
+release 1.1 (``make handoff-eco-readback``, added after 9cb2170 and run there with
+its rule copied in) read the AHB-Lite inputs at +0.103 ns through the views
+against the block's +0.116 ns at the slow corner, and every other port within
+0.05 ns but the excused ``smp_rst_n``, as in release 1.0.
 
 CI
 --
 
 ``.ci/run`` on a clean clone of 9cb2170 with an empty HOME passed 13 steps of 13 in
-1,411 s, while the recording run above used the other cores.
+1,411 s, while the recording run above used the other cores, and on a clean clone
+of 090f599 in 981 s with the machine to itself.
 
 What failed on the way
 ----------------------
@@ -253,7 +258,5 @@ What failed on the way
 Not run
 -------
 
-- ``make handoff-readback`` was run on release 1.0's views only. Release 1.1's views
-  were compared with release 1.0's instead (above).
 - The mutant draw of the ECO configuration holds no mutant of the new logic. The
   21 hand mutants of record 020 cover it, in the simulator, outside sign-off.

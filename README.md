@@ -104,7 +104,7 @@ The ECO's own targets, against the run eco-04. They were set before its first wh
 | `shift` recovery, slow | slack >= 0 | +0.562 (release 1.0: +0.605) |
 | equivalence of the routed netlist with the patched RTL | proved | 1,415 of 1,415 compare points proved (`equiv-eco-top`) |
 
-What stays open is listed above: the fabric clock's thinner setup margin after the ECO, the new logic's absence from the mutant draw, and release 1.0's known weaknesses. Release 1.1's top views were compared with release 1.0's, pin by pin and arc by arc, but not read back into a chip. `signoff/pending` is empty.
+What stays open is listed above: the fabric clock's thinner setup margin after the ECO, the new logic's absence from the mutant draw, and release 1.0's known weaknesses. Release 1.1's top views were compared with release 1.0's, pin by pin and arc by arc, and read back into a chip (`make handoff-eco-readback`), where every port agrees with the routed top within the read-back's 0.05 ns. `signoff/pending` is empty.
 
 ## Building
 
@@ -112,11 +112,11 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench with its probes and the failing copy of its spacing run, release 1.1's testbench on the patched copy and its failing run on release 1.0's RTL, sign-off of the function at both levels and of the ECO configuration (lock, design, testbench; a patch that no longer applies fails here), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; about 17 minutes on a clean clone |
+| `make ci` | the test command: the testbench with its probes and the failing copy of its spacing run, release 1.1's testbench on the patched copy and its failing run on release 1.0's RTL, sign-off of the function at both levels and of the ECO configuration (lock, design, testbench; a patch that no longer applies fails here), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; about 16 minutes on a clean clone |
 | `make bench` | the testbench's twelve runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, from their routed layouts: GDS, abstract, timing views at three corners, SPEF, netlists, constraints, rules, compliance, scan chains and a manifest, with the abstract and constraint checks, then release 1.1's top views in `build/handoff_1.1` with their abstract and timing views compared to release 1.0's; `make handoff-readback` times a chip around the top through its abstract and views |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from their routed layouts: GDS, abstract, timing views at three corners, SPEF, netlists, constraints, rules, compliance, scan chains and a manifest, with the abstract and constraint checks, then release 1.1's top views in `build/handoff_1.1` with their abstract and timing views compared to release 1.0's; `make handoff-readback` and `make handoff-eco-readback` time a chip around each release's top through its abstract and views |
 | `make signoff` | both levels from the checkout to GDS and release 1.1's ECO on the routed top, then the sign-off command at both levels and on the ECO, the project's own checks on both tops, the gate-level checks and the equivalence of every routed netlist with its RTL; the closing run (05:08 to 05:57 on a clean checkout) gave SIGNOFF PASS at both levels, and every own check passed |
 | `make eco-gds` | release 1.1: the patched copy (`make eco-src`), its synthesis, the changed cones and the ECO on release 1.0's routed top, to GDS; `make eco-bench` runs release 1.1's testbench |
 | `make top-growth` | the top's cells by class, stage and net group, from synthesis to the routed layout |
