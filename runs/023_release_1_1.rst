@@ -240,8 +240,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 9cb2170 with an empty HOME passed 13 steps of 13 in
-1,411 s, while the recording run above used the other cores, and on a clean clone
-of 090f599 in 981 s with the machine to itself.
+1,411 s, while the recording run above used the other cores, on a clean clone
+of 090f599 in 981 s with the machine to itself, and on a clean clone of 009f73e,
+the last commit before the release commit, in 961 s.
 
 What failed on the way
 ----------------------

@@ -8,7 +8,7 @@ The design has two levels: the channel partition `dds_channel`, hardened once an
 
 ## Targets and results
 
-Figures come from the closing sign-off runs ch-14 and top-24, made by `make signoff RECORD=1` on a clean checkout of 40e20e8, whose layouts are those of the flow at 5181df5. Their records are in [runs/runs.rst](runs/runs.rst) and [runs/019_closing.rst](runs/019_closing.rst). Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
+Figures come from the closing sign-off runs ch-14 and top-24, made by `make signoff RECORD=1` on a clean checkout of 40e20e8, whose layouts are those of the flow at 5181df5. Their records are in [runs/runs.rst](runs/runs.rst) and [runs/019_closing.rst](runs/019_closing.rst). Release 1.1's recorded runs ch-16 and top-26 rebuilt the same layouts and gave the same figures; the ECO's figures stand under Release 1.1. Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,7 +104,7 @@ The ECO's own targets, against the run eco-04. They were set before its first wh
 | `shift` recovery, slow | slack >= 0 | +0.562 (release 1.0: +0.605) |
 | equivalence of the routed netlist with the patched RTL | proved | 1,415 of 1,415 compare points proved (`equiv-eco-top`) |
 
-What stays open is listed above: the fabric clock's thinner setup margin after the ECO, the new logic's absence from the mutant draw, and release 1.0's known weaknesses. Release 1.1's top views were compared with release 1.0's, pin by pin and arc by arc, and read back into a chip (`make handoff-eco-readback`), where every port agrees with the routed top within the read-back's 0.05 ns. `signoff/pending` is empty.
+`.ci/run` passed on a clean clone of 009f73e, the last commit before the release commit, in 16 min 1 s (13 of 13 steps). What stays open is listed above: the fabric clock's thinner setup margin after the ECO, the new logic's absence from the mutant draw, and release 1.0's known weaknesses. Release 1.1's top views were compared with release 1.0's, pin by pin and arc by arc, and read back into a chip (`make handoff-eco-readback`), where every port agrees with the routed top within the read-back's 0.05 ns. `signoff/pending` is empty.
 
 ## Building
 
