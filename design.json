@@ -4,6 +4,7 @@
     "rtl/dds_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/revision_bits.sv",
     "rtl/lib/sram_1p_256x16.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sync_2ff.sv",

@@ -233,7 +233,8 @@ Register map
      - RO
      - see contents
      - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
-       release 1.1
+       release 1.1, 0x0DD5_02\ *mm* in release 2.0, where [7:0] is the minor
+       revision (0x00 as released)
    * - 0x04
      - ``CONFIG``
      - RO
@@ -267,7 +268,7 @@ Register map
      - ``RING_LOW``
      - RW
      - 64
-     - [8:0] ring-low threshold in ring entries. Release 1.1 on; release 1.0
+     - [8:0] ring-low threshold in ring entries. Releases 1.1 and 2.0; release 1.0
        answers ERROR here
    * - 0x20
      - ``EVENT0``
@@ -328,7 +329,7 @@ either half of any ``LATE``\ n is not zero, bit 3 if the coherent-mismatch count
 not zero and bit 4 if the stray-sync count is not zero.
 
 "Ring low" is a ring level below the threshold while the ring is open. The
-threshold is 64 in release 1.0 and the ``RING_LOW`` register in release 1.1.
+threshold is 64 in release 1.0 and the ``RING_LOW`` register from release 1.1 on.
 While the ring is closed, the ring level, ring full and ring low read 0, also when a fabric reset
 came while ``smp_clk`` stood and the sample side still holds its old pointers. "Bad event" is a push with a reserved opcode
 or a time below the order reference. "Push rejected" is a push while the ring is
@@ -352,7 +353,7 @@ stray-sync count changed.
 The ``RING_LOW`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``RING_LOW``, so that software can refill the ring earlier or
+Release 1.1 adds ``RING_LOW``, and release 2.0 keeps it unchanged, so that software can refill the ring earlier or
 later than at 64 entries. Bits [31:9] read 0 and writes to them are ignored. A
 threshold of 0 never raises ring low, and a threshold above 256 raises it whenever
 the ring is open. A write while the ring is closed gets OKAY and is kept, and ring
@@ -390,6 +391,40 @@ The level, ring full and ring low in ``STATUS`` are loaded on the same edge from
 the same level, so a ``STATUS`` read shows all three as they stood in the cycle
 before its address phase. Release 1.0 compares the same level with 64 in the same
 cycle, so the two releases differ only where the register holds another value.
+
+Releases and the ``ID`` register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three releases share one register map and differ only as the table gives.
+Software tells them apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``RING_LOW`` (0x18)
+     - Built as
+   * - 1.0
+     - 0x0DD5_0100
+     - not mapped, ERROR response
+     - first base layer
+   * - 1.1
+     - 0x0DD5_0101
+     - threshold, reset 64
+     - ECO on release 1.0's routed layout
+   * - 2.0
+     - 0x0DD5_0200 as released
+     - threshold, reset 64
+     - second base layer, with spare cells
+
+In release 2.0, ``ID[31:8]`` (0x0DD5_02) is fixed in the logic and ``ID[7:0]``, the
+minor revision, comes from eight metal-programmable bits. Each bit is the output
+of a tie-high and tie-low pair placed side by side, and its net is on one of the
+two. A later metal-only revision may set any of ``ID[7:0]`` by moving a bit's net
+to the other cell of its pair, and must change no other bit of ``ID``. The minor
+revision reads 0x00 in release 2.0, so a revision that reads 0x0DD5_0201 or higher
+was made from release 2.0's base layer by a metal change alone.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
