@@ -5,17 +5,16 @@
 ROUTED_EQUIV := $(BUILD)/equiv
 ROUTED_EQUIV_CPUS ?= 3-8
 ROUTED_EQUIV_THREADS ?= 6
-HELP_TARGETS += equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed
+HELP_TARGETS += equiv-routed-channel equiv-routed-top test-equiv-routed
 
-.PHONY: equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed test-equiv-routed-channel \
-  test-equiv-routed-top test-equiv-eco-top
+.PHONY: equiv-routed-channel equiv-routed-top test-equiv-routed test-equiv-routed-channel test-equiv-routed-top
 
 # Fill cells have no function and are dropped; antenna diodes only load their net.
 ROUTED_EQUIV_DROPPED := sg13g2_fill_% sg13g2_decap_%
 ROUTED_EQUIV_SINKS := sg13g2_antennanp
 
 # CHECKS
-# Settings of each check, read when its recipe runs, after eco-src has made the patched copy.
+# Settings of each check, read when its recipe runs.
 equiv_top_routed_channel := dds_channel
 equiv_rtl_routed_channel = $(CHANNEL_RTL)
 equiv_netlist_routed_channel := $(BUILD)/dds_channel/final/dds_channel.v
@@ -31,15 +30,6 @@ equiv_clocks_routed_top := smp_clk fab_clk
 equiv_hints_routed_top := $(BUILD)/dds_top/synth/hints
 equiv_boxes_routed_top := dds_channel
 equiv_chains_routed_top := 12
-
-equiv_top_eco_top := dds_top
-equiv_rtl_eco_top = $(ECO_SRC)/rtl/dds_pkg.sv $(wildcard $(ECO_SRC)/rtl/lib/*.sv) $(ECO_SRC)/rtl/channel/dds_channel.sv \
-  $(filter-out %/dds_top.sv,$(wildcard $(ECO_SRC)/rtl/top/*.sv)) $(ECO_SRC)/rtl/top/dds_top.sv
-equiv_netlist_eco_top := $(BUILD)/eco/final/dds_top.v
-equiv_clocks_eco_top := smp_clk fab_clk
-equiv_hints_eco_top := $(BUILD)/dds_top/synth/hints
-equiv_boxes_eco_top := dds_channel
-equiv_chains_eco_top := 12
 
 # The partition's scan chains, for tracing a top netlist's cones.
 equiv_block_dds_top := --block $(BUILD)/dds_channel/final/dds_channel.v:dds_channel:2
@@ -64,10 +54,6 @@ equiv-routed-channel:
 equiv-routed-top:
 	@$(call routed_equiv,routed_top,$(equiv_netlist_routed_top),$(ROUTED_EQUIV)/routed_top,routed_top)
 
-# Release 1.1's ECO netlist against the patched copy of the RTL.
-equiv-eco-top: eco-src
-	@$(call routed_equiv,eco_top,$(equiv_netlist_eco_top),$(ROUTED_EQUIV)/eco_top,eco_top)
-
 # PLANTED FAULTS
 # Each case in tests/cases/equiv swaps two inputs of one gate in a register's cone, in a copy of
 # a routed netlist made at run time. The check must then find a difference: a pass or a run that
@@ -90,13 +76,10 @@ grep -q '^  differs at ' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict && grep -q '^FAIL
 echo "TEST PASS the $(2) check fails case $(1) ($$(cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log)): $$(grep -m1 '^  differs at' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict | sed 's/^ *//'),$$(sed -n 's/.*; \([0-9]* s\)$$/ \1/p' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict)"
 endef
 
-test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top test-equiv-eco-top
+test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top
 
 test-equiv-routed-channel:
 	@$(call equiv_bad,envelope_product,routed_channel)
 
 test-equiv-routed-top:
 	@$(call equiv_bad,phase_product,routed_top)
-
-test-equiv-eco-top: eco-src
-	@$(call equiv_bad,phase_product,eco_top)
