@@ -196,10 +196,8 @@ $(call handoff_dir,$(1))/MANIFEST: $(call handoff_files,$(1)) $(foreach set,$(HA
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_manifest,$(level))))
 
-# Release 1.1's top follows in a folder of its own, with its abstract compared to release 1.0's.
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_dir,$(level))/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do echo "$(HANDOFF)/$$level:"; tail -n +7 $(HANDOFF)/$$level/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'; done
-	@$(MAKE) --no-print-directory handoff-eco-lef
 
 # A folder with one view empty and the others missing must fail.
 test-handoff-manifest:
@@ -213,7 +211,7 @@ test-handoff-manifest:
 	@echo "TEST PASS the manifest fails a folder with the abstract empty and $$(grep -o 'is missing' $(HANDOFF_WORK)/manifest_bad/verdict.txt | wc -l) views missing"
 
 test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback \
-  handoff-eco-readback test-handoff-eco-lef test-handoff-eco-lib
+  test-lef-compare test-lib-compare
 
 # PIN TABLE
 # The integration notes list the top's pins by edge, from its routed DEF.
@@ -267,43 +265,28 @@ test-handoff-readback: handoff-readback
 	  || { tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt; echo "TEST FAIL the read-back failed for another reason"; exit 1; }
 	@echo "TEST PASS the read-back fails a view 0.2 ns better at ahb_hsel: $$(tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt)"
 
-# RELEASE 1.1
-# The ECO changes only the top, so its views go to a folder of their own beside release 1.0's, timed
-# with release 1.0's partition views. The two abstracts are compared pin by pin and layer by layer.
-HANDOFF_ECO := $(BUILD)/handoff_1.1
-HANDOFF_RUN_dds_top_eco ?= unnamed
-HANDOFF_ECO_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dds_channel/dds_channel_$(corner).lib) \
-  $(HANDOFF)/dds_channel/dds_channel.v $(HANDOFF_METAL5)
-HELP_TARGETS += handoff-eco handoff-eco-lef
-.SECONDARY: $(HANDOFF_ECO_INPUTS)
+# VIEW COMPARISON
+# One level's views in two hand-off folders: the abstracts pin by pin and layer by layer, and the
+# timing views arc by arc at each corner, with moved arcs listed largest first.
+VIEWS_LEVEL ?= dds_top
+VIEWS_OLD ?= $(HANDOFF)/$(VIEWS_LEVEL)
+VIEWS_NEW ?=
+VIEWS_OUT ?= $(BUILD)/views_comparison/$(VIEWS_LEVEL)
+HELP_TARGETS += compare-views test-lef-compare test-lib-compare
 
-.PHONY: handoff-eco handoff-eco-lef test-handoff-eco-lef
-handoff-eco: $(HANDOFF_ECO_INPUTS)
-	$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_ECO) HANDOFF_LEVELS=dds_top HANDOFF_SOURCE_dds_top=$(ECO_BUILD) \
-	  HANDOFF_CHANNEL=$(HANDOFF)/dds_channel HANDOFF_METAL5=$(HANDOFF_METAL5) HANDOFF_RUN_dds_top=$(HANDOFF_RUN_dds_top_eco) \
-	  $(addprefix -o ,$(HANDOFF_ECO_INPUTS)) $(HANDOFF_ECO)/dds_top/MANIFEST
-	@echo "$(HANDOFF_ECO)/dds_top:"; tail -n +7 $(HANDOFF_ECO)/dds_top/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'
-
-# The timing views are compared arc by arc at each corner, and moved arcs are listed, largest first.
-handoff-eco-lef: handoff-eco $(HANDOFF)/dds_top/dds_top.lef scripts/lef_compare.py scripts/lib_compare.py
-	python3 scripts/lef_compare.py --old $(HANDOFF)/dds_top/dds_top.lef --new $(HANDOFF_ECO)/dds_top/dds_top.lef \
-	  --report $(HANDOFF_ECO)/dds_top/lef_comparison.rpt
+.PHONY: compare-views test-lef-compare test-lib-compare
+compare-views: scripts/lef_compare.py scripts/lib_compare.py
+	@test -n "$(VIEWS_NEW)" || { echo "FAIL view comparison: give the other hand-off folder as VIEWS_NEW"; exit 1; }
+	mkdir -p $(VIEWS_OUT)
+	python3 scripts/lef_compare.py --old $(VIEWS_OLD)/$(VIEWS_LEVEL).lef --new $(VIEWS_NEW)/$(VIEWS_LEVEL).lef \
+	  --report $(VIEWS_OUT)/lef_comparison.rpt
 	for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/lib_compare.py --old $(HANDOFF)/dds_top/dds_top_$$corner.lib --new $(HANDOFF_ECO)/dds_top/dds_top_$$corner.lib \
-	    --report $(HANDOFF_ECO)/dds_top/lib_comparison_$$corner.rpt || exit 1; \
+	  python3 scripts/lib_compare.py --old $(VIEWS_OLD)/$(VIEWS_LEVEL)_$$corner.lib --new $(VIEWS_NEW)/$(VIEWS_LEVEL)_$$corner.lib \
+	    --report $(VIEWS_OUT)/lib_comparison_$$corner.rpt || exit 1; \
 	done
 
-# Release 1.1's top is read back the same way, against its own routed database and release 1.0's
-# partition views.
-HELP_TARGETS += handoff-eco-readback
-.PHONY: handoff-eco-readback
-handoff-eco-readback: handoff-eco
-	$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_ECO) HANDOFF_SOURCE_dds_top=$(ECO_BUILD) HANDOFF_CHANNEL=$(HANDOFF)/dds_channel \
-	  $(addprefix -o ,$(HANDOFF_ECO_INPUTS)) handoff-readback
-
 # A copy of the slow view with one pin renamed must fail.
-.PHONY: test-handoff-eco-lib
-test-handoff-eco-lib: $(HANDOFF)/dds_top/dds_top_slow.lib
+test-lib-compare: $(HANDOFF)/dds_top/dds_top_slow.lib
 	@mkdir -p $(HANDOFF_WORK)/lib_bad
 	@sed 's/pin("ahb_hsel")/pin("ahb_hsel_renamed")/' $< > $(HANDOFF_WORK)/lib_bad/dds_top_slow.lib
 	@if python3 scripts/lib_compare.py --old $< --new $(HANDOFF_WORK)/lib_bad/dds_top_slow.lib --report $(HANDOFF_WORK)/lib_bad/comparison.rpt \
@@ -313,7 +296,7 @@ test-handoff-eco-lib: $(HANDOFF)/dds_top/dds_top_slow.lib
 	@echo "TEST PASS the view comparison fails a renamed pin: $$(cat $(HANDOFF_WORK)/lib_bad/verdict.txt)"
 
 # A copy of the abstract with one pin moved by a track and one obstruction grown must fail.
-test-handoff-eco-lef: $(HANDOFF)/dds_top/dds_top.lef
+test-lef-compare: $(HANDOFF)/dds_top/dds_top.lef
 	@mkdir -p $(HANDOFF_WORK)/lef_bad
 	@python3 tests/cases/handoff/lef_fault.py $< $(HANDOFF_WORK)/lef_bad/dds_top.lef
 	@if python3 scripts/lef_compare.py --old $< --new $(HANDOFF_WORK)/lef_bad/dds_top.lef --report $(HANDOFF_WORK)/lef_bad/comparison.rpt \
