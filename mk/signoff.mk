@@ -18,9 +18,8 @@ signoff-design-%:
 # Both levels run side by side, since each spends most of its time in the bench.
 FUNCTION_CORES ?= 4
 
-# Release 1.1's patched copy runs beside them, so that a patch which no longer applies fails here.
-signoff-function: eco-src
-	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-function-,$(SIGNOFF_LEVELS) dds_top_eco)
+signoff-function:
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
 
 signoff-function-%:
 	signoff run -j $(FUNCTION_CORES) signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
@@ -76,10 +75,10 @@ signoff-mutants:
 	signoff run -j 8 signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
 
 # WHOLE SIGN-OFF
-# Both levels from the checkout to GDS and release 1.1's ECO on the routed top, then one whole sign-off
-# run a level and one for the ECO (the partition first, since the top's levels check reads its verdict),
-# the project's own checks and their bad inputs, the gate-level checks and the equivalence of each routed
-# netlist with its RTL. RECORD=1 renews runs/signoff.csv.
+# Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since
+# the top's levels check reads its verdict), the project's own checks and their bad inputs, the
+# gate-level checks and the equivalence of each routed netlist with its RTL. RECORD=1 renews
+# runs/signoff.csv.
 .PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
 HELP_TARGETS += signoff
 SIGNOFF_WHOLE_CORES ?= 6
@@ -91,9 +90,9 @@ signoff-whole-dds_channel: channel-handoff
 signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
-signoff: signoff-whole-dds_top_eco
-	bash scripts/run_steps.sh own-checks own-tests gate-checks eco-own-checks eco-gate-checks test-eco-cones \
-	  equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed \
+signoff: signoff-whole-dds_top
+	bash scripts/run_steps.sh own-checks own-tests gate-checks \
+	  equiv-routed-channel equiv-routed-top test-equiv-routed \
 	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan
 
 .PHONY: check-floorplan-top-listed

@@ -1,4 +1,4 @@
-# Modes, budgets, macros and crossings are common to release 1.0 and the ECO of release 1.1.
+# Modes, budgets, macros and crossings stand in a file of their own, which a later configuration of the same top can include.
 include = ["signoff/dds_top.limits.toml", "signoff/dds_top.common.toml"]
 design = "design.json"
 
