@@ -585,10 +585,10 @@ Every other offset answers ERROR in both releases. With ``RING_LOW`` left at 64
 release 1.1 behaves as release 1.0 except for ``ID`` and for the OKAY at 0x18.
 
 Nothing changed at the ports: the same 384 pins on the same edges, layers and
-shapes, and the same constraints. ``make handoff`` writes release 1.1's views of the
-top to ``build/handoff_1.1/dds_top``, with the same files as release 1.0's top
-(below, under "Hand-off views") and the comparisons with release 1.0's abstract
-(``lef_comparison.rpt``) and timing views (``lib_comparison_CORNER.rpt``). A chip
+shapes, and the same constraints. Release 1.1's views of the top are built by
+``make handoff`` at its release commit, with the same files as release 1.0's top
+(below, under "Hand-off views"), and ``make compare-views`` compares them with
+release 1.0's abstract and timing views. A chip
 that takes release 1.1 keeps release 1.0's partition views. The views changed as
 follows.
 
@@ -602,11 +602,11 @@ follows.
        resized, none of release 1.0's cells moved, 1,332 nets rerouted; the
        partitions and SRAMs unchanged (``runs/dds_top_eco_cells.png``)
    * - ``dds_top.lef``
-     - the same outline, pins and obstructions (``make handoff-eco-lef``). The
+     - the same outline, pins and obstructions (``make compare-views``). The
        antenna figures of four pins changed with the wiring behind them:
        ``ahb_hwdata[8]``, ``ahb_hwdata[29]``, ``ahb_hwrite`` and ``scan_en``
    * - ``dds_top_*.lib``
-     - the same pins and arcs (``make handoff-eco-lef``). At the slow corner the
+     - the same pins and arcs (``make compare-views``). At the slow corner the
        setup times of the AHB-Lite inputs grew by up to 0.815 ns (``ahb_hwdata``)
        and 0.779 ns (``ahb_haddr``), because the address decode, the read mux and
        the ring-low compare now pass through the ECO's gates, and the ``fab_clk``
@@ -657,10 +657,10 @@ The AHB-Lite budget is still met: the worst ``func`` path now runs from
 ``ahb_haddr`` through the address decode into ``u_ahb.write_index`` and
 ``u_ahb.hrdata`` with 0.114 ns to spare. A chip that times the block
 through its views sees the same paths as setup times at the AHB-Lite inputs.
-``make handoff-eco-readback`` reads release 1.1's abstract and views back as for
-release 1.0 (below). At the slow corner the AHB-Lite inputs read +0.103 ns through
-the views against the block's +0.116 ns, and no port reads more than 0.05 ns
-better through the views, ``smp_rst_n`` excused as in release 1.0.
+At its release commit, ``make handoff-eco-readback`` reads release 1.1's abstract
+and views back as for release 1.0 (below). At the slow corner the AHB-Lite inputs
+read +0.103 ns through the views against the block's +0.116 ns, and no port reads
+more than 0.05 ns better through the views, ``smp_rst_n`` excused as in release 1.0.
 
 What is open
 ------------
