@@ -83,7 +83,7 @@ CHANNEL_HANDOFF := $(CHANNEL_BUILD)/views
 CHANNEL_VIEW_FILES := $(CHANNEL_HANDOFF)/$(CHANNEL).lef $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib)
 .PHONY: channel-handoff
 channel-handoff: $(CHANNEL_VIEW_FILES) $(CHANNEL_GDS)
-$(CHANNEL_HANDOFF)/$(CHANNEL).lef: $(call channel_db,final) flow/channel/views.tcl
+$(CHANNEL_HANDOFF)/$(CHANNEL).lef: $(call channel_db,final) flow/channel/views.tcl flow/common/reserved_strips.tcl
 	mkdir -p $(CHANNEL_HANDOFF)
 	VIEW_KIND=lef $(CHANNEL_ENV) $(call pnr_run,flow/channel/views.tcl,$(CHANNEL_HANDOFF)/lef.log)
 $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib): $(CHANNEL_HANDOFF)/$(CHANNEL)_%.lib: $(call channel_db,final) flow/channel/views.tcl $(CHANNEL_SDC_FILES)

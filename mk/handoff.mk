@@ -57,7 +57,7 @@ $(call handoff_dir,$(1))/$(1).gds: $(call handoff_final,$(1))/$(1).gds
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(call handoff_dir,$(1))/$(1).lef: $(call handoff_db,$(1)) $(BUILD)/$(1)/rules/rules.tcl flow/handoff/abstract.tcl $(HANDOFF_BLOCK_LEFS_$(1))
+$(call handoff_dir,$(1))/$(1).lef: $(call handoff_db,$(1)) $(BUILD)/$(1)/rules/rules.tcl flow/handoff/abstract.tcl flow/common/reserved_strips.tcl $(HANDOFF_BLOCK_LEFS_$(1))
 	mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1)
 	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$$@ HANDOFF_RULES=$(BUILD)/$(1)/rules/rules.tcl \
 	  HANDOFF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_$(1)) $(call pnr_run,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/$(1)/abstract.log) \

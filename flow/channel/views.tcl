@@ -9,23 +9,22 @@ foreach lef $::env(SRAM_LEFS) { read_lef $lef }
 # ABSTRACT
 # Every layer that the partition routes on is closed over its whole outline, since the top
 # routes nothing across it below TopMetal2, except the reserved Metal5 tracks, which stay open
-# for the top's nets at the spacing that the partition kept from them. TopMetal1 carries only
+# for the top's nets with the hand-off abstract's clearance. TopMetal1 carries only
 # the supply pins, so its blockage is taken out: the top's TopVia2 lands on those pins, and a
 # supply shape inside a blockage counts as a short.
 if { $view eq "lef" } {
   read_db $::env(FLOW_BUILD)/final/$design_top.odb
   source $::env(FLOW_BUILD)/rules/rules.tcl
+  source flow/common/reserved_strips.tcl
   set metal5 [[[ord::get_db] getTech] findLayer $reserved_layer]
-  set clearance [expr { $reserved_width / 2 + [ord::dbu_to_microns [$metal5 getSpacing]] }]
   set die [[ord::get_db_block] getDieArea]
-  set width [ord::dbu_to_microns [$die xMax]]
-  set height [ord::dbu_to_microns [$die yMax]]
-  set strips {}
-  for { set y $reserved_offset } { $y < $height } { set y [expr { $y + $reserved_pitch }] } {
-    set low [expr { $y + $clearance }]
-    set high [expr { min($y + $reserved_pitch - $clearance, $height) }]
-    if { $high > $low } { lappend strips [format "     RECT  0 %.3f %.2f %.3f ;" $low $width $high] }
-  }
+  lassign [reserved_strips $metal5 [ord::microns_to_dbu $reserved_pitch] [ord::microns_to_dbu $reserved_offset] \
+    [expr { [ord::microns_to_dbu $reserved_width] / 2 }] [$die dx] [$die dy]] clearance spans
+  set width [ord::dbu_to_microns [$die dx]]
+  set strips [lmap span $spans {
+    format "     RECT  0 %.3f %.3f %.3f ;" [ord::dbu_to_microns [lindex $span 0]] $width [ord::dbu_to_microns [lindex $span 1]]
+  }]
+  puts "flow abstract: [llength $strips] $reserved_layer strips, [ord::dbu_to_microns $clearance] um from each track centre"
 
   set file_name $out/$design_top.lef
   write_abstract_lef -bloat_occupied_layers $file_name

@@ -23,24 +23,13 @@ foreach name { reserved_layer reserved_pitch reserved_offset reserved_width } {
   if { ![regexp -line "^set $name (\\S+)\$" $rules -> value] } { error "$name is not in $::env(HANDOFF_RULES)" }
   set $name $value
 }
+source flow/common/reserved_strips.tcl
 set reserved [$tech findLayer $reserved_layer]
 set pitch [ord::microns_to_dbu $reserved_pitch]
-set offset [ord::microns_to_dbu $reserved_offset]
 set half [expr { [ord::microns_to_dbu $reserved_width] / 2 }]
-
-# Each strip between two reserved tracks keeps the spacing that the table asks beside a line of the
-# strip's own width over the whole outline, because a router treats an obstruction as metal.
-set clearance [expr { $half + [$reserved getSpacing] }]
-for { set round 0 } { $round < 3 } { incr round } {
-  set strip [expr { $pitch - 2 * $clearance }]
-  set clearance [expr { $half + [$reserved getSpacing $strip $width] }]
-}
-set strips {}
-for { set track [expr { $offset - $pitch }] } { $track < $height } { incr track $pitch } {
-  set low [expr { max($track + $clearance, 0) }]
-  set high [expr { min($track + $pitch - $clearance, $height) }]
-  if { $high > $low } { lappend strips [rect 0 $low $width $high] }
-}
+lassign [reserved_strips $reserved $pitch [ord::microns_to_dbu $reserved_offset] $half $width $height] clearance spans
+set strip [expr { $pitch - 2 * $clearance }]
+set strips [lmap span $spans { rect 0 [lindex $span 0] $width [lindex $span 1] }]
 
 # SUPPLY LAYER
 # The supply pins stay open, and the rest of their layer is closed at the layer's spacing from them.
