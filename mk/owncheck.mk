@@ -5,9 +5,9 @@ OWN_CPUS ?= 0-2
 OWN_THREADS ?= 3
 own_pinned = taskset -c $(OWN_CPUS)
 PYTHON_EXE ?= python3
-HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization
+HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization own-flow-abstract test-own-flow-abstract
 
-.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization
+.PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization own-flow-abstract test-own-flow-abstract
 
 # FLAT TIMING ACROSS THE HIERARCHY
 FLAT_MODES := func shift
@@ -222,10 +222,33 @@ test-own-utilization:
 	@grep -q '^FAIL starting utilization crowded: 86.2% ' $(OWN_OUT)/utilization_bad/verdict.txt || { cat $(OWN_OUT)/utilization_bad/verdict.txt; echo "TEST FAIL starting utilization failed for another reason"; exit 1; }
 	@echo "TEST PASS starting utilization fails rows 86.2% full against the planned 52%"
 
+# FLOW ABSTRACT
+# The partition's abstract that the top's flow reads takes the hand-off abstract's check, and no
+# meeting with a reserved track is let through.
+FLOW_ABSTRACT ?= $(BUILD)/dds_channel/views/dds_channel.lef
+FLOW_ABSTRACT_RULES ?= $(BUILD)/dds_channel/rules/rules.tcl
+
+own-flow-abstract:
+	@mkdir -p $(OWN_OUT)/abstract
+	@test -f $(FLOW_ABSTRACT) || { echo "FAIL abstract dds_channel: $(FLOW_ABSTRACT) is missing"; exit 1; }
+	@$(call abstract_check,dds_channel,$(FLOW_ABSTRACT),$(FLOW_ABSTRACT_RULES),$(OWN_OUT)/abstract/dds_channel_flow.rpt)
+
+# A copy with every Metal5 strip 0.03 um nearer its tracks, as release 1.0's flow abstract kept them,
+# must fail on both tracks beside every strip.
+test-own-flow-abstract:
+	@mkdir -p $(OWN_OUT)/abstract_bad
+	@python3 tests/cases/handoff/strips_closer.py $(FLOW_ABSTRACT) $(OWN_OUT)/abstract_bad/dds_channel.lef 0.03
+	@if $(call abstract_check,dds_channel,$(OWN_OUT)/abstract_bad/dds_channel.lef,$(FLOW_ABSTRACT_RULES),$(OWN_OUT)/abstract_bad/dds_channel.rpt) \
+	  > $(OWN_OUT)/abstract_bad/verdict.txt; then echo "TEST FAIL the abstract check passed strips 0.03 um nearer the reserved tracks"; exit 1; fi
+	@tracks=$$(sed -n 's/.*(\([0-9]*\) reserved tracks with .*/\1/p' $(OWN_OUT)/abstract_bad/verdict.txt); \
+	grep -q "^FAIL abstract dds_channel: $$(( 2 * tracks - 2 )) Metal5 shapes on or beside reserved tracks ($$tracks reserved tracks" $(OWN_OUT)/abstract_bad/verdict.txt \
+	  || { cat $(OWN_OUT)/abstract_bad/verdict.txt; echo "TEST FAIL the abstract check did not fail every strip on both its tracks"; exit 1; }
+	@echo "TEST PASS the abstract check fails strips 0.03 um nearer the reserved tracks: $$(sed 's/ (.*//' $(OWN_OUT)/abstract_bad/verdict.txt)"
+
 # ALL CHECKS AND THEIR BAD INPUTS
 # A check that fails while its key (the target's name with underscores) stands in signoff/pending
 # is reported as open. One that passes while listed fails, so that its row is removed.
-OWN_CHECKS := own-flat-timing own-skew own-utilization own-compliance own-tm2 own-current-density own-clock-slew
+OWN_CHECKS := own-flat-timing own-skew own-utilization own-compliance own-tm2 own-current-density own-clock-slew own-flow-abstract
 OWN_TESTS := $(addprefix test-,$(OWN_CHECKS))
 PENDING := signoff/pending
 
