@@ -72,7 +72,7 @@
       "+test=fab_reset",
       "+test=smp_reset",
       "+test=reset_mix",
-      "+test=ahb",
+      "+test=ahb,ring_low",
       "+test=restart_flight",
       "+test=env_stage",
       "+test=reset_cross",
