@@ -85,3 +85,52 @@ test-bench-spacing:
 	  grep -F -m 1 -- "$$line" $$log || { echo "TEST FAIL lead_spacing did not fail with: $$line"; exit 1; }; \
 	done; \
 	echo "TEST PASS lead_spacing fails when a table write counts one clock ($$(grep '^BENCH FAIL' $$log))"
+
+# FAILING COPIES OF THE RTL
+# bench_case CASE,RUN copies rtl/ to $(BENCH_DIR)/CASE, applies tests/cases/bench/CASE.patch there with no
+# fuzz and runs RUN on the copy in the simulator. A patch that no longer applies stops the test.
+define bench_case
+rm -rf $(BENCH_DIR)/$(1); \
+mkdir -p $(BENCH_DIR)/$(1); \
+cp -r rtl $(BENCH_DIR)/$(1)/; \
+patch -d $(BENCH_DIR)/$(1) -p1 -F0 --no-backup-if-mismatch --reject-file=- < tests/cases/bench/$(1).patch > /dev/null \
+  || { echo "TEST FAIL tests/cases/bench/$(1).patch does not apply to rtl/"; exit 1; }; \
+$(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(addprefix $(BENCH_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_SOURCES),+test=$(2) $(BENCH_PERIOD)) \
+  > $(BENCH_DIR)/$(1)/$(2).log 2>&1
+endef
+
+# bench_case_failed CASE,RUN,LINES,ABSENT passes when RUN ended in BENCH FAIL with every line of LINES and
+# none of ABSENT, so that it failed on the changed logic alone.
+define bench_case_failed
+log=$(BENCH_DIR)/$(1)/$(2).log; \
+grep -q '^BENCH FAIL' $$log || { echo "TEST FAIL $(2) ends without BENCH FAIL on $(1)"; exit 1; }; \
+for line in $(3); do \
+  grep -F -m 1 -- "$$line" $$log || { echo "TEST FAIL $(2) did not fail on $(1) with: $$line"; exit 1; }; \
+done; \
+for line in $(4); do \
+  ! grep '^FAIL' $$log | grep -F -m 1 -- "$$line" || { echo "TEST FAIL $(2) on $(1) also failed with: $$line"; exit 1; }; \
+done; \
+echo "TEST PASS $(2) fails on $(1) ($$(grep '^BENCH FAIL' $$log))"
+endef
+
+# Ring low compared with a fixed 64, as in release 1.0, while RING_LOW still reads and writes.
+RING_LOW_BAD_LINES := 'level 0: ring low 1 in cycle 7, expected 0 (level 0, threshold 0, open 1)' \
+  'threshold 0, pushes: ahb_irq 1 in cycle 2, expected 0'
+RING_LOW_GOOD_LINES := 'RING_LOW read' 'of RING_LOW got ERROR' 'ID[31:8]' 'ID minor revision'
+
+# Minor revision 0x01, as a metal revision would set it, with ID[31:8] unchanged.
+ID_BAD_LINES := 'identity: ID minor revision [7:0] read 0x01, expected 0x00' \
+  'read right behind a write of 0xffffffff to ID: ID minor revision [7:0] read 0x01, expected 0x00'
+ID_GOOD_LINES := 'ID[31:8]'
+HELP_TARGETS += test-bench-ring-low test-bench-id
+
+.PHONY: test-bench-ring-low test-bench-id
+test-bench-ring-low:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@$(call bench_case,ring_low_fixed_64,ring_low); \
+	$(call bench_case_failed,ring_low_fixed_64,ring_low,$(RING_LOW_BAD_LINES),$(RING_LOW_GOOD_LINES))
+
+test-bench-id:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@$(call bench_case,minor_revision_01,ahb); \
+	$(call bench_case_failed,minor_revision_01,ahb,$(ID_BAD_LINES),$(ID_GOOD_LINES))
