@@ -196,8 +196,10 @@ $(call handoff_dir,$(1))/MANIFEST: $(call handoff_files,$(1)) $(foreach set,$(HA
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_manifest,$(level))))
 
+# The abstracts are then compared with release 1.0's.
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_dir,$(level))/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do echo "$(HANDOFF)/$$level:"; tail -n +7 $(HANDOFF)/$$level/MANIFEST | cut -f1,2 | column -t | sed 's/^/  /'; done
+	@$(MAKE) --no-print-directory compare-abstracts
 
 # A folder with one view empty and the others missing must fail.
 test-handoff-manifest:
@@ -304,3 +306,36 @@ test-lef-compare: $(HANDOFF)/dds_top/dds_top.lef
 	@grep -q '^FAIL abstract comparison: 1 pins differ, 1 obstruction layers differ' $(HANDOFF_WORK)/lef_bad/verdict.txt \
 	  || { cat $(HANDOFF_WORK)/lef_bad/verdict.txt; echo "TEST FAIL the abstract comparison failed for another reason"; exit 1; }
 	@echo "TEST PASS the abstract comparison fails a moved pin and a grown obstruction: $$(cat $(HANDOFF_WORK)/lef_bad/verdict.txt)"
+
+# RELEASE 1.0 ABSTRACTS
+# Outline, pins and obstructions of both levels stay release 1.0's, so that a chip can take a later
+# release without moving anything. Each abstract is reduced to a list of items and compared with
+# release 1.0's committed list, and an item that differs fails unless the exceptions give it with its
+# reason. Antenna figures follow the routing inside and are listed as information only. The
+# abstracts are only read here: a missing one fails rather than starting the hand-off.
+ABSTRACT_LISTS := doc/abstracts
+ABSTRACT_RELEASE := 1.0
+ABSTRACT_EXCEPTIONS := $(ABSTRACT_LISTS)/exceptions.txt
+ABSTRACT_OUT ?= $(HANDOFF_WORK)/abstracts
+HELP_TARGETS += compare-abstracts abstract-lists
+
+.PHONY: compare-abstracts abstract-lists
+compare-abstracts: scripts/abstract_pins.py $(ABSTRACT_EXCEPTIONS)
+	@mkdir -p $(ABSTRACT_OUT)
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  if [ ! -f $(HANDOFF)/$$level/$$level.lef ]; then echo "FAIL abstract comparison $$level: $(HANDOFF)/$$level/$$level.lef is missing"; failed=1; continue; fi; \
+	  python3 scripts/abstract_pins.py compare --lef $(HANDOFF)/$$level/$$level.lef --level $$level \
+	    --list $(ABSTRACT_LISTS)/$${level}_$(ABSTRACT_RELEASE).pins --exceptions $(ABSTRACT_EXCEPTIONS) \
+	    --report $(ABSTRACT_OUT)/$$level.rpt || failed=1; \
+	done; \
+	exit $$failed
+
+# The committed lists are written from a release's hand-off once, with the release, commit and runs
+# that made it given as ABSTRACT_SOURCE.
+abstract-lists: scripts/abstract_pins.py
+	@test -n "$(ABSTRACT_SOURCE)" || { echo "FAIL abstract lists: name the release, commit and runs of $(HANDOFF) as ABSTRACT_SOURCE"; exit 1; }
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/abstract_pins.py list --lef $(HANDOFF)/$$level/$$level.lef --source '$(ABSTRACT_SOURCE)' \
+	    --output $(ABSTRACT_LISTS)/$${level}_$(ABSTRACT_RELEASE).pins || exit 1; \
+	done
