@@ -213,7 +213,7 @@ test-handoff-manifest:
 	@echo "TEST PASS the manifest fails a folder with the abstract empty and $$(grep -o 'is missing' $(HANDOFF_WORK)/manifest_bad/verdict.txt | wc -l) views missing"
 
 test-handoff: test-handoff-check-abstract test-handoff-check-sdc test-handoff-manifest test-handoff-readback \
-  test-lef-compare test-lib-compare
+  test-lef-compare test-lib-compare test-compare-abstracts
 
 # PIN TABLE
 # The integration notes list the top's pins by edge, from its routed DEF.
@@ -317,9 +317,9 @@ ABSTRACT_LISTS := doc/abstracts
 ABSTRACT_RELEASE := 1.0
 ABSTRACT_EXCEPTIONS := $(ABSTRACT_LISTS)/exceptions.txt
 ABSTRACT_OUT ?= $(HANDOFF_WORK)/abstracts
-HELP_TARGETS += compare-abstracts abstract-lists
+HELP_TARGETS += compare-abstracts test-compare-abstracts abstract-lists
 
-.PHONY: compare-abstracts abstract-lists
+.PHONY: compare-abstracts test-compare-abstracts abstract-lists
 compare-abstracts: scripts/abstract_pins.py $(ABSTRACT_EXCEPTIONS)
 	@mkdir -p $(ABSTRACT_OUT)
 	@failed=0; \
@@ -339,3 +339,27 @@ abstract-lists: scripts/abstract_pins.py
 	  python3 scripts/abstract_pins.py list --lef $(HANDOFF)/$$level/$$level.lef --source '$(ABSTRACT_SOURCE)' \
 	    --output $(ABSTRACT_LISTS)/$${level}_$(ABSTRACT_RELEASE).pins || exit 1; \
 	done
+
+# Against a list of the top's own abstract, a copy with one pin moved by a track and one obstruction
+# grown must fail on both. With both in a case's exceptions beside one that matches nothing, only that
+# one must fail. A copy with one antenna figure changed must pass and list it.
+ABSTRACT_BAD := $(ABSTRACT_OUT)/bad
+abstract_bad_compare = python3 scripts/abstract_pins.py compare --lef $(ABSTRACT_BAD)/$(1).lef --level dds_top --list $(ABSTRACT_BAD)/base.pins \
+  --exceptions $(2) --report $(ABSTRACT_BAD)/$(1).rpt > $(ABSTRACT_BAD)/$(1).txt
+
+test-compare-abstracts: scripts/abstract_pins.py
+	@rm -rf $(ABSTRACT_BAD) && mkdir -p $(ABSTRACT_BAD)
+	@test -f $(HANDOFF)/dds_top/dds_top.lef || { echo "TEST FAIL $(HANDOFF)/dds_top/dds_top.lef is missing"; exit 1; }
+	@python3 scripts/abstract_pins.py list --lef $(HANDOFF)/dds_top/dds_top.lef --source test --output $(ABSTRACT_BAD)/base.pins > /dev/null
+	@python3 tests/cases/handoff/lef_fault.py $(HANDOFF)/dds_top/dds_top.lef $(ABSTRACT_BAD)/moved.lef
+	@if $(call abstract_bad_compare,moved,$(ABSTRACT_EXCEPTIONS)); then echo "TEST FAIL the abstract comparison passed a moved pin and a grown obstruction"; exit 1; fi
+	@grep -q '^FAIL abstract comparison dds_top: 2 differences not excused (obs Metal5, pin ahb_hsel); 0 differences excused' $(ABSTRACT_BAD)/moved.txt \
+	  || { cat $(ABSTRACT_BAD)/moved.txt; echo "TEST FAIL the abstract comparison failed for another reason"; exit 1; }
+	@cp $(ABSTRACT_BAD)/moved.lef $(ABSTRACT_BAD)/excused.lef
+	@if $(call abstract_bad_compare,excused,tests/cases/handoff/abstract_exceptions.txt); then echo "TEST FAIL the abstract comparison passed an exception that matches nothing"; exit 1; fi
+	@grep -q '^FAIL abstract comparison dds_top: 1 exceptions match nothing; 2 differences excused' $(ABSTRACT_BAD)/excused.txt \
+	  || { cat $(ABSTRACT_BAD)/excused.txt; echo "TEST FAIL the abstract comparison did not excuse the two listed differences alone"; exit 1; }
+	@awk '!done && /ANTENNAGATEAREA/ { $$2 = $$2 * 2; done = 1 } { print }' $(HANDOFF)/dds_top/dds_top.lef > $(ABSTRACT_BAD)/antenna.lef
+	@$(call abstract_bad_compare,antenna,$(ABSTRACT_EXCEPTIONS)) || { cat $(ABSTRACT_BAD)/antenna.txt; echo "TEST FAIL the abstract comparison failed on an antenna figure"; exit 1; }
+	@grep -q 'antenna data differs on 1 pins$$' $(ABSTRACT_BAD)/antenna.txt || { cat $(ABSTRACT_BAD)/antenna.txt; echo "TEST FAIL the abstract comparison did not list the antenna figure"; exit 1; }
+	@echo "TEST PASS the abstract comparison fails a moved pin and a grown obstruction, excuses them only as listed, and lists a changed antenna figure: $$(cat $(ABSTRACT_BAD)/moved.txt)"
