@@ -13,9 +13,10 @@ SPARES_REACH ?= 140
 SPARES_AREA_MIN ?= 1.0
 SPARES_AREA_MAX ?= 2.0
 spares_dir = $(SPARES_OUT)/$(1)/spares_check
-HELP_TARGETS += check-spares check-spares-channel check-spares-top
+HELP_TARGETS += check-spares check-spares-channel check-spares-top test-check-spares
 
-.PHONY: check-spares check-spares-channel check-spares-top
+.PHONY: check-spares check-spares-channel check-spares-top test-check-spares test-check-spares-channel \
+  test-check-spares-top
 
 # spares_check LEVEL,LAYOUT,FOLDER,EXTRA
 # EXTRA is a list of variable settings, which come last and so override the ones before.
@@ -39,4 +40,52 @@ check-spares:
 	@failed=0; \
 	$(MAKE) --no-print-directory check-spares-channel || failed=1; \
 	$(MAKE) --no-print-directory check-spares-top || failed=1; \
+	exit $$failed
+
+# BAD DATABASES
+# Each case is a small edit that plants one fault in a copy of a level's routed database. The
+# check must pass the copy as read and fail every edited one with each line of the case's
+# .expected file. Cases under common/ run at both levels, those under dds_top/ at the top only.
+SPARES_TEST_OUT ?= $(BUILD)/spares_test
+SPARES_CASES := tests/cases/spares
+
+# spares_cases LEVEL,CASE_FILES
+define spares_cases
+out=$(SPARES_TEST_OUT)/$(1); \
+test -f $(SPARES_DB_$(1)) || { echo "TEST FAIL spares $(1): $(SPARES_DB_$(1)) is missing"; exit 1; }; \
+rm -rf $$out && mkdir -p $$out && cp $(SPARES_DB_$(1)) $$out/good.odb; \
+if ! ( $(call spares_check,$(1),$$out/good.odb,$$out/good,) ) > $$out/good.txt; then \
+  cat $$out/good.txt; echo "TEST FAIL spares $(1): the check fails the database as read"; exit 1; fi; \
+if ( $(call spares_check,$(1),$$out/absent.odb,$$out/absent,) ) > $$out/absent.txt || ! grep -q 'absent.odb is missing' $$out/absent.txt; then \
+  cat $$out/absent.txt; echo "TEST FAIL spares $(1): the check does not fail a missing database"; exit 1; fi; \
+if ( $(call spares_check,$(1),$$out/good.odb,$$out/unparsed,SPARES_REACH=140um) ) > $$out/unparsed.txt || ! grep -q "SPARES_REACH '140um' is not a number" $$out/unparsed.txt; then \
+  cat $$out/unparsed.txt; echo "TEST FAIL spares $(1): the check does not fail a bound that is not a number"; exit 1; fi; \
+failed=0; \
+for edit in $(2); do \
+  case=$$(basename $$edit .tcl); \
+  if ! taskset -c $(SPARES_CPUS) env SPARES_GOOD=$$out/good.odb SPARES_EDIT=$$edit SPARES_BAD=$$out/$$case.odb \
+    $(call pnr_run,$(SPARES_CASES)/plant.tcl,$$out/$$case.plant.log); then \
+    tail -n 5 $$out/$$case.plant.log; echo "TEST FAIL spares $(1) $$case: the edit did not apply"; failed=1; continue; fi; \
+  if ( $(call spares_check,$(1),$$out/$$case.odb,$$out/$$case,) ) > $$out/$$case.txt; then \
+    echo "TEST FAIL spares $(1) $$case: the check passes the edited database"; failed=1; continue; fi; \
+  missed=0; \
+  while read -r line; do \
+    grep -qF -- "$$line" $$out/$$case.txt || { echo "TEST FAIL spares $(1) $$case: no line with '$$line'"; missed=1; }; \
+  done < $${edit%.tcl}.expected; \
+  if [ $$missed -eq 0 ]; then echo "spares $(1) $$case: $$(grep -m 1 -F -f $${edit%.tcl}.expected $$out/$$case.txt | cut -c1-200)"; \
+  else cat $$out/$$case.txt; failed=1; fi; \
+done; \
+test $$failed -eq 0 && echo "TEST PASS spares $(1): the database as read passes, a missing database and a bound that is not a number fail, and each of $(words $(2)) edited copies fails as expected"
+endef
+
+test-check-spares-channel:
+	@$(call spares_cases,dds_channel,$(sort $(wildcard $(SPARES_CASES)/common/*.tcl)))
+
+test-check-spares-top:
+	@$(call spares_cases,dds_top,$(sort $(wildcard $(SPARES_CASES)/common/*.tcl $(SPARES_CASES)/dds_top/*.tcl)))
+
+test-check-spares:
+	@failed=0; \
+	$(MAKE) --no-print-directory test-check-spares-channel || failed=1; \
+	$(MAKE) --no-print-directory test-check-spares-top || failed=1; \
 	exit $$failed
