@@ -1,6 +1,6 @@
 # SPARE CELLS AND REVISION BITS
-# The check reads each level's routed database and never starts a layout stage, so a
-# missing database fails it.
+# The check and the lists read each level's routed database and never start a layout stage, so a
+# missing database fails them.
 SPARES_OUT ?= $(BUILD)
 SPARES_CPUS ?= 0-2
 SPARES_DB_dds_channel ?= $(BUILD)/dds_channel/final/dds_channel.odb
@@ -13,10 +13,10 @@ SPARES_REACH ?= 140
 SPARES_AREA_MIN ?= 1.0
 SPARES_AREA_MAX ?= 2.0
 spares_dir = $(SPARES_OUT)/$(1)/spares_check
-HELP_TARGETS += check-spares check-spares-channel check-spares-top test-check-spares
+HELP_TARGETS += check-spares check-spares-channel check-spares-top test-check-spares spare-lists-channel spare-lists-top
 
 .PHONY: check-spares check-spares-channel check-spares-top test-check-spares test-check-spares-channel \
-  test-check-spares-top
+  test-check-spares-top spare-lists-channel spare-lists-top
 
 # spares_check LEVEL,LAYOUT,FOLDER,EXTRA
 # EXTRA is a list of variable settings, which come last and so override the ones before.
@@ -41,6 +41,21 @@ check-spares:
 	$(MAKE) --no-print-directory check-spares-channel || failed=1; \
 	$(MAKE) --no-print-directory check-spares-top || failed=1; \
 	exit $$failed
+
+# HAND-OFF LISTS
+# spare_lists LEVEL,LAYOUT,FOLDER
+define spare_lists
+mkdir -p $(3) && taskset -c $(SPARES_CPUS) env SPARES_LEVEL=$(1) SPARES_LAYOUT=$(2) SPARES_LIST_DIR=$(3) \
+  SPARES_REVISION_BITS=$(SPARES_REVISION_BITS_$(1)) $(call pnr_run,scripts/spare_list.tcl,$(3)/spare_list.log); status=$$?; \
+  grep -E '^LIST ' $(3)/spare_list.log || echo "LIST FAIL spares $(1): the session stopped without a list, see $(3)/spare_list.log"; \
+  exit $$status
+endef
+
+spare-lists-channel:
+	@$(call spare_lists,dds_channel,$(SPARES_DB_dds_channel),$(call spares_dir,dds_channel))
+
+spare-lists-top:
+	@$(call spare_lists,dds_top,$(SPARES_DB_dds_top),$(call spares_dir,dds_top))
 
 # BAD DATABASES
 # Each case is a small edit that plants one fault in a copy of a level's routed database. The
