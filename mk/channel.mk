@@ -11,7 +11,7 @@ HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES) $(CHANNEL_R
 
 CHANNEL_ENV := FLOW_TOP=$(CHANNEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_SDC=$(CHANNEL_SDC) FLOW_THREADS=$(CHANNEL_THREADS) taskset -c $(CHANNEL_CPUS)
 
-CHANNEL_STAGES := floorplan scan power prelim chains place
+CHANNEL_STAGES := floorplan scan power prelim chains spares place
 CHANNEL_NETLIST := $(CHANNEL_BUILD)/synth/$(CHANNEL).v
 channel_db = $(CHANNEL_BUILD)/$(1)/$(CHANNEL).odb
 
@@ -33,7 +33,8 @@ $(call channel_db,scan): $(call channel_db,floorplan) flow/channel/scan.tcl flow
 $(call channel_db,power): $(call channel_db,scan) flow/channel/power.tcl
 $(call channel_db,prelim): $(call channel_db,power) flow/channel/prelim.tcl
 $(call channel_db,chains): $(call channel_db,prelim) flow/channel/chains.tcl flow/common/scan_stitch.tcl
-$(call channel_db,place): $(call channel_db,chains) flow/channel/place.tcl
+$(call channel_db,spares): $(call channel_db,chains) flow/channel/spares.tcl flow/common/spares.tcl
+$(call channel_db,place): $(call channel_db,spares) flow/channel/place.tcl
 
 $(foreach stage,$(CHANNEL_STAGES),$(call channel_db,$(stage))): $(CHANNEL_BUILD)/%/$(CHANNEL).odb:
 	rm -rf $(CHANNEL_BUILD)/$*

@@ -8,11 +8,11 @@ top_pinned = taskset -cp $(TOP_CPUS) $$BASHPID > /dev/null &&
 TOP_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) rtl/channel/dds_channel.sv $(filter-out rtl/top/dds_top.sv,$(wildcard rtl/top/*.sv)) rtl/top/dds_top.sv
 TOP_SDC ?= constraints/dds_top.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/dds_top.*.sdc)
-HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-place top-picture \
+HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-spares top-place top-picture \
   top-cts top-groute top-droute top-fill top-eco top-final top-gds top-skew top-drop top-routed-picture
 
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
-TOP_STAGES := floorplan scan power prelim chains place
+TOP_STAGES := floorplan scan power prelim chains spares place
 top_db = $(TOP_BUILD)/$(1)/$(TOP).odb
 
 # PARTITION VIEWS
@@ -42,7 +42,8 @@ $(call top_db,scan): $(call top_db,floorplan) flow/top/scan.tcl flow/common/scan
 $(call top_db,power): $(call top_db,scan) $(TOP_BUILD)/rules/rules.tcl flow/top/power.tcl
 $(call top_db,prelim): $(call top_db,power) flow/top/prelim.tcl
 $(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/scan_stitch.tcl
-$(call top_db,place): $(call top_db,chains) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl
+$(call top_db,spares): $(call top_db,chains) flow/top/spares.tcl flow/common/spares.tcl
+$(call top_db,place): $(call top_db,spares) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl flow/top/revision.tcl
 
 $(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/common/clock_report.tcl
 $(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl

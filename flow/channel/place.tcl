@@ -1,5 +1,5 @@
 set design_top $::env(FLOW_TOP)
-set design_input $::env(FLOW_BUILD)/chains/$design_top.odb
+set design_input $::env(FLOW_BUILD)/spares/$design_top.odb
 set out $::env(FLOW_BUILD)/place
 source flow/common/setup.tcl
 

@@ -129,6 +129,25 @@ proc reroute_trunk_strays { drc_report } {
           break
         }
       }
+      # So are the nets whose wires pass over a stray run, such as another trunk that the stray
+      # had to climb around.
+      set shape [odb::dbShape]
+      set walker [odb::dbWireShapeItr]
+      foreach net [$block getNets] {
+        if { [$net getSigType] ni { SIGNAL CLOCK } || [set wire [$net getWire]] eq "NULL" } { continue }
+        $walker begin $wire
+        set passes 0
+        while { !$passes && [$walker next $shape] } {
+          foreach stray $runs {
+            lassign [lindex $stray 1] layer x0 y0 x1 y1
+            if { [$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin && [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin } {
+              set passes 1
+              break
+            }
+          }
+        }
+        if { $passes } { lappend nets [$net getName] }
+      }
       set nets [lsort -unique $nets]
     }
     global_route -start_incremental

@@ -1,5 +1,5 @@
 set design_top $::env(FLOW_TOP)
-set design_input $::env(FLOW_BUILD)/chains/$design_top.odb
+set design_input $::env(FLOW_BUILD)/spares/$design_top.odb
 set out $::env(FLOW_BUILD)/place
 source flow/common/setup.tcl
 set block [ord::get_db_block]
@@ -64,6 +64,11 @@ repair_timing -setup
 # give that back. The margin keeps what the clock tree and routing took in earlier runs.
 repair_timing -recover_power 50 -setup_margin 0.8
 adopt_band_cells
+detailed_placement
+
+# REVISION BITS
+source flow/top/revision.tcl
+place_revision_pairs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

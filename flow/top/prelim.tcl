@@ -12,6 +12,21 @@ foreach inst [$block getInsts] {
 }
 if { [llength $buffers] > 0 } { remove_buffers {*}$buffers }
 
+# REVISION BITS
+# Each minor revision bit is a tie pair from the RTL. The pairs and the bits' nets are kept from
+# tie repair, which would put a copy of the tie beside each load and leave the partner apart.
+set revision_cells [lmap inst [$block getInsts] {
+  if { ![string match u_ahb.u_revision.* [$inst getName]] } { continue }
+  set inst
+}]
+if { [llength $revision_cells] != 16 } { error "expected 16 revision cells, found [llength $revision_cells]" }
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
 # TIE CELLS
 # Synthesis ties all unused SRAM pins of a port to one cell; each pin gets its own, placed at
 # the pin, so that no buffer tree spreads the constant over the SRAM's edge.
