@@ -173,8 +173,78 @@ partitions, which the ECO does not touch:
 The partition's own GDS, as ``build/dds_channel/final`` holds it, has 256 Metal1
 pin corners 1 nm off the grid (the first at 913.431, 661.92), so its four
 placements give 1,024. Release 1.0's top GDS in ``build/dds_top/final`` has the same
-1,024 points. The release run top-25 passed this check, and why it differs was
-not found here.
+1,024 points.
+
+All of them lie in the kit's single-port SRAM ``RM_IHPSG13_1P_256x16_c2_bm_bist``,
+the envelope table, of which each partition holds one. Its bitline-driver cell
+``RM_IHPSG13_1P_BLDRV`` has one Metal1 pin rectangle (layer 8/2, the deck's
+``metal1_pin``) from (0.001, 3.900) to (0.601, 4.500) um in the cell's own
+coordinates. Both of its vertical edges lie 1 nm east of the deck's 5 nm grid, so
+all four corners are off it. The SRAM places the cell 64 times, half of them
+mirrored, so in the partition 128 corners sit 1 nm east of a grid line and 128 sit
+1 nm west of one.
+
+We counted this in two ways, on one core. ``make sram-offgrid``
+(``scripts/sram_offgrid.py``) reads a GDS with KLayout, counts the off-grid
+corners of layer 8/2 by the cell that holds the shape, counts each cell's
+placements through the hierarchy, and holds the total to KLayout's grid check of
+the merged layer. ``make sram-offgrid-deck`` runs the kit's off-grid table alone
+(``run_drc.py --table offgrid``) on the macro, and we ran the same table by hand
+on the partition and top GDS files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - single-port SRAMs
+     - ``RM_IHPSG13_1P_BLDRV`` placed
+     - off-grid corners
+     - ``metal1_pin_Offgrid``, off-grid table
+   * - the kit's macro alone
+     - 1
+     - 64
+     - 256
+     - 256 (4 s)
+   * - the partition, ``build/dds_channel/final``
+     - 1
+     - 64
+     - 256
+     - 256 (82 s)
+   * - the top, ``build/dds_top/final``
+     - 4
+     - 256
+     - 1,024
+     - 1,024 (233 s)
+   * - the ECO's top, ``build/eco/final``
+     - 4
+     - 256
+     - 1,024
+     - 1,024 (217 s)
+
+The partition and top files were those of the stage folders when we counted,
+from later flow runs, which streamed them twice in that time. The off-grid table
+ran on the first streams, and the script gave the same figures on both. Both put
+the first corners at (913.431, 661.92) in the partition and (1309.769, 1871.52) in
+the top, where eco-03 printed (1309.77, 1871.52), so the SRAMs sit where they sat
+in eco-03. The ECO's GDS is the layout of eco-03 and eco-04 (DEF md5
+``6a85bae8``). The off-grid table broke no other rule in any of these files, and
+found nothing in the two-port SRAMs (two in each partition, three in the top).
+
+The release run top-25 passed because sign-off checks the kit's macros as black
+boxes, and, as in top-24, it left the partitions out of the top's DRC on the
+partition's passing run. The partition's own runs leave its SRAMs out the same
+way, as the release run ch-17 notes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 676 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+eco-03 had no verdict of the partition beside it, so DRC read the partitions in
+place, and the single-port SRAM inside each with them. The markers are in the
+kit's own layout, which the block uses unchanged, so nothing in the block needs
+to change. *Trestle-DDS integration notes* give chip integration these figures
+under "DRC inside the block".
 
 Frozen figures
 --------------
