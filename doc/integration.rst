@@ -528,6 +528,35 @@ take it out. The path lies inside the block and its own sign-off covers it, so
 the target lists the port as excused. The chip needs no timing on ``smp_rst_n``
 beyond its own wire.
 
+DRC inside the block
+--------------------
+
+The block's GDS carries the layouts of its partitions and of the kit's SRAMs as
+the kit delivers them. The block's sign-off checks the kit's SRAMs as black boxes,
+at their pins and against the metal around them, and each partition at its own
+level. A flat DRC of the block with the kit's KLayout deck, reading inside the
+SRAMs, will show 1,024 markers of the rule ``metal1_pin_Offgrid``, which the deck
+prints as:
+
+.. code-block:: text
+
+   3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)
+
+All of them lie in the bitline-driver cell ``RM_IHPSG13_1P_BLDRV`` of the kit's
+single-port SRAM ``RM_IHPSG13_1P_256x16_c2_bm_bist``, which each partition holds
+once for its envelope table. The cell's Metal1 pin rectangle (layer 8/2) has its
+vertical edges at x = 0.001 um and 0.601 um in the cell, each 1 nm off the 5 nm
+grid, so each placement of the cell gives 4 markers. The SRAM places the cell 64
+times, so a partition gives 256 markers and the block 1,024. The shapes are the
+kit's own macro layout, which the block uses unchanged.
+
+The kit's off-grid table alone (``run_drc.py --table offgrid``) on release 1.1's
+GDS, the layout of eco-04, gave these 1,024 markers and no other. Sign-off's DRC
+run eco-03 read the partitions in place, with the single-port SRAM inside each,
+and failed on this rule alone. We have not run the whole deck flat on the block
+with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
+of the kit's SRAM and of both levels' GDS by the cell that holds them.
+
 Release 1.1
 -----------
 
