@@ -5,10 +5,16 @@ set block [ord::get_db_block]
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
+# Bus brackets in a name may be stored with or without escapes.
 proc find_inst { name } {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst eq "NULL" } { error "no instance $name" }
-  return $inst
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } { return $inst }
+  set plain [string map {\\ {}} $name]
+  foreach inst [$block getInsts] {
+    if { [string map {\\ {}} [$inst getName]] eq $plain } { return $inst }
+  }
+  error "no instance $name"
 }
 
 proc pin_net { name pin } {

@@ -1,8 +1,14 @@
-# Both ties are low, so the moved input keeps its value.
+# Inputs move from the other tie-low cell until the first has nine loads. Both ties are low, so
+# the moved inputs keep their value.
 set target [pin_net spare_c000_tielo0 L_LO]
-foreach iterm [[pin_net spare_c000_tielo1 L_LO] getITerms] {
-  if { [$iterm isInputSignal] } { break }
+proc input_count { net } { llength [lmap iterm [$net getITerms] { if { ![$iterm isInputSignal] } { continue }; set iterm }] }
+while { [input_count $target] < 9 } {
+  set moved ""
+  foreach iterm [[pin_net spare_c000_tielo1 L_LO] getITerms] {
+    if { [$iterm isInputSignal] } { set moved $iterm; break }
+  }
+  if { $moved eq "" } { error "spare_c000_tielo1 has no input left to move" }
+  $moved disconnect
+  $moved connect $target
 }
-$iterm disconnect
-$iterm connect $target
-puts "planted: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved onto [$target getName]"
+puts "planted: [$target getName] has [input_count $target] loads"
