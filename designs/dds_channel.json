@@ -35,6 +35,7 @@
   "bench": {
     "top": "dds_tb",
     "files": [
+      "rtl/lib/revision_bits.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/dds_top.sv",
       "rtl/top/event_ring.sv",

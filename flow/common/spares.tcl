@@ -392,10 +392,11 @@ foreach place $clusters {
     incr row_y $row_height
   }
 
-  # Ties, kept from repair so that no buffer stands between a tie and its inputs
+  # Ties, kept from repair so that no buffer stands between a tie and its inputs. A net never
+  # takes its cell's name, since the parasitics' name map holds nets and cells in one table.
   dict for { tie inputs } $spare_ties {
     set inst [dict get $cells $tie]
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_${tie}_out]
     [$inst findITerm [dict get $tie_outputs [[$inst getMaster] getName]]] connect $net
     foreach input $inputs {
       lassign [split $input /] kind pin
