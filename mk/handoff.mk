@@ -112,6 +112,12 @@ $(call handoff_dir,$(1))/rules.masters: $(BUILD)/$(1)/rules/rules.tcl
 	mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/rules/rules.masters $$@
 
+# Spare cells, and at the top the revision bits, for planning a metal change from the views.
+$(call handoff_dir,$(1))/spares.rpt $(if $(filter dds_top,$(1)),$(call handoff_dir,$(1))/revision_bits.rpt) &: $(call handoff_db,$(1)) scripts/spare_list.tcl
+	@$$(call spare_lists,$(1),$(call handoff_db,$(1)),$(HANDOFF_WORK)/$(1)/lists)
+	mkdir -p $(call handoff_dir,$(1))
+	cp $(HANDOFF_WORK)/$(1)/lists/spares.rpt $(if $(filter dds_top,$(1)),$(HANDOFF_WORK)/$(1)/lists/revision_bits.rpt) $(call handoff_dir,$(1))/
+
 $(call handoff_dir,$(1))/scan_chains.rpt: $(call handoff_dir,$(1))/$(1).v $(if $(filter dds_top,$(1)),$(HANDOFF_CHANNEL)/dds_channel.v) \
   scripts/scan_list.py scripts/scan_chains.py
 	python3 scripts/scan_list.py --netlist $$< --top $(1) --chains $(HANDOFF_CHAINS_$(1)) $(HANDOFF_SCAN_BLOCK_$(1)) \
@@ -186,7 +192,8 @@ handoff_views = $(1).gds=$(call handoff_final,$(1))/$(1).gds \
   $(1).v=flow/handoff/netlist.tcl $(1)_power.v=flow/handoff/netlist.tcl \
   $(foreach set,$(HANDOFF_SDC_SETS),$(1).$(set).sdc=flow/handoff/sdc.tcl) \
   rules.tcl=$(BUILD)/$(1)/rules/rules.tcl rules.masters=$(BUILD)/$(1)/rules/rules.masters \
-  compliance.rpt=scripts/compliance.tcl scan_chains.rpt=scripts/scan_list.py
+  compliance.rpt=scripts/compliance.tcl scan_chains.rpt=scripts/scan_list.py spares.rpt=scripts/spare_list.tcl \
+  $(if $(filter dds_top,$(1)),revision_bits.rpt=scripts/spare_list.tcl)
 handoff_files = $(addprefix $(call handoff_dir,$(1))/,$(foreach view,$(call handoff_views,$(1)),$(firstword $(subst =, ,$(view)))))
 
 define handoff_manifest

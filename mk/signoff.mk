@@ -77,7 +77,7 @@ signoff-mutants:
 # WHOLE SIGN-OFF
 # Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since
 # the top's levels check reads its verdict), the project's own checks and their bad inputs, the
-# gate-level checks and the equivalence of each routed netlist with its RTL. RECORD=1 renews
+# gate-level checks, the spare-cell check and the equivalence of each routed netlist with its RTL. RECORD=1 renews
 # runs/signoff.csv.
 .PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
 HELP_TARGETS += signoff
@@ -91,7 +91,7 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
 signoff: signoff-whole-dds_top
-	bash scripts/run_steps.sh own-checks own-tests gate-checks \
+	bash scripts/run_steps.sh own-checks own-tests gate-checks check-spares test-check-spares \
 	  equiv-routed-channel equiv-routed-top test-equiv-routed \
 	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan
 
