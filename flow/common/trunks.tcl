@@ -102,6 +102,62 @@ proc trunk_strays { } {
   return [lsort -unique [lmap stray [trunk_stray_runs] { lindex $stray 0 }]]
 }
 
+# The movable cell with the pin of the stray's net nearest the run goes to the nearest free
+# place within two rows and 120 sites, and the names of its nets are returned.
+proc move_stray_cell { name run } {
+  set block [ord::get_db_block]
+  lassign $run layer x0 y0 x1 y1
+  set best ""
+  set best_distance 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } { continue }
+    set box [$iterm getBBox]
+    set distance [expr { max(0, max([$box xMin] - $x1, $x0 - [$box xMax])) + max(0, max([$box yMin] - $y1, $y0 - [$box yMax])) }]
+    if { $best eq "" || $distance < $best_distance } { set best $inst; set best_distance $distance }
+  }
+  if { $best eq "" } { return "" }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set box [$best getBBox]
+  set width [expr { [$box xMax] - [$box xMin] }]
+  set places {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set shift [expr { ([$row_box yMin] - [$box yMin]) / $row_height }]
+    if { abs($shift) > 2 || [$row_box xMax] < [$box xMin] - 120 * $site_width || [$row_box xMin] > [$box xMax] + 120 * $site_width } { continue }
+    set used {}
+    foreach inst [$block getInsts] {
+      if { $inst eq $best } { continue }
+      set other [$inst getBBox]
+      # One site either side keeps the neighbours' padding.
+      if { [$other yMin] < [$row_box yMax] && [$other yMax] > [$row_box yMin] } {
+        lappend used [list [expr { [$other xMin] - $site_width }] [expr { [$other xMax] + $site_width }]]
+      }
+    }
+    for { set step -120 } { $step <= 120 } { incr step } {
+      if { $shift == 0 && abs($step) < 2 } { continue }
+      set x [expr { [$box xMin] + $step * $site_width }]
+      if { $x < [$row_box xMin] || $x + $width > [$row_box xMax] } { continue }
+      set clear 1
+      foreach interval $used {
+        if { $x < [lindex $interval 1] && $x + $width > [lindex $interval 0] } { set clear 0; break }
+      }
+      if { $clear } { lappend places [list [expr { abs($step) + 8 * abs($shift) }] $x [$row_box yMin] [$row getOrient]] }
+    }
+  }
+  if { [llength $places] == 0 } { return "" }
+  lassign [lindex [lsort -integer -index 0 $places] 0] cost x y orient
+  $best setOrient $orient
+  $best setLocation $x $y
+  puts "trunk stray on $name: [$best getName] moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  return [lsort -unique [lmap iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni { SIGNAL CLOCK } } { continue }
+    $net getName
+  }]]
+}
+
 # Where two trunks cross, the router can take one of them under the other on Metal3. Such a net
 # is routed again on its own, which found a way over Metal5 where it was tried.
 proc reroute_trunk_strays { drc_report } {
@@ -113,9 +169,18 @@ proc reroute_trunk_strays { drc_report } {
     puts "trunk round $round: [llength $strays] nets below Metal4 beyond pin access $strays"
     if { [llength $strays] == 0 } { return }
     if { $round > 5 } { error "clock trunks still below Metal4 after five rounds: $strays" }
+    # From the third round on, a stray that keeps coming back is a pin with no room to climb above
+    # it, mostly beside its own cell's output trunk. That cell moves to the nearest free place a
+    # few sites aside, and all of its nets are routed again.
+    set nets $strays
+    if { $round > 2 } {
+      foreach stray $runs {
+        set moved [move_stray_cell {*}$stray]
+        if { $moved ne "" } { lappend nets {*}$moved }
+      }
+    }
     # The nets of the cells around each stray run are routed again too, since the same order of
     # the same nets found the same jog in every earlier round.
-    set nets $strays
     if { $round > 1 } {
       foreach inst [$block getInsts] {
         set box [$inst getBBox]

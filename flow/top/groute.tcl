@@ -17,8 +17,8 @@ source flow/top/band.tcl
 # partition input and beside every gate that a partition output drives.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode { net x y } {
-  set name partition_diode_$::diodes
+proc add_diode { net x y { prefix partition_diode } } {
+  set name ${prefix}_$::diodes
   incr ::diodes
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -48,6 +48,25 @@ foreach partition [$block getInsts] {
   }
 }
 puts "partition pins: $diodes diodes"
+
+# PORT DIODES
+# An input whose port buffer stands far from its pin, as the electrode-bus inputs do across the
+# ring band, is a long wire into one gate. Such a buffer gets a diode beside its input, since the
+# router's own repair can only bridge to another layer, and the wire runs on Metal5 already.
+set port_diodes $diodes
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  set pin [$bterm getBBox]
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] } { continue }
+    lassign [$load getAvgXY] found x y
+    if { abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2) > [ord::microns_to_dbu 100] } {
+      add_diode $net $x $y port_diode
+    }
+  }
+}
+puts "far port buffers: [expr { $diodes - $port_diodes }] diodes"
 
 # CLOCK BUFFERS BESIDE STRAPS
 # Each trunk climbs to Metal4 straight above the input of every clock buffer it drives. Where that
@@ -113,7 +132,13 @@ global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# The fabric clock's worst paths run from the AHB-Lite inputs, after half the period of input
+# budget, through the read mux. They are repaired against 0.6 ns more setup uncertainty than the
+# constraints' 0.300 ns, so that they keep release 1.0's margin after routing.
+set_clock_uncertainty -setup 0.900 [get_clocks fab_clk]
 repair_timing -setup -setup_margin 0.3
+set_clock_uncertainty -setup 0.300 [get_clocks fab_clk]
 repair_timing -hold -hold_margin 0.1
 adopt_band_cells
 detailed_placement
