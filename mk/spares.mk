@@ -104,3 +104,14 @@ test-check-spares:
 	$(MAKE) --no-print-directory test-check-spares-channel || failed=1; \
 	$(MAKE) --no-print-directory test-check-spares-top || failed=1; \
 	exit $$failed
+
+# PICTURES
+# Each level's routed layout with its clusters in red, the outline of each cluster's reach, and
+# the revision pairs in cyan.
+HELP_TARGETS += spare-pictures
+.PHONY: spare-pictures
+spare-pictures: $(BUILD)/dds_channel/spares.png $(BUILD)/dds_top/spares.png
+$(BUILD)/dds_channel/spares.png: $(BUILD)/dds_channel/final/dds_channel.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< --lef $(CELL_LEF) $(SRAM_LEFS) --reach $(SPARES_REACH) --output $@ --scale 1.0
+$(BUILD)/dds_top/spares.png: $(BUILD)/dds_top/final/dds_top.def scripts/spare_picture.py $(CHANNEL_LEF)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< --lef $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF) --reach $(SPARES_REACH) --output $@ --scale 0.5
