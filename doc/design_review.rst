@@ -440,3 +440,86 @@ shows it.
        and the run takes eight reset delays from it, so its ring-open polls land
        in other rounds. With the delays fixed both count 18,894, clock for clock.
      - ``make bench`` and ``make bench-verilator`` (12 of 12 pass), record 022
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for release 2.0 (spare cells at both levels, the revision bits and the
+flow abstract's strips) was reviewed before its first script. Each finding below
+got a fix, with the check that shows it. The figures are from the runs that record
+024 names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-35
+     - serious
+     - Spare scan flops left off the chains stop the scan-chain script and the
+       floorplan check on "scan flops on no chain", and a release 2.1 register on
+       such a flop would need a chain broken and ``SCE`` rewired in metal.
+     - Each spare flop is clocked from a leaf of its region's clock, reset by its
+       domain's reset, has ``SCE`` on ``scan_en`` and is stitched into the chain
+       of the nearest register of its clock, with only D tied.
+     - The scan shift simulation through every chain at both levels
+       (``make gate-checks``), the floorplan check's chain report, and the spare-cell
+       check, which fails a spare flop off its chain, off a clock leaf, reset or
+       ``scan_en``
+   * - DR-36
+     - serious
+     - The top's reset and ``scan_en`` trees are built in full groups of eight, so
+       a register on a spare flop would find no free load, and a metal change can
+       add no repair buffer.
+     - The spares stage runs before the placement stage that builds the trees, so
+       the trees count the spare flops as loads.
+     - Sign-off electrical at both levels; the spare-cell check lists each spare
+       flop's clock, reset and ``scan_en`` drivers
+   * - DR-37
+     - serious
+     - Clusters kept out of the ring band would leave ring registers about 700 um
+       from any spare, four fifths of the band beyond the 140 um reach.
+     - The cover takes every row place, the band included, and the band holds a row
+       of clusters in its middle rows.
+     - The spare-cell check's distance over every logic cell: worst 137.4 um in
+       the partition and 138.1 um at the top
+   * - DR-38
+     - serious
+     - 3% of the top's cell area would take the placed figure from 58.3% to about
+       60.2%, over its 60% bound.
+     - 1% to 2% at both levels, from the fewest clusters that cover the rows, and
+       the spares count in the placed figure.
+     - The floorplan check on the placed top (60.0% against 60.0%, with
+       379,875 um2 over 633,341 um2) and the spare-cell check's area (1.61% and
+       1.69%)
+   * - DR-39
+     - serious
+     - The top's tie repair replaces a revision bit's tie by a copy beside its load
+       and leaves the partner wherever placement puts it, so a bit change is no
+       longer a jog between neighbours.
+     - The revision cells and the bits' nets are kept from tie repair and every
+       other repair, and each pair is placed abutted and fixed over its load after
+       the repairs.
+     - The spare-cell check fails a pair whose cells are apart or not fixed, and a
+       bit with more than one driver or none; ``test-check-spares`` plants each
+   * - DR-40
+     - minor
+     - Two shared ties a cluster would drive 13 inputs each, over the fanout limit
+       of 8, and one tie an input would take 25 partition clusters over the budget.
+     - Three ties a cluster, two low and one high, of eight loads at most, with the
+       tie nets kept from repair.
+     - Sign-off electrical at both levels; the spare-cell check fails a tie over
+       eight loads (the most is 8 at both levels)
+   * - DR-41
+     - minor
+     - The plan named 0.24 um the Metal5 minimum spacing, which is 0.21 um, so a
+       flow abstract cut to the minimum kept release 1.0's 900 meetings.
+     - The flow abstract keeps its edges 0.34 um from each reserved track's centre,
+       from the same procedure as the hand-off abstract.
+     - ``own-flow-abstract`` in ``make signoff`` (no meeting) and
+       ``test-own-flow-abstract``, which fails release 1.0's strips on 900
+       meetings

@@ -388,6 +388,11 @@ flow writes beside it. It fails on a missing or empty view.
      - trunk layers, padding and reserved tracks, judged on the routed database
    * - ``scan_chains.rpt``
      - each chain's ports, clock, length and order
+   * - ``spares.rpt``
+     - every spare cell with its master, cluster, place, orientation and pin nets
+   * - ``revision_bits.rpt``
+     - at the top, each revision bit's pair of cells, the cell that holds the bit's
+       net, the net and its load
    * - ``MANIFEST``
      - each file's size and SHA-256, the commit and the layout run
 
@@ -556,6 +561,55 @@ run eco-03 read the partitions in place, with the single-port SRAM inside each,
 and failed on this rule alone. We have not run the whole deck flat on the block
 with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
 of the kit's SRAM and of both levels' GDS by the cell that holds them.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layer of both levels with the function of release 1.1,
+``ID`` at 0x0DD5_0200, spare cells at both levels and eight metal-programmable
+revision bits. It replaces the views of releases 1.0 and 1.1 one for one: the
+outline, the 384 pins of the top and the 126 of the partition, the pin order, the
+macros' places and orientations, the power grid and the rules of the mask set are
+those of release 1.0. ``make compare-abstracts`` compares both abstracts with
+release 1.0's, pin by pin and shape by shape, from the lists under
+``doc/abstracts``, and fails on any difference that ``doc/abstracts/exceptions.txt``
+does not give with its reason. The list of exceptions is empty.
+
+The register map is that of release 1.1 but for ``ID`` (*Trestle-DDS interface*,
+"Releases and the ``ID`` register"). Software that reads ``ID[31:8]`` as 0x0DD5_02
+knows that ``RING_LOW`` is there.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells, so that a later fix can be made in
+metal alone. A cluster holds one each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_a22oi_1``, ``sg13g2_xnor2_1`` and ``sg13g2_mux2_1``, a scan flop
+``sg13g2_sdfrbpq_1``, and the two tie-low cells and one tie-high cell that hold every
+input. Gate outputs are open. The flop is clocked from a leaf of its region's clock
+tree, reset by that domain's reset, enabled by ``scan_en`` and stitched into a
+chain, so ``scan_chains.rpt`` lists it and a register built on it needs only D and
+Q moved. Every logic cell lies within 140 um of a cluster's centre. The partition
+has 26 clusters and the top 39, *Trestle-DDS plan* derives them, and the spare
+cells count in every figure of these notes.
+
+``spares.rpt`` in each hand-off folder lists every spare cell with its master,
+cluster, place, orientation and the net on each pin, so a metal change can be
+planned from the views alone.
+
+Revision bits
+~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from eight pairs of a tie-high and a tie-low cell in
+``u_ahb.u_revision``, each pair abutted and fixed beside its load in the ``ID``
+read mux. In release 2.0 every bit's net is on the tie-low cell. To set a bit, a
+metal revision moves that bit's net from the ``L_LO`` pin of
+``u_ahb.u_revision.g_bit[i].u_low`` to the ``L_HI`` pin of
+``u_ahb.u_revision.g_bit[i].u_high``, its neighbour, in Metal1 to Metal3, and
+changes no other bit. ``revision_bits.rpt`` in the top's hand-off folder gives both
+cells of each pair with their places, the cell that holds the net, the net and its
+load.
 
 Release 1.1
 -----------

@@ -512,9 +512,8 @@ database as follows.
 
 A chip wire of minimum width on a reserved track therefore meets no obstruction,
 and every other Metal5 track over the outline is closed. The partition's own
-abstract, which the top's flow reads, keeps only the minimum spacing of 0.21 um
-beside each track. It is read inside the top alone, where the rules' blockages
-keep the router off the reserved tracks.
+abstract, which the top's flow reads, has the same strips from release 2.0 on.
+Release 1.0's kept only the minimum spacing of 0.21 um beside each track (DR-41).
 
 ``make handoff-check-abstract`` runs a 0.20 um wire along every reserved track
 over the outline (1,180 at the top, 451 in the partition) and fails where a
@@ -523,9 +522,9 @@ shape. It also fails where Metal1 to Metal4 are open anywhere, where Metal5 is
 open outside 0.34 um of a track, where a signal pin is off its planned edge or
 layer, and where a supply pin has a shape off the supply layer.
 ``make test-handoff-check-abstract`` closes Metal5 whole in a copy of the top's
-abstract, and the check fails there on all 1,180 tracks. On the partition's flow
-abstract it finds 900 meetings, each 0.21 um from a track where 0.24 um is
-needed.
+abstract, and the check fails there on all 1,180 tracks. The same check runs on
+the partition's flow abstract in ``make signoff`` (``own-flow-abstract``), which
+release 1.0's strips fail with 900 meetings.
 
 Area and utilization
 --------------------
@@ -676,6 +675,141 @@ was first built on the lower spine (2100.00 x 1965.60 um, 57.7%). The fixes of
 the second review (DR-17) added about 2,200 um2 of registers and took the
 starting utilization on that spine to 58.0%, past the band around 54%, so the
 spine was raised to this outline, which meets the goal exactly.
+
+Spare cells and revision bits
+-----------------------------
+
+Release 2.0 carries spare cells at both levels, so that a later fix can be made in
+metal alone, and eight metal-programmable bits that give ``ID[7:0]``. Both were
+added to the release 1.1 function without moving the outline, the pins or the
+macros.
+
+Cluster
+~~~~~~~
+
+A cluster holds the gates that release 1.1's ECO used most, one of each, and one
+scan flop with reset. Every input is held by a tie cell of the cluster, at most
+eight inputs a tie, so 22 inputs need three ties. We take two tie-low cells and one
+tie-high cell, so that a metal change finds both constants at hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Inputs and their tie
+   * - inverter, buffer
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - low
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - high
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - A1 and A2 high, B1 low
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - A1 and A2 low, B1 high
+   * - ``a22oi``, ``xnor2``
+     - ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1``
+     - low (the second tie-low cell)
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - A0 and A1 low, S high
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - D low
+   * - ties
+     - two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - 8, 8 and 6 loads
+
+The thirteen cells cover 174.2 um2 and stand in three rows, 22.56 by 11.34 um,
+each row begun and ended by a cell without padding and one site between
+neighbours, so the padded masters (the flop and ``a22oi``) keep their padding
+inside the cluster. Spare gate outputs are left open. The tie nets and every
+spare gate are kept from repair.
+
+The spare flop is a working register of its region. Its clock is the clock port
+that most of the 16 nearest registers reach, so it lands on a leaf of that
+clock's tree, its reset is the reset net that most registers of that clock use,
+``SCE`` is on ``scan_en``, and it is stitched into the chain of the nearest chain
+register of its clock, right behind it (never behind a synchronizer's first
+stage). A register built on it later needs only D and Q moved.
+
+Pitch and number of clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within about 140 um (Manhattan) of a cluster's centre.
+Cells sit on the rows, so the stage samples every row every 10 um at its middle
+and covers each sample within 135 um, which keeps a cell's centre within 140 um.
+Manhattan circles tile the plane as a checkerboard: rows of points one pitch
+apart, points two pitches apart in a row and shifted by one pitch from row to
+row. The pitch is 131 um, 4 um short of the reach for a cluster's snap to sites
+and rows. A grid point takes the nearest free place within half a pitch, and a
+point with no row within reach is dropped. Samples still out of reach, beside
+macros mostly, each get the candidate place that covers most of them, and
+clusters that others make redundant are dropped. The grid's offset is tried in
+eighths of a pitch, 128 trials, and the one with the fewest clusters is kept.
+
+At the top the rows outside the partitions form the spine, the ring band and the
+two channels between the partitions, whose mouths hold port buffers. The band
+takes clusters in its middle rows only, since its pin-edge rows keep the ring's
+read data registers, and a cluster never crosses a region's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dds_channel``
+     - ``dds_top``
+   * - clusters
+     - 26
+     - 39
+   * - spare cells
+     - 338
+     - 507
+   * - spare area
+     - 4,529 um2
+     - 6,793 um2
+   * - share of the routed standard-cell area (bound 1% to 2%)
+     - 1.61% of 280,869 um2
+     - 1.69% of 401,294 um2
+   * - worst distance of a logic cell to a cluster (bound 140 um)
+     - 137.4 um
+     - 138.1 um
+
+The figures are from the routed layouts that the spare-cell check reads
+(``make check-spares``); the run table names the runs. A square grid of the same
+reach needs twice as many points per area as the checkerboard.
+
+The spares count in every figure of the level: cells, utilization, padding,
+skew and the compliance report. At the top they take 1.1 points of the placed
+figure, whose bound is 60%.
+
+Order in the flow
+~~~~~~~~~~~~~~~~~
+
+The spares stage runs after the scan chains, on the first global placement, and
+before the placement that the repairs, the reset and ``scan_en`` trees and the
+clock tree build on. The clusters are fixed there, so the placer works around
+them, and the trees are built with the spare flops among their loads, which
+leaves each spare flop a load of its own on every tree.
+
+Revision bits
+~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from ``revision_bits``, eight pairs of a tie-high and a
+tie-low cell, each bit's net on one of them (the tie-low in release 2.0). The
+pairs and the bits' nets are kept from tie repair, which would otherwise put a
+fresh tie beside each load and leave the partner apart. After the repairs each
+pair is placed abutted, over its load in the ``ID`` read mux, and fixed, and
+legalization moves the movable cells aside. A change of a bit then moves one
+connection between neighbours, in Metal1 to Metal3. The spare-cell check fails a
+pair whose cells are apart or not fixed, and a bit net with more or less than one
+driver.
 
 Clocks
 ------
