@@ -112,25 +112,26 @@ foreach { low high } [list $south_y $spine_low $spine_high [expr { $die_height -
 }
 
 # PINS
-# AHB, the fabric clock and its reset leave at the north channel mouth; samples, sync, the sample
-# clock, its reset and the test ports at the south mouth. The electrode bus enters the west edge
-# in the ring band on Metal3 and leaves the east edge at the same height.
-# Both clocks enter on Metal4 in the middle of their mouth, because the trunk from the pin to its
-# first buffer must stay on Metal4 and Metal5.
-set mouth_middle [expr { round(($channel_low + $channel_high) / 2.0 / 0.48) * 0.48 }]
-place_pin -pin_name smp_clk -layer Metal4 -location [list $mouth_middle 0] -pin_size {0.2 0.72} -force_to_die_boundary
-place_pin -pin_name fab_clk -layer Metal4 -location [list $mouth_middle $die_height] -pin_size {0.2 0.72} -force_to_die_boundary
-set north_ports [get_ports {ahb_* fab_rst_n}]
-set south_ports [get_ports {smp_data* smp_sync smp_rst_n scan_* test_mode}]
-set west_ports [get_ports {ebus_in_*}]
-set east_ports [get_ports {ebus_out_*}]
-set mouth [format "%.2f-%.2f" $channel_low $channel_high]
-set band [format "%.2f-%.2f" [expr { $band_low + $halo }] [expr { $band_high - $halo }]]
-set_io_pin_constraint -pin_names $north_ports -region top:$mouth
-set_io_pin_constraint -pin_names $south_ports -region bottom:$mouth
-set_io_pin_constraint -pin_names $west_ports -region left:$band
-set_io_pin_constraint -pin_names $east_ports -region right:$band
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Every signal pin stands where release 1.0 put it, so that chip integration can replace the block
+# without moving a wire. The places come from release 1.0's abstract, as its generated list gives
+# them: AHB, the fabric clock and its reset at the north channel mouth; samples, sync, the sample
+# clock, its reset and the test ports at the south mouth; the electrode bus on Metal3 in the ring
+# band, entering the west edge and leaving the east edge.
+set pin_list doc/abstracts/dds_top_1.0.pins
+set file [open $pin_list]
+set placed_pins 0
+foreach line [split [read $file] \n] {
+  if { [lindex $line 0] ne "pin" || [lindex $line 2] ne "port" } { continue }
+  lassign $line kind name port layer x0 y0 x1 y1
+  if { [$block findBTerm $name] eq "NULL" } { continue }
+  if { [[$block findBTerm $name] getSigType] in { POWER GROUND } } { continue }
+  place_pin -pin_name $name -layer $layer -location [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]] \
+    -pin_size [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+  incr placed_pins
+}
+close $file
+set signal_ports [llength [lmap bterm [$block getBTerms] { if { [$bterm getSigType] in { POWER GROUND } } { continue }; set bterm }]]
+if { $placed_pins != $signal_ports } { error "$placed_pins of $signal_ports signal pins found in $pin_list" }
 
 # REPORT
 # Utilization counts standard cells with their scan twins and without padding, over the rows left
