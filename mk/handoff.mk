@@ -259,7 +259,8 @@ $(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/d
 
 handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(foreach kind,own chip sdc,$(HANDOFF_READBACK)/$(kind)_$(corner).ports)) scripts/readback_compare.py
 	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/comparison.rpt \
-	  --excused 'smp_rst_n=its bound ignores clock latency inside the block, which the view folds into the arc'
+	  --excused 'smp_rst_n=its bound ignores clock latency inside the block, which the view folds into the arc' \
+	  'fab_rst_n=its worst path is the 10 ns bound into the sample domain, which ignores clock latency inside the block, and the view folds that latency into the arc'
 	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/constraints.rpt \
 	  --views sdc --what "the written-back constraints" --both-ways --tolerance 0.02
 
@@ -269,7 +270,7 @@ test-handoff-readback: handoff-readback
 	@cp $(HANDOFF_READBACK)/*.ports $(HANDOFF_WORK)/readback_bad/
 	@awk '$$1 == "port" && $$2 == "ahb_hsel" { $$4 += 0.2 } { print }' $(HANDOFF_READBACK)/chip_slow.ports > $(HANDOFF_WORK)/readback_bad/chip_slow.ports
 	@if python3 scripts/readback_compare.py --folder $(HANDOFF_WORK)/readback_bad --report $(HANDOFF_WORK)/readback_bad/comparison.rpt \
-	  --excused 'smp_rst_n=as above' > /dev/null; then echo "TEST FAIL the read-back passed an AHB input 0.2 ns better in the views"; exit 1; fi
+	  --excused 'smp_rst_n=as above' 'fab_rst_n=as above' > /dev/null; then echo "TEST FAIL the read-back passed an AHB input 0.2 ns better in the views"; exit 1; fi
 	@grep -qE '^FAIL read-back: AHB-Lite inputs setup reads \+0\.[0-9]+ ns off through its views at ahb_hsel$$' $(HANDOFF_WORK)/readback_bad/comparison.rpt \
 	  || { tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt; echo "TEST FAIL the read-back failed for another reason"; exit 1; }
 	@echo "TEST PASS the read-back fails a view 0.2 ns better at ahb_hsel: $$(tail -n 1 $(HANDOFF_WORK)/readback_bad/comparison.rpt)"
