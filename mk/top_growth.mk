@@ -2,7 +2,7 @@
 # Every stage's instances, from the floorplan's synthesized netlist to the routed layout, by class
 # and net group.
 GROWTH_OUT := $(BUILD)/growth
-GROWTH_STAGES := floorplan scan chains place cts groute droute eco final
+GROWTH_STAGES := floorplan scan chains spares place cts groute droute eco final
 HELP_TARGETS += top-growth
 
 .PHONY: top-growth

@@ -5,7 +5,7 @@ import collections
 import re
 import sys
 
-STAGES = ["floorplan", "scan", "chains", "place", "cts", "groute", "droute", "eco", "final"]
+STAGES = ["floorplan", "scan", "chains", "spares", "place", "cts", "groute", "droute", "eco", "final"]
 SKIPPED_MASTERS = ("sg13g2_fill", "sg13g2_decap")
 MACROS = ("dds_channel", "RM_")
 
@@ -18,7 +18,9 @@ ADDED_KINDS = [
     ("smp_clk_", "clock trunk"),
     ("fab_clk_", "clock trunk"),
     ("hold", "hold buffer"),
+    ("spare_c", "spare cell"),
     ("partition_diode", "antenna diode"),
+    ("port_diode", "antenna diode"),
     ("ANTENNA", "antenna diode"),
     ("remap", "restructured logic"),
     ("rebuffer", "repair buffer"),
