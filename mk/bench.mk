@@ -122,6 +122,8 @@ RING_LOW_GOOD_LINES := 'RING_LOW read' 'of RING_LOW got ERROR' 'ID[31:8]' 'ID mi
 ID_BAD_LINES := 'identity: ID minor revision [7:0] read 0x01, expected 0x00' \
   'read right behind a write of 0xffffffff to ID: ID minor revision [7:0] read 0x01, expected 0x00'
 ID_GOOD_LINES := 'ID[31:8]'
+# Minor revision 0xFE, so that each of bits 7 to 1 is seen to reach ID, bit 0 being shown above.
+ID_UPPER_BAD_LINES := 'identity: ID minor revision [7:0] read 0xfe, expected 0x00'
 HELP_TARGETS += test-bench-ring-low test-bench-id
 
 .PHONY: test-bench-ring-low test-bench-id
@@ -134,3 +136,5 @@ test-bench-id:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
 	@$(call bench_case,minor_revision_01,ahb); \
 	$(call bench_case_failed,minor_revision_01,ahb,$(ID_BAD_LINES),$(ID_GOOD_LINES))
+	@$(call bench_case,minor_revision_fe,ahb); \
+	$(call bench_case_failed,minor_revision_fe,ahb,$(ID_UPPER_BAD_LINES),$(ID_GOOD_LINES))
