@@ -486,16 +486,16 @@ got a fix, with the check that shows it. The figures are from the runs that reco
      - The cover takes every row place, the band included, and the band holds a row
        of clusters in its middle rows.
      - The spare-cell check's distance over every logic cell: worst 137.4 um in
-       the partition and 138.1 um at the top
+       the partition and 135.1 um at the top
    * - DR-38
      - serious
      - 3% of the top's cell area would take the placed figure from 58.3% to about
        60.2%, over its 60% bound.
      - 1% to 2% at both levels, from the fewest clusters that cover the rows, and
        the spares count in the placed figure.
-     - The floorplan check on the placed top (60.0% against 60.0%, with
-       379,875 um2 over 633,341 um2) and the spare-cell check's area (1.61% and
-       1.69%)
+     - The floorplan check on the placed top (59.4% against 60.0%, with
+       376,495 um2 over 633,341 um2) and the spare-cell check's area (1.61% and
+       1.70%)
    * - DR-39
      - serious
      - The top's tie repair replaces a revision bit's tie by a copy beside its load

@@ -776,10 +776,10 @@ read data registers, and a cluster never crosses a region's edge.
      - 6,793 um2
    * - share of the routed standard-cell area (bound 1% to 2%)
      - 1.61% of 280,869 um2
-     - 1.69% of 401,294 um2
+     - 1.70% of 398,936 um2
    * - worst distance of a logic cell to a cluster (bound 140 um)
      - 137.4 um
-     - 138.1 um
+     - 135.1 um
 
 The figures are from the routed layouts that the spare-cell check reads
 (``make check-spares``); the run table names the runs. A square grid of the same

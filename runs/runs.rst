@@ -604,6 +604,116 @@ Run table
      - not recorded
      - 0
      - as eco-04
+   * - ch-18
+     - 14:43 to 14:51
+     - 89dcfde
+     - dds_channel
+     - whole sign-off on the first layout with spares, SIGNOFF FAIL: the tie nets
+       shared their cells' names (parasitics, gate-level and power runs), and the
+       bench lacked the revision bits' source (record 024)
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - 26 clusters, 1.61% of the cell area
+   * - ch-19
+     - 14:51 to 14:59
+     - c38a6af
+     - dds_channel
+     - the same, tie nets renamed, SIGNOFF FAIL on the record alone (new figures)
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - 280,869 um2 (cell area)
+   * - top-28
+     - 14:59 to 15:11
+     - c38a6af
+     - dds_top
+     - whole sign-off, SIGNOFF FAIL: antennas on ``ebus_in_data[86]`` and ``[91]``
+       (ratios 1,311 and 1,303), the partition's verdict (record) and the record
+     - +0.510 (func), +0.621 (shift)
+     - 0
+     - +0.102
+     - not recorded
+     - 0
+     - 401,294 um2 (cell area); placed 59.98%
+   * - ch-20
+     - 15:30 to 15:36
+     - fa200bc
+     - dds_channel
+     - ``make signoff RECORD=1`` in the working checkout, SIGNOFF PASS
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-19
+   * - top-29
+     - 15:36 to 15:47
+     - fa200bc
+     - dds_top
+     - the same run at the top, port diodes and the fabric clock's repair in,
+       SIGNOFF PASS; every project check passed
+     - +0.570 (func), +0.599 (shift); recovery +0.647 (shift)
+     - 0
+     - +0.088
+     - not recorded
+     - 0
+     - 22,363 cells, 403,047 um2; placed 59.98%
+   * - ch-21
+     - 15:52 to 16:01
+     - 9af7533
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, SIGNOFF
+       PASS; the layout of ch-20 rebuilt unchanged
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-19
+   * - top-30
+     - 16:01 to 16:13
+     - 9af7533
+     - dds_top
+     - the same run at the top, SIGNOFF PASS and every project check; then ``make
+       handoff`` failed the abstract comparison, 306 of the top's pins moved by
+       the pin placer, so this layout was not released (record 024)
+     - +0.570 (func), +0.599 (shift); recovery +0.647 (shift)
+     - 0
+     - +0.088
+     - not recorded
+     - 0
+     - as top-29
+   * - ch-22
+     - 16:26 to 16:34
+     - 83593f5
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, with
+       ``--record``, SIGNOFF PASS; the layout of ch-20 rebuilt unchanged
+     - +0.360 (func), +17.68 (shift)
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - 17,570 cells, 280,869 um2; placed 55.0%; 26 spare clusters, 1.61%
+   * - top-31
+     - 16:34 to 16:45
+     - 83593f5
+     - dds_top
+     - the same run at the top, pins placed from release 1.0's abstract, SIGNOFF
+       PASS; every project check passed (12 of 12 steps), then ``make handoff``
+       with both abstracts equal to release 1.0's, the read-back and ``make
+       test-handoff``
+     - +0.838 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - 22,014 cells, 398,936 um2; placed 59.4%; 39 spare clusters, 1.70%
 
 Notes on the table:
 
@@ -710,25 +820,25 @@ Records
 Layout pictures
 ---------------
 
-The partition placed (layout of ch-14), with the FIFO SRAM pair along the
+The partition placed (layout of ch-21, release 2.0), with the FIFO SRAM pair along the
 north edge, the envelope SRAM at the north-east corner and the pins at the
 south-east corner:
 
 .. image:: dds_channel_placed.png
    :width: 600
 
-The routed partition (layout of ch-14):
+The routed partition (layout of ch-21):
 
 .. image:: dds_channel_routed.png
    :width: 600
 
-The top placed (layout of top-24), with the four partitions two by two
+The top placed (layout of top-30, release 2.0), with the four partitions two by two
 about the spine and the ring SRAMs facing across their band:
 
 .. image:: dds_top_placed.png
    :width: 600
 
-The routed top (layout of top-24):
+The routed top (layout of top-30):
 
 .. image:: dds_top_routed.png
    :width: 600
@@ -738,4 +848,14 @@ red and the places of the 244 it removed in blue, beside the AHB slave at the mo
 of the north channel, with every other cell of release 1.0 where it was:
 
 .. image:: dds_top_eco_cells.png
+   :width: 600
+
+Release 2.0's spare clusters in red, each with the outline of its 140 um reach,
+and the revision pairs in cyan (``make spare-pictures``, layouts of ch-21 and
+top-30):
+
+.. image:: dds_channel_spares.png
+   :width: 600
+
+.. image:: dds_top_spares.png
    :width: 600
