@@ -7,14 +7,16 @@ carries its supply on TopMetal1 and TopMetal2. Ports, registers and behaviour ar
 specified in *Trestle-DDS interface*, and the floorplan, clocking and power grid in
 *Trestle-DDS plan*.
 
-Figures below come from the layouts of the sign-off runs ch-14 (partition) and
-top-24 (top), unless a row names another source. Both were made by one ``make
-signoff RECORD=1`` on a clean checkout of 40e20e8, whose RTL and flow are those
-of 5181df5, and both gave SIGNOFF PASS. The hand-off views of those layouts were
-made with ``make handoff`` in the same checkout, and their SPEF files are
-identical to the sign-off runs' own apart from the date line. The top's power
-and drop rest on the workload's activity at the typical corner, with each
-partition given as its measured power, so they are estimates.
+Figures below are those of release 2.0 and come from the layouts of the sign-off
+runs ch-22 (partition) and top-31 (top), unless a row names another source. Both
+were made by one ``make signoff RECORD=1`` on a clean checkout of 83593f5, and
+both gave SIGNOFF PASS. The hand-off views of those layouts were made with ``make
+handoff`` in the same checkout, and their SPEF files are identical to the sign-off
+runs' own apart from the date line. Each manifest names the commit with one
+uncommitted change, the sign-off's own record in ``runs/signoff.csv``. The top's
+power and drop rest on the workload's activity at the typical corner, with each
+partition given as its measured power, so they are estimates. A figure that was
+not measured again on release 2.0 says so and names its release 1.0 run.
 
 Outline and placement
 ---------------------
@@ -56,7 +58,7 @@ The two clocks are asynchronous. The block builds its own trees from the pins,
 so the chip brings each clock to its pin only. The insertion delay is the mean
 clock arrival at the block's registers, midway between early and late, and the
 skew is the largest distance of a port register's arrival from that mean, both
-from sign-off run top-24 in ``func``.
+from sign-off run top-31 in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +71,18 @@ from sign-off run top-24 in ``func``.
    * - ``smp_clk``
      - south, Metal4, x = 1050.24 um
      - 135 MHz, 25 MHz
-     - 1.954, 1.235, 0.837 ns
-     - 0.087, 0.043, 0.019 ns over 69 registers
+     - 2.111, 1.328, 0.900 ns
+     - 0.052, 0.032, 0.017 ns over 69 registers
    * - ``fab_clk``
      - north, Metal4, x = 1050.24 um
      - 100 MHz, 25 MHz
-     - 1.396, 0.903, 0.626 ns
-     - 0.088, 0.065, 0.046 ns over 617 registers
+     - 1.343, 0.876, 0.610 ns
+     - 0.064, 0.053, 0.042 ns over 640 registers
+
+Inside the block the sample clock's skew across the registers of the top and of
+all four partitions, taken midway between early and late, is 0.450 ns at the slow
+corner and 0.193 ns at the fast corner, within the specification's 0.7 ns (the
+project's skew measure on top-31).
 
 ``smp_data`` and ``smp_sync`` are timed from the ``smp_clk`` pin, because the DAC
 supplies that clock beside them, so no balanced tree may be added in front of
@@ -83,7 +90,7 @@ supplies that clock beside them, so no balanced tree may be added in front of
 register arrival, so the chip balances ``fab_clk`` to its insertion delay. In the
 block's constraints each such budget names the register nearest the mean, with
 its own early and late arrival. These are the figures that reproduce the block's
-port slacks exactly (read-back below, layout of top-24):
+port slacks exactly (read-back below, layout of top-31):
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +101,20 @@ port slacks exactly (read-back below, layout of top-24):
      - Early, late arrival
    * - ``fab_clk``
      - slow
-     - ``u_snapshot.mirror_mismatch[12]``
-     - 1.324, 1.463 ns
+     - ``u_ahb.lead[7]``
+     - 1.274, 1.408 ns
    * - ``fab_clk``
      - fast
-     - ``u_ebus_west.skid_data[92]``
-     - 0.594, 0.656 ns
+     - ``u_ahb.event2[13]``
+     - 0.579, 0.640 ns
    * - ``smp_clk``
      - slow
-     - ``u_snapshot.snap_dispatched[18]``
-     - 1.856, 2.051 ns
+     - ``u_snapshot.snap_now[40]``
+     - 2.005, 2.216 ns
    * - ``smp_clk``
      - fast
-     - ``u_timeline.pending_time[0][1][27]``
-     - 0.795, 0.879 ns
+     - ``u_timeline.pending_time[3][1][9]``
+     - 0.855, 0.945 ns
 
 Port budgets
 ------------
@@ -203,7 +210,7 @@ Samples to the DAC
 Channel n drives ``smp_data[16n+15:16n]`` as a two's-complement sample, one per
 ``smp_clk`` cycle, from a register in the top. A value committed at time T first
 shows 12 cycles after the edge at which the block's time reaches T, on every
-channel (the testbench's figure in the sign-off runs ch-14 and top-24).
+channel (the testbench's figure in the sign-off runs ch-22 and top-31).
 ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge, and a rising edge
 starts a restart that waits for it. A level held high through reset is not an
 edge.
@@ -211,23 +218,25 @@ edge.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (layout of top-24, 5% OCV)
+   * - Figure (layout of top-31, 5% OCV)
      - Value
    * - ``smp_data`` changes after the ``smp_clk`` edge at the pin
-     - from 1.19 ns (fast) to 3.76 ns (slow)
+     - from 1.20 ns (fast) to 3.99 ns (slow)
    * - valid before the next edge at the pin
-     - 3.65 ns at the slow corner, against the budget's 2.6 ns and 0.222 ns of
+     - 3.42 ns at the slow corner, against the budget's 2.6 ns and 0.222 ns of
        setup uncertainty
    * - held after the next edge
-     - 1.19 ns at the fast corner
+     - 1.20 ns at the fast corner
    * - ``smp_sync`` setup and hold slack at its 3.0 ns budget
-     - +1.329 ns (slow), +0.682 ns (fast)
+     - +1.287 ns (slow), +0.665 ns (fast)
 
-The latest change is the worst ``smp_data`` setup slack (+0.823 ns at
-``smp_data[2]``) taken from the 4.585 ns that the budget leaves, and the earliest
-is the worst hold slack (+1.140 ns at ``smp_data[54]``) plus the 50 ps of hold
+The latest change is the worst ``smp_data`` setup slack (+0.594 ns at
+``smp_data[23]``) taken from the 4.585 ns that the budget leaves, and the earliest
+is the worst hold slack (+1.149 ns at ``smp_data[41]``) plus the 50 ps of hold
 uncertainty, both from the block's own timing of ``make handoff-readback``.
-Sign-off's report of top-24 gives the same two slacks within 1 ps.
+Sign-off's report of top-31 gives the same two slacks within 1 ps. Release 1.0
+(top-24) changed from 1.19 to 3.76 ns, so the latest change now comes 0.23 ns
+later at the slow corner.
 
 Electrode bus
 -------------
@@ -244,18 +253,18 @@ inputs and clock to output at the outputs only.
 .. list-table::
    :header-rows: 1
 
-   * - Ports (layout of top-24)
+   * - Ports (layout of top-31)
      - Budget
      - Setup slack, slow
      - Hold slack, fast
    * - ``ebus_in_data``, ``ebus_in_valid``, ``ebus_out_ready``
      - 4.5 ns in
-     - +1.964 ns
-     - +0.243 ns
+     - +2.003 ns
+     - +0.242 ns
    * - ``ebus_out_data``, ``ebus_out_valid``, ``ebus_in_ready``
      - 4.0 ns out
-     - +4.217 ns
-     - +0.158 ns
+     - +4.589 ns
+     - +0.167 ns
 
 The figures are the block's own timing of ``make handoff-readback``. A neighbour
 whose ``fab_clk`` arrives earlier than the block's insertion delay takes the
@@ -275,20 +284,23 @@ west edge to the east edge.
    * - Item
      - Value
    * - ``VDD`` straps
-     - 49, lower edges at y = 15.12 + 40.32 k um (k = 0 to 48), top-24
+     - 49, lower edges at y = 15.12 + 40.32 k um (k = 0 to 48), top-31
    * - ``VSS`` straps
-     - 48, lower edges at y = 35.28 + 40.32 k um (k = 0 to 47), top-24
+     - 48, lower edges at y = 35.28 + 40.32 k um (k = 0 to 47), top-31
    * - current per rail
-     - 85 mA (102.3 mW at 1.2 V on the workload at the typical corner, top-24,
+     - 86 mA (102.8 mW at 1.2 V on the workload at the typical corner, top-31,
        estimate)
    * - static drop, partition
-     - 0.054% on ``VDD`` (0.64 mV), 0.052% on ``VSS`` (0.63 mV), ch-14
+     - 0.056% on ``VDD`` (0.67 mV), 0.055% on ``VSS`` (0.66 mV), ch-22
    * - static drop, top
-     - 0.158% on ``VDD`` (1.90 mV), 0.173% on ``VSS`` (2.08 mV), top-24, estimate
+     - 0.132% on ``VDD`` (1.58 mV), 0.159% on ``VSS`` (1.91 mV), top-31, estimate
    * - share of the 3% per rail
-     - 1.5% for the partition and 1.5% for the top. The block uses 0.21% on
-       ``VDD`` and 0.23% on ``VSS``, measured from its supply pins. The drop of the
+     - 1.5% for the partition and 1.5% for the top. The block uses 0.19% on
+       ``VDD`` and 0.21% on ``VSS``, measured from its supply pins. The drop of the
        chip's grid up to those pins comes on top
+   * - current density
+     - at most 0.25 of the kit's DC limit in the partition (``VDD`` on Metal1,
+       ch-22) and 0.43 at the top (``VSS`` on Metal1, top-31, estimate)
 
 The chip's TopMetal2 lines beside the block's keep 5 um of space wherever either
 is wider than 5 um and they run side by side for more than 50 um (the kit's
@@ -325,7 +337,7 @@ Scan
 The tester shifts at 25 MHz on both clock pins with ``scan_en`` and ``test_mode``
 high, and holds both resets high. In mission mode ``scan_en`` and ``test_mode``
 must be held low. SRAM BIST is not brought out. The chains, traced from the routed
-netlist of top-24 by ``make handoff``, are:
+netlist of top-31 by ``make handoff``, are:
 
 .. list-table::
    :header-rows: 1
@@ -336,21 +348,23 @@ netlist of top-24 by ``make handoff``, are:
      - Contents
    * - 0 to 7
      - ``smp_clk``
-     - 1,063
+     - 1,075 (k = 0) and 1,077 (k = 1)
      - chain k of partition ``u_chan``\ n is chain 2n + k
    * - 8, 9
      - ``smp_clk``
-     - 1,294 and 1,294
+     - 1,304 and 1,310
      - the top's sample domain
    * - 10, 11
      - ``fab_clk``
-     - 494 and 493 (503 and 493 in release 1.1)
+     - 505 and 504
      - the top's fabric domain
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the hand-off list gives
-every flop's position. Each chain holds flops of one clock only, so no lockup
-latch is needed. The longest chain sets the load time, 1,294 cycles or 51.8 us at
-25 MHz.
+every flop's position. The spare flops are members of the chains, 26 in each
+partition and 39 at the top, and the top's chains also hold the nine flops of
+``RING_LOW``, so every chain is longer than in release 1.0. Each chain holds flops
+of one clock only, so no lockup latch is needed. The longest chain sets the load
+time, 1,310 cycles or 52.4 us at 25 MHz.
 
 Hand-off views
 --------------
@@ -398,19 +412,20 @@ flow writes beside it. It fails on a missing or empty view.
 
 The hand-off timing views are timed on the SPEF of their own folder. The
 partition's views that the top's flow reads are timed on the flow's own
-extraction, which gives the partition of ch-14 149.2 pF of net capacitance at the
-slow corner against sign-off's 143.8 pF, so the hand-off view of the partition
-reads 10 to 15 ps faster at its ``sample`` outputs.
+extraction. In release 1.0 that extraction gave the partition of ch-14 149.2 pF of
+net capacitance at the slow corner against sign-off's 143.8 pF, so the hand-off
+view of the partition read 10 to 15 ps faster at its ``sample`` outputs. This
+comparison was not made again on ch-22, so the figures are release 1.0's.
 
 Each budget in the written-back constraints names the register that the
 project's constraints find nearest the mean clock arrival in a session of that
 corner alone, as sign-off times them, so the chip takes the copy of the corner
-that it times. A single copy written with both corners loaded had named
-``u_ahb.event0[5]`` for ``fab_clk`` at every corner, and the routed top then read
-its ``fab_clk`` outputs up to 0.056 ns better than with the project's constraints
-(``scan_out[11]`` in hold). With a copy a corner, the routed top's every port
-agrees with the project's constraints within 1 ps at the slow and the fast
-corner (``make handoff-readback``, layout of top-24, against its 0.02 ns).
+that it times. In release 1.0 a single copy written with both corners loaded had
+named ``u_ahb.event0[5]`` for ``fab_clk`` at every corner, and the routed top then
+read its ``fab_clk`` outputs up to 0.056 ns better than with the project's
+constraints (``scan_out[11]`` in hold). With a copy a corner, the routed top's
+every port agrees with the project's constraints within 1 ps at the slow and the
+fast corner (``make handoff-readback``, layout of top-31, against its 0.02 ns).
 
 A timing view carries no path exception. The chip therefore bounds the reset
 crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and
@@ -428,8 +443,8 @@ it. The chip takes the budgets of the top's constraints, each counted from the
 reference register's arrival in the table under "Clocks", and the 5% derate. Each
 port's worst slack is then compared with the routed top's own timing at the same
 corner, one corner a session, with the hand-off SPEF. The target fails where a
-port is untimed through the views or reads more than 0.05 ns better there. On the
-layout of top-24:
+port is untimed through the views or reads more than 0.05 ns better there, unless
+the target lists the port as excused with its reason. On the layout of top-31:
 
 .. list-table::
    :header-rows: 1
@@ -440,98 +455,133 @@ layout of top-24:
      - Hold, fast: block
      - views
    * - AHB-Lite inputs
-     - +0.763
-     - +0.751
-     - +0.214
-     - +0.223
-   * - AHB-Lite outputs
-     - +3.000
-     - +2.907
-     - +0.231
+     - +0.839
+     - +0.799
+     - +0.216
      - +0.226
-   * - ``fab_rst_n``
-     - +1.748
-     - +1.745
-     - +0.531
-     - +0.533
+   * - AHB-Lite outputs
+     - +2.939
+     - +2.837
+     - +0.310
+     - +0.266
+   * - ``fab_rst_n`` (excused)
+     - +1.469
+     - +1.742
+     - +0.580
+     - +0.581
    * - electrode bus inputs
-     - +1.964
-     - +1.964
-     - +0.243
-     - +0.253
+     - +2.003
+     - +2.002
+     - +0.242
+     - +0.242
    * - electrode bus outputs
-     - +4.217
-     - +4.124
-     - +0.158
-     - +0.142
+     - +4.589
+     - +4.571
+     - +0.167
+     - +0.162
    * - ``smp_data``
-     - +0.823
-     - +0.821
-     - +1.140
-     - +1.141
+     - +0.594
+     - +0.591
+     - +1.149
+     - +1.150
    * - ``smp_sync``
-     - +1.329
-     - +1.331
-     - +0.682
-     - +0.680
-   * - ``smp_rst_n``
-     - +4.605
-     - +5.907
+     - +1.287
+     - +1.290
+     - +0.665
+     - +0.663
+   * - ``smp_rst_n`` (excused)
+     - +4.169
+     - +5.410
      - not timed
      - not timed
    * - ``scan_in``
-     - +2.833
-     - +2.816
-     - +0.135
-     - +0.153
+     - +2.856
+     - +2.851
+     - +0.149
+     - +0.171
    * - ``scan_out``
-     - +2.865
-     - +2.762
-     - +0.371
-     - +0.366
+     - +2.712
+     - +2.573
+     - +0.345
+     - +0.324
 
-Slack is in ns. Port by port the views read from 0.122 ns worse
-(``scan_out[8]``, setup) to 0.036 ns better (``ebus_in_data[60]``, hold) than the
-block, and the sample ports agree within 4 ps.
+Slack is in ns. Apart from the two excused resets, port by port the views read
+from 0.155 ns worse (``scan_out[8]``, setup) to 0.028 ns better (``ahb_haddr[4]``,
+hold) than the block, and the sample ports agree within 5 ps.
 
 The block's own column is the place-and-route tool's timer on sign-off's SPEF.
-Where sign-off reports a port of top-24, it agrees within 3 ps at every input and
-at ``smp_data``: the worst output setup is +0.823 ns at ``smp_data[2]`` in both,
-and recovery from ``fab_rst_n`` reads +1.748 against +1.746 ns. Sign-off reads the
-worst AHB-Lite and electrode-bus outputs 0.045 to 0.055 ns better, in setup and
-in hold, and the worst scan output 0.095 ns better. Its worst output hold is +0.203 ns at
-``ebus_out_data[49]``, where the block reads +0.158 ns. Sign-off times the top
-with the partition's flow views rather than the hand-off views, and its mean
-clock arrivals lie within 2 ps of the read-back's. Its helper takes other
-reference registers near them: ``u_ebus_west.skid_data[15]`` (slow) and
-``u_ahb.status_level[4]`` (fast) for ``fab_clk``, ``u_timeline.queue_time[2][32]``
-and ``u_timeline.queue_time[2][0]`` for ``smp_clk``. We have not traced the
-outputs' difference further.
+Sign-off's report of top-31 lists the worst path of each endpoint. Where it lists
+a port's worst path, it agrees with the block within 3 ps at the inputs and at
+``smp_data``: the worst output setup is +0.594 ns at ``smp_data[23]`` in both, and
+``fab_rst_n`` reads +1.469 against +1.468 ns. It lists no hold path from
+``ebus_out_ready`` with slack as small as the block's +0.242 ns, and the worst it
+lists from that port is +0.257 ns. Sign-off reads the other outputs better than
+the block:
 
-- Outputs read up to 0.122 ns worse in setup through the views. Those on
-  ``fab_clk`` lose up to 0.111 ns (``ebus_in_ready``), the top's sample-domain
-  scan outputs 0.122 and 0.103 ns (``scan_out[8]`` and ``scan_out[9]``) and the
-  partitions' scan outputs 0.03 ns, while ``smp_data``, whose budget counts from the clock pin,
-  agrees within 4 ps. In hold they read up to 0.059 ns worse (``scan_out[8]``). On
-  top-19 such a gap was traced to clock reconvergence pessimism: the block's own
-  analysis credits the clock path that the launching register shares with the
-  reference register, which the chip, seeing only the view's arc, cannot. It was
-  not traced again on top-24.
-- Inputs read up to 0.036 ns better in hold, within the target's 0.05 ns, and we
+- the worst AHB-Lite output by 0.037 ns in setup (``ahb_hreadyout``) and 0.014 ns
+  in hold (``ahb_hrdata[7]``),
+- the worst electrode-bus output by 0.122 ns in setup (``ebus_out_data[87]``) and
+  0.054 ns in hold (``ebus_out_data[66]``, +0.221 against +0.167 ns, which is
+  sign-off's worst output hold),
+- the worst scan output by 0.078 ns in setup (``scan_out[9]``) and 0.068 ns in
+  hold.
+
+Sign-off times the top with the partition's flow views rather than the hand-off
+views, and its mean clock arrivals lie within 2 ps of the read-back's. It takes
+other reference registers near them: ``u_snapshot.mirror_late[5]`` (slow)
+and ``u_snapshot.mirror_stray[0]`` (fast) for ``fab_clk``,
+``u_timeline.queue_time[5][41]`` and ``u_timeline.queue_word[5][63]`` for
+``smp_clk``. We have not traced the outputs' difference further.
+
+- Outputs read up to 0.155 ns worse in setup through the views. Those on
+  ``fab_clk`` lose up to 0.104 ns (``ahb_hrdata[22]``), the top's sample-domain
+  scan outputs 0.155 and 0.139 ns (``scan_out[8]`` and ``scan_out[9]``) and the
+  partitions' scan outputs 0.034 ns, while ``smp_data``, whose budget counts from
+  the clock pin, agrees within 5 ps. In hold they read up to 0.064 ns worse
+  (``scan_out[8]``). On top-19 such a gap was traced to clock reconvergence
+  pessimism: the block's own analysis credits the clock path that the launching
+  register shares with the reference register, which the chip, seeing only the
+  view's arc, cannot. It was not traced again on top-24 or top-31.
+- Inputs read up to 0.028 ns better in hold, within the target's 0.05 ns, and we
   have not traced it further.
-- The views' clock-to-output arcs hold no OCV derate. The same comparison on
-  top-24 without the chip's derate (a copy of the read-back script without its
-  four derate lines, on the same port files) read ``smp_data`` up to 0.177 ns
-  better and the other outputs up to 0.174 ns better (``scan_out[0]``), while the
-  inputs read at most 0.041 ns better, since their setup and hold arcs are checks,
-  which a derate leaves alone.
+- The views' clock-to-output arcs hold no OCV derate. In release 1.0 the same
+  comparison on top-24 without the chip's derate (a copy of the read-back script
+  without its four derate lines, on the same port files) read ``smp_data`` up to
+  0.177 ns better and the other outputs up to 0.174 ns better (``scan_out[0]``),
+  while the inputs read at most 0.041 ns better, since their setup and hold arcs
+  are checks, which a derate leaves alone. This was not repeated on top-31, so
+  these figures are release 1.0's.
 
-``smp_rst_n`` reads 1.303 ns better through its view. The block bounds the wire
+``smp_rst_n`` reads 1.241 ns better through its view. The block bounds the wire
 from that pin with ``-ignore_clock_latency``, but the view folds the clock's
 insertion delay to the reset synchronizer into the arc, where the bound cannot
 take it out. The path lies inside the block and its own sign-off covers it, so
 the target lists the port as excused. The chip needs no timing on ``smp_rst_n``
 beyond its own wire.
+
+``fab_rst_n`` is excused as well in release 2.0, because it reads 0.273 ns better
+through its view. Its worst path in the block is the 10 ns bound from the pin into
+the sample domain, which ends at the reset synchronizer ``u_smp_seen_sync`` with
++1.469 ns (+1.468 ns in sign-off's recovery check of top-31). That bound ignores
+the clock latency inside the block, as the bound on ``smp_rst_n`` does. The view
+folds that latency into the arc, so through the view the port reads +1.742 ns,
+which is its recovery into the fabric domain (the project's flat timing of
+top-31's layout gives +1.76 ns at a spare flop of the fabric domain). Its hold
+agrees, +0.580 ns in the block against +0.581 ns through the view. In release 1.0
+the block and the views agreed on ``fab_rst_n`` (+1.748 against +1.745 ns on
+top-24).
+
+For chip integration this means:
+
+- ``fab_rst_n`` keeps the AHB-Lite inputs' 5.0 ns budget, released synchronously
+  to ``fab_clk``. Driven within that budget, every path from it inside the block
+  is met, as top-31's sign-off shows.
+- The chip's timing of ``fab_rst_n`` through the view shows 0.273 ns more slack
+  than the block has. The chip must not spend that difference: a release more
+  than 1.469 ns later than the budget fails the bound into the sample domain
+  inside the block, while the view still shows up to 0.273 ns of slack.
+- As under "Hand-off views", the chip bounds ``fab_rst_n`` into the ``smp_clk``
+  domain to 10 ns with no hold check, and applies the 5% derate to the view's arcs.
 
 DRC inside the block
 --------------------
@@ -748,17 +798,28 @@ more than 0.05 ns better through the views, ``smp_rst_n`` excused as in release 
 What is open
 ------------
 
-Both levels pass sign-off (ch-14 and top-24, again as ch-16 and top-26), and so
-does release 1.1's ECO (eco-04). Every check of the project's own that ``make
-signoff`` ran on those layouts passes, and ``signoff/pending`` is empty. ``make
-handoff-readback`` and ``make test-handoff`` pass on the layouts of ch-16, top-26
-and eco-04. The hand-off still has these gaps:
+Both levels of release 2.0 pass sign-off, in ch-22 and top-31 and again in the
+release runs ch-23 and top-32, all on the same checkout of 83593f5. Every check of
+the project's own that ``make signoff`` ran on those layouts passes, and
+``signoff/pending`` is empty. ``make handoff``, ``make handoff-readback`` and
+``make test-handoff`` pass on the layouts of ch-22 and top-31, and the abstract
+comparison finds no difference from release 1.0 in either abstract but the
+antenna figures, which it lists as information.
 
-- The partition's flow abstract, which the top's flow reads, keeps 0.21 um beside
-  the reserved tracks where the spacing table asks 0.24 um, and the abstract check
-  fails it (900 meetings on 451 tracks, abstract of ch-14). The hand-off abstracts
-  keep 0.34 um and pass. Inside the top the rules' blockages keep the router off
-  those tracks.
+The gap that release 1.0 left in the partition's flow abstract is closed. That
+abstract, which the top's flow reads, now keeps 0.34 um beside each reserved
+track's centre as the hand-off abstract does, and the abstract check passes it
+(451 reserved tracks with no shape on or beside them, abstract of ch-22).
+
+The hand-off still has these gaps:
+
 - The manifest names its layout run only when ``make handoff`` is given it
-  (``HANDOFF_RUN_dds_top=top-24``), since the routed database does not record its
+  (``HANDOFF_RUN_dds_top=top-31``), since the routed database does not record its
   run.
+- The read-back excuses two ports, ``smp_rst_n`` (1.241 ns better through its
+  view) and ``fab_rst_n`` (0.273 ns better). In both the block's worst path is a
+  bound that ignores clock latency inside the block, which the view cannot
+  express. The chip keeps ``fab_rst_n`` to its budget, as "Reading the views back"
+  describes.
+- The top's power, drop and current density are estimates, because the top's
+  analysis takes each partition as its measured power and not from its cells.
