@@ -38,7 +38,15 @@ The project's checks then passed, 12 steps of 12:
    equiv-routed-channel, equiv-routed-top, test-equiv-routed    pass
    formal-timeline, test-formal-timeline, check-floorplan-top-listed, test-check-floorplan    pass
 
-The hand-off passed its checks, and both abstracts equal release 1.0's:
+The release runs then passed with the lock and the record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``runs/signoff_excerpts.rst`` gives their lines. The hand-off passed its checks,
+and both abstracts equal release 1.0's:
 
 .. code-block:: text
 

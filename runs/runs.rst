@@ -714,6 +714,30 @@ Run table
      - not recorded
      - 0
      - 22,014 cells, 398,936 um2; placed 59.4%; 39 spare clusters, 1.70%
+   * - ch-23
+     - 16:48 to 16:54
+     - 83593f5
+     - dds_channel
+     - ``signoff run --release`` on the layout of ch-22, after ``make handoff``,
+       SIGNOFF PASS with the lock and the record compared
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-22
+   * - top-32
+     - 16:54 to 17:03
+     - 83593f5
+     - dds_top
+     - ``signoff run --release`` on the layout of top-31 (release 2.0), SIGNOFF
+       PASS with the lock and the record compared
+     - +0.838 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - as top-31
 
 Notes on the table:
 

@@ -50,6 +50,13 @@ Release 2.0 changes the RTL in two places. `RING_LOW` is written into `rtl/top/a
 
 The layout keeps release 1.0's outline, pins, pin order, macros, power grid and mask-set rules; the top's pins are placed from release 1.0's abstract. A stage of its own at each level (`flow/common/spares.tcl`) places clusters of spare cells after the scan chains and before the placement that the repairs and the clock tree build on, on a checkerboard chosen for the fewest clusters that keep every row place within 135 um of one. Each cluster holds one inverter, buffer, `nand2`, `nor2`, `a21oi`, `o21ai`, `a22oi`, `xnor2` and `mux2`, a scan flop with reset clocked, reset and scan-enabled like its neighbours and stitched into a chain, and three tie cells of at most eight loads. The revision pairs are kept from tie repair and placed abutted and fixed over their loads after the repairs. The partition's flow abstract now keeps 0.34 um from the reserved Metal5 tracks, as the hand-off abstract does. [doc/plan.rst](doc/plan.rst) derives the clusters, [doc/integration.rst](doc/integration.rst) tells chip integration how a revision bit is set in metal, and [runs/024_release_2_0.rst](runs/024_release_2_0.rst) records the runs.
 
+On the clean checkout of 83593f5, `make signoff RECORD=1` gave SIGNOFF PASS at both levels (ch-22, top-31) with every project check passing, `make handoff` built both levels' views with both abstracts equal to release 1.0's, `make handoff-readback` and `make test-handoff` passed, and `signoff run --release` passed at both levels with the lock and the record compared:
+
+```
+SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+```
+
 Release 2.0 against the earlier releases, in ns (more in record 024):
 
 | Figure | Release 1.0 (ch-14, top-24) | Release 1.1 (eco-04) | Release 2.0 (ch-22, top-31) |
