@@ -1235,18 +1235,18 @@ level.
    * - 0 to 7 (chain ``2n+k`` is chain k of ``u_chan``\ n)
      - partition
      - ``smp_clk``
-     - 1,062
+     - 1,075 and 1,077
    * - 8, 9
      - top
      - ``smp_clk``
-     - 1,287 and 1,286
+     - 1,304 and 1,310
    * - 10, 11
      - top
      - ``fab_clk``
-     - 487 and 486
+     - 505 and 504
 
-The counts are traced from the routed netlists of ch-09 and top-09, 12,042 scan
-flops in all. The longest chain sets the
-load time, 1,287 cycles or 51.5 us at 25 MHz. The scan shift check shifts a
+The counts are traced from the routed netlists of release 2.0 (ch-22 and top-31),
+spare flops included. The longest chain sets the load time, 1,310 cycles or
+52.4 us at 25 MHz. The scan shift check shifts a
 pattern through all twelve chains of the routed top with the resets held and finds
 every bit after exactly its chain's length.
