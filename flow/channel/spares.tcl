@@ -11,5 +11,8 @@ set spare_reach 135.0
 set spare_sync_first_stage {*.meta*}
 source flow/common/spares.tcl
 
+# The spare cells get their supply pins from the power stage's connection rules.
+global_connect
+
 write_db $out/$design_top.odb
 write_def $out/$design_top.def
