@@ -289,6 +289,14 @@ Development runs
   in a row packed without a free site within 19 um. From the third round such a
   cell now moves to the nearest free place (padding kept) within two rows and 120
   sites, and its nets are routed again. The release layout needed neither.
+- The first CI run on a clean clone after the release runs failed in its check of
+  the placed partition: the spare cells, made after the power stage, had their
+  supply pins open until the clock tree's stage connected them (676 faults). The
+  partition's spares stage now connects them, and the routed partition and top
+  come out the same to the byte (DEF md5 ``639a7b24`` and ``1780a88e``), so the
+  recorded and release runs stand for the release commit. The top's spare cells
+  are still connected at global route: connecting them at placement changed the
+  top's layout, and no check reads the top's placed database.
 - ch-20 and top-29 (15:30 to 15:47, ``make signoff RECORD=1`` in the working
   checkout) passed with every project check. ch-21 and top-30 rebuilt them in the
   first release checkout, whose abstract then failed as described under Pins.
