@@ -8,7 +8,7 @@ The design has two levels: the channel partition `dds_channel`, hardened once an
 
 ## Targets and results
 
-Release 2.0 is the current design: a new base layer of both levels with release 1.1's function, `ID` at 0x0DD5_0200, spare cells at both levels and eight metal-programmable revision bits. Its figures come from the recorded runs ch-22 and top-31, made by `make signoff RECORD=1` on a clean checkout of 83593f5, whose RTL, flow and layouts the release commit carries unchanged; the commits after it add records, documents, pictures, the growth table's spare class and a second failing copy for `make test-bench-id`. The records are [runs/runs.rst](runs/runs.rst) and [runs/024_release_2_0.rst](runs/024_release_2_0.rst), which compares release 2.0 with releases 1.0 and 1.1. Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
+Release 2.0 is the current design: a new base layer of both levels with release 1.1's function, `ID` at 0x0DD5_0200, spare cells at both levels and eight metal-programmable revision bits. Its figures come from the recorded runs ch-22 and top-31, made by `make signoff RECORD=1` on a clean checkout of 83593f5, whose RTL and layouts the release commit carries unchanged. The commits after it add records, documents, pictures, the growth table's spare class and a second failing copy for `make test-bench-id`, and connect the partition's spare cells to the supply in their own stage, which CI's check of the placed partition asked for and which leaves both routed layouts the same to the byte. The records are [runs/runs.rst](runs/runs.rst) and [runs/024_release_2_0.rst](runs/024_release_2_0.rst), which compares release 2.0 with releases 1.0 and 1.1. Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
