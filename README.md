@@ -57,6 +57,8 @@ SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, fa
 SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
+`.ci/run` passed on a clean clone of 529992c, the last commit before the release commit, in 7 min 38 s (13 of 13 steps); the release commit changes only this README.
+
 Release 2.0 against the earlier releases, in ns (more in record 024):
 
 | Figure | Release 1.0 (ch-14, top-24) | Release 1.1 (eco-04) | Release 2.0 (ch-22, top-31) |
@@ -97,7 +99,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench with its probes and the failing copies of its spacing, ring-low and `ID` runs, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its spare cells and checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; about 17 minutes on a clean clone |
+| `make ci` | the test command: the testbench with its probes and the failing copies of its spacing, ring-low and `ID` runs, sign-off of the function at both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its spare cells and checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; about 8 minutes on a clean clone |
 | `make bench` | the testbench's thirteen runs on the RTL in the simulator, with its internal probes (`make bench-verilator` runs them in Verilator) |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
