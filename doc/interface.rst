@@ -233,8 +233,8 @@ Register map
      - RO
      - see contents
      - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
-       release 1.1, 0x0DD5_02\ *mm* in release 2.0, where [7:0] is the minor
-       revision (0x00 as released)
+       release 1.1, 0x0DD5_02\ *mm* from release 2.0 on, where [7:0] is the minor
+       revision (0x00 in release 2.0, 0x01 in release 2.1)
    * - 0x04
      - ``CONFIG``
      - RO
@@ -252,8 +252,9 @@ Register map
      - W1C
      - 0
      - [0] bad event, [1] push rejected, [2] late commit, [3] coherent mismatch,
-       [4] stray sync, [5] ring low (a live copy of ``STATUS[3]``, not cleared by
-       a write)
+       [4] stray sync, [5] ring low. Up to release 2.0, bit 5 is a live copy of
+       ``STATUS[3]`` and a write does not clear it. From release 2.1 it is set when
+       ring low rises and cleared by a write like the others
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -360,7 +361,7 @@ the ring is open. A write while the ring is closed gets OKAY and is kept, and ri
 low then follows it from the cycle in which the ring opens. ``smp_rst_n`` leaves the
 register as it is.
 
-The flag behind ``STATUS[3]``, ``IRQ_STATUS[5]`` and ``ahb_irq`` is a flop that
+The flag behind ``STATUS[3]`` is a flop that
 every ``fab_clk`` edge loads with "ring open and level below threshold", where the
 level counts a push from its decision on and a pop once the fabric side has seen
 its read pointer. The threshold in that compare is the value that the register
@@ -374,13 +375,10 @@ phase. For a write with its address phase in cycle n:
      - Outcome
    * - ``RING_LOW`` read with its address phase in cycle n + 1
      - the written value
-   * - ``STATUS`` or ``IRQ_STATUS`` read with its address phase in cycle n + 1
+   * - ``STATUS`` read with its address phase in cycle n + 1
      - ring low against the old threshold
-   * - ``STATUS`` or ``IRQ_STATUS`` read with its address phase in cycle n + 2 or
-       later
+   * - ``STATUS`` read with its address phase in cycle n + 2 or later
      - ring low against the new threshold
-   * - ``ahb_irq`` (with ``IRQ_ENABLE[5]`` set)
-     - follows the new threshold from cycle n + 3 on
    * - a push or a pop that moves the level across either threshold in cycle
        n + 1, the write's data phase
      - the flag loaded at the end of cycle n + 1 compares that level with the new
@@ -392,10 +390,63 @@ the same level, so a ``STATUS`` read shows all three as they stood in the cycle
 before its address phase. Release 1.0 compares the same level with 64 in the same
 cycle, so the two releases differ only where the register holds another value.
 
+Up to release 2.0, ``IRQ_STATUS[5]`` and the interrupt read the flag itself. An
+``IRQ_STATUS`` read then shows the flag as ``STATUS`` does, and ``ahb_irq`` (with
+``IRQ_ENABLE[5]`` set) follows a new threshold from cycle n + 3 on.
+
+The ring-low event
+~~~~~~~~~~~~~~~~~~
+
+From release 2.1, ``IRQ_STATUS[5]`` is an event bit. It is set on the ``fab_clk``
+edge on which the ring-low flag rises from 0 to 1, and a write of 1 to bit 5
+clears it. An interrupt handler can therefore clear the bit and return while the
+ring is still below the threshold, and it is entered again only when the level has
+come back above the threshold and fallen below it once more. ``STATUS[3]`` stays the
+live flag.
+
+- A rise that holds the flag high for a single cycle sets the bit.
+- A clear while the flag stays high leaves the bit at 0. A rise in the data phase of
+  the clearing write sets it, because the set wins, so no crossing is lost.
+- A write of 0 to bit 5 leaves it as it is.
+- ``fab_rst_n`` clears the bit, like the other ``IRQ_STATUS`` bits. ``smp_rst_n`` leaves
+  it as it is. Either reset clears the flag, so the bit is set again when the ring
+  opens with its level below the threshold.
+- ``ahb_irq`` takes bit 5 from the event with ``IRQ_ENABLE[5]``, as it takes the other
+  bits.
+
+Bit 5 is read through its next value, like the other ``IRQ_STATUS`` bits. For a rise
+of the flag on the edge at the end of cycle r, and for a write of ``IRQ_STATUS``
+with its address phase in cycle n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - ``IRQ_STATUS`` read with its address phase in cycle r or later
+     - bit 5 is 1, until a clear
+   * - ``IRQ_STATUS`` read with its address phase in cycle r - 1 or earlier
+     - bit 5 as it stood before the rise
+   * - ``STATUS`` read with its address phase in cycle r + 1 or later
+     - bit 3 is 1 while the flag stays high
+   * - ``ahb_irq`` (with ``IRQ_ENABLE[5]`` set)
+     - high from cycle r + 2 on, until a clear
+   * - ``IRQ_STATUS`` read with its address phase in cycle n + 1, right behind a
+       write of 1 to bit 5
+     - bit 5 is 0, unless the flag rises at the end of cycle n + 1, the write's
+       data phase
+   * - ``ahb_irq`` after a write of 1 to bit 5, with no other bit pending
+     - low from cycle n + 3 on, unless a rise set the bit again
+   * - a rise at the end of cycle n + 1, the write's data phase
+     - bit 5 stays 1 and ``ahb_irq`` stays high
+
+So an ``IRQ_STATUS`` read in cycle r already shows the event, while a ``STATUS`` read
+shows the flag from cycle r + 1 on. Up to release 2.0 both show it from cycle r + 1.
+
 Releases and the ``ID`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three releases share one register map and differ only as the table gives.
+The four releases share one register map and differ only as the table gives.
 Software tells them apart by ``ID``.
 
 .. list-table::
@@ -404,19 +455,28 @@ Software tells them apart by ``ID``.
    * - Release
      - ``ID``
      - ``RING_LOW`` (0x18)
+     - ``IRQ_STATUS[5]``
      - Built as
    * - 1.0
      - 0x0DD5_0100
      - not mapped, ERROR response
+     - live ring-low flag
      - first base layer
    * - 1.1
      - 0x0DD5_0101
      - threshold, reset 64
+     - live ring-low flag
      - ECO on release 1.0's routed layout
    * - 2.0
-     - 0x0DD5_0200 as released
+     - 0x0DD5_0200
      - threshold, reset 64
+     - live ring-low flag
      - second base layer, with spare cells
+   * - 2.1
+     - 0x0DD5_0201
+     - threshold, reset 64
+     - ring-low event, write 1 to clear
+     - metal-only revision of release 2.0, from its spare cells
 
 In release 2.0, ``ID[31:8]`` (0x0DD5_02) is fixed in the logic and ``ID[7:0]``, the
 minor revision, comes from eight metal-programmable bits. Each bit is the output
@@ -424,7 +484,8 @@ of a tie-high and tie-low pair placed side by side, and its net is on one of the
 two. A later metal-only revision may set any of ``ID[7:0]`` by moving a bit's net
 to the other cell of its pair, and must change no other bit of ``ID``. The minor
 revision reads 0x00 in release 2.0, so a revision that reads 0x0DD5_0201 or higher
-was made from release 2.0's base layer by a metal change alone.
+was made from release 2.0's base layer by a metal change alone. Release 2.1 moves
+bit 0 to its tie-high cell and reads 0x0DD5_0201.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
