@@ -9,6 +9,8 @@ SPARES_CLOCKS_dds_channel := smp_clk
 SPARES_CLOCKS_dds_top := smp_clk fab_clk
 SPARES_REVISION_BITS_dds_channel := 0
 SPARES_REVISION_BITS_dds_top := 8
+SPARES_REVISION_VALUE_dds_channel := 0x00
+SPARES_REVISION_VALUE_dds_top ?= 0x00
 SPARES_REACH ?= 140
 SPARES_AREA_MIN ?= 1.0
 SPARES_AREA_MAX ?= 2.0
@@ -19,13 +21,15 @@ HELP_TARGETS += check-spares check-spares-channel check-spares-top test-check-sp
   test-check-spares-top spare-lists-channel spare-lists-top
 
 # spares_check LEVEL,LAYOUT,FOLDER,EXTRA
-# EXTRA is a list of variable settings, which come last and so override the ones before.
+# EXTRA is a list of variable settings, which come last and so override the ones before. The
+# used list is empty unless EXTRA names one, so that none comes in from the caller's shell.
 define spares_check
 mkdir -p $(3) && taskset -c $(SPARES_CPUS) env SPARES_LEVEL=$(1) SPARES_LAYOUT=$(2) SPARES_REPORT=$(3)/check_spares.rpt \
   SPARES_REACH=$(SPARES_REACH) SPARES_AREA_MIN=$(SPARES_AREA_MIN) SPARES_AREA_MAX=$(SPARES_AREA_MAX) \
-  SPARES_CLOCKS='$(SPARES_CLOCKS_$(1))' SPARES_REVISION_BITS=$(SPARES_REVISION_BITS_$(1)) $(4) \
+  SPARES_CLOCKS='$(SPARES_CLOCKS_$(1))' SPARES_REVISION_BITS=$(SPARES_REVISION_BITS_$(1)) \
+  SPARES_REVISION_VALUE=$(SPARES_REVISION_VALUE_$(1)) SPARES_USED= $(4) \
   $(call pnr_run,scripts/check_spares.tcl,$(3)/check_spares.log); status=$$?; \
-  grep -E '^(clusters|spare_area_pct|worst_distance_um|tie_loads_max|revision_pairs|FAIL|CHECK) ' $(3)/check_spares.log \
+  grep -E '^(clusters|spare_area_pct|worst_distance_um|tie_loads_max|revision_pairs|revision_value|used_list|used|remaining|clusters_complete|reach|reach_cluster|FAIL|CHECK) ' $(3)/check_spares.log \
   || echo "CHECK FAIL spares $(1): the session stopped without a verdict, see $(3)/check_spares.log"; \
   test $$status -eq 0 && grep -q '^CHECK PASS' $(3)/check_spares.log
 endef

@@ -8,7 +8,7 @@ set tie_limit 8
 set revision_masters {high sg13g2_tiehi low sg13g2_tielo}
 
 # INPUTS
-foreach name {SPARES_LEVEL SPARES_LAYOUT SPARES_REPORT SPARES_REACH SPARES_AREA_MIN SPARES_AREA_MAX SPARES_CLOCKS SPARES_REVISION_BITS} {
+foreach name {SPARES_LEVEL SPARES_LAYOUT SPARES_REPORT SPARES_REACH SPARES_AREA_MIN SPARES_AREA_MAX SPARES_CLOCKS SPARES_REVISION_BITS SPARES_REVISION_VALUE} {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     puts "CHECK FAIL spares: $name is not set"
     exit 1
@@ -29,6 +29,36 @@ foreach { variable name kind } {reach SPARES_REACH double area_min SPARES_AREA_M
 if { $area_min > $area_max } {
   puts "CHECK FAIL spares $level: the area bounds $area_min% to $area_max% are reversed"
   exit 1
+}
+
+# The minor revision is given in hex (0x01) or decimal, and must fit the level's bits.
+set value_text [string trim $::env(SPARES_REVISION_VALUE)]
+if { [regexp {^0[xX]([0-9a-fA-F]+)$} $value_text -> digits] } {
+  set revision_value [expr { "0x$digits" + 0 }]
+} elseif { [regexp {^[0-9]+$} $value_text] } {
+  set revision_value [scan $value_text %d]
+} else {
+  puts "CHECK FAIL spares $level: SPARES_REVISION_VALUE '$value_text' is not a number"
+  exit 1
+}
+if { $revision_value >= (1 << $revision_bits) } {
+  puts "CHECK FAIL spares $level: SPARES_REVISION_VALUE $value_text does not fit in $revision_bits revision bits"
+  exit 1
+}
+set revision_text [format 0x%02X $revision_value]
+
+# Release 2.0 has no used list. A list that is named must be read whole.
+source [file join [file dirname [info script]] patch_list.tcl]
+set used_list [expr { [info exists ::env(SPARES_USED)] ? [string trim $::env(SPARES_USED)] : "" }]
+set use_lines {}
+if { $used_list ne "" } {
+  if { [catch { read_patch_list $used_list } patch_lines] } {
+    puts "CHECK FAIL spares $level: the used list $patch_lines"
+    exit 1
+  }
+  foreach line $patch_lines {
+    if { [lindex $line 1] eq "use" } { lappend use_lines $line }
+  }
 }
 if { ![file readable $layout] } {
   puts "CHECK FAIL spares $level: $layout is missing"
@@ -168,6 +198,23 @@ foreach inst [$block getInsts] {
 figure "clusters [dict size $clusters]"
 if { [dict size $clusters] == 0 } { fail "no spare cluster found" }
 
+# USED SPARES
+set used [dict create]
+foreach line $use_lines {
+  lassign $line number keyword name cluster
+  if { ![dict exists $spares $name] } {
+    fail "the used list names $name (line $number), which is no spare cell of $level"
+  } elseif { [dict get $spares $name] ne $cluster } {
+    fail "the used list gives cluster $cluster for $name (line $number), which is in cluster [dict get $spares $name]"
+  } elseif { [dict exists $used $name] } {
+    fail "the used list names $name twice (lines [dict get $used $name] and $number)"
+  } else {
+    dict set used $name $number
+  }
+}
+if { $used_list ne "" } { figure "used_list $used_list [dict size $used] spares" }
+set unlisted [expr { $used_list eq "" ? "" : ", and it is not in the used list" }]
+
 set centres [dict create]
 dict for { cluster cells } $clusters {
   foreach kind [dict keys $spare_masters] {
@@ -192,14 +239,49 @@ dict for { cluster cells } $clusters {
 }
 
 # SPARE INPUTS AND OUTPUTS
-# Gate inputs and the flop's D sit on a tie of their own cluster. The flop's other inputs are
-# judged with the chains and trees below.
+# A spare's gate inputs and its flop's D sit on a tie of its own cluster, and its outputs are
+# open. A used spare is held to the rules of logic instead: each of those inputs has one driver
+# that is no tie, and its output has a load, the flop's beyond the scan chain. The flop's other
+# inputs are judged with the chains and trees below.
+proc logic_loads { net } {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while { [llength $nets] } {
+    set nets [lassign $nets current]
+    if { [dict exists $seen [$current getName]] } { continue }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]] } { lappend found $bterm }
+    }
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SCD" || ([$master isBlock] && [string match scan_in* $pin]) } { continue }
+      set output [output_iterm $inst]
+      if { [is_repeater $master] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+        continue
+      }
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 dict for { cluster cells } $clusters {
   set own_ties {}
   foreach kind $tie_kinds {
     if { [dict exists $cells $kind] } { lappend own_ties [[dict get $cells $kind] getName] }
   }
+  set cluster_cells [lmap inst [dict values $cells] { $inst getName }]
   dict for { kind inst } $cells {
+    set name [$inst getName]
+
+    # Each input as {iterm net drivers tie}, the tie being the one driver's cell if it is a tie.
+    set inputs {}
     foreach iterm [$inst getITerms] {
       if { ![$iterm isInputSignal] } { continue }
       set pin [[$iterm getMTerm] getName]
@@ -214,22 +296,83 @@ dict for { cluster cells } $clusters {
         continue
       }
       if { $kind eq "flop" && $pin ne "D" } { continue }
-      set tied 0
-      foreach driver $drivers {
-        if { [string match *dbITerm* $driver] && [[$driver getInst] getName] in $own_ties } { set tied 1 }
+      set tie ""
+      set driver [lindex $drivers 0]
+      if { [llength $drivers] == 1 && [string match *dbITerm* $driver] && [is_tie [[$driver getInst] getMaster]] } {
+        set tie [[$driver getInst] getName]
       }
-      if { !$tied } {
-        fail "[pin_name $iterm] is on net [$net getName] from [term_name [lindex $drivers 0]], not on a tie of cluster $cluster"
+      lappend inputs [list $iterm $net $drivers $tie]
+    }
+    set output [output_iterm $inst]
+    set output_net [expr { $output eq "NULL" ? "NULL" : [$output getNet] }]
+    set loads {}
+    if { $output_net ne "NULL" } {
+      set loads [expr { $kind eq "flop" ? [logic_loads $output_net] : [net_loads $output_net] }]
+    }
+
+    if { ![dict exists $used $name] } {
+      foreach input $inputs {
+        lassign $input iterm net drivers tie
+        if { $tie in $own_ties } { continue }
+        if { [llength $drivers] > 1 } {
+          fail "[pin_name $iterm] is on net [$net getName] with [llength $drivers] drivers, not on a tie of cluster $cluster$unlisted"
+        } else {
+          fail "[pin_name $iterm] is on net [$net getName] from [term_name [lindex $drivers 0]], not on a tie of cluster $cluster$unlisted"
+        }
+      }
+      if { $kind in $tie_kinds || ![llength $loads] } { continue }
+      if { $kind eq "flop" } {
+        fail "[pin_name $output] drives [llength $loads] loads beyond the scan chain from net [$output_net getName], such as [term_name [lindex $loads 0]]$unlisted"
+      } else {
+        fail "[pin_name $output] drives [llength $loads] loads on net [$output_net getName], such as [term_name [lindex $loads 0]]$unlisted"
+      }
+      continue
+    }
+
+    # Used spares
+    if { $kind in $tie_kinds } {
+      set outside [lmap load $loads {
+        if { [string match *dbITerm* $load] && [[$load getInst] getName] in $cluster_cells } { continue }
+        set load
+      }]
+      if { ![llength $outside] } { fail "$name is listed as used, but it still drives only spares of cluster $cluster" }
+      continue
+    }
+    set tied 0
+    foreach input $inputs {
+      if { [lindex $input 3] in $own_ties } { incr tied }
+    }
+    if { [llength $inputs] && $tied == [llength $inputs] } {
+      if { $kind eq "flop" } {
+        fail "$name is listed as used, but its D is still on a tie of cluster $cluster"
+      } else {
+        fail "$name is listed as used, but every input is still on a tie of cluster $cluster"
+      }
+      continue
+    }
+    set pins {}
+    foreach input $inputs {
+      lassign $input iterm net drivers tie
+      if { [llength $drivers] > 1 } {
+        fail "[pin_name $iterm] is on net [$net getName] with [llength $drivers] drivers ([join [lmap driver $drivers { term_name $driver }] {, }])"
+      } elseif { $tie ne "" } {
+        fail "[pin_name $iterm] is on the tie net [$net getName] of $tie, though $name is listed as used"
+      }
+      lappend pins "[[$iterm getMTerm] getName] [$net getName] from [term_name [lindex $drivers 0]]"
+    }
+    if { $output eq "NULL" || $output_net eq "NULL" } {
+      fail "$name/[expr { $output eq "NULL" ? "output" : [[$output getMTerm] getName] }] is unconnected, though $name is listed as used"
+      continue
+    }
+    if { ![llength $loads] } {
+      if { $kind eq "flop" } {
+        fail "[pin_name $output] drives nothing beyond the scan chain, though $name is listed as used"
+      } else {
+        fail "[pin_name $output] drives no load on net [$output_net getName], though $name is listed as used"
       }
     }
-    if { $kind eq "flop" || $kind in $tie_kinds } { continue }
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
-      set loads [net_loads [$iterm getNet]]
-      if { [llength $loads] } {
-        fail "[pin_name $iterm] drives [llength $loads] loads on net [[$iterm getNet] getName], such as [term_name [lindex $loads 0]]"
-      }
-    }
+    lappend pins "[[$output getMTerm] getName] [$output_net getName] [llength $loads] loads"
+    figure "used $name [[$inst getMaster] getName] cluster $cluster | [join $pins { | }]"
   }
 }
 
@@ -265,6 +408,8 @@ foreach inst [$block getInsts] {
 }
 set revision_cells {}
 set whole_pairs 0
+set read_value 0
+set read_bits 0
 dict for { bit sides } [lsort -integer -stride 2 -index 0 $pairs] {
   foreach inst [dict values $sides] { lappend revision_cells [$inst getName] }
   set missing 0
@@ -295,7 +440,11 @@ dict for { bit sides } [lsort -integer -stride 2 -index 0 $pairs] {
   set judged {}
   foreach side {high low} {
     set output [output_iterm [dict get $sides $side]]
-    if { $output eq "NULL" || [$output getNet] eq "NULL" } { continue }
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      # A tie cell with no net is left out of the written netlist, and counts as removed.
+      fail "revision bit $bit: u_$side has no connected output, so the written netlist leaves it out"
+      continue
+    }
     set net [$output getNet]
     if { [$net getName] in $judged } { continue }
     lappend judged [$net getName]
@@ -307,13 +456,28 @@ dict for { bit sides } [lsort -integer -stride 2 -index 0 $pairs] {
   }
   if { [llength $holders] == 0 } { fail "revision bit $bit: its net has no load" }
   if { [llength $holders] > 1 } { fail "revision bit $bit: u_high and u_low both drive loads, on nets $judged" }
+  if { [llength $holders] != 1 } { continue }
+  set expected [expr { ($revision_value >> $bit) & 1 ? "high" : "low" }]
+  if { $holders ne $expected } {
+    fail "revision bit $bit is held by u_$holders, expected u_$expected for minor revision $revision_text"
+  }
+  if { $holders eq "high" } { set read_value [expr { $read_value | (1 << $bit) }] }
+  incr read_bits
 }
 figure "revision_pairs $whole_pairs"
+if { $revision_bits } {
+  set read_text unknown
+  if { $read_bits == $whole_pairs && $whole_pairs == $revision_bits } { set read_text [format 0x%02X $read_value] }
+  figure "revision_value $read_text, expected $revision_text"
+}
 if { $whole_pairs < $revision_bits } { fail "$whole_pairs revision pairs found, planned $revision_bits" }
 
 # AREA
-# Standard-cell area counts every core cell but fill and decap, spares included.
+# Standard-cell area counts every core cell but fill and decap, spares included. The bounds hold
+# every spare cell, used ones too: they are a budget of the base layer, which a metal change
+# leaves as it is, so the share of spares that remain is given but not bounded.
 set spare_area 0.0
+set unused_area 0.0
 set cell_area 0.0
 set spare_counts [dict create]
 foreach inst [$block getInsts] {
@@ -323,6 +487,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + $area }]
   if { [dict exists $spares [$inst getName]] } {
     set spare_area [expr { $spare_area + $area }]
+    if { ![dict exists $used [$inst getName]] } { set unused_area [expr { $unused_area + $area }] }
     dict incr spare_counts [$master getName]
   }
 }
@@ -331,6 +496,7 @@ figure [format "spare_area_um2 %.1f" $spare_area]
 figure [format "cell_area_um2 %.1f" $cell_area]
 set spare_pct [expr { $cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0 }]
 figure [format "spare_area_pct %.2f (bounds %.2f to %.2f)" $spare_pct $area_min $area_max]
+figure [format "spare_area_unused_pct %.2f" [expr { $cell_area > 0 ? 100.0 * $unused_area / $cell_area : 0.0 }]]
 if { $spare_pct < $area_min } { fail [format "spare area %.2f%% is under %.2f%%" $spare_pct $area_min] }
 if { $spare_pct > $area_max } { fail [format "spare area %.2f%% is over %.2f%%" $spare_pct $area_max] }
 
@@ -383,6 +549,94 @@ if { [dict size $centres] } {
   }
 }
 if { $unplaced } { fail "$unplaced logic cells are not placed" }
+
+# SPARES LEFT
+set masters [dict create]
+set used_kinds [dict create]
+dict for { cluster cells } $clusters {
+  dict for { kind inst } $cells {
+    dict lappend masters [[$inst getMaster] getName] $inst
+    if { [dict exists $used [$inst getName]] } { dict lappend used_kinds $cluster $kind }
+  }
+}
+foreach master [lsort [dict keys $masters]] {
+  set left 0
+  set spent {}
+  foreach inst [dict get $masters $master] {
+    if { [dict exists $used [$inst getName]] } {
+      lappend spent [dict get $spares [$inst getName]]
+    } else {
+      incr left
+    }
+  }
+  set gone [expr { [llength $spent] ? ", gone from cluster [join [lsort $spent] {, }]" : "" }]
+  figure "remaining $master $left of [llength [dict get $masters $master]]$gone"
+}
+set incomplete [lmap cluster [lsort [dict keys $used_kinds]] { format "%s (%s used)" $cluster [join [dict get $used_kinds $cluster] " "] }]
+figure "clusters_complete [expr { [dict size $clusters] - [dict size $used_kinds] }] of [dict size $clusters], incomplete: [expr { [llength $incomplete] ? [join $incomplete {, }] : "none" }]"
+
+# REACH LEFT
+# The worst Manhattan distance from a row sample (every 10 um of every row, at its middle, as the
+# spares stage takes them) to the nearest spare of each master that is left, and to the nearest
+# cluster that no change has used, beside the same figure over every spare. A change needs
+# particular masters, so the per-master figure is the one to plan from. The complete-cluster
+# figure is the pessimistic one, since it drops a whole cluster for one used cell. Neither is
+# bounded, because every use takes reach from its neighbourhood.
+proc worst_reach { samples points } {
+  if { ![llength $points] || ![llength $samples] } { return {} }
+  set worst -1
+  foreach { x y } $samples {
+    set nearest 1e30
+    foreach { px py name } $points {
+      set distance [expr { abs($x - $px) + abs($y - $py) }]
+      if { $distance < $nearest } {
+        set nearest $distance
+        set nearest_name $name
+      }
+    }
+    if { $nearest > $worst } { set worst_case [list $nearest $x $y $nearest_name]; set worst $nearest }
+  }
+  return $worst_case
+}
+
+proc reach_text { found unit } {
+  if { ![llength $found] } { return "none left" }
+  lassign $found distance x y name
+  return "[um $distance] um at ([um $x], [um $y]) to $unit$name"
+}
+
+set step [expr { 10 * $dbu }]
+set samples {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  for { set x [expr { [$box xMin] + $step / 2 }] } { $x < [$box xMax] } { incr x $step } { lappend samples $x $y }
+}
+figure "reach_samples [expr { [llength $samples] / 2 }]"
+foreach master [lsort [dict keys $masters]] {
+  set every {}
+  set left {}
+  foreach inst [dict get $masters $master] {
+    set box [$inst getBBox]
+    set point [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] [$inst getName]]
+    lappend every {*}$point
+    if { ![dict exists $used [$inst getName]] } { lappend left {*}$point }
+  }
+  set after [worst_reach $samples $left]
+  set before [expr { [dict size $used] ? [worst_reach $samples $every] : $after }]
+  figure "reach $master [reach_text $after {}], [um [lindex $before 0]] um with every spare"
+}
+set every {}
+set left {}
+dict for { cluster centre } $centres {
+  lappend every {*}$centre $cluster
+  if { ![dict exists $used_kinds $cluster] } { lappend left {*}$centre $cluster }
+}
+set after [worst_reach $samples $left]
+set before [expr { [dict size $used] ? [worst_reach $samples $every] : $after }]
+if { [llength $before] } {
+  figure "reach_cluster [reach_text $after {cluster }], [um [lindex $before 0]] um with every cluster"
+}
 
 # CLOCK, RESET AND SCAN ENABLE
 # A clock pin is traced back through buffers, inverters and clock gates to a port. A reset pin is
@@ -658,6 +912,7 @@ set report [open $report_file w]
 puts $report "Spare cells and revision bits, $level"
 puts $report "layout $layout"
 puts $report "reach_um $reach, spare area bounds $area_min% to $area_max%, at most $tie_limit loads a tie, $revision_bits revision bits planned"
+puts $report "used list [expr { $used_list eq "" ? "none" : $used_list }], minor revision $revision_text expected"
 foreach line $figures { puts $report $line }
 foreach message $failures { puts $report "FAIL $message" }
 if { [llength $failures] } {
