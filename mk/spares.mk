@@ -47,10 +47,11 @@ check-spares:
 	exit $$failed
 
 # HAND-OFF LISTS
-# spare_lists LEVEL,LAYOUT,FOLDER
+# spare_lists LEVEL,LAYOUT,FOLDER,EXTRA
 define spare_lists
 mkdir -p $(3) && taskset -c $(SPARES_CPUS) env SPARES_LEVEL=$(1) SPARES_LAYOUT=$(2) SPARES_LIST_DIR=$(3) \
-  SPARES_REVISION_BITS=$(SPARES_REVISION_BITS_$(1)) $(call pnr_run,scripts/spare_list.tcl,$(3)/spare_list.log); status=$$?; \
+  SPARES_REVISION_BITS=$(SPARES_REVISION_BITS_$(1)) SPARES_REVISION_VALUE=$(SPARES_REVISION_VALUE_$(1)) SPARES_USED= $(4) \
+  $(call pnr_run,scripts/spare_list.tcl,$(3)/spare_list.log); status=$$?; \
   grep -E '^LIST ' $(3)/spare_list.log || echo "LIST FAIL spares $(1): the session stopped without a list, see $(3)/spare_list.log"; \
   exit $$status
 endef
