@@ -18,7 +18,7 @@ spares_dir = $(SPARES_OUT)/$(1)/spares_check
 HELP_TARGETS += check-spares check-spares-channel check-spares-top test-check-spares spare-lists-channel spare-lists-top
 
 .PHONY: check-spares check-spares-channel check-spares-top test-check-spares test-check-spares-channel \
-  test-check-spares-top spare-lists-channel spare-lists-top
+  test-check-spares-top test-check-spares-metal spare-lists-channel spare-lists-top
 
 # spares_check LEVEL,LAYOUT,FOLDER,EXTRA
 # EXTRA is a list of variable settings, which come last and so override the ones before. The
@@ -66,48 +66,85 @@ spare-lists-top:
 # Each case is a small edit that plants one fault in a copy of a level's routed database. The
 # check must pass the copy as read and fail every edited one with each line of the case's
 # .expected file. Cases under common/ run at both levels, those under dds_top/ at the top only.
+# Cases under metal/ run at the top on a copy that change.tcl has given the connections of the
+# patch list metal/change.txt, checked with that list and minor revision 0x01 as release 2.1
+# will be, together with all the others. There a case may have a .settings file of variable
+# settings that override these, with or without an edit.
 SPARES_TEST_OUT ?= $(BUILD)/spares_test
 SPARES_CASES := tests/cases/spares
+SPARES_METAL_SETTINGS := SPARES_USED=$(SPARES_CASES)/metal/change.txt SPARES_REVISION_VALUE=0x01
 
-# spares_cases LEVEL,CASE_FILES
-define spares_cases
+# spares_base LEVEL
+# The level's database as read becomes the cases' good copy.
+define spares_base
 out=$(SPARES_TEST_OUT)/$(1); \
 test -f $(SPARES_DB_$(1)) || { echo "TEST FAIL spares $(1): $(SPARES_DB_$(1)) is missing"; exit 1; }; \
 rm -rf $$out && mkdir -p $$out && cp $(SPARES_DB_$(1)) $$out/good.odb; \
-if ! ( $(call spares_check,$(1),$$out/good.odb,$$out/good,) ) > $$out/good.txt; then \
-  cat $$out/good.txt; echo "TEST FAIL spares $(1): the check fails the database as read"; exit 1; fi; \
 if ( $(call spares_check,$(1),$$out/absent.odb,$$out/absent,) ) > $$out/absent.txt || ! grep -q 'absent.odb is missing' $$out/absent.txt; then \
   cat $$out/absent.txt; echo "TEST FAIL spares $(1): the check does not fail a missing database"; exit 1; fi; \
 if ( $(call spares_check,$(1),$$out/good.odb,$$out/unparsed,SPARES_REACH=140um) ) > $$out/unparsed.txt || ! grep -q "SPARES_REACH '140um' is not a number" $$out/unparsed.txt; then \
   cat $$out/unparsed.txt; echo "TEST FAIL spares $(1): the check does not fail a bound that is not a number"; exit 1; fi; \
-failed=0; \
-for edit in $(2); do \
-  case=$$(basename $$edit .tcl); \
-  if ! taskset -c $(SPARES_CPUS) env SPARES_GOOD=$$out/good.odb SPARES_EDIT=$$edit SPARES_BAD=$$out/$$case.odb \
-    $(call pnr_run,$(SPARES_CASES)/plant.tcl,$$out/$$case.plant.log); then \
-    tail -n 5 $$out/$$case.plant.log; echo "TEST FAIL spares $(1) $$case: the edit did not apply"; failed=1; continue; fi; \
-  if ( $(call spares_check,$(1),$$out/$$case.odb,$$out/$$case,) ) > $$out/$$case.txt; then \
-    echo "TEST FAIL spares $(1) $$case: the check passes the edited database"; failed=1; continue; fi; \
-  missed=0; \
-  while read -r line; do \
-    grep -qF -- "$$line" $$out/$$case.txt || { echo "TEST FAIL spares $(1) $$case: no line with '$$line'"; missed=1; }; \
-  done < $${edit%.tcl}.expected; \
-  if [ $$missed -eq 0 ]; then echo "spares $(1) $$case: $$(grep -m 1 -F -f $${edit%.tcl}.expected $$out/$$case.txt | cut -c1-200)"; \
-  else cat $$out/$$case.txt; failed=1; fi; \
-done; \
-test $$failed -eq 0 && echo "TEST PASS spares $(1): the database as read passes, a missing database and a bound that is not a number fail, and each of $(words $(2)) edited copies fails as expected"
+echo "spares $(1): a missing database and a bound that is not a number fail"
 endef
 
+# spares_metal_base
+# Release 2.0's top with the test patch list's connections becomes the metal cases' good copy.
+define spares_metal_base
+out=$(SPARES_TEST_OUT)/metal; \
+test -f $(SPARES_DB_dds_top) || { echo "TEST FAIL spares metal: $(SPARES_DB_dds_top) is missing"; exit 1; }; \
+rm -rf $$out && mkdir -p $$out; \
+if ! taskset -c $(SPARES_CPUS) env SPARES_GOOD=$(SPARES_DB_dds_top) SPARES_EDIT=$(SPARES_CASES)/metal/change.tcl SPARES_BAD=$$out/good.odb \
+  $(call pnr_run,$(SPARES_CASES)/plant.tcl,$$out/good.plant.log); then \
+  tail -n 5 $$out/good.plant.log; echo "TEST FAIL spares metal: the test patch list did not apply"; exit 1; fi
+endef
+
+# spares_cases LEVEL,GROUP,SETTINGS,EXPECTED_FILES
+define spares_cases
+out=$(SPARES_TEST_OUT)/$(2); \
+settings="$(3)"; \
+if ! ( $(call spares_check,$(1),$$out/good.odb,$$out/good,$$settings) ) > $$out/good.txt; then \
+  cat $$out/good.txt; echo "TEST FAIL spares $(2): the check fails the good copy"; exit 1; fi; \
+failed=0; \
+for expected in $(4); do \
+  case=$$(basename $$expected .expected); stem=$${expected%.expected}; layout=$$out/good.odb; settings="$(3)"; \
+  if [ -f $$stem.settings ]; then settings="$$settings $$(cat $$stem.settings)"; fi; \
+  if [ -f $$stem.tcl ]; then \
+    layout=$$out/$$case.odb; \
+    if ! taskset -c $(SPARES_CPUS) env SPARES_GOOD=$$out/good.odb SPARES_EDIT=$$stem.tcl SPARES_BAD=$$layout \
+      $(call pnr_run,$(SPARES_CASES)/plant.tcl,$$out/$$case.plant.log); then \
+      tail -n 5 $$out/$$case.plant.log; echo "TEST FAIL spares $(2) $$case: the edit did not apply"; failed=1; continue; fi; \
+  elif [ ! -f $$stem.settings ]; then \
+    echo "TEST FAIL spares $(2) $$case: the case has neither an edit nor settings"; failed=1; continue; fi; \
+  if ( $(call spares_check,$(1),$$layout,$$out/$$case,$$settings) ) > $$out/$$case.txt; then \
+    echo "TEST FAIL spares $(2) $$case: the check passes the case"; failed=1; continue; fi; \
+  missed=0; \
+  while read -r line; do \
+    grep -qF -- "$$line" $$out/$$case.txt || { echo "TEST FAIL spares $(2) $$case: no line with '$$line'"; missed=1; }; \
+  done < $$expected; \
+  if [ $$missed -eq 0 ]; then echo "spares $(2) $$case: $$(grep -m 1 -F -f $$expected $$out/$$case.txt | cut -c1-200)"; \
+  else cat $$out/$$case.txt; failed=1; fi; \
+done; \
+test $$failed -eq 0 && echo "TEST PASS spares $(2): the good copy passes, and each of $(words $(4)) cases fails as expected"
+endef
+
+SPARES_COMMON_CASES = $(sort $(wildcard $(SPARES_CASES)/common/*.expected))
+SPARES_TOP_CASES = $(SPARES_COMMON_CASES) $(sort $(wildcard $(SPARES_CASES)/dds_top/*.expected))
+
 test-check-spares-channel:
-	@$(call spares_cases,dds_channel,$(sort $(wildcard $(SPARES_CASES)/common/*.tcl)))
+	@$(call spares_base,dds_channel) && $(call spares_cases,dds_channel,dds_channel,,$(SPARES_COMMON_CASES))
 
 test-check-spares-top:
-	@$(call spares_cases,dds_top,$(sort $(wildcard $(SPARES_CASES)/common/*.tcl $(SPARES_CASES)/dds_top/*.tcl)))
+	@$(call spares_base,dds_top) && $(call spares_cases,dds_top,dds_top,,$(SPARES_TOP_CASES))
+
+test-check-spares-metal:
+	@$(call spares_metal_base) && \
+	$(call spares_cases,dds_top,metal,$(SPARES_METAL_SETTINGS),$(SPARES_TOP_CASES) $(sort $(wildcard $(SPARES_CASES)/metal/*.expected)))
 
 test-check-spares:
 	@failed=0; \
 	$(MAKE) --no-print-directory test-check-spares-channel || failed=1; \
 	$(MAKE) --no-print-directory test-check-spares-top || failed=1; \
+	$(MAKE) --no-print-directory test-check-spares-metal || failed=1; \
 	exit $$failed
 
 # PICTURES
