@@ -306,8 +306,10 @@ dict for { cluster cells } $clusters {
     set output [output_iterm $inst]
     set output_net [expr { $output eq "NULL" ? "NULL" : [$output getNet] }]
     set loads {}
-    if { $output_net ne "NULL" } {
-      set loads [expr { $kind eq "flop" ? [logic_loads $output_net] : [net_loads $output_net] }]
+    if { $output_net ne "NULL" && $kind eq "flop" } {
+      set loads [logic_loads $output_net]
+    } elseif { $output_net ne "NULL" } {
+      set loads [net_loads $output_net]
     }
 
     if { ![dict exists $used $name] } {
@@ -594,7 +596,10 @@ proc worst_reach { samples points } {
         set nearest_name $name
       }
     }
-    if { $nearest > $worst } { set worst_case [list $nearest $x $y $nearest_name]; set worst $nearest }
+    if { $nearest > $worst } {
+      set worst $nearest
+      set worst_case [list $nearest $x $y $nearest_name]
+    }
   }
   return $worst_case
 }
@@ -623,7 +628,8 @@ foreach master [lsort [dict keys $masters]] {
     if { ![dict exists $used [$inst getName]] } { lappend left {*}$point }
   }
   set after [worst_reach $samples $left]
-  set before [expr { [dict size $used] ? [worst_reach $samples $every] : $after }]
+  set before $after
+  if { [dict size $used] } { set before [worst_reach $samples $every] }
   figure "reach $master [reach_text $after {}], [um [lindex $before 0]] um with every spare"
 }
 set every {}
@@ -633,7 +639,8 @@ dict for { cluster centre } $centres {
   if { ![dict exists $used_kinds $cluster] } { lappend left {*}$centre $cluster }
 }
 set after [worst_reach $samples $left]
-set before [expr { [dict size $used] ? [worst_reach $samples $every] : $after }]
+set before $after
+if { [dict size $used] } { set before [worst_reach $samples $every] }
 if { [llength $before] } {
   figure "reach_cluster [reach_text $after {cluster }], [um [lindex $before 0]] um with every cluster"
 }
