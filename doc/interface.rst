@@ -414,18 +414,20 @@ live flag.
 - ``ahb_irq`` takes bit 5 from the event with ``IRQ_ENABLE[5]``, as it takes the other
   bits.
 
-Bit 5 is read through its next value, like the other ``IRQ_STATUS`` bits. For a rise
-of the flag on the edge at the end of cycle r, and for a write of ``IRQ_STATUS``
-with its address phase in cycle n:
+A read of bit 5 shows the event register with a clear in the read's own cycle
+applied, but not a rise in that cycle. A rise therefore shows from the cycle after
+it, as ``STATUS[3]`` shows the flag, and the threshold compare stays off the read
+path. For a rise of the flag on the edge at the end of cycle r, and for a write of
+``IRQ_STATUS`` with its address phase in cycle n:
 
 .. list-table::
    :header-rows: 1
 
    * - Request
      - Outcome
-   * - ``IRQ_STATUS`` read with its address phase in cycle r or later
+   * - ``IRQ_STATUS`` read with its address phase in cycle r + 1 or later
      - bit 5 is 1, until a clear
-   * - ``IRQ_STATUS`` read with its address phase in cycle r - 1 or earlier
+   * - ``IRQ_STATUS`` read with its address phase in cycle r or earlier
      - bit 5 as it stood before the rise
    * - ``STATUS`` read with its address phase in cycle r + 1 or later
      - bit 3 is 1 while the flag stays high
@@ -433,15 +435,17 @@ with its address phase in cycle n:
      - high from cycle r + 2 on, until a clear
    * - ``IRQ_STATUS`` read with its address phase in cycle n + 1, right behind a
        write of 1 to bit 5
-     - bit 5 is 0, unless the flag rises at the end of cycle n + 1, the write's
-       data phase
+     - bit 5 is 0
+   * - ``IRQ_STATUS`` read with its address phase in cycle n + 2 or later
+     - bit 5 is 0 while the flag has not risen since the write's data phase
    * - ``ahb_irq`` after a write of 1 to bit 5, with no other bit pending
      - low from cycle n + 3 on, unless a rise set the bit again
    * - a rise at the end of cycle n + 1, the write's data phase
-     - bit 5 stays 1 and ``ahb_irq`` stays high
+     - the set wins: a read in cycle n + 1 shows 0, a read from cycle n + 2 on
+       shows 1, and ``ahb_irq`` stays high
 
-So an ``IRQ_STATUS`` read in cycle r already shows the event, while a ``STATUS`` read
-shows the flag from cycle r + 1 on. Up to release 2.0 both show it from cycle r + 1.
+Bits 4 to 0 differ here, because they are read through their next value, so a set
+in a read's own cycle already shows in it.
 
 Releases and the ``ID`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
