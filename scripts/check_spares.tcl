@@ -357,10 +357,12 @@ dict for { cluster cells } $clusters {
       lassign $input iterm net drivers tie
       if { [llength $drivers] > 1 } {
         fail "[pin_name $iterm] is on net [$net getName] with [llength $drivers] drivers ([join [lmap driver $drivers { term_name $driver }] {, }])"
-      } elseif { $tie ne "" } {
-        fail "[pin_name $iterm] is on the tie net [$net getName] of $tie, though $name is listed as used"
+      } elseif { $tie ne "" && $tie ni $own_ties } {
+        fail "[pin_name $iterm] is on the tie net [$net getName] of $tie, outside cluster $cluster, though $name is listed as used"
       }
-      lappend pins "[[$iterm getMTerm] getName] [$net getName] from [term_name [lindex $drivers 0]]"
+      # A used gate may keep an input on a tie of its own cluster, as a constant of its new function.
+      set constant [expr { $tie ne "" ? " (constant)" : "" }]
+      lappend pins "[[$iterm getMTerm] getName] [$net getName] from [term_name [lindex $drivers 0]]$constant"
     }
     if { $output eq "NULL" || $output_net eq "NULL" } {
       fail "$name/[expr { $output eq "NULL" ? "output" : [[$output getMTerm] getName] }] is unconnected, though $name is listed as used"
