@@ -43,9 +43,11 @@ if empty:
     raise SystemExit("stream: cells without layout: " + " ".join(sorted(empty)))
 
 # WRITE
-# Only the design's own tree is written, not the rest of the cell libraries.
+# Only the design's own tree is written, not the rest of the cell libraries. The file carries no time
+# stamp, so that a rebuild of the same layout gives the same bytes.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top_cell.cell_index())
 layout.write(gds_out, save)
 print(f"stream: wrote {gds_out}")
