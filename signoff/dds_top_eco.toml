@@ -9,11 +9,12 @@ gds = "build/eco/final/dds_top.gds"
 
 # START DATABASE
 # Release 2.0's routed top, rebuilt from the head. The change uses spare cells that are already placed and only
-# rewires them, so every cell, its place, the clock tree and every layer from Metal5 up stay as they are.
+# rewires them, so every cell, its place, the clock tree and every layer from Via4 up stay as they are; only
+# Metal1 to Metal4 and Via1 to Via3 may differ.
 [frozen]
 start = "build/dds_top/final/dds_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = """Release 2.1 is cut on the Metal1 to Metal4 and Via1 to Via3 masks alone. The spare cells of cluster 011 and
 the pair of revision bit 0 change their connections; no cell is added, removed, resized or moved."""
 
