@@ -88,3 +88,13 @@ $(ECO_GDS): $(ECO_BUILD)/final/$(ECO_TOP).def $$(CHANNEL_FINAL)/dds_channel.gds 
 	  -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(abspath $(CHANNEL_LEF))' \
 	  -rd gds_files='$(CELL_GDS) $(SRAM_GDS) $(abspath $(CHANNEL_FINAL)/dds_channel.gds)' \
 	  > $(ECO_BUILD)/final/stream.log 2>&1 || (tail -n 20 $(ECO_BUILD)/final/stream.log; rm -f $@; exit 1)
+
+# NEW PATHS
+.PHONY: eco-paths
+HELP_TARGETS += eco-paths
+eco-paths: $(ECO_BUILD)/paths/paths.rpt
+$(ECO_BUILD)/paths/paths.rpt: $(call eco_db,final) flow/eco/paths.tcl $(ECO_METAL)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	$(top_pinned) $(ECO_ENV) $(call pnr_run,flow/eco/paths.tcl,$(dir $@)paths.log) || (tail -n 30 $(dir $@)paths.log; exit 1)
+	cat $@
