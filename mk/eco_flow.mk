@@ -98,3 +98,31 @@ $(ECO_BUILD)/paths/paths.rpt: $(call eco_db,final) flow/eco/paths.tcl $(ECO_META
 	mkdir -p $(dir $@)
 	$(top_pinned) $(ECO_ENV) $(call pnr_run,flow/eco/paths.tcl,$(dir $@)paths.log) || (tail -n 30 $(dir $@)paths.log; exit 1)
 	cat $@
+
+# WIRE CHECKS ON BAD INPUTS
+# Copies of release 2.1's DEF with wire on a net outside the patch, Metal5 gained and lost, and a cell moved must
+# fail the comparison, and a routed copy whose router took a wire of another net must fail the splice.
+ECO_WIRE_CASES := unlisted_net:'changed but is not in the patch' metal5_gained:'outside Metal1 to Metal4' \
+  metal5_lost:'at or above Metal5' cell_moved:'COMPONENTS differs'
+HELP_TARGETS += test-eco-wires
+.PHONY: test-eco-wires
+test-eco-wires: $(ECO_BUILD)/final/$(ECO_TOP).def $(ECO_BUILD)/route/patched.def
+	@rm -rf $(ECO_BUILD)/wires_bad && mkdir -p $(ECO_BUILD)/wires_bad
+	@python3 tests/cases/eco/wire_faults.py $< $(ECO_BUILD)/route/$(ECO_TOP).def $(ECO_BUILD)/wires_bad
+	@status=0; \
+	for entry in $(ECO_WIRE_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  if python3 scripts/eco_metal.py compare $(ECO_METAL) $(ECO_START_DEF) $(ECO_BUILD)/wires_bad/$$name.def \
+	    $(ECO_BUILD)/wires_bad/$$name.rpt > $(ECO_BUILD)/wires_bad/$$name.log; then \
+	    echo "TEST FAIL wire comparison passed case $$name"; status=1; \
+	  elif grep -q -- "$$expected" $(ECO_BUILD)/wires_bad/$$name.log; then \
+	    echo "TEST PASS wire comparison fails case $$name: $$(grep -m1 '^FAIL ' $(ECO_BUILD)/wires_bad/$$name.log)"; \
+	  else echo "TEST FAIL wire comparison failed case $$name for another reason"; status=1; fi; \
+	done; \
+	if python3 scripts/eco_metal.py splice $(ECO_METAL) $(ECO_BUILD)/edit/cut.def $(ECO_BUILD)/wires_bad/router_took.def \
+	  $(ECO_BUILD)/wires_bad/spliced.def > $(ECO_BUILD)/wires_bad/splice.log; then \
+	  echo "TEST FAIL splice passed a route that took another net's wire"; status=1; \
+	elif grep -q 'the router took 1 wires of _00002_' $(ECO_BUILD)/wires_bad/splice.log; then \
+	  echo "TEST PASS splice fails a route that took another net's wire: $$(tail -n 1 $(ECO_BUILD)/wires_bad/splice.log)"; \
+	else echo "TEST FAIL splice failed for another reason"; status=1; fi; \
+	exit $$status
