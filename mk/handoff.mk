@@ -12,6 +12,10 @@ HANDOFF_THREADS ?= 3
 handoff_pinned = taskset -c $(HANDOFF_CPUS)
 HELP_TARGETS += handoff handoff-check-abstract handoff-check-sdc handoff-readback test-handoff
 
+# Spare-list settings and further views of a level, which a metal change's hand-off gives.
+HANDOFF_SPARES_SETTINGS_dds_top ?=
+HANDOFF_EXTRA_VIEWS_dds_top ?=
+
 # The layout run that made each routed database, as runs/runs.rst names it.
 HANDOFF_RUN_dds_channel ?= unnamed
 HANDOFF_RUN_dds_top ?= unnamed
@@ -114,7 +118,7 @@ $(call handoff_dir,$(1))/rules.masters: $(BUILD)/$(1)/rules/rules.tcl
 
 # Spare cells, and at the top the revision bits, for planning a metal change from the views.
 $(call handoff_dir,$(1))/spares.rpt $(if $(filter dds_top,$(1)),$(call handoff_dir,$(1))/revision_bits.rpt) &: $(call handoff_db,$(1)) scripts/spare_list.tcl
-	@$$(call spare_lists,$(1),$(call handoff_db,$(1)),$(HANDOFF_WORK)/$(1)/lists)
+	@$$(call spare_lists,$(1),$(call handoff_db,$(1)),$(HANDOFF_WORK)/$(1)/lists,$(HANDOFF_SPARES_SETTINGS_$(1)))
 	mkdir -p $(call handoff_dir,$(1))
 	cp $(HANDOFF_WORK)/$(1)/lists/spares.rpt $(if $(filter dds_top,$(1)),$(HANDOFF_WORK)/$(1)/lists/revision_bits.rpt) $(call handoff_dir,$(1))/
 
@@ -193,7 +197,7 @@ handoff_views = $(1).gds=$(call handoff_final,$(1))/$(1).gds \
   $(foreach set,$(HANDOFF_SDC_SETS),$(1).$(set).sdc=flow/handoff/sdc.tcl) \
   rules.tcl=$(BUILD)/$(1)/rules/rules.tcl rules.masters=$(BUILD)/$(1)/rules/rules.masters \
   compliance.rpt=scripts/compliance.tcl scan_chains.rpt=scripts/scan_list.py spares.rpt=scripts/spare_list.tcl \
-  $(if $(filter dds_top,$(1)),revision_bits.rpt=scripts/spare_list.tcl)
+  $(if $(filter dds_top,$(1)),revision_bits.rpt=scripts/spare_list.tcl) $(HANDOFF_EXTRA_VIEWS_$(1))
 handoff_files = $(addprefix $(call handoff_dir,$(1))/,$(foreach view,$(call handoff_views,$(1)),$(firstword $(subst =, ,$(view)))))
 
 define handoff_manifest
