@@ -523,3 +523,73 @@ got a fix, with the check that shows it. The figures are from the runs that reco
      - ``own-flow-abstract`` in ``make signoff`` (no meeting) and
        ``test-own-flow-abstract``, which fails release 1.0's strips on 900
        meetings
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan for release 2.1 (the ring-low event and minor revision 0x01 in metal, from
+release 2.0's spares) was reviewed before its first script. Each finding below got
+a fix, with the check that shows it. The figures are from the runs that record 025
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-42
+     - serious
+     - With release 2.1's ``ahb_slave.sv`` at the head, the base-layer build
+       synthesizes the event register and ``ID[0]`` = 1, so the rebuilt release 2.0
+       layout and the ``[frozen]`` start move off release 2.0's (DEF md5 1780a88e),
+       and the base level's sign-off compares a 2.0 netlist with 2.1 RTL.
+     - The head keeps release 2.0's RTL, testbench and model. Release 2.1's changes
+       are patches under ``eco/`` that ``make eco-src`` applies with no fuzz to a
+       copy, which the ``dds_top_eco`` configuration reads. ``rtl/`` is locked
+       whole at release 2.0.
+     - ``signoff lock``, the rebuilt top's DEF equal to release 2.0's, and
+       SIGNOFF PASS of ``dds_top`` and ``dds_top_eco``
+   * - DR-43
+     - serious
+     - The flag reaches its ``IRQ_STATUS[5]`` and interrupt loads over Metal5. An
+       incremental route rips up every net whose pins change, so Metal5 and Via4
+       change and the seven-mask bound fails.
+     - No wire is ripped up. A departing load loses its via and the dead branch
+       below Metal5, and the rest stays as a stub. The router adds wire to the
+       patch's nets on Metal2 to Metal4 in a copy in which every other wire is
+       fixed, and that wire is taken back by name. The patch names the 16 nets
+       before layout.
+     - ``[frozen]`` with Via4 to TopMetal2 held and 15 nets rerouted against a bound
+       of 16, the mask comparison, and ``make eco-wires`` with its failing cases
+       (``make test-eco-wires``)
+   * - DR-44
+     - serious
+     - Moving bit 0's net from its tie-low to its tie-high cell leaves the tie-low
+       with no connected pin, so the written netlist leaves it out and
+       ``cells_removed`` reads 1.
+     - Bit 0's net and the tie-high's one-pin net swap cells, so neither cell is
+       left unconnected.
+     - ``[frozen]`` cells added and removed 0, and the revision-bit list showing bit
+       0 on its tie-high cell
+   * - DR-45
+     - minor
+     - The spare-cell check fails every spare input moved off its tie on the 2.1
+       layout.
+     - The check takes the patch's list of used spares and holds them to the rules
+       of logic cells. A used gate may keep an input on a tie of its own cluster as
+       a constant of its new function.
+     - ``make check-spares-eco`` on the 2.1 layout, and the 13 metal cases of
+       ``make test-check-spares``
+   * - DR-46
+     - minor
+     - The flow keeps every spare cell and tie net from change, and the database
+       refuses to connect or disconnect their pins.
+     - Only the cells and nets that a move touches lose the flag, while the move is
+       made, and get it back at once. The load stage gives every cell and net the
+       flag that release 2.0 gave it.
+     - The edit stage's log (``keep flag off`` and ``keep flag on`` lines) and the
+       spare-cell check
