@@ -26,10 +26,11 @@ gate-checks: scan-shift xcheck scan-shift-bad xcheck-bad
 # CHECK COMMANDS
 # scan_shift_check LEVEL,NETLIST,BLOCK,OUT
 # The chain lengths come from the netlist, and the testbench then expects every bit after exactly that many edges.
+# GATE_LOCATE_<level> names flops whose chain and place the report gives.
 define scan_shift_check
 mkdir -p $(4) && \
 python3 scripts/scan_chains.py --netlist $(2) --top $(1) --chains $(GATE_CHAINS_$(1)) \
-  $(if $(3),--block $(3):dds_channel:2) --models $(GATE_MODELS) \
+  $(if $(3),--block $(3):dds_channel:2) --models $(GATE_MODELS) $(addprefix --locate ,$(GATE_LOCATE_$(1))) \
   --plusargs $(4)/lengths.args --report $(4)/chains.rpt > $(4)/chains.log 2>&1 && \
 timeout $(GATE_TIMEOUT_S) $(call sim_netlist,scan_shift_tb,FUNCTIONAL $(GATE_DEFINES_$(1)),$(GATE_MODELS) $(3) $(2) tests/gate/scan_shift_tb.sv,$$(cat $(4)/lengths.args)) \
   > $(4)/scan_shift.log 2>&1 && \

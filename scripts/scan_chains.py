@@ -252,9 +252,10 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="NETLIST:MODULE:CHAINS of a placed partition")
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--locate", action="append", default=[], help="a flop whose chain and place are reported")
     args = parser.parse_args()
 
-    _, chains, report = trace_design(args.netlist, args.top, args.chains, args.models, args.block)
+    tracer, chains, report = trace_design(args.netlist, args.top, args.chains, args.models, args.block)
     total_flops = 0
     with open(args.plusargs, "w") as plusargs:
         for chain, result in enumerate(chains):
@@ -264,9 +265,27 @@ def main():
             report.append(f"{args.top} chain {chain}: {result['length']} flops, {result['buffers']} buffers, {result['inversions']} inverters{through}")
             total_flops += result["length"]
     report.append(f"{args.top}: {args.chains} chains, {total_flops} flops in all")
+    for name in args.locate:
+        report.append(locate_flop(tracer, chains, args.top, name))
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report))
+
+
+# The place counts flops from scan_in, with a partition's chain counted in full.
+def locate_flop(tracer, chains, top, name):
+    for chain, result in enumerate(chains):
+        place = 0
+        for flop, count in result["flops"]:
+            place += count
+            if flop != name:
+                continue
+            cell, pins = tracer.instance[name]
+            output = pins.get("Q", [])
+            loads = [load for load in tracer.loads.get(output[0], []) if load[2] != "SCD"] if len(output) == 1 else []
+            return (f"{top}: {name} ({cell}) on chain {chain}, flop {place} of {result['length']}, "
+                    f"its Q also driving {len(loads)} pins off the chain")
+    raise SystemExit(f"{top}: {name} is on no chain")
 
 
 def check_coverage(module, chains, report):
