@@ -39,6 +39,14 @@ def chain_flop(chains, chain, position):
     return entry[0]
 
 
+def named_flop(chains, name):
+    for chain, result in enumerate(chains):
+        for position, (flop, count) in enumerate(result["flops"], start=1):
+            if flop == name and count == 1:
+                return chain, position
+    raise SystemExit(f"flop {name} is on no chain")
+
+
 def swap_candidate(tracer, register, first, second):
     # The nearest gate, breadth first back from the register's D pin, with both pins on different nets.
     flops = [name for name, (cell, pins) in tracer.instance.items() if pins.get("Q") == ["\\" + register]]
@@ -82,8 +90,12 @@ def main():
 
     # FAULTS
     if kind in ("invert_link", "tie_scan_enable", "cut_link"):
-        chain = int(settings["chain"])
-        name = chain_flop(chains, chain, int(settings["flop"]))
+        if "instance" in settings:
+            name = settings["instance"]
+            chain, position = named_flop(chains, name)
+        else:
+            chain, position = int(settings["chain"]), int(settings["flop"])
+            name = chain_flop(chains, chain, position)
         cell, pins = tracer.instance[name]
         if kind == "invert_link":
             source = pins["SCD"][0]
@@ -96,15 +108,23 @@ def main():
         else:
             text = reconnect(text, cell, name, "SCD", "fault_open")
             text = add_lines(text, module, ["wire fault_open;"])
-        where = f"chain {chain}, flop {settings['flop']} ({name})"
+        where = f"chain {chain}, flop {position} ({name})"
     elif kind == "swap_pins":
-        register = settings["register"]
         first, second = settings["pins"].split(",")
-        name = swap_candidate(tracer, register, first, second)
+        if "instance" in settings:
+            name = settings["instance"]
+            if name not in tracer.instance:
+                raise SystemExit(f"instance {name} not found")
+            cone = ""
+        else:
+            name = swap_candidate(tracer, settings["register"], first, second)
+            cone = f", in the cone of {settings['register']}"
         cell, pins = tracer.instance[name]
+        if pins.get(first) == pins.get(second):
+            raise SystemExit(f"{name}: pins {first} and {second} are on one net")
         text = reconnect(text, cell, name, first, pins[second][0] + " ")
         text = reconnect(text, cell, name, second, pins[first][0] + " ")
-        where = f"{cell} {name}, {first} on {pins[second][0]} and {second} on {pins[first][0]}, in the cone of {register}"
+        where = f"{cell} {name}, {first} on {pins[second][0]} and {second} on {pins[first][0]}{cone}"
     elif kind == "tie_gate_enable":
         gates = sorted(name for cell, name, _ in tracer.module.instances if cell.startswith("sg13g2_slgcp"))
         name = gates[int(settings["gate"])]
