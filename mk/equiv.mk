@@ -5,16 +5,17 @@
 ROUTED_EQUIV := $(BUILD)/equiv
 ROUTED_EQUIV_CPUS ?= 3-8
 ROUTED_EQUIV_THREADS ?= 6
-HELP_TARGETS += equiv-routed-channel equiv-routed-top test-equiv-routed
+HELP_TARGETS += equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed
 
-.PHONY: equiv-routed-channel equiv-routed-top test-equiv-routed test-equiv-routed-channel test-equiv-routed-top
+.PHONY: equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed test-equiv-routed-channel \
+  test-equiv-routed-top test-equiv-eco-top
 
 # Fill cells have no function and are dropped; antenna diodes only load their net.
 ROUTED_EQUIV_DROPPED := sg13g2_fill_% sg13g2_decap_%
 ROUTED_EQUIV_SINKS := sg13g2_antennanp
 
 # CHECKS
-# Settings of each check, read when its recipe runs.
+# Settings of each check, read when its recipe runs, after eco-src has made the patched copy.
 equiv_top_routed_channel := dds_channel
 equiv_rtl_routed_channel = $(CHANNEL_RTL)
 equiv_netlist_routed_channel := $(BUILD)/dds_channel/final/dds_channel.v
@@ -22,6 +23,7 @@ equiv_clocks_routed_channel := smp_clk
 equiv_hints_routed_channel := $(BUILD)/dds_channel/synth/hints
 equiv_boxes_routed_channel :=
 equiv_chains_routed_channel := 2
+equiv_out_routed_channel := $(ROUTED_EQUIV)
 
 equiv_top_routed_top := dds_top
 equiv_rtl_routed_top = $(TOP_RTL)
@@ -30,6 +32,18 @@ equiv_clocks_routed_top := smp_clk fab_clk
 equiv_hints_routed_top := $(BUILD)/dds_top/synth/hints
 equiv_boxes_routed_top := dds_channel
 equiv_chains_routed_top := 12
+equiv_out_routed_top := $(ROUTED_EQUIV)
+
+# Release 2.1's routed netlist is release 2.0's with spare cells rewired, so release 2.0's hints still name
+# its registers.
+equiv_top_eco_top := dds_top
+equiv_rtl_eco_top = $(ECO_TOP_RTL)
+equiv_netlist_eco_top := $(ECO_FINAL)/dds_top.v
+equiv_clocks_eco_top := smp_clk fab_clk
+equiv_hints_eco_top := $(BUILD)/dds_top/synth/hints
+equiv_boxes_eco_top := dds_channel
+equiv_chains_eco_top := 12
+equiv_out_eco_top := $(ECO_CHECKS_OUT)/equiv
 
 # The partition's scan chains, for tracing a top netlist's cones.
 equiv_block_dds_top := --block $(BUILD)/dds_channel/final/dds_channel.v:dds_channel:2
@@ -40,7 +54,7 @@ define routed_equiv
 for file in $(2) $(equiv_hints_$(1)) $(equiv_rtl_$(1)); do \
   test -e $$file || { echo "FAIL equivalence $(1): $$file is missing"; exit 1; }; \
 done; \
-mkdir -p $(ROUTED_EQUIV) $(ROUTED_EQUIV)/bad; \
+mkdir -p $(dir $(3)); \
 start=$$(date +%s); \
 taskset -c $(ROUTED_EQUIV_CPUS) env $(call equiv_run,$(equiv_top_$(1)),$(equiv_rtl_$(1)),$(2),$(3),$(equiv_clocks_$(1)),scan_en=0,scan_out,$(equiv_hints_$(1)),$(ROUTED_EQUIV_THREADS),$(equiv_boxes_$(1)),) > $(3).log 2>&1; \
 status=$$?; \
@@ -54,6 +68,10 @@ equiv-routed-channel:
 equiv-routed-top:
 	@$(call routed_equiv,routed_top,$(equiv_netlist_routed_top),$(ROUTED_EQUIV)/routed_top,routed_top)
 
+# Release 2.1's routed netlist against the patched copy of the RTL.
+equiv-eco-top: eco-src
+	@$(call routed_equiv,eco_top,$(equiv_netlist_eco_top),$(equiv_out_eco_top)/eco_top,eco_top)
+
 # PLANTED FAULTS
 # Each case in tests/cases/equiv swaps two inputs of one gate in a register's cone, in a copy of
 # a routed netlist made at run time. The check must then find a difference: a pass or a run that
@@ -64,22 +82,27 @@ define equiv_bad
 test -e $(equiv_netlist_$(2)) || { echo "TEST FAIL case $(1): $(equiv_netlist_$(2)) is missing"; exit 1; }; \
 level=$$(cut -d' ' -f1 tests/cases/equiv/$(1).fault); \
 test "$$level" = $(equiv_top_$(2)) || { echo "TEST FAIL case $(1) is for $$level, not $(2)"; exit 1; }; \
-rm -rf $(ROUTED_EQUIV)/bad/$(2)_$(1).* $(ROUTED_EQUIV)/bad/$(2)_$(1) && mkdir -p $(ROUTED_EQUIV)/bad && \
+rm -rf $(equiv_out_$(2))/bad/$(2)_$(1).* $(equiv_out_$(2))/bad/$(2)_$(1) && mkdir -p $(equiv_out_$(2))/bad && \
 python3 scripts/netlist_fault.py --netlist $(equiv_netlist_$(2)) --fault tests/cases/equiv/$(1).fault \
   --chains $(equiv_chains_$(2)) $(equiv_block_$(equiv_top_$(2))) --models $(CELL_MODELS) $(SRAM_MODELS) \
-  --output $(ROUTED_EQUIV)/bad/$(2)_$(1).v > $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log 2>&1 || { cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log; echo "TEST FAIL cannot plant the fault of case $(1)"; exit 1; }; \
-if ( $(call routed_equiv,$(2),$(ROUTED_EQUIV)/bad/$(2)_$(1).v,$(ROUTED_EQUIV)/bad/$(2)_$(1),$(2) with case $(1)) ) > /dev/null; then \
-  echo "TEST FAIL the $(2) check passes case $(1): $$(cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log)"; exit 1; \
+  --output $(equiv_out_$(2))/bad/$(2)_$(1).v > $(equiv_out_$(2))/bad/$(2)_$(1).fault.log 2>&1 || { cat $(equiv_out_$(2))/bad/$(2)_$(1).fault.log; echo "TEST FAIL cannot plant the fault of case $(1)"; exit 1; }; \
+if ( $(call routed_equiv,$(2),$(equiv_out_$(2))/bad/$(2)_$(1).v,$(equiv_out_$(2))/bad/$(2)_$(1),$(2) with case $(1)) ) > /dev/null; then \
+  echo "TEST FAIL the $(2) check passes case $(1): $$(cat $(equiv_out_$(2))/bad/$(2)_$(1).fault.log)"; exit 1; \
 fi; \
-grep -q '^  differs at ' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict && grep -q '^FAIL equivalence .*: differences found (exit 1)' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict \
-  || { cat $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict; echo "TEST FAIL the $(2) check failed case $(1) without finding the difference"; exit 1; }; \
-echo "TEST PASS the $(2) check fails case $(1) ($$(cat $(ROUTED_EQUIV)/bad/$(2)_$(1).fault.log)): $$(grep -m1 '^  differs at' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict | sed 's/^ *//'),$$(sed -n 's/.*; \([0-9]* s\)$$/ \1/p' $(ROUTED_EQUIV)/bad/$(2)_$(1).verdict)"
+grep -q '^  differs at ' $(equiv_out_$(2))/bad/$(2)_$(1).verdict && grep -q '^FAIL equivalence .*: differences found (exit 1)' $(equiv_out_$(2))/bad/$(2)_$(1).verdict \
+  || { cat $(equiv_out_$(2))/bad/$(2)_$(1).verdict; echo "TEST FAIL the $(2) check failed case $(1) without finding the difference"; exit 1; }; \
+echo "TEST PASS the $(2) check fails case $(1) ($$(cat $(equiv_out_$(2))/bad/$(2)_$(1).fault.log)): $$(grep -m1 '^  differs at' $(equiv_out_$(2))/bad/$(2)_$(1).verdict | sed 's/^ *//'),$$(sed -n 's/.*; \([0-9]* s\)$$/ \1/p' $(equiv_out_$(2))/bad/$(2)_$(1).verdict)"
 endef
 
-test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top
+test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top test-equiv-eco-top
 
 test-equiv-routed-channel:
 	@$(call equiv_bad,envelope_product,routed_channel)
 
 test-equiv-routed-top:
 	@$(call equiv_bad,phase_product,routed_top)
+
+# A gate far from the change, as for release 2.0, and the spare gate that forms the event's next value.
+test-equiv-eco-top: eco-src
+	@$(call equiv_bad,phase_product,eco_top)
+	@$(call equiv_bad,event_next,eco_top)
