@@ -126,3 +126,17 @@ test-eco-wires: $(ECO_BUILD)/final/$(ECO_TOP).def $(ECO_BUILD)/route/patched.def
 	  echo "TEST PASS splice fails a route that took another net's wire: $$(tail -n 1 $(ECO_BUILD)/wires_bad/splice.log)"; \
 	else echo "TEST FAIL splice failed for another reason"; status=1; fi; \
 	exit $$status
+
+# PICTURES
+# The routed top as release 2.0's picture draws it, and a window over the change with the shapes that it added
+# in red and took away in blue.
+ECO_CHANGE_WINDOW ?= 870 985 1035 1055
+HELP_TARGETS += eco-pictures
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/routed.png $(ECO_BUILD)/change.png
+$(ECO_BUILD)/routed.png: $(ECO_BUILD)/final/$(ECO_TOP).def flow/top/picture.tcl
+	$(top_pinned) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_LEFS='$(PLATFORM_TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHANNEL_LEF)' \
+	  $(VIEWER) flow/top/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
+$(ECO_BUILD)/change.png: $(ECO_GDS) $$(TOP_GDS) scripts/metal_change_picture.py
+	$(PYTHON_EXE) scripts/metal_change_picture.py --old $(TOP_GDS) --new $(ECO_GDS) --top $(ECO_TOP) \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --window $(ECO_CHANGE_WINDOW) --scale 6 --output $@
