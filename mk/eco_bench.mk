@@ -80,6 +80,63 @@ test-eco-bench: $(ECO_SRC)/.applied
 	done; \
 	exit $$status
 
+# FAULTS IN RELEASE 2.1
+# Each case in tests/cases/eco_bench is a fault in the patched RTL, applied with no fuzz to its own copy of
+# $(ECO_SRC)/rtl. ring_low_event, or the run on the case's "# run:" line, must end in BENCH FAIL there.
+# That run must pass on the unchanged copy first, so that no case is credited with a failure of the bench.
+ECO_MUTANT_DIR := $(BUILD)/tb_eco/mutants
+ECO_MUTANT_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/eco_bench/*.patch))))
+ECO_MUTANT_TIMEOUT := 120
+HELP_TARGETS += test-eco-mutants
+
+.PHONY: test-eco-mutants
+test-eco-mutants: $(ECO_SRC)/.applied
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@test -n "$(ECO_MUTANT_CASES)" || { echo "TEST FAIL tests/cases/eco_bench holds no case"; exit 1; }
+	@status=0; \
+	rm -rf $(ECO_MUTANT_DIR)/unchanged; \
+	mkdir -p $(ECO_MUTANT_DIR)/unchanged; \
+	for name in $(ECO_MUTANT_CASES); do \
+	  case_file=tests/cases/eco_bench/$$name.patch; \
+	  run=$$(sed -n '/^---/q; s/^# run: *//p' $$case_file); \
+	  run=$${run:-ring_low_event}; \
+	  control=$(ECO_MUTANT_DIR)/unchanged/$$run.log; \
+	  if [ ! -f $$control ]; then \
+	    timeout $(ECO_MUTANT_TIMEOUT) $(call eco_bench_run,$(ECO_BENCH_RTL)) > $$control 2>&1 || echo "simulator exit $$?" >> $$control; \
+	  fi; \
+	  if [ "$$(grep -E '^(BENCH (PASS|FAIL)|simulator exit)' $$control | tail -1)" != "BENCH PASS" ]; then \
+	    echo "TEST FAIL $$name: $$run does not pass on the unchanged copy ($$(tail -1 $$control))"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  \
+	  copy=$(ECO_MUTANT_DIR)/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO_SRC)/rtl $$copy/; \
+	  if ! patch -d $$copy -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $$case_file > $$copy/patch.log 2>&1; then \
+	    echo "TEST FAIL $$name: $$case_file does not apply to $(ECO_SRC)/rtl ($$(tail -1 $$copy/patch.log))"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  \
+	  log=$$copy/$$run.log; \
+	  timeout $(ECO_MUTANT_TIMEOUT) $(call eco_bench_run,$(addprefix $$copy/,$(BENCH_RTL))) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  first=$$(grep -m 1 '^FAIL' $$log); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "TEST FAIL $$name: $$run timed out after $(ECO_MUTANT_TIMEOUT) s"; \
+	    status=1; \
+	  elif [[ $$last == "BENCH FAIL"* && -n $$first ]]; then \
+	    echo "TEST PASS $$name fails: $$first"; \
+	  else \
+	    echo "TEST FAIL $$name: $$run ends with $${last:-no verdict}, exit $$code ($$(tail -1 $$log))"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # SIGN-OFF OF THE PATCHED COPY
 # signoff/dds_top_eco.toml reads the copy through $(ECO_BUILD)/design.json.
 ECO_SIGNOFF_OUT := $(BUILD)/tb_eco
