@@ -84,7 +84,7 @@ test-eco-bench: $(ECO_SRC)/.applied
 # Each case in tests/cases/eco_bench is a fault in the patched RTL, applied with no fuzz to its own copy of
 # $(ECO_SRC)/rtl. ring_low_event, or the run on the case's "# run:" line, must end in BENCH FAIL there.
 # That run must pass on the unchanged copy first, so that no case is credited with a failure of the bench.
-ECO_MUTANT_DIR := $(BUILD)/tb_eco/mutants
+ECO_MUTANT_DIR := $(BUILD)/tb_eco/hand_faults
 ECO_MUTANT_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/eco_bench/*.patch))))
 ECO_MUTANT_TIMEOUT := 120
 HELP_TARGETS += test-eco-mutants
