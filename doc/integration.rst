@@ -612,6 +612,41 @@ and failed on this rule alone. We have not run the whole deck flat on the block
 with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
 of the kit's SRAM and of both levels' GDS by the cell that holds them.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only revision of release 2.0's top. ``IRQ_STATUS[5]``
+becomes a ring-low event that a write of 1 clears, and ``ID`` reads 0x0DD5_0201
+(*Trestle-DDS interface*, "The ring-low event"). The change uses seven spare cells
+of cluster 011 beside the AHB slave and moves revision bit 0 to its tie-high cell.
+No cell is added, removed, resized or moved, so the base layers are release 2.0's.
+
+Only these masks are cut again: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+Metal1, Via4, Metal5, TopVia1, TopMetal1 and TopVia2 to TopMetal2 stay as release
+2.0's, as do the outline, the 384 pins, their order and the partition. The
+hand-off folder of release 2.1 (``make handoff-eco``) gives the list as
+``masks.rpt``, from a layer-by-layer comparison of the two GDS files, with the
+patch (``metal.txt``), the wire comparison (``wires.rpt``) and the spare list with
+each spare marked used or remaining. Its abstract equals release 1.0's lists, as
+release 2.0's does, so a chip that placed release 2.0 takes release 2.1 without a
+change to its floorplan, its routing over the block or its power connections.
+
+The partition's views are release 2.0's, and the top's views of release 2.1 are
+written afresh from its own routed layout. The new paths all lie inside the top,
+between the AHB slave's registers and its ports, and the timing views give the
+ports' arcs as the routed top times them. Chip integration should take release
+2.1's top views together with release 2.0's partition views. Against release
+2.0's views (``make compare-views VIEWS_NEW=build/handoff_2.1/dds_top``), the 382
+signal pins keep their arcs, and 28 tables on 18 pins move by more than 5 ps at
+the slow corner. The largest are ``ahb_hwdata[5]``'s setup, from 1.965 to 2.545 ns,
+which the new clear term adds, and the fabric clock's minimum period, from 7.867
+to 8.204 ns. Both stay inside the AHB input budget of 5.0 ns and the 10 ns period.
+
+For a later metal change, 38 of the 39 clusters at the top are still complete.
+Cluster 011 keeps its buffer, ``nor2`` and ``o21ai`` and its tie cells, and every
+other cell type is now at most 244 um from the slave's corner of the top, against
+about 140 um elsewhere.
+
 Release 2.0
 -----------
 
@@ -798,18 +833,13 @@ more than 0.05 ns better through the views, ``smp_rst_n`` excused as in release 
 What is open
 ------------
 
-Both levels of release 2.0 pass sign-off, in ch-22 and top-31 and again in the
-release runs ch-23 and top-32, all on the same checkout of 83593f5. Every check of
-the project's own that ``make signoff`` ran on those layouts passes, and
-``signoff/pending`` is empty. ``make handoff``, ``make handoff-readback`` and
-``make test-handoff`` pass on the layouts of ch-22 and top-31, and the abstract
-comparison finds no difference from release 1.0 in either abstract but the
-antenna figures, which it lists as information.
-
-The gap that release 1.0 left in the partition's flow abstract is closed. That
-abstract, which the top's flow reads, now keeps 0.34 um beside each reserved
-track's centre as the hand-off abstract does, and the abstract check passes it
-(451 reserved tracks with no shape on or beside them, abstract of ch-22).
+Release 2.1 passes sign-off on all three configurations, in ch-24, top-33 and
+eco-09 and again in the release runs ch-25, top-34 and eco-10, all on the same
+checkout of 16dd85a. Every check of the project's own that ``make signoff`` ran on
+those layouts passes, and ``signoff/pending`` is empty. ``make handoff``, ``make
+handoff-eco``, ``make handoff-readback`` and ``make test-handoff`` pass on them, and
+the abstract comparison finds no difference from release 1.0 in any of the three
+abstracts but the antenna figures, which it lists as information.
 
 The hand-off still has these gaps:
 
