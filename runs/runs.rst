@@ -738,6 +738,123 @@ Run table
      - not recorded
      - 0
      - as top-31
+   * - eco-06
+     - 18:54
+     - f24c7d9
+     - dds_top_eco
+     - ``signoff run --only frozen`` on release 2.1's first routed layout (DEF md5
+       ``eb74f54e``), the first run of the frozen configuration: FAIL, since
+       ``[frozen].layers`` listed the layers allowed to change where it names those
+       held (record 025)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 cells added, removed, resized and moved; 15 nets rerouted
+   * - eco-07
+     - 18:55
+     - 69ea0d4
+     - dds_top_eco
+     - the same layout with ``layers`` naming Via4 to TopMetal2: frozen PASS, 13 of
+       13 items
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as eco-06
+   * - eco-08
+     - 18:56 to 19:46
+     - 69ea0d4
+     - dds_top_eco
+     - every layout and timing group of the same layout with the testbench patch
+       not yet in: all passed but power and IR (the bench expected release 2.0's
+       ``ID``) and LVS (the partition's GDS, rewritten without a time stamp, had no
+       sign-off yet); stopped in DRC's extra decks after the metal deck had found
+       only the 1,024 known SRAM pin corners
+     - +0.766 (func)
+     - 0
+     - +0.083
+     - not run
+     - not judged
+     - as eco-06
+   * - ch-24
+     - 19:32 to 19:41
+     - 16dd85a
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, with
+       ``--record``, SIGNOFF PASS; the layout of ch-22 rebuilt unchanged (DEF md5
+       ``639a7b24``)
+     - +0.360 (func), +17.68 (shift)
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-22
+   * - top-33
+     - 19:41 to 20:00
+     - 16dd85a
+     - dds_top
+     - the same run at the top, SIGNOFF PASS; release 2.0's layout of top-31 rebuilt
+       unchanged (DEF md5 ``1780a88e``)
+     - +0.838 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - as top-31
+   * - eco-09
+     - 20:00 to 20:19
+     - 16dd85a
+     - dds_top_eco
+     - the same run on release 2.1's metal change (DEF md5 ``eb74f54e``), SIGNOFF
+       PASS; every project check passed (23 of 23 steps), then ``make handoff`` and
+       ``make handoff-eco`` with every abstract equal to release 1.0's, the read-back
+       and ``make test-handoff``
+     - +0.766 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - 22,014 cells, 398,936 um2; 0 cells added, removed, resized and moved; 15
+       nets rerouted; 6 masks changed
+   * - ch-25
+     - 20:32 to 20:38
+     - 16dd85a
+     - dds_channel
+     - ``signoff run --release`` on the layout of ch-24, after ``make handoff`` and
+       ``make handoff-eco``, SIGNOFF PASS with the lock and the record compared
+     - +0.360
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-24
+   * - top-34
+     - 20:38 to 20:45
+     - 16dd85a
+     - dds_top
+     - ``signoff run --release`` on the layout of top-33 (release 2.0), SIGNOFF
+       PASS with the lock and the record compared
+     - +0.838 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - as top-33
+   * - eco-10
+     - 20:45 to 20:53
+     - 16dd85a
+     - dds_top_eco
+     - ``signoff run --release`` on the layout of eco-09 (release 2.1), SIGNOFF
+       PASS with the lock and the record compared
+     - +0.766 (func), +1.019 (shift); recovery +0.703 (shift)
+     - 0
+     - +0.083
+     - not recorded
+     - 0
+     - as eco-09
 
 Notes on the table:
 
@@ -837,6 +954,11 @@ Records
   ``restart`` count
 - ``023_release_1_1.rst``: the recorded runs ch-16, top-26 and eco-04, the
   hand-off of both releases and the release runs of release 1.1
+- ``024_release_2_0.rst``: the recorded runs ch-22 and top-31 and the release runs
+  ch-23 and top-32 of release 2.0
+- ``025_release_2_1.rst``: release 2.1's metal change, the attempts that failed,
+  the development runs eco-06 to eco-08, the recorded runs ch-24, top-33 and
+  eco-09 and the release runs ch-25, top-34 and eco-10
 - ``signoff_excerpts.rst``: verdict and check lines of the latest release runs of
   each configuration
 - ``signoff.csv``: the figures that the latest recorded runs wrote
@@ -882,4 +1004,18 @@ top-30):
    :width: 600
 
 .. image:: dds_top_spares.png
+   :width: 600
+
+Release 2.1's routed top (layout of eco-09, ``make eco-pictures``), which looks as
+release 2.0's at this scale:
+
+.. image:: dds_top_2_1_routed.png
+   :width: 600
+
+A window from (870, 985) to (1035, 1055) um over the metal change, drawn from both
+GDS files: Metal1 to Metal5 of release 2.1 in grey, the shapes that the change
+added in red and those it took away in blue (``make eco-pictures``, layouts of
+top-33 and eco-09):
+
+.. image:: dds_top_2_1_change.png
    :width: 600

@@ -28,3 +28,18 @@ dds_top,setup_slack_ns,0.594286
 dds_top,synth_cells,16620
 dds_top,timed_endpoints,22951
 dds_top,wire_length_um,1.55506e+06
+dds_top_eco,bench_dispatch_per_kclk,1000
+dds_top_eco,bench_event_latency_clk,12
+dds_top_eco,cell_area_um2,398936
+dds_top_eco,core_area_um2,4.01736e+06
+dds_top_eco,die_area_um2,4.15951e+06
+dds_top_eco,excepted_endpoints,11222
+dds_top_eco,exceptions,16
+dds_top_eco,hold_slack_ns,0.083366
+dds_top_eco,max_delays_ns,17.407
+dds_top_eco,period_ns,7.407
+dds_top_eco,power_mw,102.789
+dds_top_eco,setup_slack_ns,0.594245
+dds_top_eco,synth_cells,16476
+dds_top_eco,timed_endpoints,22953
+dds_top_eco,wire_length_um,1.55562e+06
