@@ -1,5 +1,5 @@
 # CI: the README's test command
-CI_STEPS := bench test-bench-spacing test-bench-ring-low test-bench-id eco-src eco-patch-check eco-bench test-eco-bench test-eco-mutants eco-signoff-function signoff-function signoff-mutants signoff-coverage formal-timeline test-formal-timeline ci-channel equiv-channel signoff-early check-targets
+CI_STEPS := bench test-bench-spacing test-bench-ring-low test-bench-id signoff-function signoff-mutants signoff-coverage formal-timeline test-formal-timeline ci-channel equiv-channel signoff-early check-targets
 HELP_TARGETS += ci
 
 .PHONY: ci

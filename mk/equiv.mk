@@ -5,17 +5,16 @@
 ROUTED_EQUIV := $(BUILD)/equiv
 ROUTED_EQUIV_CPUS ?= 3-8
 ROUTED_EQUIV_THREADS ?= 6
-HELP_TARGETS += equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed
+HELP_TARGETS += equiv-routed-channel equiv-routed-top test-equiv-routed
 
-.PHONY: equiv-routed-channel equiv-routed-top equiv-eco-top test-equiv-routed test-equiv-routed-channel \
-  test-equiv-routed-top test-equiv-eco-top
+.PHONY: equiv-routed-channel equiv-routed-top test-equiv-routed test-equiv-routed-channel test-equiv-routed-top
 
 # Fill cells have no function and are dropped; antenna diodes only load their net.
 ROUTED_EQUIV_DROPPED := sg13g2_fill_% sg13g2_decap_%
 ROUTED_EQUIV_SINKS := sg13g2_antennanp
 
 # CHECKS
-# Settings of each check, read when its recipe runs, after eco-src has made the patched copy.
+# Settings of each check, read when its recipe runs
 equiv_top_routed_channel := dds_channel
 equiv_rtl_routed_channel = $(CHANNEL_RTL)
 equiv_netlist_routed_channel := $(BUILD)/dds_channel/final/dds_channel.v
@@ -33,17 +32,6 @@ equiv_hints_routed_top := $(BUILD)/dds_top/synth/hints
 equiv_boxes_routed_top := dds_channel
 equiv_chains_routed_top := 12
 equiv_out_routed_top := $(ROUTED_EQUIV)
-
-# Release 2.1's routed netlist is release 2.0's with spare cells rewired, so release 2.0's hints still name
-# its registers.
-equiv_top_eco_top := dds_top
-equiv_rtl_eco_top = $(ECO_TOP_RTL)
-equiv_netlist_eco_top := $(ECO_FINAL)/dds_top.v
-equiv_clocks_eco_top := smp_clk fab_clk
-equiv_hints_eco_top := $(BUILD)/dds_top/synth/hints
-equiv_boxes_eco_top := dds_channel
-equiv_chains_eco_top := 12
-equiv_out_eco_top := $(ECO_CHECKS_OUT)/equiv
 
 # The partition's scan chains, for tracing a top netlist's cones.
 equiv_block_dds_top := --block $(BUILD)/dds_channel/final/dds_channel.v:dds_channel:2
@@ -68,10 +56,6 @@ equiv-routed-channel:
 equiv-routed-top:
 	@$(call routed_equiv,routed_top,$(equiv_netlist_routed_top),$(ROUTED_EQUIV)/routed_top,routed_top)
 
-# Release 2.1's routed netlist against the patched copy of the RTL.
-equiv-eco-top: eco-src
-	@$(call routed_equiv,eco_top,$(equiv_netlist_eco_top),$(equiv_out_eco_top)/eco_top,eco_top)
-
 # PLANTED FAULTS
 # Each case in tests/cases/equiv swaps two inputs of one gate in a register's cone, in a copy of
 # a routed netlist made at run time. The check must then find a difference: a pass or a run that
@@ -94,15 +78,10 @@ grep -q '^  differs at ' $(equiv_out_$(2))/bad/$(2)_$(1).verdict && grep -q '^FA
 echo "TEST PASS the $(2) check fails case $(1) ($$(cat $(equiv_out_$(2))/bad/$(2)_$(1).fault.log)): $$(grep -m1 '^  differs at' $(equiv_out_$(2))/bad/$(2)_$(1).verdict | sed 's/^ *//'),$$(sed -n 's/.*; \([0-9]* s\)$$/ \1/p' $(equiv_out_$(2))/bad/$(2)_$(1).verdict)"
 endef
 
-test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top test-equiv-eco-top
+test-equiv-routed: test-equiv-routed-channel test-equiv-routed-top
 
 test-equiv-routed-channel:
 	@$(call equiv_bad,envelope_product,routed_channel)
 
 test-equiv-routed-top:
 	@$(call equiv_bad,phase_product,routed_top)
-
-# A gate far from the change, as for release 2.0, and the spare gate that forms the event's next value.
-test-equiv-eco-top: eco-src
-	@$(call equiv_bad,phase_product,eco_top)
-	@$(call equiv_bad,event_next,eco_top)

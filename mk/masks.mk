@@ -1,11 +1,11 @@
 # MASKS CUT AGAIN
-# Release 2.1's top against release 2.0's, layer by layer on the flattened GDS. Only Metal1 to Metal4
-# and Via1 to Via3 may change. Both files are only read: a missing one fails the comparison rather
-# than starting a layout or stream stage.
+# A metal revision's top against the base layer's, layer by layer on the flattened GDS. Only Metal1 to
+# Metal4 and Via1 to Via3 may change. Both files are only read: a missing one fails the comparison rather
+# than starting a layout or stream stage, and the revision's GDS must be given as MASKS_NEW.
 MASKS_TOP := dds_top
 MASKS_OLD ?= $(BUILD)/dds_top/final/dds_top.gds
-MASKS_NEW ?= $(BUILD)/eco/final/dds_top.gds
-MASKS_REPORT ?= $(BUILD)/eco/masks/masks.rpt
+MASKS_NEW ?=
+MASKS_REPORT ?= $(BUILD)/masks/masks.rpt
 MASKS_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 MASKS_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 MASKS_CPUS ?= 4-7
@@ -23,13 +23,13 @@ mask_compare = taskset -c $(MASKS_CPUS) $(PYTHON_EXE) scripts/mask_compare.py --
 mask-compare: $(MASKS_REPORT)
 $(MASKS_REPORT): scripts/mask_compare.py
 	@rm -f $@
-	@test -f $(MASKS_OLD) || { echo "FAIL mask comparison $(MASKS_TOP): release 2.0's GDS $(MASKS_OLD) is missing (make top-gds writes it)"; exit 1; }
-	@test -f $(MASKS_NEW) || { echo "FAIL mask comparison $(MASKS_TOP): release 2.1's GDS $(MASKS_NEW) is missing (give it as MASKS_NEW)"; exit 1; }
+	@test -f $(MASKS_OLD) || { echo "FAIL mask comparison $(MASKS_TOP): the base layer's GDS $(MASKS_OLD) is missing (make top-gds writes it)"; exit 1; }
+	@test -n "$(MASKS_NEW)" && test -f $(MASKS_NEW) || { echo "FAIL mask comparison $(MASKS_TOP): the revision's GDS '$(MASKS_NEW)' is missing (give it as MASKS_NEW)"; exit 1; }
 	@mkdir -p $(dir $@)
 	@$(call mask_compare,$(MASKS_OLD),$(MASKS_NEW),$@); status=$$?; sed -n '/^gds /,/^$$/p' $@; exit $$status
 
 # CASES
-# Copies of release 2.0's GDS, each compared with the original. The fault writer lists the layers
+# Copies of the head's top GDS, each compared with the original. The fault writer lists the layers
 # that must differ, with their XOR polygons and texts, from a flat comparison of the changed places
 # alone. A case passes when the verdict, its message and every listed layer come out as given.
 # masks_case NAME,VERDICT,MESSAGE,NEW,TOP,EXPECTED
@@ -65,7 +65,7 @@ masks_metal2 := : 1 of [0-9]+ layers changed, none outside .*; masks cut again: 
 masks_partition := : 1 of [0-9]+ layers changed, 1 outside .* \(Activ.drawing 1/0\); masks cut again: Activ$$
 
 test-mask-compare: scripts/mask_compare.py tests/cases/masks/gds_fault.py
-	@test -f $(MASKS_OLD) || { echo "TEST FAIL mask comparison: release 2.0's GDS $(MASKS_OLD) is missing (make top-gds writes it)"; exit 1; }
+	@test -f $(MASKS_OLD) || { echo "TEST FAIL mask comparison: the top's GDS $(MASKS_OLD) is missing (make top-gds writes it)"; exit 1; }
 	@rm -rf $(MASKS_TEST) && mkdir -p $(MASKS_TEST)
 	@$(call masks_fault,same,)
 	@$(call masks_fault,moved,--move --add 67/0)

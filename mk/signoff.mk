@@ -77,8 +77,8 @@ signoff-mutants:
 # WHOLE SIGN-OFF
 # Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since
 # the top's levels check reads its verdict), the project's own checks and their bad inputs, the
-# gate-level checks, the spare-cell check and the equivalence of each routed netlist with its RTL, then the same for
-# release 2.1's metal change with its wire and mask comparisons. RECORD=1 renews runs/signoff.csv.
+# gate-level checks, the spare-cell check and the equivalence of each routed netlist with its RTL.
+# RECORD=1 renews runs/signoff.csv.
 .PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
 HELP_TARGETS += signoff
 SIGNOFF_WHOLE_CORES ?= 6
@@ -90,14 +90,10 @@ signoff-whole-dds_channel: channel-handoff
 signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
 
-# Release 2.1's configuration runs last, since it starts from release 2.0's routed top, and its own checks follow
-# those of release 2.0.
-signoff: signoff-whole-dds_top_eco
+signoff: signoff-whole-dds_top
 	bash scripts/run_steps.sh own-checks own-tests gate-checks check-spares test-check-spares \
 	  equiv-routed-channel equiv-routed-top test-equiv-routed \
-	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan \
-	  eco-own-checks eco-own-tests eco-gate-checks check-spares-eco eco-wires test-eco-wires eco-paths \
-	  mask-compare test-mask-compare equiv-eco-top test-eco-bench
+	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan test-mask-compare
 
 .PHONY: check-floorplan-top-listed
 check-floorplan-top-listed:

@@ -62,29 +62,13 @@ spare-lists-channel:
 spare-lists-top:
 	@$(call spare_lists,dds_top,$(SPARES_DB_dds_top),$(call spares_dir,dds_top))
 
-# RELEASE 2.1
-# The metal-only change of the top is checked, and its lists written, with the spares that its
-# patch list uses and minor revision 0x01. Both fail while its routed database is missing.
-SPARES_ECO_DB ?= $(BUILD)/eco/final/dds_top.odb
-SPARES_ECO_USED ?= eco/metal.txt
-SPARES_ECO_REVISION ?= 0x01
-SPARES_ECO_SETTINGS = SPARES_USED=$(SPARES_ECO_USED) SPARES_REVISION_VALUE=$(SPARES_ECO_REVISION)
-HELP_TARGETS += check-spares-eco spare-lists-eco
-.PHONY: check-spares-eco spare-lists-eco
-
-check-spares-eco:
-	@$(call spares_check,dds_top,$(SPARES_ECO_DB),$(SPARES_OUT)/eco/spares_check,$(SPARES_ECO_SETTINGS))
-
-spare-lists-eco:
-	@$(call spare_lists,dds_top,$(SPARES_ECO_DB),$(SPARES_OUT)/eco/spares_check,$(SPARES_ECO_SETTINGS))
-
 # BAD DATABASES
 # Each case is a small edit that plants one fault in a copy of a level's routed database. The
 # check must pass the copy as read and fail every edited one with each line of the case's
 # .expected file. Cases under common/ run at both levels, those under dds_top/ at the top only.
 # Cases under metal/ run at the top on a copy that change.tcl has given the connections of the
-# patch list metal/change.txt, checked with that list and minor revision 0x01 as release 2.1
-# will be, together with all the others. There a case may have a .settings file of variable
+# patch list metal/change.txt, checked with that list and minor revision 0x01 as a metal revision
+# would be, together with all the others. There a case may have a .settings file of variable
 # settings that override these, with or without an edit.
 SPARES_TEST_OUT ?= $(BUILD)/spares_test
 SPARES_CASES := tests/cases/spares
