@@ -233,8 +233,9 @@ Register map
      - RO
      - see contents
      - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
-       release 1.1, 0x0DD5_02\ *mm* from release 2.0 on, where [7:0] is the minor
-       revision (0x00 in release 2.0, 0x01 in release 2.1)
+       release 1.1, 0x0DD5_02\ *mm* in releases 2.0 and 2.1 and 0x0DD5_03\ *mm* in
+       release 3.0, where [7:0] is the minor revision (0x00 in releases 2.0 and 3.0,
+       0x01 in release 2.1)
    * - 0x04
      - ``CONFIG``
      - RO
@@ -253,8 +254,8 @@ Register map
      - 0
      - [0] bad event, [1] push rejected, [2] late commit, [3] coherent mismatch,
        [4] stray sync, [5] ring low. Up to release 2.0, bit 5 is a live copy of
-       ``STATUS[3]`` and a write does not clear it. From release 2.1 it is set when
-       ring low rises and cleared by a write like the others
+       ``STATUS[3]`` and a write does not clear it. In releases 2.1 and 3.0 it is set
+       when ring low rises and cleared by a write like the others
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -269,7 +270,7 @@ Register map
      - ``RING_LOW``
      - RW
      - 64
-     - [8:0] ring-low threshold in ring entries. Releases 1.1 and 2.0; release 1.0
+     - [8:0] ring-low threshold in ring entries. Releases 1.1 to 3.0; release 1.0
        answers ERROR here
    * - 0x20
      - ``EVENT0``
@@ -354,7 +355,7 @@ stray-sync count changed.
 The ``RING_LOW`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``RING_LOW``, and release 2.0 keeps it unchanged, so that software can refill the ring earlier or
+Release 1.1 adds ``RING_LOW``, and every later release keeps it unchanged, so that software can refill the ring earlier or
 later than at 64 entries. Bits [31:9] read 0 and writes to them are ignored. A
 threshold of 0 never raises ring low, and a threshold above 256 raises it whenever
 the ring is open. A write while the ring is closed gets OKAY and is kept, and ring
@@ -450,7 +451,7 @@ in a read's own cycle already shows in it.
 Releases and the ``ID`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four releases share one register map and differ only as the table gives.
+The five releases share one register map and differ only as the table gives.
 Software tells them apart by ``ID``.
 
 .. list-table::
@@ -481,15 +482,22 @@ Software tells them apart by ``ID``.
      - threshold, reset 64
      - ring-low event, write 1 to clear
      - metal-only revision of release 2.0, from its spare cells
+   * - 3.0
+     - 0x0DD5_0300
+     - threshold, reset 64
+     - ring-low event, write 1 to clear, as in release 2.1
+     - third base layer, with spare cells
 
-In release 2.0, ``ID[31:8]`` (0x0DD5_02) is fixed in the logic and ``ID[7:0]``, the
-minor revision, comes from eight metal-programmable bits. Each bit is the output
+From release 2.0 on, ``ID[31:8]`` (0x0DD5_02 in release 2.0, 0x0DD5_03 in release
+3.0) is fixed in the logic and ``ID[7:0]``, the minor revision, comes from eight
+metal-programmable bits. Each bit is the output
 of a tie-high and tie-low pair placed side by side, and its net is on one of the
 two. A later metal-only revision may set any of ``ID[7:0]`` by moving a bit's net
 to the other cell of its pair, and must change no other bit of ``ID``. The minor
-revision reads 0x00 in release 2.0, so a revision that reads 0x0DD5_0201 or higher
-was made from release 2.0's base layer by a metal change alone. Release 2.1 moves
-bit 0 to its tie-high cell and reads 0x0DD5_0201.
+revision reads 0x00 in each base layer, so a revision that reads 0x0DD5_0201 or
+higher was made from release 2.0's base layer by a metal change alone, and one that
+reads 0x0DD5_0301 or higher from release 3.0's. Release 2.1 moves bit 0 to its
+tie-high cell and reads 0x0DD5_0201.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
