@@ -72,7 +72,7 @@
       "+test=fab_reset",
       "+test=smp_reset",
       "+test=reset_mix",
-      "+test=ahb,ring_low",
+      "+test=ahb,ring_low,ring_low_event",
       "+test=restart_flight",
       "+test=env_stage",
       "+test=reset_cross",

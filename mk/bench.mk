@@ -1,7 +1,7 @@
 # TESTBENCH
 # Every run of the self-checking top-level bench, in the simulator and in Verilator. The sign-off
-# takes at most twelve runs, so design.json gives ring_low behind ahb in one simulation.
-BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross lead_spacing ring_low
+# takes at most twelve runs, so design.json gives ring_low and ring_low_event behind ahb in one simulation.
+BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross lead_spacing ring_low ring_low_event
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 3
 BENCH_OPT ?= -O0
