@@ -35,9 +35,13 @@ set_output_delay {*}$fabric -max 4.0 $ebus_outputs
 set_output_delay {*}$fabric -min 0.0 $ebus_outputs
 
 # RESET CROSSINGS
+# The bounds below are one functional sample period in both modes, the 135 MHz grade's unless
+# the environment gives another grade's (SAMPLE_PERIOD).
+set crossing_bound [expr { [info exists ::env(SAMPLE_PERIOD)] ? $::env(SAMPLE_PERIOD) : 7.407 }]
+
 # smp_rst_n is asynchronous to both clocks and is released through a reset synchronizer in each domain,
 # so only its wire is bounded, to one sample period.
-set_max_delay 7.407 -ignore_clock_latency -from [get_ports smp_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n] ;# an asynchronous pin has no hold relation
 # fab_rst_n also empties the ring's sample side through a reset synchronizer on smp_clk, which is asynchronous to it.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
@@ -45,26 +49,26 @@ set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks smp_clk] ;# asy
 
 # CLOCK-DOMAIN CROSSINGS
 # Every crossing ends on a synchronizer's first stage or on a register that loads only after a synchronized
-# toggle, so only the wire is bounded, to the shorter period of 7.407 ns from the launching register.
+# toggle, so only the wire is bounded, to the sample period, the shorter one, from the launching register.
 set smp_synchronizers [get_cells {u_ring.u_wr_gray_sync.meta* u_ring.u_fab_open_sync.meta* u_lead.u_req_sync.meta* u_snapshot.u_ack_sync.meta*}]
 set fab_synchronizers [get_cells {u_ring.u_rd_gray_sync.meta* u_ring.u_open_sync.meta* u_lead.u_ack_sync.meta* u_snapshot.u_req_sync.meta*}]
 set lead_copy [get_cells {u_lead.lead_smp*}]
 set mirrors [get_cells {u_snapshot.mirror_* u_snapshot.late_changed* u_snapshot.mismatch_changed* u_snapshot.stray_changed*}]
 
 # Write pointer in Gray code, the fabric side's open flag and the handshake toggles into synchronizers on smp_clk.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
 set_false_path -hold -from [get_clocks fab_clk] -to $smp_synchronizers ;# asynchronous clocks have no hold relation
 
 # Read pointer in Gray code, the sample side's open flag and the handshake toggles into synchronizers on fab_clk.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
 set_false_path -hold -from [get_clocks smp_clk] -to $fab_synchronizers ;# asynchronous clocks have no hold relation
 
 # LEAD is held in the fabric register from its request toggle until the acknowledgement returns, and the
 # sample copy loads two smp_clk edges after the toggle reaches its synchronizer.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
 set_false_path -hold -from [get_clocks fab_clk] -to $lead_copy ;# asynchronous clocks have no hold relation
 
 # The snapshot is held from its request toggle until the acknowledgement, and the fabric mirrors and their
 # change flags load only when the synchronized toggle lands.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks smp_clk] -to $mirrors
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks smp_clk] -to $mirrors
 set_false_path -hold -from [get_clocks smp_clk] -to $mirrors ;# asynchronous clocks have no hold relation

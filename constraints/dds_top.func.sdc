@@ -1,7 +1,11 @@
 # CLOCKS
-create_clock -name smp_clk -period 7.407 [get_ports smp_clk]
+# The period and its setup uncertainty, 3% of it, are the 135 MHz grade's unless the environment
+# gives another grade's (SAMPLE_PERIOD, SAMPLE_UNCERTAINTY), as a trial build does.
+set smp_period [expr { [info exists ::env(SAMPLE_PERIOD)] ? $::env(SAMPLE_PERIOD) : 7.407 }]
+set smp_uncertainty [expr { [info exists ::env(SAMPLE_UNCERTAINTY)] ? $::env(SAMPLE_UNCERTAINTY) : 0.222 }]
+create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
-set_clock_uncertainty -setup 0.222 [get_clocks smp_clk]
+set_clock_uncertainty -setup $smp_uncertainty [get_clocks smp_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks {smp_clk fab_clk}]
 

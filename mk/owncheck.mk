@@ -35,7 +35,7 @@ own-flat-timing:
 # A copy of the functional constraints with the sample clock at 3 ns must fail setup.
 test-own-flat-timing:
 	@mkdir -p $(OWN_OUT)/flat_bad
-	@sed 's/-name smp_clk -period 7.407/-name smp_clk -period 3.0/' constraints/dds_top.func.sdc > $(OWN_OUT)/flat_bad/dds_top.func.sdc
+	@sed 's/-name smp_clk -period \$$smp_period/-name smp_clk -period 3.0/' constraints/dds_top.func.sdc > $(OWN_OUT)/flat_bad/dds_top.func.sdc
 	@grep -q 'period 3.0' $(OWN_OUT)/flat_bad/dds_top.func.sdc || { echo "TEST FAIL the sample clock period was not patched"; exit 1; }
 	@cp constraints/dds_top.common.sdc constraints/dds_top.drivers.sdc $(OWN_OUT)/flat_bad/
 	@if ( $(call flat_run,func,slow,$(OWN_OUT)/flat_bad/dds_top.func.sdc,$(OWN_OUT)/flat_bad) ) > $(OWN_OUT)/flat_bad/verdict.txt; then \
