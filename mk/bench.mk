@@ -19,27 +19,38 @@ BENCH_INCLUDES := tb/dds_tb_tests.svh tb/dds_tb_probes.svh
 # Assertions on internal nets join the project's own runs only, since sign-off and
 # gate-level runs see the design's ports alone
 BENCH_DEFINES := FUNCTIONAL BENCH_PROBES
-BENCH_PERIOD := +period_ns=7.407
+# Each run is made with smp_clk at 7.407 ns (135 MHz) and at 6.667 ns (150 MHz), against the 10 ns
+# fab_clk, so that the crossings are seen at both ratios. The failing copies run at the first.
+BENCH_PERIODS := 7.407 6.667
+BENCH_PERIOD := +period_ns=$(firstword $(BENCH_PERIODS))
 HELP_TARGETS += bench bench-verilator bench-build
 
 .PHONY: bench bench-verilator bench-build
 
 # RUNS AND VERDICTS
-# bench_runs COMMAND,LOGS runs COMMAND once for each name in BENCH_RUNS, with $$run set to it.
-# A run passes only when its last verdict is BENCH PASS and its command exits 0, so a run that
-# stops without a verdict fails. The figures are printed under each run.
+# bench_runs COMMAND,LOGS runs COMMAND for each period in BENCH_PERIODS and each name in BENCH_RUNS,
+# with $$period and $$run set, BENCH_JOBS at a time, each log in LOGS/PERIOD. A run passes only when its
+# last verdict is BENCH PASS and its command exits 0, so a run that stops without a verdict fails. The
+# verdicts, with the figures under each run, are printed in order once every run has ended.
 define bench_runs
-mkdir -p $(2); \
+rm -rf $(addprefix $(2)/,$(BENCH_PERIODS)); \
+mkdir -p $(addprefix $(2)/,$(BENCH_PERIODS)); \
+for period in $(BENCH_PERIODS); do for run in $(BENCH_RUNS); do echo $$period $$run; done; done \
+  | xargs -P $(BENCH_JOBS) -n 2 bash -c 'period=$$0; run=$$1; log=$(2)/$$period/$$run.log; \
+      start=$$(date +%s.%N); \
+      $(1) > $$log 2>&1; \
+      echo $$? > $$log.exit; \
+      echo "$$(date +%s.%N) - $$start" | bc > $$log.time'; \
 status=0; \
-for run in $(BENCH_RUNS); do \
-  start=$$(date +%s.%N); \
-  $(1) > $(2)/$$run.log 2>&1; \
-  code=$$?; \
-  end=$$(date +%s.%N); \
-  last=$$(grep -E 'BENCH (PASS|FAIL)' $(2)/$$run.log | tail -1); \
-  printf '%-15s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${last:-no verdict}$$( [ $$code -eq 0 ] || echo ", exit $$code")"; \
-  grep -q '^BENCH PASS' <<< "$$last" && [ $$code -eq 0 ] || status=1; \
-  grep '^FIGURE' $(2)/$$run.log || true; \
+for period in $(BENCH_PERIODS); do \
+  for run in $(BENCH_RUNS); do \
+    log=$(2)/$$period/$$run.log; \
+    code=$$(cat $$log.exit 2>/dev/null || echo none); \
+    last=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1); \
+    printf '%-6s %-15s %6.2f s  %s\n' $$period $$run $$(cat $$log.time 2>/dev/null || echo 0) "$${last:-no verdict}$$( [ "$$code" = 0 ] || echo ", exit $$code")"; \
+    grep -q '^BENCH PASS' <<< "$$last" && [ "$$code" = 0 ] || status=1; \
+    grep '^FIGURE' $$log || true; \
+  done; \
 done; \
 exit $$status
 endef
@@ -47,7 +58,7 @@ endef
 # SIMULATOR
 # Each run compiles anew, which costs well under a second, so a shared build would save little.
 -include tools/sim.mk
-bench_sim_run = $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD))
+bench_sim_run = $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run +period_ns=$$period)
 
 bench:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
@@ -65,7 +76,7 @@ $(BENCH_DIR)/obj/dds_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/obj/dds_tb
-	@$(call bench_runs,$(BENCH_DIR)/obj/dds_tb +test=$$run $(BENCH_PERIOD),$(BENCH_DIR))
+	@$(call bench_runs,$(BENCH_DIR)/obj/dds_tb +test=$$run +period_ns=$$period,$(BENCH_DIR)/verilator)
 
 # The bench's own bad case: a copy that counts a table write on a moving envelope as one clock
 # puts the start commit behind nine writes eight clocks too close, and lead_spacing must fail there.
