@@ -72,6 +72,9 @@ def main():
         print(f"  reason: {reason.get('code')}: {reason.get('detail')}" + (f" ({objects})" if objects else ""))
     for difference in comparison.get("differences", []):
         print(f"  differs at {difference.get('golden')} in frame {difference.get('frames')}")
+    # Registers whose inputs differ once the checker has paired them, named as in the netlist
+    for failing in (report.get("diagnosis") or {}).get("failing", []):
+        print(f"  register differs: {failing.get('candidate')} (golden {failing.get('golden')})")
     for problem in problems:
         print(f"  {problem}")
     log = folder / "equiv.log"
