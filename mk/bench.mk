@@ -101,7 +101,7 @@ test-bench-spacing:
 # bench_case CASE,RUN copies rtl/ to $(BENCH_DIR)/CASE, applies tests/cases/bench/CASE.patch there with no
 # fuzz and runs RUN on the copy in the simulator. A patch that no longer applies stops the test.
 define bench_case
-rm -rf $(BENCH_DIR)/$(1); \
+rm -rf $(BENCH_DIR)/$(1)/rtl $(BENCH_DIR)/$(1)/$(2).log; \
 mkdir -p $(BENCH_DIR)/$(1); \
 cp -r rtl $(BENCH_DIR)/$(1)/; \
 patch -d $(BENCH_DIR)/$(1) -p1 -F0 --no-backup-if-mismatch --reject-file=- < tests/cases/bench/$(1).patch > /dev/null \
@@ -124,9 +124,10 @@ done; \
 echo "TEST PASS $(2) fails on $(1) ($$(grep '^BENCH FAIL' $$log))"
 endef
 
-# Ring low compared with a fixed 64, as in release 1.0, while RING_LOW still reads and writes.
+# Ring low compared with a fixed 64, as in release 1.0, while RING_LOW still reads and writes. The flag then
+# never rises at level 0, so the event and ahb_irq miss the rises that the bench sees in the threshold.
 RING_LOW_BAD_LINES := 'level 0: ring low 1 in cycle 7, expected 0 (level 0, threshold 0, open 1)' \
-  'threshold 0, pushes: ahb_irq 1 in cycle 2, expected 0'
+  'threshold 0, pushes: ahb_irq 0 in cycle 11, expected 1'
 RING_LOW_GOOD_LINES := 'RING_LOW read' 'of RING_LOW got ERROR' 'ID[31:8]' 'ID minor revision'
 
 # Minor revision 0x01, as a metal revision would set it, with ID[31:8] unchanged.
@@ -135,6 +136,10 @@ ID_BAD_LINES := 'identity: ID minor revision [7:0] read 0x01, expected 0x00' \
 ID_GOOD_LINES := 'ID[31:8]'
 # Minor revision 0xFE, so that each of bits 7 to 1 is seen to reach ID, bit 0 being shown above.
 ID_UPPER_BAD_LINES := 'identity: ID minor revision [7:0] read 0xfe, expected 0x00'
+# ID[31:8] of release 2.0 with the revision bits at 0x00, so that the fixed field is seen alone.
+ID_MAJOR_BAD_LINES := 'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'read right behind a write of 0xffffffff to ID: ID[31:8] read 0x0dd502, expected 0x0dd503'
+ID_MAJOR_GOOD_LINES := 'ID minor revision'
 HELP_TARGETS += test-bench-ring-low test-bench-id
 
 .PHONY: test-bench-ring-low test-bench-id
@@ -149,3 +154,47 @@ test-bench-id:
 	$(call bench_case_failed,minor_revision_01,ahb,$(ID_BAD_LINES),$(ID_GOOD_LINES))
 	@$(call bench_case,minor_revision_fe,ahb); \
 	$(call bench_case_failed,minor_revision_fe,ahb,$(ID_UPPER_BAD_LINES),$(ID_GOOD_LINES))
+	@$(call bench_case,id_major_02,ahb); \
+	$(call bench_case_failed,id_major_02,ahb,$(ID_MAJOR_BAD_LINES),$(ID_MAJOR_GOOD_LINES))
+
+# RELEASE 2.0'S SLAVE AS THE BAD INPUT
+# tests/cases/bench/release_2_0_slave.patch turns the slave back into release 2.0's, where IRQ_STATUS[5] and
+# the interrupt read the live flag and ID reads 0x0DD5_0200 (diff -u of rtl/top/ahb_slave.sv against the file
+# at the commit titled "Release 2.1", whose rtl/ is release 2.0's). Each check of the ring-low event must fail there:
+# every line below is the first failure of one check, and ahb and ring_low carry the checks that the event
+# changed in those runs.
+EVENT_BAD_LINES_ring_low_event := \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'event, set as the ring opened and cleared with the ring low: IRQ_STATUS[5] read 1 in cycle 6, expected 0' \
+  'event, rise by a RING_LOW write: IRQ_STATUS[5] read 0 in cycle 12, expected 1' \
+  'event, write of 0 to bit 5: IRQ_STATUS[5] read 0 in cycle 1, expected 1' \
+  'event, rise of one cycle: ahb_irq 0 in cycle 4, expected 1' \
+  'event, ahb_irq with IRQ_ENABLE[5] on and off: ahb_irq 0 in cycle 12, expected 1' \
+  'event, clear with the flag high, then a later rise: IRQ_STATUS[5] read 1 in cycle 4, expected 0' \
+  'event, rise by a pop: IRQ_STATUS[5] read 0 in cycle 5, expected 1' \
+  'event, clear with the flag high after a pop: IRQ_STATUS[5] read 1 in cycle 3, expected 0' \
+  'event, set and clear on one edge: IRQ_STATUS[5] read 1 in cycle' \
+  'event, smp_rst_n alone keeps the bit: IRQ_STATUS[5] read 0 in cycle 1, expected 1' \
+  'event, smp_rst_n alone, set as the ring opens: IRQ_STATUS[5] read 0 in cycle' \
+  'event, fab_rst_n alone: IRQ_STATUS[5] read 0 in cycle' \
+  'event, fab_rst_n alone, read in cycle 1: ID[31:8] read 0x0dd502, expected 0x0dd503'
+EVENT_BAD_LINES_ahb := \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'IRQ_STATUS ring-low event after a clear with the ring low: read 1, expected 0' \
+  'ahb_irq high after the ring-low event was cleared with the ring low'
+EVENT_BAD_LINES_ring_low := \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'level 0: ahb_irq 0 in cycle 8, expected 1' \
+  'level 0: IRQ_STATUS[5] read 0 in cycle 8, expected 1'
+EVENT_GOOD_LINES := 'ID minor revision' 'RING_LOW read' 'of RING_LOW got ERROR'
+HELP_TARGETS += test-bench-event
+
+.PHONY: test-bench-event
+test-bench-event:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@$(call bench_case,release_2_0_slave,ring_low_event); \
+	$(call bench_case_failed,release_2_0_slave,ring_low_event,$(EVENT_BAD_LINES_ring_low_event),$(EVENT_GOOD_LINES))
+	@$(call bench_case,release_2_0_slave,ahb); \
+	$(call bench_case_failed,release_2_0_slave,ahb,$(EVENT_BAD_LINES_ahb),$(EVENT_GOOD_LINES))
+	@$(call bench_case,release_2_0_slave,ring_low); \
+	$(call bench_case_failed,release_2_0_slave,ring_low,$(EVENT_BAD_LINES_ring_low),$(EVENT_GOOD_LINES))
