@@ -198,3 +198,61 @@ test-bench-event:
 	$(call bench_case_failed,release_2_0_slave,ahb,$(EVENT_BAD_LINES_ahb),$(EVENT_GOOD_LINES))
 	@$(call bench_case,release_2_0_slave,ring_low); \
 	$(call bench_case_failed,release_2_0_slave,ring_low,$(EVENT_BAD_LINES_ring_low),$(EVENT_GOOD_LINES))
+
+# FAULTS IN THE RING-LOW EVENT
+# Each case in tests/cases/event_faults is a fault of the event or of ID in the slave, applied with no fuzz to
+# its own copy of rtl/. ring_low_event, or the run on the case's "# run:" line, must end in BENCH FAIL there.
+# That run must pass on the unchanged RTL first, so that no case is credited with a failure of the bench.
+EVENT_FAULT_DIR := $(BENCH_DIR)/event_faults
+EVENT_FAULT_SOURCE := tests/cases/event_faults
+EVENT_FAULT_CASES := $(sort $(basename $(notdir $(wildcard $(EVENT_FAULT_SOURCE)/*.patch))))
+EVENT_FAULT_TIMEOUT := 120
+event_fault_run = $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(1) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD))
+HELP_TARGETS += test-event-faults
+
+.PHONY: test-event-faults
+test-event-faults:
+	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
+	@test -n "$(EVENT_FAULT_CASES)" || { echo "TEST FAIL $(EVENT_FAULT_SOURCE) holds no case"; exit 1; }
+	@status=0; \
+	rm -rf $(EVENT_FAULT_DIR); \
+	mkdir -p $(EVENT_FAULT_DIR)/unchanged; \
+	for name in $(EVENT_FAULT_CASES); do \
+	  case_file=$(EVENT_FAULT_SOURCE)/$$name.patch; \
+	  run=$$(sed -n '/^---/q; s/^# run: *//p' $$case_file); \
+	  run=$${run:-ring_low_event}; \
+	  control=$(EVENT_FAULT_DIR)/unchanged/$$run.log; \
+	  if [ ! -f $$control ]; then \
+	    timeout $(EVENT_FAULT_TIMEOUT) $(call event_fault_run,$(BENCH_RTL)) > $$control 2>&1 || echo "simulator exit $$?" >> $$control; \
+	  fi; \
+	  if [ "$$(grep -E '^(BENCH (PASS|FAIL)|simulator exit)' $$control | tail -1)" != "BENCH PASS" ]; then \
+	    echo "TEST FAIL $$name: $$run does not pass on the unchanged RTL ($$(tail -1 $$control))"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  \
+	  copy=$(EVENT_FAULT_DIR)/$$name; \
+	  mkdir -p $$copy; \
+	  cp -r rtl $$copy/; \
+	  if ! patch -d $$copy -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $$case_file > $$copy/patch.log 2>&1; then \
+	    echo "TEST FAIL $$name: $$case_file does not apply to rtl/ ($$(tail -1 $$copy/patch.log))"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  \
+	  log=$$copy/$$run.log; \
+	  timeout $(EVENT_FAULT_TIMEOUT) $(call event_fault_run,$(addprefix $$copy/,$(BENCH_RTL))) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  first=$$(grep -m 1 '^FAIL' $$log); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "TEST FAIL $$name: $$run timed out after $(EVENT_FAULT_TIMEOUT) s"; \
+	    status=1; \
+	  elif [[ $$last == "BENCH FAIL"* && -n $$first ]]; then \
+	    echo "TEST PASS $$name fails: $$first"; \
+	  else \
+	    echo "TEST FAIL $$name: $$run ends with $${last:-no verdict}, exit $$code ($$(tail -1 $$log))"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
