@@ -10,12 +10,13 @@ RELEASE_EQUIV_THREADS ?= 2
 RELEASE_2_1_SRC := $(RELEASE_EQUIV)/release_2_1
 RELEASE_2_1_COPY := $(RELEASE_EQUIV)/copy
 RELEASE_HEAD_SYNTH := $(RELEASE_EQUIV)/synth_head
-HELP_TARGETS += equiv-release-2-1
+HELP_TARGETS += equiv-release-2-1 test-equiv-release-2-1 test-equiv-release-2-1-id_unreplaced \
+  test-equiv-release-2-1-event_clear_wins
 
-.PHONY: equiv-release-2-1 release-2-1-copy
+.PHONY: equiv-release-2-1 test-equiv-release-2-1 release-2-1-copy
 
 # Every proof here ends within ten minutes or fails.
-equiv-release-2-1: EQUIV_WALL_S := 600
+equiv-release-2-1 test-equiv-release-2-1 test-equiv-release-2-1-%: EQUIV_WALL_S := 600
 
 # THE COPY
 release-2-1-copy:
@@ -68,3 +69,62 @@ equiv-release-2-1: release-2-1-copy $(RELEASE_HEAD_SYNTH)/$(TOP).v
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict equivalence of base layer 3 and release 2.1 apart from ID, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# FAILING CASES
+# A case file applies with no fuzz to a copy of the checked copy, and the release 2.1 copy itself stands for the
+# ID left unreplaced. The copy check must refuse each case. Both proofs must then find a difference at one of the
+# outputs that the case names, with exactly the registers that it names differing. A pass, a run without an
+# answer or a difference elsewhere fails the test.
+RELEASE_EQUIV_CASES := event_clear_wins
+RELEASE_UNREPLACED_POINTS := ahb_hrdata[0] ahb_hrdata[8]
+RELEASE_UNREPLACED_REGISTERS := u_ahb.hrdata[0] u_ahb.hrdata[8]
+RELEASE_BAD_TESTS := $(addprefix test-equiv-release-2-1-,id_unreplaced $(RELEASE_EQUIV_CASES))
+release_bad_dir = $(RELEASE_EQUIV)/bad/$(1)
+
+# release_bad_proof CASE,SIDE,RTL,NETLIST_FOLDER,POINTS,REGISTERS
+# SIDE names the synthesized side, head or copy.
+define release_bad_proof
+if ( $(call release_proof,$(2) netlist with case $(1),$(3),$(4)/$(TOP).v,$(4)/hints,$(call release_bad_dir,$(1))/proof/$(2)) ) > /dev/null; then \
+  echo "TEST FAIL case $(1): the proof of the $(2) netlist passes it"; exit 1; \
+fi; \
+verdict=$(call release_bad_dir,$(1))/proof/$(2).verdict; \
+point=$$(sed -n 's/^  differs at \([^ ]*\) in frame .*/\1/p' $$verdict | head -1); \
+registers=$$(sed -n 's/^  register differs: \([^$$:]*\).*/\1/p' $$verdict | sort -u | xargs); \
+grep -q '^FAIL equivalence .*: differences found (exit 1)' $$verdict && [ -n "$$point" ] \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist ends without finding a difference"; exit 1; }; \
+echo " $(5) " | grep -qF " $$point " \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist differs at $$point, not at $(5)"; exit 1; }; \
+[ "$$registers" = "$$(echo $(6) | xargs -n 1 | sort -u | xargs)" ] \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist finds $${registers:-no register} differing, not $(6)"; exit 1; }; \
+echo "TEST PASS case $(1): the proof of the $(2) netlist differs at $$point, registers $$registers, $$(sed -n 's/.*; \([0-9]* s\)$$/\1/p' $$verdict)"
+endef
+
+# release_bad CASE,POINTS,REGISTERS
+define release_bad
+check=$(call release_bad_dir,$(1)).check; \
+if python3 scripts/id_constants.py check --source $(RELEASE_2_1_SRC)/rtl --other rtl --copy $(call release_bad_dir,$(1))/rtl > $$check 2>&1; then \
+  echo "TEST FAIL case $(1): the copy check passes it"; exit 1; \
+fi; \
+echo "TEST PASS case $(1): the copy check refuses it ($$(sed 's/^FAIL copy of [^:]*: //' $$check))"; \
+$(call release_synth,$(addprefix $(call release_bad_dir,$(1))/,$(TOP_RTL)),$(call release_bad_dir,$(1))/synth); \
+$(call release_bad_proof,$(1),head,$(addprefix $(call release_bad_dir,$(1))/,$(TOP_RTL)),$(RELEASE_HEAD_SYNTH),$(2),$(3)); \
+$(call release_bad_proof,$(1),copy,$(TOP_RTL),$(call release_bad_dir,$(1))/synth,$(2),$(3))
+endef
+
+test-equiv-release-2-1: $(RELEASE_BAD_TESTS)
+
+test-equiv-release-2-1-id_unreplaced: release-2-1-copy $(RELEASE_HEAD_SYNTH)/$(TOP).v
+	@rm -rf $(call release_bad_dir,id_unreplaced) && mkdir -p $(call release_bad_dir,id_unreplaced)
+	@cp -r $(RELEASE_2_1_SRC)/rtl $(call release_bad_dir,id_unreplaced)/
+	@$(call release_bad,id_unreplaced,$(RELEASE_UNREPLACED_POINTS),$(RELEASE_UNREPLACED_REGISTERS))
+
+test-equiv-release-2-1-%: tests/cases/equiv/%.patch release-2-1-copy $(RELEASE_HEAD_SYNTH)/$(TOP).v
+	@rm -rf $(call release_bad_dir,$*) && mkdir -p $(call release_bad_dir,$*)
+	@cp -r $(RELEASE_2_1_COPY)/rtl $(call release_bad_dir,$*)/
+	@patch -d $(call release_bad_dir,$*) -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $< \
+	  > $(call release_bad_dir,$*).patch.log 2>&1 \
+	  || { cat $(call release_bad_dir,$*).patch.log; echo "TEST FAIL case $*: $< does not apply"; exit 1; }
+	@points="$$(sed -n '/^---/q; s/^# differs at: *//p' $<)"; \
+	registers="$$(sed -n '/^---/q; s/^# registers: *//p' $<)"; \
+	test -n "$$points" -a -n "$$registers" || { echo "TEST FAIL case $*: $< names no output or no register"; exit 1; }; \
+	$(call release_bad,$*,$$points,$$registers)
