@@ -1,0 +1,130 @@
+# SAMPLE-PERIOD TRIAL
+# make trial SAMPLE_PERIOD=6.667 builds both levels at another sample period in a folder of their own,
+# through placement, the clock tree and global route, with the partition's views taken from its global
+# route, and writes the trial's reports. The constraints read the period and its setup uncertainty from
+# the environment, and the uncertainty is 3% of the period unless SAMPLE_UNCERTAINTY gives it.
+HELP_TARGETS += trial
+TRIAL_CPUS ?= 0-4
+TRIAL_THREADS ?= 5
+TRIAL_LEVELS := dds_channel dds_top
+TRIAL_STAGES := place cts groute
+TRIAL_MODES := func shift
+
+.PHONY: trial
+ifeq ($(SAMPLE_PERIOD),)
+trial:
+	@echo "make trial needs the sample period, such as make trial SAMPLE_PERIOD=6.667"; exit 1
+else
+
+ifeq ($(SAMPLE_UNCERTAINTY),)
+SAMPLE_UNCERTAINTY := $(shell awk 'BEGIN { printf "%.3f", 0.03 * $(SAMPLE_PERIOD) }')
+endif
+export SAMPLE_PERIOD SAMPLE_UNCERTAINTY
+TRIAL_BUILD := $(BUILD)/period_$(SAMPLE_PERIOD)
+TRIAL_REPORTS := $(TRIAL_BUILD)/reports
+
+# The views script and the skew measure read a layout's final folder. The trial gives each a folder
+# whose final/ holds the global-route database, its netlist and the parasitics estimated from its
+# global routes, at the corners that extraction would give.
+TRIAL_CHANNEL_ESTIMATE := $(TRIAL_BUILD)/dds_channel_estimate
+TRIAL_TOP_ESTIMATE := $(TRIAL_BUILD)/dds_top_estimate
+TRIAL_VIEWS := $(TRIAL_CHANNEL_ESTIMATE)/views
+
+ifneq ($(CHANNEL_BUILD) $(TOP_BUILD),$(TRIAL_BUILD)/dds_channel $(TRIAL_BUILD)/dds_top)
+# The release folders are never built at another period.
+ifneq ($(filter-out trial,$(MAKECMDGOALS)),)
+$(error SAMPLE_PERIOD builds only through make trial, in $(TRIAL_BUILD))
+endif
+trial:
+	$(MAKE) --no-print-directory CHANNEL_BUILD=$(TRIAL_BUILD)/dds_channel TOP_BUILD=$(TRIAL_BUILD)/dds_top \
+	  CHANNEL_VIEWS=$(TRIAL_VIEWS) CHANNEL_CPUS=$(TRIAL_CPUS) TOP_CPUS=$(TRIAL_CPUS) \
+	  CHANNEL_THREADS=$(TRIAL_THREADS) TOP_THREADS=$(TRIAL_THREADS) trial
+
+else
+TRIAL_BLOCK_ENV := FLOW_BLOCK_LEFS='$(CHANNEL_LEF)' FLOW_BLOCK_LIBS_SLOW='$(CHANNEL_LIB_SLOW)' FLOW_BLOCK_LIBS_FAST='$(CHANNEL_LIB_FAST)'
+trial_env = FLOW_TOP=$(1) FLOW_BUILD=$(2) FLOW_SDC=constraints/$(1).$(3).sdc FLOW_THREADS=$(TRIAL_THREADS) \
+  $(if $(filter dds_top,$(1)),$(TRIAL_BLOCK_ENV)) taskset -c $(TRIAL_CPUS)
+
+# ESTIMATED PARASITICS
+$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef: $(call channel_db,groute) scripts/trial_estimate.tcl
+	rm -rf $(TRIAL_CHANNEL_ESTIMATE)
+	mkdir -p $(TRIAL_CHANNEL_ESTIMATE)/final
+	ln -s $(abspath $(CHANNEL_BUILD)/rules) $(TRIAL_CHANNEL_ESTIMATE)/rules
+	ln -s $(abspath $(call channel_db,groute)) $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.odb
+	ESTIMATE_OUT=$(TRIAL_CHANNEL_ESTIMATE)/final $(call trial_env,dds_channel,$(CHANNEL_BUILD),func) \
+	  $(call pnr_run,scripts/trial_estimate.tcl,$(TRIAL_CHANNEL_ESTIMATE)/estimate.log) || (tail -n 30 $(TRIAL_CHANNEL_ESTIMATE)/estimate.log; exit 1)
+
+$(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef: $(call top_db,groute) $(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_FAST) scripts/trial_estimate.tcl
+	rm -rf $(TRIAL_TOP_ESTIMATE)
+	mkdir -p $(TRIAL_TOP_ESTIMATE)/final
+	ESTIMATE_OUT=$(TRIAL_TOP_ESTIMATE)/final $(call trial_env,dds_top,$(TOP_BUILD),func) \
+	  $(call pnr_run,scripts/trial_estimate.tcl,$(TRIAL_TOP_ESTIMATE)/estimate.log) || (tail -n 30 $(TRIAL_TOP_ESTIMATE)/estimate.log; exit 1)
+
+# PARTITION VIEWS FROM THE GLOBAL ROUTE
+$(TRIAL_VIEWS)/dds_channel.lef: $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl flow/common/reserved_strips.tcl
+	mkdir -p $(TRIAL_VIEWS)
+	VIEW_KIND=lef $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/lef.log)
+$(foreach corner,slow typ fast,$(TRIAL_VIEWS)/dds_channel_$(corner).lib): $(TRIAL_VIEWS)/dds_channel_%.lib: \
+  $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl $(CHANNEL_SDC_FILES)
+	mkdir -p $(TRIAL_VIEWS)
+	VIEW_KIND=$* $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/$*.log)
+
+# TIMING OF EACH LEVEL, STAGE AND MODE
+# trial_timing LEVEL,STAGE,MODE
+define trial_timing
+$(TRIAL_REPORTS)/$(1)/$(2)_$(3)/slack.rpt: $(TRIAL_BUILD)/$(1)/$(2)/$(1).odb scripts/trial_timing.tcl flow/common/clock_report.tcl
+	rm -rf $$(dir $$@)
+	mkdir -p $$(dir $$@)
+	TRIAL_STAGE=$(2) TRIAL_MODE=$(3) TRIAL_OUT=$$(dir $$@) $$(call trial_env,$(1),$(TRIAL_BUILD)/$(1),$(3)) \
+	  $$(call pnr_run,scripts/trial_timing.tcl,$$(dir $$@)timing.log) || (tail -n 30 $$(dir $$@)timing.log; exit 1)
+endef
+$(foreach level,$(TRIAL_LEVELS),$(foreach stage,$(TRIAL_STAGES),$(foreach mode,$(TRIAL_MODES),\
+  $(eval $(call trial_timing,$(level),$(stage),$(mode))))))
+TRIAL_TIMING := $(foreach level,$(TRIAL_LEVELS),$(foreach stage,$(TRIAL_STAGES),$(foreach mode,$(TRIAL_MODES),\
+  $(TRIAL_REPORTS)/$(level)/$(stage)_$(mode)/slack.rpt)))
+
+# PLACED UTILIZATION
+# The floorplan check on each level's placed layout, with the trial's partition abstract at the top.
+# Its verdict is a result of the trial, but its utilization line must be there.
+define trial_floorplan
+$(TRIAL_REPORTS)/$(1)/floorplan.log: $(TRIAL_BUILD)/$(1)/place/$(1).odb scripts/check_floorplan.tcl
+	mkdir -p $$(dir $$@)
+	FLOORPLAN_LEVEL=$(1) FLOORPLAN_DEF=$(TRIAL_BUILD)/$(1)/place/$(1).def FLOORPLAN_SETTINGS='$$(FLOORPLAN_SETTINGS_$(1))' \
+	FLOORPLAN_BLOCK_LEFS='$(if $(filter dds_top,$(1)),$(CHANNEL_LEF))' taskset -c $(TRIAL_CPUS) $(FLOORPLAN_CHECK) > $$@ 2>&1 || true
+	grep -q '^placed utilization' $$@
+endef
+$(foreach level,$(TRIAL_LEVELS),$(eval $(call trial_floorplan,$(level))))
+
+# SAMPLE CLOCK SKEW AT GLOBAL ROUTE
+# The top's flat measure on both levels' global-route netlists and estimated parasitics, judged as the
+# project's skew check judges the routed levels. Skew over the limit is a result of the trial and
+# stops nothing, but a measure that fails to run does.
+$(TRIAL_TOP_ESTIMATE)/skew/skew.rpt: $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/top/skew.tcl
+	mkdir -p $(dir $@)
+	CHANNEL_NETLIST_FINAL=$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.v CHANNEL_SPEF_PREFIX=$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel \
+	  $(call trial_env,dds_top,$(TRIAL_TOP_ESTIMATE),func) \
+	  $(call pnr_run,flow/top/skew.tcl,$(dir $@)skew.log) || (tail -n 30 $(dir $@)skew.log; exit 1)
+$(TRIAL_REPORTS)/skew.txt: $(TRIAL_TOP_ESTIMATE)/skew/skew.rpt scripts/check_skew.tcl
+	mkdir -p $(dir $@)
+	$(call skew_judge,$<,$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.v) > $@ || grep -q '^FAIL sample clock skew over the limit' $@
+
+# SUMMARY
+$(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/floorplan.log)
+	{ echo "sample period $(SAMPLE_PERIOD) ns, setup uncertainty $(SAMPLE_UNCERTAINTY) ns"; \
+	  for level in $(TRIAL_LEVELS); do \
+	    echo "$$level"; \
+	    for stage in $(TRIAL_STAGES); do \
+	      for mode in $(TRIAL_MODES); do sed 's/^/  /' $(TRIAL_REPORTS)/$$level/$${stage}_$$mode/slack.rpt; done; \
+	      sed "s/^/  $$stage /" $(TRIAL_REPORTS)/$$level/$${stage}_func/cells.rpt; \
+	      sed "s/^/  $$stage hold cells into /" $(TRIAL_REPORTS)/$$level/$${stage}_func/hold.rpt; \
+	    done; \
+	    grep -E '^(placed utilization|CHECK)' $(TRIAL_REPORTS)/$$level/floorplan.log | sed 's/^/  /'; \
+	  done; \
+	  echo "dds_top clock tree"; sed 's/^/  /' $(TOP_BUILD)/cts/clock.rpt; grep '^balance:' $(TOP_BUILD)/cts/cts.log | sed 's/^/  /'; \
+	  echo "sample clock skew at global route (estimate)"; sed 's/^/  /' $(TRIAL_TOP_ESTIMATE)/skew/skew.rpt $(TRIAL_REPORTS)/skew.txt; \
+	} > $@
+	@cat $@
+
+trial: $(call channel_db,groute) $(call top_db,groute) $(TRIAL_REPORTS)/summary.rpt
+endif
+endif
