@@ -88,7 +88,7 @@ echo "spares $(1): a missing database and a bound that is not a number fail"
 endef
 
 # spares_metal_base
-# Release 2.0's top with the test patch list's connections becomes the metal cases' good copy.
+# The head's routed top with the test patch list's connections becomes the metal cases' good copy.
 define spares_metal_base
 out=$(SPARES_TEST_OUT)/metal; \
 test -f $(SPARES_DB_dds_top) || { echo "TEST FAIL spares metal: $(SPARES_DB_dds_top) is missing"; exit 1; }; \

@@ -1,4 +1,4 @@
-# Bit 0 goes back to its tie-low cell, as in release 2.0.
+# Bit 0 goes back to its tie-low cell, as in the base layer.
 set high [[find_inst {u_ahb.u_revision.g_bit\[0\].u_high}] findITerm L_HI]
 set low [[find_inst {u_ahb.u_revision.g_bit\[0\].u_low}] findITerm L_LO]
 set bit_net [$high getNet]
