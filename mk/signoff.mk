@@ -77,8 +77,8 @@ signoff-mutants:
 # WHOLE SIGN-OFF
 # Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since
 # the top's levels check reads its verdict), the project's own checks and their bad inputs, the
-# gate-level checks, the spare-cell check and the equivalence of each routed netlist with its RTL.
-# RECORD=1 renews runs/signoff.csv.
+# gate-level checks, the spare-cell check, the equivalence of each routed netlist with its RTL and of the
+# RTL with release 2.1's. RECORD=1 renews runs/signoff.csv.
 .PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
 HELP_TARGETS += signoff
 SIGNOFF_WHOLE_CORES ?= 6
@@ -92,7 +92,7 @@ signoff-whole-dds_top: top-gds signoff-whole-dds_channel
 
 signoff: signoff-whole-dds_top
 	bash scripts/run_steps.sh own-checks own-tests gate-checks check-spares test-check-spares \
-	  equiv-routed-channel equiv-routed-top test-equiv-routed \
+	  equiv-routed-channel equiv-routed-top test-equiv-routed equiv-release-2-1 test-equiv-release-2-1 \
 	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan test-mask-compare
 
 .PHONY: check-floorplan-top-listed
