@@ -459,7 +459,8 @@ Not run
 -------
 
 Detailed route, fill, the ECO round, extraction, the flat timing check, any
-sign-off check on the trial layouts, and the testbench at 6.667 ns. The views
+sign-off check on the trial layouts, and the testbench on the trial's netlists.
+The testbench runs at 6.667 ns on the RTL only (``make bench``). The views
 rest on global-route estimates with extraction's corner scaling (12% more and
 less capacitance), so the top's figures and the skew are estimates twice over.
 The shift mode is not repaired by the stages and was only timed.
