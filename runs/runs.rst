@@ -3,8 +3,8 @@ Trestle-DDS runs
 
 The block is built at two levels. The channel partition ``dds_channel`` is
 hardened once and placed four times in ``dds_top``. Every run below up to ch-11
-and top-13 was made on 25 December 2026 and the later ones on 26 December, and
-times are UTC. A flow run is named by the commit of the
+and top-13 was made on 25 December 2026, the later ones up to top-35 and the
+trials on 26 December, and ch-27 and every later run on 27 December. Times are UTC. A flow run is named by the commit of the
 flow and layout it built, and a sign-off run by the layout it read. A record
 under this folder explains each run that decided something.
 
@@ -855,6 +855,128 @@ Run table
      - not recorded
      - 0
      - as eco-09
+   * - ch-26
+     - 22:54 to 23:24 (26 December), with top-35
+     - working checkout before a93f182
+     - dds_channel
+     - shakedown ``make signoff RECORD=1`` of base layer 3 in the working checkout,
+       SIGNOFF PASS; release 2.0's partition rebuilt unchanged (DEF md5
+       ``639a7b24``)
+     - +0.360 (func), +17.68 (shift)
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-22
+   * - top-35
+     - 22:54 to 23:24 (26 December), with ch-26
+     - working checkout before a93f182
+     - dds_top
+     - the same run at the top, SIGNOFF PASS (DEF md5 ``48437c35``); of the project
+       steps only ``test-check-spares`` failed, since its metal cases named release
+       2.0's nets (fixed in a93f182); record not kept
+     - +0.535 (func); recovery +0.863 (shift)
+     - 0
+     - +0.068
+     - not recorded
+     - 0
+     - 21,818 cells, 397,878 um2
+   * - trial-150
+     - not recorded (26 December)
+     - 01647c0
+     - dds_channel
+     - ``make trial SAMPLE_PERIOD=6.667``: ``smp_clk`` at 6.667 ns with 0.200 ns
+       uncertainty, synthesis to global route, views one corner a session
+     - +0.154 (func, est.), +17.673 (shift, est.)
+     - 0 (est.)
+     - +0.099 (est.)
+     - 0 (47 edges over reduced capacity)
+     - not run
+     - 17,966 cells, 282,780 um2, 55.4% placed
+   * - trial-150
+     - not recorded (26 December)
+     - 01647c0
+     - dds_top
+     - the same trial at the top on the partition's trial views, to global route
+     - +0.120 (func, est.), +0.637 (shift, est.)
+     - 0 (est.)
+     - +0.076 (est.)
+     - 0 (33 edges over reduced capacity)
+     - not run
+     - 22,176 cells, 400,496 um2, 59.6% placed
+   * - trial-135
+     - not recorded (26 December)
+     - 01647c0
+     - dds_channel
+     - ``make trial SAMPLE_PERIOD=7.407``, the trial's stages at the present period
+       for reference
+     - +0.539 (func, est.), +17.662 (shift, est.)
+     - 0 (est.)
+     - +0.089 (est.)
+     - 0 (30 edges over reduced capacity)
+     - not run
+     - 17,570 cells, 280,865 um2, 55.0% placed
+   * - trial-135
+     - not recorded (26 December)
+     - 01647c0
+     - dds_top
+     - the same at the top
+     - +0.586 (func, est.), -0.148 (shift, est., the ``fab_rst_n`` recovery bound,
+       which the stages do not repair)
+     - 0 (func), -8.260 (shift) (est.)
+     - +0.102 (est.)
+     - 0 (7 edges over reduced capacity)
+     - not run
+     - 22,138 cells, 400,815 um2, 59.4% placed
+   * - ch-27
+     - 00:20 to 00:35
+     - 1f2c6ad
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, with
+       ``--record`` (its record gave way to ch-28's), SIGNOFF PASS; the partition of
+       ch-24 rebuilt unchanged (DEF md5 ``639a7b24``)
+     - +0.360 (func), +17.68 (shift)
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-22
+   * - top-36
+     - 00:35 to 01:03
+     - 1f2c6ad
+     - dds_top
+     - the same run at the top, SIGNOFF PASS (DEF md5 ``48437c35``); every project
+       step passed (15 of 15); 42 min 27 s in all
+     - +0.535 (func), +1.075 (shift); recovery +0.863 (shift)
+     - 0
+     - +0.068
+     - not recorded
+     - 0
+     - 21,818 cells, 397,878 um2
+   * - ch-28
+     - 01:58 to 02:11
+     - 4b5e13e
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, with
+       ``--record``, SIGNOFF PASS; the bench with its new checks; layout as ch-27
+     - +0.360 (func), +17.68 (shift)
+     - 0
+     - +0.090
+     - not run
+     - 0
+     - as ch-22
+   * - top-37
+     - 02:11 to 02:39
+     - 4b5e13e
+     - dds_top
+     - the same run at the top, SIGNOFF PASS; layout as top-36 (DEF md5
+       ``48437c35``); every project step passed (15 of 15); 41 min 15 s in all
+     - +0.535 (func), +1.075 (shift); recovery +0.863 (shift)
+     - 0
+     - +0.068
+     - not recorded
+     - 0
+     - 21,818 cells, 397,878 um2
 
 Notes on the table:
 
@@ -959,8 +1081,13 @@ Records
 - ``025_release_2_1.rst``: release 2.1's metal change, the attempts that failed,
   the development runs eco-06 to eco-08, the recorded runs ch-24, top-33 and
   eco-09 and the release runs ch-25, top-34 and eco-10
-- ``signoff_excerpts.rst``: verdict and check lines of the latest release runs of
-  each configuration
+- ``026_base_layer_3.rst``: base layer 3's source, its equivalence with release
+  2.1, the bench at both periods and its mutants, and the recorded runs ch-28
+  and top-37 against release 2.0
+- ``027_trial_150mhz.rst``: the trial of both levels at 150 MHz (trial-150, with
+  trial-135 for reference) and the cause of R-12
+- ``signoff_excerpts.rst``: verdict and check lines of the head's recorded runs and
+  of the latest release runs of each configuration
 - ``signoff.csv``: the figures that the latest recorded runs wrote
 
 Layout pictures
@@ -1004,6 +1131,11 @@ top-30):
    :width: 600
 
 .. image:: dds_top_spares.png
+   :width: 600
+
+Base layer 3's routed top (layout of top-37, ``make top-routed-picture``):
+
+.. image:: dds_top_3_routed.png
    :width: 600
 
 Release 2.1's routed top (layout of eco-09, ``make eco-pictures``), which looks as
