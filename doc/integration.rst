@@ -612,6 +612,17 @@ and failed on this rule alone. We have not run the whole deck flat on the block
 with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
 of the kit's SRAM and of both levels' GDS by the cell that holds them.
 
+Base layer 3
+------------
+
+The head holds base layer 3, the source of a planned 150 MHz grade. Its top takes
+release 2.1's ring-low event as written logic and reads ``ID`` 0x0DD5_0300, and its
+partition is release 2.0's layout unchanged. It is signed off at 135 MHz in the runs
+ch-28 and top-37 but is not a release, so no views are handed off. ``make
+handoff`` and ``make compare-abstracts`` on the layouts of ch-27 and top-36, which
+the later runs rebuilt to the byte, found both abstracts equal to release 1.0's
+lists: 126 and 384 pins, 575 and 1,282 obstruction shapes, no difference excused.
+
 Release 2.1
 -----------
 
@@ -624,7 +635,8 @@ No cell is added, removed, resized or moved, so the base layers are release 2.0'
 Only these masks are cut again: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
 Metal1, Via4, Metal5, TopVia1, TopMetal1 and TopVia2 to TopMetal2 stay as release
 2.0's, as do the outline, the 384 pins, their order and the partition. The
-hand-off folder of release 2.1 (``make handoff-eco``) gives the list as
+hand-off folder of release 2.1 (``make handoff-eco`` in a checkout of the release
+commit 17305ee) gives the list as
 ``masks.rpt``, from a layer-by-layer comparison of the two GDS files, with the
 patch (``metal.txt``), the wire comparison (``wires.rpt``) and the spare list with
 each spare marked used or remaining. Its abstract equals release 1.0's lists, as
