@@ -88,7 +88,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs, the thirteen hand faults of the ring-low event, sign-off of the function of both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its spare cells and checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; {CI_TIME} |
+| `make ci` | the test command: the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs, the thirteen hand faults of the ring-low event, sign-off of the function of both levels (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement with its spare cells and checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check; 14 min 55 s on a clean clone of 7a1fbf3 with an empty `HOME` |
 | `make bench` | the testbench's fourteen runs on the RTL in the simulator, with its internal probes, at 7.407 and 6.667 ns (`BENCH_PERIODS`); `make bench-verilator` runs them in Verilator |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make equiv-release-2-1` | base layer 3's RTL proved equal to release 2.1's patched copy, taken from the release commit, but for `ID`; `make test-equiv-release-2-1` sees the proof fail on a swapped set and clear and on an unreplaced `ID` (both need the full history) |
