@@ -93,7 +93,7 @@
   "flow": {
     "config": "mk/top.mk",
     "sdc": [
-      "constraints/dds_top.func.sdc"
+      "constraints/dds_top.func_150.sdc"
     ]
   },
   "goal": {

@@ -16,14 +16,14 @@ set sample [at_mean_arrival smp_clk]
 
 # DISPATCH FROM THE TOP
 set dispatch [get_ports {upd_valid upd_word[*] time_zero}]
-set_input_delay {*}$sample -max 4.444 $dispatch
+set_input_delay {*}$sample -max $port_budget $dispatch
 set_input_delay {*}$sample -min 0.0 $dispatch
 
 # STATUS AND SAMPLES TO THE TOP
 set status [get_ports {fifo_afull chan_idle sample[*] late_count[*] apply_now_count[*]}]
-set_output_delay {*}$sample -max 4.444 $status
+set_output_delay {*}$sample -max $port_budget $status
 set_output_delay {*}$sample -min 0.0 $status
 
 # RESET FROM THE TOP
-set_input_delay {*}$sample -max 4.444 [get_ports rst_n]
+set_input_delay {*}$sample -max $port_budget [get_ports rst_n]
 set_input_delay {*}$sample -min 0.0 [get_ports rst_n]

@@ -35,13 +35,11 @@ set_output_delay {*}$fabric -max 4.0 $ebus_outputs
 set_output_delay {*}$fabric -min 0.0 $ebus_outputs
 
 # RESET CROSSINGS
-# The bounds below are one functional sample period in both modes, the 135 MHz grade's unless
-# the environment gives another grade's (SAMPLE_PERIOD).
-set crossing_bound [expr { [info exists ::env(SAMPLE_PERIOD)] ? $::env(SAMPLE_PERIOD) : 7.407 }]
+# The bounds below are one functional sample period of the grade, in both modes.
 
 # smp_rst_n is asynchronous to both clocks and is released through a reset synchronizer in each domain,
 # so only its wire is bounded, to one sample period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports smp_rst_n]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n] ;# an asynchronous pin has no hold relation
 # fab_rst_n also empties the ring's sample side through a reset synchronizer on smp_clk, which is asynchronous to it.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
@@ -56,19 +54,19 @@ set lead_copy [get_cells {u_lead.lead_smp*}]
 set mirrors [get_cells {u_snapshot.mirror_* u_snapshot.late_changed* u_snapshot.mismatch_changed* u_snapshot.stray_changed*}]
 
 # Write pointer in Gray code, the fabric side's open flag and the handshake toggles into synchronizers on smp_clk.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks fab_clk] -to $smp_synchronizers
 set_false_path -hold -from [get_clocks fab_clk] -to $smp_synchronizers ;# asynchronous clocks have no hold relation
 
 # Read pointer in Gray code, the sample side's open flag and the handshake toggles into synchronizers on fab_clk.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
 set_false_path -hold -from [get_clocks smp_clk] -to $fab_synchronizers ;# asynchronous clocks have no hold relation
 
 # LEAD is held in the fabric register from its request toggle until the acknowledgement returns, and the
 # sample copy loads two smp_clk edges after the toggle reaches its synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
 set_false_path -hold -from [get_clocks fab_clk] -to $lead_copy ;# asynchronous clocks have no hold relation
 
 # The snapshot is held from its request toggle until the acknowledgement, and the fabric mirrors and their
 # change flags load only when the synchronized toggle lands.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks smp_clk] -to $mirrors
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to $mirrors
 set_false_path -hold -from [get_clocks smp_clk] -to $mirrors ;# asynchronous clocks have no hold relation

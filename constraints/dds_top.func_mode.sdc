@@ -1,8 +1,4 @@
 # CLOCKS
-# The period and its setup uncertainty, 3% of it, are the 135 MHz grade's unless the environment
-# gives another grade's (SAMPLE_PERIOD, SAMPLE_UNCERTAINTY), as a trial build does.
-set smp_period [expr { [info exists ::env(SAMPLE_PERIOD)] ? $::env(SAMPLE_PERIOD) : 7.407 }]
-set smp_uncertainty [expr { [info exists ::env(SAMPLE_UNCERTAINTY)] ? $::env(SAMPLE_UNCERTAINTY) : 0.222 }]
 create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
 set_clock_uncertainty -setup $smp_uncertainty [get_clocks smp_clk]
@@ -29,12 +25,12 @@ set_input_delay -clock smp_clk -min 0.0 [get_ports smp_sync]
 # SCAN PORTS
 # No tester reads the chains in mission use, but they keep the shift mode's share of a quarter period.
 set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay {*}$sample -max 1.852 $smp_scan_in
+set_input_delay {*}$sample -max $scan_budget $smp_scan_in
 set_input_delay {*}$sample -min 0.0 $smp_scan_in
 set_input_delay {*}$fabric -max 2.5 [get_ports {scan_in[10] scan_in[11]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[10] scan_in[11]}]
 set smp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay {*}$sample -max 1.852 $smp_scan_out
+set_output_delay {*}$sample -max $scan_budget $smp_scan_out
 set_output_delay {*}$sample -min 0.0 $smp_scan_out
 set_output_delay {*}$fabric -max 2.5 [get_ports {scan_out[10] scan_out[11]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[10] scan_out[11]}]

@@ -81,7 +81,7 @@
   "flow": {
     "config": "mk/channel.mk",
     "sdc": [
-      "constraints/dds_channel.func.sdc"
+      "constraints/dds_channel.func_150.sdc"
     ]
   },
   "goal": {

@@ -4,7 +4,7 @@ CHANNEL_BUILD := $(BUILD)/$(CHANNEL)
 CHANNEL_THREADS ?= 6
 CHANNEL_CPUS ?= 3-8
 CHANNEL_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/channel/dds_channel.sv,$(wildcard rtl/channel/*.sv)) rtl/channel/dds_channel.sv
-CHANNEL_SDC ?= constraints/dds_channel.func.sdc
+CHANNEL_SDC ?= constraints/dds_channel.func_150.sdc
 CHANNEL_SDC_FILES := $(wildcard constraints/dds_channel.*.sdc)
 HELP_TARGETS += channel-synth $(addprefix channel-,$(CHANNEL_STAGES) $(CHANNEL_ROUTE_STAGES)) channel-picture ci-channel equiv-channel \
   channel-gds channel-handoff channel-routed-picture
@@ -94,7 +94,7 @@ $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib): $(C
 # CI
 # The flow through placement, held to the CI rules, then the placed netlist proved against the RTL.
 .PHONY: ci-channel equiv-channel channel-picture
-CHANNEL_MODES := func shift
+CHANNEL_MODES := func_150 shift_150
 ci-channel: $(call channel_db,place)
 	rm -rf $(CHANNEL_BUILD)/checks
 	for mode in $(CHANNEL_MODES); do \

@@ -6,7 +6,7 @@ TOP_CPUS ?= 9-14
 # Runs a recipe line on the top's own cores; children inherit the affinity.
 top_pinned = taskset -cp $(TOP_CPUS) $$BASHPID > /dev/null &&
 TOP_RTL ?= rtl/dds_pkg.sv $(wildcard rtl/lib/*.sv) rtl/channel/dds_channel.sv $(filter-out rtl/top/dds_top.sv,$(wildcard rtl/top/*.sv)) rtl/top/dds_top.sv
-TOP_SDC ?= constraints/dds_top.func.sdc
+TOP_SDC ?= constraints/dds_top.func_150.sdc
 TOP_SDC_FILES := $(wildcard constraints/dds_top.*.sdc)
 HELP_TARGETS += top-synth top-floorplan top-scan top-power top-prelim top-chains top-spares top-place top-picture \
   top-cts top-groute top-droute top-fill top-eco top-final top-gds top-skew top-drop top-routed-picture

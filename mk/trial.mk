@@ -1,26 +1,14 @@
-# SAMPLE-PERIOD TRIAL
-# make trial SAMPLE_PERIOD=6.667 builds both levels at another sample period in a folder of their own,
-# through placement, the clock tree and global route, with the partition's views taken from its global
-# route, and writes the trial's reports. The constraints read the period and its setup uncertainty from
-# the environment, and the uncertainty is 3% of the period unless SAMPLE_UNCERTAINTY gives it.
+# GLOBAL-ROUTE TRIAL
+# make trial builds both levels of the 150 MHz grade through placement, the clock tree and global route
+# in a folder of its own, with the partition's views taken from its global route, and writes the
+# trial's reports, so that a change is judged before anything is routed in detail.
 HELP_TARGETS += trial
 TRIAL_CPUS ?= 0-4
 TRIAL_THREADS ?= 5
 TRIAL_LEVELS := dds_channel dds_top
 TRIAL_STAGES := place cts groute
-TRIAL_MODES := func shift
-
-.PHONY: trial
-ifeq ($(SAMPLE_PERIOD),)
-trial:
-	@echo "make trial needs the sample period, such as make trial SAMPLE_PERIOD=6.667"; exit 1
-else
-
-ifeq ($(SAMPLE_UNCERTAINTY),)
-SAMPLE_UNCERTAINTY := $(shell awk 'BEGIN { printf "%.3f", 0.03 * $(SAMPLE_PERIOD) }')
-endif
-export SAMPLE_PERIOD SAMPLE_UNCERTAINTY
-TRIAL_BUILD := $(BUILD)/period_$(SAMPLE_PERIOD)
+TRIAL_MODES := func_150 shift_150
+TRIAL_BUILD ?= $(BUILD)/trial
 TRIAL_REPORTS := $(TRIAL_BUILD)/reports
 
 # The views script and the skew measure read a layout's final folder. The trial gives each a folder
@@ -30,11 +18,8 @@ TRIAL_CHANNEL_ESTIMATE := $(TRIAL_BUILD)/dds_channel_estimate
 TRIAL_TOP_ESTIMATE := $(TRIAL_BUILD)/dds_top_estimate
 TRIAL_VIEWS := $(TRIAL_CHANNEL_ESTIMATE)/views
 
+.PHONY: trial
 ifneq ($(CHANNEL_BUILD) $(TOP_BUILD),$(TRIAL_BUILD)/dds_channel $(TRIAL_BUILD)/dds_top)
-# The release folders are never built at another period.
-ifneq ($(filter-out trial,$(MAKECMDGOALS)),)
-$(error SAMPLE_PERIOD builds only through make trial, in $(TRIAL_BUILD))
-endif
 trial:
 	$(MAKE) --no-print-directory CHANNEL_BUILD=$(TRIAL_BUILD)/dds_channel TOP_BUILD=$(TRIAL_BUILD)/dds_top \
 	  CHANNEL_VIEWS=$(TRIAL_VIEWS) CHANNEL_CPUS=$(TRIAL_CPUS) TOP_CPUS=$(TRIAL_CPUS) \
@@ -51,23 +36,23 @@ $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef: $(call channel_db,groute)
 	mkdir -p $(TRIAL_CHANNEL_ESTIMATE)/final
 	ln -s $(abspath $(CHANNEL_BUILD)/rules) $(TRIAL_CHANNEL_ESTIMATE)/rules
 	ln -s $(abspath $(call channel_db,groute)) $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.odb
-	ESTIMATE_OUT=$(TRIAL_CHANNEL_ESTIMATE)/final $(call trial_env,dds_channel,$(CHANNEL_BUILD),func) \
+	ESTIMATE_OUT=$(TRIAL_CHANNEL_ESTIMATE)/final $(call trial_env,dds_channel,$(CHANNEL_BUILD),func_150) \
 	  $(call pnr_run,scripts/trial_estimate.tcl,$(TRIAL_CHANNEL_ESTIMATE)/estimate.log) || (tail -n 30 $(TRIAL_CHANNEL_ESTIMATE)/estimate.log; exit 1)
 
 $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef: $(call top_db,groute) $(CHANNEL_LIB_SLOW) $(CHANNEL_LIB_FAST) scripts/trial_estimate.tcl
 	rm -rf $(TRIAL_TOP_ESTIMATE)
 	mkdir -p $(TRIAL_TOP_ESTIMATE)/final
-	ESTIMATE_OUT=$(TRIAL_TOP_ESTIMATE)/final $(call trial_env,dds_top,$(TOP_BUILD),func) \
+	ESTIMATE_OUT=$(TRIAL_TOP_ESTIMATE)/final $(call trial_env,dds_top,$(TOP_BUILD),func_150) \
 	  $(call pnr_run,scripts/trial_estimate.tcl,$(TRIAL_TOP_ESTIMATE)/estimate.log) || (tail -n 30 $(TRIAL_TOP_ESTIMATE)/estimate.log; exit 1)
 
 # PARTITION VIEWS FROM THE GLOBAL ROUTE
 $(TRIAL_VIEWS)/dds_channel.lef: $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl flow/common/reserved_strips.tcl
 	mkdir -p $(TRIAL_VIEWS)
-	VIEW_KIND=lef $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/lef.log)
+	VIEW_KIND=lef $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func_150) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/lef.log)
 $(foreach corner,slow typ fast,$(TRIAL_VIEWS)/dds_channel_$(corner).lib): $(TRIAL_VIEWS)/dds_channel_%.lib: \
   $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl $(CHANNEL_SDC_FILES)
 	mkdir -p $(TRIAL_VIEWS)
-	VIEW_KIND=$* $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/$*.log)
+	VIEW_KIND=$* $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func_150) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/$*.log)
 
 # TIMING OF EACH LEVEL, STAGE AND MODE
 # trial_timing LEVEL,STAGE,MODE
@@ -102,29 +87,43 @@ $(foreach level,$(TRIAL_LEVELS),$(eval $(call trial_floorplan,$(level))))
 $(TRIAL_TOP_ESTIMATE)/skew/skew.rpt: $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/top/skew.tcl
 	mkdir -p $(dir $@)
 	CHANNEL_NETLIST_FINAL=$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.v CHANNEL_SPEF_PREFIX=$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel \
-	  $(call trial_env,dds_top,$(TRIAL_TOP_ESTIMATE),func) \
+	  $(call trial_env,dds_top,$(TRIAL_TOP_ESTIMATE),func_150) \
 	  $(call pnr_run,flow/top/skew.tcl,$(dir $@)skew.log) || (tail -n 30 $(dir $@)skew.log; exit 1)
 $(TRIAL_REPORTS)/skew.txt: $(TRIAL_TOP_ESTIMATE)/skew/skew.rpt scripts/check_skew.tcl
 	mkdir -p $(dir $@)
 	$(call skew_judge,$<,$(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel.v) > $@ || grep -q '^FAIL sample clock skew over the limit' $@
 
+# FLAT TIMING AT GLOBAL ROUTE
+# The flat check on both levels' global-route netlists and estimated parasitics. A miss is a result of
+# the trial, but a session that stops without a verdict stops it.
+TRIAL_FLAT := $(TRIAL_REPORTS)/flat
+$(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt: FLAT_TOP_FINAL := $(TRIAL_TOP_ESTIMATE)/final
+$(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt: FLAT_CHANNEL_FINAL := $(TRIAL_CHANNEL_ESTIMATE)/final
+$(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt: OWN_CPUS := $(TRIAL_CPUS)
+$(TRIAL_FLAT)/func_%.rpt: $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef scripts/flat_timing.tcl
+	mkdir -p $(TRIAL_FLAT)
+	($(call flat_run,func,$*,constraints/dds_top.func_150.sdc,$(TRIAL_FLAT))) > $(TRIAL_FLAT)/func_$*.verdict || true
+	grep -qE '^(PASS|FAIL) flat timing func $*: (every path group|.*(setup|hold) )' $(TRIAL_FLAT)/func_$*.verdict \
+	  || { cat $(TRIAL_FLAT)/func_$*.verdict; exit 1; }
+
 # SUMMARY
-$(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/floorplan.log)
-	{ echo "sample period $(SAMPLE_PERIOD) ns, setup uncertainty $(SAMPLE_UNCERTAINTY) ns"; \
+$(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/floorplan.log)
+	{ echo "150 MHz grade at global route"; \
 	  for level in $(TRIAL_LEVELS); do \
 	    echo "$$level"; \
 	    for stage in $(TRIAL_STAGES); do \
 	      for mode in $(TRIAL_MODES); do sed 's/^/  /' $(TRIAL_REPORTS)/$$level/$${stage}_$$mode/slack.rpt; done; \
-	      sed "s/^/  $$stage /" $(TRIAL_REPORTS)/$$level/$${stage}_func/cells.rpt; \
-	      sed "s/^/  $$stage hold cells into /" $(TRIAL_REPORTS)/$$level/$${stage}_func/hold.rpt; \
+	      sed "s/^/  $$stage /" $(TRIAL_REPORTS)/$$level/$${stage}_func_150/cells.rpt; \
+	      sed "s/^/  $$stage hold cells into /" $(TRIAL_REPORTS)/$$level/$${stage}_func_150/hold.rpt; \
 	    done; \
 	    grep -E '^(placed utilization|CHECK)' $(TRIAL_REPORTS)/$$level/floorplan.log | sed 's/^/  /'; \
 	  done; \
 	  echo "dds_top clock tree"; sed 's/^/  /' $(TOP_BUILD)/cts/clock.rpt; grep '^balance:' $(TOP_BUILD)/cts/cts.log | sed 's/^/  /'; \
+	  echo "flat timing at global route (estimate)"; cat $(TRIAL_FLAT)/func_slow.verdict $(TRIAL_FLAT)/func_fast.verdict | sed 's/^/  /'; \
+	  sed -n '/^group/,/^$$/p' $(TRIAL_FLAT)/func_slow.rpt | sed 's/^/  /'; \
 	  echo "sample clock skew at global route (estimate)"; sed 's/^/  /' $(TRIAL_TOP_ESTIMATE)/skew/skew.rpt $(TRIAL_REPORTS)/skew.txt; \
 	} > $@
 	@cat $@
 
 trial: $(call channel_db,groute) $(call top_db,groute) $(TRIAL_REPORTS)/summary.rpt
-endif
 endif

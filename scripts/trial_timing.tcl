@@ -30,7 +30,7 @@ foreach { corner delay label } { slow max setup fast min hold } {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
-if { $mode ne "func" } { exit }
+if { ![string match func* $mode] } { exit }
 
 proc instance_unit { name } {
   set name [string map { \\ "" } $name]

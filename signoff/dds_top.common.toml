@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/dds_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dds_top.shift.sdc"]
-
 # SHIFT BUDGETS
 # The interface budgets hold in shift too, because the functional inputs still reach the scan flops' data pins.
 [[timing.port]]
@@ -38,17 +29,6 @@ name = "fab_rst_n"
 input_ns = [0.0, 5.0]
 
 # TEST PORTS
-# The scan ports keep the shift mode's share of the period in mission use.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 1.852]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.852]
-
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -66,22 +46,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-[[macro]]
-name = "dds_channel"
-lef = "build/dds_channel/views/dds_channel.lef"
-gds = "build/dds_channel/final/dds_channel.gds"
-lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/dds_channel/views/dds_channel_typ.lib", fast = "build/dds_channel/views/dds_channel_fast.lib" }
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave decides on htrans[1] alone, because it answers IDLE and BUSY alike and treats NONSEQ and SEQ alike"
-
-# POWER
-# Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
-[power]
-macro_mw = { dds_channel = 17.9 }
 
 # SCAN
 [[inserted]]
