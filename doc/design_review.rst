@@ -593,3 +593,103 @@ names.
        flag that release 2.0 gave it.
      - The edit stage's log (``keep flag off`` and ``keep flag on`` lines) and the
        spare-cell check
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan for release 3.0 (base layer 3 closed for a 150 MHz grade, with the same
+die signed off at 135 MHz) was reviewed before its first change, with the trial
+at 6.667 ns of record 027, the head's figures, the testbench and the timeline.
+Each finding below got a fix in the plan. The runs that are to cover them have
+not been made, so the last column names the test or target that will.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-47
+     - serious
+     - A register between the ring's fetch and the phase multiplier keeps each
+       read counted in the prefetch queue for six edges against its six entries,
+       so at most six reads issue in seven clocks: 857 dispatches per 1,000
+       clocks against the 1,000 that the top's limits ask. A seventh entry
+       restores the rate but takes about 13,400 um2, 2.1 points of free area on
+       a top placed at 59.6% against its 60% bound. Any change of the top's RTL
+       also breaks the proof against release 2.1, which compares release 2.1
+       with the head.
+     - The fetch registers are sized or buffered at the macro pins and the
+       multiplier's first stage is placed towards the ring. The register is only
+       a fallback, taken with the seventh entry and with its room shown. The
+       proof against release 2.1 takes base layer 3's source from its commit, as
+       it takes release 2.1's.
+     - The bench ``workload`` run's dispatch rate (``bench_dispatch_per_kclk``)
+       at 7.407 and 6.667 ns, the floorplan check's placed utilization of the
+       top, and ``make equiv-release-2-1`` on the grade's head
+
+       .. FIGURE: runs that give the dispatch rate at both periods, the top's placed utilization and the proof against release 2.1
+   * - DR-48
+     - serious
+     - The trial's launches 0.11 to 0.21 ns after their captures compare a
+       late-derated launch with an early-derated capture. Two registers that
+       both sit at 1.30 ns midway report 1.365 and 1.235 ns, so balancing the
+       tree wins at most about 0.08 ns, and the commit group reaches about
+       +0.23 ns at global route and +0.05 ns at sign-off. An aim of no launch
+       more than 0.05 ns late in those figures cannot be met by any tree.
+     - Tree aims are stated midway between early and late or after pessimism
+       removal. The main work is the logic: a copy of the commit strobe beside
+       each accumulator on its own clock leaf, and the products rebalanced
+       between their stages.
+     - The run record of the grade's first global route (``make trial``): the
+       midway spread of the partition's registers, and the worst groups before
+       and after each fix
+
+       .. FIGURE: run name and record of the grade's first global route
+   * - DR-49
+     - serious
+     - The ``shift`` recovery bound from ``fab_rst_n`` through the test-mode
+       bypass into the ring's read-side resets is repaired by no layout stage
+       and judged by no aim. It read -0.148 ns (TNS -8.26 ns) in trial-135 and
+       +0.637 ns in trial-150, set by placement alone. One layout serves both
+       grades and the bound does not follow the period, so a miss fails both
+       grades together.
+     - ``shift`` is met at global route, that bound included. The flow repairs
+       it in ``shift``, or the bypassed reset gets a designed, buffered route.
+     - The global-route report of ``shift`` at both levels (``make trial``), and
+       sign-off timing in ``shift`` at both grades (``dds_top`` and
+       ``dds_top_150``)
+
+       .. FIGURE: trial run and the sign-off runs at both grades that show the shift recovery bound
+   * - DR-50
+     - minor
+     - An aim of +0.30 ns at global route, less the 0.18 ns that release 2.0's
+       partition lost to sign-off, leaves the partition about +0.12 ns. The flat
+       check's worst path lies inside a partition copy, 0.08 to 0.11 ns below
+       the partition's own figure, so the flat check would read +0.01 to
+       +0.04 ns against the aim of +0.05 ns.
+     - The aim at global route is +0.35 ns in the partition, and the flat
+       estimate over both levels' global-route netlists must reach +0.30 ns.
+     - The flat estimate at global route (``make trial``), and the flat timing
+       check at sign-off with both grades' constraints
+       (``make own-flat-timing``)
+
+       .. FIGURE: trial run with its flat estimate, and the sign-off runs of the flat check at both grades
+   * - DR-51
+     - minor
+     - The ring's read clocks arrive 0.49 ns before the top's sample registers,
+       not the partition's 0.7 to 0.9 ns. With their branch left as it is and the
+       sample registers aimed about 0.3 ns earlier, about 0.2 ns of advance
+       remains, and each of the 27 read-port address and enable inputs needs
+       about 0.3 ns more hold delay.
+     - The ring keeps its own advance of about 0.5 ns before the top's sample
+       registers, and its branch moves with their aim. The hold cells of the SRAM
+       inputs count inside the aim of fewer than 100 hold cells at the top.
+     - The SRAM advance table of each run record, the top's hold-cell count in
+       the report of ``make trial``, and sign-off hold at the fast corner at both
+       grades
+
+       .. FIGURE: runs whose records give the ring's advance and the top's hold-cell count, and the sign-off runs at both grades

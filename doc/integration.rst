@@ -122,8 +122,9 @@ Port budgets
 The budgets are the specification's. Every input is taken as driven by
 ``sg13g2_buf_4`` and every output as loaded with 20 fF. Minimum delays are zero.
 Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the fast corner
-(1.32 V, -40 C), with 5% OCV. Setup uncertainty is 0.222 ns on ``smp_clk`` and 0.3
-ns on ``fab_clk``, hold uncertainty 50 ps.
+(1.32 V, -40 C), with 5% OCV. Setup uncertainty is 3% of the period: 0.3 ns on
+``fab_clk``, and on ``smp_clk`` the grade's figure under "Speed grades" (0.222 ns
+in releases 2.0 and 2.1). Hold uncertainty is 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,8 @@ ns on ``fab_clk``, hold uncertainty 50 ps.
      - the ``smp_clk`` pin
    * - ``scan_in``, ``scan_out`` in ``func``
      - chain's clock
-     - 1.852 ns (chains 0 to 9), 2.5 ns (10, 11)
+     - a quarter of the period (chains 0 to 9, under "Speed grades"), 2.5 ns
+       (10, 11)
      - the same
      - mean register arrival
    * - ``scan_in``, ``scan_out`` in ``shift``
@@ -165,11 +167,143 @@ ns on ``fab_clk``, hold uncertainty 50 ps.
      - mean register arrival
    * - ``smp_rst_n``
      - none
-     - asynchronous, its wire inside the block bounded to 7.407 ns
+     - asynchronous, its wire inside the block bounded to one sample period
+       (under "Speed grades")
      -
      -
 
 ``scan_en`` and ``test_mode`` are static, low in ``func`` and high in ``shift``.
+
+Speed grades
+------------
+
+Release 3.0 is one die in two speed grades, with ``smp_clk`` at 150 MHz
+(6.667 ns) or at 135 MHz (7.407 ns). Each level has one layout, built with the
+150 MHz constraints, and the same GDS is signed off at both grades. The outline,
+the pins, the abstract, the power grid, the reserved tracks, the netlists and
+the parasitics are therefore the same files for both. Only the constraints and
+the sign-off configuration follow the grade.
+
+Constraints by mode and grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has one constraint file for each mode and grade. A grade's file sets
+the sample period, its setup uncertainty and the budgets that follow the period,
+and then reads the mode's own file, which holds the clocks, the case analysis,
+the port budgets and the crossing bounds. Every sign-off configuration names its
+files, so no constraint reads an environment variable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - 150 MHz grade
+     - 135 MHz grade
+   * - ``dds_top``
+     - ``func``
+     - ``constraints/dds_top.func_150.sdc``
+     - ``constraints/dds_top.func.sdc``
+   * - ``dds_top``
+     - ``shift``
+     - ``constraints/dds_top.shift_150.sdc``
+     - ``constraints/dds_top.shift.sdc``
+   * - ``dds_channel``
+     - ``func``
+     - ``constraints/dds_channel.func_150.sdc``
+     - ``constraints/dds_channel.func.sdc``
+   * - ``dds_channel``
+     - ``shift``
+     - ``constraints/dds_channel.shift_150.sdc``
+     - ``constraints/dds_channel.shift.sdc``
+
+These settings change with the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 150 MHz
+     - 135 MHz
+     - Modes
+   * - ``smp_clk`` period
+     - 6.667 ns
+     - 7.407 ns
+     - ``func``
+   * - setup uncertainty on ``smp_clk``, 3% of the period
+     - 0.200 ns
+     - 0.222 ns
+     - ``func``
+   * - partition's registered ports and ``rst_n``, 60% of the period outside
+     - 4.000 ns
+     - 4.444 ns
+     - both
+   * - partition's scan ports, half the period
+     - 3.333 ns
+     - 3.704 ns
+     - ``func``
+   * - top's scan ports of chains 0 to 9, a quarter of the period
+     - 1.667 ns
+     - 1.852 ns
+     - ``func``
+   * - ``smp_rst_n`` wire, and every crossing into a synchronizer or a register
+       that loads on a synchronized toggle, one sample period
+     - 6.667 ns
+     - 7.407 ns
+     - both
+
+The partition keeps its port budgets in ``shift`` as well, because its
+functional inputs still reach the scan flops' data pins there, and the top's
+crossing bounds hold in both modes. Everything else is the same in both grades:
+``fab_clk`` at 10 ns with 0.3 ns of setup uncertainty, both clocks at 40 ns with
+1.2 ns in ``shift``, 50 ps of hold uncertainty, the 5% derates, every budget of
+the top's functional ports above, the scan ports of chains 10 and 11, the scan
+ports in ``shift`` (10 ns at the top, 20 ns at the partition) and the 10 ns bound
+from ``fab_rst_n`` into the ``smp_clk`` domain. The partition's budgets lie
+inside the block, so a chip meets them only through the top's ports.
+
+At 150 MHz the ``smp_data`` budget leaves 6.667 - 0.200 - 2.6 = 3.867 ns from the
+``smp_clk`` edge at the pin, against 4.585 ns at 135 MHz, so the figures under
+"Samples to the DAC" move with the grade.
+
+.. FIGURE: smp_data change window and smp_sync slacks of release 3.0 at each grade, with their sign-off runs
+
+What a chip takes for each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 150 MHz grade
+     - 135 MHz grade
+   * - layout, abstract, netlists and parasitics
+     - the hand-off folder's files
+     - the same files
+   * - timing views at the slow, typical and fast corners
+     - the hand-off folder's views, written from the 150 MHz functional
+       constraints
+     - the same views
+   * - constraints, one copy a corner, for reading the block's own budgets
+     - ``func`` and ``shift`` of the 150 MHz grade
+     - ``func`` and ``shift`` of the 135 MHz grade
+   * - sign-off configuration of the grade
+     - ``dds_top_150``, on the run of ``dds_channel_150``
+     - ``dds_top``, on the run of ``dds_channel``
+   * - read-back of the views (``make handoff-readback``)
+     - with the 150 MHz constraints
+     - with the 135 MHz constraints
+
+.. FIGURE: hand-off file names of the constraint copies of each grade, mode and corner, once make handoff is final
+
+.. FIGURE: read-back figures of each grade, and the sign-off runs of the four configurations
+
+One set of timing views serves both grades. The chip sets the grade's period
+and setup uncertainty on ``smp_clk`` itself and bounds ``smp_rst_n`` to that
+grade's period. The read-back of each grade times the block through the views
+under that grade's constraints and compares every port with the block's own
+timing, as under "Reading the views back". A part of the 150 MHz grade can run
+at 135 MHz, because the same layout is signed off there.
 
 Resets
 ------
@@ -386,16 +520,19 @@ flow writes beside it. It fails on a missing or empty view.
      - the abstract's check, with the counts behind its verdict
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing views with the supply pins and the outline's area, each written in
-       a session of its own from the functional constraints without port drivers
+       a session of its own from the functional constraints without port drivers.
+       From release 3.0 on these are the 150 MHz grade's, and the views serve
+       both grades
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, extracted
        as sign-off extracts them
    * - ``LEVEL.v``, ``LEVEL_power.v``
      - the routed netlist without and with supply connections, fill cells left out
    * - ``LEVEL.func_slow.sdc`` to ``LEVEL.shift_fast.sdc``
-     - the constraints of each mode and corner (``slow``, ``typ``, ``fast``) as the
-       timer resolved them in a session of that corner alone, which read without
-       the sign-off install (``make handoff-check-sdc``)
+     - the constraints of each mode and corner (``slow``, ``typ``, ``fast``), and
+       from release 3.0 on of each grade, as the timer resolved them in a session
+       of that corner alone, which read without the sign-off install (``make
+       handoff-check-sdc``)
    * - ``rules.tcl``, ``rules.masters``
      - the rules of the mask set as the rule script wrote them for the level
    * - ``compliance.rpt``
@@ -428,7 +565,8 @@ every port agrees with the project's constraints within 1 ps at the slow and the
 fast corner (``make handoff-readback``, layout of top-31, against its 0.02 ns).
 
 A timing view carries no path exception. The chip therefore bounds the reset
-crossings as the block's constraints do: ``smp_rst_n`` to 7.407 ns and
+crossings as the block's constraints do: ``smp_rst_n`` to one sample period of
+its grade (7.407 ns in releases 2.0 and 2.1) and
 ``fab_rst_n`` into the ``smp_clk`` domain to 10 ns, with no hold check on either.
 The views hold no OCV derate, so the chip applies the specification's 5% to the
 block's arcs as to its own cells.
@@ -612,13 +750,35 @@ and failed on this rule alone. We have not run the whole deck flat on the block
 with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
 of the kit's SRAM and of both levels' GDS by the cell that holds them.
 
+Release 3.0
+-----------
+
+Release 3.0 is base layer 3 closed for the 150 MHz grade, with the same die
+signed off at 135 MHz (under "Speed grades"). Software sees release 2.1's
+register map and ``ID`` 0x0DD5_0300 in both grades (*Trestle-DDS interface*,
+"Releases and the ``ID`` register"). The outline, the pins and their order, the
+macros' places, the power grid, the rules of the mask set and the revision bits
+stay release 2.0's, and ``make compare-abstracts`` holds both abstracts to
+release 1.0's lists, so that a chip that placed release 2.0 or 2.1 can take
+release 3.0 without a change to its floorplan, its routing over the block or its
+power connections. Both levels are new layouts, so the chip takes release 3.0's
+views of both, where release 2.1 kept release 2.0's partition views. The spare
+cells are placed anew, and the spare list in each hand-off folder is release
+3.0's own.
+
+.. FIGURE: release 3.0's commit, and its sign-off runs of dds_channel_150, dds_top_150, dds_channel and dds_top on one GDS per level
+
+.. FIGURE: make compare-abstracts on release 3.0's abstracts against release 1.0's lists
+
+.. FIGURE: largest changes of release 3.0's top views against release 2.1's, and of its partition views against release 2.0's
+
 Base layer 3
 ------------
 
-The head holds base layer 3, the source of a planned 150 MHz grade. Its top takes
-release 2.1's ring-low event as written logic and reads ``ID`` 0x0DD5_0300, and its
-partition is release 2.0's layout unchanged. It is signed off at 135 MHz in the runs
-ch-28 and top-37 but is not a release, so no views are handed off. ``make
+Base layer 3 is the source of release 3.0. Its top takes release 2.1's ring-low
+event as written logic and reads ``ID`` 0x0DD5_0300, and its partition is release
+2.0's layout unchanged. It was signed off at 135 MHz in the runs ch-28 and top-37
+but is not a release, so no views are handed off. ``make
 handoff`` and ``make compare-abstracts`` on the layouts of ch-27 and top-36, which
 the later runs rebuilt to the byte, found both abstracts equal to release 1.0's
 lists: 126 and 384 pins, 575 and 1,282 obstruction shapes, no difference excused.

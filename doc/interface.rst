@@ -10,7 +10,7 @@ neighbouring electrode-waveform block's 96-bit bus from the west edge to the eas
 edge.
 
 This note gives what is seen at the ports and registers, in enough detail to
-verify the design from it. The plan (``doc/plan.rst``) gives the pipelines, the
+verify the design from it. *Trestle-DDS plan* gives the pipelines, the
 floorplan and the clocking behind it.
 
 Clocks and resets
@@ -23,13 +23,16 @@ Clocks and resets
      - Mission frequency
      - Contents
    * - ``smp_clk``
-     - 135 MHz (7.407 ns)
+     - 150 MHz (6.667 ns) or 135 MHz (7.407 ns), by speed grade
      - timeline, ring read side, the four channels, sample outputs
    * - ``fab_clk``
      - 100 MHz (10 ns)
      - AHB-Lite slave, ring write side, electrode-bus slices
 
-The two clocks are asynchronous. In scan shift both run at 25 MHz.
+The two clocks are asynchronous. In scan shift both run at 25 MHz. Release 3.0
+is one die in two speed grades, which differ only in the highest ``smp_clk``
+frequency. Every other figure in this note holds in both, and the times that
+software sees are counted in clock cycles.
 
 Both resets are active low and assert asynchronously.
 
@@ -486,7 +489,8 @@ Software tells them apart by ``ID``.
      - 0x0DD5_0300
      - threshold, reset 64
      - ring-low event, write 1 to clear, as in release 2.1
-     - third base layer, with spare cells
+     - third base layer, with spare cells, in a 150 MHz and a 135 MHz grade of
+       one die
 
 From release 2.0 on, ``ID[31:8]`` (0x0DD5_02 in release 2.0, 0x0DD5_03 in release
 3.0) is fixed in the logic and ``ID[7:0]``, the minor revision, comes from eight
@@ -498,6 +502,11 @@ revision reads 0x00 in each base layer, so a revision that reads 0x0DD5_0201 or
 higher was made from release 2.0's base layer by a metal change alone, and one that
 reads 0x0DD5_0301 or higher from release 3.0's. Release 2.1 moves bit 0 to its
 tie-high cell and reads 0x0DD5_0201.
+
+Both grades of release 3.0 read ``ID`` 0x0DD5_0300, and nothing else that
+software can see differs between them: the register map, the reset values,
+``CONFIG``, the latency of 12 cycles, the late threshold and every outcome in
+this note. Software cannot read the grade from the block.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~

@@ -3,10 +3,10 @@ Trestle-DDS plan
 
 Trestle-DDS is the RF sequencing core of the ion-trap control chip, in IHP
 SG13G2. A host on the AHB-Lite fabric writes timestamped events into a 256-entry
-ring. The timeline on the 135 MHz sample clock hands each event ahead of its
-time to one of four channel partitions, and each channel applies its staged
-values on the exact cycle of a commit and sums its tones into one signed 16-bit
-sample per clock. The top also carries the neighbouring electrode-waveform
+ring. The timeline on the sample clock hands each event ahead of its time to
+one of four channel partitions, and each channel applies its staged values on
+the exact cycle of a commit and sums its tones into one signed 16-bit sample per
+clock. The top also carries the neighbouring electrode-waveform
 block's 96-bit bus from the west edge to the east edge.
 
 Behaviour at the ports and registers is specified in *Trestle-DDS interface*.
@@ -113,13 +113,70 @@ That makes 124 partition pins, of which 116 are registered. On the top side each
 channel has its own ``upd_valid`` and ``upd_word`` registers, loaded only on its
 own dispatch, and ``time_zero`` is one register for all four.
 
+Speed grades
+------------
+
+Release 3.0 is one die in two speed grades. The 150 MHz grade drives a 1.2 GS/s
+DAC and the 135 MHz grade a 1.08 GS/s DAC, both with 8x interpolation. Each
+level has one layout, built with the 150 MHz constraints, and the same GDS is
+signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz grade
+     - 135 MHz grade
+   * - ``smp_clk`` period in ``func``
+     - 6.667 ns
+     - 7.407 ns
+   * - setup uncertainty on ``smp_clk``, 3% of the period
+     - 0.200 ns
+     - 0.222 ns
+   * - sign-off configurations
+     - ``dds_channel_150``, ``dds_top_150``
+     - ``dds_channel``, ``dds_top``
+
+Everything else is the same in both grades: the function, the register map and
+``ID``, the latency in clocks, the fabric clock, the shift clocks, the budgets
+of the top's functional ports, the 0.7 ns skew limit, the IR-drop shares and the
+cell ceilings. The figures that follow the period are given for both grades
+under "Latency", "Clocks" and "Boundary budgets". Every setup requirement grows
+with the period and no hold requirement depends on it, so we expect a layout
+that meets 150 MHz to meet 135 MHz too. Both are signed off all the same, each
+configuration with its own constraints and limits, and the grade's top
+configuration reads the grade's own partition run. Power and IR drop use the
+workload at 6.667 ns.
+
+The trial of both levels at 6.667 ns (record 027) met the period at global route
+with +0.154 ns in the partition and +0.120 ns at the top. Release 2.0's
+partition lost 0.18 ns from global route to sign-off, so the grade is short of
+margin, not of a pipeline stage. We judge each change against these aims of our
+own, which are not limits:
+
+- At global route, in ``func`` at 6.667 ns: at least +0.35 ns of setup in the
+  partition and +0.30 ns at the top, and at least +0.30 ns in the flat estimate
+  over both levels' global-route netlists (DR-50).
+- At global route, ``shift`` met at both levels, the recovery bound from
+  ``fab_rst_n`` through the test-mode bypass into the ring's read-side resets
+  included. The layout stages repair ``func`` alone, so that bound is repaired in
+  ``shift`` or given a designed, buffered route (DR-49).
+- At sign-off: at least +0.05 ns of setup at 150 MHz at both levels and in the
+  flat check, and every hold and recovery check met at both grades.
+
+.. FIGURE: setup of each level and of the flat estimate at global route, and setup and hold at sign-off at both grades, with their runs
+
 Pipelines
 ---------
 
-Every stage holds about 5 ns of logic, so that it closes in the 7.407 ns period
-at the slow corner (1.08 V, 125 C) with scan flops, 0.222 ns of setup
-uncertainty and 5% derate. A 32-bit adder with a 2:1 mux fits in one stage, and
-a 17 by 14 bit multiply takes two.
+Every stage holds about 5 ns of logic, so that it closes in the 6.667 ns period
+of the faster grade at the slow corner (1.08 V, 125 C) with scan flops, 0.200 ns
+of setup uncertainty and 5% derate. A 32-bit adder with a 2:1 mux fits in one
+stage, and a 17 by 14 bit multiply takes two. The stages were drawn for 135 MHz,
+and in the trial at 6.667 ns the worst of them hold 5.3 to 5.5 ns from the
+launching register's output (record 027). They are brought under the shorter
+period by moving logic between existing stages and by the clock tree, never by
+an added stage, so the latency stays as it is.
 
 Event path in the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +236,17 @@ clocks in such a burst. A restart waits at the head until all four registered
 ``chan_idle`` are high and 8 clocks have passed since the last dispatch, which
 covers a word in the dispatch register, the channel's pin register and both
 ``chan_idle`` registers.
+
+A read stays counted in the queue for five edges, against its six entries. At
+150 MHz the path from the ring's fetch registers into the multiplier's first
+stage is the top's tightest (+0.120 ns in the trial), and it is closed by sizing
+or buffering the fetch registers at the macro pins and by placing the first
+multiplier stage towards the ring. A register between fetch and multiply would
+keep each read counted for six edges, so that at most six reads issue in seven
+clocks, 857 dispatches per 1,000 clocks. It is therefore only a fallback, with a
+seventh queue entry, about 212 scan flops and 13,400 um2. That is 2.1 points of
+the top's free area, where the trial placed the top at 59.6% against its 60%
+bound, so the fallback is taken only with that room shown (DR-47).
 
 Dispatch to the channel head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,6 +324,15 @@ so all kinds show on the same edge. The live amplitude is carried down the
 amplitude column with the sample of T, so a stage word that reaches the head
 after the commit cannot change it.
 
+At 150 MHz each phase accumulator takes its select from a copy of the commit
+strobe, registered beside the accumulator and clocked from the accumulator's own
+leaf. The select then no longer waits for the strobe's fan-out tree, and launch
+and capture share almost all of their clock path. The copy loads on E1 with the
+strobe, so the function and the cycle are unchanged. A product group that stays
+under the global-route aim ("Speed grades") is rebalanced between its existing
+stages, by recoding or by moving the first partial-product rows ahead of the
+register, and never gets a stage of its own.
+
 Envelope engine
 ~~~~~~~~~~~~~~~
 
@@ -290,6 +367,10 @@ planned at most 14, so 4 clocks stay as margin. The testbench's workload and
 restart runs measure 12 for frequency, phase, coherent frequency, offset,
 amplitude and envelope commits on all four channels, after reset and after
 restarts with and without sync.
+
+The count is the same in both grades: 80.0 ns at 150 MHz and 88.9 ns at 135 MHz.
+No stage is added for the faster grade, so software, the testbench and the
+model see one block.
 
 The figure is equal on all channels because the partition is one hardened block
 and each channel passes one register at the top. It is equal after reset and
@@ -824,7 +905,7 @@ Clocks
      - Domain
    * - ``smp_clk``
      - south edge
-     - 7.407 ns (135 MHz)
+     - 6.667 ns (150 MHz) or 7.407 ns (135 MHz), by grade
      - 40 ns
      - timeline, ring read side, dispatch, sample registers, all four partitions
    * - ``fab_clk``
@@ -833,8 +914,9 @@ Clocks
      - 40 ns
      - AHB-Lite slave, ring write side, both electrode-bus stages
 
-The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
-0.3 ns) and hold uncertainty 50 ps.
+The clocks are asynchronous. Setup uncertainty is 3% of the period (0.200 ns or
+0.222 ns on ``smp_clk`` by grade, 0.3 ns on ``fab_clk``) and hold uncertainty
+50 ps.
 
 - ``smp_clk`` enters on Metal4 in the middle of the south channel mouth. A
   ``sg13g2_buf_16`` at the pin and one halfway up drive the climb on Metal4 to the
@@ -844,8 +926,17 @@ The clocks are asynchronous. Setup uncertainty is 3% of the period (0.222 ns and
 - Two more ``sg13g2_buf_16`` at the centre start the top's own branches. One
   clocks the read ports of the ring SRAMs, with a ``sg13g2_buf_8`` in front of
   each. The other roots the tree of the top's sample-domain registers, which is
-  then lengthened by ``sg13g2_buf_4`` stages until its mean arrival equals the
-  partitions' registers, as their slow timing view gives them.
+  then lengthened until its mean arrival meets the mean arrival of the
+  partitions' launch registers, those that drive a partition output. The
+  partition's flow writes that figure beside its timing views at each corner,
+  because a view carries only its latest register. The last step is finer than
+  one ``sg13g2_buf_4`` (about 40 ps at most), and the branch is measured again
+  after every chain that hangs from the climb net is in, since each chain's
+  first buffer speeds the climb. Up to base layer 3 the branch was lengthened in
+  ``sg13g2_buf_4`` steps to the view's latest register. That left the top's
+  registers 0.28 ns behind the partitions' mean in release 2.0 (top-33) and
+  0.27 ns in the trial at 6.667 ns, and every path out of a partition paid it in
+  hold cells (R-12, record 027).
 - ``fab_clk`` enters on Metal4 in the middle of the north channel mouth, and one
   ``sg13g2_buf_16`` at the pin drives the 770 um climb to the top of the spine
   beside the AHB slave, without a repeater, to keep the fabric latency short.
@@ -868,10 +959,15 @@ from.
 
 The SRAMs' clock pins are taken off that tree. A branch of their own, two
 ``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
-clocks them about 0.7 ns ahead of the registers in the routed partition. This
-pays most of the SRAM input hold (below) with setup slack that the write paths
-have in excess, and gives the read paths as much. The top's ring SRAMs get the
-same 0.5 ns on both ports, from the branches above.
+clocks them 0.7 to 0.9 ns ahead of the registers at the slow corner (0.73 to
+0.75 ns in trial-135, 0.82 to 0.84 ns in trial-150). This pays most of the SRAM
+input hold (below) with setup slack that the write paths have in excess, and
+gives the read paths as much, which the FIFO's reads need at 150 MHz. The top's
+ring SRAMs are clocked from the branches above, their read ports about 0.5 ns
+ahead of the top's sample registers and their write ports about 0.7 ns ahead of
+the fabric registers (0.49 and 0.74 ns in trial-150). The ring's read branch
+moves with the sample registers' aim, so the read ports keep their advance when
+that aim moves earlier (DR-51). Each run record gives the advance of every SRAM.
 
 The skew limit across the partitions is 0.7 ns, counted over the registers. We
 split it as 0.15 ns inside a partition, 0.25 ns between the partitions'
@@ -903,38 +999,126 @@ Every figure is inside 0.7 ns. The top's own registers now sit 0.13 ns behind
 the partitions', which is most of the spread, and the balance of the top's tree
 is where margin can be won back.
 
+Clock tree aims for the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is fixed alongside the logic of the grade. These aims are our own and
+not limits. Spread and skew are stated midway between early and late arrival,
+or after pessimism removal, and never as a late launch against an early capture.
+With the 5% derates two registers that both sit at 1.30 ns midway report 1.365 ns
+late and 1.235 ns early, so balancing the tree wins at most about 0.08 ns on the
+partition's worst groups (DR-48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - At the slow corner
+     - Trial at 6.667 ns (record 027)
+   * - spread of the partition's register arrivals, midway
+     - at most 0.20 ns, gated branches (tones, envelope, commit strobes) with the
+       ungated registers, and no launch among the 20 worst setup paths later
+       than its capture
+     - six FIFO registers on one late leaf at 1.569 ns, the next latest at
+       1.353 ns, launches 0.11 to 0.21 ns after their captures
+   * - top's sample registers against the partitions' launch-register mean
+     - within 30 ps, with a last step of about 40 ps at most
+     - 0.27 ns after the partitions' mean (2.319 against 2.045 ns, flat
+       estimate), whose output registers lie 0.04 to 0.06 ns before that mean
+   * - hold cells at the top
+     - fewer than 100, those at the SRAM inputs included
+     - 402 at global route (184 in base layer 3's routed top at 135 MHz,
+       top-37)
+   * - sample-clock skew over every sample register, as the skew check measures
+       it
+     - at most 0.55 ns, under the 0.7 ns limit
+     - 0.644 ns (estimate)
+   * - SRAM clock advance before the read registers
+     - 0.7 to 0.9 ns in the partition, about 0.5 ns for the ring
+     - 0.82 to 0.84 ns, 0.49 ns
+
+.. FIGURE: each aim as measured on release 3.0's routed layouts, with their runs
+
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies
 that clock beside the data. An output leaves the top's ``smp_data`` register
-after the insertion delay, the register's clock-to-output (about 0.45 ns) and
-about 1.0 ns of buffered wire down the south channel, and must reach the pin by
-7.407 - 0.222 - 2.6 = 4.585 ns. The insertion delay must therefore stay below
-about 3.1 ns at the slow corner. We planned about 1.9 ns: 0.6 ns for the climb,
-0.2 ns for the H and 1.1 ns inside the partition. The routed partition measures
-1.26 ns from its pin to its registers at the slow corner, with 0.137 ns of skew
-and 0.080 ns among its port registers, in its whole sign-off run ch-09. The
-whole tree reaches the partitions' registers in 1.83 ns and the top's, the
-``smp_data`` registers among them, in 1.96 ns, well inside the 3.1 ns. ``smp_sync`` arrives 3.0 ns
-after the pin's edge and has more than 4 ns of setup slack. Its hold at the fast
-corner needs delay cells worth about the insertion delay, since the budget's
-minimum is zero.
+after the insertion delay, the register's clock-to-output and the buffered wire
+down the south channel, and must reach the pin by the period less the setup
+uncertainty and the 2.6 ns budget:
+
+- 150 MHz: 6.667 - 0.200 - 2.6 = 3.867 ns,
+- 135 MHz: 7.407 - 0.222 - 2.6 = 4.585 ns.
+
+The register is a ``sg13g2_sdfrbpq_1``. The kit's slow Liberty gives its
+clock-to-output as 0.29 to 0.37 ns for a clock edge of 20 to 100 ps and 2 to
+10 fF of load, before the 5% late derate, and the trial at 6.667 ns read
+0.34 ns, then 0.74 ns of wire and buffers to the pin (record 027). We keep the
+allowance of the first plan, 0.45 ns and 1.0 ns, because the trial's wire is a
+global-route estimate. The late insertion delay to the ``smp_data`` registers
+must therefore stay below 3.867 - 1.45 = about 2.4 ns at 150 MHz and about
+3.1 ns at 135 MHz at the slow corner. With the trial's own figures the bounds
+would be 2.79 and 3.51 ns. The trial clocked those registers at 2.38 ns, at the
+150 MHz bound, and the aim above moves them about 0.27 ns earlier (estimate).
+
+At 135 MHz we planned about 1.9 ns: 0.6 ns for the climb, 0.2 ns for the H and
+1.1 ns inside the partition. The routed partition measures 1.26 ns from its pin
+to its registers at the slow corner, with 0.137 ns of skew and 0.080 ns among
+its port registers, in its whole sign-off run ch-09. The whole tree reaches the
+partitions' registers in 1.83 ns and the top's, the ``smp_data`` registers among
+them, in 1.96 ns (top-09). ``smp_sync`` arrives 3.0 ns after the pin's edge, with
++1.287 ns of setup slack in release 2.0's top-31 and +1.115 ns in the trial at
+6.667 ns. Its hold at the fast corner needs delay cells worth about the
+insertion delay, since the budget's minimum is zero.
 
 Boundary budgets
 ----------------
 
 - Partition ports are flop to flop through the top. Each side gets 40% of the
-  period (2.963 ns) and 20% (1.481 ns) stays as margin. The partition is
-  constrained with 4.444 ns of external delay on every registered port, counted
-  from the mean clock arrival at its registers, and the top is timed with the
-  partition's own timing views at each corner. The setup uncertainty and the
-  derates come out of each side's 40%.
+  period and 20% stays as margin, so the partition is constrained with 60% of
+  the period as external delay on every registered port, counted from the mean
+  clock arrival at its registers. The top is timed with the partition's own
+  timing views at each corner. The setup uncertainty and the derates come out of
+  each side's 40%.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Grade
+       - External delay (60%)
+       - Each side (40%)
+       - Margin (20%)
+     * - 150 MHz
+       - 4.000 ns
+       - 2.667 ns
+       - 1.333 ns
+     * - 135 MHz
+       - 4.444 ns
+       - 2.963 ns
+       - 1.481 ns
+
 - The partition's ``rst_n`` comes from the last flop of the top's synchronizer and
-  gets the same 4.444 ns, so the partition's reset tree has the remaining 2.963 ns
-  less its recovery time. At the top the resets and ``scan_en`` get buffer trees of
-  their own, at most 8 loads a buffer, because slew repair alone strings chains of
-  twenty buffers and more across the spine.
-- SRAM read data goes into a flop next to the macro pins. The 2P macro gives data
-  5.25 to 5.39 ns after its clock at the slow corner, which leaves about 1.4 ns for
-  wire, setup, uncertainty and derate, and more with the early SRAM clock.
+  gets the same external delay, so the partition's reset tree has its side's 40%
+  less its recovery time. The trial at 6.667 ns kept the 4.444 ns budget and
+  found this recovery the partition's tightest port (+0.162 ns), so the grade's
+  4.000 ns gives it 0.444 ns back. At the top the resets and ``scan_en`` get
+  buffer trees of their own, at most 8 loads a buffer, because slew repair alone
+  strings chains of twenty buffers and more across the spine.
+- SRAM read data goes into a flop next to the macro pins. The kit's slow Liberty
+  gives the 2P macro's read data 5.25 to 5.57 ns after its clock over the whole
+  table, and 5.29 to 5.32 ns for a clock edge of about 0.1 ns and up to 10 fF,
+  which is 5.56 to 5.59 ns with the 5% late derate. The read register
+  (``sg13g2_sdfrbpq_1``) needs about 0.32 ns of setup for a sharp data edge and
+  0.44 ns for an edge of about 0.4 ns, such as a buffer in front of it gives.
+  With 5.56 ns and 0.44 ns a read leaves for its wire, before the SRAM clock's
+  advance:
+
+  - 150 MHz: 6.667 - 5.56 - 0.44 - 0.200 = 0.47 ns,
+  - 135 MHz: 7.407 - 5.56 - 0.44 - 0.222 = 1.19 ns.
+
+  At 150 MHz the advance (0.7 to 0.9 ns in the partition, about 0.5 ns at the
+  ring, under "Clocks") is part of the budget. The FIFO's low read kept
+  +0.765 ns in the trial with 0.82 ns of advance, so without it the read would
+  miss by about 0.06 ns. The first plan's 1.4 ns at 135 MHz took the macro's
+  delay without the derate.
 - SRAM address and data inputs need up to 1.03 ns of hold at the slow corner with a
   slow clock edge. At both levels the early SRAM clock covers most of it, and hold
   repair after the tree adds delay with 0.1 ns of margin. In the partition the
@@ -944,20 +1128,27 @@ Boundary budgets
   4.0 ns out, both counted from the mean register arrival of ``fab_clk``.
 - ``fab_rst_n`` has the AHB inputs' 5.0 ns, so its recovery and removal are timed
   from the pin. Its path into the sample domain's reset synchronizer is bounded to
-  one fabric period (10 ns). ``smp_rst_n`` is asynchronous, and every path from its
-  pin is bounded to one sample period (7.407 ns).
+  one fabric period (10 ns) at both grades. ``smp_rst_n`` is asynchronous, and
+  every path from its pin is bounded to one sample period of the grade (6.667 or
+  7.407 ns).
 - Every crossing between the clocks, from the source register to the first
-  synchronizer stage or to the register it qualifies, is bounded to 7.407 ns, the
-  shorter period.
+  synchronizer stage or to the register it qualifies, is bounded to one sample
+  period of the grade, the shorter period, in both modes.
 
 In ``shift`` the scan ports of the top have 10 ns (a quarter of the 40 ns
 period) in and out from the mean arrival of their chain's clock. The top passes
 chains 0 to 7 to the partitions without a register, so a partition's scan ports
 get the top's 10 ns plus 10 ns for the route from the south edge, 20 ns in all.
+Both figures are the same in either grade. In ``func`` no tester reads the
+chains, but the scan ports keep the same shares of the sample period: half of
+it at the partition (3.333 ns at 150 MHz, 3.704 ns at 135 MHz) and a quarter at
+the top for the sample-clock chains 0 to 9 (1.667 ns and 1.852 ns). The
+fabric-clock chains 10 and 11 keep a quarter of 10 ns (2.5 ns) in both grades.
 
 Flat timing across the hierarchy (``make own-flat-timing``) checks these budgets
-from the other side, with the partition's routed netlist and parasitics in all
-four copies of the routed top of top-09.
+from the other side, in both modes with each grade's constraints. The table
+below is from the partition's routed netlist and parasitics in all four copies
+of the routed top of top-09, at 135 MHz.
 
 .. list-table::
    :header-rows: 1
