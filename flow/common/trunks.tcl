@@ -215,8 +215,12 @@ proc reroute_trunk_strays { drc_report } {
       }
       set nets [lsort -unique $nets]
     }
+    # A net around the stray may have no wire of its own, such as a tie cell's output.
     global_route -start_incremental
-    foreach name $nets { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+    }
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $drc_report -verbose 1
   }
