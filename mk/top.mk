@@ -22,6 +22,9 @@ CHANNEL_LEF ?= $(CHANNEL_VIEWS)/dds_channel.lef
 CHANNEL_LIB_SLOW ?= $(CHANNEL_VIEWS)/dds_channel_slow.lib
 CHANNEL_LIB_FAST ?= $(CHANNEL_VIEWS)/dds_channel_fast.lib
 CHANNEL_LIB_TYP ?= $(CHANNEL_VIEWS)/dds_channel_typ.lib
+# Mean insertion delay of the partition's registers that launch into the top, which the top's
+# sample registers are aimed at.
+CHANNEL_LAUNCH_SLOW ?= $(CHANNEL_VIEWS)/dds_channel_slow.launch
 
 # SYNTHESIS
 # The channel is a hard macro here: synthesis sees its ports and its slow timing view.
@@ -60,6 +63,7 @@ $(foreach stage,$(TOP_STAGES) $(TOP_ROUTE_STAGES),$(call top_db,$(stage))): $(TO
 	mkdir -p $(TOP_BUILD)/$*
 	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) \
 	FLOW_BLOCK_LEFS='$(CHANNEL_LEF)' FLOW_BLOCK_LIBS_SLOW='$(CHANNEL_LIB_SLOW)' FLOW_BLOCK_LIBS_FAST='$(CHANNEL_LIB_FAST)' \
+	FLOW_BLOCK_LAUNCH_SLOW='$(CHANNEL_LAUNCH_SLOW)' \
 	  $(call pnr_run,flow/top/$*.tcl,$(TOP_BUILD)/$*/$*.log) || (tail -n 30 $(TOP_BUILD)/$*/$*.log; exit 1)
 
 # PICTURE
@@ -94,19 +98,21 @@ $(TOP_GDS): $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_channel.gds $(CHA
 
 # SKEW ACROSS THE PARTITIONS
 # Flat timing of the sample clock: the top's final netlist with the partition's routed netlist in
-# each copy, and each level's extracted parasitics.
+# each copy, and each level's extracted parasitics, with each grade's functional constraints.
+SKEW_SDC_135 := constraints/dds_top.func.sdc
+SKEW_SDC_150 := constraints/dds_top.func_150.sdc
 .PHONY: top-skew
-top-skew: $(TOP_BUILD)/skew/skew.rpt
-$(TOP_BUILD)/skew/skew.rpt: $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_channel.v flow/top/skew.tcl
+top-skew: $(TOP_BUILD)/skew/150/skew.rpt $(TOP_BUILD)/skew/135/skew.rpt
+$(TOP_BUILD)/skew/%/skew.rpt: $(TOP_BUILD)/final/$(TOP).def $(CHANNEL_FINAL)/dds_channel.v flow/top/skew.tcl $(TOP_SDC_FILES)
 	mkdir -p $(dir $@)
-	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(TOP_THREADS) \
+	$(top_pinned) FLOW_TOP=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(SKEW_SDC_$*) FLOW_THREADS=$(TOP_THREADS) SKEW_OUT=$(dir $@) \
 	CHANNEL_NETLIST_FINAL=$(CHANNEL_FINAL)/dds_channel.v CHANNEL_SPEF_PREFIX=$(CHANNEL_FINAL)/dds_channel \
-	  $(call pnr_run,flow/top/skew.tcl,$(TOP_BUILD)/skew/skew.log) || (tail -n 30 $(TOP_BUILD)/skew/skew.log; exit 1)
+	  $(call pnr_run,flow/top/skew.tcl,$(dir $@)skew.log) || (tail -n 30 $(dir $@)skew.log; exit 1)
 
 # DROP AND CURRENT
 # The flow's own static drop of the routed top, with the instance power of a sign-off power run,
 # written where the current-density check reads a run (EM_RUN_dds_top=$(TOP_BUILD)/drop).
-TOP_DROP_POWER ?= $(BUILD)/signoff/dds_top.whole/power/instances.tsv
+TOP_DROP_POWER ?= $(BUILD)/signoff/dds_top_150.whole/power/instances.tsv
 DROP_TOOL := $(DROP_ANALYSIS)
 .PHONY: top-drop
 top-drop: $(TOP_BUILD)/drop/ir/VSS.current.csv

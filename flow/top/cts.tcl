@@ -11,6 +11,22 @@ source flow/top/band.tcl
 proc um { value } { return [ord::microns_to_dbu $value] }
 proc pin_xy { iterm } { lassign [$iterm getAvgXY] found x y; return [list $x $y] }
 
+# PARTITION LAUNCH FIGURE
+# The partition's flow writes beside its slow view the mean insertion delay of the registers that
+# launch into the top, midway between early and late, with an ideal clock at its pin. The top's
+# sample registers are aimed at it, so a run without it stops here.
+if { ![info exists ::env(FLOW_BLOCK_LAUNCH_SLOW)] } { error "FLOW_BLOCK_LAUNCH_SLOW names no launch figure of the partition" }
+set launch_file $::env(FLOW_BLOCK_LAUNCH_SLOW)
+if { ![file readable $launch_file] } { error "the partition's launch figure $launch_file is missing" }
+set file [open $launch_file]
+set launch_line [string trim [read $file]]
+close $file
+if { ![regexp {^launch_mean_ns ([0-9.]+) registers ([0-9]+) min ([0-9.]+) max ([0-9.]+)} $launch_line -> launch_mean launch_count] \
+     || $launch_count == 0 } {
+  error "$launch_file holds no launch figure: $launch_line"
+}
+puts "partition launch figure: $launch_line"
+
 # TRUNK CELLS
 # The trunks are placed by hand. Each cell drives a net of its own name with _out appended, and
 # all of them are kept from the tree builder and the repairs.
@@ -186,8 +202,10 @@ clock_tree_synthesis -clk_nets [lmap net [concat $smp_top $fab_top $gated_nets] 
   -max_skew 0.15
 
 # MEASURES
-# Clock arrival, midway between early and late, at the slow corner. A partition's registers are
-# its clock pin's arrival plus the insertion delay that its slow timing view gives for that slew.
+# Clock arrival, midway between early and late, at the slow corner. The aim for the top's sample
+# registers is the partitions' launch registers: the clock pin's arrival plus the launch figure,
+# plus what the real edge at the pin adds to the figure's ideal one, read from the slow view's
+# insertion delay at the two slews.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 proc arrival { pin corner } {
@@ -215,11 +233,11 @@ proc view_insertion { lib_file slew } {
   return [expr { $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0) }]
 }
 set view_slow [lindex $::env(FLOW_BLOCK_LIBS_SLOW) 0]
-proc partition_registers { } {
+proc partition_launch { } {
   set times {}
   foreach pin [get_pins u_chan*/smp_clk] {
-    set slew [get_property $pin slew_max_rise]
-    lappend times [expr { [arrival $pin slow] + [view_insertion $::view_slow $slew] }]
+    set edge [expr { [view_insertion $::view_slow [get_property $pin slew_max_rise]] - [view_insertion $::view_slow 0] }]
+    lappend times [expr { [arrival $pin slow] + $::launch_mean + $edge }]
   }
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
@@ -257,9 +275,48 @@ proc sram_pins { pin } {
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
+# BRANCHES ON GLOBAL ROUTES
+# Branches are measured on global routes, with the slow corner's capacitance 12% over the
+# estimate as extraction gives it, which is the basis of the partition's launch figure. Placement
+# estimates put the climb, the H and the long gate branches 60 to 110 ps late against their
+# routes on Metal4 and Metal5. The routes are updated after every change to a branch.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+source flow/common/trunks.tcl
+hold_trunk_layers
+global_route -allow_congestion
+global_route -start_incremental
+proc route_estimate { } {
+  estimate_parasitics -global_routing -spef_file $::out/balance.spef
+  set file [open $::out/balance_slow.spef]
+  set text [read $file]
+  close $file
+  if { ![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\w+)$} $text -> value unit] } { error "the estimated SPEF has no capacitance unit" }
+  set file [open $::out/balance_slow.spef w]
+  puts -nonewline $file [regsub -line {^\*C_UNIT .*$} $text [format "*C_UNIT %g %s" [expr { $value * 1.12 }] $unit]]
+  close $file
+  read_spef -corner slow $::out/balance_slow.spef
+}
+proc settle { } {
+  global_route -end_incremental
+  route_estimate
+  global_route -start_incremental
+}
+
 # BALANCE
-# Buffers go in front of a branch until its arrival comes within half a buffer of the aim.
+# Buffers go in front of a branch's head until it comes within half a buffer of its aim. The two
+# chain buffers next to the head then each take the size from buf_1 to buf_16 that brings the
+# branch nearest the aim, which makes the last step 40 ps or less instead of a buf_4's 120.
 set delay_cells 0
+set chains [dict create]
+proc resize { inst master } {
+  unset_dont_touch [$inst getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  set_dont_touch [$inst getName]
+}
 proc lengthen { head measure aim } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -283,36 +340,75 @@ proc lengthen { head measure aim } {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend ::trunk_cells $inst
+    dict lappend ::chains [$head getName] $inst
     set_dont_touch $name
-    estimate_parasitics -placement
+    settle
     set next [{*}$measure]
     set step [expr { max($next - $now, 0.02) }]
     set now $next
     incr added
   }
-  puts [format "balance: %d buffers before %s, %.3f ns against an aim of %.3f ns" $added [$head getName] $now $aim]
-  return $added
+  return $now
+}
+proc trim { head measure aim } {
+  set now [{*}$measure]
+  if { ![dict exists $::chains [$head getName]] } { return $now }
+  foreach inst [lrange [lreverse [dict get $::chains [$head getName]]] 0 1] {
+    set best [[$inst getMaster] getName]
+    set best_error [expr { abs($aim - $now) }]
+    foreach master { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 } {
+      if { $master eq [[$inst getMaster] getName] } { continue }
+      resize $inst $master
+      settle
+      set error [expr { abs($aim - [{*}$measure]) }]
+      if { $error < $best_error } {
+        set best $master
+        set best_error $error
+      }
+    }
+    resize $inst $best
+    settle
+    set now [{*}$measure]
+  }
+  return $now
+}
+proc balance { head measure aim } {
+  lengthen $head $measure $aim
+  set now [trim $head $measure $aim]
+  set chain [expr { [dict exists $::chains [$head getName]] ? [dict get $::chains [$head getName]] : {} }]
+  puts [format "balance: %d buffers before %s (%s), %.3f ns against an aim of %.3f ns" [llength $chain] [$head getName] \
+    [join [lmap inst $chain { string map { sg13g2_ "" } [[$inst getMaster] getName] }] " "] $now $aim]
 }
 
-estimate_parasitics -placement
+settle
 set smp_top_cell [$block findInst smp_clk_top]
-lengthen $smp_top_cell { top_registers smp_clk } [partition_registers]
+set smp_sram_cell [$block findInst smp_clk_sram]
 set sram_offset 0.5
-lengthen [$block findInst smp_clk_sram] { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
+balance $smp_top_cell { top_registers smp_clk } [partition_launch]
+balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
 
-# A gated branch that comes out early is delayed to the free fabric registers. The free ones are
-# never delayed for the gated ones, because every fabric input budget, and with it the reset
-# paths from fab_rst_n, counts from their mean arrival. The write ports lead by more than the
-# read ports: their data and address hold is 0.36 ns at the fast corner, where the offset shrinks to
-# about half, and the write paths have 9 ns of setup to spare.
+# Each chain's first buffer takes a buf_16 input off the climb net that the partitions and both
+# branches hang from, which speeds them by 15 to 30 ps. The aim and both branches are therefore
+# measured again with both chains in place, and the chains trimmed to them.
+foreach round { 1 2 } {
+  balance $smp_top_cell { top_registers smp_clk } [partition_launch]
+  balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
+}
+
+# The write ports lead by more than the read ports: their data and address hold is 0.36 ns at the
+# fast corner, where the offset shrinks to about half, and the write paths have 9 ns of setup to
+# spare. A gated branch that comes out early is then delayed to the free fabric registers. The
+# free ones are never delayed for the gated ones, because every fabric input budget, and with it
+# the reset paths from fab_rst_n, counts from their mean arrival.
+set write_offset 0.7
+balance [$block findInst fab_clk_top] { top_registers fab_clk } [expr { [sram_pins A_CLK] + $write_offset }]
 set branches [list fab_clk_top_out {*}[lmap gate $gates { [[$gate findITerm CLK] getNet] getName }]]
 set aim [branch_registers fab_clk_top_out]
 foreach net [lrange $branches 1 end] {
   set driver [[lindex [lmap iterm [[$block findNet $net] getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }] 0] getInst]
-  lengthen $driver [list branch_registers $net] $aim
+  balance $driver [list branch_registers $net] $aim
 }
-set write_offset 0.7
-lengthen [$block findInst fab_clk_top] { top_registers fab_clk } [expr { [sram_pins A_CLK] + $write_offset }]
+global_route -end_incremental
 
 # The trunk cells are legalized once and then stay where they are, and their nets are kept from
 # the repairs, apart from the two roots of the trees.
@@ -352,19 +448,6 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
-set report [open $out/clock.rpt w]
-puts $report [format "smp_clk partition registers (view) %.3f" [partition_registers]]
-puts $report [format "smp_clk top registers mean %.3f" [top_registers smp_clk]]
-puts $report [format "smp_clk ring read clocks %.3f" [sram_pins B_CLK]]
-puts $report [format "fab_clk top registers mean %.3f" [top_registers fab_clk]]
-foreach net $branches {
-  puts $report [format "fab_clk %s registers mean %.3f" $net [branch_registers $net]]
-}
-puts $report [format "fab_clk ring write clocks %.3f" [sram_pins A_CLK]]
-foreach pin [get_pins u_chan*/smp_clk] {
-  puts $report [format "%s arrival %.3f slew %.3f" [get_full_name $pin] [arrival $pin slow] [get_property $pin slew_max_rise]]
-}
-close $report
 source flow/common/clock_report.tcl
 clock_report $out/clock_sinks.rpt
 foreach corner { slow fast } {
@@ -379,6 +462,29 @@ foreach corner { slow fast } {
 }
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
+
+# The branches as they stand after the repairs, on the basis that they were balanced on.
+global_route -allow_congestion
+route_estimate
+proc spread { net } {
+  set times [lmap pin [tree_registers [[ord::get_db_block] findNet $net]] { arrival $pin slow }]
+  return [format "mean %.3f min %.3f max %.3f" [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set report [open $out/clock.rpt w]
+puts $report [format "smp_clk aim %.3f (partition pins and launch figure %.3f)" [partition_launch] $launch_mean]
+puts $report [format "smp_clk top registers %s" [spread smp_clk_top_out]]
+puts $report [format "smp_clk ring read clocks %.3f" [sram_pins B_CLK]]
+puts $report [format "fab_clk top registers mean %.3f" [top_registers fab_clk]]
+foreach net $branches {
+  puts $report [format "fab_clk %s registers %s" $net [spread $net]]
+}
+puts $report [format "fab_clk ring write clocks %.3f" [sram_pins A_CLK]]
+foreach pin [get_pins u_chan*/smp_clk] {
+  puts $report [format "%s arrival %.3f slew %.3f" [get_full_name $pin] [arrival $pin slow] [get_property $pin slew_max_rise]]
+}
+close $report
+file delete $out/balance_slow.spef $out/balance_fast.spef
 
 write_db $out/$design_top.odb
 write_def $out/$design_top.def

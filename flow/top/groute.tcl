@@ -127,18 +127,33 @@ hold_trunk_layers
 global_route -congestion_report_file $out/congestion.rpt
 
 # TIMING REPAIR
+# Setup is repaired against tighter bounds than the constraints give where later steps are known
+# to take more. The fabric clock's worst paths run from the AHB-Lite inputs, after half the period
+# of input budget, through the read mux. They are repaired against 0.6 ns more setup uncertainty
+# than the constraints' 0.300 ns, so that they keep release 1.0's margin after routing.
+# The sample clock's paths are repaired against 0.2 ns more setup uncertainty than the grade's,
+# because the slow corner's extracted capacitance, 12% over these estimates, costs its longest
+# paths (the sample outputs, the phase multiplier and the dispatch word) 0.14 to 0.27 ns.
+# The test controls are free in layout, so the shift mode's bound from fab_rst_n through the
+# test-mode bypass into the ring's read-side resets is timed and repaired here too. It is
+# repaired against 9.5 ns instead of the constraints' 10 ns, so that it keeps its margin through
+# routing, because its buffers sit on the longest wires of the top.
+proc repair_setup { } {
+  set_clock_uncertainty -setup 0.900 [get_clocks fab_clk]
+  set_clock_uncertainty -setup [expr { $::smp_uncertainty + 0.2 }] [get_clocks smp_clk]
+  set_max_delay 9.5 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
+  repair_timing -setup -setup_margin 0.3
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
+  set_clock_uncertainty -setup $::smp_uncertainty [get_clocks smp_clk]
+  set_clock_uncertainty -setup 0.300 [get_clocks fab_clk]
+}
+
 # Global routes give the first wires on real layers, so slew and timing are repaired again
 # against them, and the touched nets are routed anew.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-
-# The fabric clock's worst paths run from the AHB-Lite inputs, after half the period of input
-# budget, through the read mux. They are repaired against 0.6 ns more setup uncertainty than the
-# constraints' 0.300 ns, so that they keep release 1.0's margin after routing.
-set_clock_uncertainty -setup 0.900 [get_clocks fab_clk]
-repair_timing -setup -setup_margin 0.3
-set_clock_uncertainty -setup 0.300 [get_clocks fab_clk]
+repair_setup
 repair_timing -hold -hold_margin 0.1
 adopt_band_cells
 detailed_placement
@@ -151,10 +166,12 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_antenna.rpt
 
-# The diodes load their nets, so slew is repaired once more.
+# The diodes load their nets, so slew is repaired once more, and setup after it, because the
+# slew buffers that this adds to long nets are small.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_setup
 adopt_band_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt

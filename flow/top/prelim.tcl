@@ -153,6 +153,9 @@ dict for { stage box } $stages {
 # read data register is fixed in front of its pin, in the nearest free place of the rows that
 # the pin edge faces. Both neighbours' padding is kept free between two of them. The registers
 # on the SRAM inputs have 5 ns to spare and stay free, inside the band where it applies.
+# Each read data register drives its word across the spine to the timeline and the phase
+# multiplier, so it takes the double-strength flop, one site wider.
+set strong_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
 set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -194,6 +197,7 @@ foreach sram $rings {
   }
   foreach { iterm inst } [pin_neighbours $sram] {
     if { [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$inst getPlacementStatus] eq "FIRM" } { continue }
+    if { [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" } { $inst swapMaster $strong_flop }
     set pin [$iterm getBBox]
     set width [[$inst getMaster] getWidth]
     set target [expr { ([$pin xMin] + [$pin xMax]) / 2 - $width / 2 }]

@@ -1,5 +1,5 @@
 set design_top $::env(FLOW_TOP)
-set out $::env(FLOW_BUILD)/skew
+set out [expr { [info exists ::env(SKEW_OUT)] ? $::env(SKEW_OUT) : "$::env(FLOW_BUILD)/skew" }]
 set_thread_count $::env(FLOW_THREADS)
 
 # FLAT DESIGN
