@@ -48,8 +48,8 @@ $(foreach stage,$(CHANNEL_STAGES),$(eval channel-$(stage): $(call channel_db,$(s
 # CLOCK TREE TO ROUTED LAYOUT
 # Each stage saves a database, so a change restarts at the stage that it touches.
 CHANNEL_ROUTE_STAGES := cts groute droute fill eco final
-$(call channel_db,cts): $(call channel_db,place) flow/channel/cts.tcl flow/common/clock_report.tcl
-$(call channel_db,groute): $(call channel_db,cts) flow/channel/groute.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl
+$(call channel_db,cts): $(call channel_db,place) flow/channel/cts.tcl flow/channel/clock_spread.tcl flow/common/clock_report.tcl
+$(call channel_db,groute): $(call channel_db,cts) flow/channel/groute.tcl flow/channel/clock_spread.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl
 $(call channel_db,droute): $(call channel_db,groute) flow/channel/droute.tcl
 $(call channel_db,fill): $(call channel_db,droute) flow/channel/fill.tcl
 $(call channel_db,eco): $(call channel_db,fill) flow/channel/eco.tcl flow/common/trunks.tcl
@@ -80,14 +80,17 @@ $(CHANNEL_GDS): $(CHANNEL_BUILD)/final/$(CHANNEL).def flow/common/stream.py
 
 # HAND-OFF VIEWS
 # The abstract and one timing view a corner, each in a session of its own, from the routed layout.
+# Each timing view's session also writes the mean insertion delay of the registers that launch
+# into the top (.launch), which the top's clock tree aims at.
 CHANNEL_HANDOFF := $(CHANNEL_BUILD)/views
-CHANNEL_VIEW_FILES := $(CHANNEL_HANDOFF)/$(CHANNEL).lef $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib)
+CHANNEL_VIEW_FILES := $(CHANNEL_HANDOFF)/$(CHANNEL).lef \
+  $(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib $(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).launch)
 .PHONY: channel-handoff
 channel-handoff: $(CHANNEL_VIEW_FILES) $(CHANNEL_GDS)
 $(CHANNEL_HANDOFF)/$(CHANNEL).lef: $(call channel_db,final) flow/channel/views.tcl flow/common/reserved_strips.tcl
 	mkdir -p $(CHANNEL_HANDOFF)
 	VIEW_KIND=lef $(CHANNEL_ENV) $(call pnr_run,flow/channel/views.tcl,$(CHANNEL_HANDOFF)/lef.log)
-$(foreach corner,slow typ fast,$(CHANNEL_HANDOFF)/$(CHANNEL)_$(corner).lib): $(CHANNEL_HANDOFF)/$(CHANNEL)_%.lib: $(call channel_db,final) flow/channel/views.tcl $(CHANNEL_SDC_FILES)
+$(CHANNEL_HANDOFF)/$(CHANNEL)_%.lib $(CHANNEL_HANDOFF)/$(CHANNEL)_%.launch: $(call channel_db,final) flow/channel/views.tcl $(CHANNEL_SDC_FILES)
 	mkdir -p $(CHANNEL_HANDOFF)
 	VIEW_KIND=$* $(CHANNEL_ENV) $(call pnr_run,flow/channel/views.tcl,$(CHANNEL_HANDOFF)/$*.log)
 

@@ -50,7 +50,7 @@ $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef: $(call top_db,groute) $(CHANNEL_L
 $(TRIAL_VIEWS)/dds_channel.lef: $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl flow/common/reserved_strips.tcl
 	mkdir -p $(TRIAL_VIEWS)
 	VIEW_KIND=lef $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func_150) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/lef.log)
-$(foreach corner,slow typ fast,$(TRIAL_VIEWS)/dds_channel_$(corner).lib): $(TRIAL_VIEWS)/dds_channel_%.lib: \
+$(TRIAL_VIEWS)/dds_channel_%.lib $(TRIAL_VIEWS)/dds_channel_%.launch: \
   $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef flow/channel/views.tcl $(CHANNEL_SDC_FILES)
 	mkdir -p $(TRIAL_VIEWS)
 	VIEW_KIND=$* $(call trial_env,dds_channel,$(TRIAL_CHANNEL_ESTIMATE),func_150) $(call pnr_run,flow/channel/views.tcl,$(TRIAL_VIEWS)/$*.log)

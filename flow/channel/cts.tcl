@@ -80,7 +80,321 @@ foreach sram $srams {
     $iterm connect $net
   }
 }
+
+# RESET TREE
+# The reset from the top reaches every register's RESET_B within the 40% of the period that the
+# partition keeps, and the FIFO registers lie farthest from the pin. Repair's buffering of it
+# grew to eleven levels of small buffers (1.8 ns at the slow corner), so it is replaced by a
+# tree like a clock tree: the loads in groups of eight by place, a buffer at the middle of each
+# group, and so on upwards to one root at the middle of all, which the port buffer drives. The
+# tree is kept from the repairs, which would otherwise buffer and regroup it as any signal net.
+proc nearby_groups { items size } {
+  set count [llength $items]
+  if { $count <= $size } { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $items]
+  set groups [expr { ($count + $size - 1) / $size }]
+  set cut [expr { ($count * ($groups / 2) + $groups / 2) / $groups }]
+  return [concat [nearby_groups [lrange $sorted 0 [expr { $cut - 1 }]] $size] [nearby_groups [lrange $sorted $cut end] $size]]
+}
+
+set port_net [[$block findBTerm rst_n] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if { [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } { set port_buffer [$iterm getInst] }
+}
+if { $port_buffer eq "" } { error "rst_n has no port buffer" }
+set root_net [[$port_buffer findITerm X] getNet]
+set loads {}
+set old_buffers {}
+set nets [list $root_net]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach load $loads { [lindex $load 0] disconnect }
+
+# A group never takes in loads on two sides of an SRAM, whose wire would have to go round it.
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { lappend macros [$inst getBBox] }
+}
+proc macro_side { macros x y } {
+  set side {}
+  foreach box $macros {
+    if { $x >= [$box xMin] && $x <= [$box xMax] } { lappend side [expr { $y < [$box yMin] ? "below" : "above" }] }
+    if { $y >= [$box yMin] && $y <= [$box yMax] } { lappend side [expr { $x < [$box xMin] ? "left" : "right" }] }
+  }
+  return $side
+}
+
+set level 1
+set items $loads
+set reset_tree [list $root_net]
+while { [llength $items] > 1 } {
+  set master [lindex { - sg13g2_buf_4 sg13g2_buf_8 } $level]
+  if { $master eq "" } { set master sg13g2_buf_16 }
+  set size [expr { [llength $items] > 8 ? 8 : [llength $items] }]
+  set sides [dict create]
+  foreach item $items {
+    dict lappend sides [macro_side $macros [lindex $item 1] [lindex $item 2]] $item
+  }
+  set groups {}
+  dict for { side members } $sides { lappend groups {*}[nearby_groups $members $size] }
+  if { [llength $groups] >= [llength $items] || [llength $items] <= 8 } { set groups [nearby_groups $items $size] }
+  set parents {}
+  set index 0
+  foreach group $groups {
+    set x [expr { [tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group] }]
+    set name reset_tree_${level}_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm X] connect $net
+    foreach item $group {
+      set load [lindex $item 0]
+      if { [string match *dbInst* $load] } { set load [$load findITerm A] }
+      $load connect $net
+    }
+    $inst setLocation [expr { int($x) }] [expr { int($y) }]
+    $inst setPlacementStatus PLACED
+    lappend parents [list $inst $x $y]
+    lappend reset_tree $inst $net
+    incr index
+  }
+  puts "reset tree level $level: [llength $parents] $master for [llength $items] loads"
+  set items $parents
+  incr level
+}
+[[lindex $items 0 0] findITerm A] connect $root_net
+foreach object $reset_tree { $object setDoNotTouch 1 }
+puts "reset tree: [llength $old_buffers] repair buffers replaced, [llength $loads] loads"
+
 global_connect
+detailed_placement
+
+source flow/channel/clock_spread.tcl
+
+# SRAM SIDES OF THE TREE
+# Trunks held to Metal4 and Metal5 cannot cross an SRAM, but the tree builder's clusters take in
+# loads on both sides of one: two leaves between the FIFO SRAMs hung from a buffer below the lower
+# SRAM, and at global route their trunk went round it and they came about 0.2 ns late. Each load
+# across an SRAM from its driver moves to the nearest net at the same depth of the tree, behind
+# the same clock gate, whose driver is on the load's side and has a load to spare.
+set depth [dict create]
+set nets [list [list [[$block findBTerm smp_clk] getNet] 0]]
+while { [llength $nets] > 0 } {
+  lassign [lindex $nets 0] net level
+  set nets [lrange $nets 1 end]
+  dict set depth [$net getName] $level
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match *gcp* [[$inst getMaster] getName]] } { continue }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] } { lappend nets [list [$output getNet] [expr { $level + 1 }]] }
+    }
+  }
+}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return ""
+}
+proc across_macro { macros x0 y0 x1 y1 } {
+  foreach box $macros {
+    set in_x [expr { min($x0, $x1) >= [$box xMin] && max($x0, $x1) <= [$box xMax] }]
+    set in_y [expr { min($y0, $y1) >= [$box yMin] && max($y0, $y1) <= [$box yMax] }]
+    if { $in_x && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] } { return 1 }
+    if { $in_y && min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax] } { return 1 }
+  }
+  return 0
+}
+set moved 0
+foreach name [dict keys $depth] {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if { $driver eq "" || [string match sram_clock* [[$driver getInst] getName]] } { continue }
+  lassign [$driver getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } { continue }
+    lassign [$iterm getAvgXY] found load_x load_y
+    if { ![across_macro $macros $x $y $load_x $load_y] } { continue }
+    set best ""
+    set best_distance 0
+    foreach other [dict keys $depth] {
+      if { $other eq $name || [dict get $depth $other] != [dict get $depth $name] } { continue }
+      set other_net [$block findNet $other]
+      set other_driver [net_driver $other_net]
+      if { $other_driver eq "" || [llength [$other_net getITerms]] > 8 } { continue }
+      if { [string match sram_clock* [[$other_driver getInst] getName]] } { continue }
+      if { [clock_gate_above $other_net] ne [clock_gate_above $net] } { continue }
+      lassign [$other_driver getAvgXY] found other_x other_y
+      if { [across_macro $macros $other_x $other_y $load_x $load_y] } { continue }
+      set distance [expr { abs($other_x - $load_x) + abs($other_y - $load_y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      puts "tree: no driver on the side of [[$iterm getInst] getName] at depth [dict get $depth $name]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "tree: $moved loads moved to a driver on their side of the SRAMs"
+
+# BRANCH BALANCE
+# Estimates take each wire on the layers that it will be routed on, and without the signal range
+# set they gave the registers a clock 0.15 ns later and half as spread as at global route, so the
+# range is set as for global routing before the tree is measured and repaired.
+# From the top down, each buffer below the first level of the tree then takes the size next to
+# its own that brings the mean arrival of the registers behind it nearest to their aim, which
+# is the mean of all registers.
+set_routing_layers -signal Metal2-Metal5
+estimate_parasitics -placement
+
+proc branch_registers { net } {
+  global branch_registers
+  set name [$net getName]
+  if { ![info exists branch_registers($name)] } {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [string match sg13g2_buf_* [$master getName]] || [string match *gcp* [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } { lappend pins {*}[branch_registers [$output getNet]] }
+        }
+      } elseif { ![$master isBlock] } {
+        lappend pins [get_full_name [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    set branch_registers($name) $pins
+  }
+  return $branch_registers($name)
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins { set sum [expr { $sum + [midway_arrival [get_pins $pin] slow] }] }
+  return [expr { $sum / [llength $pins] }]
+}
+
+set clock_net [[$block findBTerm smp_clk] getNet]
+set registers [branch_registers $clock_net]
+set drivers {}
+set nets [list $clock_net]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match sg13g2_buf_* $master] && ![string match *gcp* $master] } { continue }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] } { lappend nets [$output getNet] }
+    }
+    set count [llength [branch_registers [lindex $nets end]]]
+    if { [string match sg13g2_buf_* $master] && $count > 0 && $count < 0.9 * [llength $registers] } {
+      lappend drivers $inst
+    }
+  }
+}
+
+# Each buffer tries the sizes next to its own, top down, and keeps the one that brings its
+# registers' mean arrival nearest to their mean aim. None is made a buf_2, whose delay grows
+# steeply with its input edge: a leaf slowed so came out 0.14 ns late at global route.
+proc balance_branches { drivers aims } {
+  set sizes { sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 }
+  set resized 0
+  foreach inst $drivers {
+    set pins [branch_registers [[$inst findITerm X] getNet]]
+    set aim [expr { [tcl::mathop::+ {*}[lmap pin $pins { dict get $aims $pin }]] / [llength $pins] }]
+    set current [[$inst getMaster] getName]
+    set best $current
+    set best_error [expr { abs([mean_arrival $pins] - $aim) }]
+    set index [lsearch $sizes $current]
+    foreach size [list [lindex $sizes [expr { $index - 1 }]] [lindex $sizes [expr { $index + 1 }]]] {
+      if { $index < 0 || $size in { "" sg13g2_buf_2 } } { continue }
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set error [expr { abs([mean_arrival $pins] - $aim) }]
+      if { $error < $best_error - 0.002 } {
+        set best $size
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if { $best ne $current } { incr resized }
+  }
+  return $resized
+}
+
+set mean [mean_arrival $registers]
+set aims [dict create]
+foreach pin $registers { dict set aims $pin $mean }
+set before [figures [lmap pin $registers { midway_arrival [get_pins $pin] slow }]]
+set resized [balance_branches $drivers $aims]
+puts "branch balance: $resized of [llength $drivers] buffers resized"
+puts "branch balance: registers midway before $before"
+puts "branch balance: registers midway after [figures [lmap pin $registers { midway_arrival [get_pins $pin] slow }]]"
+
+# In a second pass the launch registers of the forty worst setup paths aim 25 ps before the
+# mean and their capture registers 25 ps after it, about half the step of one leaf buffer size,
+# so that no launch among the worst comes after its capture. Forty are taken because the worst
+# twenty at global route are not yet known before the repairs.
+set launches {}
+set captures {}
+set count 0
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if { [get_ports -quiet [get_full_name $start]] ne "" || [get_ports -quiet [get_full_name $end]] ne "" } { continue }
+  if { [get_property $end lib_pin_name] in { RESET_B SET_B } } { continue }
+  set launch [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock"]
+  set capture [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"]
+  if { [llength $launch] != 1 || [llength $capture] != 1 } { continue }
+  set launch [get_full_name $launch]
+  set capture [get_full_name $capture]
+  if { [dict exists $aims $launch] && [dict exists $aims $capture] && $launch ne $capture } {
+    lappend launches $launch
+    lappend captures $capture
+  }
+  if { [incr count] == 40 } { break }
+}
+foreach pin $launches {
+  if { $pin ni $captures } { dict set aims $pin [expr { $mean - 0.025 }] }
+}
+foreach pin $captures {
+  if { $pin ni $launches } { dict set aims $pin [expr { $mean + 0.025 }] }
+}
+set resized [balance_branches $drivers $aims]
+puts "branch balance: $resized buffers resized for [llength [lsort -unique $launches]] launch and [llength [lsort -unique $captures]] capture registers"
 detailed_placement
 
 # TIMING REPAIR
@@ -114,6 +428,7 @@ foreach corner { slow fast } {
 }
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
+clock_spread $out/clock_spread.rpt
 
 write_db $out/$design_top.odb
 write_def $out/$design_top.def

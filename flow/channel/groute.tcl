@@ -60,5 +60,7 @@ close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/drv.rpt
 source flow/common/clock_report.tcl
 clock_report $out/clock.rpt
+source flow/channel/clock_spread.tcl
+clock_spread $out/clock_spread.rpt
 
 write_db $out/$design_top.odb

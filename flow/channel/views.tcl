@@ -68,4 +68,36 @@ set ::clock_tree_built 1
 set ::skip_port_drivers 1
 read_sdc $::env(FLOW_SDC)
 read_spef $::env(FLOW_BUILD)/final/${design_top}_$view.spef
+
+# INSERTION DELAY INTO THE TOP
+# The top aims its sample registers at the mean clock arrival of the registers that launch into
+# it, not at the view's latest register. These drive the output ports, scan_out aside, and every
+# such port is registered at the pin, so one path a port finds them. Arrivals are taken midway
+# between early and late, with the clock ideal at the pin as in the view.
+set outputs {}
+foreach port [get_ports -filter "direction == output"] {
+  if { ![string match scan_out* [get_full_name $port]] } { lappend outputs $port }
+}
+set launch [dict create]
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if { [get_ports -quiet [get_full_name $start]] ne "" } { continue }
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock"]
+  with_output_to_variable text { report_arrival -digits 6 $clock_pin }
+  if { ![regexp {\(smp_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    error "no smp_clk arrival at [get_full_name $clock_pin]"
+  }
+  dict set launch [get_full_name $clock_pin] [list [expr { ($early + $late) / 2 }] $late]
+}
+if { [dict size $launch] == 0 } { error "no register launches into an output port" }
+set middles [lmap item [dict values $launch] { lindex $item 0 }]
+set lates [lmap item [dict values $launch] { lindex $item 1 }]
+set file [open $out/${design_top}_$view.launch w]
+puts $file [format "launch_mean_ns %.3f registers %d min %.3f max %.3f late_mean_ns %.3f" \
+  [expr { [tcl::mathop::+ {*}$middles] / [llength $middles] }] [llength $middles] \
+  [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] \
+  [expr { [tcl::mathop::+ {*}$lates] / [llength $lates] }]]
+close $file
+
 write_timing_model -library_name ${design_top}_$view -cell_name $design_top $out/${design_top}_$view.lib
