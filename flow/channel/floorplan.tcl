@@ -24,16 +24,15 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The width fits the FIFO SRAMs and the envelope SRAM side by side along the north edge with a
-# column of logic between them. The height follows from the area, in steps of 15.12 um, which
-# is four reserved Metal5 tracks and four rows, so that every mirrored copy stays on the die's
-# reserved tracks.
-set utilization 0.52
+# column of logic between them. The height is release 2.0's, which the top's floorplan and pins
+# keep, so the outline no longer follows the cell area. It is a whole number of 15.12 um steps,
+# four reserved Metal5 tracks and four rows, so that every mirrored copy stays on the die's
+# reserved tracks. The starting utilization and floorplan checks judge the area against it.
 set halo 10.0
 set band 90.0
 set margin_x 4.8
 set margin_y 7.56
 set core_width 1000.32
-set height_step 15.12
 
 set fifo_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set envelope_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x16_c2_bm_bist]
@@ -44,11 +43,8 @@ set envelope_height [expr { [$envelope_master getHeight] / 1000.0 }]
 set blocked [expr { ($fifo_width + $halo) * ($fifo_height + $halo)
                   + ($fifo_width + $halo) * ($fifo_height + 2 * $halo)
                   + ($envelope_width + $halo) * ($envelope_height + $halo) }]
-set core_height [expr { ($cell_area / $utilization + $blocked) / $core_width }]
-set stack_height [expr { 2 * $fifo_height + $band + $halo + 10 * 3.78 }]
-set core_height [expr { max($core_height, $stack_height) }]
 set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { ceil(($core_height + 2 * $margin_y) / $height_step) * $height_step }]
+set die_height 756.00
 set core_height [expr { $die_height - 2 * $margin_y }]
 
 initialize_floorplan -site CoreSite \
