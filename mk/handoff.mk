@@ -4,7 +4,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := dds_channel dds_top
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift func_150 shift_150
+# The timing views are written with the constraints that the layout was built with.
+HANDOFF_VIEW_SDC := func_150
 HANDOFF_SDC_SETS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 handoff_libs = $(if $(filter slow,$(1)),$(LIBS_SLOW),$(if $(filter fast,$(1)),$(LIBS_FAST),$(LIBS_TYP)))
 HANDOFF_CPUS ?= 6-8
@@ -77,7 +79,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).spef
 
 $(call handoff_dir,$(1))/$(1)_%.lib: $(call handoff_db,$(1)) $(call handoff_dir,$(1))/$(1)_%.spef flow/handoff/liberty.tcl \
   $(wildcard constraints/$(1).*.sdc) $(call handoff_block_lib,$(1),%)
-	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_CORNER=$$* HANDOFF_OUT=$$@ HANDOFF_SDC=constraints/$(1).func.sdc \
+	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_CORNER=$$* HANDOFF_OUT=$$@ HANDOFF_SDC=constraints/$(1).$(HANDOFF_VIEW_SDC).sdc \
 	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(1)_$$*.spef HANDOFF_BLOCK_LIBS='$(call handoff_block_lib,$(1),$$*)' \
 	  $(call pnr_run,flow/handoff/liberty.tcl,$(HANDOFF_WORK)/$(1)/liberty_$$*.log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/liberty_$$*.log; rm -f $$@; exit 1; }
@@ -87,14 +89,14 @@ $(call handoff_dir,$(1))/$(1).v $(call handoff_dir,$(1))/$(1)_power.v &: $(call 
 	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$(call handoff_dir,$(1)) \
 	  $(call pnr_run,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log) || { tail -n 20 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
 
-# One copy of each mode's constraints a corner, named MODE_CORNER.
+# One copy of each mode's constraints a corner, named MODE_CORNER, where MODE carries the grade.
 $(call handoff_dir,$(1))/$(1).%.sdc: $(call handoff_db,$(1)) $(wildcard constraints/$(1).*.sdc) flow/handoff/sdc.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/$(1)_$(corner).spef $(call handoff_block_lib,$(1),$(corner)))
 	$(handoff_pinned) env $(call handoff_env,$(1)) HANDOFF_OUT=$$@ \
-	  HANDOFF_SDC=constraints/$(1).$$(word 1,$$(subst _, ,$$*)).sdc \
-	  HANDOFF_LIBS='$$(call handoff_libs,$$(word 2,$$(subst _, ,$$*)))' \
-	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(1)_$$(word 2,$$(subst _, ,$$*)).spef \
-	  HANDOFF_BLOCK_LIBS='$$(call handoff_block_lib,$(1),$$(word 2,$$(subst _, ,$$*)))' \
+	  HANDOFF_SDC=constraints/$(1).$$(patsubst %_$$(lastword $$(subst _, ,$$*)),%,$$*).sdc \
+	  HANDOFF_LIBS='$$(call handoff_libs,$$(lastword $$(subst _, ,$$*)))' \
+	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(1)_$$(lastword $$(subst _, ,$$*)).spef \
+	  HANDOFF_BLOCK_LIBS='$$(call handoff_block_lib,$(1),$$(lastword $$(subst _, ,$$*)))' \
 	  $(call pnr_run,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log) \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; rm -f $$@; exit 1; }
 
@@ -236,43 +238,54 @@ handoff-pin-table: $(BUILD)/dds_top/final/dds_top.def scripts/pin_table.py
 # READ-BACK
 # A chip that only instantiates the top reads its abstract and its slow and fast views, takes the
 # port budgets of the top's constraints, and is compared port by port with the routed top's own
-# timing at the same corner.
+# timing at the same corner. Each grade is read back with its own constraints in a folder of its own.
 HANDOFF_READBACK := $(HANDOFF_WORK)/readback
 HANDOFF_READBACK_CORNERS := slow fast
+HANDOFF_GRADES := 150 135
+HANDOFF_GRADE_MODE_150 := func_150
+HANDOFF_GRADE_MODE_135 := func
+HANDOFF_GRADE_CLOCK_150 := HANDOFF_SMP_PERIOD=6.667 HANDOFF_SMP_UNCERTAINTY=0.200 HANDOFF_SCAN_BUDGET=1.667
+HANDOFF_GRADE_CLOCK_135 := HANDOFF_SMP_PERIOD=7.407 HANDOFF_SMP_UNCERTAINTY=0.222 HANDOFF_SCAN_BUDGET=1.852
 
-$(HANDOFF_READBACK)/own_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top_%.spef $(HANDOFF_CHANNEL)/dds_channel_%.lib flow/handoff/ports.tcl $(wildcard constraints/dds_top.*.sdc)
-	mkdir -p $(dir $@)
-	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=constraints/dds_top.func.sdc \
-	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$*.lib \
-	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/own_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/own_$*.log; rm -f $@; exit 1; }
+# handoff_readback GRADE,CORNER
+define handoff_readback
+$(HANDOFF_READBACK)/$(1)/own_$(2).ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top_$(2).spef $(HANDOFF_CHANNEL)/dds_channel_$(2).lib flow/handoff/ports.tcl $(wildcard constraints/dds_top.*.sdc)
+	mkdir -p $$(dir $$@)
+	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@ HANDOFF_SDC=constraints/dds_top.$(HANDOFF_GRADE_MODE_$(1)).sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$(2).spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$(2).lib \
+	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/$(1)/own_$(2).log) || { tail -n 20 $(HANDOFF_READBACK)/$(1)/own_$(2).log; rm -f $$@; exit 1; }
 
-$(HANDOFF_READBACK)/chip_%.ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_top/dds_top_%.lib $(HANDOFF_READBACK)/own_%.ports \
+$(HANDOFF_READBACK)/$(1)/chip_$(2).ports: $(HANDOFF)/dds_top/dds_top.lef $(HANDOFF)/dds_top/dds_top_$(2).lib $(HANDOFF_READBACK)/$(1)/own_$(2).ports \
   flow/handoff/readback.tcl tests/cases/handoff/chip.v
-	$(handoff_pinned) env HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_LEF=$(HANDOFF)/dds_top/dds_top.lef HANDOFF_LIB=$(HANDOFF)/dds_top/dds_top_$*.lib \
-	  HANDOFF_ARRIVALS=$(HANDOFF_READBACK)/own_$*.ports HANDOFF_WRAPPER=tests/cases/handoff/chip.v \
-	  $(call pnr_run,flow/handoff/readback.tcl,$(HANDOFF_READBACK)/chip_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/chip_$*.log; rm -f $@; exit 1; }
+	$(handoff_pinned) env HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@ HANDOFF_LEF=$(HANDOFF)/dds_top/dds_top.lef HANDOFF_LIB=$(HANDOFF)/dds_top/dds_top_$(2).lib \
+	  HANDOFF_ARRIVALS=$(HANDOFF_READBACK)/$(1)/own_$(2).ports HANDOFF_WRAPPER=tests/cases/handoff/chip.v $(HANDOFF_GRADE_CLOCK_$(1)) \
+	  $(call pnr_run,flow/handoff/readback.tcl,$(HANDOFF_READBACK)/$(1)/chip_$(2).log) || { tail -n 20 $(HANDOFF_READBACK)/$(1)/chip_$(2).log; rm -f $$@; exit 1; }
 
-# The routed top is timed once more with each corner's written-back constraints in place of the
-# project's.
-$(HANDOFF_READBACK)/sdc_%.ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.func_%.sdc $(HANDOFF)/dds_top/dds_top_%.spef \
-  $(HANDOFF_CHANNEL)/dds_channel_%.lib flow/handoff/ports.tcl
-	mkdir -p $(dir $@)
-	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$* HANDOFF_OUT=$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.func_$*.sdc \
-	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$*.spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$*.lib \
-	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/sdc_$*.log) || { tail -n 20 $(HANDOFF_READBACK)/sdc_$*.log; rm -f $@; exit 1; }
+# The routed top is timed once more with the corner's written-back constraints in place of the project's.
+$(HANDOFF_READBACK)/$(1)/sdc_$(2).ports: $(call handoff_db,dds_top) $(HANDOFF)/dds_top/dds_top.$(HANDOFF_GRADE_MODE_$(1))_$(2).sdc $(HANDOFF)/dds_top/dds_top_$(2).spef \
+  $(HANDOFF_CHANNEL)/dds_channel_$(2).lib flow/handoff/ports.tcl
+	mkdir -p $$(dir $$@)
+	$(handoff_pinned) env $(call handoff_env,dds_top) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@ HANDOFF_SDC=$(HANDOFF)/dds_top/dds_top.$(HANDOFF_GRADE_MODE_$(1))_$(2).sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/dds_top/dds_top_$(2).spef HANDOFF_BLOCK_LIBS=$(HANDOFF_CHANNEL)/dds_channel_$(2).lib \
+	  $(call pnr_run,flow/handoff/ports.tcl,$(HANDOFF_READBACK)/$(1)/sdc_$(2).log) || { tail -n 20 $(HANDOFF_READBACK)/$(1)/sdc_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_READBACK_CORNERS),$(eval $(call handoff_readback,$(grade),$(corner)))))
 
-handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(foreach kind,own chip sdc,$(HANDOFF_READBACK)/$(kind)_$(corner).ports)) scripts/readback_compare.py
-	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/comparison.rpt \
-	  --excused 'smp_rst_n=its bound ignores clock latency inside the block, which the view folds into the arc' \
-	  'fab_rst_n=its worst path is the 10 ns bound into the sample domain, which ignores clock latency inside the block, and the view folds that latency into the arc'
-	python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK) --report $(HANDOFF_READBACK)/constraints.rpt \
-	  --views sdc --what "the written-back constraints" --both-ways --tolerance 0.02
+handoff-readback: $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_READBACK_CORNERS),$(foreach kind,own chip sdc,$(HANDOFF_READBACK)/$(grade)/$(kind)_$(corner).ports))) scripts/readback_compare.py
+	@for grade in $(HANDOFF_GRADES); do \
+	  echo "$$grade MHz grade:"; \
+	  python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK)/$$grade --report $(HANDOFF_READBACK)/$$grade/comparison.rpt \
+	    --excused 'smp_rst_n=its bound ignores clock latency inside the block, which the view folds into the arc' \
+	    'fab_rst_n=its worst path is the 10 ns bound into the sample domain, which ignores clock latency inside the block, and the view folds that latency into the arc' || exit 1; \
+	  python3 scripts/readback_compare.py --folder $(HANDOFF_READBACK)/$$grade --report $(HANDOFF_READBACK)/$$grade/constraints.rpt \
+	    --views sdc --what "the written-back constraints" --both-ways --tolerance 0.02 || exit 1; \
+	done
 
-# The read-back of a view that makes one AHB input 0.2 ns better than the block must fail.
+# The 150 MHz read-back of a view that makes one AHB input 0.2 ns better than the block must fail.
 test-handoff-readback: handoff-readback
 	@rm -rf $(HANDOFF_WORK)/readback_bad && mkdir -p $(HANDOFF_WORK)/readback_bad
-	@cp $(HANDOFF_READBACK)/*.ports $(HANDOFF_WORK)/readback_bad/
-	@awk '$$1 == "port" && $$2 == "ahb_hsel" { $$4 += 0.2 } { print }' $(HANDOFF_READBACK)/chip_slow.ports > $(HANDOFF_WORK)/readback_bad/chip_slow.ports
+	@cp $(HANDOFF_READBACK)/150/*.ports $(HANDOFF_WORK)/readback_bad/
+	@awk '$$1 == "port" && $$2 == "ahb_hsel" { $$4 += 0.2 } { print }' $(HANDOFF_READBACK)/150/chip_slow.ports > $(HANDOFF_WORK)/readback_bad/chip_slow.ports
 	@if python3 scripts/readback_compare.py --folder $(HANDOFF_WORK)/readback_bad --report $(HANDOFF_WORK)/readback_bad/comparison.rpt \
 	  --excused 'smp_rst_n=as above' 'fab_rst_n=as above' > /dev/null; then echo "TEST FAIL the read-back passed an AHB input 0.2 ns better in the views"; exit 1; fi
 	@grep -qE '^FAIL read-back: AHB-Lite inputs setup reads \+0\.[0-9]+ ns off through its views at ahb_hsel$$' $(HANDOFF_WORK)/readback_bad/comparison.rpt \

@@ -10,7 +10,8 @@ HELP_TARGETS += own-checks own-tests own-flat-timing test-own-flat-timing own-sk
 .PHONY: own-checks own-tests own-flat-timing test-own-flat-timing own-skew test-own-skew own-clock-slew test-own-clock-slew own-compliance test-own-compliance own-tm2 test-own-tm2 own-current-density test-own-current-density own-utilization test-own-utilization own-flow-abstract test-own-flow-abstract
 
 # FLAT TIMING ACROSS THE HIERARCHY
-FLAT_MODES := func shift
+# Each mode is timed with both grades' constraints, since the period and the crossing bounds follow the grade.
+FLAT_MODES := func shift func_150 shift_150
 FLAT_CORNERS := slow fast
 FLAT_TOP_FINAL ?= $(BUILD)/dds_top/final
 FLAT_CHANNEL_FINAL ?= $(BUILD)/dds_channel/final
@@ -32,30 +33,36 @@ own-flat-timing:
 	done; done; \
 	exit $$failed
 
-# A copy of the functional constraints with the sample clock at 3 ns must fail setup.
+# A copy of the 150 MHz functional constraints with the sample clock at 3 ns must fail setup.
 test-own-flat-timing:
 	@mkdir -p $(OWN_OUT)/flat_bad
-	@sed 's/-name smp_clk -period \$$smp_period/-name smp_clk -period 3.0/' constraints/dds_top.func.sdc > $(OWN_OUT)/flat_bad/dds_top.func.sdc
-	@grep -q 'period 3.0' $(OWN_OUT)/flat_bad/dds_top.func.sdc || { echo "TEST FAIL the sample clock period was not patched"; exit 1; }
-	@cp constraints/dds_top.common.sdc constraints/dds_top.drivers.sdc $(OWN_OUT)/flat_bad/
-	@if ( $(call flat_run,func,slow,$(OWN_OUT)/flat_bad/dds_top.func.sdc,$(OWN_OUT)/flat_bad) ) > $(OWN_OUT)/flat_bad/verdict.txt; then \
+	@sed 's/^set smp_period 6.667$$/set smp_period 3.0/' constraints/dds_top.func_150.sdc > $(OWN_OUT)/flat_bad/dds_top.func_150.sdc
+	@grep -q '^set smp_period 3.0$$' $(OWN_OUT)/flat_bad/dds_top.func_150.sdc || { echo "TEST FAIL the sample clock period was not patched"; exit 1; }
+	@cp constraints/dds_top.func_mode.sdc constraints/dds_top.common.sdc constraints/dds_top.drivers.sdc $(OWN_OUT)/flat_bad/
+	@if ( $(call flat_run,func_150,slow,$(OWN_OUT)/flat_bad/dds_top.func_150.sdc,$(OWN_OUT)/flat_bad) ) > $(OWN_OUT)/flat_bad/verdict.txt; then \
 	  echo "TEST FAIL flat timing passed the 3 ns sample clock"; exit 1; fi
-	@grep -q '^FAIL flat timing func slow: .*smp_clk setup -' $(OWN_OUT)/flat_bad/verdict.txt || { cat $(OWN_OUT)/flat_bad/verdict.txt; echo "TEST FAIL flat timing failed for another reason"; exit 1; }
+	@grep -q '^FAIL flat timing func_150 slow: .*smp_clk setup -' $(OWN_OUT)/flat_bad/verdict.txt || { cat $(OWN_OUT)/flat_bad/verdict.txt; echo "TEST FAIL flat timing failed for another reason"; exit 1; }
 	@echo "TEST PASS flat timing fails a 3 ns sample clock: $$(cut -c1-160 $(OWN_OUT)/flat_bad/verdict.txt)"
 
 # SAMPLE CLOCK SKEW
 # The top's flat skew measure runs afresh on the routed files of both levels' final folders as they
-# stand, and its report is judged here.
+# stand, once with each grade's constraints, and each report is judged here.
 SKEW_LIMIT := 0.7
-SKEW_REPORT := $(BUILD)/dds_top/skew/skew.rpt
+SKEW_GRADES := 150 135
 skew_judge = SKEW_REPORT=$(1) SKEW_CHANNEL_NETLIST=$(if $(2),$(2),$(BUILD)/dds_channel/final/dds_channel.v) SKEW_LIMIT=$(SKEW_LIMIT) tclsh scripts/check_skew.tcl
 
 own-skew:
 	@mkdir -p $(OWN_OUT)/skew
-	@$(MAKE) --no-print-directory -W flow/top/skew.tcl -o $(BUILD)/dds_top/final/dds_top.def -o $(BUILD)/dds_channel/final/dds_channel.v \
-	  TOP_THREADS=$(OWN_THREADS) TOP_CPUS=$(OWN_CPUS) $(SKEW_REPORT) > $(OWN_OUT)/skew/measure.log 2>&1 \
-	  || { tail -n 5 $(OWN_OUT)/skew/measure.log; echo "FAIL sample clock skew: the measure stopped, see $(OWN_OUT)/skew/measure.log"; exit 1; }
-	@$(call skew_judge,$(SKEW_REPORT))
+	@failed=0; \
+	for grade in $(SKEW_GRADES); do \
+	  report=$(BUILD)/dds_top/skew/$$grade/skew.rpt; \
+	  $(MAKE) --no-print-directory -W flow/top/skew.tcl -o $(BUILD)/dds_top/final/dds_top.def -o $(BUILD)/dds_channel/final/dds_channel.v \
+	    TOP_THREADS=$(OWN_THREADS) TOP_CPUS=$(OWN_CPUS) $$report > $(OWN_OUT)/skew/measure_$$grade.log 2>&1 \
+	    || { tail -n 5 $(OWN_OUT)/skew/measure_$$grade.log; echo "FAIL sample clock skew $$grade MHz: the measure stopped, see $(OWN_OUT)/skew/measure_$$grade.log"; failed=1; continue; }; \
+	  echo "$$grade MHz grade:"; \
+	  $(call skew_judge,$$report) || failed=1; \
+	done; \
+	exit $$failed
 
 # Hand-made reports: one partition clocked 0.5 ns late, and one with a partition missing. They count
 # 2124 registers a partition, so they are judged against a stand-in netlist of as many flops, made here.
@@ -164,8 +171,8 @@ test-own-tm2:
 # CURRENT DENSITY
 # Each level is judged on the drop analysis of a whole or power,ir sign-off run, named by its output folder.
 # The run's layout is read from its DEF, since the router cannot open the database that the sign-off writes.
-EM_RUN_dds_channel ?= $(BUILD)/signoff/dds_channel.whole
-EM_RUN_dds_top ?= $(BUILD)/signoff/dds_top.whole
+EM_RUN_dds_channel ?= $(BUILD)/signoff/dds_channel_150.whole
+EM_RUN_dds_top ?= $(BUILD)/signoff/dds_top_150.whole
 EM_BLOCK_LEFS_dds_top = $(CHANNEL_LEF)
 EM_NETS := VDD VSS
 em_run = $(own_pinned) env EM_LEVEL=$(1) EM_RUN=$(2) EM_REPORT=$(3) EM_NETS='$(EM_NETS)' EM_BLOCK_LEFS='$(5)' \

@@ -1,5 +1,8 @@
 # SIGN-OFF RUNS AND FLOORPLAN CHECK
+# Each level is judged at both grades on one layout: the 150 MHz configurations carry the suffix _150.
 SIGNOFF_LEVELS := dds_channel dds_top
+SIGNOFF_GRADE := _150
+SIGNOFF_CONFIGS := $(addsuffix $(SIGNOFF_GRADE),$(SIGNOFF_LEVELS)) $(SIGNOFF_LEVELS)
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 2
 CHECK_OUT := $(BUILD)/checks
@@ -10,16 +13,16 @@ HELP_TARGETS += signoff-design signoff-function signoff-early check-floorplan te
 .SECONDEXPANSION:
 
 # LOCK AND DESIGN DESCRIPTION
-signoff-design: $(addprefix signoff-design-,$(SIGNOFF_LEVELS))
+signoff-design: $(addprefix signoff-design-,$(SIGNOFF_CONFIGS))
 signoff-design-%:
 	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/$*.design
 
 # TESTBENCH ON THE RTL
-# Both levels run side by side, since each spends most of its time in the bench.
+# Both levels of the 150 MHz grade run side by side, since each spends most of its time in the bench.
 FUNCTION_CORES ?= 4
 
 signoff-function:
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-function-,$(addsuffix $(SIGNOFF_GRADE),$(SIGNOFF_LEVELS)))
 
 signoff-function-%:
 	signoff run -j $(FUNCTION_CORES) signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
@@ -27,6 +30,7 @@ signoff-function-%:
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist, which CI does not place.
 # A placed DEF is only read, never rebuilt from here, so a missing one fails the run.
+# Both 150 MHz configurations are judged here.
 EARLY_INPUT_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
 EARLY_INPUT_dds_top ?= $(BUILD)/dds_top/synth/dds_top.v
 
@@ -35,7 +39,7 @@ signoff-early-dds_channel: | $(EARLY_INPUT_dds_channel)
 # The top's configuration names the partition's views at every corner, so they are built first.
 signoff-early-dds_top: $(EARLY_INPUT_dds_top) channel-handoff
 signoff-early-%:
-	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/$*.early
+	signoff run -j $(SIGNOFF_CORES) signoff/$*$(SIGNOFF_GRADE).toml --early $(EARLY_INPUT_$*) --out $(SIGNOFF_OUT)/$*$(SIGNOFF_GRADE).early
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_DEF_dds_channel ?= $(BUILD)/dds_channel/place/dds_channel.def
@@ -72,28 +76,31 @@ check-targets: check-floorplan test-check-floorplan
 .PHONY: signoff-mutants
 HELP_TARGETS += signoff-mutants
 signoff-mutants:
-	signoff run -j 8 signoff/dds_top.toml --only mutants --out $(SIGNOFF_OUT)/dds_top.mutants
+	signoff run -j 8 signoff/dds_top$(SIGNOFF_GRADE).toml --only mutants --out $(SIGNOFF_OUT)/dds_top$(SIGNOFF_GRADE).mutants
 
 # WHOLE SIGN-OFF
-# Both levels from the checkout to GDS, then one whole sign-off run a level (the partition first, since
-# the top's levels check reads its verdict), the project's own checks and their bad inputs, the
-# gate-level checks, the spare-cell check, the equivalence of each routed netlist with its RTL and of the
-# RTL with release 2.1's. RECORD=1 renews runs/signoff.csv.
-.PHONY: signoff signoff-whole-dds_channel signoff-whole-dds_top
+# Both levels from the checkout to GDS, then one whole sign-off run a configuration, one at a time: the
+# 150 MHz grade's partition and top, then the 135 MHz grade's (a top reads its grade's partition run).
+# Then the project's own checks and their bad inputs, the gate-level checks, the spare-cell check, the
+# equivalence of each routed netlist with its RTL, of the RTL with base layer 3's and with release 2.1's.
+# RECORD=1 renews runs/signoff.csv.
+.PHONY: signoff $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 HELP_TARGETS += signoff
-SIGNOFF_WHOLE_CORES ?= 6
+SIGNOFF_WHOLE_CORES ?= 12
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
 
-signoff-whole-dds_channel: channel-handoff
-	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_channel.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_channel.whole
-
+signoff-whole-dds_channel_150: channel-handoff
+signoff-whole-dds_top_150: top-gds signoff-whole-dds_channel_150
+signoff-whole-dds_channel: channel-handoff signoff-whole-dds_top_150
 signoff-whole-dds_top: top-gds signoff-whole-dds_channel
-	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/dds_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dds_top.whole
+$(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)): signoff-whole-%:
+	signoff run -j $(SIGNOFF_WHOLE_CORES) signoff/$*.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*.whole
 
 signoff: signoff-whole-dds_top
 	bash scripts/run_steps.sh own-checks own-tests gate-checks check-spares test-check-spares \
-	  equiv-routed-channel equiv-routed-top test-equiv-routed equiv-release-2-1 test-equiv-release-2-1 \
-	  formal-timeline test-formal-timeline check-floorplan-top-listed test-check-floorplan test-mask-compare
+	  equiv-routed-channel equiv-routed-top test-equiv-routed equiv-base-layer-3 test-equiv-base-layer-3 \
+	  equiv-release-2-1 test-equiv-release-2-1 formal-timeline test-formal-timeline check-floorplan-top-listed \
+	  test-check-floorplan test-mask-compare
 
 .PHONY: check-floorplan-top-listed
 check-floorplan-top-listed:
@@ -104,4 +111,4 @@ check-floorplan-top-listed:
 .PHONY: signoff-coverage
 HELP_TARGETS += signoff-coverage
 signoff-coverage:
-	signoff run -j 8 signoff/dds_top.toml --only coverage --out $(SIGNOFF_OUT)/dds_top.coverage
+	signoff run -j 8 signoff/dds_top$(SIGNOFF_GRADE).toml --only coverage --out $(SIGNOFF_OUT)/dds_top$(SIGNOFF_GRADE).coverage

@@ -22,10 +22,11 @@ place_macro -macro_name u_dds -location [list $margin $margin] -orientation R0
 
 # CLOCKS
 # The block's insertion delay is inside its view, so the chip brings each clock to the pin ideal.
-create_clock -name smp_clk -period 7.407 [get_ports smp_clk]
+# The sample clock's period, its setup uncertainty and the scan budget are the grade's.
+create_clock -name smp_clk -period $::env(HANDOFF_SMP_PERIOD) [get_ports smp_clk]
 create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 0.222 [get_clocks smp_clk]
+set_clock_uncertainty -setup $::env(HANDOFF_SMP_UNCERTAINTY) [get_clocks smp_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks {smp_clk fab_clk}]
 set_case_analysis 0 [get_ports scan_en]
@@ -63,8 +64,8 @@ budget fab_clk in 5.0 {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[
 budget fab_clk out 5.0 {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}
 budget fab_clk in 4.5 {ebus_in_data[*] ebus_in_valid ebus_out_ready}
 budget fab_clk out 4.0 {ebus_out_data[*] ebus_out_valid ebus_in_ready}
-budget smp_clk in 1.852 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}
-budget smp_clk out 1.852 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
+budget smp_clk in $::env(HANDOFF_SCAN_BUDGET) {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}
+budget smp_clk out $::env(HANDOFF_SCAN_BUDGET) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 budget fab_clk in 2.5 {scan_in[10] scan_in[11]}
 budget fab_clk out 2.5 {scan_out[10] scan_out[11]}
 set_output_delay -clock smp_clk -max 2.6 [get_ports {smp_data[*]}]
@@ -74,7 +75,7 @@ set_input_delay -clock smp_clk -min 0.0 [get_ports smp_sync]
 
 # RESETS
 # A timing view carries no path exception, so the chip gives the reset crossings the block's own.
-set_max_delay 7.407 -ignore_clock_latency -from [get_ports smp_rst_n]
+set_max_delay $::env(HANDOFF_SMP_PERIOD) -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
