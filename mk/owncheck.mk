@@ -277,3 +277,19 @@ own-tests: own-compliance
 	@failed=0; \
 	for test in $(OWN_TESTS); do $(MAKE) --no-print-directory $$test || failed=1; done; \
 	exit $$failed
+
+# SRAM CLOCK ADVANCE
+# A report for the run records: the advance of each SRAM clock pin before the registers that take its
+# read data, or that launch into a port that only writes, midway at both corners, on the final layouts.
+.PHONY: sram-advance
+HELP_TARGETS += sram-advance
+ADVANCE_OUT := $(OWN_OUT)/sram_advance
+advance_run = $(own_pinned) env FLOW_TOP=$(1) FLOW_SDC=constraints/$(1).func_150.sdc FLOW_THREADS=$(OWN_THREADS) \
+  ADVANCE_DB=$(BUILD)/$(1)/final/$(1).odb ADVANCE_SPEF_PREFIX=$(BUILD)/$(1)/final/$(1) ADVANCE_REPORT=$(ADVANCE_OUT)/$(1).rpt $(2) \
+  $(call pnr_run,scripts/sram_advance.tcl,$(ADVANCE_OUT)/$(1).log) || { tail -n 5 $(ADVANCE_OUT)/$(1).log; exit 1; }
+
+sram-advance:
+	@mkdir -p $(ADVANCE_OUT)
+	@$(call advance_run,dds_channel,)
+	@$(call advance_run,dds_top,FLOW_BLOCK_LIBS_SLOW='$(CHANNEL_LIB_SLOW)' FLOW_BLOCK_LIBS_FAST='$(CHANNEL_LIB_FAST)')
+	@cat $(ADVANCE_OUT)/dds_channel.rpt $(ADVANCE_OUT)/dds_top.rpt
