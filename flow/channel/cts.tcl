@@ -23,10 +23,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
 
 # SRAM CLOCK OFFSET
 # The SRAM inputs need up to 1.1 ns of hold at the slow corner. Their clock pins are therefore
-# taken off the tree and driven from the clock port through a branch of their own, two strong
-# buffers towards the SRAMs and then one beside each SRAM, which clocks them about 0.5 ns ahead
-# of the registers. Their read data gains as much setup, and their write paths, which have
-# over 2 ns of slack, give it up.
+# taken off the tree and driven from the clock port through a branch of their own, a strong
+# buffer at the port and one beside each SRAM, which clocks them 0.7 to 0.9 ns ahead of their
+# read registers. Their read data gains as much setup, and their write paths, which have over
+# 2 ns of slack, give it up. The port buffer drives the whole trunk, because a second buffer
+# midway along it left the advance at 0.64 to 0.70 ns at global route.
 proc clock_buffer { name master input x y } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -40,8 +41,6 @@ proc clock_buffer { name master input x y } {
 }
 
 set srams {}
-set sum_x 0
-set sum_y 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }
   set clock_pins {}
@@ -59,18 +58,12 @@ foreach inst [$block getInsts] {
   set x [expr { $x / [llength $clock_pins] }]
   set y [expr { $y / [llength $clock_pins] }]
   lappend srams [list $inst $clock_pins $x $y]
-  incr sum_x $x
-  incr sum_y $y
 }
-set sram_x [expr { $sum_x / [llength $srams] }]
-set sram_y [expr { $sum_y / [llength $srams] }]
 
 set port [[ord::get_db_block] findBTerm smp_clk]
 set port_x [[$port getBBox] xMin]
 set port_y [expr { [[$port getBBox] yMax] + [ord::microns_to_dbu 10] }]
 set trunk [clock_buffer sram_clock_port sg13g2_buf_16 [$port getNet] $port_x $port_y]
-set trunk [clock_buffer sram_clock_trunk sg13g2_buf_16 $trunk \
-  [expr { ($port_x + $sram_x) / 2 }] [expr { ($port_y + $sram_y) / 2 }]]
 foreach sram $srams {
   lassign $sram inst clock_pins x y
   set name sram_clock_[string map {. _} [$inst getName]]
@@ -197,22 +190,45 @@ source flow/channel/clock_spread.tcl
 # Trunks held to Metal4 and Metal5 cannot cross an SRAM, but the tree builder's clusters take in
 # loads on both sides of one: two leaves between the FIFO SRAMs hung from a buffer below the lower
 # SRAM, and at global route their trunk went round it and they came about 0.2 ns late. Each load
-# across an SRAM from its driver moves to the nearest net at the same depth of the tree, behind
-# the same clock gate, whose driver is on the load's side and has a load to spare.
-set depth [dict create]
-set nets [list [list [[$block findBTerm smp_clk] getNet] 0]]
+# across an SRAM from its driver moves to the nearest net as many levels above the registers as
+# its own, behind the same clock gate, whose driver is on the load's side and has a load to spare.
+# Levels are counted from the registers and not from the root, because the tree is six buffers
+# deep in some branches and seven in others. Matched by depth from the root, four leaf buffers
+# between the FIFO SRAMs were hung from other leaves and came 0.18 ns late at global route.
+set tree_nets {}
+set nets [list [[$block findBTerm smp_clk] getNet]]
 while { [llength $nets] > 0 } {
-  lassign [lindex $nets 0] net level
+  set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
-  dict set depth [$net getName] $level
+  lappend tree_nets [$net getName]
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match *gcp* [[$inst getMaster] getName]] } { continue }
     foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] } { lappend nets [list [$output getNet] [expr { $level + 1 }]] }
+      if { [$output isOutputSignal] } { lappend nets [$output getNet] }
     }
   }
+}
+proc levels_above_registers { net } {
+  global levels_above
+  set name [$net getName]
+  if { ![info exists levels_above($name)] } {
+    set levels 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![string match sg13g2_buf_* $master] && ![string match *gcp* $master] } { continue }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          set levels [expr { max($levels, 1 + [levels_above_registers [$output getNet]]) }]
+        }
+      }
+    }
+    set levels_above($name) $levels
+  }
+  return $levels_above($name)
 }
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -229,8 +245,9 @@ proc across_macro { macros x0 y0 x1 y1 } {
   }
   return 0
 }
+foreach name $tree_nets { levels_above_registers [$block findNet $name] }
 set moved 0
-foreach name [dict keys $depth] {
+foreach name $tree_nets {
   set net [$block findNet $name]
   set driver [net_driver $net]
   if { $driver eq "" || [string match sram_clock* [[$driver getInst] getName]] } { continue }
@@ -241,9 +258,10 @@ foreach name [dict keys $depth] {
     if { ![across_macro $macros $x $y $load_x $load_y] } { continue }
     set best ""
     set best_distance 0
-    foreach other [dict keys $depth] {
-      if { $other eq $name || [dict get $depth $other] != [dict get $depth $name] } { continue }
+    foreach other $tree_nets {
+      if { $other eq $name } { continue }
       set other_net [$block findNet $other]
+      if { [levels_above_registers $other_net] != [levels_above_registers $net] } { continue }
       set other_driver [net_driver $other_net]
       if { $other_driver eq "" || [llength [$other_net getITerms]] > 8 } { continue }
       if { [string match sram_clock* [[$other_driver getInst] getName]] } { continue }
@@ -257,7 +275,7 @@ foreach name [dict keys $depth] {
       }
     }
     if { $best eq "" } {
-      puts "tree: no driver on the side of [[$iterm getInst] getName] at depth [dict get $depth $name]"
+      puts "tree: no driver on the side of [[$iterm getInst] getName] at [levels_above_registers $net] levels above the registers"
       continue
     }
     $iterm disconnect
