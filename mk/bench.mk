@@ -20,9 +20,8 @@ BENCH_INCLUDES := tb/dds_tb_tests.svh tb/dds_tb_probes.svh
 # gate-level runs see the design's ports alone
 BENCH_DEFINES := FUNCTIONAL BENCH_PROBES
 # Each run is made with smp_clk at 7.407 ns (135 MHz) and at 6.667 ns (150 MHz), against the 10 ns
-# fab_clk, so that the crossings are seen at both ratios. The failing copies run at the first.
+# fab_clk, so that the crossings are seen at both ratios. The failing copies run at both too.
 BENCH_PERIODS := 7.407 6.667
-BENCH_PERIOD := +period_ns=$(firstword $(BENCH_PERIODS))
 HELP_TARGETS += bench bench-verilator bench-build
 
 .PHONY: bench bench-verilator bench-build
@@ -78,8 +77,38 @@ $(BENCH_DIR)/obj/dds_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 bench-verilator: $(BENCH_DIR)/obj/dds_tb
 	@$(call bench_runs,$(BENCH_DIR)/obj/dds_tb +test=$$run +period_ns=$$period,$(BENCH_DIR)/verilator)
 
+# RUNS OF THE FAILING CASES
+# bench_jobs reads one run a line, "PERIOD ROOT RUN LOG [PLUSARGS]", and runs them in the simulator,
+# BENCH_JOBS at a time, on the copy of rtl/ under ROOT. Each exit code goes beside its log (LOG.exit),
+# and a run stopped after BENCH_CASE_TIMEOUT seconds gets 124.
+BENCH_CASE_TIMEOUT := 120
+
+define bench_jobs
+xargs -P $(BENCH_JOBS) -L 1 bash -c 'period=$$0; root=$$1; run=$$2; log=$$3; shift 3; \
+  mkdir -p $$(dirname $$log); \
+  timeout $(BENCH_CASE_TIMEOUT) $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(addprefix $$root/,$(BENCH_RTL)) $(BENCH_SOURCES),+test=$$run "$$@" +period_ns=$$period) \
+    > $$log 2>&1; \
+  echo $$? > $$log.exit'
+endef
+
+# bench_failed LOG,RUN,CASE,LINES,ABSENT passes when RUN ended in BENCH FAIL with every line of LINES and
+# none of ABSENT among its failures, so that it failed on the changed logic alone, at the period in $$period.
+define bench_failed
+code=$$(cat $(1).exit 2>/dev/null || echo none); \
+[ "$$code" != 124 ] || { echo "TEST FAIL $(2) on $(3) at $$period ns timed out after $(BENCH_CASE_TIMEOUT) s"; exit 1; }; \
+grep -q '^BENCH FAIL' $(1) 2>/dev/null || { echo "TEST FAIL $(2) ends without BENCH FAIL on $(3) at $$period ns (exit $$code)"; exit 1; }; \
+for line in $(4); do \
+  grep -F -m 1 -- "$$line" $(1) || { echo "TEST FAIL $(2) did not fail on $(3) at $$period ns with: $$line"; exit 1; }; \
+done; \
+for line in $(5); do \
+  ! grep '^FAIL' $(1) | grep -F -m 1 -- "$$line" || { echo "TEST FAIL $(2) on $(3) at $$period ns also failed with: $$line"; exit 1; }; \
+done; \
+echo "TEST PASS $(2) fails on $(3) at $$period ns ($$(grep '^BENCH FAIL' $(1)))"
+endef
+
 # The bench's own bad case: a copy that counts a table write on a moving envelope as one clock
 # puts the start commit behind nine writes eight clocks too close, and lead_spacing must fail there.
+BENCH_SPACING_DIR := $(BENCH_DIR)/spacing_write
 BENCH_BAD_LINES := 'short LEAD, starting commit behind 9 table writes, envelope moving, at the spacing: LATE0 late at the head' \
   'channel 0: sample of cycle'
 HELP_TARGETS += test-bench-spacing
@@ -87,41 +116,32 @@ HELP_TARGETS += test-bench-spacing
 .PHONY: test-bench-spacing
 test-bench-spacing:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
-	@mkdir -p $(BENCH_DIR)/sim
-	@log=$(BENCH_DIR)/sim/lead_spacing_write1.log; \
-	$(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=lead_spacing +spacing_write=1 $(BENCH_PERIOD)) \
-	  > $$log 2>&1; \
-	grep -q '^BENCH FAIL' $$log || { echo "TEST FAIL lead_spacing ends without BENCH FAIL when a table write counts one clock"; exit 1; }; \
-	for line in $(BENCH_BAD_LINES); do \
-	  grep -F -m 1 -- "$$line" $$log || { echo "TEST FAIL lead_spacing did not fail with: $$line"; exit 1; }; \
-	done; \
-	echo "TEST PASS lead_spacing fails when a table write counts one clock ($$(grep '^BENCH FAIL' $$log))"
+	@rm -rf $(BENCH_SPACING_DIR)
+	@for period in $(BENCH_PERIODS); do \
+	  echo $$period . lead_spacing $(BENCH_SPACING_DIR)/$$period/lead_spacing.log +spacing_write=1; \
+	done | $(bench_jobs)
+	@for period in $(BENCH_PERIODS); do \
+	  $(call bench_failed,$(BENCH_SPACING_DIR)/$$period/lead_spacing.log,lead_spacing,a table write counted as one clock,$(BENCH_BAD_LINES),); \
+	done
 
 # FAILING COPIES OF THE RTL
-# bench_case CASE,RUN copies rtl/ to $(BENCH_DIR)/CASE, applies tests/cases/bench/CASE.patch there with no
-# fuzz and runs RUN on the copy in the simulator. A patch that no longer applies stops the test.
-define bench_case
-rm -rf $(BENCH_DIR)/$(1)/rtl $(BENCH_DIR)/$(1)/$(2).log; \
-mkdir -p $(BENCH_DIR)/$(1); \
-cp -r rtl $(BENCH_DIR)/$(1)/; \
-patch -d $(BENCH_DIR)/$(1) -p1 -F0 --no-backup-if-mismatch --reject-file=- < tests/cases/bench/$(1).patch > /dev/null \
-  || { echo "TEST FAIL tests/cases/bench/$(1).patch does not apply to rtl/"; exit 1; }; \
-$(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(addprefix $(BENCH_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_SOURCES),+test=$(2) $(BENCH_PERIOD)) \
-  > $(BENCH_DIR)/$(1)/$(2).log 2>&1
+# bench_copy CASE copies rtl/ to $(BENCH_DIR)/CASE and applies tests/cases/bench/CASE.patch there with no
+# fuzz. A patch that no longer applies stops the test.
+define bench_copy
+rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1) && cp -r rtl $(BENCH_DIR)/$(1)/ && \
+{ patch -d $(BENCH_DIR)/$(1) -p1 -F0 --no-backup-if-mismatch --reject-file=- < tests/cases/bench/$(1).patch > /dev/null \
+  || { echo "TEST FAIL tests/cases/bench/$(1).patch does not apply to rtl/"; exit 1; }; }
 endef
 
-# bench_case_failed CASE,RUN,LINES,ABSENT passes when RUN ended in BENCH FAIL with every line of LINES and
-# none of ABSENT, so that it failed on the changed logic alone.
+# bench_case_jobs CASE,RUNS lists the runs of CASE at every period for bench_jobs.
+bench_case_jobs = for period in $(BENCH_PERIODS); do for run in $(2); do \
+  echo $$period $(BENCH_DIR)/$(1) $$run $(BENCH_DIR)/$(1)/$$period/$$run.log; done; done
+
+# bench_case_failed CASE,RUN,LINES,ABSENT holds RUN on CASE to bench_failed at every period.
 define bench_case_failed
-log=$(BENCH_DIR)/$(1)/$(2).log; \
-grep -q '^BENCH FAIL' $$log || { echo "TEST FAIL $(2) ends without BENCH FAIL on $(1)"; exit 1; }; \
-for line in $(3); do \
-  grep -F -m 1 -- "$$line" $$log || { echo "TEST FAIL $(2) did not fail on $(1) with: $$line"; exit 1; }; \
-done; \
-for line in $(4); do \
-  ! grep '^FAIL' $$log | grep -F -m 1 -- "$$line" || { echo "TEST FAIL $(2) on $(1) also failed with: $$line"; exit 1; }; \
-done; \
-echo "TEST PASS $(2) fails on $(1) ($$(grep '^BENCH FAIL' $$log))"
+for period in $(BENCH_PERIODS); do \
+  $(call bench_failed,$(BENCH_DIR)/$(1)/$$period/$(2).log,$(2),$(1),$(3),$(4)); \
+done
 endef
 
 # Ring low compared with a fixed 64, as in release 1.0, while RING_LOW still reads and writes. The flag then
@@ -145,17 +165,19 @@ HELP_TARGETS += test-bench-ring-low test-bench-id
 .PHONY: test-bench-ring-low test-bench-id
 test-bench-ring-low:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
-	@$(call bench_case,ring_low_fixed_64,ring_low); \
-	$(call bench_case_failed,ring_low_fixed_64,ring_low,$(RING_LOW_BAD_LINES),$(RING_LOW_GOOD_LINES))
+	@$(call bench_copy,ring_low_fixed_64)
+	@$(call bench_case_jobs,ring_low_fixed_64,ring_low) | $(bench_jobs)
+	@$(call bench_case_failed,ring_low_fixed_64,ring_low,$(RING_LOW_BAD_LINES),$(RING_LOW_GOOD_LINES))
 
 test-bench-id:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
-	@$(call bench_case,minor_revision_01,ahb); \
-	$(call bench_case_failed,minor_revision_01,ahb,$(ID_BAD_LINES),$(ID_GOOD_LINES))
-	@$(call bench_case,minor_revision_fe,ahb); \
-	$(call bench_case_failed,minor_revision_fe,ahb,$(ID_UPPER_BAD_LINES),$(ID_GOOD_LINES))
-	@$(call bench_case,id_major_02,ahb); \
-	$(call bench_case_failed,id_major_02,ahb,$(ID_MAJOR_BAD_LINES),$(ID_MAJOR_GOOD_LINES))
+	@$(call bench_copy,minor_revision_01) && $(call bench_copy,minor_revision_fe) && $(call bench_copy,id_major_02)
+	@{ $(call bench_case_jobs,minor_revision_01,ahb); \
+	  $(call bench_case_jobs,minor_revision_fe,ahb); \
+	  $(call bench_case_jobs,id_major_02,ahb); } | $(bench_jobs)
+	@$(call bench_case_failed,minor_revision_01,ahb,$(ID_BAD_LINES),$(ID_GOOD_LINES))
+	@$(call bench_case_failed,minor_revision_fe,ahb,$(ID_UPPER_BAD_LINES),$(ID_GOOD_LINES))
+	@$(call bench_case_failed,id_major_02,ahb,$(ID_MAJOR_BAD_LINES),$(ID_MAJOR_GOOD_LINES))
 
 # RELEASE 2.0'S SLAVE AS THE BAD INPUT
 # tests/cases/bench/release_2_0_slave.patch turns the slave back into release 2.0's, where IRQ_STATUS[5] and
@@ -192,22 +214,20 @@ HELP_TARGETS += test-bench-event
 .PHONY: test-bench-event
 test-bench-event:
 	@test -n "$(sim_bench)" || { echo "sim_bench is not defined: the tool layer is missing"; exit 1; }
-	@$(call bench_case,release_2_0_slave,ring_low_event); \
-	$(call bench_case_failed,release_2_0_slave,ring_low_event,$(EVENT_BAD_LINES_ring_low_event),$(EVENT_GOOD_LINES))
-	@$(call bench_case,release_2_0_slave,ahb); \
-	$(call bench_case_failed,release_2_0_slave,ahb,$(EVENT_BAD_LINES_ahb),$(EVENT_GOOD_LINES))
-	@$(call bench_case,release_2_0_slave,ring_low); \
-	$(call bench_case_failed,release_2_0_slave,ring_low,$(EVENT_BAD_LINES_ring_low),$(EVENT_GOOD_LINES))
+	@$(call bench_copy,release_2_0_slave)
+	@$(call bench_case_jobs,release_2_0_slave,ring_low_event ahb ring_low) | $(bench_jobs)
+	@$(call bench_case_failed,release_2_0_slave,ring_low_event,$(EVENT_BAD_LINES_ring_low_event),$(EVENT_GOOD_LINES))
+	@$(call bench_case_failed,release_2_0_slave,ahb,$(EVENT_BAD_LINES_ahb),$(EVENT_GOOD_LINES))
+	@$(call bench_case_failed,release_2_0_slave,ring_low,$(EVENT_BAD_LINES_ring_low),$(EVENT_GOOD_LINES))
 
 # FAULTS IN THE RING-LOW EVENT
 # Each case in tests/cases/event_faults is a fault of the event or of ID in the slave, applied with no fuzz to
-# its own copy of rtl/. ring_low_event, or the run on the case's "# run:" line, must end in BENCH FAIL there.
-# That run must pass on the unchanged RTL first, so that no case is credited with a failure of the bench.
+# its own copy of rtl/. ring_low_event, or the run on the case's "# run:" line, must end in BENCH FAIL there at
+# every period. That run must pass on the unchanged RTL at the same period, so that no case is credited with a
+# failure of the bench.
 EVENT_FAULT_DIR := $(BENCH_DIR)/event_faults
 EVENT_FAULT_SOURCE := tests/cases/event_faults
 EVENT_FAULT_CASES := $(sort $(basename $(notdir $(wildcard $(EVENT_FAULT_SOURCE)/*.patch))))
-EVENT_FAULT_TIMEOUT := 120
-event_fault_run = $(call sim_bench,dds_tb,$(BENCH_DEFINES),tb,$(BENCH_MODELS) $(1) $(BENCH_SOURCES),+test=$$run $(BENCH_PERIOD))
 HELP_TARGETS += test-event-faults
 
 .PHONY: test-event-faults
@@ -216,43 +236,60 @@ test-event-faults:
 	@test -n "$(EVENT_FAULT_CASES)" || { echo "TEST FAIL $(EVENT_FAULT_SOURCE) holds no case"; exit 1; }
 	@status=0; \
 	rm -rf $(EVENT_FAULT_DIR); \
-	mkdir -p $(EVENT_FAULT_DIR)/unchanged; \
+	mkdir -p $(EVENT_FAULT_DIR); \
+	\
 	for name in $(EVENT_FAULT_CASES); do \
 	  case_file=$(EVENT_FAULT_SOURCE)/$$name.patch; \
-	  run=$$(sed -n '/^---/q; s/^# run: *//p' $$case_file); \
-	  run=$${run:-ring_low_event}; \
-	  control=$(EVENT_FAULT_DIR)/unchanged/$$run.log; \
-	  if [ ! -f $$control ]; then \
-	    timeout $(EVENT_FAULT_TIMEOUT) $(call event_fault_run,$(BENCH_RTL)) > $$control 2>&1 || echo "simulator exit $$?" >> $$control; \
-	  fi; \
-	  if [ "$$(grep -E '^(BENCH (PASS|FAIL)|simulator exit)' $$control | tail -1)" != "BENCH PASS" ]; then \
-	    echo "TEST FAIL $$name: $$run does not pass on the unchanged RTL ($$(tail -1 $$control))"; \
-	    status=1; \
-	    continue; \
-	  fi; \
-	  \
 	  copy=$(EVENT_FAULT_DIR)/$$name; \
 	  mkdir -p $$copy; \
 	  cp -r rtl $$copy/; \
-	  if ! patch -d $$copy -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $$case_file > $$copy/patch.log 2>&1; then \
-	    echo "TEST FAIL $$name: $$case_file does not apply to rtl/ ($$(tail -1 $$copy/patch.log))"; \
+	  run=$$(sed -n '/^---/q; s/^# run: *//p' $$case_file); \
+	  echo $${run:-ring_low_event} > $$copy/run; \
+	  patch -d $$copy -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $$case_file > $$copy/patch.log 2>&1 \
+	    || touch $$copy/not_applied; \
+	done; \
+	\
+	{ for run in $$(sort -u $(addsuffix /run,$(addprefix $(EVENT_FAULT_DIR)/,$(EVENT_FAULT_CASES)))); do \
+	    for period in $(BENCH_PERIODS); do \
+	      echo $$period . $$run $(EVENT_FAULT_DIR)/unchanged/$$period/$$run.log; \
+	    done; \
+	  done; \
+	  for name in $(EVENT_FAULT_CASES); do \
+	    copy=$(EVENT_FAULT_DIR)/$$name; \
+	    [ -e $$copy/not_applied ] && continue; \
+	    for period in $(BENCH_PERIODS); do \
+	      echo $$period $$copy $$(cat $$copy/run) $$copy/$$period/$$(cat $$copy/run).log; \
+	    done; \
+	  done; } | $(bench_jobs); \
+	\
+	for name in $(EVENT_FAULT_CASES); do \
+	  copy=$(EVENT_FAULT_DIR)/$$name; \
+	  run=$$(cat $$copy/run); \
+	  if [ -e $$copy/not_applied ]; then \
+	    echo "TEST FAIL $$name: $(EVENT_FAULT_SOURCE)/$$name.patch does not apply to rtl/ ($$(tail -1 $$copy/patch.log))"; \
 	    status=1; \
 	    continue; \
 	  fi; \
-	  \
-	  log=$$copy/$$run.log; \
-	  timeout $(EVENT_FAULT_TIMEOUT) $(call event_fault_run,$(addprefix $$copy/,$(BENCH_RTL))) > $$log 2>&1; \
-	  code=$$?; \
-	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  first=$$(grep -m 1 '^FAIL' $$log); \
-	  if [ $$code -eq 124 ]; then \
-	    echo "TEST FAIL $$name: $$run timed out after $(EVENT_FAULT_TIMEOUT) s"; \
-	    status=1; \
-	  elif [[ $$last == "BENCH FAIL"* && -n $$first ]]; then \
-	    echo "TEST PASS $$name fails: $$first"; \
-	  else \
-	    echo "TEST FAIL $$name: $$run ends with $${last:-no verdict}, exit $$code ($$(tail -1 $$log))"; \
-	    status=1; \
-	  fi; \
+	  for period in $(BENCH_PERIODS); do \
+	    control=$(EVENT_FAULT_DIR)/unchanged/$$period/$$run.log; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$control 2>/dev/null | tail -1)" != "BENCH PASS" ] || [ "$$(cat $$control.exit 2>/dev/null)" != 0 ]; then \
+	      echo "TEST FAIL $$name: $$run does not pass on the unchanged RTL at $$period ns ($$(tail -1 $$control))"; \
+	      status=1; \
+	      continue; \
+	    fi; \
+	    log=$$copy/$$period/$$run.log; \
+	    code=$$(cat $$log.exit 2>/dev/null || echo none); \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -1); \
+	    first=$$(grep -m 1 '^FAIL' $$log 2>/dev/null); \
+	    if [ "$$code" = 124 ]; then \
+	      echo "TEST FAIL $$name: $$run timed out at $$period ns after $(BENCH_CASE_TIMEOUT) s"; \
+	      status=1; \
+	    elif [[ $$last == "BENCH FAIL"* && -n $$first ]]; then \
+	      echo "TEST PASS $$name fails at $$period ns: $$first"; \
+	    else \
+	      echo "TEST FAIL $$name: $$run ends at $$period ns with $${last:-no verdict}, exit $$code ($$(tail -1 $$log))"; \
+	      status=1; \
+	    fi; \
+	  done; \
 	done; \
 	exit $$status
