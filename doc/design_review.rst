@@ -600,8 +600,8 @@ Review of the release 3.0 plan
 The plan for release 3.0 (base layer 3 closed for a 150 MHz grade, with the same
 die signed off at 135 MHz) was reviewed before its first change, with the trial
 at 6.667 ns of record 027, the head's figures, the testbench and the timeline.
-Each finding below got a fix in the plan. The runs that are to cover them have
-not been made, so the last column names the test or target that will.
+Each finding below got a fix in the plan. The last column names the test and the
+runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +629,11 @@ not been made, so the last column names the test or target that will.
        it takes release 2.1's.
      - The bench ``workload`` run's dispatch rate (``bench_dispatch_per_kclk``)
        at 7.407 and 6.667 ns, the floorplan check's placed utilization of the
-       top, and ``make equiv-release-2-1`` on the grade's head
-
-       .. FIGURE: runs that give the dispatch rate at both periods, the top's placed utilization and the proof against release 2.1
+       top, and ``make equiv-release-2-1`` on the grade's head: 1,000 per
+       1,000 clocks in ch-29 and top-38 (6.667 ns) and ch-30 and top-39
+       (7.407 ns); no register added, and the top placed at 60.1%, over the
+       plan's 60.0% and listed as open; the proof 1,427 of 1,427 compare points
+       both ways in the run of ch-29 to top-39 (record 030)
    * - DR-48
      - serious
      - The trial's launches 0.11 to 0.21 ns after their captures compare a
@@ -646,9 +648,7 @@ not been made, so the last column names the test or target that will.
        between their stages.
      - The run record of the grade's first global route (``make trial``): the
        midway spread of the partition's registers, and the worst groups before
-       and after each fix
-
-       .. FIGURE: run name and record of the grade's first global route
+       and after each fix: record 028 (trial-b, trial-g, trial-h)
    * - DR-49
      - serious
      - The ``shift`` recovery bound from ``fab_rst_n`` through the test-mode
@@ -661,9 +661,8 @@ not been made, so the last column names the test or target that will.
        it in ``shift``, or the bypassed reset gets a designed, buffered route.
      - The global-route report of ``shift`` at both levels (``make trial``), and
        sign-off timing in ``shift`` at both grades (``dds_top`` and
-       ``dds_top_150``)
-
-       .. FIGURE: trial run and the sign-off runs at both grades that show the shift recovery bound
+       ``dds_top_150``): +1.014 ns in ``shift_150`` at global route (trial-h),
+       and recovery in ``shift`` met in top-38 and top-39 (record 030)
    * - DR-50
      - minor
      - An aim of +0.30 ns at global route, less the 0.18 ns that release 2.0's
@@ -675,9 +674,10 @@ not been made, so the last column names the test or target that will.
        estimate over both levels' global-route netlists must reach +0.30 ns.
      - The flat estimate at global route (``make trial``), and the flat timing
        check at sign-off with both grades' constraints
-       (``make own-flat-timing``)
-
-       .. FIGURE: trial run with its flat estimate, and the sign-off runs of the flat check at both grades
+       (``make own-flat-timing``): +0.189 ns at global route in trial-h, which
+       misses the aim inside each partition copy, and +0.300 ns (150 MHz) and
+       +0.550 ns (135 MHz) on the routed layouts of ch-29 and top-38 (record
+       030)
    * - DR-51
      - minor
      - The ring's read clocks arrive 0.49 ns before the top's sample registers,
@@ -690,6 +690,6 @@ not been made, so the last column names the test or target that will.
        inputs count inside the aim of fewer than 100 hold cells at the top.
      - The SRAM advance table of each run record, the top's hold-cell count in
        the report of ``make trial``, and sign-off hold at the fast corner at both
-       grades
-
-       .. FIGURE: runs whose records give the ring's advance and the top's hold-cell count, and the sign-off runs at both grades
+       grades: record 029 (the ring's reads 0.39 to 0.49 ns, the partition's
+       0.79 to 0.81 ns), 49 hold cells at global route in trial-h and 45 in the
+       routed top, and hold met at the fast corner in top-38 and top-39

@@ -164,7 +164,29 @@ own, which are not limits:
 - At sign-off: at least +0.05 ns of setup at 150 MHz at both levels and in the
   flat check, and every hold and recovery check met at both grades.
 
-.. FIGURE: setup of each level and of the flat estimate at global route, and setup and hold at sign-off at both grades, with their runs
+Release 3.0 reached these figures, in ns (records 028 and 030). The flat
+estimate at global route missed its aim inside each partition copy, and the
+flat check on the routed layouts met it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup, hold
+     - Partition
+     - Top
+     - Flat
+   * - global route, 150 MHz (trial-h, estimate)
+     - +0.464, +0.100
+     - +0.578, +0.111
+     - +0.189, +0.096
+   * - sign-off, 150 MHz (ch-29, top-38)
+     - +0.399, +0.089
+     - +0.488, +0.066
+     - +0.300, +0.071
+   * - sign-off, 135 MHz (ch-30, top-39)
+     - +1.073, +0.089
+     - +0.500, +0.066
+     - +0.550, +0.071
 
 Pipelines
 ---------
@@ -1015,29 +1037,38 @@ partition's worst groups (DR-48).
    * - Aim
      - At the slow corner
      - Trial at 6.667 ns (record 027)
+     - Release 3.0 (records 028 to 030)
    * - spread of the partition's register arrivals, midway
      - at most 0.20 ns, gated branches (tones, envelope, commit strobes) with the
        ungated registers, and no launch among the 20 worst setup paths later
        than its capture
      - six FIFO registers on one late leaf at 1.569 ns, the next latest at
        1.353 ns, launches 0.11 to 0.21 ns after their captures
+     - 0.206 ns at global route (trial-h) and 0.220 ns routed (top-38's skew
+       measure), gated branches within 0.06 ns of the ungated mean, 17 of the 20
+       worst launches after their captures by at most 0.078 ns; not met
    * - top's sample registers against the partitions' launch-register mean
      - within 30 ps, with a last step of about 40 ps at most
      - 0.27 ns after the partitions' mean (2.319 against 2.045 ns, flat
        estimate), whose output registers lie 0.04 to 0.06 ns before that mean
+     - 1 ps after the aim in the stage's measure (1.799 against 1.798 ns,
+       top-38), the last step a sized buffer
    * - hold cells at the top
      - fewer than 100, those at the SRAM inputs included
      - 402 at global route (184 in base layer 3's routed top at 135 MHz,
        top-37)
+     - 49 at global route (trial-h), 45 routed (28 buffers, 17 delay cells,
+       top-38)
    * - sample-clock skew over every sample register, as the skew check measures
        it
      - at most 0.55 ns, under the 0.7 ns limit
      - 0.644 ns (estimate)
+     - 0.441 ns (top-38, both grades' constraints)
    * - SRAM clock advance before the read registers
      - 0.7 to 0.9 ns in the partition, about 0.5 ns for the ring
      - 0.82 to 0.84 ns, 0.49 ns
-
-.. FIGURE: each aim as measured on release 3.0's routed layouts, with their runs
+     - 0.79 to 0.81 ns, 0.39 to 0.49 ns (``make sram-advance`` on ch-29 and
+       top-38)
 
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies
 that clock beside the data. An output leaves the top's ``smp_data`` register

@@ -4,7 +4,7 @@ Trestle-DDS runs
 The block is built at two levels. The channel partition ``dds_channel`` is
 hardened once and placed four times in ``dds_top``. Every run below up to ch-11
 and top-13 was made on 25 December 2026, the later ones up to top-35 and the
-trials on 26 December, and ch-27 and every later run on 27 December. Times are UTC. A flow run is named by the commit of the
+trials on 26 December, and ch-27 and every later run on 27 December. From ch-29 on, each layout is judged by a 150 MHz and a 135 MHz configuration, each a run of its own. Times are UTC. A flow run is named by the commit of the
 flow and layout it built, and a sign-off run by the layout it read. A record
 under this folder explains each run that decided something.
 
@@ -977,6 +977,116 @@ Run table
      - not recorded
      - 0
      - 21,818 cells, 397,878 um2
+   * - trial-b
+     - not recorded
+     - 390429b
+     - dds_channel
+     - ``make trial``: the 150 MHz grade's constraints on base layer 3's RTL and flow, to global route
+     - +0.192 (func, est., recovery from ``rst_n``), +17.565 (shift, est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - not recorded
+     - not run
+     - 17,751 cells, 281,285 um2, 55.7% placed
+   * - trial-b
+     - not recorded
+     - 390429b
+     - dds_top
+     - the same at the top, with the flat and skew estimates
+     - +0.446 (func, est.), +0.316 (shift, est.); flat +0.273 (est.)
+     - 0 (est.)
+     - +0.110 (est.)
+     - 0 (11 edges over reduced capacity)
+     - not run
+     - 22,045 cells, 400,991 um2, 59.9% placed
+   * - trial-g
+     - not recorded
+     - 3ecf4fd
+     - dds_channel
+     - ``make trial`` on the grade's RTL and flows before the last tree fix (record 028)
+     - +0.677 (func, est.), +17.402 (shift, est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - not recorded
+     - not run
+     - 18,934 cells, 294,180 um2, 56.7% placed
+   * - trial-g
+     - not recorded
+     - 3ecf4fd
+     - dds_top
+     - the same at the top
+     - +0.555 (func, est.), +0.980 (shift, est.); flat +0.339 (est.)
+     - 0 (est.)
+     - +0.099 (est.)
+     - not recorded
+     - not run
+     - 22,064 cells, 402,555 um2, 59.8% placed
+   * - trial-h
+     - 06:01 to 06:10
+     - 1d56f55
+     - dds_channel
+     - ``make trial`` on the commit that was signed off, three threads
+     - +0.464 (func, est.), +17.375 (shift, est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - 0 (6 edges over reduced capacity)
+     - not run
+     - 18,689 cells, 292,879 um2, 56.7% placed
+   * - trial-h
+     - 06:01 to 06:10
+     - 1d56f55
+     - dds_top
+     - the same at the top
+     - +0.578 (func, est.), +1.014 (shift, est.); flat +0.189 (est.)
+     - 0 (est.)
+     - +0.111 (est.)
+     - 0 (1 edge over reduced capacity)
+     - not run
+     - 21,991 cells, 400,863 um2, 60.0% placed
+   * - ch-29
+     - 06:00 to 06:13
+     - 1d56f55
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, ``dds_channel_150`` with ``--record``, SIGNOFF PASS (DEF md5 ``c3a393bf``)
+     - +0.399 (func), +17.42 (shift); recovery +0.798
+     - 0
+     - +0.089
+     - not run
+     - 0
+     - 18,689 cells, 292,879 um2
+   * - top-38
+     - 06:13 to 06:30
+     - 1d56f55
+     - dds_top
+     - the same run, ``dds_top_150``, SIGNOFF PASS (DEF md5 ``533e8b93``)
+     - +0.488 (func), +1.548 (shift); recovery +0.968 (shift)
+     - 0
+     - +0.066
+     - not recorded
+     - 0
+     - 21,947 cells, 403,111 um2, 60.1% placed
+   * - ch-30
+     - 06:30 to 06:39
+     - 1d56f55
+     - dds_channel
+     - the same run, ``dds_channel`` at 135 MHz on ch-29's layout, SIGNOFF PASS
+     - +1.073 (func, recovery), +17.42 (shift)
+     - 0
+     - +0.089
+     - not run
+     - 0
+     - as ch-29
+   * - top-39
+     - 06:39 to 06:56
+     - 1d56f55
+     - dds_top
+     - the same run, ``dds_top`` at 135 MHz on top-38's layout, SIGNOFF PASS; 15 of 17 project steps passed (record 030); 68 min in all
+     - +0.500 (func), +1.548 (shift); recovery +0.968 (shift)
+     - 0
+     - +0.066
+     - not recorded
+     - 0
+     - as top-38
 
 Notes on the table:
 
