@@ -266,7 +266,11 @@ At 150 MHz the ``smp_data`` budget leaves 6.667 - 0.200 - 2.6 = 3.867 ns from th
 ``smp_clk`` edge at the pin, against 4.585 ns at 135 MHz, so the figures under
 "Samples to the DAC" move with the grade.
 
-.. FIGURE: smp_data change window and smp_sync slacks of release 3.0 at each grade, with their sign-off runs
+In release 3.0 ``smp_data`` keeps +0.625 ns of setup at 150 MHz (top-38) and
++1.343 ns at 135 MHz (top-39), counted from the pin, and +0.973 ns of hold.
+``smp_sync`` keeps +1.555 ns and +2.273 ns of setup and +0.404 ns of hold. These
+are the block's own figures, and the read-back through the views gives the same
+within 0.004 ns.
 
 What a chip takes for each grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,9 +298,14 @@ What a chip takes for each grade
      - with the 150 MHz constraints
      - with the 135 MHz constraints
 
-.. FIGURE: hand-off file names of the constraint copies of each grade, mode and corner, once make handoff is final
-
-.. FIGURE: read-back figures of each grade, and the sign-off runs of the four configurations
+The hand-off folder names each copy of the constraints ``LEVEL.MODE_CORNER.sdc``,
+where ``MODE`` is ``func`` or ``shift`` for 135 MHz and ``func_150`` or
+``shift_150`` for 150 MHz (``dds_top.func_150_slow.sdc``, for example).
+``make handoff-readback`` on release 3.0's views passes at both grades: every
+timed port reads within 0.05 ns of the block's own timing through its views,
+the two excused resets aside, and within 0.02 ns through the written-back
+constraints. The four configurations passed in the runs ch-29 and top-38
+(150 MHz) and ch-30 and top-39 (135 MHz).
 
 One set of timing views serves both grades. The chip sets the grade's period
 and setup uncertainty on ``smp_clk`` itself and bounds ``smp_rst_n`` to that
@@ -759,18 +768,21 @@ register map and ``ID`` 0x0DD5_0300 in both grades (*Trestle-DDS interface*,
 "Releases and the ``ID`` register"). The outline, the pins and their order, the
 macros' places, the power grid, the rules of the mask set and the revision bits
 stay release 2.0's, and ``make compare-abstracts`` holds both abstracts to
-release 1.0's lists, so that a chip that placed release 2.0 or 2.1 can take
-release 3.0 without a change to its floorplan, its routing over the block or its
-power connections. Both levels are new layouts, so the chip takes release 3.0's
+release 1.0's lists. The top's abstract, which a chip reads, equals its list (384
+pins and 1,282 obstruction shapes), so that a chip that placed release 2.0 or 2.1
+can take release 3.0 without a change to its floorplan, its routing over the
+block or its power connections. The partition's abstract does not: 118 of its 124
+pins moved along the same 145 um of its south edge, because its floorplan placed
+them anew from the new netlist. The partition lies inside the block, so no chip
+sees that, but the comparison stays open. Both levels are new layouts, so the chip takes release 3.0's
 views of both, where release 2.1 kept release 2.0's partition views. The spare
 cells are placed anew, and the spare list in each hand-off folder is release
 3.0's own.
 
-.. FIGURE: release 3.0's commit, and its sign-off runs of dds_channel_150, dds_top_150, dds_channel and dds_top on one GDS per level
-
-.. FIGURE: make compare-abstracts on release 3.0's abstracts against release 1.0's lists
-
-.. FIGURE: largest changes of release 3.0's top views against release 2.1's, and of its partition views against release 2.0's
+Release 3.0 is commit 91be2e5. Its layouts were signed off by ``dds_channel_150``
+and ``dds_top_150`` (ch-29, top-38) and by ``dds_channel`` and ``dds_top`` (ch-30,
+top-39) on one GDS a level. We have not compared its timing views with release
+2.1's, since no hand-off of release 2.1 was built beside it.
 
 Base layer 3
 ------------
