@@ -174,8 +174,57 @@ No proof of mutant 15, the read pointer's first synchronizer stage with no reset
 closed within 1,200 s, and it stays listed as unproved. ``make sram-advance``
 gives the table of record 029.
 
-Not run
--------
+Hand-off
+--------
 
-The hand-off, its read-back at both grades and ``signoff run --release`` follow in
-the next section of this record.
+``make handoff`` ran in the same clone from 91be2e5, the commit that holds this
+record and the run rows, with ``HANDOFF_RUN_dds_channel=ch-29`` and
+``HANDOFF_RUN_dds_top=top-38``, from 07:13 to 07:15. Both manifests name committed
+files only. Each level's folder holds its constraints for both grades, one copy
+a mode, grade and corner (``dds_top.func_150_slow.sdc``, ``dds_top.func_slow.sdc``
+and so on), and each copy read without a warning in a session that cannot see
+the sign-off's helper.
+
+The comparison of the abstracts with release 1.0's lists passed for the top
+(384 pins and 1,282 obstruction shapes as listed, antenna data differing on 381
+pins) and failed for the partition, where 118 of its 124 pins moved. The
+partition's floorplan places its pins with ``place_pins`` within 145 um of the
+south-east corner, and with the new netlist it chose another order and other
+places in the same span (``rst_n`` at x = 900.86 um on Metal2, where release 1.0
+had 906.62 um on Metal4). The top was built on the new abstract, so the levels
+agree, and no chip sees the partition's pins, but release 2.0's partition pins
+do not stay. Placing the pins from the list is the fix. It would have meant a
+new layout of both levels and a new recording, which did not fit before the
+release, so the comparison stays open in ``signoff/pending``.
+
+``make handoff-readback`` timed a chip around the top through its abstract and
+views at each grade, and passed at both: every timed port within 0.05 ns of the
+block's own timing, the two excused resets aside, and within 0.02 ns through the
+written-back constraints. ``make test-handoff`` passed on its seven bad inputs.
+
+.. code-block:: text
+
+   150 MHz grade:
+   PASS read-back: every timed port of the block is timed through its views, none more than 0.05 ns better but the excused
+   PASS read-back: every timed port of the block is timed through the written-back constraints, none more than 0.02 ns off
+   135 MHz grade:
+   PASS read-back: every timed port of the block is timed through its views, none more than 0.05 ns better but the excused
+   PASS read-back: every timed port of the block is timed through the written-back constraints, none more than 0.02 ns off
+
+Release runs
+------------
+
+``signoff run --release`` ran on each configuration in turn in the same clone,
+beside the lock folder, after the hand-off, with its own output folder:
+
+.. code-block:: text
+
+   dds_channel_150  07:16 to 07:24  SIGNOFF PASS dds_channel_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   dds_top_150      07:24 to 07:35  SIGNOFF PASS dds_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   dds_channel      07:35 to 07:42  SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   dds_top          07:42 to 07:52  SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each printed the note that the kit's extra rules were not run, because the
+release holds over 10,000 cells. The clone's ``signoff/pending`` held the row of
+the top's placed utilization, a key of the project's own, and the runs passed
+with it. The row of the partition's abstract was added after 91be2e5.

@@ -8,7 +8,7 @@ The design has two levels: the channel partition `dds_channel`, hardened once an
 
 ## Releases
 
-The current release is 3.0 (91be2e5): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-29, top-38, ch-30 and top-39). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both.
+The current release is 3.0 (91be2e5): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-29, top-38, ch-30 and top-39). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from 91be2e5 (record 030).
 
 | Release | Commit | What it is | Rebuilt by |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The figures are release 3.0's, from the recorded runs ch-29, top-38, ch-30 and t
 
 | Target | Specification | 150 MHz grade | 135 MHz grade |
 |---|---|---|---|
-| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.399 in `func`, +17.42 in `shift` (ch-29) | +1.073 in `func` (ch-30) |
+| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.399 in `func`, +17.42 in `shift` (ch-29) | +1.073 in `func`, the recovery from `rst_n`; setup +1.117 (ch-30) |
 | Hold (partition) | slack >= 0 | +0.089 (ch-29) | +0.089 (ch-30) |
 | Both clocks, setup (top, partitions as views) | the grade's period and 100 MHz | +0.488 in `func`, output setup +0.625 (`smp_data`); +1.548 in `shift`, recovery +0.968 (top-38) | +0.500 in `func`, output setup +1.343 (top-39) |
 | Hold (top) | slack >= 0 | +0.066 (top-38) | +0.066 (top-39) |
@@ -109,7 +109,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 15 min 45 s for 18 of 18 steps on a clean clone of 5147bd2 with an empty `HOME`, while the recording run shared the machine |
+| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 14 min 38 s for 18 of 18 steps on a clean clone of ce679e3 with an empty `HOME`, while the release runs shared the machine |
 | `make bench` | the testbench's fourteen runs on the RTL in the simulator, with its internal probes, at 7.407 and 6.667 ns (`BENCH_PERIODS`); `make bench-verilator` runs them in Verilator |
 | `make trial` | both levels of the 150 MHz grade through global route in `build/trial`, with the partition's views from its global route, the flat estimate, the skew estimate and the trial's reports |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
