@@ -215,7 +215,8 @@ Release runs
 ------------
 
 ``signoff run --release`` ran on each configuration in turn in the same clone,
-beside the lock folder, after the hand-off, with its own output folder:
+beside the lock folder, after the hand-off, with its own output folder (runs ch-31,
+top-40, ch-32 and top-41):
 
 .. code-block:: text
 

@@ -1087,6 +1087,50 @@ Run table
      - not recorded
      - 0
      - as top-38
+   * - ch-31
+     - 07:16 to 07:24
+     - 91be2e5
+     - dds_channel
+     - ``signoff run --release`` with ``dds_channel_150`` on the layout of ch-29, after ``make handoff``, SIGNOFF PASS with the lock and the record compared
+     - +0.399
+     - 0
+     - +0.089
+     - not run
+     - 0
+     - as ch-29
+   * - top-40
+     - 07:24 to 07:35
+     - 91be2e5
+     - dds_top
+     - the same with ``dds_top_150`` on the layout of top-38, SIGNOFF PASS
+     - +0.488
+     - 0
+     - +0.066
+     - not recorded
+     - 0
+     - as top-38
+   * - ch-32
+     - 07:35 to 07:42
+     - 91be2e5
+     - dds_channel
+     - the same with ``dds_channel`` on the layout of ch-29, SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.089
+     - not run
+     - 0
+     - as ch-29
+   * - top-41
+     - 07:42 to 07:52
+     - 91be2e5
+     - dds_top
+     - the same with ``dds_top`` on the layout of top-38, SIGNOFF PASS (release 3.0)
+     - +0.500
+     - 0
+     - +0.066
+     - not recorded
+     - 0
+     - as top-38
 
 Notes on the table:
 
