@@ -28,7 +28,7 @@ $(CHANNEL_BUILD)/rules/rules.tcl: flow/rules/write_rules.tcl
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before, so a run restarts at the first stage whose inputs changed.
-$(call channel_db,floorplan): $(CHANNEL_NETLIST) $(CHANNEL_BUILD)/rules/rules.tcl flow/channel/floorplan.tcl flow/common/setup.tcl
+$(call channel_db,floorplan): $(CHANNEL_NETLIST) $(CHANNEL_BUILD)/rules/rules.tcl flow/channel/floorplan.tcl flow/common/setup.tcl doc/abstracts/dds_channel_1.0.pins
 $(call channel_db,scan): $(call channel_db,floorplan) flow/channel/scan.tcl flow/common/scan_swap.tcl
 $(call channel_db,power): $(call channel_db,scan) flow/channel/power.tcl
 $(call channel_db,prelim): $(call channel_db,power) flow/channel/prelim.tcl

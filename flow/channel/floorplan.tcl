@@ -86,13 +86,40 @@ foreach inst $macros { $inst setPlacementStatus FIRM }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# All ports leave within 145 um of the south-east corner, on the south edge, which faces the
-# spine. The east edge faces the 40 um channel to the neighbouring partition, which the top
-# needs for its own wires, so it gets no pins.
-set pin_reach 145.0
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 5 \
-  -exclude top:* -exclude left:* -exclude right:* \
-  -exclude bottom:0-[expr { $die_width - $pin_reach }]
+# Every signal pin stands where release 1.0's abstract put it, read from that release's committed
+# pin list, so that the abstract a chip team holds stays valid whatever the netlist inside. All of
+# them leave within 145 um of the south-east corner, on the south edge, which faces the spine; the
+# east edge faces the 40 um channel to the neighbouring partition, which the top needs for its
+# own wires, so it gets no pins. A port missing from the list, or a listed pin the netlist lacks,
+# stops the floorplan.
+set pin_list doc/abstracts/${design_top}_1.0.pins
+set listed [dict create]
+set file [open $pin_list]
+foreach line [split [read $file] \n] {
+  if { [lindex $line 0] ne "pin" || [lindex $line 2] ne "port" } { continue }
+  set name [lindex $line 1]
+  if { $name in { VDD VSS } } { continue }
+  if { [dict exists $listed $name] } { error "$pin_list gives $name more than one shape" }
+  lassign [lrange $line 3 7] layer x1 y1 x2 y2
+  dict set listed $name [list $layer $x1 $y1 $x2 $y2]
+}
+close $file
+if { [dict size $listed] == 0 } { error "$pin_list lists no signal pin" }
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [[$bterm getNet] getSigType] in { POWER GROUND } } { continue }
+  if { ![dict exists $listed $name] } { error "port $name is not in $pin_list" }
+  lassign [dict get $listed $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr { ($x1 + $x2) / 2.0 }] [expr { ($y1 + $y2) / 2.0 }]] \
+    -pin_size [list [expr { $x2 - $x1 }] [expr { $y2 - $y1 }]] -placed_status
+  incr placed
+}
+if { $placed != [dict size $listed] } {
+  error "$pin_list lists [dict size $listed] signal pins, the netlist has $placed"
+}
+puts "flow pins: $placed placed from $pin_list"
 
 # RULES OF THE MASK SET
 source $::env(FLOW_BUILD)/rules/rules.tcl
