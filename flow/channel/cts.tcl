@@ -413,6 +413,74 @@ foreach pin $captures {
 }
 set resized [balance_branches $drivers $aims]
 puts "branch balance: $resized buffers resized for [llength [lsort -unique $launches]] launch and [llength [lsort -unique $captures]] capture registers"
+
+# SRAM ADVANCE
+# The SRAM branch has a fixed depth, while the register tree's depth follows the placement: with
+# release 1.0's pins the tree builder made nine levels where it had made seven, and the SRAMs came
+# 0.97 to 1.0 ns ahead of their read registers at global route, over the aim of 0.7 to 0.9 ns.
+# Each SRAM whose advance here is over 0.80 ns therefore gets buffers in front of its own clock
+# buffer, one at a time, each of the size that brings the advance nearest 0.75 ns, since global
+# route has added 0.03 to 0.05 ns to it in every run so far.
+proc sram_read_mean { sram } {
+  set outputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == output"]
+  set times {}
+  foreach path [find_timing_paths -through $outputs -path_delay max -scene slow \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_cells -of_objects [get_property $path endpoint]]
+    set clock_pin [get_pins -quiet -of_objects $end -filter "is_register_clock"]
+    if { [llength $clock_pin] != 1 } { continue }
+    set time [midway_arrival $clock_pin slow]
+    if { $time ne "" } { lappend times $time }
+  }
+  if { [llength $times] == 0 } { error "SRAM advance: no read register behind [$sram getName]" }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+proc sram_advance { sram clock_pin read_mean } {
+  estimate_parasitics -placement
+  set time [midway_arrival [get_pins [$sram getName]/[[$clock_pin getMTerm] getName]] slow]
+  if { $time eq "" } { error "SRAM advance: no smp_clk arrival at [$sram getName]" }
+  return [expr { $read_mean - $time }]
+}
+set advance_aim 0.75
+set added 0
+foreach sram $srams {
+  lassign $sram inst clock_pins x y
+  set clock_pin [lindex $clock_pins 0]
+  set sram_buffer ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { set sram_buffer [$iterm getInst] }
+  }
+  if { $sram_buffer eq "" } { error "SRAM advance: no clock buffer drives [$inst getName]" }
+  set read_mean [sram_read_mean $inst]
+  set advance [sram_advance $inst $clock_pin $read_mean]
+  set before $advance
+  set stage 0
+  while { $advance > $advance_aim + 0.05 && $stage < 3 } {
+    incr stage
+    set input [$sram_buffer findITerm A]
+    set upstream [$input getNet]
+    set name [$sram_buffer getName]_delay$stage
+    $input disconnect
+    set net [clock_buffer $name sg13g2_buf_1 $upstream $x $y]
+    $input connect $net
+    set delay_buffer [$block findInst $name]
+    set best ""
+    foreach size { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 } {
+      $delay_buffer swapMaster [[ord::get_db] findMaster $size]
+      set trial [sram_advance $inst $clock_pin $read_mean]
+      if { $best eq "" || abs($trial - $advance_aim) < abs([lindex $best 1] - $advance_aim) } {
+        set best [list $size $trial]
+      }
+    }
+    $delay_buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set advance [lindex $best 1]
+    set sram_buffer $delay_buffer
+    incr added
+  }
+  puts [format "SRAM advance: %s read registers %.3f, advance %.3f before, %.3f after %d buffers" \
+    [$inst getName] $read_mean $before $advance $stage]
+}
+puts "SRAM advance: $added buffers added"
 detailed_placement
 
 # TIMING REPAIR
