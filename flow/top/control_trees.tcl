@@ -4,8 +4,12 @@
 # most eight as the kit's fanout limit allows, by halving along the wider side of their spread, and
 # each group gets a buffer at its centre. The buffers' inputs are then grouped the same way, until
 # eight or fewer are left for the net itself. Leaf buffers drive flops close by, so they are small.
-# The two lowest levels are built to meet slew and load as they stand and are kept from repair,
-# which otherwise took them apart and rebuilt them with twice the buffers.
+# The three lowest levels are built to meet slew and load as they stand and are kept from repair,
+# which otherwise took them apart and rebuilt them with twice the buffers. The third level's nets
+# span a quarter of the spine: left to repair, one was strung with fourteen buffers of the smallest
+# sizes, 1.9 ns from the ring's read-side reset tree root to its second level, and the shift mode's
+# bound from fab_rst_n failed at global route. Its buffers are therefore the strongest, and are
+# kept from sizing as well. Only the net above them, from the reset logic, is left to repair.
 proc load_weight { load } { return [expr { [llength $load] > 3 ? [lindex $load 3] : 1 }] }
 
 proc split_loads { loads count } {
@@ -45,7 +49,7 @@ proc build_tree { loads net prefix } {
   set added 0
   set level 0
   while { [tcl::mathop::+ {*}[lmap load $loads { load_weight $load }]] > 8 } {
-    set master [expr { $level == 0 ? "sg13g2_buf_2" : ($level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8") }]
+    set master [expr { $level == 0 ? "sg13g2_buf_2" : ($level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_16") }]
     set inputs {}
     set index 0
     foreach group [fanout_groups $loads] {
@@ -56,7 +60,8 @@ proc build_tree { loads net prefix } {
       set out [odb::dbNet_create $block ${name}_out]
       [$inst findITerm X] connect $out
       foreach load $group { [lindex $load 0] connect $out }
-      if { $level < 2 } { lappend ::tree_nets $out }
+      if { $level < 3 } { lappend ::tree_nets $out }
+      if { $level == 2 } { lappend ::tree_cells $inst }
       $inst setLocation [expr { int($x) }] [expr { int($y) }]
       $inst setPlacementStatus PLACED
       lappend inputs [list [$inst findITerm A] [expr { int($x) }] [expr { int($y) }]]
@@ -73,6 +78,7 @@ proc build_tree { loads net prefix } {
 # A control net has at least 64 loads, nine in ten of them reset, scan enable or the partitions'
 # own reset and scan enable pins.
 set ::tree_nets {}
+set ::tree_cells {}
 
 proc build_control_trees { } {
   set block [ord::get_db_block]
@@ -103,4 +109,5 @@ proc build_control_trees { } {
   }
   if { $trees == 0 } { error "no reset or scan enable net found for a buffer tree" }
   foreach net $::tree_nets { $net setDoNotTouch 1 }
+  foreach inst $::tree_cells { $inst setDoNotTouch 1 }
 }
