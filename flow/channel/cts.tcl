@@ -418,9 +418,10 @@ puts "branch balance: $resized buffers resized for [llength [lsort -unique $laun
 # The SRAM branch has a fixed depth, while the register tree's depth follows the placement: with
 # release 1.0's pins the tree builder made nine levels where it had made seven, and the SRAMs came
 # 0.97 to 1.0 ns ahead of their read registers at global route, over the aim of 0.7 to 0.9 ns.
-# Each SRAM whose advance here is over 0.80 ns therefore gets buffers in front of its own clock
-# buffer, one at a time, each of the size that brings the advance nearest 0.75 ns, since global
-# route has added 0.03 to 0.05 ns to it in every run so far.
+# Each SRAM whose advance here is over 0.75 ns therefore gets buffers in front of its own clock
+# buffer, one at a time, each of the size that brings the advance nearest 0.72 ns, since the
+# routed layout has added 0.06 to 0.11 ns to the advance measured here: one SRAM left at 0.797 ns
+# came out at 0.909 ns routed.
 proc sram_read_mean { sram } {
   set outputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == output"]
   set times {}
@@ -441,7 +442,7 @@ proc sram_advance { sram clock_pin read_mean } {
   if { $time eq "" } { error "SRAM advance: no smp_clk arrival at [$sram getName]" }
   return [expr { $read_mean - $time }]
 }
-set advance_aim 0.75
+set advance_aim 0.72
 set added 0
 foreach sram $srams {
   lassign $sram inst clock_pins x y
@@ -455,7 +456,7 @@ foreach sram $srams {
   set advance [sram_advance $inst $clock_pin $read_mean]
   set before $advance
   set stage 0
-  while { $advance > $advance_aim + 0.05 && $stage < 3 } {
+  while { $advance > $advance_aim + 0.03 && $stage < 3 } {
     incr stage
     set input [$sram_buffer findITerm A]
     set upstream [$input getNet]
