@@ -60,9 +60,13 @@ detailed_placement
 repair_timing -setup
 
 # AREA RECOVERY
-# Repair sizes up on the first estimate, and paths that end with a nanosecond or more to spare
-# give that back. The margin keeps what the clock tree and routing took in earlier runs.
-repair_timing -recover_power 50 -setup_margin 0.8
+# Repair sizes up on the first estimate, and paths with slack to spare give that back. The margin
+# lies under the placement's worst slack (about 0.58 ns at 150 MHz): at 0.8 ns, over it, the step
+# took every change back and recovered nothing, and the top placed 60.0% to 60.1% against its
+# bound of 60.0%. The tree and global-route stages repair setup again against their own margins.
+# The wires are estimated afresh on the legal placement first.
+estimate_parasitics -placement
+repair_timing -recover_power 50 -setup_margin 0.5
 adopt_band_cells
 detailed_placement
 
