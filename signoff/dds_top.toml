@@ -39,4 +39,4 @@ report = "build/signoff/dds_channel.whole/report.json"
 # POWER
 # Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
 [power]
-macro_mw = { dds_channel = 19.4 }
+macro_mw = { dds_channel = 19.1 }

@@ -39,4 +39,4 @@ report = "build/signoff/dds_channel_150.whole/report.json"
 # POWER
 # Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
 [power]
-macro_mw = { dds_channel = 21.5 }
+macro_mw = { dds_channel = 21.2 }
