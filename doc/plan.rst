@@ -611,7 +611,10 @@ database as follows.
   supply pins open and is obstructed elsewhere, at the layer's spacing from the
   pins (1.64 and 2.0 um). At the top TopMetal1 is obstructed whole.
 - Signal pins stay where the floorplan placed them, on Metal2 to Metal4 at the
-  edges above.
+  edges above. The partition's floorplan places each of its 124 signal pins from
+  release 1.0's committed pin list, so its abstract stays release 1.0's whatever
+  the netlist inside; a port that the list lacks stops the floorplan. Release
+  3.0's first cut placed them from its own netlist, and 118 of them moved.
 
 A chip wire of minimum width on a reserved track therefore meets no obstruction,
 and every other Metal5 track over the outline is closed. The partition's own
@@ -982,7 +985,12 @@ from.
 The SRAMs' clock pins are taken off that tree. A branch of their own, two
 ``sg13g2_buf_16`` from the clock pin and one ``sg13g2_buf_8`` beside each SRAM,
 clocks them 0.7 to 0.9 ns ahead of the registers at the slow corner (0.73 to
-0.75 ns in trial-135, 0.82 to 0.84 ns in trial-150). This pays most of the SRAM
+0.75 ns in trial-135, 0.82 to 0.84 ns in trial-150). The register tree's depth
+follows the placement, and with release 1.0's pins it is nine levels deep where
+it was seven, which put the SRAMs 0.94 to 0.98 ns ahead. The tree stage
+therefore measures each SRAM's advance once the branches are balanced, and puts
+buffers before the SRAM's own buffer, each sized towards 0.72 ns, until the
+advance is 0.75 ns or less; routing adds 0.06 to 0.11 ns to it. This pays most of the SRAM
 input hold (below) with setup slack that the write paths have in excess, and
 gives the read paths as much, which the FIFO's reads need at 150 MHz. The top's
 ring SRAMs are clocked from the branches above, their read ports about 0.5 ns
@@ -1132,7 +1140,11 @@ Boundary budgets
   found this recovery the partition's tightest port (+0.162 ns), so the grade's
   4.000 ns gives it 0.444 ns back. At the top the resets and ``scan_en`` get
   buffer trees of their own, at most 8 loads a buffer, because slew repair alone
-  strings chains of twenty buffers and more across the spine.
+  strings chains of twenty buffers and more across the spine. The three lowest
+  levels of each tree are kept from repair, the third of ``sg13g2_buf_16``, since
+  its nets span a quarter of the spine: left to repair, one such net of the ring's
+  read-side reset was strung with fourteen small buffers, and the ``shift`` bound
+  from ``fab_rst_n`` failed at global route (DR-49).
 - SRAM read data goes into a flop next to the macro pins. The kit's slow Liberty
   gives the 2P macro's read data 5.25 to 5.57 ns after its clock over the whole
   table, and 5.29 to 5.32 ns for a clock edge of about 0.1 ns and up to 10 fF,
