@@ -1131,6 +1131,127 @@ Run table
      - not recorded
      - 0
      - as top-38
+   * - trial-i
+     - 08:07 to 08:10
+     - ea881e5
+     - dds_channel
+     - ``make trial``, five threads: the partition's pins from release 1.0's list (record 031)
+     - +0.657 (func, est.), +17.402 (shift, est.)
+     - 0 (est.)
+     - +0.102 (est.)
+     - not recorded
+     - not run
+     - 18,685 cells, 292,149 um2, 56.8% placed
+   * - trial-i
+     - 08:07 to 08:10
+     - ea881e5
+     - dds_top
+     - the same at the top
+     - +0.546 (func, est.), +0.982 (shift, est.); flat +0.377 (est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - not recorded
+     - not run
+     - 22,161 cells, 402,024 um2, 59.8% placed
+   * - trial-j
+     - 08:12 to 08:15
+     - 7242268
+     - dds_channel
+     - ``make trial``: and the SRAM branch trimmed towards 0.75 ns
+     - +0.628 (func, est.)
+     - 0 (est.)
+     - +0.103 (est.)
+     - not recorded
+     - not run
+     - 18,738 cells; SRAM advance 0.75 to 0.86 ns
+   * - trial-j
+     - 08:12 to 08:15
+     - 7242268
+     - dds_top
+     - the same at the top
+     - +0.491 (func, est.), -0.014 (shift, est., ``fab_rst_n`` into the ring's read-side resets)
+     - -0.076 (shift, est.)
+     - +0.114 (est.)
+     - not recorded
+     - not run
+     - 21,949 cells, 399,963 um2, 59.5% placed
+   * - trial-k
+     - 08:18 to 08:21
+     - 2a80efa
+     - dds_top
+     - ``make trial``: and the top's control trees kept from repair to their third level (the partition as in trial-j)
+     - +0.579 (func, est.), +0.926 (shift, est.); flat +0.479 (est.)
+     - 0 (est.)
+     - +0.102 (est.)
+     - not recorded
+     - not run
+     - 21,955 cells, 404,161 um2, 59.8% placed
+   * - trial-l
+     - 08:40 to 08:43
+     - d051c5d
+     - dds_channel
+     - ``make trial`` on the flow that was recorded, SRAM trim at 0.72 ns
+     - +0.628 (func, est.), +17.438 (shift, est.)
+     - 0 (est.)
+     - +0.103 (est.)
+     - 0 (27 edges over reduced capacity)
+     - not run
+     - 18,715 cells, 292,699 um2, 56.8% placed
+   * - trial-l
+     - 08:40 to 08:43
+     - d051c5d
+     - dds_top
+     - the same at the top, with the area recovery at 0.5 ns
+     - +0.482 (func, est.), +1.092 (shift, est.); flat +0.319 (est.)
+     - 0 (est.)
+     - +0.105 (est.)
+     - 0 (13 edges over reduced capacity)
+     - not run
+     - 22,008 cells, 402,911 um2, 59.3% placed
+   * - ch-33
+     - 08:48 to 08:59
+     - 90c5c09
+     - dds_channel
+     - ``make signoff RECORD=1`` on a clean clone beside the lock folder, ``dds_channel_150`` with ``--record``, SIGNOFF PASS (DEF md5 ``d8350164``)
+     - +0.479 (func, output), +0.550 (register setup), +17.325 (shift); recovery +0.819
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - 18,715 cells, 292,699 um2
+   * - top-42
+     - 08:59 to 09:14
+     - 90c5c09
+     - dds_top
+     - the same run, ``dds_top_150``, SIGNOFF PASS (DEF md5 ``bb0010c0``)
+     - +0.414 (func), +1.747 (shift); recovery +1.071 (shift)
+     - 0
+     - +0.056
+     - not recorded
+     - 0
+     - 21,723 cells, 400,242 um2, 59.8% placed
+   * - ch-34
+     - 09:14 to 09:23
+     - 90c5c09
+     - dds_channel
+     - the same run, ``dds_channel`` at 135 MHz on ch-33's layout, SIGNOFF PASS
+     - +0.753 (func, output), +17.325 (shift); recovery +1.093
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - as ch-33
+   * - top-43
+     - 09:23 to 09:38
+     - 90c5c09
+     - dds_top
+     - the same run, ``dds_top`` at 135 MHz on top-42's layout, SIGNOFF PASS; 19 of 19 project steps passed (record 031); 65 min in all
+     - +0.770 (func), +1.747 (shift); recovery +1.071 (shift)
+     - 0
+     - +0.056
+     - not recorded
+     - 0
+     - as top-42
 
 Notes on the table:
 
