@@ -337,7 +337,8 @@ the last column names.
        repair rebuilt them: 1,499 cells on five nets.
      - The trees are built from the leaves up in full groups of eight, a
        partition pin counting twice for its diode, and their two lowest levels are
-       kept from repair (1,076 cells).
+       kept from repair (1,076 cells). From release 3.0 the third level is kept
+       too, built of ``sg13g2_buf_16`` (DR-49).
      - growth table, sign-off electrical checks (fanout, slew, load)
    * - DR-25
      - serious
@@ -630,10 +631,10 @@ runs that cover it.
      - The bench ``workload`` run's dispatch rate (``bench_dispatch_per_kclk``)
        at 7.407 and 6.667 ns, the floorplan check's placed utilization of the
        top, and ``make equiv-release-2-1`` on the grade's head: 1,000 per
-       1,000 clocks in ch-29 and top-38 (6.667 ns) and ch-30 and top-39
-       (7.407 ns); no register added, and the top placed at 60.1%, over the
-       plan's 60.0% and listed as open; the proof 1,427 of 1,427 compare points
-       both ways in the run of ch-29 to top-39 (record 030)
+       1,000 clocks in ch-33 and top-42 (6.667 ns) and ch-34 and top-43
+       (7.407 ns); no register added, and the top placed at 59.8%, under the
+       plan's 60.0% (the first cut placed 60.1%); the proof passes in the run
+       of ch-33 to top-43 (records 030 and 031)
    * - DR-48
      - serious
      - The trial's launches 0.11 to 0.21 ns after their captures compare a
@@ -648,7 +649,9 @@ runs that cover it.
        between their stages.
      - The run record of the grade's first global route (``make trial``): the
        midway spread of the partition's registers, and the worst groups before
-       and after each fix: record 028 (trial-b, trial-g, trial-h)
+       and after each fix: record 028 (trial-b, trial-g, trial-h); record 031
+       for the release's layout (0.143 ns at global route, 9 of the 18 worst
+       register paths launching after their capture by at most 0.040 ns)
    * - DR-49
      - serious
      - The ``shift`` recovery bound from ``fab_rst_n`` through the test-mode
@@ -661,8 +664,11 @@ runs that cover it.
        it in ``shift``, or the bypassed reset gets a designed, buffered route.
      - The global-route report of ``shift`` at both levels (``make trial``), and
        sign-off timing in ``shift`` at both grades (``dds_top`` and
-       ``dds_top_150``): +1.014 ns in ``shift_150`` at global route (trial-h),
-       and recovery in ``shift`` met in top-38 and top-39 (record 030)
+       ``dds_top_150``): +1.092 ns in ``shift_150`` at global route (trial-l),
+       and recovery in ``shift`` +1.071 ns in top-42 and top-43 (record 031).
+       Placement alone did not hold it: trial-j read -0.014 ns, where repair
+       had strung fourteen small buffers into the reset tree's third level,
+       which is now built of ``sg13g2_buf_16`` and kept from repair
    * - DR-50
      - minor
      - An aim of +0.30 ns at global route, less the 0.18 ns that release 2.0's
@@ -674,10 +680,10 @@ runs that cover it.
        estimate over both levels' global-route netlists must reach +0.30 ns.
      - The flat estimate at global route (``make trial``), and the flat timing
        check at sign-off with both grades' constraints
-       (``make own-flat-timing``): +0.189 ns at global route in trial-h, which
-       misses the aim inside each partition copy, and +0.300 ns (150 MHz) and
-       +0.550 ns (135 MHz) on the routed layouts of ch-29 and top-38 (record
-       030)
+       (``make own-flat-timing``): +0.319 ns at global route in trial-l, and
+       +0.369 ns (150 MHz) and +0.687 ns (135 MHz) on the routed layouts of
+       ch-33 and top-42 (record 031); the first cut read +0.189 ns at global
+       route, inside each partition copy (record 030)
    * - DR-51
      - minor
      - The ring's read clocks arrive 0.49 ns before the top's sample registers,
@@ -690,6 +696,8 @@ runs that cover it.
        inputs count inside the aim of fewer than 100 hold cells at the top.
      - The SRAM advance table of each run record, the top's hold-cell count in
        the report of ``make trial``, and sign-off hold at the fast corner at both
-       grades: record 029 (the ring's reads 0.39 to 0.49 ns, the partition's
-       0.79 to 0.81 ns), 49 hold cells at global route in trial-h and 45 in the
-       routed top, and hold met at the fast corner in top-38 and top-39
+       grades: record 031 (the ring's reads 0.50 to 0.53 ns, the partition's
+       0.79 to 0.80 ns, the partition's branch now trimmed at the tree stage), 19
+       hold cells at global route in trial-l and 25 in the routed top, and hold
+       met at the fast corner in top-42 and top-43 (+0.056 ns); record 029 for
+       the first cut

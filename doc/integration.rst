@@ -266,11 +266,11 @@ At 150 MHz the ``smp_data`` budget leaves 6.667 - 0.200 - 2.6 = 3.867 ns from th
 ``smp_clk`` edge at the pin, against 4.585 ns at 135 MHz, so the figures under
 "Samples to the DAC" move with the grade.
 
-In release 3.0 ``smp_data`` keeps +0.625 ns of setup at 150 MHz (top-38) and
-+1.343 ns at 135 MHz (top-39), counted from the pin, and +0.973 ns of hold.
-``smp_sync`` keeps +1.555 ns and +2.273 ns of setup and +0.404 ns of hold. These
+In release 3.0 ``smp_data`` keeps +0.622 ns of setup at 150 MHz (top-42) and
++1.340 ns at 135 MHz (top-43), counted from the pin, and +1.080 ns of hold.
+``smp_sync`` keeps +1.401 ns and +2.119 ns of setup and +0.483 ns of hold. These
 are the block's own figures, and the read-back through the views gives the same
-within 0.004 ns.
+within 0.005 ns.
 
 What a chip takes for each grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,8 +304,8 @@ where ``MODE`` is ``func`` or ``shift`` for 135 MHz and ``func_150`` or
 ``make handoff-readback`` on release 3.0's views passes at both grades: every
 timed port reads within 0.05 ns of the block's own timing through its views,
 the two excused resets aside, and within 0.02 ns through the written-back
-constraints. The four configurations passed in the runs ch-29 and top-38
-(150 MHz) and ch-30 and top-39 (135 MHz).
+constraints. The four configurations passed in the runs ch-33 and top-42
+(150 MHz) and ch-34 and top-43 (135 MHz).
 
 One set of timing views serves both grades. The chip sets the grade's period
 and setup uncertainty on ``smp_clk`` itself and bounds ``smp_rst_n`` to that
@@ -768,21 +768,20 @@ register map and ``ID`` 0x0DD5_0300 in both grades (*Trestle-DDS interface*,
 "Releases and the ``ID`` register"). The outline, the pins and their order, the
 macros' places, the power grid, the rules of the mask set and the revision bits
 stay release 2.0's, and ``make compare-abstracts`` holds both abstracts to
-release 1.0's lists. The top's abstract, which a chip reads, equals its list (384
-pins and 1,282 obstruction shapes), so that a chip that placed release 2.0 or 2.1
-can take release 3.0 without a change to its floorplan, its routing over the
-block or its power connections. The partition's abstract does not: 118 of its 124
-pins moved along the same 145 um of its south edge, because its floorplan placed
-them anew from the new netlist. The partition lies inside the block, so no chip
-sees that, but the comparison stays open. Both levels are new layouts, so the chip takes release 3.0's
-views of both, where release 2.1 kept release 2.0's partition views. The spare
-cells are placed anew, and the spare list in each hand-off folder is release
-3.0's own.
+release 1.0's lists. Both equal their lists: the top's 384 pins and 1,282
+obstruction shapes and the partition's 126 pins and 575 shapes, no difference
+excused. A chip that placed release 2.0 or 2.1 can therefore take release 3.0
+without a change to its floorplan, its routing over the block or its power
+connections. Both levels are new layouts, so the chip takes release 3.0's views
+of both, where release 2.1 kept release 2.0's partition views. The spare cells
+are placed anew, and the spare list in each hand-off folder is release 3.0's own.
 
-Release 3.0 is commit 91be2e5. Its layouts were signed off by ``dds_channel_150``
-and ``dds_top_150`` (ch-29, top-38) and by ``dds_channel`` and ``dds_top`` (ch-30,
-top-39) on one GDS a level. We have not compared its timing views with release
-2.1's, since no hand-off of release 2.1 was built beside it.
+Release 3.0 is commit e9d27b4. Its layouts were signed off by ``dds_channel_150``
+and ``dds_top_150`` (ch-33, top-42) and by ``dds_channel`` and ``dds_top`` (ch-34,
+top-43) on one GDS a level. A first cut at 91be2e5 (ch-29, top-38) placed the
+partition's pins from its own netlist, so 118 of them moved, and is superseded;
+no chip should take its views. We have not compared release 3.0's timing views
+with release 2.1's, since no hand-off of release 2.1 was built beside it.
 
 Base layer 3
 ------------

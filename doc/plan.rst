@@ -164,9 +164,11 @@ own, which are not limits:
 - At sign-off: at least +0.05 ns of setup at 150 MHz at both levels and in the
   flat check, and every hold and recovery check met at both grades.
 
-Release 3.0 reached these figures, in ns (records 028 and 030). The flat
-estimate at global route missed its aim inside each partition copy, and the
-flat check on the routed layouts met it.
+Release 3.0 reached these figures, in ns (records 028, 030 and 031). In the
+first cut (trial-h, ch-29, top-38) the flat estimate at global route missed its
+aim inside each partition copy. With release 1.0's partition pins (trial-l,
+ch-33, top-42) every aim is met; the ``shift`` bound reads +1.092 ns at global
+route and +1.071 ns at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,18 @@ flat check on the routed layouts met it.
      - +1.073, +0.089
      - +0.500, +0.066
      - +0.550, +0.071
+   * - global route, 150 MHz (trial-l, estimate)
+     - +0.628, +0.103
+     - +0.482, +0.105
+     - +0.319, +0.097
+   * - sign-off, 150 MHz (ch-33, top-42)
+     - +0.479, +0.075
+     - +0.414, +0.056
+     - +0.369, +0.059
+   * - sign-off, 135 MHz (ch-34, top-43)
+     - +0.753, +0.075
+     - +0.770, +0.056
+     - +0.687, +0.059
 
 Pipelines
 ---------
@@ -1045,38 +1059,40 @@ partition's worst groups (DR-48).
    * - Aim
      - At the slow corner
      - Trial at 6.667 ns (record 027)
-     - Release 3.0 (records 028 to 030)
+     - Release 3.0 (record 031; the first cut in records 028 to 030)
    * - spread of the partition's register arrivals, midway
      - at most 0.20 ns, gated branches (tones, envelope, commit strobes) with the
        ungated registers, and no launch among the 20 worst setup paths later
        than its capture
      - six FIFO registers on one late leaf at 1.569 ns, the next latest at
        1.353 ns, launches 0.11 to 0.21 ns after their captures
-     - 0.206 ns at global route (trial-h) and 0.220 ns routed (top-38's skew
-       measure), gated branches within 0.06 ns of the ungated mean, 17 of the 20
-       worst launches after their captures by at most 0.078 ns; not met
+     - 0.143 ns at global route (trial-l) and 0.123 ns routed in each copy
+       (top-42's skew measure), gated branches within 0.03 ns of the ungated
+       mean; 9 of the 18 worst register-to-register paths launch after their
+       captures, by at most 0.040 ns, so that part is not met (first cut: 0.206
+       and 0.220 ns, 17 of 20 by at most 0.078 ns)
    * - top's sample registers against the partitions' launch-register mean
      - within 30 ps, with a last step of about 40 ps at most
      - 0.27 ns after the partitions' mean (2.319 against 2.045 ns, flat
        estimate), whose output registers lie 0.04 to 0.06 ns before that mean
-     - 1 ps after the aim in the stage's measure (1.799 against 1.798 ns,
-       top-38), the last step a sized buffer
+     - 6 ps after the aim in the stage's measure (2.127 against 2.121 ns,
+       top-42), the last step a sized buffer (first cut: 1 ps)
    * - hold cells at the top
      - fewer than 100, those at the SRAM inputs included
      - 402 at global route (184 in base layer 3's routed top at 135 MHz,
        top-37)
-     - 49 at global route (trial-h), 45 routed (28 buffers, 17 delay cells,
-       top-38)
+     - 19 at global route (trial-l), 25 routed (9 buffers, 16 delay cells,
+       top-42) (first cut: 49 and 45)
    * - sample-clock skew over every sample register, as the skew check measures
        it
      - at most 0.55 ns, under the 0.7 ns limit
      - 0.644 ns (estimate)
-     - 0.441 ns (top-38, both grades' constraints)
+     - 0.430 ns (top-42, both grades' constraints; first cut 0.441 ns)
    * - SRAM clock advance before the read registers
      - 0.7 to 0.9 ns in the partition, about 0.5 ns for the ring
      - 0.82 to 0.84 ns, 0.49 ns
-     - 0.79 to 0.81 ns, 0.39 to 0.49 ns (``make sram-advance`` on ch-29 and
-       top-38)
+     - 0.79 to 0.80 ns, 0.50 to 0.53 ns (``make sram-advance`` on ch-33 and
+       top-42; first cut 0.79 to 0.81 and 0.39 to 0.49 ns)
 
 The sample ports are timed from the ``smp_clk`` pin, because the DAC supplies
 that clock beside the data. An output leaves the top's ``smp_data`` register
