@@ -330,3 +330,47 @@ edge, as in release 1.0:
 
 .. image:: dds_top_3_0_routed.png
    :width: 600
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone from e9d27b4, the commit that holds this
+record's runs and the run rows, with ``HANDOFF_RUN_dds_channel=ch-33`` and
+``HANDOFF_RUN_dds_top=top-42``, from 09:55 to 09:56. Both manifests name committed
+files only, and each level's folder holds its constraints for both grades, one
+copy a mode, grade and corner. The comparison of the abstracts with release 1.0's
+lists passed for both levels:
+
+.. code-block:: text
+
+   PASS abstract comparison dds_channel: outline, 126 pins and 575 obstruction shapes on 6 layers as listed; 0 differences excused; antenna data differs on 123 pins
+   PASS abstract comparison dds_top: outline, 384 pins and 1282 obstruction shapes on 7 layers as listed; 0 differences excused; antenna data differs on 381 pins
+
+``make handoff-readback`` passed at both grades, every timed port within 0.05 ns
+of the block's own timing through the views, the two excused resets aside, and
+within 0.02 ns through the written-back constraints; ``smp_data`` reads +0.622 ns
+of setup at 150 MHz and +1.340 ns at 135 MHz, and +1.080 ns of hold. ``make
+test-handoff`` passed on its bad inputs.
+
+Release runs
+------------
+
+``signoff run --release`` ran on each configuration in turn in the same clone,
+beside the lock folder, after the hand-off, each with its own output folder (runs
+ch-35, top-44, ch-36 and top-45):
+
+.. code-block:: text
+
+   dds_channel_150  09:56 to 10:03  SIGNOFF PASS dds_channel_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   dds_top_150      10:03 to 10:13  SIGNOFF PASS dds_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   dds_channel      10:13 to 10:20  SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   dds_top          10:20 to 10:30  SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each printed the note that the kit's extra rules were not run, because the
+release holds over 10,000 cells. ``signoff/pending`` was empty.
+
+CI
+--
+
+``.ci/run`` on a clean clone of e9d27b4 with an empty ``HOME`` passed 18 of 18
+steps in 15 min 30 s, while the release runs shared the machine.

@@ -1252,6 +1252,50 @@ Run table
      - not recorded
      - 0
      - as top-42
+   * - ch-35
+     - 09:56 to 10:03
+     - e9d27b4
+     - dds_channel
+     - ``signoff run --release`` with ``dds_channel_150`` on the layout of ch-33, after ``make handoff``, SIGNOFF PASS with the lock and the record compared
+     - +0.479
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - as ch-33
+   * - top-44
+     - 10:03 to 10:13
+     - e9d27b4
+     - dds_top
+     - the same with ``dds_top_150`` on the layout of top-42, SIGNOFF PASS
+     - +0.414
+     - 0
+     - +0.056
+     - not recorded
+     - 0
+     - as top-42
+   * - ch-36
+     - 10:13 to 10:20
+     - e9d27b4
+     - dds_channel
+     - the same with ``dds_channel`` on the layout of ch-33, SIGNOFF PASS
+     - +0.753
+     - 0
+     - +0.075
+     - not run
+     - 0
+     - as ch-33
+   * - top-45
+     - 10:20 to 10:30
+     - e9d27b4
+     - dds_top
+     - the same with ``dds_top`` on the layout of top-42, SIGNOFF PASS (release 3.0)
+     - +0.770
+     - 0
+     - +0.056
+     - not recorded
+     - 0
+     - as top-42
 
 Notes on the table:
 

@@ -8,7 +8,7 @@ The design has two levels: the channel partition `dds_channel`, hardened once an
 
 ## Releases
 
-The current release is 3.0 (91be2e5): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-29, top-38, ch-30 and top-39). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from 91be2e5 (record 030).
+The current release is 3.0 (e9d27b4): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-33, top-42, ch-34 and top-43). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from e9d27b4 (record 031). Release 3.0 was first cut at 91be2e5 (record 030), whose partition abstract had moved pins and whose top placed at 60.1%; that cut is superseded, and the release's layouts are now those of ch-33 and top-42.
 
 | Release | Commit | What it is | Rebuilt by |
 |---|---|---|---|
@@ -16,92 +16,92 @@ The current release is 3.0 (91be2e5): base layer 3 in its 150 MHz and 135 MHz gr
 | 1.1 | fe33689 | `RING_LOW` as an ECO on release 1.0's routed top | a clean clone at fe33689: `make signoff RECORD=1` (both levels and the ECO), then `make handoff` (the views of both releases) |
 | 2.0 | 9b19fb0 | second base layer with spares and revision bits | a clean clone at 9b19fb0: `make signoff RECORD=1`, then `make handoff`. Rebuilt so with `make top-gds` on 26 December: DEF md5 639a7b24 and 1780a88e, as recorded |
 | 2.1 | 17305ee | the ring-low event and minor revision 0x01, in metal on release 2.0's routed top | a clean clone at 17305ee: `make signoff RECORD=1` (release 2.0's levels, then the metal change), then `make handoff` and `make handoff-eco`. Rebuilt so with `make top-gds eco-final eco-gds` on 26 December: top DEF md5 eb74f54e and GDS 66fbdc3e, as recorded |
-| 3.0 | 91be2e5 | base layer 3 in a 150 MHz and a 135 MHz grade of one die, layouts of ch-29 and top-38 | a clean clone at 91be2e5: `make signoff RECORD=1`, then `make handoff`, whose comparison of the partition's abstract with release 1.0's list fails (below) |
+| 3.0 | e9d27b4 | base layer 3 in a 150 MHz and a 135 MHz grade of one die, layouts of ch-33 and top-42 | a clean clone at e9d27b4: `make signoff RECORD=1`, then `make handoff` (DEF md5 d8350164 and bb0010c0, GDS 4a8eef75 and eef947e2) |
 
 A release is rebuilt in a clean clone of its release commit beside the lock folder, so that `signoff run --release` can compare the lock. An old release's lock comparison is against the lock of its time, not today's, which holds release 3.0's testbench, model and limits. Each release is rebuilt from its own commit.
 
 ## Targets and results
 
-The figures are release 3.0's, from the recorded runs ch-29, top-38, ch-30 and top-39 of `make signoff RECORD=1` on a clean checkout of 1d56f55 (06:00 to 07:08 on 27 December); the commits after it add records, documents and pictures only. The records are [runs/runs.rst](runs/runs.rst), [runs/028_grade_global_route.rst](runs/028_grade_global_route.rst), [runs/029_top_aim_sram_advance.rst](runs/029_top_aim_sram_advance.rst) and [runs/030_release_3_0.rst](runs/030_release_3_0.rst). Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
+The figures are release 3.0's, from the recorded runs ch-33, top-42, ch-34 and top-43 of `make signoff RECORD=1` on a clean checkout of 90c5c09 (08:48 to 09:53 on 27 December); the commits after it add records, documents and pictures only. The records are [runs/runs.rst](runs/runs.rst), [runs/028_grade_global_route.rst](runs/028_grade_global_route.rst), [runs/029_top_aim_sram_advance.rst](runs/029_top_aim_sram_advance.rst), [runs/030_release_3_0.rst](runs/030_release_3_0.rst) and [runs/031_release_3_0_pins.rst](runs/031_release_3_0_pins.rst). Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
 
 | Target | Specification | 150 MHz grade | 135 MHz grade |
 |---|---|---|---|
-| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.399 in `func`, +17.42 in `shift` (ch-29) | +1.073 in `func`, the recovery from `rst_n`; setup +1.117 (ch-30) |
-| Hold (partition) | slack >= 0 | +0.089 (ch-29) | +0.089 (ch-30) |
-| Both clocks, setup (top, partitions as views) | the grade's period and 100 MHz | +0.488 in `func`, output setup +0.625 (`smp_data`); +1.548 in `shift`, recovery +0.968 (top-38) | +0.500 in `func`, output setup +1.343 (top-39) |
-| Hold (top) | slack >= 0 | +0.066 (top-38) | +0.066 (top-39) |
-| Flat timing across the hierarchy (own check) | slack >= 0 | setup +0.300 (`smp_clk`) and +0.550 (`fab_clk`), hold +0.071 | setup +0.550 (`fab_clk`) and +1.018 (`smp_clk`), hold +0.071 |
-| Sample-clock skew across the partitions (own check) | at most 0.7 ns | 0.441 ns slow, 0.180 ns fast | the same |
+| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.479 in `func` (output `late_count[1]`), register setup +0.550, recovery +0.819; +17.33 in `shift` (ch-33) | +0.753 in `func` (the same output), register setup +0.922, recovery +1.093 (ch-34) |
+| Hold (partition) | slack >= 0 | +0.075 (ch-33) | +0.075 (ch-34) |
+| Both clocks, setup (top, partitions as views) | the grade's period and 100 MHz | +0.414 in `func`, output setup +0.622 (`smp_data`); +1.747 in `shift`, recovery +1.071 (top-42) | +0.770 in `func`, output setup +1.340 (top-43) |
+| Hold (top) | slack >= 0 | +0.056 (top-42) | +0.056 (top-43) |
+| Flat timing across the hierarchy (own check) | slack >= 0 | setup +0.369 (`smp_clk`) and +0.687 (`fab_clk`), hold +0.059 | setup +0.687 (`fab_clk`) and +1.087 (`smp_clk`), hold +0.059 |
+| Sample-clock skew across the partitions (own check) | at most 0.7 ns | 0.430 ns slow, 0.182 ns fast | the same |
 | Latency, event time to sample at the pins | at most 16, equal on all channels | 12 on every channel and kind of commit (80 ns) | 12 (89 ns) |
 | Dispatch rate in a due burst | 1000 per 1000 sample clocks | 1000 | 1000 |
-| Static IR drop | 1.5% per level | 0.069% (partition), 0.175% (top, estimate) | 0.062% (partition), 0.172% (top, estimate) |
-| Current density (own check, 150 MHz activity) | the kit's DC limits | worst 29% (partition) and 64% (top) of the limit | |
-| Power (workload, typical corner) | none | 21.6 mW a partition, 120.7 mW in all (estimate) | 19.5 mW a partition, 109.9 mW in all (estimate) |
+| Static IR drop | 1.5% per level | 0.065% (partition), 0.177% (top, estimate) | 0.059% (partition), 0.161% (top, estimate) |
+| Current density (own check, 150 MHz activity) | the kit's DC limits | worst 26% (partition) and 64% (top) of the limit | |
+| Power (workload, typical corner) | none | 21.2 mW a partition, 119.2 mW in all (estimate) | 19.1 mW a partition, 108.4 mW in all (estimate) |
 | DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | the same layouts |
 | Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels (own check) | |
+| Abstracts | release 1.0's outline, pins and obstructions | both equal to release 1.0's lists: 126 and 384 pins, 575 and 1,282 obstruction shapes (`make compare-abstracts` in the hand-off) | the same |
 | `ID` | 0x0DD5_0300 | 0x0DD5_0300 on the routed netlist | the same |
-| Spare cells | 1% to 2% of the cell area, every logic cell within about 140 um of a cluster | 1.55% in the partition and 1.69% at the top; worst distance 137.8 and 137.3 um; 26 of 26 and 39 of 39 clusters complete (spare-cell check) | |
-| Cells (partition, routed, no fill) | about 16,000 | 18,689 | |
-| Cells (top's own, routed, no fill) | about 12,000 | 21,947 | |
-| Utilization placed | at most 62% and 60% (plan) | 56.7% and 60.1% (floorplan check); the top is 0.1 point over its bound and listed as open | |
-| Coverage | 90% of lines and branches | 99.81% of lines and 99.89% of branches at the top, 100% and 100% in the partition (top-38, ch-29) | the same at 7.407 ns (top-39, ch-30) |
-| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 (top-38, ch-29) | the same counts at 7.407 ns (top-39, ch-30) |
+| Spare cells | 1% to 2% of the cell area, every logic cell within about 140 um of a cluster | 1.55% in the partition and 1.70% at the top; worst distance 135.1 and 139.2 um; 26 of 26 and 39 of 39 clusters complete (spare-cell check) | |
+| Cells (partition, routed, no fill) | about 16,000 | 18,715 | |
+| Cells (top's own, routed, no fill) | about 12,000 | 21,723 | |
+| Utilization placed | at most 62% and 60% (plan) | 56.8% and 59.8% (floorplan check) | |
+| Coverage | 90% of lines and branches | 99.81% of lines and 99.89% of branches at the top, 100% and 100% in the partition (top-42, ch-33) | the same at 7.407 ns (top-43, ch-34) |
+| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 (top-42, ch-33) | the same counts at 7.407 ns (top-43, ch-34) |
 
 The grade's own aims, which are not limits, and where each stands:
 
 | Aim | Value | Release 3.0 |
 |---|---|---|
-| setup at global route: partition, top, flat estimate | +0.35, +0.30, +0.30 ns | +0.464, +0.578, +0.189 (trial-h); the flat estimate misses inside each partition copy, and the routed flat check reads +0.300 |
-| setup at sign-off at 150 MHz, both levels and flat | +0.05 ns | +0.399, +0.488, +0.300 |
-| partition register spread, midway, slow | at most 0.20 ns | 0.206 at global route, 0.220 routed; missed |
-| no launch after its capture among the 20 worst paths, midway | none | 17 of 20, by 0.078 ns at most; missed |
-| top's sample registers against the partitions' launch mean | within 30 ps | 1 ps in the tree stage's measure |
-| hold cells at the top | fewer than 100 | 45 (28 buffers, 17 delay cells) |
-| sample-clock skew, slow | at most 0.55 ns | 0.441 ns |
-| SRAM advance, partition and ring reads | 0.7 to 0.9 ns, about 0.5 ns | 0.79 to 0.81 ns, 0.39 to 0.49 ns |
+| setup at global route: partition, top, flat estimate | +0.35, +0.30, +0.30 ns | +0.628, +0.482, +0.319 (trial-l, the recorded flow at five threads) |
+| `shift` met at global route at both levels | slack >= 0 | partition +17.44, top +1.092 (trial-l) |
+| setup at sign-off at 150 MHz, both levels and flat | +0.05 ns | +0.479, +0.414, +0.369 |
+| partition register spread, midway, slow | at most 0.20 ns | 0.143 at global route, 0.123 routed in each copy |
+| no launch after its capture among the 20 worst paths, midway | none | 9 of the 18 between registers, by 0.040 ns at most; missed |
+| top's sample registers against the partitions' launch mean | within 30 ps | 6 ps in the tree stage's measure |
+| hold cells at the top | fewer than 100 | 25 (9 buffers, 16 delay cells) |
+| sample-clock skew, slow | at most 0.55 ns | 0.430 ns |
+| SRAM advance, partition and ring reads | 0.7 to 0.9 ns, about 0.5 ns | 0.79 to 0.80 ns, 0.50 to 0.53 ns |
 
 ## Release 3.0 against base layer 3 at 135 MHz
 
-Base layer 3 (ch-28, top-37) was signed off at 135 MHz with release 2.0's flow. Release 3.0 is the same function closed for 150 MHz, judged at both grades, in ns (records 028 to 030):
+Base layer 3 (ch-28, top-37) was signed off at 135 MHz with release 2.0's flow. Release 3.0 is the same function closed for 150 MHz, judged at both grades, in ns (records 028 to 031):
 
-| Figure | Base layer 3, 135 MHz (ch-28, top-37) | Release 3.0, 135 MHz (ch-30, top-39) | Release 3.0, 150 MHz (ch-29, top-38) |
+| Figure | Base layer 3, 135 MHz (ch-28, top-37) | Release 3.0, 135 MHz (ch-34, top-43) | Release 3.0, 150 MHz (ch-33, top-42) |
 |---|---|---|---|
-| partition setup, hold | +0.360, +0.090 | +1.073, +0.089 | +0.399, +0.089 |
-| top `func` setup, hold | +0.535, +0.068 | +0.500, +0.066 | +0.488, +0.066 |
-| flat setup (own check) | +0.28 | +0.550 | +0.300 |
-| sample-clock skew, slow and fast | 0.495, 0.282 | 0.441, 0.180 | 0.441, 0.180 |
-| hold cells at the top | 184 buffers, 47 delay cells | 28 buffers, 17 delay cells | the same layout |
-| cells, partition and top | 17,570 and 21,818 | 18,689 and 21,947 | the same layout |
-| power, partition and all (estimate at the top) | 19.0 and 103.0 mW | 19.5 and 109.9 mW | 21.6 and 120.7 mW |
+| partition setup, hold | +0.360, +0.090 | +0.753, +0.075 | +0.479, +0.075 |
+| top `func` setup, hold | +0.535, +0.068 | +0.770, +0.056 | +0.414, +0.056 |
+| flat setup (own check) | +0.28 | +0.687 | +0.369 |
+| sample-clock skew, slow and fast | 0.495, 0.282 | 0.430, 0.182 | 0.430, 0.182 |
+| hold cells at the top | 184 buffers, 47 delay cells | 9 buffers, 16 delay cells | the same layout |
+| cells, partition and top | 17,570 and 21,818 | 18,715 and 21,723 | the same layout |
+| power, partition and all (estimate at the top) | 19.0 and 103.0 mW | 19.1 and 108.4 mW | 21.2 and 119.2 mW |
 
 What changed:
 
 - RTL: the commit strobe is copied beside each phase accumulator, proved equal to base layer 3's source (`make equiv-base-layer-3`); the amplitude and envelope products are rebalanced between their existing stages, which moves register boundaries, so the bench at both periods and the mutants judge them. Latency stays 12 clocks.
-- The partition's outline is held at release 2.0's, and its clock tree is built anew: a placed reset tree, loads kept on their driver's side of each SRAM, branch buffers sized to the register mean.
-- The top's sample registers are aimed at the partitions' launch registers, which the partition's views hand on, with a finer last step and the aim measured again after every chain (R-12).
+- The partition's outline is held at release 2.0's and its pins are placed from release 1.0's list. Its clock tree is built anew: a placed reset tree, loads kept on their driver's side of each SRAM, branch buffers sized to the register mean, and the SRAM branch trimmed to its advance.
+- The top's sample registers are aimed at the partitions' launch registers, which the partition's views hand on, with a finer last step and the aim measured again after every chain (R-12). Its reset and scan-enable trees are kept from repair up to their third level, which holds the `shift` bound from `fab_rst_n`, and the area given back after placement keeps it under its 60% bound.
 
 ## What is closed and what is open
 
-All four configurations give SIGNOFF PASS, and every project check that `make signoff` runs passes and fails its bad input but one: the top's placed utilization is 60.1% against the plan's 60.0%, and stands in `signoff/pending`. The hand-off's comparison of the partition's abstract with release 1.0's fails, and stands there too. Every routed netlist is proved equal to its RTL by the equivalence checker, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
+All four configurations give SIGNOFF PASS, and every project check that `make signoff` runs passes and fails its bad input; `signoff/pending` is empty. The hand-off's comparison of both abstracts with release 1.0's passes. Every routed netlist is proved equal to its RTL by the equivalence checker, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
 
 Known weaknesses, listed in the records:
 
-- The partition's abstract differs from release 1.0's list in 118 of its 124 pins: its floorplan placed them anew from the new netlist, along the same 145 um of the south edge, so `make compare-abstracts` fails for it (`signoff/pending`). The top's abstract, which a chip reads, equals its list. Placing the partition's pins from the list is the fix.
-- The top's placed utilization is 60.1% (380,801 um2) against the plan's 60.0%; the same commit placed on three threads gave 59.97%, and the double-strength ring read registers add 180 um2 (record 030, `signoff/pending`).
-- The partition's register spread is 0.206 ns at global route and 0.220 ns routed, over the aim of 0.20 ns, and 17 of its 20 worst paths launch after their capture by up to 0.078 ns midway (record 028). Three attempts were made; the last fixed the late FIFO leaf.
-- The flat estimate at global route reads +0.189 ns against its aim of +0.30 ns, inside each partition copy; the routed flat check reads +0.300 ns.
-- Ring 1's read clock keeps 0.39 ns of advance, against about 0.5 ns for the other two rings (record 029).
-- The top configuration at 150 MHz counts the partition's power as 21.5 mW, measured on the layout before the last tree fix; ch-29 measured 21.6 mW.
-- Of the four top mutants that survive the default draw, 29, 31 and 105 are proved unable to change an output (`make prove-survivors`); no proof of mutant 15 closed within 1,200 s, and it stays listed as unproved. The partition's control draw is 16 of 20.
-- The sign-off's own equivalence of the partition rests on 20,000 random cycles for 50 of its 7,029 compare points, in the sine table's step products; the project's own proof of the routed netlist is complete.
+- Among the partition's 20 worst setup paths, 9 of the 18 that run between registers launch after their capture, by up to 0.040 ns midway (record 031). The aim of none is not met; the spread aim of 0.20 ns is.
+- The partition's register tree is nine levels deep with release 1.0's pins, against seven before, so each SRAM's clock now has extra buffers to keep its advance, and the partition has 84 hold cells, most at the FIFO SRAMs' inputs.
+- The top's placed utilization, 59.8%, is 0.2 points under its bound and moves with the partition's views and the thread count: before the area recovery was mended, two builds placed 59.7% and 60.0% as only the partition changed, and the recorded flow placed 59.3% at five threads and 59.8% at six (record 031).
+- Of the four top mutants that survive the default draw, 29, 32 and 105 are proved unable to change an output (`make prove-survivors`); no proof of mutant 15 closed within 1,200 s, and it stays listed as unproved. The partition's control draw is 16 of 20.
+- The sign-off's own equivalence rests on 20,000 random cycles for 50 of the partition's 7,029 compare points and 47 of the top's 12,125; the project's own proofs of both routed netlists are complete.
 - The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand for it, at both periods.
 - Top coverage stands at 99.81% of lines and 99.89% of branches, as at base layer 3.
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it failed global route or cost setup.
+- The spare check's metal cases name gates and nets of the routed top's netlist, so they are renamed with each new top layout.
 - `make equiv-release-2-1` and `make equiv-base-layer-3` need the base commits in the clone's history, so CI does not run them.
 - The mask comparison judges merged geometry, so a change that leaves a layer's merged area the same is not seen.
 
-The block holds 96,703 routed cells, 21,947 at the top and 18,689 in each partition.
+The block holds 96,583 routed cells, 21,723 at the top and 18,715 in each partition.
 
 ## Building
 
@@ -109,7 +109,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 14 min 38 s for 18 of 18 steps on a clean clone of ce679e3 with an empty `HOME`, while the release runs shared the machine |
+| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 15 min 30 s for 18 of 18 steps on a clean clone of e9d27b4 with an empty `HOME`, while the release runs shared the machine |
 | `make bench` | the testbench's fourteen runs on the RTL in the simulator, with its internal probes, at 7.407 and 6.667 ns (`BENCH_PERIODS`); `make bench-verilator` runs them in Verilator |
 | `make trial` | both levels of the 150 MHz grade through global route in `build/trial`, with the partition's views from its global route, the flat estimate, the skew estimate and the trial's reports |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
