@@ -47,7 +47,7 @@ Flow changes
    * - The top's area recovery after placement at a setup margin of 0.5 ns on
        freshly estimated wires (2830b33), in place of 0.8 ns.
      - The placement's worst slack is about 0.58 ns, under the old margin, and
-       the step took every change back (RSZ-9930). The 6-thread builds of
+       the step took every change back. The 6-thread builds of
        ea881e5 and c46d0af placed 59.7% and 60.0%.
      - 378,484 um2, 59.8% in the floorplan check of the recorded layout.
 
