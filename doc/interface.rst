@@ -236,9 +236,10 @@ Register map
      - RO
      - see contents
      - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
-       release 1.1, 0x0DD5_02\ *mm* in releases 2.0 and 2.1 and 0x0DD5_03\ *mm* in
-       release 3.0, where [7:0] is the minor revision (0x00 in releases 2.0 and 3.0,
-       0x01 in release 2.1)
+       release 1.1, 0x0DD5_02\ *mm* in releases 2.0 and 2.1, 0x0DD5_03\ *mm* in
+       release 3.0 and 0x0DD5_0400 in base layer 4's source, where [7:0] is the
+       minor revision (0x00 in releases 2.0 and 3.0 and in base layer 4, 0x01 in
+       release 2.1)
    * - 0x04
      - ``CONFIG``
      - RO
@@ -454,8 +455,8 @@ in a read's own cycle already shows in it.
 Releases and the ``ID`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The five releases share one register map and differ only as the table gives.
-Software tells them apart by ``ID``.
+The five releases and base layer 4's source share one register map and differ
+only as the table gives. Software tells them apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +492,16 @@ Software tells them apart by ``ID``.
      - ring-low event, write 1 to clear, as in release 2.1
      - third base layer, with spare cells, in a 150 MHz and a 135 MHz grade of
        one die
+   * - base layer 4
+     - 0x0DD5_0400
+     - threshold, reset 64
+     - ring-low event, write 1 to clear, as in release 2.1
+     - source of the fourth base layer, with release 3.0's function, grades and
+       outline; not a release
 
 From release 2.0 on, ``ID[31:8]`` (0x0DD5_02 in release 2.0, 0x0DD5_03 in release
-3.0) is fixed in the logic and ``ID[7:0]``, the minor revision, comes from eight
-metal-programmable bits. Each bit is the output
+3.0, 0x0DD5_04 in base layer 4) is fixed in the logic and ``ID[7:0]``, the minor
+revision, comes from eight metal-programmable bits. Each bit is the output
 of a tie-high and tie-low pair placed side by side, and its net is on one of the
 two. A later metal-only revision may set any of ``ID[7:0]`` by moving a bit's net
 to the other cell of its pair, and must change no other bit of ``ID``. The minor
@@ -507,6 +514,10 @@ Both grades of release 3.0 read ``ID`` 0x0DD5_0300, and nothing else that
 software can see differs between them: the register map, the reset values,
 ``CONFIG``, the latency of 12 cycles, the late threshold and every outcome in
 this note. Software cannot read the grade from the block.
+
+Base layer 4's source reads ``ID`` 0x0DD5_0400 and differs from release 3.0 in
+that value alone. The register map, reset values, ``CONFIG``, the latency of 12
+cycles, both grades, the pins and the outline stay release 3.0's.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~

@@ -157,8 +157,8 @@ ID_GOOD_LINES := 'ID[31:8]'
 # Minor revision 0xFE, so that each of bits 7 to 1 is seen to reach ID, bit 0 being shown above.
 ID_UPPER_BAD_LINES := 'identity: ID minor revision [7:0] read 0xfe, expected 0x00'
 # ID[31:8] of release 2.0 with the revision bits at 0x00, so that the fixed field is seen alone.
-ID_MAJOR_BAD_LINES := 'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
-  'read right behind a write of 0xffffffff to ID: ID[31:8] read 0x0dd502, expected 0x0dd503'
+ID_MAJOR_BAD_LINES := 'identity: ID[31:8] read 0x0dd502, expected 0x0dd504' \
+  'read right behind a write of 0xffffffff to ID: ID[31:8] read 0x0dd502, expected 0x0dd504'
 ID_MAJOR_GOOD_LINES := 'ID minor revision'
 HELP_TARGETS += test-bench-ring-low test-bench-id
 
@@ -186,7 +186,7 @@ test-bench-id:
 # every line below is the first failure of one check, and ahb and ring_low carry the checks that the event
 # changed in those runs.
 EVENT_BAD_LINES_ring_low_event := \
-  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd504' \
   'event, set as the ring opened and cleared with the ring low: IRQ_STATUS[5] read 1 in cycle 6, expected 0' \
   'event, rise by a RING_LOW write: IRQ_STATUS[5] read 0 in cycle 12, expected 1' \
   'event, write of 0 to bit 5: IRQ_STATUS[5] read 0 in cycle 1, expected 1' \
@@ -199,13 +199,13 @@ EVENT_BAD_LINES_ring_low_event := \
   'event, smp_rst_n alone keeps the bit: IRQ_STATUS[5] read 0 in cycle 1, expected 1' \
   'event, smp_rst_n alone, set as the ring opens: IRQ_STATUS[5] read 0 in cycle' \
   'event, fab_rst_n alone: IRQ_STATUS[5] read 0 in cycle' \
-  'event, fab_rst_n alone, read in cycle 1: ID[31:8] read 0x0dd502, expected 0x0dd503'
+  'event, fab_rst_n alone, read in cycle 1: ID[31:8] read 0x0dd502, expected 0x0dd504'
 EVENT_BAD_LINES_ahb := \
-  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd504' \
   'IRQ_STATUS ring-low event after a clear with the ring low: read 1, expected 0' \
   'ahb_irq high after the ring-low event was cleared with the ring low'
 EVENT_BAD_LINES_ring_low := \
-  'identity: ID[31:8] read 0x0dd502, expected 0x0dd503' \
+  'identity: ID[31:8] read 0x0dd502, expected 0x0dd504' \
   'level 0: ahb_irq 0 in cycle 8, expected 1' \
   'level 0: IRQ_STATUS[5] read 0 in cycle 8, expected 1'
 EVENT_GOOD_LINES := 'ID minor revision' 'RING_LOW read' 'of RING_LOW got ERROR'
