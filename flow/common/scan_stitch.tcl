@@ -15,14 +15,17 @@ if { ![info exists scan_flops] } {
 
 # ORDER
 # Flops are taken in vertical strips from the east edge, up one strip and down the next, and the
-# order is cut into chains of equal length.
+# order is cut into chains of equal length. A level may pass scan_groups, a group number for
+# some flops: each group is then taken after the flops without one, in the same strips.
+if { ![info exists scan_groups] } { set scan_groups [dict create] }
 set keyed {}
 foreach inst $scan_flops {
   lassign [$inst getLocation] x y
   set column [expr { ($die_right - $x) / $strip }]
-  lappend keyed [list $column [expr { $column % 2 ? -$y : $y }] $inst]
+  set group [expr { [dict exists $scan_groups [$inst getName]] ? [dict get $scan_groups [$inst getName]] : 0 }]
+  lappend keyed [list $group $column [expr { $column % 2 ? -$y : $y }] $inst]
 }
-set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }]
 set length [expr { ([llength $order] + $scan_chains - 1) / $scan_chains }]
 
 proc output_net { inst } {

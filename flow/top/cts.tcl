@@ -172,23 +172,42 @@ set fab_registers [lmap iterm $fab_sinks {
 }]
 move_sinks $fab_registers $fab_top
 
-# FABRIC CLOCK: BUS STAGE GATES
-# Each electrode-bus stage gates its data registers, and the gate's own tree puts them about
-# 0.6 ns behind the gate. The gates therefore take the clock straight from the spine through a
-# branch of their own, with a buffer beside each gate, rather than from a leaf of the tree.
-set gates [lmap inst [$block getInsts] {
+# GATED BRANCHES
+# A gate whose bank is larger than one leaf buffer takes (the electrode-bus stages' data gates
+# and any gate that the RTL places on a wide bank) gets a tree of its own, which puts its
+# registers about 0.6 ns behind the gate. Such gates therefore take the clock straight from the
+# spine through a branch of their own, with a buffer beside each gate, rather than from a leaf of
+# the tree. A gate of a few registers drives them itself and stays a sink of its clock's tree.
+proc gate_sinks { gate } {
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } { incr count }
+  }
+  return $count
+}
+set gates {}
+set small_gates 0
+foreach inst [$block getInsts] {
   if { ![string match sg13g2_*gcp_* [[$inst getMaster] getName]] } { continue }
-  set inst
-}]
-set gate_net [clock_buffer fab_clk_gates sg13g2_buf_16 $fab_spine $port_x $tap_y]
+  if { [gate_sinks $inst] > 8 } { lappend gates $inst } else { incr small_gates }
+}
 set gated_nets {}
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
+  set clock [expr { [$clock_pin getNet] eq $smp_top ? "smp_clk" : [$clock_pin getNet] eq $fab_top ? "fab_clk" : "" }]
+  if { $clock eq "" } { error "clock gate [$gate getName] hangs from neither the sample nor the fabric registers' tree" }
+  if { ![info exists gate_branch($clock)] && $clock eq "smp_clk" } {
+    set gate_branch($clock) [clock_buffer smp_clk_gates sg13g2_buf_16 $smp_spine $centre_x $centre_y]
+  } elseif { ![info exists gate_branch($clock)] } {
+    set gate_branch($clock) [clock_buffer fab_clk_gates sg13g2_buf_16 $fab_spine $port_x $tap_y]
+  }
   lassign [pin_xy $clock_pin] x y
-  set name fab_clk_gate_[lindex [split [$gate getName] .] 0]
-  move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_net $x $y]
+  set name ${clock}_gate_[lindex [split [$gate getName] .] 0]
+  if { [$block findInst $name] ne "NULL" } { set name ${clock}_gate_[string map { . _ $ _ [ _ ] _ } [$gate getName]] }
+  move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_branch($clock) $x $y]
   lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
+puts "gated branches: [llength $gates] gates with branches of their own, $small_gates gates left to the trees"
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks.
@@ -384,6 +403,22 @@ settle
 set smp_top_cell [$block findInst smp_clk_top]
 set smp_sram_cell [$block findInst smp_clk_sram]
 set sram_offset 0.5
+
+# A gated sample branch leaves the spine ahead of the tree, so it is brought to the partitions'
+# launch figure first, and the top's registers are then measured with it in place.
+set smp_gate_heads {}
+foreach gate $gates {
+  set net [[$gate findITerm CLK] getNet]
+  set driver [[lindex [lmap iterm [$net getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }] 0] getInst]
+  if { [string match smp_clk_* [$driver getName]] } { lappend smp_gate_heads [list $driver [$net getName]] }
+}
+proc balance_smp_gates { } {
+  foreach head $::smp_gate_heads {
+    lassign $head driver net
+    balance $driver [list branch_registers $net] [partition_launch]
+  }
+}
+balance_smp_gates
 balance $smp_top_cell { top_registers smp_clk } [partition_launch]
 balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
 
@@ -391,6 +426,7 @@ balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sr
 # branches hang from, which speeds them by 15 to 30 ps. The aim and both branches are therefore
 # measured again with both chains in place, and the chains trimmed to them.
 foreach round { 1 2 } {
+  balance_smp_gates
   balance $smp_top_cell { top_registers smp_clk } [partition_launch]
   balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
 }
@@ -406,7 +442,7 @@ set branches [list fab_clk_top_out {*}[lmap gate $gates { [[$gate findITerm CLK]
 set aim [branch_registers fab_clk_top_out]
 foreach net [lrange $branches 1 end] {
   set driver [[lindex [lmap iterm [[$block findNet $net] getITerms] { if { ![$iterm isOutputSignal] } { continue }; set iterm }] 0] getInst]
-  balance $driver [list branch_registers $net] $aim
+  if { [string match fab_clk_* [$driver getName]] } { balance $driver [list branch_registers $net] $aim }
 }
 global_route -end_incremental
 
@@ -477,7 +513,7 @@ puts $report [format "smp_clk top registers %s" [spread smp_clk_top_out]]
 puts $report [format "smp_clk ring read clocks %.3f" [sram_pins B_CLK]]
 puts $report [format "fab_clk top registers mean %.3f" [top_registers fab_clk]]
 foreach net $branches {
-  puts $report [format "fab_clk %s registers %s" $net [spread $net]]
+  puts $report [format "%s %s registers %s" [expr { [string match smp_clk_* $net] ? "smp_clk" : "fab_clk" }] $net [spread $net]]
 }
 puts $report [format "fab_clk ring write clocks %.3f" [sram_pins A_CLK]]
 foreach pin [get_pins u_chan*/smp_clk] {
