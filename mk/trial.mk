@@ -107,8 +107,19 @@ $(TRIAL_FLAT)/func_%.rpt: $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef $(TRIAL_
 	grep -qE '^(PASS|FAIL) flat timing func $*: (every path group|.*(setup|hold) )' $(TRIAL_FLAT)/func_$*.verdict \
 	  || { cat $(TRIAL_FLAT)/func_$*.verdict; exit 1; }
 
+# CLOCK GATES AT GLOBAL ROUTE
+# Each gate with its place in the tree and its bank, how the trunk rule classes its nets, and the
+# worst clock-gating checks.
+define trial_gates
+$(TRIAL_REPORTS)/$(1)/gates_summary.rpt: $(TRIAL_BUILD)/$(1)/groute/$(1).odb scripts/trial_gates.tcl flow/common/trunks.tcl
+	mkdir -p $$(dir $$@)
+	TRIAL_OUT=$$(dir $$@) $$(call trial_env,$(1),$(TRIAL_BUILD)/$(1),func_150) \
+	  $$(call pnr_run,scripts/trial_gates.tcl,$$(dir $$@)gates.log) || (tail -n 30 $$(dir $$@)gates.log; exit 1)
+endef
+$(foreach level,$(TRIAL_LEVELS),$(eval $(call trial_gates,$(level))))
+
 # SUMMARY
-$(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/floorplan.log)
+$(TRIAL_REPORTS)/summary.rpt: $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/gates_summary.rpt) $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(TRIAL_FLAT)/func_slow.rpt $(TRIAL_FLAT)/func_fast.rpt $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$(level)/floorplan.log)
 	{ echo "150 MHz grade at global route"; \
 	  for level in $(TRIAL_LEVELS); do \
 	    echo "$$level"; \
@@ -118,6 +129,7 @@ $(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(TRIAL_
 	      sed "s/^/  $$stage hold cells into /" $(TRIAL_REPORTS)/$$level/$${stage}_func_150/hold.rpt; \
 	    done; \
 	    grep -E '^(placed utilization|CHECK)' $(TRIAL_REPORTS)/$$level/floorplan.log | sed 's/^/  /'; \
+	    sed 's/^/  /' $(TRIAL_REPORTS)/$$level/gates_summary.rpt; \
 	  done; \
 	  echo "dds_top clock tree"; sed 's/^/  /' $(TOP_BUILD)/cts/clock.rpt; grep '^balance:' $(TOP_BUILD)/cts/cts.log | sed 's/^/  /'; \
 	  echo "flat timing at global route (estimate)"; cat $(TRIAL_FLAT)/func_slow.verdict $(TRIAL_FLAT)/func_fast.verdict | sed 's/^/  /'; \
@@ -128,3 +140,39 @@ $(TRIAL_REPORTS)/summary.rpt: $(TRIAL_TIMING) $(TRIAL_REPORTS)/skew.txt $(TRIAL_
 
 trial: $(call channel_db,groute) $(call top_db,groute) $(TRIAL_REPORTS)/summary.rpt
 endif
+
+# CLOCK-GATING TRIAL
+# The same trial with synthesis gating every load-enable bank of four bits or more, and the RTL
+# gating the top's banks that synthesis leaves (trial/clock_gating.patch, applied with no fuzz to
+# a copy of rtl/), in a folder of its own. It stays out of make signoff and CI.
+TRIAL_GATING_BUILD ?= $(BUILD)/trial_gating
+TRIAL_GATING_BITS := 4
+TRIAL_GATING_PATCH := trial/clock_gating.patch
+TRIAL_GATING_RTL := $(TRIAL_GATING_BUILD)/source
+HELP_TARGETS += trial-gating
+.PHONY: trial-gating
+
+$(TRIAL_GATING_RTL)/applied: $(TRIAL_GATING_PATCH) $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
+	rm -rf $(TRIAL_GATING_RTL)
+	mkdir -p $(TRIAL_GATING_RTL)
+	cp -r rtl $(TRIAL_GATING_RTL)/
+	patch -d $(TRIAL_GATING_RTL) -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(TRIAL_GATING_PATCH) > $(TRIAL_GATING_RTL)/patch.log 2>&1 \
+	  || { cat $(TRIAL_GATING_RTL)/patch.log; echo "FAIL $(TRIAL_GATING_PATCH) does not apply to rtl/"; exit 1; }
+	touch $@
+
+trial-gating: $(TRIAL_GATING_RTL)/applied
+	$(MAKE) --no-print-directory TRIAL_BUILD=$(TRIAL_GATING_BUILD) SYNTH_CLOCK_GATING=$(TRIAL_GATING_BITS) \
+	  TOP_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))' trial
+
+# CHECKS OF THE GATING TRIAL
+# Both placed netlists proved equal to the RTL that the trial built them from, and scan shift
+# through every chain of both, so that every flop behind a gate is seen to shift.
+TRIAL_GATING_TOP_RTL = $(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))
+HELP_TARGETS += trial-gating-checks
+.PHONY: trial-gating-checks
+trial-gating-checks:
+	$(MAKE) --no-print-directory BUILD=$(TRIAL_GATING_BUILD) TOP_RTL='$(TRIAL_GATING_TOP_RTL)' \
+	  equiv_netlist_routed_channel=$(TRIAL_GATING_BUILD)/dds_channel/place/dds_channel.v \
+	  equiv_netlist_routed_top=$(TRIAL_GATING_BUILD)/dds_top/place/dds_top.v \
+	  ROUTED_EQUIV_CPUS=$(TRIAL_CPUS) ROUTED_EQUIV_THREADS=$(TRIAL_THREADS) equiv-routed-channel equiv-routed-top
+	$(MAKE) --no-print-directory BUILD=$(TRIAL_GATING_BUILD) CHECK_STAGE=place scan-shift
