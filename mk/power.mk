@@ -1,0 +1,115 @@
+# POWER BREAKDOWN
+# The bench's workload runs once on both levels' netlists with smp_clk at 6.667 ns (150 MHz). Each
+# level's power on its own layout, typical parasitics and the dumped activity is then split by class
+# of cell, and the block's sum counts the top's own cells and four partitions. The inputs are
+# variables, so that the same steps read a trial at global route:
+#   make power-breakdown POWER_NAME=trial POWER_CHANNEL_FINAL=DIR POWER_TOP_FINAL=DIR POWER_TOP_LAYOUT=ODB \
+#     POWER_CHANNEL_VIEW=LIB
+-include tools/sim.mk
+
+HELP_TARGETS += power-breakdown
+POWER_NAME ?= final
+POWER_OUT = $(BUILD)/power/$(POWER_NAME)
+POWER_CPUS ?= 3-6
+POWER_THREADS ?= 2
+POWER_PERIOD := 6.667
+POWER_SIM_TIMEOUT_S := 600
+POWER_MIN_ANNOTATED := 95
+
+# LAYOUTS
+# The router reads its own databases. OpenROAD reads the DEF of the same layout instead, and counts a
+# register's clock pin as the sign-off's power check does (POWER_ANALYSIS=openroad).
+POWER_ANALYSIS ?= router
+POWER_LAYOUT_KIND := $(if $(filter openroad,$(POWER_ANALYSIS)),def,odb)
+POWER_CHANNEL_FINAL ?= $(BUILD)/dds_channel/final
+POWER_TOP_FINAL ?= $(BUILD)/dds_top/final
+POWER_CHANNEL_LAYOUT ?= $(POWER_CHANNEL_FINAL)/dds_channel.$(POWER_LAYOUT_KIND)
+POWER_TOP_LAYOUT ?= $(POWER_TOP_FINAL)/dds_top.$(POWER_LAYOUT_KIND)
+POWER_CHANNEL_NETLIST ?= $(POWER_CHANNEL_FINAL)/dds_channel.v
+POWER_TOP_NETLIST ?= $(POWER_TOP_FINAL)/dds_top.v
+POWER_CHANNEL_SPEF ?= $(POWER_CHANNEL_FINAL)/dds_channel_typ.spef
+POWER_TOP_SPEF ?= $(POWER_TOP_FINAL)/dds_top_typ.spef
+POWER_CHANNEL_VIEW ?= $(BUILD)/dds_channel/views/dds_channel_typ.lib
+POWER_CHANNEL_LEF ?= $(BUILD)/dds_channel/views/dds_channel.lef
+
+# A bench failure that leaves the activity usable (part of its line, e.g. an ID that the netlist's
+# release reads differently), and the sign-off's figures to compare with (LABEL:PARTITION_MW:BLOCK_MW).
+POWER_ACCEPT ?=
+POWER_REFERENCE ?=
+
+POWER_SCOPE_dds_channel := power_workload/tb/dut/u_chan0
+POWER_SCOPE_dds_top := power_workload/tb/dut
+POWER_SDC_dds_channel := constraints/dds_channel.func_150.sdc
+POWER_SDC_dds_top := constraints/dds_top.func_150.sdc
+POWER_BLOCK_dds_top = POWER_BLOCK_LIBS='$(POWER_CHANNEL_VIEW)' POWER_BLOCK_LEFS='$(POWER_CHANNEL_LEF)'
+power_layout = $(POWER_$(if $(filter dds_top,$(1)),TOP,CHANNEL)_$(2))
+
+.PHONY: power-breakdown
+
+# INPUTS
+# The layouts are only read here, never rebuilt, so a missing file stops the breakdown.
+POWER_INPUTS = $(POWER_CHANNEL_NETLIST) $(POWER_TOP_NETLIST) $(POWER_CHANNEL_LAYOUT) $(POWER_TOP_LAYOUT) \
+  $(POWER_CHANNEL_SPEF) $(POWER_TOP_SPEF) $(POWER_CHANNEL_VIEW) $(if $(filter def,$(POWER_LAYOUT_KIND)),$(POWER_CHANNEL_LEF))
+power_inputs = for file in $(POWER_INPUTS); do \
+  test -f $$file || { echo "FAIL power breakdown: missing input $$file"; exit 1; }; done
+
+# power_time NAME keeps the time since $$start beside the outputs.
+power_time = echo "$(1) $$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f') s" > $(POWER_OUT)/time_$(1).txt
+
+# WORKLOAD
+# One gate-level run of both netlists, with the kit's cell and SRAM models and the bench's own files.
+POWER_SOURCES = -Itb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_CHANNEL_NETLIST) $(POWER_TOP_NETLIST) rtl/dds_pkg.sv \
+  model/dds_model_pkg.sv tb/dds_tb.sv scripts/power_breakdown.sv
+POWER_PLUSARGS = +test=workload +period_ns=$(POWER_PERIOD) +power_vcd=$(POWER_OUT)/workload.vcd
+
+define power_workload
+start=$$(date +%s.%N); \
+timeout $(POWER_SIM_TIMEOUT_S) taskset -c $(POWER_CPUS) $(call sim_netlist,power_workload,FUNCTIONAL,$(POWER_SOURCES),$(POWER_PLUSARGS)) \
+  > $(POWER_OUT)/workload.log 2>&1 \
+  || { code=$$?; tail -n 20 $(POWER_OUT)/workload.log; echo "FAIL power breakdown: the workload run stopped (exit $$code)"; exit 1; }; \
+$(call power_time,workload)
+endef
+
+# POWER BY INSTANCE
+# power_analysis LEVEL writes the level's instance power, cells, pins and activity annotation.
+POWER_OPENROAD := openroad -no_init -no_splash -exit
+define power_analysis
+mkdir -p $(POWER_OUT)/$(1)/data; \
+start=$$(date +%s.%N); \
+POWER_LEVEL=$(1) POWER_LAYOUT=$(call power_layout,$(1),LAYOUT) POWER_SPEF=$(call power_layout,$(1),SPEF) \
+POWER_SDC=$(POWER_SDC_$(1)) POWER_VCD=$(POWER_OUT)/workload.vcd POWER_SCOPE=$(POWER_SCOPE_$(1)) \
+POWER_OUT=$(POWER_OUT)/$(1)/data POWER_THREADS=$(POWER_THREADS) $(POWER_BLOCK_$(1)) taskset -c $(POWER_CPUS) \
+$(if $(filter openroad,$(POWER_ANALYSIS)),$(POWER_OPENROAD) scripts/power_breakdown.tcl > $(POWER_OUT)/$(1)/power.log 2>&1,\
+$(call pnr_run,scripts/power_breakdown.tcl,$(POWER_OUT)/$(1)/power.log)) \
+  || { tail -n 20 $(POWER_OUT)/$(1)/power.log; echo "FAIL power breakdown: the power analysis of $(1) stopped"; exit 1; }; \
+$(call power_time,$(1)_power)
+endef
+
+# CLASSES
+# power_classes LEVEL splits the level's power by class of cell.
+define power_classes
+start=$$(date +%s.%N); \
+python3 scripts/power_breakdown.py level --level $(1) --data $(POWER_OUT)/$(1)/data --workload $(POWER_OUT)/workload.log \
+  $(if $(POWER_ACCEPT),--accept-failure '$(POWER_ACCEPT)') --min-annotated $(POWER_MIN_ANNOTATED) --out $(POWER_OUT)/$(1) \
+  > $(POWER_OUT)/$(1)/classes.log 2>&1 || { cat $(POWER_OUT)/$(1)/classes.log; exit 1; }; \
+$(call power_time,$(1)_classes)
+endef
+
+# BREAKDOWN
+# The two levels' analyses read the same dump side by side.
+power-breakdown:
+	@$(power_inputs)
+	@test -n "$(sim_netlist)" || { echo "FAIL power breakdown: sim_netlist is not defined, the tool layer is missing"; exit 1; }
+	@rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+	@$(power_workload)
+	@( $(call power_analysis,dds_channel) ) & channel=$$!; \
+	( $(call power_analysis,dds_top) ) & top=$$!; \
+	status=0; wait $$channel || status=1; wait $$top || status=1; exit $$status
+	@$(call power_classes,dds_channel)
+	@$(call power_classes,dds_top)
+	@python3 scripts/power_breakdown.py summary --name "$(POWER_NAME), $(POWER_ANALYSIS)" \
+	  --partition $(POWER_OUT)/dds_channel --top $(POWER_OUT)/dds_top --copies 4 \
+	  $(if $(POWER_REFERENCE),--reference '$(POWER_REFERENCE)') --out $(POWER_OUT)/summary.txt > /dev/null
+	@cat $(POWER_OUT)/dds_channel/report.txt $(POWER_OUT)/dds_top/report.txt $(POWER_OUT)/summary.txt
+	@echo "step times"; cat $(POWER_OUT)/time_*.txt | sed 's/^/  /'
+
