@@ -7,7 +7,7 @@
 #     POWER_CHANNEL_VIEW=LIB
 -include tools/sim.mk
 
-HELP_TARGETS += power-breakdown
+HELP_TARGETS += power-breakdown test-power-breakdown
 POWER_NAME ?= final
 POWER_OUT = $(BUILD)/power/$(POWER_NAME)
 POWER_CPUS ?= 3-6
@@ -44,7 +44,7 @@ POWER_SDC_dds_top := constraints/dds_top.func_150.sdc
 POWER_BLOCK_dds_top = POWER_BLOCK_LIBS='$(POWER_CHANNEL_VIEW)' POWER_BLOCK_LEFS='$(POWER_CHANNEL_LEF)'
 power_layout = $(POWER_$(if $(filter dds_top,$(1)),TOP,CHANNEL)_$(2))
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown test-power-breakdown
 
 # INPUTS
 # The layouts are only read here, never rebuilt, so a missing file stops the breakdown.
@@ -113,3 +113,50 @@ power-breakdown:
 	@cat $(POWER_OUT)/dds_channel/report.txt $(POWER_OUT)/dds_top/report.txt $(POWER_OUT)/summary.txt
 	@echo "step times"; cat $(POWER_OUT)/time_*.txt | sed 's/^/  /'
 
+# BAD INPUTS
+# A small level in tests/cases/power/good must pass with the classes of good.expected. Each patch
+# there spoils one of its inputs, and the breakdown must then fail with the patch's "# expect:" line.
+# A bench failure that the patch plants must pass once it is accepted, and a summary must fail on a
+# level report that was cut short.
+POWER_TEST_DIR = $(BUILD)/power/test
+POWER_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/power/*.patch))))
+power_case = python3 scripts/power_breakdown.py level --level mini --data $(1) --workload $(1)/workload.log --out $(2)
+
+test-power-breakdown:
+	@test -n "$(POWER_CASES)" || { echo "TEST FAIL tests/cases/power holds no bad case"; exit 1; }
+	@rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)
+	@$(call power_case,tests/cases/power/good,$(POWER_TEST_DIR)/good) > $(POWER_TEST_DIR)/good.log 2>&1 \
+	  || { tail -n 3 $(POWER_TEST_DIR)/good.log; echo "TEST FAIL the good case does not pass"; exit 1; }
+	@tail -n +2 $(POWER_TEST_DIR)/good/instances.tsv | cut -f 1,3,4 | diff tests/cases/power/good.expected - \
+	  || { echo "TEST FAIL the good case's classes differ from good.expected"; exit 1; }
+	@echo "TEST PASS the good case passes with the expected classes"
+	@status=0; \
+	for name in $(POWER_CASES); do \
+	  copy=$(POWER_TEST_DIR)/$$name; \
+	  cp -r tests/cases/power/good $$copy; \
+	  patch -d $$copy -p1 -F0 --no-backup-if-mismatch --reject-file=- < tests/cases/power/$$name.patch > /dev/null \
+	    || { echo "TEST FAIL tests/cases/power/$$name.patch does not apply"; status=1; continue; }; \
+	  expect=$$(sed -n '/^---/q; s/^# expect: *//p' tests/cases/power/$$name.patch); \
+	  if $(call power_case,$$copy,$$copy/out) > $$copy.log 2>&1; then \
+	    echo "TEST FAIL the breakdown passes the bad case $$name"; status=1; \
+	  elif ! grep -qF -- "$$expect" $$copy.log; then \
+	    echo "TEST FAIL $$name failed otherwise: $$(tail -n 1 $$copy.log)"; status=1; \
+	  else \
+	    echo "TEST PASS the breakdown fails on $$name: $$(tail -n 1 $$copy.log)"; \
+	  fi; \
+	done; \
+	$(call power_case,$(POWER_TEST_DIR)/workload_failed,$(POWER_TEST_DIR)/accepted) \
+	  --accept-failure 'channel 0: sample of cycle 40' > $(POWER_TEST_DIR)/accepted.log 2>&1 \
+	  && echo "TEST PASS the planted bench failure passes once accepted" \
+	  || { echo "TEST FAIL the accepted bench failure still fails: $$(tail -n 1 $(POWER_TEST_DIR)/accepted.log)"; status=1; }; \
+	mkdir -p $(POWER_TEST_DIR)/cut; \
+	head -n 6 $(POWER_TEST_DIR)/good/breakdown.tsv > $(POWER_TEST_DIR)/cut/breakdown.tsv; \
+	if python3 scripts/power_breakdown.py summary --name cut --partition $(POWER_TEST_DIR)/good --top $(POWER_TEST_DIR)/cut \
+	  --out $(POWER_TEST_DIR)/cut/summary.txt > $(POWER_TEST_DIR)/cut.log 2>&1; then \
+	  echo "TEST FAIL the summary passes a level report cut short"; status=1; \
+	elif grep -qF 'has no row for logic' $(POWER_TEST_DIR)/cut.log; then \
+	  echo "TEST PASS the summary fails on a level report cut short: $$(tail -n 1 $(POWER_TEST_DIR)/cut.log)"; \
+	else \
+	  echo "TEST FAIL the summary failed otherwise: $$(tail -n 1 $(POWER_TEST_DIR)/cut.log)"; status=1; \
+	fi; \
+	exit $$status
