@@ -165,12 +165,15 @@ trial-gating: $(TRIAL_GATING_RTL)/applied
 	  TOP_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))' trial
 
 # CHECKS OF THE GATING TRIAL
-# Both placed netlists proved equal to the RTL that the trial built them from, and scan shift
-# through every chain of both, so that every flop behind a gate is seen to shift.
+# The testbench's runs at both periods on the trial's RTL, both placed netlists proved equal to
+# that RTL, and scan shift through every chain of both, so that every flop behind a gate is seen
+# to shift.
 TRIAL_GATING_TOP_RTL = $(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))
 HELP_TARGETS += trial-gating-checks
 .PHONY: trial-gating-checks
-trial-gating-checks:
+trial-gating-checks: $(TRIAL_GATING_RTL)/applied
+	taskset -c $(TRIAL_CPUS) $(MAKE) --no-print-directory BENCH_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(BENCH_RTL))' \
+	  BENCH_DIR=$(TRIAL_GATING_BUILD)/bench BENCH_JOBS=$(TRIAL_THREADS) bench
 	$(MAKE) --no-print-directory BUILD=$(TRIAL_GATING_BUILD) TOP_RTL='$(TRIAL_GATING_TOP_RTL)' \
 	  equiv_netlist_routed_channel=$(TRIAL_GATING_BUILD)/dds_channel/place/dds_channel.v \
 	  equiv_netlist_routed_top=$(TRIAL_GATING_BUILD)/dds_top/place/dds_top.v \
