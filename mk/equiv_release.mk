@@ -112,14 +112,14 @@ if ( $(call release_proof,$(2) netlist with case $(1),$(3),$(4)/$(TOP).v,$(4)/hi
 fi; \
 verdict=$(call release_bad_dir,$(1))/proof/$(2).verdict; \
 point=$$(sed -n 's/^  differs at \([^ ]*\) in frame .*/\1/p' $$verdict | head -1); \
-registers=$$(sed -n 's/^  register differs: \([^$$:]*\).*/\1/p' $$verdict | sort -u | xargs); \
+found=$$(sed -n 's/^  register differs: \([^$$:]*\).*/\1/p' $$verdict | sort -u | xargs); \
 grep -q '^FAIL equivalence .*: differences found (exit 1)' $$verdict && [ -n "$$point" ] \
   || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist ends without finding a difference"; exit 1; }; \
 echo " $(5) " | grep -qF " $$point " \
   || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist differs at $$point, not at $(5)"; exit 1; }; \
-[ "$$registers" = "$$(echo $(6) | xargs -n 1 | sort -u | xargs)" ] \
-  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist finds $${registers:-no register} differing, not $(6)"; exit 1; }; \
-echo "TEST PASS case $(1): the proof of the $(2) netlist differs at $$point, registers $$registers, $$(sed -n 's/.*; \([0-9]* s\)$$/\1/p' $$verdict)"
+[ "$$found" = "$$(echo $(6) | xargs -n 1 | sort -u | xargs)" ] \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist finds $${found:-no register} differing, not $(6)"; exit 1; }; \
+echo "TEST PASS case $(1): the proof of the $(2) netlist differs at $$point, registers $$found, $$(sed -n 's/.*; \([0-9]* s\)$$/\1/p' $$verdict)"
 endef
 
 # release_bad CASE,POINTS,REGISTERS
