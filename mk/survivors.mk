@@ -2,9 +2,9 @@
 # The top's default draw leaves mutants that no bench run catches. Each stands in tests/cases/survivors as a
 # patch against rtl/, applied to a copy with no fuzz, with the settings of its proof in its header lines. The
 # proof matches the two designs signal by signal, except the signals that the case lets differ, and proves by
-# PDR that no output or box pin ever differs from the first reset on. A case marked "expect: differs" changes
-# an output: its proof must end with a counterexample, and a bounded check of the outputs alone must show one.
-# A proof that ends undecided, or runs out of time, fails.
+# signal correspondence and PDR that no output or box pin ever differs from the first reset on. A case marked
+# "expect: differs" changes an output: its proof must end with a counterexample, and a bounded check of the
+# outputs alone must show one. A proof that ends undecided, or runs out of time, fails.
 SURVIVOR_DIR ?= $(BUILD)/survivors
 SURVIVOR_SOURCE := tests/cases/survivors
 # No proof of mutant 15 has closed: within the time limit it stays undecided, which is no pass, so it is
@@ -15,6 +15,9 @@ SURVIVOR_CASES := $(filter-out $(SURVIVOR_UNPROVED),$(sort $(basename $(notdir $
 SURVIVOR_CPUS ?= 0-1
 SURVIVOR_JOBS ?= 2
 SURVIVOR_TIMEOUT := 1200
+# Signal correspondence merges the registers that both designs share before PDR starts, so that PDR works only
+# on those that may differ.
+SURVIVOR_ENGINE := abc scorr; pdr
 SURVIVOR_DEPTH := 24
 SURVIVOR_TOOLS := yosys sby yosys-abc python3
 SURVIVOR_RAMS := sram_1p_256x16 sram_2p_256x32
@@ -111,14 +114,14 @@ survivor-%: $(SURVIVOR_SOURCE)/%.patch
 	  || { verdict "TEST FAIL $*: no miter ($$(grep -m 1 ERROR $$out/proof_model.log))"; exit 1; }; \
 	python3 scripts/survivor_proof.py env --clocks $$clocks --resets $$resets --held $$held \
 	  $${ratio:+--ratio $$ratio} > $$out/env.v; \
-	$(call survivor_sby,proof.il,prove,abc pdr) > $$out/proof.sby; \
+	$(call survivor_sby,proof.il,prove,$(SURVIVOR_ENGINE)) > $$out/proof.sby; \
 	\
 	start=$$(date +%s); \
 	( cd $$out && taskset -c $(SURVIVOR_CPUS) timeout $$(( $(SURVIVOR_TIMEOUT) + 60 )) sby -f proof.sby > proof.log 2>&1 ); \
 	took=$$(( $$(date +%s) - start )); \
 	proof=$(call survivor_status,$$out/proof); \
 	if [ $$expect = equal ]; then \
-	  if [ $$proof = PASS ]; then verdict "TEST PASS $*: no output differs from rtl/ after the first reset (PDR, $$took s)"; \
+	  if [ $$proof = PASS ]; then verdict "TEST PASS $*: no output differs from rtl/ after the first reset (signal correspondence and PDR, $$took s)"; \
 	  else verdict "TEST FAIL $*: the proof ends $$proof after $$took s, see $$out/proof.log"; fi; \
 	  exit; \
 	fi; \
