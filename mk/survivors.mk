@@ -7,16 +7,12 @@
 # outputs alone must show one. A proof that ends undecided, or runs out of time, fails.
 SURVIVOR_DIR ?= $(BUILD)/survivors
 SURVIVOR_SOURCE := tests/cases/survivors
-# No proof of mutant 15 has closed: within the time limit it stays undecided, which is no pass, so it is
-# listed here as unproved and left out of the run. make survivor-mutant_15 tries it again.
-SURVIVOR_UNPROVED := mutant_15
-SURVIVOR_UNPROVED_REASON := its proof stays undecided after 1,200 s, with the slave's ring_low and push_rejected open
-SURVIVOR_CASES := $(filter-out $(SURVIVOR_UNPROVED),$(sort $(basename $(notdir $(wildcard $(SURVIVOR_SOURCE)/*.patch)))))
+SURVIVOR_CASES := $(sort $(basename $(notdir $(wildcard $(SURVIVOR_SOURCE)/*.patch))))
 SURVIVOR_CPUS ?= 0-1
 SURVIVOR_JOBS ?= 2
 SURVIVOR_TIMEOUT := 1200
 # Signal correspondence merges the registers that both designs share before PDR starts, so that PDR works only
-# on those that may differ.
+# on those that may differ. Without it the proof of mutant 15 on the whole top stayed undecided after 1,200 s.
 SURVIVOR_ENGINE := abc scorr; pdr
 SURVIVOR_DEPTH := 24
 SURVIVOR_TOOLS := yosys sby yosys-abc python3
@@ -39,8 +35,7 @@ prove-survivors:
 	  echo "$$verdict"; \
 	  [[ $$verdict == "TEST PASS"* ]] || status=1; \
 	done; \
-	for name in $(SURVIVOR_UNPROVED); do echo "OPEN $$name unproved: $(SURVIVOR_UNPROVED_REASON)"; done; \
-	echo "$$( [ $$status = 0 ] && echo PASS || echo FAIL ) survivors: $(words $(SURVIVOR_CASES)) cases, $(words $(SURVIVOR_UNPROVED)) unproved, $$(( $$(date +%s) - start )) s"; \
+	echo "$$( [ $$status = 0 ] && echo PASS || echo FAIL ) survivors: $(words $(SURVIVOR_CASES)) cases, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # ONE CASE
