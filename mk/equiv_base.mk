@@ -121,14 +121,14 @@ if ( $(call base_proof,base layer 3 netlist against case $(1),$(call base_bad_di
   echo "TEST FAIL case $(1): the proof passes it"; exit 1; \
 fi; \
 point=$$(sed -n 's/^  differs at \([^ ]*\) in frame .*/\1/p' $$out.verdict | head -1); \
-registers=$$(sed -n 's/^  register differs: \([^$$: ]*\).*/\1/p' $$out.verdict | sort -u | xargs); \
+found=$$(sed -n 's/^  register differs: \([^$$: ]*\).*/\1/p' $$out.verdict | sort -u | xargs); \
 grep -q '^FAIL equivalence .*: differences found (exit 1)' $$out.verdict && [ -n "$$point" ] \
   || { cat $$out.verdict; echo "TEST FAIL case $(1): the proof ends without finding a difference"; exit 1; }; \
 echo " $(2) " | grep -qF " $$point " \
   || { cat $$out.verdict; echo "TEST FAIL case $(1): the proof differs at $$point, not at $(2)"; exit 1; }; \
-test -n "$$registers" || { cat $$out.verdict; echo "TEST FAIL case $(1): the proof names no register that differs"; exit 1; }; \
+test -n "$$found" || { cat $$out.verdict; echo "TEST FAIL case $(1): the proof names no register that differs"; exit 1; }; \
 set -f; \
-for register in $$registers; do \
+for register in $$found; do \
   named=0; \
   for pattern in $(3); do \
     if [[ $$pattern == *'*' ]]; then [[ $$register == "$${pattern%'*'}"* ]] && named=1; \
@@ -136,7 +136,7 @@ for register in $$registers; do \
   done; \
   [ $$named = 1 ] || { cat $$out.verdict; echo "TEST FAIL case $(1): the proof finds $$register differing, not one of $(3)"; exit 1; }; \
 done; \
-echo "TEST PASS case $(1): the proof differs at $$point, with $$(echo $$registers | wc -w) named registers differing (first $${registers%% *}), $$(sed -n 's/.*; \([0-9]* s\)$$/\1/p' $$out.verdict)"
+echo "TEST PASS case $(1): the proof differs at $$point, with $$(echo $$found | wc -w) named registers differing (first $${found%% *}), $$(sed -n 's/.*; \([0-9]* s\)$$/\1/p' $$out.verdict)"
 endef
 
 test-equiv-base-layer-3: $(addprefix test-equiv-base-layer-3-,$(BASE_EQUIV_CASES))
