@@ -1,10 +1,13 @@
 # POWER BREAKDOWN
 # The bench's workload runs once on both levels' netlists with smp_clk at 6.667 ns (150 MHz). Each
 # level's power on its own layout, typical parasitics and the dumped activity is then split by class
-# of cell, and the block's sum counts the top's own cells and four partitions. The inputs are
-# variables, so that the same steps read a trial at global route:
-#   make power-breakdown POWER_NAME=trial POWER_CHANNEL_FINAL=DIR POWER_TOP_FINAL=DIR POWER_TOP_LAYOUT=ODB \
-#     POWER_CHANNEL_VIEW=LIB
+# of cell, and the block's sum counts the top's own cells and four partitions. A trial at global
+# route is read the same way, from the folders that make trial writes:
+#   make power-breakdown POWER_NAME=trial POWER_CHANNEL_FINAL=build/trial/dds_channel_estimate/final \
+#     POWER_TOP_FINAL=build/trial/dds_top_estimate/final POWER_TOP_LAYOUT=build/trial/dds_top/groute/dds_top.odb \
+#     POWER_CHANNEL_VIEW=build/trial/dds_channel_estimate/views/dds_channel_slow.lib
+# The trial makes no typical view of the partition, and its slow view only moves the switching of the
+# nets that the partitions drive, which it counts at 1.08 V (0.021 mW of the top's 25.67 mW on release 3.0).
 -include tools/sim.mk
 
 HELP_TARGETS += power-breakdown test-power-breakdown
@@ -17,8 +20,11 @@ POWER_SIM_TIMEOUT_S := 600
 POWER_MIN_ANNOTATED := 95
 
 # LAYOUTS
-# The router reads its own databases. OpenROAD reads the DEF of the same layout instead, and counts a
-# register's clock pin as the sign-off's power check does (POWER_ANALYSIS=openroad).
+# The router reads its own databases, OpenROAD (POWER_ANALYSIS=openroad) the DEF of the same layout.
+# They differ on the scan flop's clock pin, whose Liberty entry without a state condition OpenROAD
+# adds to the entries with one, while the router takes it for the states that they leave out. On
+# release 3.0 that puts OpenROAD 4.4 mW a partition and 8.7 mW at the top above the router, within
+# 0.4% of the sign-off's power figure.
 POWER_ANALYSIS ?= router
 POWER_LAYOUT_KIND := $(if $(filter openroad,$(POWER_ANALYSIS)),def,odb)
 POWER_CHANNEL_FINAL ?= $(BUILD)/dds_channel/final

@@ -341,7 +341,9 @@ def classify(level, sources):
 # REPORTS
 
 def mw(watts):
-    return round(watts * 1e3, 6) + 0.0
+    """Milliwatts, with the small negative internal power of antenna diodes shown as zero."""
+    value = watts * 1e3
+    return 0.0 if abs(value) < 5e-5 else value
 
 
 def level_command(args):
