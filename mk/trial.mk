@@ -18,12 +18,13 @@ TRIAL_CHANNEL_ESTIMATE := $(TRIAL_BUILD)/dds_channel_estimate
 TRIAL_TOP_ESTIMATE := $(TRIAL_BUILD)/dds_top_estimate
 TRIAL_VIEWS := $(TRIAL_CHANNEL_ESTIMATE)/views
 
-.PHONY: trial
+.PHONY: trial trial-power
+HELP_TARGETS += trial-power
 ifneq ($(CHANNEL_BUILD) $(TOP_BUILD),$(TRIAL_BUILD)/dds_channel $(TRIAL_BUILD)/dds_top)
-trial:
+trial trial-power:
 	$(MAKE) --no-print-directory CHANNEL_BUILD=$(TRIAL_BUILD)/dds_channel TOP_BUILD=$(TRIAL_BUILD)/dds_top \
 	  CHANNEL_VIEWS=$(TRIAL_VIEWS) CHANNEL_CPUS=$(TRIAL_CPUS) TOP_CPUS=$(TRIAL_CPUS) \
-	  CHANNEL_THREADS=$(TRIAL_THREADS) TOP_THREADS=$(TRIAL_THREADS) trial
+	  CHANNEL_THREADS=$(TRIAL_THREADS) TOP_THREADS=$(TRIAL_THREADS) $@
 
 else
 TRIAL_BLOCK_ENV := FLOW_BLOCK_LEFS='$(CHANNEL_LEF)' FLOW_BLOCK_LIBS_SLOW='$(CHANNEL_LIB_SLOW)' FLOW_BLOCK_LIBS_FAST='$(CHANNEL_LIB_FAST)' \
@@ -139,6 +140,32 @@ $(TRIAL_REPORTS)/summary.rpt: $(foreach level,$(TRIAL_LEVELS),$(TRIAL_REPORTS)/$
 	@cat $@
 
 trial: $(call channel_db,groute) $(call top_db,groute) $(TRIAL_REPORTS)/summary.rpt
+
+# POWER AT GLOBAL ROUTE
+# The power breakdown of the trial's global-route layouts on the workload at 6.667 ns, counted both
+# as the router counts a scan flop's clock pin and as the sign-off does (POWER_ANALYSIS=openroad).
+# The trial writes no typical view of the partition, so the slow one stands in at the top, where
+# it only loads the partition's pins. A release's testbench may read another ID than the trial's
+# netlist: TRIAL_POWER_ACCEPT names that one line.
+TRIAL_POWER_ACCEPT ?=
+TRIAL_DEFS := $(TRIAL_REPORTS)/layouts
+trial_layout = $(if $(filter openroad,$(1)),$(TRIAL_DEFS)/$(2).def,$(TRIAL_BUILD)/$(2)/groute/$(2).odb)
+trial_power = $(MAKE) --no-print-directory POWER_NAME=$(notdir $(TRIAL_BUILD))_$(1) POWER_ANALYSIS=$(1) \
+  POWER_CHANNEL_FINAL=$(TRIAL_CHANNEL_ESTIMATE)/final POWER_TOP_FINAL=$(TRIAL_TOP_ESTIMATE)/final \
+  POWER_CHANNEL_LAYOUT=$(call trial_layout,$(1),dds_channel) POWER_TOP_LAYOUT=$(call trial_layout,$(1),dds_top) \
+  POWER_CHANNEL_VIEW=$(TRIAL_VIEWS)/dds_channel_slow.lib POWER_CHANNEL_LEF=$(TRIAL_VIEWS)/dds_channel.lef \
+  POWER_CPUS=$(TRIAL_CPUS) $(if $(TRIAL_POWER_ACCEPT),POWER_ACCEPT='$(TRIAL_POWER_ACCEPT)') power-breakdown
+define trial_def
+$(TRIAL_DEFS)/$(1).def: $(TRIAL_BUILD)/$(1)/groute/$(1).odb
+	mkdir -p $$(dir $$@)
+	echo "read_db $$<; write_def $$@" > $$@.tcl
+	taskset -c $(TRIAL_CPUS) $$(call pnr_run,$$@.tcl,$$@.log) || (tail -n 20 $$@.log; rm -f $$@; exit 1)
+endef
+$(foreach level,$(TRIAL_LEVELS),$(eval $(call trial_def,$(level))))
+trial-power: $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef $(TRIAL_TOP_ESTIMATE)/final/dds_top_slow.spef $(TRIAL_VIEWS)/dds_channel.lef \
+  $(TRIAL_DEFS)/dds_channel.def $(TRIAL_DEFS)/dds_top.def
+	$(call trial_power,router)
+	$(call trial_power,openroad)
 endif
 
 # CLOCK-GATING TRIAL
@@ -160,9 +187,11 @@ $(TRIAL_GATING_RTL)/applied: $(TRIAL_GATING_PATCH) $(sort $(wildcard rtl/*.sv rt
 	  || { cat $(TRIAL_GATING_RTL)/patch.log; echo "FAIL $(TRIAL_GATING_PATCH) does not apply to rtl/"; exit 1; }
 	touch $@
 
-trial-gating: $(TRIAL_GATING_RTL)/applied
+HELP_TARGETS += trial-gating-power
+.PHONY: trial-gating-power
+trial-gating trial-gating-power: $(TRIAL_GATING_RTL)/applied
 	$(MAKE) --no-print-directory TRIAL_BUILD=$(TRIAL_GATING_BUILD) SYNTH_CLOCK_GATING=$(TRIAL_GATING_BITS) \
-	  TOP_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))' trial
+	  TOP_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))' $(patsubst trial-gating%,trial%,$@)
 
 # CHECKS OF THE GATING TRIAL
 # The testbench's runs at both periods on the trial's RTL, both placed netlists proved equal to

@@ -203,7 +203,7 @@ foreach gate $gates {
   }
   lassign [pin_xy $clock_pin] x y
   set name ${clock}_gate_[lindex [split [$gate getName] .] 0]
-  if { [$block findInst $name] ne "NULL" } { set name ${clock}_gate_[string map { . _ $ _ [ _ ] _ } [$gate getName]] }
+  if { [$block findInst $name] ne "NULL" } { set name ${clock}_gate_[string map { \\ "" . _ $ _ [ _ ] _ } [$gate getName]] }
   move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_branch($clock) $x $y]
   lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
