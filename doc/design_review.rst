@@ -378,7 +378,9 @@ the last column names.
      - Mutants 29 and 105 (envelope gate enable) and 31 (``time_zero`` without
        reset) are equivalent, with the reasons in record 018. Mutant 15 differs
        only while the ring is closed, which DR-28 now reads as 0.
-     - record 018, mutant draw of the closing run
+     - record 018, mutant draw of the closing run; ``make prove-survivors``
+       proves mutant 15 unable to change an output with ``smp_clk`` rising at most
+       twice per ``fab_clk`` cycle (record 032)
    * - DR-30
      - minor
      - The partition declared ``test_mode`` unread, with a reason that said no
@@ -701,3 +703,24 @@ runs that cover it.
        hold cells at global route in trial-l and 25 in the routed top, and hold
        met at the fast corner in top-42 and top-43 (+0.056 ns); record 029 for
        the first cut
+   * - DR-52
+     - minor
+     - ``smp_clk`` stands through a fabric reset, and ``fab_clk`` then stands while
+       ``smp_clk`` rises five times or more. The ring reopens reading level 511 and
+       full for one fabric cycle (a bounded check of the ring and reset logic,
+       counterexample at step 57; none through 61 steps with up to four rises).
+     - None in base layer 4, whose RTL stays release 3.0's. The specification
+       says that a stopped clock keeps the ring closed, but not what follows when
+       the other clock stops in turn, and the case needs both.
+     - Listed open in record 032. The bench's reset runs keep both clocks running.
+   * - DR-53
+     - minor
+     - The plan leaves the gates of the load-enable banks to synthesis. Synthesis
+       gates no register whose clear comes from another register, and every
+       sample-domain register of the top and the fabric mirrors are cleared
+       through a reset synchronizer, so the top's largest banks (the prefetch
+       queue, pending times and dispatch words, 1,312 flops) get none.
+     - The clock-gating trial gates those banks in RTL through the ``clock_gate``
+       wrapper, with their whole enables, and leaves the partition and the top's
+       fabric slave to synthesis.
+     - ``make trial-gating`` and ``make trial-gating-checks``, record 032

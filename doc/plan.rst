@@ -1462,6 +1462,16 @@ planned for synthesis to infer and are not yet switched on, so the three gates
 of the partition and the two of the top are all there are today. Every gate sits
 in the trunk, so its input and output count as trunk nets.
 
+Base layer 4 gates those banks, and its trial at global route (record 032) sets
+the way. Synthesis gates the partition's banks and the top's fabric slave, with
+banks of four bits or more, at most five flops a gate. It gates no register whose
+clear comes from another register, so the top's sample-domain banks and the
+fabric mirrors, all cleared through a reset synchronizer, are gated in RTL through
+the wrapper with their whole enables. At the top a gate with more flops than one
+leaf buffer takes gets a branch of its own from the spine, balanced before the
+top's registers are aimed, and its flops form a run of their own in the scan
+chain. A small gate there drives its flops itself, so its output is a leaf.
+
 Scan
 ----
 

@@ -1296,6 +1296,83 @@ Run table
      - not recorded
      - 0
      - as top-42
+   * - trial-m
+     - 12:07 to 12:11
+     - 2509bbe and the flow changes of cf30456 in progress
+     - both
+     - ``make trial-gating`` with synthesis gates only (188 in the partition, 115 at the top), the top's gate branches for large gates only
+     - partition +0.573, top +0.544 (func, est.)
+     - 0 (est.)
+     - +0.100, +0.111 (est.)
+     - not recorded
+     - not run
+     - 55.1% and 59.3% placed; 53 hold cells at the top
+   * - trial-n
+     - 12:13 to 12:19
+     - 2509bbe and the flow changes in progress
+     - dds_top
+     - and the RTL patch gating the top's sample-domain banks and mirrors (20 gates)
+     - not judged: skew estimate 1.119 ns, every top sample register about 0.7 ns after its aim
+     - 
+     - 
+     - not recorded
+     - not run
+     - 
+   * - trial-o
+     - 12:21 to 12:28
+     - 2509bbe and the flow changes in progress
+     - dds_top
+     - and the sample gate branches aimed before the top's registers
+     - +0.533 (func, est.)
+     - 0 (est.)
+     - +0.100 (est.)
+     - not recorded
+     - not run
+     - 17,618 cells, 428 hold cells (333 on the timeline's scan inputs)
+   * - trial-p
+     - 12:30 to 12:38, again 13:10 to 13:19
+     - cf30456, again 417269e
+     - dds_channel
+     - ``make trial-gating``: 173 gates, 1,558 flops behind them (record 032)
+     - +0.344 (func, est.), +17.274 (shift, est.)
+     - 0 (est.)
+     - +0.102 (est.)
+     - 0 (11 edges over reduced capacity)
+     - not run
+     - 17,707 cells, 289,190 um2, 55.0% placed
+   * - trial-p
+     - 12:30 to 12:38, again 13:10 to 13:19
+     - cf30456, again 417269e
+     - dds_top
+     - the same at the top: 57 gates, 2,353 flops behind them, each large gate's bank a run of its own in the scan chains
+     - +0.540 (func, est.), +0.873 (shift, est.); flat +0.214 (est.)
+     - 0 (est.)
+     - +0.097 (est.)
+     - 0 (1 edge over reduced capacity)
+     - not run
+     - 17,223 cells, 368,131 um2, 53.9% placed; 53 hold cells
+   * - trial-q
+     - 12:38 to 12:44
+     - cf30456
+     - dds_channel
+     - ``make trial`` without gating, base layer 4's source, the baseline of record 032
+     - +0.597 (func, est.), +17.382 (shift, est.)
+     - 0 (est.)
+     - +0.103 (est.)
+     - 0 (27 edges over reduced capacity)
+     - not run
+     - 18,715 cells, 292,699 um2, 56.8% placed
+   * - trial-q
+     - 12:38 to 12:44
+     - cf30456
+     - dds_top
+     - the same at the top
+     - +0.500 (func, est.), +0.951 (shift, est.); flat +0.334 (est.)
+     - 0 (est.)
+     - +0.103 (est.)
+     - 0 (3 edges over reduced capacity)
+     - not run
+     - 22,336 cells, 401,405 um2, 59.3% placed; 32 hold cells
 
 Notes on the table:
 

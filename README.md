@@ -6,19 +6,11 @@ The design has two levels: the channel partition `dds_channel`, hardened once an
 
 <img src="runs/dds_top_3_0_routed.png" alt="Routed top level of release 3.0: four channel partitions about the horizontal spine" width="420">
 
-## Releases
+## Current release
 
-The current release is 3.0 (e9d27b4): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-33, top-42, ch-34 and top-43). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from e9d27b4 (record 031). Release 3.0 was first cut at 91be2e5 (record 030), whose partition abstract had moved pins and whose top placed at 60.1%; that cut is superseded, and the release's layouts are now those of ch-33 and top-42.
+The current release is 3.0 (e9d27b4): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-33, top-42, ch-34 and top-43). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from e9d27b4 (record 031).
 
-| Release | Commit | What it is | Rebuilt by |
-|---|---|---|---|
-| 1.0 | 4ce1e44 | first base layer, layouts of ch-14 and top-24 | a clean clone at 4ce1e44: `make signoff RECORD=1`, then `make handoff` |
-| 1.1 | fe33689 | `RING_LOW` as an ECO on release 1.0's routed top | a clean clone at fe33689: `make signoff RECORD=1` (both levels and the ECO), then `make handoff` (the views of both releases) |
-| 2.0 | 9b19fb0 | second base layer with spares and revision bits | a clean clone at 9b19fb0: `make signoff RECORD=1`, then `make handoff`. Rebuilt so with `make top-gds` on 26 December: DEF md5 639a7b24 and 1780a88e, as recorded |
-| 2.1 | 17305ee | the ring-low event and minor revision 0x01, in metal on release 2.0's routed top | a clean clone at 17305ee: `make signoff RECORD=1` (release 2.0's levels, then the metal change), then `make handoff` and `make handoff-eco`. Rebuilt so with `make top-gds eco-final eco-gds` on 26 December: top DEF md5 eb74f54e and GDS 66fbdc3e, as recorded |
-| 3.0 | e9d27b4 | base layer 3 in a 150 MHz and a 135 MHz grade of one die, layouts of ch-33 and top-42 | a clean clone at e9d27b4: `make signoff RECORD=1`, then `make handoff` (DEF md5 d8350164 and bb0010c0, GDS 4a8eef75 and eef947e2) |
-
-A release is rebuilt in a clean clone of its release commit beside the lock folder, so that `signoff run --release` can compare the lock. An old release's lock comparison is against the lock of its time, not today's, which holds release 3.0's testbench, model and limits. Each release is rebuilt from its own commit.
+The head holds base layer 4's source, a power recovery of release 3.0. It differs from release 3.0's RTL only in `ID`, which reads 0x0DD5_0400, and is proved so by `make equiv-release-3-0`. It is not released and not signed off. The release history, the grade's aims and the comparison with base layer 3 are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -48,60 +40,32 @@ The figures are release 3.0's, from the recorded runs ch-33, top-42, ch-34 and t
 | Coverage | 90% of lines and branches | 99.81% of lines and 99.89% of branches at the top, 100% and 100% in the partition (top-42, ch-33) | the same at 7.407 ns (top-43, ch-34) |
 | Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 (top-42, ch-33) | the same counts at 7.407 ns (top-43, ch-34) |
 
-The grade's own aims, which are not limits, and where each stands:
-
-| Aim | Value | Release 3.0 |
-|---|---|---|
-| setup at global route: partition, top, flat estimate | +0.35, +0.30, +0.30 ns | +0.628, +0.482, +0.319 (trial-l, the recorded flow at five threads) |
-| `shift` met at global route at both levels | slack >= 0 | partition +17.44, top +1.092 (trial-l) |
-| setup at sign-off at 150 MHz, both levels and flat | +0.05 ns | +0.479, +0.414, +0.369 |
-| partition register spread, midway, slow | at most 0.20 ns | 0.143 at global route, 0.123 routed in each copy |
-| no launch after its capture among the 20 worst paths, midway | none | 9 of the 18 between registers, by 0.040 ns at most; missed |
-| top's sample registers against the partitions' launch mean | within 30 ps | 6 ps in the tree stage's measure |
-| hold cells at the top | fewer than 100 | 25 (9 buffers, 16 delay cells) |
-| sample-clock skew, slow | at most 0.55 ns | 0.430 ns |
-| SRAM advance, partition and ring reads | 0.7 to 0.9 ns, about 0.5 ns | 0.79 to 0.80 ns, 0.50 to 0.53 ns |
-
-## Release 3.0 against base layer 3 at 135 MHz
-
-Base layer 3 (ch-28, top-37) was signed off at 135 MHz with release 2.0's flow. Release 3.0 is the same function closed for 150 MHz, judged at both grades, in ns (records 028 to 031):
-
-| Figure | Base layer 3, 135 MHz (ch-28, top-37) | Release 3.0, 135 MHz (ch-34, top-43) | Release 3.0, 150 MHz (ch-33, top-42) |
-|---|---|---|---|
-| partition setup, hold | +0.360, +0.090 | +0.753, +0.075 | +0.479, +0.075 |
-| top `func` setup, hold | +0.535, +0.068 | +0.770, +0.056 | +0.414, +0.056 |
-| flat setup (own check) | +0.28 | +0.687 | +0.369 |
-| sample-clock skew, slow and fast | 0.495, 0.282 | 0.430, 0.182 | 0.430, 0.182 |
-| hold cells at the top | 184 buffers, 47 delay cells | 9 buffers, 16 delay cells | the same layout |
-| cells, partition and top | 17,570 and 21,818 | 18,715 and 21,723 | the same layout |
-| power, partition and all (estimate at the top) | 19.0 and 103.0 mW | 19.1 and 108.4 mW | 21.2 and 119.2 mW |
-
-What changed:
-
-- RTL: the commit strobe is copied beside each phase accumulator, proved equal to base layer 3's source (`make equiv-base-layer-3`); the amplitude and envelope products are rebalanced between their existing stages, which moves register boundaries, so the bench at both periods and the mutants judge them. Latency stays 12 clocks.
-- The partition's outline is held at release 2.0's and its pins are placed from release 1.0's list. Its clock tree is built anew: a placed reset tree, loads kept on their driver's side of each SRAM, branch buffers sized to the register mean, and the SRAM branch trimmed to its advance.
-- The top's sample registers are aimed at the partitions' launch registers, which the partition's views hand on, with a finer last step and the aim measured again after every chain (R-12). Its reset and scan-enable trees are kept from repair up to their third level, which holds the `shift` bound from `fab_rst_n`, and the area given back after placement keeps it under its 60% bound.
-
 ## What is closed and what is open
 
-All four configurations give SIGNOFF PASS, and every project check that `make signoff` runs passes and fails its bad input; `signoff/pending` is empty. The hand-off's comparison of both abstracts with release 1.0's passes. Every routed netlist is proved equal to its RTL by the equivalence checker, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
+Release 3.0 is closed: all four configurations gave SIGNOFF PASS, every project check that `make signoff` ran passed and failed its bad input, `signoff/pending` is empty, and both abstracts equal release 1.0's (record 031). Every routed netlist is proved equal to its RTL, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
+
+The head holds base layer 4's source and has not been through `make signoff`. Its RTL is proved equal to release 3.0's but for `ID`, its testbench passes 28 of 28 in both simulators, and the sign-off's lock, design and bench steps pass on both 150 MHz configurations (record 032). All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
 
 Known weaknesses, listed in the records:
 
-- Among the partition's 20 worst setup paths, 9 of the 18 that run between registers launch after their capture, by up to 0.040 ns midway (record 031). The aim of none is not met; the spread aim of 0.20 ns is.
-- The partition's register tree is nine levels deep with release 1.0's pins, against seven before, so each SRAM's clock now has extra buffers to keep its advance, and the partition has 84 hold cells, most at the FIFO SRAMs' inputs.
-- The top's placed utilization, 59.8%, is 0.2 points under its bound and moves with the partition's views and the thread count: before the area recovery was mended, two builds placed 59.7% and 60.0% as only the partition changed, and the recorded flow placed 59.3% at five threads and 59.8% at six (record 031).
-- Of the four top mutants that survive the default draw, 29, 32 and 105 are proved unable to change an output (`make prove-survivors`); no proof of mutant 15 closed within 1,200 s, and it stays listed as unproved. The partition's control draw is 16 of 20.
+- The router counts the scan flop's clock-pin power 21% below the sign-off, which adds a state-free table to the state-dependent ones; the power breakdown gives both counts (record 032).
+- In the clock-gating trial the partition reads +0.344 ns at global route, 6 ps under the grade's aim for judging ideas, the flat estimate +0.214 ns against +0.30, and the top's sample registers come 99 ps after their aim (record 032).
+- A bounded check of the ring and reset logic found that with `smp_clk` stopped through a fabric reset, and `fab_clk` then stopped while `smp_clk` rises five times or more, the ring reopens reading level 511 and full for one fabric cycle. The specification does not cover the case, and the RTL is unchanged (DR-52).
+- Among the partition's 20 worst setup paths in release 3.0, 9 of the 18 that run between registers launch after their capture, by up to 0.040 ns midway (record 031). The aim of none is not met; the spread aim of 0.20 ns is.
+- The partition's register tree is nine levels deep with release 1.0's pins, against seven before, so each SRAM's clock has extra buffers to keep its advance, and the partition has 84 hold cells, most at the FIFO SRAMs' inputs.
+- The top's placed utilization in release 3.0, 59.8%, is 0.2 points under its bound and moves with the partition's views and the thread count (record 031).
+- The failing cases of `make test-equiv-release-2-1` and `make test-equiv-base-layer-3` compared the registers that the checker found with themselves until 8940181 and 36c0bfe, so release 3.0's recording ran them on a weaker comparison than their text said. Both pass the mended comparison.
+- Two planted differences inside the partition end the release 3.0 proof without an answer after about 530 s, so its failing case stands in the top.
 - The sign-off's own equivalence rests on 20,000 random cycles for 50 of the partition's 7,029 compare points and 47 of the top's 12,125; the project's own proofs of both routed netlists are complete.
-- The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand for it, at both periods.
-- Top coverage stands at 99.81% of lines and 99.89% of branches, as at base layer 3.
+- The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand for it, at both periods. The partition's control draw is 16 of 20.
+- Top coverage stands at 99.81% of lines and 99.89% of branches.
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it failed global route or cost setup.
 - The spare check's metal cases name gates and nets of the routed top's netlist, so they are renamed with each new top layout.
-- `make equiv-release-2-1` and `make equiv-base-layer-3` need the base commits in the clone's history, so CI does not run them.
+- `make equiv-release-3-0`, `make equiv-release-2-1` and `make equiv-base-layer-3` need the release commits in the clone's history, so CI does not run them.
 - The mask comparison judges merged geometry, so a change that leaves a layer's merged area the same is not seen.
 
-The block holds 96,583 routed cells, 21,723 at the top and 18,715 in each partition.
+Release 3.0 holds 96,583 routed cells, 21,723 at the top and 18,715 in each partition.
 
 ## Building
 
@@ -115,8 +79,11 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on the four configurations one at a time, the project's own checks at both grades, the gate-level checks, the spare-cell checks, the equivalence of every routed netlist with its RTL, of the strobe copy with base layer 3 and of base layer 3 with release 2.1, the timeline proof, the survivors' proofs, the floorplan check, the mask comparison's failing cases and the SRAM advance report, each check with its bad input |
 | `make equiv-base-layer-3` | the strobe copy's commit proved equal to base layer 3's source; `make test-equiv-base-layer-3` sees the proof fail on two planted faults |
+| `make equiv-release-3-0` | base layer 4's RTL proved equal to release 3.0's, from e9d27b4, but for `ID`; `make test-equiv-release-3-0` sees the proof fail on a slice whose valid flag loads on every edge and on an unreplaced `ID` |
+| `make power-breakdown` | each level's power on the workload at 6.667 ns at the typical corner, by class of cell and bank, and the block's sum, from the final layouts (`POWER_ANALYSIS=openroad` for the sign-off's count); `make test-power-breakdown` sees it fail on 12 spoiled inputs |
+| `make trial-gating` | the clock-gating trial: both levels through global route in `build/trial_gating` with gated load-enable banks; `make trial-gating-checks` runs the bench on its RTL, proves its placed netlists and shifts its chains, and `make trial-gating-power` (`make trial-power` for `make trial`) gives its power by class |
 | `make equiv-release-2-1` | base layer 3's RTL, from its commit, proved equal to release 2.1's patched copy but for `ID`; `make test-equiv-release-2-1` sees the proof fail on a swapped set and clear and on an unreplaced `ID` (both need the full history) |
-| `make prove-survivors` | the proofs that the top's surviving mutants change no output, with two failing cases |
+| `make prove-survivors` | the proofs that the top's four surviving mutants change no output, with three failing cases |
 | `make sram-advance` | each SRAM clock's advance before its registers on the final layouts |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make mask-compare MASKS_NEW=GDS` | a metal revision's top GDS against the head's, layer by layer, with only Metal1 to Metal4 and Via1 to Via3 allowed to change |
