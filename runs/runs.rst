@@ -1373,6 +1373,17 @@ Run table
      - 0 (3 edges over reduced capacity)
      - not run
      - 22,336 cells, 401,405 um2, 59.3% placed; 32 hold cells
+   * - top-46
+     - 13:38 to 13:47
+     - 90e2e6b
+     - dds_top
+     - ``make top-gds`` on base layer 4's source without gating, read by ``signoff run --only slack,electrical`` on ``dds_top_150`` (partition DEF md5 ``d8350164`` as ch-33, top DEF md5 ``ef25938c``)
+     - +0.591
+     - 0
+     - +0.067
+     - not recorded
+     - not run
+     - 59.6% placed
 
 Notes on the table:
 
