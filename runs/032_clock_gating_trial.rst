@@ -59,8 +59,10 @@ The head's flow still builds release 3.0's layouts with the new ``ID``. ``make
 top-gds`` at six threads gave the partition's DEF of ch-33 again (md5 d8350164),
 and a new top (DEF md5 ef25938c), whose ``signoff run --only slack,electrical`` on
 ``dds_top_150`` (top-46) passed with setup +0.591 ns and hold +0.067 ns. The top placed at
-59.6% in the floorplan check. The whole sign-off was not run on it, and the spare
-check's metal cases still name top-42's netlist.
+59.6% in the floorplan check. The spare check's metal cases now name its netlist
+(the nearest load gate ``remap4930``, 262.6 um from the cluster, and the revision bit's
+nets), and ``make test-check-spares-metal`` passes its good copy and fails all 29 cases.
+The whole sign-off was not run on it.
 
 Power of release 3.0 by class
 -----------------------------
