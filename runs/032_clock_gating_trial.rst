@@ -302,7 +302,8 @@ trial-l's top carries release 3.0's ``ID``. Both at five threads.
      - 21.21 and 119.19 (sign-off)
 
 Setup is the trial report's worst over all path groups of ``func_150`` at the
-slow corner. The partition's worst path, 6 ps under the grade's +0.35 ns aim for
+slow corner, and TNS is 0.000 in both modes, at both corners and levels, in both
+trials. The partition's worst path, 6 ps under the grade's +0.35 ns aim for
 judging ideas, is the same envelope product as in trial-l
 (``u_envelope.live_fraction[5]`` into ``product_high[22]``), both ends behind the
 envelope's RTL gate: its launch leaf came out a ``buf_2`` at 1.53 ns against the
