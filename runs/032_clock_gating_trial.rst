@@ -62,7 +62,31 @@ and a new top (DEF md5 ef25938c), whose ``signoff run --only slack,electrical`` 
 59.6% in the floorplan check. The spare check's metal cases now name its netlist
 (the nearest load gate ``remap4930``, 262.6 um from the cluster, and the revision bit's
 nets), and ``make test-check-spares-metal`` passes its good copy and fails all 29 cases.
-The whole sign-off was not run on it.
+
+``make signoff`` on a clean clone of 847dd92 beside the lock (13:48 to 14:14) rebuilt
+the same two DEFs. ``dds_channel_150`` gave SIGNOFF PASS (ch-37), with ch-33's
+figures. ``dds_top_150`` (top-47) passed 30 of its 31 steps and failed the record
+step, which holds a run to the recorded figures of its configuration in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.59108, recorded as 0.41355 (within 0.133)
+           fail wire_length_um: 1.6391e+06, recorded as 1.5982e+06 (within 3.2e+04)
+
+The top is a new layout, with release 3.0's figures on record, so the head is not
+signed off, as intended. The recording that base layer 4 closes with will renew them.
+The 135 MHz configurations followed on the same layouts (14:39 to 14:58):
+``dds_channel`` gave SIGNOFF PASS (ch-38), and ``dds_top`` (top-48) failed the record
+step alone (setup 0.59108 against 0.76966 recorded, wire length as above). The
+top's worst setup at both grades is now the AHB input ``ahb_hwdata[7]`` into
+``u_ahb.hrdata[7]`` against its port budget (+0.591 ns); at 150 MHz the worst
+sample-clock paths read +0.625 ns (``smp_data[11]`` at its pin) and +0.632 ns.
+The project's own steps of ``make signoff`` then ran on the same clone, 21 of 21
+passing in 25 min (15:10 to 15:35), ``test-equiv-release-3-0`` and
+``prove-survivors`` among them.
+
 
 Power of release 3.0 by class
 -----------------------------

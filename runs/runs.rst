@@ -1384,6 +1384,50 @@ Run table
      - not recorded
      - not run
      - 59.6% placed
+   * - ch-37
+     - to 13:59
+     - 847dd92
+     - dds_channel
+     - ``make signoff`` on a clean clone beside the lock, ``dds_channel_150`` without ``--record``, SIGNOFF PASS (DEF md5 ``d8350164``, ch-33's)
+     - +0.479
+     - 0
+     - +0.075
+     - not recorded
+     - 0
+     - as ch-33
+   * - top-47
+     - 13:59 to 14:13
+     - 847dd92
+     - dds_top
+     - the same, ``dds_top_150`` on the head's top (DEF md5 ``ef25938c``), SIGNOFF FAIL on the record step alone: its setup and wire length are not release 3.0's recorded ones
+     - +0.591
+     - 0
+     - +0.067
+     - not recorded
+     - 0
+     - 403,100 um2 of cells, 16,507 synthesized cells
+   * - ch-38
+     - 14:39 to 14:46
+     - 847dd92
+     - dds_channel
+     - the same, ``dds_channel``, SIGNOFF PASS
+     - +0.753
+     - 0
+     - +0.075
+     - not recorded
+     - 0
+     - as ch-34
+   * - top-48
+     - 14:46 to 14:58
+     - 847dd92
+     - dds_top
+     - the same, ``dds_top``, SIGNOFF FAIL on the record step alone, as top-47
+     - +0.591
+     - 0
+     - +0.067
+     - not recorded
+     - 0
+     - as top-47
 
 Notes on the table:
 

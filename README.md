@@ -44,7 +44,7 @@ The figures are release 3.0's, from the recorded runs ch-33, top-42, ch-34 and t
 
 Release 3.0 is closed: all four configurations gave SIGNOFF PASS, every project check that `make signoff` ran passed and failed its bad input, `signoff/pending` is empty, and both abstracts equal release 1.0's (record 031). Every routed netlist is proved equal to its RTL, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
 
-The head holds base layer 4's source and has not been through `make signoff`. Its RTL is proved equal to release 3.0's but for `ID`, its testbench passes 28 of 28 in both simulators, and the sign-off's lock, design and bench steps pass on both 150 MHz configurations (record 032). All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
+The head holds base layer 4's source and is not signed off. Its RTL is proved equal to release 3.0's but for `ID`, and its testbench passes 28 of 28 in both simulators. `make signoff` on a clean clone of 847dd92 rebuilt release 3.0's partition unchanged, which gave SIGNOFF PASS at both grades (ch-37, ch-38), and a top with the new `ID` that passed 30 of 31 steps at both grades and failed only the record step, since its figures are not release 3.0's recorded ones (top-47, top-48). The 21 project steps of `make signoff` passed on it (record 032). All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
 
 Known weaknesses, listed in the records:
 
@@ -61,7 +61,7 @@ Known weaknesses, listed in the records:
 - Top coverage stands at 99.81% of lines and 99.89% of branches.
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it failed global route or cost setup.
-- The spare check's metal cases name gates and nets of the routed top's netlist, so they are renamed with each new top layout.
+- The spare check's metal cases name gates and nets of the routed top's netlist, so they are renamed with each new top layout; they now name the head's top (top-46).
 - `make equiv-release-3-0`, `make equiv-release-2-1` and `make equiv-base-layer-3` need the release commits in the clone's history, so CI does not run them.
 - The mask comparison judges merged geometry, so a change that leaves a layer's merged area the same is not seen.
 
