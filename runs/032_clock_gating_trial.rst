@@ -77,6 +77,8 @@ runs/signoff.csv:
 
 The top is a new layout, with release 3.0's figures on record, so the head is not
 signed off, as intended. The recording that base layer 4 closes with will renew them.
+Until then ``signoff/pending`` lists the record step of both top configurations, and
+``signoff run --only slack,record`` on ``dds_top_150`` reads it OPEN with that row.
 The 135 MHz configurations followed on the same layouts (14:39 to 14:58):
 ``dds_channel`` gave SIGNOFF PASS (ch-38), and ``dds_top`` (top-48) failed the record
 step alone (setup 0.59108 against 0.76966 recorded, wire length as above). The

@@ -42,9 +42,9 @@ The figures are release 3.0's, from the recorded runs ch-33, top-42, ch-34 and t
 
 ## What is closed and what is open
 
-Release 3.0 is closed: all four configurations gave SIGNOFF PASS, every project check that `make signoff` ran passed and failed its bad input, `signoff/pending` is empty, and both abstracts equal release 1.0's (record 031). Every routed netlist is proved equal to its RTL, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
+Release 3.0 is closed: all four configurations gave SIGNOFF PASS, every project check that `make signoff` ran passed and failed its bad input, `signoff/pending` was empty at its release commit, and both abstracts equal release 1.0's (record 031). Every routed netlist is proved equal to its RTL, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
 
-The head holds base layer 4's source and is not signed off. Its RTL is proved equal to release 3.0's but for `ID`, and its testbench passes 28 of 28 in both simulators. `make signoff` on a clean clone of 847dd92 rebuilt release 3.0's partition unchanged, which gave SIGNOFF PASS at both grades (ch-37, ch-38), and a top with the new `ID` that passed 30 of 31 steps at both grades and failed only the record step, since its figures are not release 3.0's recorded ones (top-47, top-48). The 21 project steps of `make signoff` passed on it (record 032). All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
+The head holds base layer 4's source and is not signed off. Its RTL is proved equal to release 3.0's but for `ID`, and its testbench passes 28 of 28 in both simulators. `make signoff` on a clean clone of 847dd92 rebuilt release 3.0's partition unchanged, which gave SIGNOFF PASS at both grades (ch-37, ch-38), and a top with the new `ID` that passed 30 of 31 steps at both grades and failed only the record step, since its figures are not release 3.0's recorded ones (top-47, top-48). The 21 project steps of `make signoff` passed on it (record 032). `signoff/pending` now lists the record step of both top configurations, which reads OPEN with that row at the head. All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
 
 Known weaknesses, listed in the records:
 
