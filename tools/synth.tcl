@@ -37,13 +37,15 @@ foreach module [setting SYNTH_KEEP] { set_keep_hierarchy -in_place $module }
 read_sdc -read_dir [setting SYNTH_SDC_DIR [file dirname $::env(SYNTH_SDC)]] $::env(SYNTH_SDC)
 
 # CLOCK GATING
-# Off in the released flow. A trial sets SYNTH_CLOCK_GATING to the fewest bits that share a gate,
-# and the enables of those banks become latch-based gates of the library, except behind a gate
-# that the RTL already places. Their test enable is tied low here and joined to scan_en by the
-# layout's scan stage.
+# On in the released flow: SYNTH_CLOCK_GATING names the fewest bits that share a gate, and the
+# enables of those banks become latch-based gates of the library, except behind a gate that the
+# RTL already places. Their test enable is tied low here and joined to scan_en by the layout's
+# scan stage. SYNTH_CLOCK_GATING_MAX_BITS, where set, is the most bits behind one gate.
 set gating_bits [setting SYNTH_CLOCK_GATING]
 if { $gating_bits ne "" } {
   set options [list -cells sg13g2_slgcp_1 -min_bits $gating_bits -not_behind_gates]
+  set max_bits [setting SYNTH_CLOCK_GATING_MAX_BITS]
+  if { $max_bits ne "" } { lappend options -max_bits $max_bits }
   set except [setting SYNTH_CLOCK_GATING_EXCEPT]
   if { $except ne "" } { lappend options -except $except }
   set_clock_gating {*}$options

@@ -34,8 +34,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 
-# Clock gating stays off unless a trial names the fewest bits behind a gate.
-SYNTH_CLOCK_GATING ?=
+# Clock gating is on in the released flow (base layer 4): every load-enable bank of four bits or
+# more gets a library gate. SYNTH_CLOCK_GATING_MAX_BITS, empty in the released flow, caps the bits
+# behind one gate; a comparison of gate sizes sets it. An empty SYNTH_CLOCK_GATING turns gating off.
+SYNTH_CLOCK_GATING ?= 4
+SYNTH_CLOCK_GATING_MAX_BITS ?=
 SYNTH_CLOCK_GATING_EXCEPT ?=
 
 # synth_run TOP,SOURCES,SDC,OUT,THREADS,BLACKBOXES,BLOCK_LIBS,KEEP
@@ -44,7 +47,7 @@ SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_TH
 SYNTH_BLACKBOXES='$(6)' SYNTH_BLOCK_LIBS='$(7)' SYNTH_KEEP='$(8)' \
 SYNTH_LIBS='$(LIBS_SLOW)' SYNTH_LEFS='$(CELL_LEF) $(SRAM_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_CLOCK_GATING='$(SYNTH_CLOCK_GATING)' \
-SYNTH_CLOCK_GATING_EXCEPT='$(SYNTH_CLOCK_GATING_EXCEPT)' \
+SYNTH_CLOCK_GATING_EXCEPT='$(SYNTH_CLOCK_GATING_EXCEPT)' SYNTH_CLOCK_GATING_MAX_BITS='$(SYNTH_CLOCK_GATING_MAX_BITS)' \
 $(SYNTH) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1
 endef
 
