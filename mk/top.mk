@@ -28,7 +28,7 @@ CHANNEL_LAUNCH_SLOW ?= $(CHANNEL_VIEWS)/dds_channel_slow.launch
 
 # SYNTHESIS
 # The channel is a hard macro here: synthesis sees its ports and its slow timing view.
-$(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CHANNEL_LIB_SLOW)
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(CHANNEL_LIB_SLOW) tools/tools.mk
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth
 	$(top_pinned) $(call synth_run,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_THREADS),dds_channel,$(CHANNEL_LIB_SLOW),)

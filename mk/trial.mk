@@ -168,43 +168,27 @@ trial-power: $(TRIAL_CHANNEL_ESTIMATE)/final/dds_channel_slow.spef $(TRIAL_TOP_E
 	$(call trial_power,openroad)
 endif
 
-# CLOCK-GATING TRIAL
-# The same trial with synthesis gating every load-enable bank of four bits or more, and the RTL
-# gating the top's banks that synthesis leaves (trial/clock_gating.patch, applied with no fuzz to
-# a copy of rtl/), in a folder of its own. It stays out of make signoff and CI.
-TRIAL_GATING_BUILD ?= $(BUILD)/trial_gating
-TRIAL_GATING_BITS := 4
-TRIAL_GATING_PATCH := trial/clock_gating.patch
-TRIAL_GATING_RTL := $(TRIAL_GATING_BUILD)/source
-HELP_TARGETS += trial-gating
-.PHONY: trial-gating
+# GATE SIZES
+# The released flow lets synthesis size each inferred gate by cost and drive, which gives gates of
+# four or five flops. make trial-bank-gates builds the same trial with every bank of up to
+# TRIAL_BANK_BITS bits behind one gate, so that the tree builder hangs buffers behind it, in a
+# folder of its own, to compare the two at global route. It stays out of make signoff and CI.
+TRIAL_BANK_BUILD ?= $(BUILD)/trial_bank
+TRIAL_BANK_BITS ?= 256
+HELP_TARGETS += trial-bank-gates trial-bank-gates-power
+.PHONY: trial-bank-gates trial-bank-gates-power
+trial-bank-gates trial-bank-gates-power:
+	$(MAKE) --no-print-directory TRIAL_BUILD=$(TRIAL_BANK_BUILD) SYNTH_CLOCK_GATING_MAX_BITS=$(TRIAL_BANK_BITS) \
+	  $(patsubst trial-bank-gates%,trial%,$@)
 
-$(TRIAL_GATING_RTL)/applied: $(TRIAL_GATING_PATCH) $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
-	rm -rf $(TRIAL_GATING_RTL)
-	mkdir -p $(TRIAL_GATING_RTL)
-	cp -r rtl $(TRIAL_GATING_RTL)/
-	patch -d $(TRIAL_GATING_RTL) -p1 -F0 --no-backup-if-mismatch --reject-file=- < $(TRIAL_GATING_PATCH) > $(TRIAL_GATING_RTL)/patch.log 2>&1 \
-	  || { cat $(TRIAL_GATING_RTL)/patch.log; echo "FAIL $(TRIAL_GATING_PATCH) does not apply to rtl/"; exit 1; }
-	touch $@
-
-HELP_TARGETS += trial-gating-power
-.PHONY: trial-gating-power
-trial-gating trial-gating-power: $(TRIAL_GATING_RTL)/applied
-	$(MAKE) --no-print-directory TRIAL_BUILD=$(TRIAL_GATING_BUILD) SYNTH_CLOCK_GATING=$(TRIAL_GATING_BITS) \
-	  TOP_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))' $(patsubst trial-gating%,trial%,$@)
-
-# CHECKS OF THE GATING TRIAL
-# The testbench's runs at both periods on the trial's RTL, both placed netlists proved equal to
-# that RTL, and scan shift through every chain of both, so that every flop behind a gate is seen
-# to shift.
-TRIAL_GATING_TOP_RTL = $(addprefix $(TRIAL_GATING_RTL)/,$(TOP_RTL))
-HELP_TARGETS += trial-gating-checks
-.PHONY: trial-gating-checks
-trial-gating-checks: $(TRIAL_GATING_RTL)/applied
-	taskset -c $(TRIAL_CPUS) $(MAKE) --no-print-directory BENCH_RTL='$(addprefix $(TRIAL_GATING_RTL)/,$(BENCH_RTL))' \
-	  BENCH_DIR=$(TRIAL_GATING_BUILD)/bench BENCH_JOBS=$(TRIAL_THREADS) bench
-	$(MAKE) --no-print-directory BUILD=$(TRIAL_GATING_BUILD) TOP_RTL='$(TRIAL_GATING_TOP_RTL)' \
-	  equiv_netlist_routed_channel=$(TRIAL_GATING_BUILD)/dds_channel/place/dds_channel.v \
-	  equiv_netlist_routed_top=$(TRIAL_GATING_BUILD)/dds_top/place/dds_top.v \
+# CHECKS OF A TRIAL
+# Both placed netlists of a trial proved equal to the RTL, and scan shift through every chain of
+# both, so that every flop behind a gate is seen to shift. TRIAL_BUILD names the trial.
+HELP_TARGETS += trial-checks
+.PHONY: trial-checks
+trial-checks:
+	$(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) \
+	  equiv_netlist_routed_channel=$(TRIAL_BUILD)/dds_channel/place/dds_channel.v \
+	  equiv_netlist_routed_top=$(TRIAL_BUILD)/dds_top/place/dds_top.v \
 	  ROUTED_EQUIV_CPUS=$(TRIAL_CPUS) ROUTED_EQUIV_THREADS=$(TRIAL_THREADS) equiv-routed-channel equiv-routed-top
-	$(MAKE) --no-print-directory BUILD=$(TRIAL_GATING_BUILD) CHECK_STAGE=place scan-shift
+	$(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) CHECK_STAGE=place scan-shift
