@@ -23,6 +23,21 @@ proc clock_gate_above { net } {
   return ""
 }
 
+# The cell that drives a register's clock pin.
+proc clock_leaf { pin } {
+  set block [ord::get_db_block]
+  set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return [$iterm getInst] }
+  }
+  return ""
+}
+proc leaf_label { pin } {
+  set leaf [clock_leaf $pin]
+  if { $leaf eq "" } { return "none" }
+  return "[$leaf getName] ([string map { sg13g2_ "" } [[$leaf getMaster] getName]])"
+}
+
 # Registers that launch into the top drive an output port, scan_out aside, through at most
 # the port buffer. Every functional output is registered at the pin, so one path a port finds them.
 proc launch_registers { } {
@@ -145,13 +160,18 @@ proc clock_spread { file } {
       set start [get_property $path startpoint]
       set launch_name [get_full_name [get_cells -of_objects $start]]
       set capture_name [get_full_name [get_cells -of_objects $end]]
+      set leaves ""
       if { [dict exists $arrival $launch_name] && [dict exists $arrival $capture_name] } {
         set difference [format %+.3f [expr { [dict get $arrival $launch_name] - [dict get $arrival $capture_name] }]]
+        set launch_clock [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock"]
+        set capture_clock [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"]
+        set leaves [format " leaves %s %.3f -> %s %.3f" [leaf_label $launch_clock] [dict get $arrival $launch_name] \
+          [leaf_label $capture_clock] [dict get $arrival $capture_name]]
       } else {
         set difference port
       }
-      puts $report [format "%s path %.3f launch-capture %s %s -> %s" $corner [get_property $path slack] $difference \
-        [get_full_name $start] [get_full_name $end]]
+      puts $report [format "%s path %.3f launch-capture %s %s -> %s%s" $corner [get_property $path slack] $difference \
+        [get_full_name $start] [get_full_name $end] $leaves]
       if { [incr count] == 20 } { break }
     }
   }

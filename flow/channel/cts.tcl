@@ -295,6 +295,59 @@ puts "tree: $moved loads moved to a driver on their side of the SRAMs"
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
+# LEAVES UNDER GATES
+# The tree builder sizes a leaf by its load, so the small clusters behind a gate get buf_2 leaves,
+# whose delay grows steeply with the input edge. In the clock-gating trial the envelope product
+# launched from such a leaf and was captured from a buf_8 leaf behind the same gate, the launch
+# 0.18 ns after the capture. Each leaf buffer behind a gate that clocks a register of the worst
+# setup paths therefore takes the drive of the strongest leaf at the other ends of its paths,
+# counting the free leaves only where there are any, and is never made weaker.
+set drive_rank { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 }
+set partners [dict create]
+set count 0
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if { [get_ports -quiet [get_full_name $start]] ne "" || [get_ports -quiet [get_full_name $end]] ne "" } { continue }
+  if { [get_property $end lib_pin_name] in { RESET_B SET_B } } { continue }
+  set launch [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock"]
+  set capture [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"]
+  if { [llength $launch] != 1 || [llength $capture] != 1 } { continue }
+  set launch_leaf [clock_leaf $launch]
+  set capture_leaf [clock_leaf $capture]
+  if { $launch_leaf eq "" || $capture_leaf eq "" || $launch_leaf eq $capture_leaf } { continue }
+  dict lappend partners [$launch_leaf getName] [$capture_leaf getName]
+  dict lappend partners [$capture_leaf getName] [$launch_leaf getName]
+  if { [incr count] == 40 } { break }
+}
+set upsized 0
+set leaves_behind_gates 0
+dict for { name others } $partners {
+  set leaf [$block findInst $name]
+  set master [[$leaf getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] || [clock_gate_above [[$leaf findITerm X] getNet]] eq "" } { continue }
+  incr leaves_behind_gates
+  set free {}
+  set all {}
+  foreach other [lsort -unique $others] {
+    set other_master [[[$block findInst $other] getMaster] getName]
+    if { ![string match sg13g2_buf_* $other_master] } { continue }
+    lappend all $other_master
+    if { [clock_gate_above [[[$block findInst $other] findITerm X] getNet]] eq "" } { lappend free $other_master }
+  }
+  set pool [expr { [llength $free] > 0 ? $free : $all }]
+  if { [llength $pool] == 0 } { continue }
+  set target [lindex $drive_rank [tcl::mathfunc::max {*}[lmap other $pool { lsearch $drive_rank $other }]]]
+  if { [lsearch $drive_rank $target] > [lsearch $drive_rank $master] } {
+    $leaf swapMaster [[ord::get_db] findMaster $target]
+    puts "gated leaf: $name $master to $target, as its partners' leaves"
+    incr upsized
+  }
+}
+puts "gated leaves: $upsized of $leaves_behind_gates leaves behind gates on the $count worst setup paths given their partners' drive"
+detailed_placement
+estimate_parasitics -placement
+
 proc branch_registers { net } {
   global branch_registers
   set name [$net getName]
@@ -491,7 +544,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05
+
+# The flat check's worst path lies inside a partition copy, 0.11 to 0.13 ns below the partition's
+# own figure, so the partition is repaired towards +0.43 ns at global route and not to zero.
+repair_timing -setup -setup_margin 0.45
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
