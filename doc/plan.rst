@@ -1431,46 +1431,249 @@ transfer while the logic behind it is in reset.
 Clock gating
 ------------
 
-Clock gates go through the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``,
-whose ``SCE`` comes from ``scan_en`` so that every gated flop shifts.
+Base layer 4 gates the load-enable banks at both levels. A register that holds
+its value draws nearly as much power as one that changes, because its clock pin
+and the leaf buffers above it switch on every edge. Every gate is a
+``sg13g2_slgcp_1``, the kit's only clock gate. The RTL places its own gates through the ``clock_gate``
+wrapper, and synthesis infers the rest. Every gate's ``SCE`` is on ``scan_en``.
+
+Where the banks are gated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In the partition, synthesis gates every load-enable bank of four bits or more,
+  apart from the banks behind the RTL's own gates. In trial-p (record 032) that gave
+  170 gates over 792 bits, four or five flops a gate, among them the FIFO's read
+  buffer, the envelope's write-queue entries and the staged tone and envelope
+  values. The 69 bits in sets of fewer than four keep their load enables.
+- At the top, synthesis gates the fabric slave's banks in the same way, 35 gates
+  over 155 bits in trial-p with three to five flops each. It gates no register
+  whose clear comes from another register. Every sample-domain register of the top
+  and the fabric mirrors are cleared through a reset synchronizer
+  (``smp_flush_n``, ``smp_rst_sync_n`` or ``fab_flush_n``), so the RTL gates those
+  banks through the wrapper, each with the bank's whole load enable.
+
+The RTL's gates are these, with the flop counts of trial-p's gate report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 26 8 30
+
+   * - Gate
+     - Count
+     - Bank
+     - Flops a gate
+     - Enable
+   * - ``g_tone[t].u_tone.u_clock_gate`` (partition)
+     - 2
+     - sine table to amplitude multiply, with the amplitude delay
+     - 264
+     - live amplitude not zero, or within ``LATENCY`` (12) clocks of a commit, so
+       that a zero amplitude flushes through to the sample
+   * - ``u_envelope.u_clock_gate`` (partition)
+     - 1
+     - look-ahead and live position, entry pair, interpolation
+     - 238
+     - a start, a moving look-ahead position, or within 8 clocks of the stop
+   * - ``u_ebus_west.u_data_gate``, ``u_ebus_east.u_data_gate`` (top, ``fab_clk``)
+     - 2
+     - main and skid data registers of the electrode-bus stage
+     - 192
+     - the main register is free or the skid register empty, so that
+       ``in_valid`` reaches only the control flops
+   * - ``u_timeline.g_pending_chan[c].g_pending_tone[t].u_gate`` (top, ``smp_clk``)
+     - 8
+     - ``pending_time`` of one channel and tone
+     - 48
+     - a frequency event with the coherent flag fetched for that channel and tone
+   * - ``u_timeline.g_entry[i].u_gate`` (top, ``smp_clk``)
+     - 6
+     - one prefetch queue entry (``queue_time``, ``queue_chan``,
+       ``queue_restart``, ``queue_word``)
+     - 115
+     - the entry is written (``stage2_valid`` and ``write_select[i]``)
+   * - ``u_timeline.g_dispatch[c].u_gate`` (top, ``smp_clk``)
+     - 4
+     - one channel's dispatch word in ``upd_word``
+     - 64
+     - a word goes to that channel (``go`` and ``head_chan`` equal to c)
+   * - ``u_snapshot.u_snap_gate`` (top, ``smp_clk``)
+     - 1
+     - the snapshot (``snap_*``)
+     - 242
+     - a snapshot is taken, the edge that toggles ``req`` (``ack_smp`` equal to
+       ``req``)
+   * - ``u_snapshot.u_mirror_gate`` (top, ``fab_clk``)
+     - 1
+     - the fabric mirrors (``mirror_*``)
+     - 242
+     - a snapshot lands (``land``)
+
+Each of the top's twenty gates in the timeline and the snapshot stands in the RTL
+with the line of release 3.0's power breakdown that called for it. Their flops
+load on every edge that the gate passes, so they need no multiplexer of their own.
+An inferred gate takes its bank's load enable, and synthesis drops the bank's
+multiplexers.
+
+The enable of every gate must meet the gate's setup and hold at both grades, at
+the slow and the fast corner. Each level's sign-off timing checks them as
+clock-gating checks. In trial-p at global route the worst setup was +1.238 ns in
+the partition (``u_envelope.look_position[0]`` into an inferred gate) and
++1.137 ns at the top (``u_timeline.read_select[2]`` into ``g_dispatch[2]``), and
+the worst hold +0.301 and +0.287 ns. Release 4.0's worst of each is TBD-4.0.
+
+Registers without a gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synchronizer stages (``sync_2ff``, ``sync_3ff``, ``reset_sync``). They take
+  their input on every edge, so that a crossing settles in a known number of
+  cycles.
+- The phase accumulators. Each advances on every edge, so a gate would never
+  close.
+- Registers that load on most edges of the workload: the timeline's
+  ``stage1``/``stage2`` words and the dispatch counter at the top, and in the
+  partition ``update_word``, the FIFO's read data and the head's stage data. A
+  gate there would seldom close. Whether a sparser workload leaves the stage
+  words idle often enough for a gate to gain has not been measured.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+In the partition the tree builder takes every gate into its tree. In trial-p the
+three RTL gates sat three or four buffers below the clock pin with 51 to 64
+buffers behind each, and the inferred gates six to eight levels down, as deep as
+the leaf clusters, with one to three buffers behind each. The gated registers
+count in the aims under "Clock tree aims for the 150 MHz grade" like the free
+ones: a spread of at most 0.20 ns midway at the slow corner, and no launch among
+the 20 worst setup paths later than its capture in midway figures.
+
+The tree builder sizes a leaf by its load, so the small clusters behind a gate get
+``sg13g2_buf_2`` leaves, whose delay grows steeply with the input edge. In trial-p
+the envelope product launched from such a leaf at 1.53 ns and was captured from a
+``sg13g2_buf_8`` leaf at 1.35 ns behind the same gate. The tree stage therefore
+gives each leaf behind a gate that clocks a register of the worst setup paths the
+drive of the strongest leaf at the other ends of its paths, counting the free
+leaves where there are any, and never makes a leaf weaker (DR-56). Each run record
+lists the 20 worst paths with both leaves.
+
+At the top a gate with more sinks than one leaf buffer may drive (eight) gets a
+branch of its own from its clock's spine, with a ``sg13g2_buf_8`` beside the gate
+and a tree behind it. These are the 22 RTL gates. A gate with eight sinks or
+fewer, as every inferred gate is, stays a sink of its clock's register tree and
+drives its flops itself.
+
+- Sample branches. Once every branch and every chain is in, the tree stage
+  measures each sample branch, the free one and each gated one, against the
+  partitions' launch figure, and trims it with a last step of at most 40 ps. It
+  measures again after any chain joins the climb net and after hold repair, and
+  fails where any branch ends more than 30 ps from the aim. The run record lists
+  every branch. In trial-p the gated branches were aimed first and the free
+  branch after them, which left the sample registers 99 ps after the aim with 53
+  hold cells, against 19 ps and 32 hold cells in trial-q without gates (DR-54).
+- Fabric branches. A gated branch that comes out early is delayed to the free
+  fabric registers. The free ones are never delayed for a gated one, because
+  every fabric budget and the reset paths from ``fab_rst_n`` count from their mean
+  arrival.
+
+The top keeps fewer than 100 hold cells and a sample-clock skew of at most
+0.55 ns at the slow corner. The SRAMs keep their advance, 0.7 to 0.9 ns in the
+partition and about 0.5 ns for the ring.
+
+``sg13g2_slgcp_1`` cannot be resized. Driving about eight flops and their wire
+(39 fF) it takes about 0.33 ns with a 0.26 ns edge at the slow corner, so a gate on
+a whole bank needs buffers behind it, and those make its output a trunk (DR-59).
+The released flow lets synthesis size each inferred gate by cost and drive, which
+gives four or five flops a gate. A trial with every bank behind one gate (``make
+trial-bank-gates``) is compared with it at global route on power, trunks, hold
+cells, timing and the gate's own delay and slew, and the flow keeps the better.
+The outcome is TBD-4.0.
+
+Trunk rule at a gate
+~~~~~~~~~~~~~~~~~~~~
+
+A gate is a clock cell, so the net into its clock pin is a trunk and is held to
+Metal4 and Metal5, together with any register clock pins that share the net. The
+gate's output net is a trunk where it drives buffers, and a leaf where it drives
+flops alone. In trial-p every partition gate and the 22 branch gates at the top
+drove buffers, and the 35 small gates at the top drove flops alone. The trunks grew
+from 117 to 327 in the partition and from 171 to 309 at the top. Release 4.0 keeps
+them as a recorded cost (DR-57). The compliance check classes the nets in the same
+way, runs on both routed layouts, and every fourth Metal5 track stays free.
+
+Scan with gates
+~~~~~~~~~~~~~~~
+
+The wrapper ties each RTL gate's ``SCE`` to ``scan_en``. Synthesis ties the test
+enable of each gate that it infers low, and the layout's scan stage joins it to
+``scan_en`` and removes the tie cells. In ``shift`` every gate is therefore open,
+and every flop behind a gate shifts on each edge.
+
+The flops behind each gate form a run of their own in their clock's chain, after
+the free flops. A scan link between a gated bank and a free flop has no logic
+between them to cover the difference of their branches at the fast corner. In
+trial-o, before this order, the top needed 428 hold cells, 333 of them on scan
+inputs in the timeline.
+
+A gate opens in ``shift`` where the ungated source holds its bank, so the proof of
+the gated RTL against its source commit holds ``scan_en`` at 0 and takes the
+library's gates as enables (DR-58). It must be seen to fail on a gate whose enable
+lacks one term. Every routed netlist is still proved equal to its own RTL.
+
+Power by grade
+~~~~~~~~~~~~~~
+
+Power is the sign-off's ``power_mw`` on the workload at the grade's period at the
+typical corner. The block's figure counts each partition through
+``power.macro_mw``, the partition's signed-off figure at the same grade rounded up
+to 0.1 mW, so it is an estimate. The limits are base layer 4's goals.
 
 .. list-table::
    :header-rows: 1
 
-   * - Gate
-     - Count
-     - Gated registers
-     - Enable
-   * - tone
-     - one per tone, 2 per partition
-     - fold to amplitude multiply, with the amplitude column
-     - live amplitude not zero, or within 12 clocks of a commit so that a zero
-       amplitude flushes to the sample
-   * - envelope engine
-     - 1 per partition
-     - look-ahead and live position, pair, interpolation
-     - a start, a moving look-ahead position, or within 8 clocks of its stop
-   * - electrode-bus stage
-     - 1 per stage, 2 at the top
-     - data of the main and skid registers
-     - the main register is free or the skid register empty, so that
-       ``in_valid`` reaches only the control flops and not 192 load enables
+   * - Configuration
+     - Grade
+     - Release 3.0
+     - Limit
+     - Release 4.0
+   * - ``dds_channel_150``, one partition
+     - 150 MHz
+     - 21.2 mW (ch-33)
+     - 18.0 mW
+     - TBD-4.0
+   * - ``dds_top_150``, the block
+     - 150 MHz
+     - 119.2 mW (top-42)
+     - 95.0 mW
+     - TBD-4.0
+   * - ``dds_channel``, one partition
+     - 135 MHz
+     - 19.1 mW (ch-34)
+     - 16.3 mW
+     - TBD-4.0
+   * - ``dds_top``, the block
+     - 135 MHz
+     - 108.4 mW (top-43)
+     - 86.5 mW
+     - TBD-4.0
 
-The accumulator, the phase register and the head run on the free clock. Gates on
-the banks with a load enable (staged registers, event words, mirrors) are
-planned for synthesis to infer and are not yet switched on, so the three gates
-of the partition and the two of the top are all there are today. Every gate sits
-in the trunk, so its input and output count as trunk nets.
+The trial took the block from 120.8 to 90.8 mW at global route at 150 MHz in the
+sign-off's count, a partition from 21.4 to 17.2 mW and the top's own cells from
+35.1 to 22.1 mW (trial-q against trial-p, record 032). Power by class is compared
+in that record's classes, which sort the cells by their function, so release
+3.0's clock tree at the top counts 639 buffers and 10.4 mW. We aim at 17.0 mW a
+partition and 90 mW for the block at 150 MHz. These aims are our own, not limits.
 
-Base layer 4 gates those banks, and its trial at global route (record 032) sets
-the way. Synthesis gates the partition's banks and the top's fabric slave, with
-banks of four bits or more, at most five flops a gate. It gates no register whose
-clear comes from another register, so the top's sample-domain banks and the
-fabric mirrors, all cleared through a reset synchronizer, are gated in RTL through
-the wrapper with their whole enables. At the top a gate with more flops than one
-leaf buffer takes gets a branch of its own from the spine, balanced before the
-top's registers are aimed, and its flops form a run of their own in the scan
-chain. A small gate there drives its flops itself, so its output is a leaf.
+Gating cost the trial some timing, so release 4.0 has aims of its own for judging
+ideas, beside the sign-off's limits:
+
+- The flat check's worst path lies inside a partition copy, 0.11 ns (release 3.0)
+  to 0.13 ns (trial-p) below the partition's own figure. A partition change is
+  therefore judged by the flat reading of its paths, and the partition's own aims
+  are +0.43 ns at global route and +0.18 ns at sign-off (DR-55).
+- At global route, +0.30 ns at the top and in the flat estimate, and ``shift``
+  met at both levels.
+- At sign-off, +0.05 ns of setup at 150 MHz at the top and in the flat check,
+  every hold and recovery check met at both grades, and placed utilization under
+  62% in the partition and 60% at the top.
 
 Scan
 ----
