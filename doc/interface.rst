@@ -29,9 +29,9 @@ Clocks and resets
      - 100 MHz (10 ns)
      - AHB-Lite slave, ring write side, electrode-bus slices
 
-The two clocks are asynchronous. In scan shift both run at 25 MHz. Release 3.0
-is one die in two speed grades, which differ only in the highest ``smp_clk``
-frequency. Every other figure in this note holds in both, and the times that
+The two clocks are asynchronous. In scan shift both run at 25 MHz. Releases 3.0
+and 4.0 are each one die in two speed grades, which differ only in the highest
+``smp_clk`` frequency. Every other figure in this note holds in both, and the times that
 software sees are counted in clock cycles.
 
 Both resets are active low and assert asynchronously.
@@ -237,9 +237,8 @@ Register map
      - see contents
      - block identifier and version: 0x0DD5_0100 in release 1.0, 0x0DD5_0101 in
        release 1.1, 0x0DD5_02\ *mm* in releases 2.0 and 2.1, 0x0DD5_03\ *mm* in
-       release 3.0 and 0x0DD5_0400 in base layer 4's source, where [7:0] is the
-       minor revision (0x00 in releases 2.0 and 3.0 and in base layer 4, 0x01 in
-       release 2.1)
+       release 3.0 and 0x0DD5_04\ *mm* in release 4.0, where [7:0] is the minor
+       revision (0x00 in releases 2.0, 3.0 and 4.0, 0x01 in release 2.1)
    * - 0x04
      - ``CONFIG``
      - RO
@@ -258,7 +257,7 @@ Register map
      - 0
      - [0] bad event, [1] push rejected, [2] late commit, [3] coherent mismatch,
        [4] stray sync, [5] ring low. Up to release 2.0, bit 5 is a live copy of
-       ``STATUS[3]`` and a write does not clear it. In releases 2.1 and 3.0 it is set
+       ``STATUS[3]`` and a write does not clear it. From release 2.1 on it is set
        when ring low rises and cleared by a write like the others
    * - 0x10
      - ``IRQ_ENABLE``
@@ -274,7 +273,7 @@ Register map
      - ``RING_LOW``
      - RW
      - 64
-     - [8:0] ring-low threshold in ring entries. Releases 1.1 to 3.0; release 1.0
+     - [8:0] ring-low threshold in ring entries. From release 1.1 on. Release 1.0
        answers ERROR here
    * - 0x20
      - ``EVENT0``
@@ -455,8 +454,8 @@ in a read's own cycle already shows in it.
 Releases and the ``ID`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The five releases and base layer 4's source share one register map and differ
-only as the table gives. Software tells them apart by ``ID``.
+The six releases share one register map and differ only as the table gives.
+Software tells them apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -492,22 +491,23 @@ only as the table gives. Software tells them apart by ``ID``.
      - ring-low event, write 1 to clear, as in release 2.1
      - third base layer, with spare cells, in a 150 MHz and a 135 MHz grade of
        one die
-   * - base layer 4
+   * - 4.0
      - 0x0DD5_0400
      - threshold, reset 64
      - ring-low event, write 1 to clear, as in release 2.1
-     - source of the fourth base layer, with release 3.0's function, grades and
-       outline; not a release
+     - fourth base layer, release 3.0's function, grades, pins and outline with
+       clock gates on the load-enable banks
 
 From release 2.0 on, ``ID[31:8]`` (0x0DD5_02 in release 2.0, 0x0DD5_03 in release
-3.0, 0x0DD5_04 in base layer 4) is fixed in the logic and ``ID[7:0]``, the minor
+3.0, 0x0DD5_04 in release 4.0) is fixed in the logic and ``ID[7:0]``, the minor
 revision, comes from eight metal-programmable bits. Each bit is the output
 of a tie-high and tie-low pair placed side by side, and its net is on one of the
 two. A later metal-only revision may set any of ``ID[7:0]`` by moving a bit's net
 to the other cell of its pair, and must change no other bit of ``ID``. The minor
 revision reads 0x00 in each base layer, so a revision that reads 0x0DD5_0201 or
-higher was made from release 2.0's base layer by a metal change alone, and one that
-reads 0x0DD5_0301 or higher from release 3.0's. Release 2.1 moves bit 0 to its
+higher was made from release 2.0's base layer by a metal change alone, one that
+reads 0x0DD5_0301 or higher from release 3.0's, and one that reads 0x0DD5_0401 or
+higher from release 4.0's. Release 2.1 moves bit 0 to its
 tie-high cell and reads 0x0DD5_0201.
 
 Both grades of release 3.0 read ``ID`` 0x0DD5_0300, and nothing else that
@@ -515,9 +515,12 @@ software can see differs between them: the register map, the reset values,
 ``CONFIG``, the latency of 12 cycles, the late threshold and every outcome in
 this note. Software cannot read the grade from the block.
 
-Base layer 4's source reads ``ID`` 0x0DD5_0400 and differs from release 3.0 in
-that value alone. The register map, reset values, ``CONFIG``, the latency of 12
-cycles, both grades, the pins and the outline stay release 3.0's.
+Release 4.0 is base layer 4, a power recovery of release 3.0, and reads ``ID``
+0x0DD5_0400 in both grades. Nothing else that software sees changes: the register
+map, the reset values, ``CONFIG``, the latency of 12 cycles, the late threshold,
+the dispatch rate and every outcome in this note stay release 3.0's, in both
+grades. Its clock gates sit inside the block, each opened by the load enable of
+the bank that it clocks, so they change no outcome in this note.
 
 The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
