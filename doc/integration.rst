@@ -347,6 +347,56 @@ waits for ``ring_open``. ``ebus_in_ready`` rises on the first edge after
 ``fab_rst_n`` is released, so both bus neighbours must share that reset. In
 ``test_mode`` the synchronizers are bypassed and the tester holds both resets.
 
+Both clocks stopped in turn after a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring's reset handshake counts on each clock running while the other side's
+cleared pointer and open flag cross to it. The specification says that a stopped
+clock keeps the ring closed, but not what follows when the other clock then stops
+in turn, and one such sequence reopens the ring with a false level (DR-52):
+
+#. ``smp_clk`` stands while ``fab_rst_n`` is asserted and released. The fabric
+   side empties its half of the ring and, with ``fab_clk`` running, takes the
+   sample side's read pointer into its synchronizer again. The sample side has
+   caught the reset but cannot flush its pointers without an edge, so that
+   pointer is the old one. The ring stays closed, as specified.
+#. ``fab_clk`` then stands while ``smp_clk`` rises five times or more. The sample
+   side flushes its pointers and raises its open flag.
+#. ``fab_clk`` runs again. The sample side's open flag and its cleared read
+   pointer enter the fabric side's synchronizers on the same edges, and the
+   pointer passes one register more than the flag, so the fabric side sees the
+   ring open one cycle before it sees the pointer cleared.
+
+In that one fabric cycle the level is taken from the emptied write pointer and
+the old read pointer. A bounded check of the ring and reset logic found the ring
+reopening at level 511 and full (counterexample at step 57, and none through 61
+steps with up to four rises of ``smp_clk``). The host sees this:
+
+- One ``STATUS`` read can show ``ring_open`` with ring full and a level of 511.
+  The next read shows the emptied ring.
+- A push decided in that cycle gets an ERROR response, sets ``IRQ_STATUS[1]`` and
+  counts as rejected in ``PUSH_ERRORS``.
+
+Both pointers are zero from the next cycle on, so no entry is replayed, and the
+ring then works as after any reset. A chip avoids the sequence in any of these
+ways:
+
+- It keeps ``smp_clk`` running through a fabric reset.
+- After a fabric reset taken with ``smp_clk`` stopped, it keeps ``fab_clk``
+  running at its mission or shift frequency whenever ``smp_clk`` runs, until
+  ``STATUS.ring_open`` reads 1. The
+  cleared read pointer then reaches the fabric side ahead of the sample side's
+  flag, as the handshake intends.
+- It asserts ``smp_rst_n`` with ``fab_rst_n`` whenever ``smp_clk`` may be
+  stopped, and releases it only once both clocks run. The sample reset clears the
+  read pointer at once, without an edge, so the fabric side never takes an old
+  one. It also resets the time base and all four channels.
+
+Where a chip can rule none of these out, software reads ``STATUS`` once more after
+``ring_open`` rises before it trusts the level, and writes a push that got ERROR
+again. Release 4.0 keeps release 3.0's function, so its RTL is unchanged here, and
+the case stays listed for the next functional change.
+
 Samples to the DAC
 ------------------
 
@@ -445,6 +495,42 @@ west edge to the east edge.
      - at most 0.25 of the kit's DC limit in the partition (``VDD`` on Metal1,
        ch-22) and 0.43 at the top (``VSS`` on Metal1, top-31, estimate)
 
+Power at both grades is the sign-off's figure on the workload at the grade's
+period at the typical corner. The block's figure counts each partition as its
+own signed-off figure, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Grade
+     - One partition
+     - The block
+     - Runs
+   * - 3.0
+     - 150 MHz
+     - 21.2 mW
+     - 119.2 mW
+     - ch-33, top-42
+   * - 3.0
+     - 135 MHz
+     - 19.1 mW
+     - 108.4 mW
+     - ch-34, top-43
+   * - 4.0
+     - 150 MHz
+     - TBD-4.0
+     - TBD-4.0
+     - TBD-4.0
+   * - 4.0
+     - 135 MHz
+     - TBD-4.0
+     - TBD-4.0
+     - TBD-4.0
+
+The clock-gating trial read 17.2 mW a partition and 90.8 mW for the block at
+150 MHz at global route, in the sign-off's count (trial-p, record 032).
+
 The chip's TopMetal2 lines beside the block's keep 5 um of space wherever either
 is wider than 5 um and they run side by side for more than 50 um (the kit's
 TM2.bR). The layers' minimum densities of Metal5, TopMetal1 and TopMetal2 are left
@@ -508,6 +594,39 @@ partition and 39 at the top, and the top's chains also hold the nine flops of
 ``RING_LOW``, so every chain is longer than in release 1.0. Each chain holds flops
 of one clock only, so no lockup latch is needed. The longest chain sets the load
 time, 1,310 cycles or 52.4 us at 25 MHz.
+
+Clock gating
+------------
+
+Release 4.0 clocks its load-enable banks through ``sg13g2_slgcp_1`` gates at both
+levels, as *Trestle-DDS plan* describes under "Clock gating". The clock-gating
+trial placed 173 gates in each partition and 57 at the top (trial-p, record 032).
+The counts of the release's layouts are TBD-4.0. Every gate lies inside a
+hardened level, so a chip places, routes and times none of them.
+
+- The enable of every gate is timed inside its level, at both grades and at the
+  slow and the fast corner, by the clock-gating setup and hold checks of the
+  level's own sign-off. Some AHB-Lite inputs reach a gate's enable inside the
+  block (``ahb_haddr[4]`` into the fabric slave's inferred gates, +1.499 ns at
+  global route in trial-p), so the port budget covers those checks too. Release
+  4.0's worst enable setup and hold are TBD-4.0.
+- ``scan_en`` drives every gate's ``SCE``. It must be held at 0 in mission mode,
+  where each gate follows its enable, and is asserted for shift, which opens every
+  gate, so every flop behind a gate shifts on each edge of its chain's clock.
+  ``scan_en`` also selects every flop's scan input, so it is never a way to open
+  the gates alone.
+- The timing views are written from the functional constraints with ``scan_en``
+  and ``test_mode`` at 0, and hold arcs at the block's ports only. A gate's delay
+  is part of the clock path of the registers behind it, so it is folded into the
+  arcs of every port whose register sits behind a gate, as the tree's delay is.
+  The gates' own checks lie inside the block and appear in no view. A chip's
+  timing sets ``scan_en`` and ``test_mode`` to 0 in mission mode, as ``make
+  handoff-readback`` does, and treats both as static.
+
+Whether the views' setup arcs at the AHB-Lite inputs include the gating checks
+behind them was not checked on its own. The read-back compares every port's worst
+slack through the views with the block's own timing, and its result on release
+4.0's views is TBD-4.0.
 
 Hand-off views
 --------------
@@ -758,6 +877,32 @@ run eco-03 read the partitions in place, with the single-port SRAM inside each,
 and failed on this rule alone. We have not run the whole deck flat on the block
 with every SRAM read inside. ``make sram-offgrid`` lists the off-grid pin corners
 of the kit's SRAM and of both levels' GDS by the cell that holds them.
+
+Release 4.0
+-----------
+
+Release 4.0 is base layer 4 closed at both grades, release 3.0's function, die,
+pins, macros and grades with clock gates on the load-enable banks (under "Clock
+gating"). Software sees release 3.0's register map with ``ID`` 0x0DD5_0400 in
+both grades (*Trestle-DDS interface*, "Releases and the ``ID`` register"). The
+outline, the pins and their order, the macros' places, the power grid, the rules
+of the mask set and the revision bits stay release 2.0's, and ``make
+compare-abstracts`` holds both abstracts to release 1.0's lists. Its result on
+release 4.0's abstracts is TBD-4.0. With both equal, a chip that placed release
+3.0 takes release 4.0 without a change to its floorplan, its routing over the
+block or its power connections. Both levels are new layouts, so the chip takes
+release 4.0's views of both. The spare cells are placed anew, and each hand-off
+folder's spare list is the release's own. The insertion delays and reference
+registers under "Clocks" are release 2.0's, and one of those registers
+(``u_timeline.pending_time[3][1][9]``) now sits behind a gate, so the chip takes
+release 4.0's from its hand-off constraints (TBD-4.0 in this note).
+
+The gates lower the block's power (under "Power") and add clock trunks inside
+both levels, which the compliance report of each level judges. The ring case of
+DR-52 is unchanged (under "Resets").
+
+Release 4.0 is commit TBD-4.0, signed off by ``dds_channel_150`` and
+``dds_top_150`` and by ``dds_channel`` and ``dds_top`` in the runs TBD-4.0.
 
 Release 3.0
 -----------
