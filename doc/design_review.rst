@@ -711,7 +711,9 @@ runs that cover it.
        counterexample at step 57; none through 61 steps with up to four rises).
      - None in base layer 4, whose RTL stays release 3.0's. The specification
        says that a stopped clock keeps the ring closed, but not what follows when
-       the other clock stops in turn, and the case needs both.
+       the other clock stops in turn, and the case needs both. *Trestle-DDS
+       integration notes* give the sequence, what the host sees and how a chip
+       avoids it, under "Resets".
      - Listed open in record 032. The bench's reset runs keep both clocks running.
    * - DR-53
      - minor
@@ -724,3 +726,98 @@ runs that cover it.
        wrapper, with their whole enables, and leaves the partition and the top's
        fabric slave to synthesis.
      - ``make trial-gating`` and ``make trial-gating-checks``, record 032
+
+Review of the release 4.0 plan
+------------------------------
+
+The plan for base layer 4 and release 4.0 (release 3.0's function and die at both
+grades, with clock gates on the load-enable banks) was reviewed with the
+clock-gating trial of record 032, the released specification, the configurations,
+the limits and the RTL. The power limits, the utilization, the cell ceilings, the
+skew, the enable timing and the enables of the RTL's gates were found consistent.
+Two serious faults and four minor ones were shown, and each got a fix in the plan.
+A lesser difference, a split of the top's tree buffers by cell name (605 buffers,
+9.5 mW) against the record's split by function (639 buffers, 10.4 mW) with equal
+totals, is settled in the plan, which compares against the record's classes. The
+last column names the test and the runs that cover each fix, with TBD-4.0 where
+those runs are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-54
+     - serious
+     - The plan aims the gated sample branches first and the top's sample
+       registers after them, within 30 ps. That is trial-p's order, and trial-p
+       left the sample registers 99 ps after the partitions' launch figure with
+       53 hold cells, where trial-q without gates read 19 ps and 32. It repeats
+       the cost of R-12, and ``smp_data`` loses the same 0.1 ns.
+     - With every branch and chain in, the tree stage measures each sample
+       branch, free and gated, against the partitions' launch figure and trims it
+       with a last step of at most 40 ps. It measures again after any chain joins
+       the climb net and after hold repair, and fails where a branch ends more
+       than 30 ps off. The run record lists every branch.
+     - The top's tree-stage report of every branch against the aim, the top's
+       hold-cell count, and sign-off hold and ``smp_data`` output setup at both
+       grades: TBD-4.0
+   * - DR-55
+     - serious
+     - The flat check's worst path is a partition path inside a copy, 0.13 ns
+       below the partition's own figure in trial-p (+0.214 against +0.344 ns) and
+       0.11 ns in release 3.0 (+0.369 against +0.479 ns). A partition at its
+       +0.35 ns aim at global route then gives about +0.22 ns flat, and one at
+       +0.05 ns at sign-off about -0.08 ns flat, which fails.
+     - A partition change is judged by the flat reading of its paths. The
+       partition's own aims are +0.43 ns at global route and +0.18 ns at
+       sign-off.
+     - The flat estimate at global route (``make trial``) and the flat timing
+       check at sign-off at both grades: TBD-4.0
+   * - DR-56
+     - minor
+     - Among the 20 worst partition paths no launch was to come after its
+       capture. Release 3.0 missed that aim (9 of 18, by up to 0.040 ns), and
+       trial-p missed it by 0.18 ns in the envelope product, launched from a
+       ``sg13g2_buf_2`` leaf at 1.53 ns and captured from a ``sg13g2_buf_8``
+       leaf at 1.35 ns, both behind the envelope's gate. No step of the plan
+       dealt with it.
+     - The tree stage gives the leaves under each gate the drive of the free
+       leaves that their paths meet. The run record lists the 20 worst paths
+       with both leaves.
+     - The partition's path reports at global route and at sign-off, and the
+       spread figure of each run record: TBD-4.0
+   * - DR-57
+     - minor
+     - The plan said that the release wins back the trial's trunks. Its own rule
+       makes every gate's input net a trunk, and the 173 partition gates, each
+       with buffers behind it, already exceed release 3.0's 117 trunks.
+     - The trunks are a recorded cost. Each level's count is given against
+       release 3.0's 117 and 171, and the compliance check passes on both routed
+       layouts.
+     - The compliance check on both routed layouts and the trunk counts in the
+       release record: TBD-4.0
+   * - DR-58
+     - minor
+     - A gate's clock passes when ``GATE`` or ``SCE`` is high, and ``SCE`` is on
+       ``scan_en``, while the ungated source holds its bank whenever the load
+       enable is low. With ``scan_en`` free, the proof of the gated RTL against
+       its source fails on a correct design.
+     - The proof holds ``scan_en`` at 0 and takes the library's gates as
+       enables.
+     - The proof of the gated RTL against its source commit, and its failing
+       cases (a gate whose enable lacks one term among them): TBD-4.0
+   * - DR-59
+     - minor
+     - ``sg13g2_slgcp_1`` is the kit's only gate and is kept from resizing.
+       Driving about eight flops and their wire (39 fF) it takes about 0.33 ns,
+       with a 0.26 ns edge, at the slow corner, so a gate on a whole bank needs
+       buffers behind it, and those make its output a trunk.
+     - The comparison of gate sizes counts the gate's own delay and slew and the
+       trunks that the buffers behind it make.
+     - The record's comparison at global route (``make trial-bank-gates``
+       against the released flow) and clock slew at sign-off: TBD-4.0
