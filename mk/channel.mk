@@ -32,7 +32,7 @@ $(call channel_db,floorplan): $(CHANNEL_NETLIST) $(CHANNEL_BUILD)/rules/rules.tc
 $(call channel_db,scan): $(call channel_db,floorplan) flow/channel/scan.tcl flow/common/scan_swap.tcl
 $(call channel_db,power): $(call channel_db,scan) flow/channel/power.tcl
 $(call channel_db,prelim): $(call channel_db,power) flow/channel/prelim.tcl
-$(call channel_db,chains): $(call channel_db,prelim) flow/channel/chains.tcl flow/common/scan_stitch.tcl
+$(call channel_db,chains): $(call channel_db,prelim) flow/channel/chains.tcl flow/common/scan_stitch.tcl flow/common/scan_groups.tcl
 $(call channel_db,spares): $(call channel_db,chains) flow/channel/spares.tcl flow/common/spares.tcl
 $(call channel_db,place): $(call channel_db,spares) flow/channel/place.tcl
 

@@ -44,7 +44,7 @@ $(call top_db,floorplan): $(TOP_NETLIST) $(CHANNEL_LEF) $(CHANNEL_LIB_SLOW) $(CH
 $(call top_db,scan): $(call top_db,floorplan) flow/top/scan.tcl flow/common/scan_swap.tcl
 $(call top_db,power): $(call top_db,scan) $(TOP_BUILD)/rules/rules.tcl flow/top/power.tcl
 $(call top_db,prelim): $(call top_db,power) flow/top/prelim.tcl
-$(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/scan_stitch.tcl
+$(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/scan_stitch.tcl flow/common/scan_groups.tcl
 $(call top_db,spares): $(call top_db,chains) flow/top/spares.tcl flow/common/spares.tcl
 $(call top_db,place): $(call top_db,spares) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl flow/top/revision.tcl
 

@@ -2,6 +2,8 @@ set design_top $::env(FLOW_TOP)
 set design_input $::env(FLOW_BUILD)/prelim/$design_top.odb
 set out $::env(FLOW_BUILD)/chains
 source flow/common/setup.tcl
+set block [ord::get_db_block]
+source flow/common/scan_groups.tcl
 
 # SCAN CHAINS
 set scan_chains 2

@@ -32,25 +32,7 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
-# GATED BANKS
-# The flops behind a gate that drives more than one leaf buffer's worth of flops get a tree and a
-# branch of their own at the clock tree stage, balanced to the free registers at the slow corner
-# only. A scan link from a free flop into such a bank, or from one bank into another, has no logic
-# to pay for the difference at the fast corner, so each bank follows the free flops in one run.
-set scan_groups [dict create]
-set group 0
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_*gcp_* [[$inst getMaster] getName]] } { continue }
-  set flops {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL" } { lappend flops [[$iterm getInst] getName] }
-  }
-  if { [llength $flops] > 8 } {
-    incr group
-    foreach name $flops { dict set scan_groups $name $group }
-  }
-}
-puts "scan chains: [dict size $scan_groups] flops behind $group gates with trees of their own follow the free flops"
+source flow/common/scan_groups.tcl
 
 # SCAN CHAINS
 # Chains 0 to 7 run through the partitions and are wired in the RTL. The top's sample-domain
