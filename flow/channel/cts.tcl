@@ -301,9 +301,12 @@ estimate_parasitics -placement
 # launched from such a leaf and was captured from a buf_8 leaf behind the same gate, the launch
 # 0.18 ns after the capture. Each leaf buffer behind a gate that clocks a register of the worst
 # setup paths therefore takes the drive of the strongest leaf at the other ends of its paths,
-# counting the free leaves only where there are any, and is never made weaker.
+# counting the free leaves only where there are any, and is never made weaker. On the free tree
+# a weak leaf launched the FIFO's read register 0.02 to 0.04 ns after its captures at global
+# route, so any launch leaf of those paths also takes the drive of its capture leaves.
 set drive_rank { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 }
 set partners [dict create]
+set captures_of [dict create]
 set count 0
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set start [get_property $path startpoint]
@@ -318,6 +321,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
   if { $launch_leaf eq "" || $capture_leaf eq "" || $launch_leaf eq $capture_leaf } { continue }
   dict lappend partners [$launch_leaf getName] [$capture_leaf getName]
   dict lappend partners [$capture_leaf getName] [$launch_leaf getName]
+  dict lappend captures_of [$launch_leaf getName] [[$capture_leaf getMaster] getName]
   if { [incr count] == 40 } { break }
 }
 set upsized 0
@@ -345,6 +349,19 @@ dict for { name others } $partners {
   }
 }
 puts "gated leaves: $upsized of $leaves_behind_gates leaves behind gates on the $count worst setup paths given their partners' drive"
+set launch_upsized 0
+dict for { name masters } $captures_of {
+  set leaf [$block findInst $name]
+  set master [[$leaf getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] } { continue }
+  set target [lindex $drive_rank [tcl::mathfunc::max {*}[lmap other $masters { lsearch $drive_rank $other }]]]
+  if { [lsearch $drive_rank $target] > [lsearch $drive_rank $master] } {
+    $leaf swapMaster [[ord::get_db] findMaster $target]
+    puts "launch leaf: $name $master to $target, as its capture leaves"
+    incr launch_upsized
+  }
+}
+puts "launch leaves: $launch_upsized of [dict size $captures_of] launch leaves on the worst setup paths given their capture leaves' drive"
 detailed_placement
 estimate_parasitics -placement
 
