@@ -330,19 +330,46 @@ proc settle { } {
 # chain buffers next to the head then each take the size from buf_1 to buf_16 that brings the
 # branch nearest the aim, which makes the last step 40 ps or less instead of a buf_4's 120.
 set delay_cells 0
+set chain_changes 0
 set chains [dict create]
 proc resize { inst master } {
   unset_dont_touch [$inst getName]
   $inst swapMaster [[ord::get_db] findMaster $master]
   set_dont_touch [$inst getName]
 }
-proc lengthen { head measure aim } {
+proc shorten { head measure aim { threshold 0.05 } } {
+  set block [ord::get_db_block]
+  set now [{*}$measure]
+  while { $now - $aim > $threshold && [dict exists $::chains [$head getName]] && [llength [dict get $::chains [$head getName]]] > 0 } {
+    set chain [dict get $::chains [$head getName]]
+    set inst [lindex $chain end]
+    set output [[$inst findITerm X] getNet]
+    set upstream [[$inst findITerm A] getNet]
+    set input [$head findITerm A]
+    unset_dont_touch [$head getName]
+    unset_dont_touch [$inst getName]
+    $input disconnect
+    $input connect $upstream
+    set_dont_touch [$head getName]
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict set ::chains [$head getName] [lrange $chain 0 end-1]
+    incr ::chain_changes
+    settle
+    set next [{*}$measure]
+    if { $aim - $next > $now - $aim } { puts "shorten: [$head getName] now [format %.3f $next] against [format %.3f $aim]" }
+    set now $next
+  }
+  return $now
+}
+proc lengthen { head measure aim { threshold "" } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set now [{*}$measure]
+  set now [shorten $head $measure $aim]
   set step 0.1
   set added 0
-  while { $aim - $now > $step / 2 } {
+  while { $aim - $now > ($threshold eq "" ? $step / 2 : $threshold) } {
     if { $added == 40 } { error "[$head getName] is still [expr { $aim - $now }] ns short after 40 buffers" }
     set name [$head getName]_delay[incr ::delay_cells]
     set inst [odb::dbInst_create $block $master $name]
@@ -361,6 +388,7 @@ proc lengthen { head measure aim } {
     lappend ::trunk_cells $inst
     dict lappend ::chains [$head getName] $inst
     set_dont_touch $name
+    incr ::chain_changes
     settle
     set next [{*}$measure]
     set step [expr { max($next - $now, 0.02) }]
@@ -369,23 +397,31 @@ proc lengthen { head measure aim } {
   }
   return $now
 }
-proc trim { head measure aim } {
+proc trim { head measure aim { largest_step "" } } {
   set now [{*}$measure]
-  if { ![dict exists $::chains [$head getName]] } { return $now }
-  foreach inst [lrange [lreverse [dict get $::chains [$head getName]]] 0 1] {
-    set best [[$inst getMaster] getName]
+  set start $now
+  if { abs($aim - $now) <= 0.01 } { return $now }
+  set cells [expr { [dict exists $::chains [$head getName]] ? [lrange [lreverse [dict get $::chains [$head getName]]] 0 1] : {} }]
+  lappend cells $head
+  foreach inst $cells {
+    if { abs($aim - $now) <= 0.01 } { break }
+    set current [[$inst getMaster] getName]
+    set best $current
     set best_error [expr { abs($aim - $now) }]
     foreach master { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 } {
-      if { $master eq [[$inst getMaster] getName] } { continue }
+      if { $master eq $current || ($inst eq $head && $master in { sg13g2_buf_1 sg13g2_buf_2 }) } { continue }
       resize $inst $master
       settle
-      set error [expr { abs($aim - [{*}$measure]) }]
-      if { $error < $best_error } {
+      set trial [{*}$measure]
+      puts [format "trim: %s %s as %s %.3f ns against %.3f ns" [$head getName] [$inst getName] [string map { sg13g2_ "" } $master] $trial $aim]
+      if { $largest_step ne "" && abs($trial - $start) > $largest_step } { continue }
+      if { abs($aim - $trial) < $best_error } {
         set best $master
-        set best_error $error
+        set best_error [expr { abs($aim - $trial) }]
       }
     }
     resize $inst $best
+    if { $best ne $current } { incr ::chain_changes }
     settle
     set now [{*}$measure]
   }
@@ -394,6 +430,18 @@ proc trim { head measure aim } {
 proc balance { head measure aim } {
   lengthen $head $measure $aim
   set now [trim $head $measure $aim]
+
+  # Where the sizes leave a branch more than 20 ps off, one buffer more or less and a new trim.
+  foreach attempt { 1 2 } {
+    if { $aim - $now > 0.02 } {
+      lengthen $head $measure $aim 0.02
+    } elseif { $now - $aim > 0.02 } {
+      shorten $head $measure $aim 0.02
+    } else {
+      break
+    }
+    set now [trim $head $measure $aim]
+  }
   set chain [expr { [dict exists $::chains [$head getName]] ? [dict get $::chains [$head getName]] : {} }]
   puts [format "balance: %d buffers before %s (%s), %.3f ns against an aim of %.3f ns" [llength $chain] [$head getName] \
     [join [lmap inst $chain { string map { sg13g2_ "" } [[$inst getMaster] getName] }] " "] $now $aim]
@@ -419,16 +467,16 @@ proc balance_smp_gates { } {
   }
 }
 balance_smp_gates
-balance $smp_top_cell { top_registers smp_clk } [partition_launch]
-balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
+balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
+balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
 
 # Each chain's first buffer takes a buf_16 input off the climb net that the partitions and both
 # branches hang from, which speeds them by 15 to 30 ps. The aim and both branches are therefore
 # measured again with both chains in place, and the chains trimmed to them.
 foreach round { 1 2 } {
   balance_smp_gates
-  balance $smp_top_cell { top_registers smp_clk } [partition_launch]
-  balance $smp_sram_cell { sram_pins B_CLK } [expr { [top_registers smp_clk] - $sram_offset }]
+  balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
+  balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
 }
 
 # The write ports lead by more than the read ports: their data and address hold is 0.36 ns at the
@@ -480,6 +528,75 @@ repair_design
 repair_timing -setup -setup_margin 0.3
 adopt_band_cells
 detailed_placement
+
+# BALANCE AFTER THE REPAIRS
+# The repairs move the branches after they were balanced: in the clock-gating trial the top's
+# sample registers came out 99 ps after their aim, against 30 ps asked. With every branch and chain
+# in, each sample branch, free and gated, is measured again on global routes against the
+# partitions' launch figure and brought back by whole buffers. Hold is repaired again where a chain
+# changed, and each branch is then trimmed by sizes alone, in a last step of at most 40 ps.
+proc release_trunk_cells { } {
+  foreach inst $::trunk_cells {
+    $inst setPlacementStatus PLACED
+    unset_dont_touch [[[$inst findITerm X] getNet] getName]
+  }
+}
+proc fix_trunk_cells { } {
+  foreach inst $::trunk_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+    set net [[$inst findITerm X] getNet]
+    if { [$net getName] ni { smp_clk_top_out fab_clk_top_out } } { set_dont_touch [$net getName] }
+  }
+}
+set smp_heads [concat $smp_gate_heads [list [list $smp_top_cell smp_clk_top_out]]]
+proc smp_branch_report { label } {
+  set aim [partition_launch]
+  set worst 0.0
+  foreach head $::smp_heads {
+    lassign $head driver net
+    set off [expr { [branch_registers $net] - $aim }]
+    if { abs($off) > abs($worst) } { set worst $off }
+    puts [format "branch %s: %s %.3f ns against an aim of %.3f ns, %+.3f ns" $label $net [branch_registers $net] $aim $off]
+  }
+  puts [format "branch %s: worst %+.3f ns" $label $worst]
+  return $worst
+}
+release_trunk_cells
+global_route -allow_congestion
+global_route -start_incremental
+route_estimate
+smp_branch_report "after the repairs"
+set chain_changes 0
+foreach round { 1 2 } {
+  balance_smp_gates
+  balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
+  balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
+}
+global_route -end_incremental
+detailed_placement
+fix_trunk_cells
+if { $chain_changes > 0 } {
+  puts "balance after the repairs: $chain_changes chain changes, hold repaired again"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.1
+  adopt_band_cells
+  detailed_placement
+}
+
+# LAST TRIM
+release_trunk_cells
+global_route -allow_congestion
+global_route -start_incremental
+route_estimate
+smp_branch_report "after hold repair"
+foreach head $smp_heads {
+  lassign $head driver net
+  trim $driver [list branch_registers $net] [partition_launch] 0.04
+}
+global_route -end_incremental
+detailed_placement
+fix_trunk_cells
 check_placement
 
 # REPORTS
@@ -520,7 +637,23 @@ foreach pin [get_pins u_chan*/smp_clk] {
   puts $report [format "%s arrival %.3f slew %.3f" [get_full_name $pin] [arrival $pin slow] [get_property $pin slew_max_rise]]
 }
 close $report
+
+# BRANCH CHECK
+# Every sample branch must end within 30 ps of the partitions' launch figure at the slow corner.
+set worst [smp_branch_report "final"]
+set report [open $out/branches.rpt w]
+set aim [partition_launch]
+foreach head $smp_heads {
+  lassign $head driver net
+  puts $report [format "%s mean %.3f aim %.3f off %+.3f" $net [branch_registers $net] $aim [expr { [branch_registers $net] - $aim }]]
+}
+puts $report [format "worst %+.3f limit 0.030" $worst]
+close $report
 file delete $out/balance_slow.spef $out/balance_fast.spef
+if { abs($worst) > 0.030 } {
+  write_db $out/${design_top}_branch_miss.odb
+  error [format "a sample branch is %+.3f ns from the partitions' launch figure, over 30 ps" $worst]
+}
 
 write_db $out/$design_top.odb
 write_def $out/$design_top.def
