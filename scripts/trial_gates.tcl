@@ -59,10 +59,19 @@ proc above { iterm } {
   return [list [[lindex [$net getBTerms] 0] getName] $levels]
 }
 
+# The gate's own delay and output edge, late, at the slow corner.
+proc late_arrival { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } { error "no clock arrival at [get_full_name $pin]: $text" }
+  return $late
+}
+
 set trunks [trunk_nets]
 set gates [lmap inst [$block getInsts] { if { ![is_gate $inst] } { continue }; set inst }]
 set report [open $out/gates.rpt w]
-puts $report "gate clock levels_above flops buffers_below input_net output_net"
+puts $report "gate clock levels_above flops buffers_below input_net output_net delay_ns slew_ns"
+set delays {}
+set slews {}
 set gated_flops {}
 set sizes {}
 set input_trunks 0
@@ -77,7 +86,12 @@ foreach gate $gates {
   set output_kind [expr { [$output getName] in $trunks ? "trunk" : "leaf" }]
   if { $input_kind eq "trunk" } { incr input_trunks }
   if { $output_kind eq "trunk" } { incr output_trunks }
-  puts $report [format "%s %s %d %d %d %s %s" [$gate getName] $clock $levels [llength $flops] $buffers $input_kind $output_kind]
+  set output_pin [get_pins [$gate getName]/GCLK]
+  set delay [expr { [late_arrival $output_pin] - [late_arrival [get_pins [$gate getName]/CLK]] }]
+  set slew [get_property $output_pin slew_max_rise]
+  lappend delays $delay
+  lappend slews $slew
+  puts $report [format "%s %s %d %d %d %s %s %.3f %.3f" [$gate getName] $clock $levels [llength $flops] $buffers $input_kind $output_kind $delay $slew]
 }
 close $report
 
@@ -95,6 +109,11 @@ puts $summary [format "gates %d flops_behind_gates %d smallest %s largest %s" [l
 puts $summary [format "gate input nets held as trunks %d of %d, gate output nets held as trunks %d (the rest are leaves)" \
   $input_trunks [llength $gates] $output_trunks]
 puts $summary [format "gated synchronizer stages or accumulators %d %s" [llength $barred] [lrange $barred 0 4]]
+if { [llength $delays] > 0 } {
+  puts $summary [format "gate delay slow mean %.3f max %.3f ns, output edge mean %.3f max %.3f ns" \
+    [expr { [tcl::mathop::+ {*}$delays] / [llength $delays] }] [tcl::mathfunc::max {*}$delays] \
+    [expr { [tcl::mathop::+ {*}$slews] / [llength $slews] }] [tcl::mathfunc::max {*}$slews]]
+}
 if { [llength $enables] > 0 } {
   foreach { corner delay label } { slow max setup fast min hold } {
     set paths [find_timing_paths -to $enables -path_delay $delay -corner $corner -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
