@@ -1,10 +1,11 @@
 # SURVIVING MUTANTS
-# The top's default draw leaves mutants that no bench run catches. Each stands in tests/cases/survivors as a
-# patch against rtl/, applied to a copy with no fuzz, with the settings of its proof in its header lines. The
-# proof matches the two designs signal by signal, except the signals that the case lets differ, and proves by
-# signal correspondence and PDR that no output or box pin ever differs from the first reset on. A case marked
-# "expect: differs" changes an output: its proof must end with a counterexample, and a bounded check of the
-# outputs alone must show one. A proof that ends undecided, or runs out of time, fails.
+# The top's and the partition's draws leave mutants that no bench run catches. Each stands in
+# tests/cases/survivors as a patch against rtl/, applied to a copy with no fuzz, with the settings of its
+# proof in its header lines. The proof matches the two designs signal by signal, except the signals that
+# the case lets differ, and proves by signal correspondence and PDR that no output or box pin ever differs
+# from the first reset on. A case marked "expect: differs" changes an output: its proof must end with a
+# counterexample, and a bounded check of the outputs alone must show one. A proof that ends undecided, or
+# runs out of time, fails.
 SURVIVOR_DIR ?= $(BUILD)/survivors
 SURVIVOR_SOURCE := tests/cases/survivors
 SURVIVOR_CASES := $(sort $(basename $(notdir $(wildcard $(SURVIVOR_SOURCE)/*.patch))))
