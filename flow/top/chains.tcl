@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
+# Each gate with a bank wider than one leaf gets a branch of its own from the spine. The banks in
+# the order of the places of their gates took 52 hold cells into the timeline at global route,
+# and in the netlist's order 10.
+set scan_bank_order source
 source flow/common/scan_groups.tcl
 
 # SCAN CHAINS
