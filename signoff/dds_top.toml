@@ -37,6 +37,7 @@ lib = { slow = "build/dds_channel/views/dds_channel_slow.lib", typical = "build/
 report = "build/signoff/dds_channel.whole/report.json"
 
 # POWER
-# Each partition draws what its own sign-off run measured on the workload, so the top's drop counts it.
+# Each partition draws what its own sign-off run measured on the workload, rounded up to 0.1 mW, so
+# the top's drop and power count it.
 [power]
-macro_mw = { dds_channel = 19.1 }
+macro_mw = { dds_channel = 15.6 }
