@@ -1,5 +1,5 @@
 set design_top $::env(FLOW_TOP)
-set design_input $::env(FLOW_BUILD)/groute/$design_top.odb
+set design_input [expr { [info exists ::env(GATES_INPUT)] ? $::env(GATES_INPUT) : "$::env(FLOW_BUILD)/groute/$design_top.odb" }]
 set out $::env(TRIAL_OUT)
 source flow/common/setup.tcl
 source flow/common/trunks.tcl
@@ -8,7 +8,13 @@ set block [ord::get_db_block]
 set ::scan_controls_free 0
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -global_routing
+
+# A routed layout is timed on its extracted parasitics, a trial's on its global routes.
+if { [info exists ::env(GATES_SPEF_PREFIX)] } {
+  foreach corner { slow fast } { read_spef -corner $corner $::env(GATES_SPEF_PREFIX)_$corner.spef }
+} else {
+  estimate_parasitics -global_routing
+}
 
 proc is_gate { inst } { string match sg13g2_*gcp_* [[$inst getMaster] getName] }
 proc is_buffer { inst } {
