@@ -326,7 +326,9 @@ proc settle { } {
 }
 
 # BALANCE
-# Buffers go in front of a branch's head until it comes within half a buffer of its aim. The two
+# Buffers go in front of a branch's head until it comes within half a buffer of its aim, each
+# legalized before it is measured: with the legalization left to the end of the pass, a branch
+# balanced within 4 ps read 63 ps off afterwards. The two
 # chain buffers next to the head then each take the size from buf_1 to buf_16 that brings the
 # branch nearest the aim, which makes the last step 40 ps or less instead of a buf_4's 120.
 set delay_cells 0
@@ -389,6 +391,7 @@ proc lengthen { head measure aim { threshold "" } } {
     dict lappend ::chains [$head getName] $inst
     set_dont_touch $name
     incr ::chain_changes
+    detailed_placement
     settle
     set next [{*}$measure]
     set step [expr { max($next - $now, 0.02) }]
@@ -562,26 +565,36 @@ proc smp_branch_report { label } {
   puts [format "branch %s: worst %+.3f ns" $label $worst]
   return $worst
 }
-release_trunk_cells
-global_route -allow_congestion
-global_route -start_incremental
-route_estimate
-smp_branch_report "after the repairs"
-set chain_changes 0
-foreach round { 1 2 } {
-  balance_smp_gates
-  balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
-  balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
-}
-global_route -end_incremental
-detailed_placement
-fix_trunk_cells
-if { $chain_changes > 0 } {
-  puts "balance after the repairs: $chain_changes chain changes, hold repaired again"
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.1
-  adopt_band_cells
+# Each pass starts from a fresh global route of the whole level, the basis of the stage's last
+# check, since incremental routes keep the old wires: a branch balanced within 18 ps on them read
+# 51 ps off on a fresh route after hold repair.
+foreach pass { 1 2 3 4 } {
+  release_trunk_cells
+  global_route -allow_congestion
+  global_route -start_incremental
+  route_estimate
+  set worst [smp_branch_report "pass $pass"]
+  if { $pass > 1 && abs($worst) <= 0.025 } {
+    global_route -end_incremental
+    fix_trunk_cells
+    break
+  }
+  set chain_changes 0
+  foreach round { 1 2 } {
+    balance_smp_gates
+    balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
+    balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
+  }
+  global_route -end_incremental
   detailed_placement
+  fix_trunk_cells
+  if { $chain_changes > 0 } {
+    puts "balance after the repairs, pass $pass: $chain_changes chain changes, hold repaired again"
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 0.1
+    adopt_band_cells
+    detailed_placement
+  }
 }
 
 # LAST TRIM
@@ -589,7 +602,7 @@ release_trunk_cells
 global_route -allow_congestion
 global_route -start_incremental
 route_estimate
-smp_branch_report "after hold repair"
+smp_branch_report "before the last trim"
 foreach head $smp_heads {
   lassign $head driver net
   trim $driver [list branch_registers $net] [partition_launch] 0.04
