@@ -35,10 +35,12 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfr
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 
 # Clock gating is on in the released flow (base layer 4): every load-enable bank of four bits or
-# more gets a library gate. SYNTH_CLOCK_GATING_MAX_BITS, empty in the released flow, caps the bits
-# behind one gate; a comparison of gate sizes sets it. An empty SYNTH_CLOCK_GATING turns gating off.
+# more gets a library gate, with up to 256 bits behind one gate, so that a gate takes its whole
+# bank up to the kit's fanout of eight. Left to cost and drive, gatesyn gave gates of four or five
+# flops, 173 in the partition against 107, which drew 1.1 mW more a partition at global route
+# (trial-r against trial-u). An empty SYNTH_CLOCK_GATING turns gating off.
 SYNTH_CLOCK_GATING ?= 4
-SYNTH_CLOCK_GATING_MAX_BITS ?=
+SYNTH_CLOCK_GATING_MAX_BITS ?= 256
 SYNTH_CLOCK_GATING_EXCEPT ?=
 
 # synth_run TOP,SOURCES,SDC,OUT,THREADS,BLACKBOXES,BLOCK_LIBS,KEEP
