@@ -567,42 +567,51 @@ proc smp_branch_report { label } {
 }
 # Each pass starts from a fresh global route of the whole level, the basis of the stage's last
 # check, since incremental routes keep the old wires: a branch balanced within 18 ps on them read
-# 51 ps off on a fresh route after hold repair.
-foreach pass { 1 2 3 4 } {
+# 51 ps off on a fresh route after hold repair. Hold is repaired once the passes are done, since
+# a repair after each pass left cells that later passes made needless (122 hold cells in trial-u).
+proc fresh_route { } {
   release_trunk_cells
   global_route -allow_congestion
   global_route -start_incremental
   route_estimate
+}
+proc balance_pass { } {
+  foreach round { 1 2 } {
+    balance_smp_gates
+    balance $::smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
+    balance $::smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $::sram_offset }]
+  }
+  global_route -end_incremental
+  detailed_placement
+  fix_trunk_cells
+}
+set chain_changes 0
+foreach pass { 1 2 3 4 } {
+  fresh_route
   set worst [smp_branch_report "pass $pass"]
   if { $pass > 1 && abs($worst) <= 0.025 } {
     global_route -end_incremental
     fix_trunk_cells
     break
   }
-  set chain_changes 0
-  foreach round { 1 2 } {
-    balance_smp_gates
-    balance $smp_top_cell { branch_registers smp_clk_top_out } [partition_launch]
-    balance $smp_sram_cell { sram_pins B_CLK } [expr { [branch_registers smp_clk_top_out] - $sram_offset }]
-  }
-  global_route -end_incremental
+  balance_pass
+}
+if { $chain_changes > 0 } {
+  puts "balance after the repairs: $chain_changes chain changes, hold repaired again"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.1
+  adopt_band_cells
   detailed_placement
-  fix_trunk_cells
-  if { $chain_changes > 0 } {
-    puts "balance after the repairs, pass $pass: $chain_changes chain changes, hold repaired again"
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin 0.1
-    adopt_band_cells
-    detailed_placement
-  }
+}
+fresh_route
+set worst [smp_branch_report "after hold repair"]
+if { abs($worst) > 0.025 } {
+  balance_pass
+  fresh_route
+  smp_branch_report "after the pass that follows hold repair"
 }
 
 # LAST TRIM
-release_trunk_cells
-global_route -allow_congestion
-global_route -start_incremental
-route_estimate
-smp_branch_report "before the last trim"
 foreach head $smp_heads {
   lassign $head driver net
   trim $driver [list branch_registers $net] [partition_launch] 0.04
