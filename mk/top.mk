@@ -49,10 +49,10 @@ $(call top_db,spares): $(call top_db,chains) flow/top/spares.tcl flow/common/spa
 $(call top_db,place): $(call top_db,spares) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl flow/top/revision.tcl
 
 $(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/common/clock_report.tcl $(CHANNEL_LAUNCH_SLOW)
-$(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl
-$(call top_db,droute): $(call top_db,groute) flow/top/droute.tcl flow/common/trunks.tcl
+$(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl flow/top/mouth.tcl tools/hooks/signal_layers.tcl
+$(call top_db,droute): $(call top_db,groute) flow/top/droute.tcl flow/common/trunks.tcl flow/top/mouth.tcl
 $(call top_db,fill): $(call top_db,droute) flow/top/fill.tcl
-$(call top_db,eco): $(call top_db,fill) flow/top/eco.tcl flow/top/band.tcl flow/common/trunks.tcl flow/common/extract.tcl
+$(call top_db,eco): $(call top_db,fill) flow/top/eco.tcl flow/top/band.tcl flow/common/trunks.tcl flow/common/extract.tcl flow/top/mouth.tcl
 $(call top_db,final): $(call top_db,eco) flow/top/final.tcl flow/common/extract.tcl flow/common/clock_report.tcl
 
 # Each stage from the clock tree on also reads the database of the one before.

@@ -160,7 +160,7 @@ proc move_stray_cell { name run } {
 
 # Where two trunks cross, the router can take one of them under the other on Metal3. Such a net
 # is routed again on its own, which found a way over Metal5 where it was tried.
-proc reroute_trunk_strays { drc_report } {
+proc reroute_trunk_strays { drc_report { rounds 5 } } {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 5]
   for { set round 1 } { 1 } { incr round } {
@@ -168,7 +168,7 @@ proc reroute_trunk_strays { drc_report } {
     set strays [lsort -unique [lmap stray $runs { lindex $stray 0 }]]
     puts "trunk round $round: [llength $strays] nets below Metal4 beyond pin access $strays"
     if { [llength $strays] == 0 } { return }
-    if { $round > 5 } { error "clock trunks still below Metal4 after five rounds: $strays" }
+    if { $round > $rounds } { error "clock trunks still below Metal4 after $rounds rounds: $strays" }
     # From the third round on, a stray that keeps coming back is a pin with no room to climb above
     # it, mostly beside its own cell's output trunk. That cell moves to the nearest free place a
     # few sites aside, and all of its nets are routed again.

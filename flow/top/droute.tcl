@@ -10,6 +10,8 @@ source $::env(FLOW_BUILD)/rules/rules.tcl
 source flow/top/band.tcl
 source flow/common/trunks.tcl
 hold_trunk_layers
+source flow/top/mouth.tcl
+hold_mouth_layers
 set_routing_layers -signal Metal2-Metal5
 
 # DETAILED ROUTE
@@ -33,7 +35,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 
 # TRUNKS BELOW METAL4
-reroute_trunk_strays $out/route_drc.rpt
+# The top's register tree runs one trunk 650 um down the south channel to the sample output
+# registers, whose leaves took six rounds to lift clear of the climb.
+reroute_trunk_strays $out/route_drc.rpt 10
 
 # CHECKS
 check_antennas -report_file $out/antenna.rpt

@@ -56,6 +56,8 @@ if { [misses] > 0 } {
   global_route -end_incremental
   source flow/common/trunks.tcl
   hold_trunk_layers
+  source flow/top/mouth.tcl
+  hold_mouth_layers
   set_routing_layers -signal Metal2-Metal5
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt -verbose 1
   if { [check_antennas -report_file $out/antenna.rpt] > 0 } {

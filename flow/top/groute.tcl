@@ -119,6 +119,9 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+source flow/top/mouth.tcl
+hold_mouth_layers
+
 # CLOCK TRUNKS
 source flow/common/trunks.tcl
 hold_trunk_layers
