@@ -58,6 +58,7 @@ module timeline_formal
   end
 
   timeline #(.DEPTH(DEPTH)) u_timeline (
+    .scan_en         (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .flush_n         (flush_n),
