@@ -48,7 +48,7 @@ $(call top_db,chains): $(call top_db,prelim) flow/top/chains.tcl flow/common/sca
 $(call top_db,spares): $(call top_db,chains) flow/top/spares.tcl flow/common/spares.tcl
 $(call top_db,place): $(call top_db,spares) flow/top/place.tcl flow/top/band.tcl flow/top/control_trees.tcl flow/top/revision.tcl
 
-$(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/common/clock_report.tcl $(CHANNEL_LAUNCH_SLOW)
+$(call top_db,cts): $(call top_db,place) flow/top/cts.tcl flow/top/band.tcl flow/top/mouth.tcl flow/common/clock_report.tcl $(CHANNEL_LAUNCH_SLOW)
 $(call top_db,groute): $(call top_db,cts) flow/top/groute.tcl flow/top/band.tcl flow/common/trunks.tcl tools/hooks/trunk_layers.tcl flow/top/mouth.tcl tools/hooks/signal_layers.tcl
 $(call top_db,droute): $(call top_db,groute) flow/top/droute.tcl flow/common/trunks.tcl flow/top/mouth.tcl
 $(call top_db,fill): $(call top_db,droute) flow/top/fill.tcl

@@ -191,23 +191,56 @@ foreach inst [$block getInsts] {
   if { ![string match sg13g2_*gcp_* [[$inst getMaster] getName]] } { continue }
   if { [gate_sinks $inst] > 8 } { lappend gates $inst } else { incr small_gates }
 }
+# The kit's fanout limit of eight binds the gate branches' root buffers too, so each takes at most
+# eight gates: the twenty sample gates of base layer 4 took 19 sinks on one.
 set gated_nets {}
+set branch_gates [dict create smp_clk 0 fab_clk 0]
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   set clock [expr { [$clock_pin getNet] eq $smp_top ? "smp_clk" : [$clock_pin getNet] eq $fab_top ? "fab_clk" : "" }]
   if { $clock eq "" } { error "clock gate [$gate getName] hangs from neither the sample nor the fabric registers' tree" }
-  if { ![info exists gate_branch($clock)] && $clock eq "smp_clk" } {
-    set gate_branch($clock) [clock_buffer smp_clk_gates sg13g2_buf_16 $smp_spine $centre_x $centre_y]
-  } elseif { ![info exists gate_branch($clock)] } {
-    set gate_branch($clock) [clock_buffer fab_clk_gates sg13g2_buf_16 $fab_spine $port_x $tap_y]
+  set group [expr { [dict get $branch_gates $clock] / 8 }]
+  dict incr branch_gates $clock
+  if { ![info exists gate_branch($clock,$group)] && $clock eq "smp_clk" } {
+    set gate_branch($clock,$group) [clock_buffer smp_clk_gates$group sg13g2_buf_16 $smp_spine $centre_x $centre_y]
+  } elseif { ![info exists gate_branch($clock,$group)] } {
+    set gate_branch($clock,$group) [clock_buffer fab_clk_gates$group sg13g2_buf_16 $fab_spine $port_x $tap_y]
   }
   lassign [pin_xy $clock_pin] x y
   set name ${clock}_gate_[lindex [split [$gate getName] .] 0]
   if { [$block findInst $name] ne "NULL" } { set name ${clock}_gate_[string map { \\ "" . _ $ _ [ _ ] _ } [$gate getName]] }
-  move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_branch($clock) $x $y]
+  move_sinks [list $clock_pin] [clock_buffer $name sg13g2_buf_8 $gate_branch($clock,$group) $x $y]
   lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
 puts "gated branches: [llength $gates] gates with branches of their own, $small_gates gates left to the trees"
+
+# A gate left to the trees drives a buffer at the middle of its flops, which drives them: a gate
+# that drove its seven or eight flops itself gave them a 0.30 ns edge at the typical corner,
+# against the sign-off's 0.15 ns. The tree builder leaves so small a clock without a tree.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*gcp_* [[$inst getMaster] getName]] || $inst in $gates } { continue }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] { if { ![$iterm isInputSignal] } { continue }; set iterm }]
+  if { [llength $sinks] == 0 } { continue }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set name gate_leaf_[incr gate_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]
+  $buffer setPlacementStatus PLACED
+  move_sinks $sinks $net
+}
+puts "gate leaves: $gate_buffers gates left to the trees drive one buffer each"
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks.
@@ -219,6 +252,50 @@ clock_tree_synthesis -clk_nets [lmap net [concat $smp_top $fab_top $gated_nets] 
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
   -max_skew 0.15
+
+# MOUTH LEAVES
+# The sample outputs and the control trees take most vertical Metal4 tracks of the south mouth,
+# and a tree net that ran 650 um down the mouth to its leaves strayed onto Metal3 in every round of
+# the trunk repair. Each leaf of a tree net that reaches 100 um or more into the mouth is therefore
+# placed beside that net's driver, as a buf_16, so that the long wire is the leaf's own, which may
+# run on any layer.
+source flow/top/mouth.tcl
+lassign [mouth_box] mouth_x0 mouth_y0 mouth_x1 mouth_y1
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } { continue }
+  set driver ""
+  set leaves {}
+  set ys {}
+  set in_mouth 0
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] x y
+    if { $x >= $mouth_x0 && $x <= $mouth_x1 && $y <= $mouth_y1 } { incr in_mouth }
+    lappend ys $y
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst]; continue }
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $trunk_cells } {
+      set leaf 1
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if { [$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] } { set leaf 0 }
+      }
+      if { $leaf } { lappend leaves $inst }
+    }
+  }
+  if { $driver eq "" || $in_mouth == 0 || [llength $leaves] == 0 } { continue }
+  if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 100] } { continue }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 30] } { continue }
+    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    $leaf setLocation $driver_x $driver_y
+    incr moved_leaves
+    puts "mouth leaf: [$leaf getName] beside [$driver getName], from [ord::dbu_to_microns $y] um"
+  }
+}
+detailed_placement
+puts "mouth leaves: $moved_leaves leaves placed beside their drivers"
 
 # MEASURES
 # Clock arrival, midway between early and late, at the slow corner. The aim for the top's sample
