@@ -167,7 +167,7 @@ count at global route on the workload at 6.667 ns.
      - +0.585, 84
    * - top ``func``, flat ``smp_clk``
      - +0.482, +0.288
-     - +0.604, +0.342
+     - +0.575, +0.342
    * - top hold cells
      - 55
      - 122 (trial-u), 133 (trial-v)
