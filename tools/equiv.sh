@@ -41,7 +41,7 @@ open(target, 'w').write(text[:start.end()] + header + body + text[body_end:])
 PY
 
 # JOB
-cp -r "$EQUIV_HINTS" "$folder/in/hints"
+[ -n "${EQUIV_HINTS:-}" ] && cp -r "$EQUIV_HINTS" "$folder/in/hints"
 libraries=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done)
 clocks=$(for clock in $EQUIV_CLOCKS; do printf "'%s', " "$clock"; done)
 constants=$(for pair in ${EQUIV_CONSTANTS:-}; do printf "%s: %s, " "${pair%=*}" "${pair#*=}"; done)
@@ -57,9 +57,14 @@ constants=$(for pair in ${EQUIV_CONSTANTS:-}; do printf "%s: %s, " "${pair%=*}" 
   echo "coarse_cells: true"
   echo "clock: [${clocks%, }]"
   [ -n "$constants" ] && echo "constants: {${constants%, }}"
+  case "${EQUIV_GATES:-}" in
+    enables) echo "clock_gates: as_enables" ;;
+    "") ;;
+    *) echo "EQUIV_GATES must be empty or enables, not $EQUIV_GATES" >&2; exit 1 ;;
+  esac
   # Pulses on clocks and crossings between them go unchecked here, and are left to the sign-off.
   [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ] && echo "control_rule: off"
-  echo "hints: ['in/hints']"
+  [ -n "${EQUIV_HINTS:-}" ] && echo "hints: ['in/hints']"
   echo "threads: ${EQUIV_THREADS:-1}"
   echo "budget_wall_s: $EQUIV_WALL_S"
   echo "report_json: report.json"

@@ -80,12 +80,15 @@ EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_WALL_S := 3600
 
-# equiv_run TOP,SOURCES,NETLIST,FOLDER,CLOCKS,CONSTANTS,REMOVED_PORTS,HINTS,THREADS,BLACKBOXES,BLOCK_LIBS
+# equiv_run TOP,SOURCES,NETLIST,FOLDER,CLOCKS,CONSTANTS,REMOVED_PORTS,HINTS,THREADS,BLACKBOXES,BLOCK_LIBS,GATES
+# GATES set to enables reads every library clock gate, on either side, as the load enable of the
+# registers behind it, so that gated RTL can be proved against the ungated source. An empty HINTS
+# runs the check without the synthesis run's hints.
 define equiv_run
 EQUIV_TOP='$(1)' EQUIV_SOURCES='$(2)' EQUIV_NETLIST='$(3)' EQUIV_DIR='$(4)' EQUIV_CLOCKS='$(5)' \
 EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED_PORTS='$(7)' EQUIV_HINTS='$(8)' EQUIV_THREADS='$(9)' \
-EQUIV_BLACKBOXES='$(10)' EQUIV_BLOCK_LIBS='$(11)' EQUIV_LIBS='$(LIBS_SLOW)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
-bash $(EQUIV_SCRIPT)
+EQUIV_BLACKBOXES='$(10)' EQUIV_BLOCK_LIBS='$(11)' EQUIV_GATES='$(12)' EQUIV_LIBS='$(LIBS_SLOW)' \
+EQUIV_WALL_S='$(EQUIV_WALL_S)' bash $(EQUIV_SCRIPT)
 endef
 
 # equiv_verdict NAME,FOLDER,STATUS,SECONDS,NETLIST,DROPPED,SINKS
