@@ -83,7 +83,7 @@ signoff-mutants:
 # 150 MHz grade's partition and top, then the 135 MHz grade's (a top reads its grade's partition run).
 # Then the project's own checks and their bad inputs, the gate-level checks, the spare-cell check, the
 # equivalence of each routed netlist with its RTL, of the RTL with base layer 3's, with release 2.1's and
-# with release 3.0's, the proofs of the surviving mutants, the snapshot bench, the partition's power at the
+# with release 3.0's, of the gated RTL with its ungated source, the proofs of the surviving mutants, the snapshot bench, the partition's power at the
 # top against its record, the gate report and the SRAM advance report. RECORD=1 renews
 # runs/signoff.csv. The proofs against release 2.1 and release 3.0 are not in CI, because they need the
 # release commits in the clone's history.
@@ -102,7 +102,7 @@ $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)): signoff-whole-%:
 signoff: signoff-whole-dds_top
 	bash scripts/run_steps.sh own-checks own-tests gate-checks check-spares test-check-spares \
 	  equiv-routed-channel equiv-routed-top test-equiv-routed equiv-base-layer-3 test-equiv-base-layer-3 \
-	  equiv-release-2-1 test-equiv-release-2-1 equiv-release-3-0 test-equiv-release-3-0 \
+	  equiv-release-2-1 test-equiv-release-2-1 equiv-release-3-0 test-equiv-release-3-0 equiv-gating test-equiv-gating \
 	  formal-timeline test-formal-timeline prove-survivors bench-snapshot test-bench-snapshot \
 	  check-macro-power test-check-macro-power gate-report \
 	  check-floorplan-top-listed test-check-floorplan test-mask-compare sram-advance
