@@ -1441,12 +1441,15 @@ Where the banks are gated
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - In the partition, synthesis gates every load-enable bank of four bits or more,
-  apart from the banks behind the RTL's own gates. In trial-p (record 032) that gave
-  170 gates over 792 bits, four or five flops a gate, among them the FIFO's read
+  apart from the banks behind the RTL's own gates, with up to 256 bits behind one
+  gate. The kit's fanout limit of eight splits the larger banks, which gives 104
+  gates over 792 bits, mostly of seven or eight flops, among them the FIFO's read
   buffer, the envelope's write-queue entries and the staged tone and envelope
-  values. The 69 bits in sets of fewer than four keep their load enables.
-- At the top, synthesis gates the fabric slave's banks in the same way, 35 gates
-  over 155 bits in trial-p with three to five flops each. It gates no register
+  values. The 69 bits in sets of fewer than four keep their load enables. Left to
+  cost and drive, synthesis made gates of four or five flops (170 in trial-p,
+  record 032), which drew 1.1 mW more a partition at global route (record 033).
+- At the top, synthesis gates the fabric slave's banks in the same way, 21 gates
+  over 155 bits with up to eight flops each. It gates no register
   whose clear comes from another register. Every sample-domain register of the top
   and the fabric mirrors are cleared through a reset synchronizer
   (``smp_flush_n``, ``smp_rst_sync_n`` or ``fab_flush_n``), so the RTL gates those
@@ -1550,25 +1553,38 @@ The tree builder sizes a leaf by its load, so the small clusters behind a gate g
 ``sg13g2_buf_2`` leaves, whose delay grows steeply with the input edge. In trial-p
 the envelope product launched from such a leaf at 1.53 ns and was captured from a
 ``sg13g2_buf_8`` leaf at 1.35 ns behind the same gate. The tree stage therefore
-gives each leaf behind a gate that clocks a register of the worst setup paths the
+gives each leaf behind a gate that clocks a register of the 40 worst setup paths the
 drive of the strongest leaf at the other ends of its paths, counting the free
-leaves where there are any, and never makes a leaf weaker (DR-56). Each run record
-lists the 20 worst paths with both leaves.
+leaves where there are any, and gives each launch leaf of those paths the drive of
+its capture leaves. No leaf is made weaker (DR-56). Each run record lists the 20
+worst paths with both leaves. The partition's repairs aim at +0.45 ns at the tree
+and global-route stages, since the flat check reads the partition's paths 0.11 to
+0.13 ns lower (DR-55).
 
 At the top a gate with more sinks than one leaf buffer may drive (eight) gets a
 branch of its own from its clock's spine, with a ``sg13g2_buf_8`` beside the gate
-and a tree behind it. These are the 22 RTL gates. A gate with eight sinks or
-fewer, as every inferred gate is, stays a sink of its clock's register tree and
-drives its flops itself.
+and a tree behind it. These are the 22 RTL gates, hung eight at most from each
+branch root. A gate with eight sinks or fewer, as every inferred gate is, stays a
+sink of its clock's register tree and drives one ``sg13g2_buf_8`` at the middle of
+its flops: driving seven or eight flops itself, the gate gave them a 0.30 ns edge
+at the typical corner, against the sign-off's 0.15 ns (DR-59).
 
-- Sample branches. Once every branch and every chain is in, the tree stage
-  measures each sample branch, the free one and each gated one, against the
-  partitions' launch figure, and trims it with a last step of at most 40 ps. It
-  measures again after any chain joins the climb net and after hold repair, and
-  fails where any branch ends more than 30 ps from the aim. The run record lists
-  every branch. In trial-p the gated branches were aimed first and the free
-  branch after them, which left the sample registers 99 ps after the aim with 53
-  hold cells, against 19 ps and 32 hold cells in trial-q without gates (DR-54).
+- Sample branches. Each branch is aimed on its own registers. In trial-p the
+  free branch was aimed on the mean of every sample register, gated ones
+  included, which left the free registers 99 ps after the aim while the mean met
+  it (DR-54). Once every branch and every chain is in and the repairs are done,
+  the tree stage measures each sample branch, the free one and each gated one,
+  against the partitions' launch figure on a fresh global route, and brings it
+  back by whole buffers in up to four passes, each chain buffer legalized before
+  it is measured. Hold is repaired once after the passes, the branches are
+  measured again, and each is trimmed by sizes alone in a last step of at most
+  40 ps. The stage fails where any branch ends more than 30 ps from the aim, and
+  ``cts/branches.rpt`` lists every branch.
+- South mouth. The 64 sample outputs and the control trees take most vertical
+  Metal4 tracks of the south mouth. The nets from the sample output registers to
+  their pins are held to Metal2 and Metal3, and each leaf of a tree net that
+  reaches 100 um or more into the mouth sits beside that net's driver, so that the
+  long wire there is a leaf and not a trunk.
 - Fabric branches. A gated branch that comes out early is delayed to the free
   fabric registers. The free ones are never delayed for a gated one, because
   every fabric budget and the reset paths from ``fab_rst_n`` count from their mean
