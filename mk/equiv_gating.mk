@@ -92,12 +92,10 @@ equiv-gating: $(GATING_SOURCE_SYNTH)/dds_top.v
 # FAILING CASES
 # Each case in tests/cases/equiv_gating applies with no fuzz to a copy of the head's rtl/. Its header names
 # the outputs at which a difference may show first and the registers that may be found differing, each a
-# name or a prefix ending in *. The proof of the ungated source's netlist against the case must end with a
-# difference at one of those outputs, with at least one register differing and every one of them named.
-# The proof of the case's netlist must not pass either. It may end with such a difference, where it may name
-# no register, or without an answer within the budget: some differences show only after several hundred
-# frames, and the checker did not always reach them from that side. A pass, a crash or a difference
-# elsewhere fails the test.
+# name or a prefix ending in *. Both proofs must end with a difference at one of those outputs, and every
+# register that they name must be one of those. The proof of the ungated source's netlist must name at least
+# one. The proof of the case's netlist may name none, because the checker does not always pair the registers
+# of a netlist that differs. A pass, a run without an answer, a crash or a difference elsewhere fails the test.
 gating_bad_dir = $(GATING_EQUIV)/bad/$(1)
 
 # gating_named NAME,PATTERNS is true where NAME is one of PATTERNS or starts with one that ends in *.
@@ -116,27 +114,22 @@ define gating_bad_verdict
 verdict=$(call gating_bad_dir,$(1))/proof/$(2).verdict; \
 test -s $$verdict || { echo "TEST FAIL case $(1): the proof of the $(2) netlist left no verdict"; exit 1; }; \
 ! grep -q '^PASS' $$verdict || { echo "TEST FAIL case $(1): the proof of the $(2) netlist passes it"; exit 1; }; \
-seconds=$$(sed -n '1s/.*; \([0-9]* s\)$$/\1/p' $$verdict); \
-if [ $(2) = gated ] && grep -q '^FAIL equivalence .*: no answer within the budget (exit 2)' $$verdict; then \
-  echo "TEST PASS case $(1): the proof of the $(2) netlist does not pass, ending without an answer, $$seconds"; \
-else \
-  point=$$(sed -n 's/^  differs at \([^ ]*\) in frame .*/\1/p' $$verdict | head -1); \
-  frame=$$(sed -n 's/^  differs at [^ ]* in frame \([0-9]*\).*/\1/p' $$verdict | head -1); \
-  found=$$(sed -n 's/^  register differs: \([^$$: ]*\).*/\1/p' $$verdict | sort -u | xargs); \
-  grep -q '^FAIL equivalence .*: differences found (exit 1)' $$verdict && [ -n "$$point" ] \
-    || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist ends without finding a difference"; exit 1; }; \
-  set -f; \
-  $(call gating_named,$$point,$(3)) \
-    || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist differs at $$point, not at $(3)"; exit 1; }; \
-  [ -n "$$found" ] || [ $(2) = gated ] \
-    || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist names no register that differs"; exit 1; }; \
-  for register in $$found; do \
-    $(call gating_named,$$register,$(4)) \
-      || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist finds $$register differing, not one of $(4)"; exit 1; }; \
-  done; \
-  set +f; \
-  echo "TEST PASS case $(1): the proof of the $(2) netlist differs at $$point in frame $$frame, $$(echo $$found | wc -w) registers named$${found:+ (first $${found%% *})}, $$seconds"; \
-fi
+point=$$(sed -n 's/^  differs at \([^ ]*\) in frame .*/\1/p' $$verdict | head -1); \
+frame=$$(sed -n 's/^  differs at [^ ]* in frame \([0-9]*\).*/\1/p' $$verdict | head -1); \
+found=$$(sed -n 's/^  register differs: \([^$$: ]*\).*/\1/p' $$verdict | sort -u | xargs); \
+grep -q '^FAIL equivalence .*: differences found (exit 1)' $$verdict && [ -n "$$point" ] \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist ends without finding a difference"; exit 1; }; \
+set -f; \
+$(call gating_named,$$point,$(3)) \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist differs at $$point, not at $(3)"; exit 1; }; \
+[ -n "$$found" ] || [ $(2) = gated ] \
+  || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist names no register that differs"; exit 1; }; \
+for register in $$found; do \
+  $(call gating_named,$$register,$(4)) \
+    || { cat $$verdict; echo "TEST FAIL case $(1): the proof of the $(2) netlist finds $$register differing, not one of $(4)"; exit 1; }; \
+done; \
+set +f; \
+echo "TEST PASS case $(1): the proof of the $(2) netlist differs at $$point in frame $$frame, $$(echo $$found | wc -w) registers named$${found:+ (first $${found%% *})}, $$(sed -n '1s/.*; \([0-9]* s\)$$/\1/p' $$verdict)"
 endef
 
 test-equiv-gating: $(addprefix test-equiv-gating-,$(GATING_EQUIV_CASES))
