@@ -739,8 +739,7 @@ Two serious faults and four minor ones were shown, and each got a fix in the pla
 A lesser difference, a split of the top's tree buffers by cell name (605 buffers,
 9.5 mW) against the record's split by function (639 buffers, 10.4 mW) with equal
 totals, is settled in the plan, which compares against the record's classes. The
-last column names the test and the runs that cover each fix, with TBD-4.0 where
-those runs are still to come.
+last column names the test and the runs that cover each fix.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +764,10 @@ those runs are still to come.
        than 30 ps off. The run record lists every branch.
      - The top's tree-stage report of every branch against the aim, the top's
        hold-cell count, and sign-off hold and ``smp_data`` output setup at both
-       grades: TBD-4.0
+       grades: trial-r1 to trial-v before detailed routing (record 033), where
+       trial-r1 and trial-u1 failed the stage as they must; top-49 and top-50
+       (record 034), every branch within 20 ps, hold +0.072 ns, ``smp_data``
+       +0.694 and +1.413 ns. The top's 161 hold cells miss the aim of 100.
    * - DR-55
      - serious
      - The flat check's worst path is a partition path inside a copy, 0.13 ns
@@ -777,7 +779,10 @@ those runs are still to come.
        partition's own aims are +0.43 ns at global route and +0.18 ns at
        sign-off.
      - The flat estimate at global route (``make trial``) and the flat timing
-       check at sign-off at both grades: TBD-4.0
+       check at sign-off at both grades: trial-r1 and trial-s (partition +0.722
+       and +0.676 ns at global route, record 033); the flat check on the
+       layouts of ch-39 and top-49, +0.441 ns at 150 MHz, whose worst path is
+       now the top's own (record 034)
    * - DR-56
      - minor
      - Among the 20 worst partition paths no launch was to come after its
@@ -790,7 +795,9 @@ those runs are still to come.
        leaves that their paths meet. The run record lists the 20 worst paths
        with both leaves.
      - The partition's path reports at global route and at sign-off, and the
-       spread figure of each run record: TBD-4.0
+       spread figure of each run record: trial-r1, trial-s and trial-u (record
+       033) and ch-39 (record 034), spread 0.146 ns; 4 of the 18 register paths
+       among the 20 worst still launch after their capture, by up to 0.022 ns
    * - DR-57
      - minor
      - The plan said that the release wins back the trial's trunks. Its own rule
@@ -800,7 +807,8 @@ those runs are still to come.
        release 3.0's 117 and 171, and the compliance check passes on both routed
        layouts.
      - The compliance check on both routed layouts and the trunk counts in the
-       release record: TBD-4.0
+       release record: 234 and 305 trunks, compliant at both levels (record
+       034)
    * - DR-58
      - minor
      - A gate's clock passes when ``GATE`` or ``SCE`` is high, and ``SCE`` is on
@@ -810,7 +818,8 @@ those runs are still to come.
      - The proof holds ``scan_en`` at 0 and takes the library's gates as
        enables.
      - The proof of the gated RTL against its source commit, and its failing
-       cases (a gate whose enable lacks one term among them): TBD-4.0
+       cases (a gate whose enable lacks one term among them): ``make
+       equiv-gating`` and ``make test-equiv-gating`` (record 034)
    * - DR-59
      - minor
      - ``sg13g2_slgcp_1`` is the kit's only gate and is kept from resizing.
@@ -820,4 +829,7 @@ those runs are still to come.
      - The comparison of gate sizes counts the gate's own delay and slew and the
        trunks that the buffers behind it make.
      - The record's comparison at global route (``make trial-bank-gates``
-       against the released flow) and clock slew at sign-off: TBD-4.0
+       against the released flow) and clock slew at sign-off: trial-r7 against
+       trial-u (record 033), which kept whole-bank gates; the clock checks of
+       top-49, after a gate that drove its flops itself gave them 295.5 ps at
+       the typical corner (record 034)

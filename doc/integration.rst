@@ -519,14 +519,14 @@ own signed-off figure, so it is an estimate.
      - ch-34, top-43
    * - 4.0
      - 150 MHz
-     - TBD-4.0
-     - TBD-4.0
-     - TBD-4.0
+     - 16.1 mW
+     - 86.9 mW
+     - ch-39, top-49
    * - 4.0
      - 135 MHz
-     - TBD-4.0
-     - TBD-4.0
-     - TBD-4.0
+     - 14.5 mW
+     - 79.1 mW
+     - ch-40, top-50
 
 The clock-gating trial read 17.2 mW a partition and 90.8 mW for the block at
 150 MHz at global route, in the sign-off's count (trial-p, record 032).
@@ -601,15 +601,17 @@ Clock gating
 Release 4.0 clocks its load-enable banks through ``sg13g2_slgcp_1`` gates at both
 levels, as *Trestle-DDS plan* describes under "Clock gating". The clock-gating
 trial placed 173 gates in each partition and 57 at the top (trial-p, record 032).
-The counts of the release's layouts are TBD-4.0. Every gate lies inside a
+Release 4.0 has 107 gates over 1,558 of 2,096 flops in each partition and 43
+over 2,353 of 3,585 flops at the top (record 034). Every gate lies inside a
 hardened level, so a chip places, routes and times none of them.
 
 - The enable of every gate is timed inside its level, at both grades and at the
   slow and the fast corner, by the clock-gating setup and hold checks of the
   level's own sign-off. Some AHB-Lite inputs reach a gate's enable inside the
   block (``ahb_haddr[4]`` into the fabric slave's inferred gates, +1.499 ns at
-  global route in trial-p), so the port budget covers those checks too. Release
-  4.0's worst enable setup and hold are TBD-4.0.
+  global route in trial-p), so the port budget covers those checks too. In
+  release 4.0 the worst enable setup is +1.230 ns in the partition and +0.900 ns
+  at the top at 150 MHz, and the worst hold +0.315 and +0.373 ns (record 034).
 - ``scan_en`` drives every gate's ``SCE``. It must be held at 0 in mission mode,
   where each gate follows its enable, and is asserted for shift, which opens every
   gate, so every flop behind a gate shifts on each edge of its chain's clock.
@@ -895,14 +897,15 @@ release 4.0's views of both. The spare cells are placed anew, and each hand-off
 folder's spare list is the release's own. The insertion delays and reference
 registers under "Clocks" are release 2.0's, and one of those registers
 (``u_timeline.pending_time[3][1][9]``) now sits behind a gate, so the chip takes
-release 4.0's from its hand-off constraints (TBD-4.0 in this note).
+release 4.0's from its hand-off constraints.
 
 The gates lower the block's power (under "Power") and add clock trunks inside
 both levels, which the compliance report of each level judges. The ring case of
 DR-52 is unchanged (under "Resets").
 
 Release 4.0 is commit TBD-4.0, signed off by ``dds_channel_150`` and
-``dds_top_150`` and by ``dds_channel`` and ``dds_top`` in the runs TBD-4.0.
+``dds_top_150`` and by ``dds_channel`` and ``dds_top`` in the runs ch-39, top-49, ch-40 and
+top-50 (record 034), ``dds_top`` OPEN on its mutant check alone.
 
 Release 3.0
 -----------

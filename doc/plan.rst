@@ -1522,7 +1522,9 @@ the slow and the fast corner. Each level's sign-off timing checks them as
 clock-gating checks. In trial-p at global route the worst setup was +1.238 ns in
 the partition (``u_envelope.look_position[0]`` into an inferred gate) and
 +1.137 ns at the top (``u_timeline.read_select[2]`` into ``g_dispatch[2]``), and
-the worst hold +0.301 and +0.287 ns. Release 4.0's worst of each is TBD-4.0.
+the worst hold +0.301 and +0.287 ns. In release 4.0 the worst setup is +1.230 ns
+in the partition and +0.900 ns at the top at 150 MHz (+1.948 and +1.283 ns at
+135 MHz), and the worst hold +0.315 and +0.373 ns (record 034).
 
 Registers without a gate
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1597,11 +1599,15 @@ partition and about 0.5 ns for the ring.
 ``sg13g2_slgcp_1`` cannot be resized. Driving about eight flops and their wire
 (39 fF) it takes about 0.33 ns with a 0.26 ns edge at the slow corner, so a gate on
 a whole bank needs buffers behind it, and those make its output a trunk (DR-59).
-The released flow lets synthesis size each inferred gate by cost and drive, which
-gives four or five flops a gate. A trial with every bank behind one gate (``make
-trial-bank-gates``) is compared with it at global route on power, trunks, hold
-cells, timing and the gate's own delay and slew, and the flow keeps the better.
-The outcome is TBD-4.0.
+Left to cost and drive, synthesis gives four or five flops a gate. A trial with
+up to 256 bits behind one gate (``make trial-bank-gates``) was compared with it at
+global route on power, trunks, hold cells, timing and the gate's own delay and
+slew (record 033). Its gates take seven or eight flops, since the fanout limit of
+eight splits larger banks, with one or two buffers behind most of them. They drew
+1.1 mW less a partition (16.2 against 17.4 mW), made 107 trunks of gate inputs
+against 173, and gave a sharper edge (worst 0.158 against 0.198 ns), at 0.09 ns
+of the partition's setup, which stays above its aim. The released flow keeps the
+whole-bank gates.
 
 Trunk rule at a gate
 ~~~~~~~~~~~~~~~~~~~~
@@ -1654,22 +1660,22 @@ to 0.1 mW, so it is an estimate. The limits are base layer 4's goals.
      - 150 MHz
      - 21.2 mW (ch-33)
      - 18.0 mW
-     - TBD-4.0
+     - 16.1 mW (ch-39)
    * - ``dds_top_150``, the block
      - 150 MHz
      - 119.2 mW (top-42)
      - 95.0 mW
-     - TBD-4.0
+     - 86.9 mW (top-49)
    * - ``dds_channel``, one partition
      - 135 MHz
      - 19.1 mW (ch-34)
      - 16.3 mW
-     - TBD-4.0
+     - 14.5 mW (ch-40)
    * - ``dds_top``, the block
      - 135 MHz
      - 108.4 mW (top-43)
      - 86.5 mW
-     - TBD-4.0
+     - 79.1 mW (top-50)
 
 The trial took the block from 120.8 to 90.8 mW at global route at 150 MHz in the
 sign-off's count, a partition from 21.4 to 17.2 mW and the top's own cells from

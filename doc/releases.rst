@@ -43,9 +43,9 @@ is against the lock of its time, not today's.
    * - 4.0
      - TBD-4.0
      - base layer 4, release 3.0's function and die with clock gates on the load-enable banks,
-       in both grades, layouts of TBD-4.0
-     - a clean clone at TBD-4.0: ``make signoff RECORD=1``, then ``make handoff`` (DEF and GDS
-       md5 TBD-4.0)
+       in both grades, layouts of ch-39 and top-49
+     - a clean clone at TBD-4.0: ``make signoff RECORD=1``, then ``make handoff`` (DEF md5
+       f387e8c5 and 270f38aa, GDS 32163961 and a7db0a90)
 
 Release 3.0 was first cut at 91be2e5 (record 030), whose partition abstract had moved pins and
 whose top placed at 60.1%. That cut is superseded, and the release's layouts are those of ch-33
@@ -63,7 +63,7 @@ RTL through the ``clock_gate`` wrapper on the top's sample-domain banks and fabr
 (*Trestle-DDS plan*, "Clock gating"). The power goals were set from the clock-gating trial
 (record 032). Release 4.0 follows release 3.0's order: the record is committed, the hand-off
 is built from that commit, and ``signoff run --release`` then runs on all four configurations.
-Its commit, runs and figures are TBD-4.0.
+It was recorded by ch-39, top-49, ch-40 and top-50 on a clean clone of 736a6f1 (record 034).
 
 .. list-table::
    :header-rows: 1
@@ -76,57 +76,57 @@ Its commit, runs and figures are TBD-4.0.
    * - power, partition and block (estimate at the top)
      - 21.2 and 119.2 mW
      - 17.2 and 90.8 mW
-     - TBD-4.0
-     - TBD-4.0
+     - 16.1 and 86.9 mW
+     - 14.5 and 79.1 mW
    * - partition setup, hold
      - +0.479, +0.075
      - +0.344, +0.102
-     - TBD-4.0
-     - TBD-4.0
+     - +0.767, +0.076
+     - +1.165, +0.076
    * - top ``func`` setup, hold
      - +0.414, +0.056
      - +0.540, +0.097
-     - TBD-4.0
-     - TBD-4.0
+     - +0.490, +0.072
+     - +1.028, +0.072
    * - flat setup (own check)
      - +0.369
      - +0.214 (estimate)
-     - TBD-4.0
-     - TBD-4.0
+     - +0.441
+     - +1.060 (``fab_clk``)
    * - worst clock-gating setup and hold, partition and top
      - not listed
      - setup +1.238 and +1.137, hold +0.301 and +0.287
-     - TBD-4.0
-     - TBD-4.0
+     - setup +1.230 and +0.900, hold +0.315 and +0.373
+     - setup +1.948 and +1.283, the same hold
    * - top's sample registers against the partitions' launch mean
      - 6 ps
      - 99 ps
-     - TBD-4.0
+     - -7 ps, every branch within 20 ps
      - the same layout
    * - hold cells at the top
      - 25
      - 53
-     - TBD-4.0
+     - 161
      - the same layout
    * - sample-clock skew, slow and fast
      - 0.430, 0.182
      - 0.450, 0.223 (estimate)
-     - TBD-4.0
+     - 0.385, 0.193
      - the same layout
    * - gates, partition and top
      - 3 and 2
      - 173 and 57
-     - TBD-4.0
+     - 107 and 43
      - the same layout
    * - clock trunks, partition and top
      - 117 and 171 (trial-q, release 3.0's flow)
      - 327 and 309
-     - TBD-4.0
+     - 234 and 305
      - the same layout
    * - placed utilization, partition and top
      - 56.8% and 59.8%
      - 55.0% and 53.9%
-     - TBD-4.0
+     - 54.7% and 54.0%
      - the same layout
 
 Slack is in ns, setup at the slow corner and hold at the fast one.
@@ -233,21 +233,29 @@ These are the project's own aims for judging the grade, not limits.
 Known weaknesses
 ----------------
 
-These are listed in the run records. The items marked TBD-4.0 are release 4.0's and are filled
-in at its recording.
+These are listed in the run records.
+
+- ``dds_top``'s mutant check reads 25 of 30 at 7.407 ns against 26: the locked testbench misses
+  the gated snapshot's mutant 26 at that period, which it catches at 6.667 ns, and mutant 0
+  shows only after 2^41 clocks. ``make bench-snapshot`` fails on both, but does not count for
+  the sign-off (record 034).
+- The top's starting utilization is 49.3% against the requirements' 54% with a band of 4
+  points: the gates removed the top's load-enable multiplexers inside release 2.0's outline,
+  which the release keeps (record 034).
+- The planted fault of the routed top's equivalence test (``phase_product``) ends without an
+  answer after 359 s on release 4.0's top, so ``make test-equiv-routed`` fails, though the
+  check fails that netlist (record 034).
+- The top has 161 hold cells against the aim of 100 (record 034); trial-r had 55 with gates of
+  four or five flops (record 033).
 
 - The router counts the scan flop's clock-pin power 21% below the sign-off, which adds a
   state-free table to the state-dependent ones; the power breakdown gives both counts (record
   032).
-- The clock-gating trial cost timing: the partition read +0.344 ns at global route against the
-  grade's aim of +0.35 ns, the flat estimate +0.214 ns against +0.30 ns, and the top's sample
-  registers came 99 ps after their aim (record 032). Release 4.0's partition against its own
-  aim of +0.43 ns, its flat estimate and its top branches against the launch figure are
-  TBD-4.0.
-- The gates add clock trunks, 327 and 309 against release 3.0's 117 and 171 in the trial, and
-  release 4.0 keeps them as a cost (DR-57). Release 4.0's counts are TBD-4.0.
-- The comparison of the inferred gates of four or five flops with gates on whole banks
-  (``make trial-bank-gates``) is TBD-4.0 (DR-59).
+- At global route the flat estimate of trial-r7 read +0.288 ns against the +0.30 ns aim, on
+  the ring fetch into the phase multiplier; the released flow's trial-u read +0.342 ns and its
+  partition +0.585 ns against +0.43 ns (record 033).
+- The gates add clock trunks, 234 and 305 against release 3.0's 117 and 171, which release 4.0
+  keeps as a cost (DR-57, record 034).
 - A bounded check of the ring and reset logic found that with ``smp_clk`` stopped through a
   fabric reset, and ``fab_clk`` then stopped while ``smp_clk`` rises five times or more, the
   ring reopens reading level 511 and full for one fabric cycle. The specification does not
@@ -255,35 +263,36 @@ in at its recording.
   give the sequence and how a chip avoids it, and the case stays listed for the next
   functional change (DR-52).
 - Among the partition's 20 worst setup paths in release 3.0, 9 of the 18 that run between
-  registers launch after their capture, by up to 0.040 ns midway (record 031). The aim of none
-  is not met; the spread aim of 0.20 ns is. Release 4.0's count, with the leaves under each
-  gate sized to their partners (DR-56), is TBD-4.0.
+  registers launch after their capture, by up to 0.040 ns midway (record 031). In release 4.0,
+  with the leaves under each gate sized to their partners (DR-56), 4 of 18 do at global route,
+  by up to 0.022 ns (record 034). The aim of none is not met; the spread aim of 0.20 ns is.
 - The partition's register tree is nine levels deep with release 1.0's pins, against seven
-  before, so each SRAM's clock has extra buffers to keep its advance, and the partition has 84
-  hold cells, most at the FIFO SRAMs' inputs.
+  before, so each SRAM's clock has extra buffers to keep its advance, and the partition has 85
+  hold cells in release 4.0, most at the FIFO SRAMs' inputs.
 - The top's placed utilization in release 3.0, 59.8%, is 0.2 points under its bound and moves
-  with the partition's views and the thread count (record 031). The gated trial placed at
-  53.9%, and release 4.0's figure is TBD-4.0.
+  with the partition's views and the thread count (record 031). Release 4.0's top places at
+  54.0%.
 - The failing cases of ``make test-equiv-release-2-1`` and ``make test-equiv-base-layer-3``
   compared the registers that the checker found with themselves until 8940181 and 36c0bfe, so
   release 3.0's recording ran them on a weaker comparison than their text said. Both pass the
   mended comparison.
 - Two planted differences inside the partition end the release 3.0 proof without an answer
   after about 530 s, so its failing case stands in the top.
-- The sign-off's own equivalence rests on 20,000 random cycles for 50 of the partition's 7,029
-  compare points and 47 of the top's 12,125 in release 3.0; the project's own proofs of both
-  routed netlists are complete. Release 4.0's counts are TBD-4.0.
+- In release 3.0 the sign-off's own equivalence rested on 20,000 random cycles for 50 of the
+  partition's 7,029 compare points and 47 of the top's 12,125. In release 4.0 it proves every
+  output, register and macro input of both levels; the project's own proofs of both routed
+  netlists are complete too.
 - The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand
   for it, at both periods. The partition's control draw is 16 of 20.
-- Top coverage stood at 99.81% of lines and 99.89% of branches in release 3.0. Release 4.0's
-  coverage of the gated RTL is TBD-4.0.
+- Top coverage stands at 99.81% of lines and 99.89% of branches, as in release 3.0. The
+  partition's survivors 13, 92 and 101, whose RTL is release 3.0's, have no test of their own.
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it
   failed global route or cost setup.
 - The spare check's metal cases name gates and nets of the routed top's netlist, so they are
-  renamed with each new top layout. They name the top of top-46, and release 4.0's top is a new
-  layout, so they are renamed for it (TBD-4.0).
-- ``make equiv-release-3-0``, ``make equiv-release-2-1`` and ``make equiv-base-layer-3`` need
-  the release commits in the clone's history, so CI does not run them.
+  renamed with each new top layout. They name release 4.0's top (``_14794_``, ``_08795_`` and
+  ``_08408_``).
+- ``make equiv-gating``, ``make equiv-release-3-0``, ``make equiv-release-2-1`` and
+  ``make equiv-base-layer-3`` need their commits in the clone's history, so CI does not run them.
 - The mask comparison judges merged geometry, so a change that leaves a layer's merged area the
   same is not seen.
