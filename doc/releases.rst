@@ -278,10 +278,9 @@ These are listed in the run records.
   mended comparison.
 - Two planted differences inside the partition end the release 3.0 proof without an answer
   after about 530 s, so its failing case stands in the top.
-- In release 3.0 the sign-off's own equivalence rested on 20,000 random cycles for 50 of the
-  partition's 7,029 compare points and 47 of the top's 12,125. In release 4.0 it proves every
-  output, register and macro input of both levels; the project's own proofs of both routed
-  netlists are complete too.
+- The sign-off's comparison of the RTL with the netlist rests on 20,000 random cycles for 50 of
+  the partition's 7,029 compare points and 46 of the top's 12,125 in release 4.0 (47 in release
+  3.0); the project's own proofs of both routed netlists are complete.
 - The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand
   for it, at both periods. The partition's control draw is 16 of 20.
 - Top coverage stands at 99.81% of lines and 99.89% of branches, as in release 3.0. The
