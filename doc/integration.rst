@@ -627,8 +627,11 @@ hardened level, so a chip places, routes and times none of them.
 
 Whether the views' setup arcs at the AHB-Lite inputs include the gating checks
 behind them was not checked on its own. The read-back compares every port's worst
-slack through the views with the block's own timing, and its result on release
-4.0's views is TBD-4.0.
+slack through the views with the block's own timing. On release 4.0's views it
+passes at both grades: every timed port is timed through the views, none more
+than 0.05 ns better than the block's own timing but the excused ones, and through
+the written-back constraints within 0.02 ns (``make handoff-readback`` at
+a14fa01, record 034).
 
 Hand-off views
 --------------
@@ -889,8 +892,9 @@ gating"). Software sees release 3.0's register map with ``ID`` 0x0DD5_0400 in
 both grades (*Trestle-DDS interface*, "Releases and the ``ID`` register"). The
 outline, the pins and their order, the macros' places, the power grid, the rules
 of the mask set and the revision bits stay release 2.0's, and ``make
-compare-abstracts`` holds both abstracts to release 1.0's lists. Its result on
-release 4.0's abstracts is TBD-4.0. With both equal, a chip that placed release
+compare-abstracts`` holds both abstracts to release 1.0's lists. Release 4.0's
+abstracts equal them, with 126 and 384 pins and 575 and 1,282 obstruction shapes
+(``make handoff`` at a14fa01). With both equal, a chip that placed release
 3.0 takes release 4.0 without a change to its floorplan, its routing over the
 block or its power connections. Both levels are new layouts, so the chip takes
 release 4.0's views of both. The spare cells are placed anew, and each hand-off
@@ -903,7 +907,7 @@ The gates lower the block's power (under "Power") and add clock trunks inside
 both levels, which the compliance report of each level judges. The ring case of
 DR-52 is unchanged (under "Resets").
 
-Release 4.0 is commit TBD-4.0, signed off by ``dds_channel_150`` and
+Release 4.0 is commit a14fa01, signed off by ``dds_channel_150`` and
 ``dds_top_150`` and by ``dds_channel`` and ``dds_top`` in the runs ch-39, top-49, ch-40 and
 top-50 (record 034), ``dds_top`` OPEN on its mutant check alone.
 

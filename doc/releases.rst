@@ -41,10 +41,10 @@ is against the lock of its time, not today's.
      - a clean clone at e9d27b4: ``make signoff RECORD=1``, then ``make handoff`` (DEF md5
        d8350164 and bb0010c0, GDS 4a8eef75 and eef947e2)
    * - 4.0
-     - TBD-4.0
+     - a14fa01
      - base layer 4, release 3.0's function and die with clock gates on the load-enable banks,
        in both grades, layouts of ch-39 and top-49
-     - a clean clone at TBD-4.0: ``make signoff RECORD=1``, then ``make handoff`` (DEF md5
+     - a clean clone at a14fa01: ``make signoff RECORD=1``, then ``make handoff`` (DEF md5
        f387e8c5 and 270f38aa, GDS 32163961 and a7db0a90)
 
 Release 3.0 was first cut at 91be2e5 (record 030), whose partition abstract had moved pins and

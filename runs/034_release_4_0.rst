@@ -292,6 +292,27 @@ failure is ``test-equiv-routed`` (below). The steps ran on the recorded commit, 
 required a difference on both sides, and that version passed its three cases in 223 s outside
 the recording.
 
+Hand-off and release runs
+-------------------------
+
+The record was committed as a14fa01, the clone was brought to it, and ``make handoff`` built
+both levels' views from the recorded layouts (20:52). Both abstracts equal release 1.0's lists
+(126 and 384 pins, 575 and 1,282 obstruction shapes), and ``make handoff-readback`` passes at
+both grades. ``signoff run --release`` then ran on each configuration, one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS dds_channel_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dds_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dds_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 494 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 4 set aside)
+   SIGNOFF FAIL dds_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+These are ch-41, top-51, ch-42 and top-52. A release bar admits no open row, so the mutant check
+that ``signoff/pending`` lists for ``dds_top`` fails there, and the release goes on with it
+listed.
+
 What is open
 ------------
 

@@ -4,68 +4,42 @@ Trestle-DDS is the RF sequencing core of a trapped-ion control chip, built from 
 
 The design has two levels: the channel partition `dds_channel`, hardened once and placed four times, and the top `dds_top` with the AHB slave, the ring, the timeline and the bus slices. It holds 15 SRAMs. One die serves two speed grades: the sample clock at 150 MHz (6.667 ns) for a 1.2 GS/s DAC, and at 135 MHz (7.407 ns).
 
-<img src="runs/dds_top_3_0_routed.png" alt="Routed top level of release 3.0: four channel partitions about the horizontal spine" width="420">
+<img src="runs/dds_top_4_0_routed.png" alt="Routed top level of release 4.0: four channel partitions about the horizontal spine" width="420">
 
 ## Current release
 
-The current release is 3.0 (e9d27b4): base layer 3 in its 150 MHz and 135 MHz grades, one layout per level built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-33, top-42, ch-34 and top-43). Software sees no difference between the grades, and `ID` reads 0x0DD5_0300 in both. `signoff run --release` gave SIGNOFF PASS on all four configurations beside the lock, after `make handoff` from e9d27b4 (record 031).
-
-The head holds base layer 4's source, a power recovery of release 3.0. It differs from release 3.0's RTL only in `ID`, which reads 0x0DD5_0400, and is proved so by `make equiv-release-3-0`. It is not released and not signed off. The release history, the grade's aims and the comparison with base layer 3 are in [doc/releases.rst](doc/releases.rst).
+The current release is 4.0 (a14fa01): base layer 4, release 3.0's function, die, pins, macros and both grades, with clock gates on the load-enable banks. One layout per level is built with the 150 MHz constraints and signed off by four configurations, `dds_channel_150` and `dds_top_150` at 150 MHz and `dds_channel` and `dds_top` at 135 MHz (runs ch-39, top-49, ch-40 and top-50 of `make signoff RECORD=1` on a clean clone of 736a6f1, record 034). Software sees no difference between the grades or from release 3.0 but `ID`, which reads 0x0DD5_0400. Three configurations give SIGNOFF PASS. `dds_top` reads SIGNOFF OPEN on its mutant check alone (25 of 30 at 7.407 ns against 26), which `signoff/pending` lists. After `make handoff` from a14fa01, `signoff run --release` gave SIGNOFF PASS on the other three (ch-41, top-51, ch-42) and SIGNOFF FAIL on `dds_top` for that check alone (top-52), since a release bar admits no open row. The release history, the aims of each grade and the comparison with release 3.0 are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-The figures are release 3.0's, from the recorded runs ch-33, top-42, ch-34 and top-43 of `make signoff RECORD=1` on a clean checkout of 90c5c09 (08:48 to 09:53 on 27 December); the commits after it add records, documents and pictures only. The records are [runs/runs.rst](runs/runs.rst), [runs/028_grade_global_route.rst](runs/028_grade_global_route.rst), [runs/029_top_aim_sram_advance.rst](runs/029_top_aim_sram_advance.rst), [runs/030_release_3_0.rst](runs/030_release_3_0.rst) and [runs/031_release_3_0_pins.rst](runs/031_release_3_0_pins.rst). Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV.
+The figures are release 4.0's, from the recorded runs ch-39, top-49, ch-40 and top-50 on the layouts with DEF md5 f387e8c5 (partition) and 270f38aa (top); release 3.0's are in brackets. Slack is in ns, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is the workload's at the grade's period at the typical corner; the top's figure counts each partition as its own run's figure and is an estimate.
 
 | Target | Specification | 150 MHz grade | 135 MHz grade |
 |---|---|---|---|
-| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.479 in `func` (output `late_count[1]`), register setup +0.550, recovery +0.819; +17.33 in `shift` (ch-33) | +0.753 in `func` (the same output), register setup +0.922, recovery +1.093 (ch-34) |
-| Hold (partition) | slack >= 0 | +0.075 (ch-33) | +0.075 (ch-34) |
-| Both clocks, setup (top, partitions as views) | the grade's period and 100 MHz | +0.414 in `func`, output setup +0.622 (`smp_data`); +1.747 in `shift`, recovery +1.071 (top-42) | +0.770 in `func`, output setup +1.340 (top-43) |
-| Hold (top) | slack >= 0 | +0.056 (top-42) | +0.056 (top-43) |
-| Flat timing across the hierarchy (own check) | slack >= 0 | setup +0.369 (`smp_clk`) and +0.687 (`fab_clk`), hold +0.059 | setup +0.687 (`fab_clk`) and +1.087 (`smp_clk`), hold +0.059 |
-| Sample-clock skew across the partitions (own check) | at most 0.7 ns | 0.430 ns slow, 0.182 ns fast | the same |
-| Latency, event time to sample at the pins | at most 16, equal on all channels | 12 on every channel and kind of commit (80 ns) | 12 (89 ns) |
-| Dispatch rate in a due burst | 1000 per 1000 sample clocks | 1000 | 1000 |
-| Static IR drop | 1.5% per level | 0.065% (partition), 0.177% (top, estimate) | 0.059% (partition), 0.161% (top, estimate) |
-| Current density (own check, 150 MHz activity) | the kit's DC limits | worst 26% (partition) and 64% (top) of the limit | |
-| Power (workload, typical corner) | none | 21.2 mW a partition, 119.2 mW in all (estimate) | 19.1 mW a partition, 108.4 mW in all (estimate) |
-| DRC, LVS, antennas, router | clean | 0 markers, clean, 0, 0 at both levels | the same layouts |
-| Mask-set rules | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant at both levels (own check) | |
-| Abstracts | release 1.0's outline, pins and obstructions | both equal to release 1.0's lists: 126 and 384 pins, 575 and 1,282 obstruction shapes (`make compare-abstracts` in the hand-off) | the same |
-| `ID` | 0x0DD5_0300 | 0x0DD5_0300 on the routed netlist | the same |
-| Spare cells | 1% to 2% of the cell area, every logic cell within about 140 um of a cluster | 1.55% in the partition and 1.70% at the top; worst distance 135.1 and 139.2 um; 26 of 26 and 39 of 39 clusters complete (spare-cell check) | |
-| Cells (partition, routed, no fill) | about 16,000 | 18,715 | |
-| Cells (top's own, routed, no fill) | about 12,000 | 21,723 | |
-| Utilization placed | at most 62% and 60% (plan) | 56.8% and 59.8% (floorplan check) | |
-| Coverage | 90% of lines and branches | 99.81% of lines and 99.89% of branches at the top, 100% and 100% in the partition (top-42, ch-33) | the same at 7.407 ns (top-43, ch-34) |
-| Mutants | 85% of all and 70% of control mutants | top 27 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 (top-42, ch-33) | the same counts at 7.407 ns (top-43, ch-34) |
+| Power, partition | at most 18.0 mW and 16.3 mW (limits) | 16.11 mW (21.21) | 14.52 mW (19.13) |
+| Power, block (top and four partitions, estimate) | at most 95.0 mW and 86.5 mW (limits) | 86.91 mW (119.19) | 79.07 mW (108.35) |
+| Sample clock, setup (partition) | slack >= 0 at the grade's period | +0.767 in `func`, +17.71 in `shift` (+0.479) | +1.165 (+0.753) |
+| Hold (partition) | slack >= 0 | +0.076 (+0.075) | +0.076 (+0.075) |
+| Both clocks, setup (top, partitions as views) | the grade's period and 100 MHz | +0.490 in `func`, output setup +0.694 (`smp_data`); +1.381 in `shift`, recovery +0.838 (+0.414) | +1.028 in `func`, output setup +1.413, recovery +0.838 in `shift` (+0.770) |
+| Hold (top) | slack >= 0 | +0.072 (+0.056) | +0.072 (+0.056) |
+| Flat timing across the hierarchy (own check) | slack >= 0 | setup +0.441 (`smp_clk`) and +1.060 (`fab_clk`), hold +0.077 (+0.369) | setup +1.060 (`fab_clk`) and +1.159 (`smp_clk`) |
+| Sample-clock skew across the partitions (own check) | at most 0.7 ns | 0.385 ns slow, 0.193 ns fast (0.430, 0.182) | the same |
+| Latency, dispatch rate | at most 16 clocks, 1000 per 1000 clocks | 12, 1000 | 12, 1000 |
+| Static IR drop | 1.5% per level | 0.077% (partition), 0.209% (top, estimate) | 0.070%, 0.189% (estimate) |
+| DRC, LVS, antennas, router | clean | clean at both levels | the same layouts |
+| Mask-set rules (own check) | trunks on Metal4 and Metal5, padding, every fourth Metal5 track free | compliant: 234 and 305 trunks (117 and 171) | |
+| Clock gates | enable setup and hold met | 107 and 43 gates over 1,558 and 2,353 flops; see record 034 | |
+| Spare cells | 1% to 2% of the cell area, within about 140 um | worst reach 137.8 and 135.9 um, every cluster complete | |
+| Coverage, mutants | 90%; 85% of all and 70% of control mutants | top 99.81% and 99.89%, 26 of 30 and 19 of 20; partition 100%, 29 of 30 and 16 of 20 | top 25 of 30 (open) and 19 of 20 |
 
-## What is closed and what is open
+## What is open
 
-Release 3.0 is closed: all four configurations gave SIGNOFF PASS, every project check that `make signoff` ran passed and failed its bad input, `signoff/pending` was empty at its release commit, and both abstracts equal release 1.0's (record 031). Every routed netlist is proved equal to its RTL, the strobe copy equal to base layer 3's source, and base layer 3's source equal to release 2.1's patched copy but for the value of `ID`.
+- `dds_top`'s mutant check reads 25 of 30 at 7.407 ns, one short of 26: the locked testbench misses the gated snapshot's mutant 26 at that period, which it catches at 6.667 ns. `make bench-snapshot` fails on it and on mutant 0 at both periods, but an outside bench does not count for the sign-off.
+- The top's starting utilization is 49.3% against the requirements' 54% (own check, 4-point band): the gates removed the top's load-enable multiplexers inside release 2.0's outline, which the release keeps.
+- The planted fault of the routed top's equivalence test (`phase_product`) ends without an answer after 359 s on release 4.0's top, so `make test-equiv-routed` fails; the check does fail that netlist, but names no difference.
+- The top has 161 hold cells against the aim of 100, and 4 of the partition's 18 worst register paths at global route launch after their capture.
 
-The head holds base layer 4's source and is not signed off. Its RTL is proved equal to release 3.0's but for `ID`, and its testbench passes 28 of 28 in both simulators. `make signoff` on a clean clone of 847dd92 rebuilt release 3.0's partition unchanged, which gave SIGNOFF PASS at both grades (ch-37, ch-38), and a top with the new `ID` that passed 30 of 31 steps at both grades and failed only the record step, since its figures are not release 3.0's recorded ones (top-47, top-48). The 21 project steps of `make signoff` passed on it (record 032). `signoff/pending` now lists the record step of both top configurations, which reads OPEN with that row at the head. All four top mutants that survive the default draw are now proved unable to change an output (`make prove-survivors`), mutant 15 with `smp_clk` rising at most twice per `fab_clk` cycle. The clock-gating trial (`make trial-gating`, record 032) takes the block from 120.8 to 90.8 mW at global route on the workload at 150 MHz in the sign-off's count (94.3 to 76.1 mW in the router's), at the cost in setup, clock-tree buffers and trunks listed there. Base layer 4's power targets are to be set from it.
-
-Known weaknesses, listed in the records:
-
-- The router counts the scan flop's clock-pin power 21% below the sign-off, which adds a state-free table to the state-dependent ones; the power breakdown gives both counts (record 032).
-- In the clock-gating trial the partition reads +0.344 ns at global route, 6 ps under the grade's aim for judging ideas, the flat estimate +0.214 ns against +0.30, and the top's sample registers come 99 ps after their aim (record 032).
-- A bounded check of the ring and reset logic found that with `smp_clk` stopped through a fabric reset, and `fab_clk` then stopped while `smp_clk` rises five times or more, the ring reopens reading level 511 and full for one fabric cycle. The specification does not cover the case, and the RTL is unchanged (DR-52).
-- Among the partition's 20 worst setup paths in release 3.0, 9 of the 18 that run between registers launch after their capture, by up to 0.040 ns midway (record 031). The aim of none is not met; the spread aim of 0.20 ns is.
-- The partition's register tree is nine levels deep with release 1.0's pins, against seven before, so each SRAM's clock has extra buffers to keep its advance, and the partition has 84 hold cells, most at the FIFO SRAMs' inputs.
-- The top's placed utilization in release 3.0, 59.8%, is 0.2 points under its bound and moves with the partition's views and the thread count (record 031).
-- The failing cases of `make test-equiv-release-2-1` and `make test-equiv-base-layer-3` compared the registers that the checker found with themselves until 8940181 and 36c0bfe, so release 3.0's recording ran them on a weaker comparison than their text said. Both pass the mended comparison.
-- Two planted differences inside the partition end the release 3.0 proof without an answer after about 530 s, so its failing case stands in the top.
-- The sign-off's own equivalence rests on 20,000 random cycles for 50 of the partition's 7,029 compare points and 47 of the top's 12,125; the project's own proofs of both routed netlists are complete.
-- The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand for it, at both periods. The partition's control draw is 16 of 20.
-- Top coverage stands at 99.81% of lines and 99.89% of branches.
-- The top's IR drop and power count each partition's power as a figure, so they are estimates.
-- The phase multiplier's first stage is not drawn towards the ring: three placements of it failed global route or cost setup.
-- The spare check's metal cases name gates and nets of the routed top's netlist, so they are renamed with each new top layout; they now name the head's top (top-46).
-- `make equiv-release-3-0`, `make equiv-release-2-1` and `make equiv-base-layer-3` need the release commits in the clone's history, so CI does not run them.
-- The mask comparison judges merged geometry, so a change that leaves a layer's merged area the same is not seen.
-
-Release 3.0 holds 96,583 routed cells, 21,723 at the top and 18,715 in each partition.
+The long list of known weaknesses is in [doc/releases.rst](doc/releases.rst), under "Known weaknesses".
 
 ## Building
 
@@ -73,17 +47,21 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 9 min 53 s for 18 of 18 steps on a clean clone of 612c1ec with an empty `HOME` |
+| `make ci` | the test command: lock and design of all four configurations, the testbench at both sample-clock periods in the simulator with its probes and in Verilator, the failing copies of its spacing, ring-low, `ID` and event runs and the thirteen hand faults of the ring-low event at both periods, the snapshot bench and its failing cases, the failing cases of the partition's power at the top, sign-off of the function of both 150 MHz configurations (lock, design, testbench), mutants and coverage, the timeline proof and its failing case, the partition's gated flow through placement at 150 MHz with its spare cells and checks, equivalence of the placed netlist, early sign-off of both 150 MHz configurations and the floorplan check; 13 min 12 s for 20 of 20 steps on a clean clone of 453f1a8 with an empty `HOME` on five cores |
 | `make bench` | the testbench's fourteen runs on the RTL in the simulator, with its internal probes, at 7.407 and 6.667 ns (`BENCH_PERIODS`); `make bench-verilator` runs them in Verilator |
 | `make trial` | both levels of the 150 MHz grade through global route in `build/trial`, with the partition's views from its global route, the flat estimate, the skew estimate and the trial's reports |
 | `make top-gds` | both levels from RTL to GDS, with the partition's views |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command on the four configurations one at a time, the project's own checks at both grades, the gate-level checks, the spare-cell checks, the equivalence of every routed netlist with its RTL, of the strobe copy with base layer 3 and of base layer 3 with release 2.1, the timeline proof, the survivors' proofs, the floorplan check, the mask comparison's failing cases and the SRAM advance report, each check with its bad input |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on the four configurations one at a time, the project's own checks at both grades, the gate-level checks, the spare-cell checks, the equivalence of every routed netlist with its RTL, of the strobe copy with base layer 3, of base layer 3 with release 2.1, of base layer 4's source with release 3.0 and of the gated RTL with its source, the timeline proof, the survivors' proofs, the snapshot bench, the partition's power at the top, the gate report, the floorplan check, the mask comparison's failing cases and the SRAM advance report, each check with its bad input |
 | `make equiv-base-layer-3` | the strobe copy's commit proved equal to base layer 3's source; `make test-equiv-base-layer-3` sees the proof fail on two planted faults |
-| `make equiv-release-3-0` | base layer 4's RTL proved equal to release 3.0's, from e9d27b4, but for `ID`; `make test-equiv-release-3-0` sees the proof fail on a slice whose valid flag loads on every edge and on an unreplaced `ID` |
+| `make equiv-release-3-0` | base layer 4's source (2476c5b) proved equal to release 3.0's (e9d27b4) but for `ID`; `make test-equiv-release-3-0` sees the proof fail on a slice whose valid flag loads on every edge and on an unreplaced `ID` |
+| `make equiv-gating` | base layer 4's gated RTL proved equal to its ungated source (2476c5b) both ways, with library gates read as load enables and `scan_en` at 0; `make test-equiv-gating` sees it fail on a dispatch gate without `go`, on the mirrors clocked by the snapshot's gate and on a mirror gate held open |
 | `make power-breakdown` | each level's power on the workload at 6.667 ns at the typical corner, by class of cell and bank, and the block's sum, from the final layouts (`POWER_ANALYSIS=openroad` for the sign-off's count); `make test-power-breakdown` sees it fail on 12 spoiled inputs |
-| `make trial-gating` | the clock-gating trial: both levels through global route in `build/trial_gating` with gated load-enable banks; `make trial-gating-checks` runs the bench on its RTL, proves its placed netlists and shifts its chains, and `make trial-gating-power` (`make trial-power` for `make trial`) gives its power by class |
+| `make trial-bank-gates` | the trial with up to 256 bits behind each inferred gate, in `build/trial_bank`, for the comparison of gate sizes; `make trial-bank-gates-power` and `make trial-power` give each trial's power by class, and `make trial-checks` proves a trial's placed netlists and shifts their chains |
+| `make gate-report` | every clock gate of both routed levels with its bank, own delay and edge and trunk classes, and the worst enable setup and hold at both grades |
+| `make check-macro-power` | each top configuration's partition power against the partition's recorded figure, rounded up to 0.1 mW; `make test-check-macro-power` sees it fail on seven bad inputs |
+| `make bench-snapshot` | the snapshot handshake alone at both periods; `make test-bench-snapshot` sees it fail on the top's mutants 0 and 26 and on three faults of its own checks |
 | `make equiv-release-2-1` | base layer 3's RTL, from its commit, proved equal to release 2.1's patched copy but for `ID`; `make test-equiv-release-2-1` sees the proof fail on a swapped set and clear and on an unreplaced `ID` (both need the full history) |
-| `make prove-survivors` | the proofs that the top's four surviving mutants change no output, with three failing cases |
+| `make prove-survivors` | the proofs that the top's four and the partition's two surviving mutants change no output, with three failing cases |
 | `make sram-advance` | each SRAM clock's advance before its registers on the final layouts |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make mask-compare MASKS_NEW=GDS` | a metal revision's top GDS against the head's, layer by layer, with only Metal1 to Metal4 and Via1 to Via3 allowed to change |
