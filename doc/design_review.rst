@@ -725,7 +725,7 @@ runs that cover it.
      - The clock-gating trial gates those banks in RTL through the ``clock_gate``
        wrapper, with their whole enables, and leaves the partition and the top's
        fabric slave to synthesis.
-     - ``make trial-gating`` and ``make trial-gating-checks``, record 032
+     - ``make trial-gating`` and ``make trial-gating-checks`` (the trial's targets, gone since its gates became source), record 032
 
 Review of the release 4.0 plan
 ------------------------------
