@@ -9,6 +9,12 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     set_case_analysis 0 [get_ports scan_en]
     # Test mode is off in mission use.
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # With test_mode free, layout would time rst_n through the table reset's test-mode input at the
+    # functional period. That input is live only in test mode, which the shift mode times at its own
+    # period, so layout leaves its recovery out here and keeps its removal.
+    set_false_path -setup -from [get_ports rst_n] \
+        -to [get_cells {u_envelope.* u_update_apply.stage_envelope* u_update_apply.table_write* u_update_apply.envelope_start*}]
 }
 
 source [file join [file dirname [info script]] dds_channel.common.sdc]

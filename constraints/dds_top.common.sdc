@@ -35,13 +35,14 @@ set_output_delay {*}$fabric -max 4.0 $ebus_outputs
 set_output_delay {*}$fabric -min 0.0 $ebus_outputs
 
 # RESET CROSSINGS
-# The bounds below are one functional sample period of the grade, in both modes.
+# Each bound below holds in both modes.
 
 # smp_rst_n is asynchronous to both clocks and is released through a reset synchronizer in each domain,
 # so only its wire is bounded, to one sample period.
 set_max_delay $smp_period -ignore_clock_latency -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports smp_rst_n] ;# an asynchronous pin has no hold relation
-# fab_rst_n also empties the ring's sample side through a reset synchronizer on smp_clk, which is asynchronous to it.
+# fab_rst_n also empties the ring's sample side through a reset synchronizer on smp_clk, which is asynchronous to it,
+# so its wire into that domain is bounded to one fabric period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks smp_clk] ;# asynchronous clocks have no hold relation
 
@@ -61,8 +62,8 @@ set_false_path -hold -from [get_clocks fab_clk] -to $smp_synchronizers ;# asynch
 set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to $fab_synchronizers
 set_false_path -hold -from [get_clocks smp_clk] -to $fab_synchronizers ;# asynchronous clocks have no hold relation
 
-# LEAD is held in the fabric register from its request toggle until the acknowledgement returns, and the
-# sample copy loads two smp_clk edges after the toggle reaches its synchronizer.
+# LEAD is held in the handshake's own fabric copy from its request toggle until the acknowledgement returns,
+# and the sample copy loads two smp_clk edges after the toggle reaches its synchronizer.
 set_max_delay $smp_period -ignore_clock_latency -from [get_clocks fab_clk] -to $lead_copy
 set_false_path -hold -from [get_clocks fab_clk] -to $lead_copy ;# asynchronous clocks have no hold relation
 
