@@ -67,9 +67,9 @@ reason = "Gray-coded ring pointers and both sides' ring-open flags, each into a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.lead"]
+from = ["u_lead.lead_held"]
 to = ["u_lead.lead_smp"]
-reason = "LEAD stays in the fabric register from its request toggle until the acknowledgement returns, and the sample copy loads on the synchronized toggle"
+reason = "LEAD stays in the handshake's fabric copy from its request toggle until the acknowledgement returns, and the sample copy loads on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
