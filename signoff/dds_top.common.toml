@@ -92,8 +92,10 @@ reason = "either reset empties the ring on both sides: a reset synchronizer on e
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n"]
+to = ["u_ahb.*", "u_fab_flush_sync.*", "u_ebus_west.*", "u_ebus_east.*",
+      "spare_c004_flop", "spare_c005_flop", "spare_c006_flop", "spare_c007_flop", "spare_c008_flop", "spare_c011_flop", "spare_c014_flop", "spare_c015_flop", "spare_c016_flop", "spare_c020_flop", "spare_c036_flop", "spare_c037_flop", "spare_c038_flop"]
 modes = ["func"]
-reason = "HRESETn, which the fabric releases synchronously to fab_clk, so the fabric domain uses it directly with recovery and removal timed from the pin"
+reason = "HRESETn, which the fabric releases synchronously to fab_clk, so the fabric domain uses it directly with recovery and removal timed from the pin: the slave, the fabric flush synchronizer, both electrode-bus slices and the spare flops placed among fabric registers"
 
 [[crossing]]
 scheme = "other"
