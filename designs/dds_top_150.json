@@ -67,15 +67,15 @@
     "plusargs": [
       "+test=workload",
       "+test=spacing",
-      "+test=envelope",
+      "+test=envelope,table_reset",
       "+test=restart",
-      "+test=fab_reset",
-      "+test=smp_reset",
+      "+test=fab_reset,fabric_reset_mirrors,lead_reset",
+      "+test=smp_reset,sample_reset_counts",
       "+test=reset_mix",
       "+test=ahb,ring_low,ring_low_event",
       "+test=restart_flight",
       "+test=env_stage",
-      "+test=reset_cross",
+      "+test=reset_cross,ring_reopen",
       "+test=lead_spacing"
     ]
   },
