@@ -1,21 +1,26 @@
 # GATED SOURCE AGAINST THE UNGATED SOURCE
-# Base layer 4's gated RTL is the head's rtl/, and its ungated source is rtl/ at the commit that gave base
-# layer 4 its ID, before any gate was added. Each side is synthesized whole, the partitions included, and
-# its netlist is proved against the other side's RTL, which proves the two equal both ways. Every library
-# clock gate is read as the load enable of the flops behind it. scan_en is held at 0, because in shift a
-# gate opens where the source holds its bank, so a correct design fails with scan_en free.
+# The gated side is rtl/ at release 4.0's commit, base layer 4's gated RTL as released, and the ungated side
+# is rtl/ at the commit that gave base layer 4 its ID, before any gate was added. Both come from their
+# commits, so the proof keeps holding while the head's rtl/ moves on. Each side is synthesized whole, the
+# partitions included, and its netlist is proved against the other side's RTL, which proves the two equal
+# both ways. Every library clock gate is read as the load enable of the flops behind it. scan_en is held at
+# 0, because in shift a gate opens where the source holds its bank, so a correct design fails with scan_en
+# free.
 GATING_SOURCE_COMMIT := 2476c5b68644405f3dab256e43c128564d4d973e
+GATING_GATED_COMMIT := a14fa018a374caebafe8557416f5e12e8552efff
 GATING_EQUIV ?= $(BUILD)/equiv_gating
 GATING_EQUIV_CPUS ?= 5-9
 GATING_EQUIV_THREADS ?= 5
 GATING_SOURCE := $(GATING_EQUIV)/source
 GATING_SOURCE_STAMP := $(GATING_SOURCE)/commit_$(GATING_SOURCE_COMMIT)
 GATING_SOURCE_SYNTH := $(GATING_EQUIV)/synth_source
-GATING_HEAD_SYNTH := $(GATING_EQUIV)/synth_head
+GATING_GATED := $(GATING_EQUIV)/gated
+GATING_GATED_STAMP := $(GATING_GATED)/commit_$(GATING_GATED_COMMIT)
+GATING_GATED_SYNTH := $(GATING_EQUIV)/synth_gated
 GATING_EQUIV_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/equiv_gating/*.patch))))
 HELP_TARGETS += equiv-gating test-equiv-gating $(addprefix test-equiv-gating-,$(GATING_EQUIV_CASES))
 
-.PHONY: equiv-gating test-equiv-gating gating-source
+.PHONY: equiv-gating test-equiv-gating gating-source gating-gated
 
 # Every proof here ends within ten minutes or fails.
 equiv-gating test-equiv-gating test-equiv-gating-%: EQUIV_WALL_S := 600
@@ -25,8 +30,9 @@ gating_files = rtl/dds_pkg.sv $(filter rtl/lib/%.sv,$(1)) \
   $(filter-out rtl/channel/dds_channel.sv,$(filter rtl/channel/%.sv,$(1))) rtl/channel/dds_channel.sv \
   $(filter-out rtl/top/dds_top.sv,$(filter rtl/top/%.sv,$(1))) rtl/top/dds_top.sv
 GATING_SOURCE_FILES := $(call gating_files,$(shell git ls-tree -r --name-only $(GATING_SOURCE_COMMIT) rtl 2> /dev/null))
-GATING_HEAD_FILES := $(call gating_files,$(sort $(wildcard rtl/lib/*.sv rtl/channel/*.sv rtl/top/*.sv)))
+GATING_GATED_FILES := $(call gating_files,$(shell git ls-tree -r --name-only $(GATING_GATED_COMMIT) rtl 2> /dev/null))
 GATING_SOURCE_RTL := $(addprefix $(GATING_SOURCE)/,$(GATING_SOURCE_FILES))
+GATING_GATED_RTL := $(addprefix $(GATING_GATED)/,$(GATING_GATED_FILES))
 
 # UNGATED SOURCE
 $(GATING_SOURCE_STAMP):
@@ -39,6 +45,18 @@ $(GATING_SOURCE_STAMP):
 	@echo "ungated source from $(GATING_SOURCE_COMMIT), $$(find $(GATING_SOURCE)/rtl -name '*.sv' | wc -l) RTL files"
 
 gating-source: $(GATING_SOURCE_STAMP)
+
+# GATED SOURCE
+$(GATING_GATED_STAMP):
+	@git cat-file -e $(GATING_GATED_COMMIT)^{commit} 2> /dev/null \
+	  || { echo "FAIL gated source: release 4.0's commit $(GATING_GATED_COMMIT) is missing"; exit 1; }
+	@rm -rf $(GATING_GATED) && mkdir -p $(GATING_GATED)
+	@git archive -o $(GATING_GATED).tar $(GATING_GATED_COMMIT) rtl
+	@tar -x -f $(GATING_GATED).tar -C $(GATING_GATED)
+	@touch $@
+	@echo "gated source from $(GATING_GATED_COMMIT), $$(find $(GATING_GATED)/rtl -name '*.sv' | wc -l) RTL files"
+
+gating-gated: $(GATING_GATED_STAMP)
 
 # SYNTHESIS
 # Both sides go through the released synthesis, which infers more gates. They are read as enables too.
@@ -81,16 +99,16 @@ wait $$second || status=1; \
 cat $(2).verdict $(4).verdict
 endef
 
-equiv-gating: $(GATING_SOURCE_SYNTH)/dds_top.v
+equiv-gating: $(GATING_GATED_STAMP) $(GATING_SOURCE_SYNTH)/dds_top.v
 	@start=$$(date +%s); \
-	$(call gating_synth,$(GATING_HEAD_FILES),$(GATING_HEAD_SYNTH)); \
-	$(call gating_both,$(GATING_SOURCE_SYNTH)/$(TOP).v,$(GATING_EQUIV)/proof/source_netlist,$(GATING_HEAD_SYNTH)/$(TOP).v,$(GATING_EQUIV)/proof/gated_netlist,$(GATING_HEAD_FILES),$(GATING_SOURCE_RTL),ungated source netlist against the gated RTL,gated netlist against the ungated source RTL); \
+	$(call gating_synth,$(GATING_GATED_RTL),$(GATING_GATED_SYNTH)); \
+	$(call gating_both,$(GATING_SOURCE_SYNTH)/$(TOP).v,$(GATING_EQUIV)/proof/source_netlist,$(GATING_GATED_SYNTH)/$(TOP).v,$(GATING_EQUIV)/proof/gated_netlist,$(GATING_GATED_RTL),$(GATING_SOURCE_RTL),ungated source netlist against the gated RTL,gated netlist against the ungated source RTL); \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict equivalence of base layer 4's gated RTL and its ungated source, $$(( $$(date +%s) - start )) s"; \
+	echo "$$verdict equivalence of release 4.0's gated RTL and its ungated source, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # FAILING CASES
-# Each case in tests/cases/equiv_gating applies with no fuzz to a copy of the head's rtl/. Its header names
+# Each case in tests/cases/equiv_gating applies with no fuzz to a copy of release 4.0's rtl/. Its header names
 # the outputs at which a difference may show first and the registers that may be found differing, each a
 # name or a prefix ending in *. Both proofs must end with a difference at one of those outputs, and every
 # register that they name must be one of those. The proof of the ungated source's netlist must name at least
@@ -134,17 +152,17 @@ endef
 
 test-equiv-gating: $(addprefix test-equiv-gating-,$(GATING_EQUIV_CASES))
 
-test-equiv-gating-%: tests/cases/equiv_gating/%.patch $(GATING_SOURCE_SYNTH)/dds_top.v
+test-equiv-gating-%: tests/cases/equiv_gating/%.patch $(GATING_GATED_STAMP) $(GATING_SOURCE_SYNTH)/dds_top.v
 	@rm -rf $(call gating_bad_dir,$*) && mkdir -p $(call gating_bad_dir,$*)/proof
-	@cp -r rtl $(call gating_bad_dir,$*)/
+	@cp -r $(GATING_GATED)/rtl $(call gating_bad_dir,$*)/
 	@patch -d $(call gating_bad_dir,$*) -p1 -F0 --forward --no-backup-if-mismatch --reject-file=- < $< \
 	  > $(call gating_bad_dir,$*).patch.log 2>&1 \
 	  || { cat $(call gating_bad_dir,$*).patch.log; echo "TEST FAIL case $*: $< does not apply"; exit 1; }
 	@points="$$(sed -n '/^---/q; s/^# differs at: *//p' $<)"; \
 	registers="$$(sed -n '/^---/q; s/^# registers: *//p' $<)"; \
 	test -n "$$points" -a -n "$$registers" || { echo "TEST FAIL case $*: $< names no output or no register"; exit 1; }; \
-	$(call gating_synth,$(addprefix $(call gating_bad_dir,$*)/,$(GATING_HEAD_FILES)),$(call gating_bad_dir,$*)/synth); \
-	$(call gating_both,$(GATING_SOURCE_SYNTH)/$(TOP).v,$(call gating_bad_dir,$*)/proof/source,$(call gating_bad_dir,$*)/synth/$(TOP).v,$(call gating_bad_dir,$*)/proof/gated,$(addprefix $(call gating_bad_dir,$*)/,$(GATING_HEAD_FILES)),$(GATING_SOURCE_RTL),source netlist with case $*,gated netlist with case $*) \
+	$(call gating_synth,$(addprefix $(call gating_bad_dir,$*)/,$(GATING_GATED_FILES)),$(call gating_bad_dir,$*)/synth); \
+	$(call gating_both,$(GATING_SOURCE_SYNTH)/$(TOP).v,$(call gating_bad_dir,$*)/proof/source,$(call gating_bad_dir,$*)/synth/$(TOP).v,$(call gating_bad_dir,$*)/proof/gated,$(addprefix $(call gating_bad_dir,$*)/,$(GATING_GATED_FILES)),$(GATING_SOURCE_RTL),source netlist with case $*,gated netlist with case $*) \
 	  > $(call gating_bad_dir,$*)/proof/verdicts; \
 	$(call gating_bad_verdict,$*,source,$$points,$$registers); \
 	$(call gating_bad_verdict,$*,gated,$$points,$$registers)

@@ -1,7 +1,7 @@
 # SNAPSHOT HANDSHAKE BENCH
-# The snapshot handshake alone, with random figures on the sample side, judged at every fabric edge.
-# It stands outside the sign-off's bench and covers the top's mutants in the gated snapshot that the
-# top's bench cannot reach.
+# The snapshot handshake alone, behind a model of the top's resets and open flags, with random figures
+# on the sample side, judged at every fabric edge. It stands outside the sign-off's bench and covers the
+# top's mutants in the gated snapshot that the top's bench cannot reach.
 SNAPSHOT_DIR ?= $(BUILD)/snapshot
 SNAPSHOT_SOURCE := tests/cases/snapshot
 SNAPSHOT_CASES := $(sort $(basename $(notdir $(wildcard $(SNAPSHOT_SOURCE)/*.patch))))

@@ -8,8 +8,8 @@ module snapshot_tb;
   int fab_cycles = 3000;
   logic smp_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic smp_flush_n = 1'b0;
-  logic fab_flush_n = 1'b0;
+  logic smp_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
 
   initial begin
     real given;
@@ -30,6 +30,100 @@ module snapshot_tb;
     forever begin
       #(fab_period / 2.0);
       fab_clk = ~fab_clk;
+    end
+  end
+
+  // RESETS AND OPEN FLAGS
+  // The top's reset tree and ring-open flags. Either reset drops both seen nets at once, and each
+  // flush follows its own reset at once and the other two edges of its clock later. Each open flag
+  // rises two edges after its own flush ends, and reaches the other side through three flops, with
+  // one register more behind them on fab_clk.
+  logic       both_rst_n;
+  logic [1:0] smp_rst_sync = '0;
+  logic [1:0] smp_seen = '0;
+  logic [1:0] smp_flush = '0;
+  logic [1:0] smp_open = '0;         // armed, open
+  logic [2:0] fabric_open_sync = '0;
+  logic [1:0] fab_seen = '0;
+  logic [1:0] fab_flush = '0;
+  logic [1:0] fab_open = '0;         // armed, open
+  logic [2:0] sample_open_sync = '0;
+  logic       ring_open = 1'b0;
+  logic       smp_flush_n;
+  logic       fab_flush_n;
+  logic       fabric_open;
+
+  assign both_rst_n = smp_rst_n & fab_rst_n;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n)
+      smp_rst_sync <= '0;
+    else
+      smp_rst_sync <= {smp_rst_sync[0], 1'b1};
+  end
+
+  always_ff @(posedge smp_clk or negedge both_rst_n) begin
+    if (!both_rst_n)
+      smp_seen <= '0;
+    else
+      smp_seen <= {smp_seen[0], 1'b1};
+  end
+
+  always_ff @(posedge smp_clk or negedge smp_rst_sync[1]) begin
+    if (!smp_rst_sync[1])
+      smp_flush <= '0;
+    else
+      smp_flush <= {smp_flush[0], smp_seen[1]};
+  end
+
+  assign smp_flush_n = smp_flush[1];
+
+  always_ff @(posedge smp_clk or negedge smp_seen[1]) begin
+    if (!smp_seen[1])
+      smp_open <= '0;
+    else
+      smp_open <= {smp_open[0], smp_flush_n};
+  end
+
+  always_ff @(posedge smp_clk or negedge smp_flush_n) begin
+    if (!smp_flush_n)
+      fabric_open_sync <= '0;
+    else
+      fabric_open_sync <= {fabric_open_sync[1:0], fab_open[1]};
+  end
+
+  assign fabric_open = fabric_open_sync[2];
+
+  always_ff @(posedge fab_clk or negedge both_rst_n) begin
+    if (!both_rst_n)
+      fab_seen <= '0;
+    else
+      fab_seen <= {fab_seen[0], 1'b1};
+  end
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n)
+      fab_flush <= '0;
+    else
+      fab_flush <= {fab_flush[0], fab_seen[1]};
+  end
+
+  assign fab_flush_n = fab_flush[1];
+
+  always_ff @(posedge fab_clk or negedge fab_seen[1]) begin
+    if (!fab_seen[1])
+      fab_open <= '0;
+    else
+      fab_open <= {fab_open[0], fab_flush_n};
+  end
+
+  always_ff @(posedge fab_clk or negedge fab_flush_n) begin
+    if (!fab_flush_n) begin
+      sample_open_sync <= '0;
+      ring_open <= 1'b0;
+    end else begin
+      sample_open_sync <= {sample_open_sync[1:0], smp_open[1]};
+      ring_open <= sample_open_sync[2];
     end
   end
 
@@ -57,6 +151,7 @@ module snapshot_tb;
   snapshot_handshake dut (
     .smp_clk                (smp_clk),
     .smp_flush_n            (smp_flush_n),
+    .fabric_open            (fabric_open),
     .now                    (now),
     .dispatched             (dispatched),
     .mismatch_count         (mismatch_count),
@@ -67,6 +162,7 @@ module snapshot_tb;
     .restart_waiting        (restart_waiting),
     .fab_clk                (fab_clk),
     .fab_flush_n            (fab_flush_n),
+    .sample_open            (ring_open),
     .mirror_now             (mirror_now),
     .mirror_dispatched      (mirror_dispatched),
     .mirror_mismatch        (mirror_mismatch),
@@ -147,7 +243,6 @@ module snapshot_tb;
   logic        last_restart_waiting = 1'b0;
   bit          changed_last_edge = 0;
   bit          judged = 0;
-  bit          after_flush = 1;
   int          cycle = 0;
   int          snapshots = 0;
   realtime     oldest = 0;
@@ -169,7 +264,6 @@ module snapshot_tb;
     if (!fab_flush_n) begin
       if (!mirrors_clear())
         fail("mirrors not clear while fab_flush_n is low");
-      after_flush = 1;
     end else if (judged) begin
       // A pulse is high for the one cycle after a snapshot lands, exactly when it changed its figures.
       if (late_changed !== (mirror_late != last_late || mirror_apply_now != last_apply_now))
@@ -198,13 +292,11 @@ module snapshot_tb;
               || mirror_apply_now !== figures.apply_now_count || mirror_all_idle !== figures.all_idle
               || mirror_restart_waiting !== figures.restart_waiting)
             fail($sformatf("mirrors are not all from the cycle of NOW 0x%012h", mirror_now));
-          // The first snapshot after a flush may be one that the sample side took before it.
-          if (!after_flush && $realtime - figures.taken > 16 * fab_period)
+          if ($realtime - figures.taken > 16 * fab_period)
             fail($sformatf("snapshot of NOW 0x%012h is %0.1f fab_clk cycles old", mirror_now,
                            ($realtime - figures.taken) / fab_period));
-          if (!after_flush && $realtime - figures.taken > oldest)
+          if ($realtime - figures.taken > oldest)
             oldest = $realtime - figures.taken;
-          after_flush = 0;
         end
       end
     end
@@ -222,37 +314,26 @@ module snapshot_tb;
   end
 
   // RUN
-  // Each flush is released on its own clock's rising edge, as the top's reset synchronizers do, and
-  // each side is flushed once alone in mid-traffic, 1 ns after an edge of its clock.
-  task automatic release_smp();
-    @(posedge smp_clk);
-    smp_flush_n <= 1'b1;
-  endtask
-
-  task automatic release_fab();
-    @(posedge fab_clk);
-    fab_flush_n <= 1'b1;
-  endtask
-
+  // Each reset is held for 40 ns, the shortest that the top allows, and given once alone in
+  // mid-traffic, 1 ns after an edge of its clock. fab_rst_n is released on a fab_clk edge, as the
+  // fabric releases it, and smp_rst_n at any time.
   initial begin
     int third;
     repeat (4) @(posedge fab_clk);
-    fork
-      release_smp();
-      release_fab();
-    join
+    fab_rst_n <= 1'b1;
+    smp_rst_n <= 1'b1;
     third = fab_cycles / 3;
 
     repeat (third) @(posedge fab_clk);
     @(posedge smp_clk);
-    #1 smp_flush_n = 1'b0;
-    repeat (3) @(posedge smp_clk);
-    release_smp();
+    #1 smp_rst_n = 1'b0;
+    #40 smp_rst_n = 1'b1;
 
     repeat (third) @(posedge fab_clk);
-    #1 fab_flush_n = 1'b0;
-    repeat (3) @(posedge fab_clk);
-    release_fab();
+    #1 fab_rst_n = 1'b0;
+    #40;
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
 
     repeat (fab_cycles - 2 * third) @(posedge fab_clk);
     $display("snapshots %0d in %0d fab_clk cycles, oldest %0.1f fab_clk cycles", snapshots, cycle, oldest / fab_period);
