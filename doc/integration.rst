@@ -340,62 +340,15 @@ synchronizers and the handshake across the ring.
        both sides and clears ``LEAD``, ``STATUS`` and the mirrors. The AHB slave
        keeps answering
 
-Either reset closes the ring. ``STATUS.ring_open`` rises at most 6 ``smp_clk``
-plus 6 ``fab_clk`` cycles after the later release, and only while both clocks
-run. Until then a push or a ``LEAD`` write gets an ERROR response, so software
-waits for ``ring_open``. ``ebus_in_ready`` rises on the first edge after
-``fab_rst_n`` is released, so both bus neighbours must share that reset. In
-``test_mode`` the synchronizers are bypassed and the tester holds both resets.
-
-Both clocks stopped in turn after a fabric reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ring's reset handshake counts on each clock running while the other side's
-cleared pointer and open flag cross to it. The specification says that a stopped
-clock keeps the ring closed, but not what follows when the other clock then stops
-in turn, and one such sequence reopens the ring with a false level (DR-52):
-
-#. ``smp_clk`` stands while ``fab_rst_n`` is asserted and released. The fabric
-   side empties its half of the ring and, with ``fab_clk`` running, takes the
-   sample side's read pointer into its synchronizer again. The sample side has
-   caught the reset but cannot flush its pointers without an edge, so that
-   pointer is the old one. The ring stays closed, as specified.
-#. ``fab_clk`` then stands while ``smp_clk`` rises five times or more. The sample
-   side flushes its pointers and raises its open flag.
-#. ``fab_clk`` runs again. The sample side's open flag and its cleared read
-   pointer enter the fabric side's synchronizers on the same edges, and the
-   pointer passes one register more than the flag, so the fabric side sees the
-   ring open one cycle before it sees the pointer cleared.
-
-In that one fabric cycle the level is taken from the emptied write pointer and
-the old read pointer. A bounded check of the ring and reset logic found the ring
-reopening at level 511 and full (counterexample at step 57, and none through 61
-steps with up to four rises of ``smp_clk``). The host sees this:
-
-- One ``STATUS`` read can show ``ring_open`` with ring full and a level of 511.
-  The next read shows the emptied ring.
-- A push decided in that cycle gets an ERROR response, sets ``IRQ_STATUS[1]`` and
-  counts as rejected in ``PUSH_ERRORS``.
-
-Both pointers are zero from the next cycle on, so no entry is replayed, and the
-ring then works as after any reset. A chip avoids the sequence in any of these
-ways:
-
-- It keeps ``smp_clk`` running through a fabric reset.
-- After a fabric reset taken with ``smp_clk`` stopped, it keeps ``fab_clk``
-  running at its mission or shift frequency whenever ``smp_clk`` runs, until
-  ``STATUS.ring_open`` reads 1. The
-  cleared read pointer then reaches the fabric side ahead of the sample side's
-  flag, as the handshake intends.
-- It asserts ``smp_rst_n`` with ``fab_rst_n`` whenever ``smp_clk`` may be
-  stopped, and releases it only once both clocks run. The sample reset clears the
-  read pointer at once, without an edge, so the fabric side never takes an old
-  one. It also resets the time base and all four channels.
-
-Where a chip can rule none of these out, software reads ``STATUS`` once more after
-``ring_open`` rises before it trusts the level, and writes a push that got ERROR
-again. Release 4.0 keeps release 3.0's function, so its RTL is unchanged here, and
-the case stays listed for the next functional change.
+Either reset closes the ring. ``STATUS.ring_open`` rises only while both clocks
+run, at most 6 ``smp_clk`` plus 6 ``fab_clk`` cycles after the later release at
+the mission frequencies (*Trestle-DDS interface*, "Clocks and resets", gives the
+edges). Either clock may stand before, during or after a reset, and the two may
+stop in turn in any order. The ring opens empty once both run, and until then a
+push or a ``LEAD`` write gets an ERROR response, so software waits for
+``ring_open``. ``ebus_in_ready`` rises on the first edge after ``fab_rst_n`` is
+released, so both bus neighbours must share that reset. In ``test_mode`` the
+synchronizers are bypassed and the tester holds both resets.
 
 Samples to the DAC
 ------------------
@@ -904,8 +857,7 @@ registers under "Clocks" are release 2.0's, and one of those registers
 release 4.0's from its hand-off constraints.
 
 The gates lower the block's power (under "Power") and add clock trunks inside
-both levels, which the compliance report of each level judges. The ring case of
-DR-52 is unchanged (under "Resets").
+both levels, which the compliance report of each level judges.
 
 Release 4.0 is commit a14fa01, signed off by ``dds_channel_150`` and
 ``dds_top_150`` and by ``dds_channel`` and ``dds_top`` in the runs ch-39, top-49, ch-40 and

@@ -29,10 +29,17 @@ Clocks and resets
      - 100 MHz (10 ns)
      - AHB-Lite slave, ring write side, electrode-bus slices
 
-The two clocks are asynchronous. In scan shift both run at 25 MHz. Releases 3.0
-and 4.0 are each one die in two speed grades, which differ only in the highest
-``smp_clk`` frequency. Every other figure in this note holds in both, and the times that
-software sees are counted in clock cycles.
+The two clocks are asynchronous. In scan shift both run at 25 MHz. In ``func``
+either clock may run at any frequency up to its mission frequency, or stand.
+Releases 3.0 and 4.0 are each one die in two speed grades, which differ only in the
+highest ``smp_clk`` frequency. Every other figure in this note holds in both, and the
+times that software sees are counted in clock cycles.
+
+Edges counted across the two clocks are those of the RTL, in which a synchronizer
+takes its input on the first edge after it changes. In silicon a synchronizer can
+take it one edge later, and every bound below that is given in cycles of both clocks
+includes that edge. Such a bound holds at any frequencies unless it names the
+mission frequencies.
 
 Both resets are active low and assert asynchronously.
 
@@ -50,23 +57,36 @@ Both resets are active low and assert asynchronously.
 - Either reset empties the ring on both sides (both pointers, their Gray copies
   and their synchronizers) and drops every event fetched from it and not yet
   dispatched: the prefetch queue, the multiplier pipeline and a ``RESTART`` that
-  waits at the head, armed or not. Update words already dispatched to a channel
-  still apply. Either reset also clears the order reference and returns ``LEAD`` to
-  its reset value.
-- Each side of the ring raises an open flag one edge after its flush ends. Either
-  reset clears both flags at once, even with a clock stopped, and each flag
-  crosses to the other side through two flops. The fabric side takes pushes and
-  ``LEAD`` writes only while it sees the sample side's flag
-  (``STATUS.ring_open``), and the sample side fetches only while it sees the
-  fabric side's flag. A stopped clock on either side after a reset therefore
-  keeps the ring closed.
+  waits at the head, armed or not. After ``fab_rst_n`` alone the sample side drops
+  them on its second ``smp_clk`` edge after the reset, so an event due on either
+  of those two edges is still dispatched, also when the edges come only after
+  ``smp_clk`` has stood. Update words already dispatched to a channel still apply.
+  Either reset also clears the order reference and returns ``LEAD`` to its reset
+  value.
+- Each side of the ring raises an open flag two edges after its flush ends. Either
+  reset clears both flags at once, even with a clock stopped. The fabric side's
+  flag crosses to the sample side through three flops, and the sample side's flag
+  crosses to the fabric side through three flops and one more register. The
+  fabric side takes pushes and ``LEAD`` writes only while it sees the sample
+  side's flag (``STATUS.ring_open``), and the sample side fetches only while it
+  sees the fabric side's flag. The snapshot and ``LEAD`` handshakes also act only
+  while each side sees the other's flag. A stopped clock on either side after a
+  reset therefore keeps the ring closed.
 - The ring's pointers cross through three flops, one more than the flushes, so a
   pointer that a reset has cleared never reaches the other side ahead of the
-  flush that stops that side reading it.
+  flush that stops that side reading it. On the fabric side the read pointer
+  passes one more register, as the sample side's flag does, so the fabric side
+  never sees that flag ahead of the cleared read pointer, whichever clocks stood
+  and in whatever order.
 
 Each reset must be held low for at least 40 ns, which is four cycles of the slower
-mission clock. ``ring_open`` rises at most 6 ``smp_clk`` cycles plus 6 ``fab_clk``
-cycles after the later of the two releases, with both clocks running.
+mission clock. After the later of the two releases each side's flush ends on the
+fourth edge of its clock, and the sample side's flag rises on the sixth
+``smp_clk`` edge. ``ring_open`` rises on the fourth ``fab_clk`` edge after that
+flag, or on the eighth ``fab_clk`` edge after the release if that is later, in
+every order of release. With both clocks running at their mission frequencies
+that is at most 6 ``smp_clk`` cycles plus 6 ``fab_clk`` cycles after the later
+release.
 
 In ``test_mode`` the reset synchronizers are bypassed, so the tester drives the
 resets directly.
@@ -204,7 +224,9 @@ The slave decodes ``ahb_haddr[15:0]``. It takes a transfer when ``ahb_hsel``,
 zero-wait OKAY response.
 
 - Every register is 32 bits wide. A transfer with ``ahb_hsize`` other than 2, or
-  with ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect.
+  with ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect. It
+  gets its ERROR without a wait state, ``EVENT2`` included. Bits that the map does
+  not list read 0, and writes to them are ignored.
 - A transfer to an address that the map below does not list gets an ERROR
   response.
 - Reads have no wait state. Read data comes from a flop. A read right behind a
@@ -258,7 +280,9 @@ Register map
      - [0] bad event, [1] push rejected, [2] late commit, [3] coherent mismatch,
        [4] stray sync, [5] ring low. Up to release 2.0, bit 5 is a live copy of
        ``STATUS[3]`` and a write does not clear it. From release 2.1 on it is set
-       when ring low rises and cleared by a write like the others
+       when ring low rises and cleared by a write like the others. On every bit a
+       set wins over a clear in the same cycle. Bits 0 and 1 are set on the edge
+       that ends the push's wait state
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -328,10 +352,15 @@ and wraps. ``ID``, ``CONFIG``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``RING_LOW``, the
 words and ``PUSH_ERRORS`` are reset by ``fab_rst_n`` alone. ``LEAD``, ``STATUS`` and the
 sample-domain mirrors (``TIMELINE_ERRORS``, ``DISPATCHED``, ``NOW_LO``, ``NOW_HI``,
 ``LATE``\ n) are reset by either reset. The counters behind the mirrors sit in the
-sample domain, so after ``fab_rst_n`` alone the next snapshot shows their counts
-again. Because the mirrors were cleared, that snapshot sets ``IRQ_STATUS`` bit 2 if
-either half of any ``LATE``\ n is not zero, bit 3 if the coherent-mismatch count is
-not zero and bit 4 if the stray-sync count is not zero.
+sample domain, so after ``fab_rst_n`` alone the first snapshot taken once both sides
+have opened the ring shows their counts again. Until it lands the mirrors and
+``STATUS`` bits 4 and 5 read 0, also while ``smp_clk`` stands. Because the mirrors
+were cleared, that snapshot sets ``IRQ_STATUS`` bit 2 if either half of any
+``LATE``\ n is not zero, bit 3 if the coherent-mismatch count is not zero and bit 4
+if the stray-sync count is not zero. After ``smp_rst_n`` alone the counters and the
+mirrors are both cleared, so the reset sets none of bits 2 to 4. A snapshot taken
+before the reset can still land on the fabric side's first two edges after it, and
+sets a bit only for a count that changed before the reset.
 
 "Ring low" is a ring level below the threshold while the ring is open. The
 threshold is 64 in release 1.0 and the ``RING_LOW`` register from release 1.1 on.
@@ -350,10 +379,35 @@ register, and hands the snapshot to the fabric domain with a toggle handshake. T
 fabric side loads its mirror registers from the snapshot once the toggle has
 crossed, and acknowledges, after which the sample side takes the next snapshot.
 Every mirror register therefore shows a value that the counter held on one cycle,
-and all mirrors are from the same cycle. With both clocks running at mission speed,
-a snapshot is at most 16 ``fab_clk`` cycles old. ``IRQ_STATUS`` bits 2, 3 and 4 are
-set when a new snapshot shows a late count, the coherent-mismatch count or the
-stray-sync count changed.
+and all mirrors are from the same cycle. The sample side takes a snapshot only
+while it sees the fabric side's open flag, and the fabric side loads one only while
+it sees the sample side's. With both clocks running, a read shows a snapshot taken
+at most 8 ``fab_clk`` plus 4 ``smp_clk`` cycles before the end of its address
+phase, which at the mission frequencies is less than 16 ``fab_clk`` cycles.
+``IRQ_STATUS`` bits 2, 3 and 4 are set when a new snapshot shows a late count, the
+coherent-mismatch count or the stray-sync count changed.
+
+Each count changes on the ``smp_clk`` edge in the table, and a snapshot taken on
+any later edge shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+     - Changes on
+   * - dispatch on edge D
+     - ``DISPATCHED``
+     - D
+   * - stray sync edge, the sync flop first holding 1 on edge k
+     - stray syncs
+     - k + 1
+   * - coherent mismatch, the commit entering the prefetch queue on edge Q
+     - coherent mismatches
+     - Q - 1
+   * - late or apply-now commit leaving its channel's FIFO head on edge H
+     - ``LATE``\ n
+     - H + 1
 
 The ``RING_LOW`` register
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,10 +580,14 @@ The ``LEAD`` register
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``LEAD`` updates the fabric copy and starts a toggle handshake that loads
-the sample-domain copy. ``STATUS.lead_busy`` is high until the acknowledgement has
-returned, at most 4 ``smp_clk`` plus 4 ``fab_clk`` cycles. A ``LEAD`` write while
-``lead_busy`` is high, or while ``ring_open`` is low, gets an ERROR response and
-changes nothing. Reads return the fabric copy.
+the sample-domain copy. ``STATUS.lead_busy`` is high from the accepted write's data
+phase until the acknowledgement has returned, at most 4 ``smp_clk`` plus 4
+``fab_clk`` cycles later, so a ``STATUS`` read with its address phase in that data
+phase reads 1. A ``LEAD`` write while ``lead_busy`` is high, its address phase in
+that data phase included, or while ``ring_open`` is low, gets an ERROR response and
+changes nothing.
+Reads return the fabric copy. After either reset ``lead_busy`` reads 0, also while
+``smp_clk`` stands, until the next accepted ``LEAD`` write.
 
 Events
 ------
@@ -611,7 +669,8 @@ any order. The write to ``EVENT2`` pushes the event formed by the current
 Other opcodes are reserved. A push with a reserved opcode gets an ERROR response,
 is not stored, and counts as a bad event. Argument bits not listed are ignored and reach the channel as zeros. A
 stage word for a tone at or above ``TONES`` is ignored by its channel, and so are
-mask bits at or above ``TONES``.
+mask bits at or above ``TONES``. ``ENV`` and ``ENV_WRITE`` ignore the tone field. The
+top keeps no pending coherent time for a tone at or above ``TONES``.
 
 The stage opcodes are ``FREQ``, ``PHASE``, ``OFFSET``, ``AMP`` and ``ENV``. A stage's
 time must be the time of the commit that applies it. The channel ignores it, and
@@ -636,6 +695,13 @@ The event at the head of the ring is dispatched when its time is at most
 cycle at most, and events leave in ring order, so an event that waits blocks the
 ring for every channel.
 
+An event that is already due when it is pushed, with nothing ahead of it in the
+ring, reaches the sample side through the Gray copy of the write pointer, which
+changes on the second ``fab_clk`` edge after the edge that ends the push's wait
+state. The event is dispatched on the ninth ``smp_clk`` edge after that change, so
+2 ``fab_clk`` cycles plus 8 to 10 ``smp_clk`` cycles after the end of the wait
+state.
+
 A ``COMMIT`` whose time is below ``now + 12`` when it is dispatched is sent with the
 apply-now flag. Lateness is decided in 48 bits, so any late time is recognized,
 however old.
@@ -644,8 +710,10 @@ A ``FREQ`` stage with the coherent flag carries, besides its frequency word ``f`
 the upper 24 bits of ``f * time[31:0] mod 2^32``. The top keeps, for every channel
 and tone, the time of the pending coherent stage. A ``COMMIT`` whose mask includes
 a tone with a pending coherent stage of another time counts one coherent mismatch
-and is still dispatched. The commit clears the pending entries of its tones. A
-plain ``FREQ`` or a ``PHASE`` stage clears the pending entry of its tone.
+and is still dispatched. The mismatch is counted when the timeline fetches the
+commit from the ring, ahead of its dispatch. The commit clears the pending entries
+of its tones. A plain ``FREQ`` or a ``PHASE`` stage clears the pending entry of its
+tone.
 
 The update word
 ~~~~~~~~~~~~~~~
@@ -699,6 +767,26 @@ sync edge, the timeline then arms and waits for the next rising edge of
 edge k + 1, ``now + LEAD`` restarts at ``LEAD``, and every channel's local time
 follows. Without the flag the restart happens on the edge after the timeline has
 seen every channel idle. The event then leaves the ring.
+
+That edge, on which a restart with the flag arms instead, is the later of D + 9,
+for the last dispatch on edge D, and the edge that the table gives for the last
+word to leave a channel's FIFO head, on edge H. A channel whose envelope write
+queue still holds a write, or whose pre-read still runs, delays it to the third
+edge after its queue is empty and its pre-read done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last word to leave a head
+     - Restart edge
+   * - a stage word other than ``ENV``, or a word of an unused kind
+     - H + 3
+   * - ``COMMIT``
+     - H + 4
+   * - ``ENV_WRITE``
+     - H + 5 at the earliest
+   * - ``ENV``
+     - H + 10 at the earliest
 
 ``smp_sync`` is sampled by a flop on every ``smp_clk`` edge. A rising edge is a
 sample of 1 after a sample of 0. The flop's value in reset is 1, so a level held
@@ -784,8 +872,8 @@ accumulator is
   that a commit at t moves in.
 
 Reset sets the accumulator, the frequency, the offset and the amplitude of every
-tone to zero, and the envelope value to zero. A restart does not touch the
-accumulators.
+tone to zero, and the envelope value to zero. Reset also clears the staged values,
+the load flag and the staged envelope. A restart does not touch the accumulators.
 
 The sine of one tone:
 
@@ -811,7 +899,9 @@ envelope at time T sets ``pos(T) = start * 2^16``. After that,
 ``env(t) = E[e] + (((E[e+1] - E[e]) * g) >>> 16)``, where E is the table and
 ``E[e+1]`` is not read when ``g`` is zero. Before the first envelope start,
 ``env(t)`` is zero. Reset does not clear the table, so an entry that was never
-written holds an undefined value.
+written holds an undefined value. A table write that has left the FIFO head when
+``smp_rst_n`` falls may still reach the table in the next two ``smp_clk`` edges, and
+every other entry keeps its value.
 
 An envelope that a commit starts reads ``E[start]`` and ``E[start+1]`` as they stand
 after every table write that came before that commit in the channel's FIFO,
@@ -832,9 +922,11 @@ Two register slices carry the bus from ``ebus_in`` to ``ebus_out``. A word moves
 on an edge at which its valid and ready are both high. Words leave in order, none
 is lost or repeated, and the bus takes one word per cycle. ``ebus_in_ready`` rises
 on the first edge after ``fab_rst_n`` is released. A word accepted at
-``ebus_in`` on edge k can show at ``ebus_out`` from edge k + 2. ``ebus_in_ready``
-and ``ebus_out_valid`` come from flops and are low while ``fab_rst_n`` is low; a
-reset drops the words held in the slices.
+``ebus_in`` on edge k can show at ``ebus_out`` from edge k + 2. With both slices
+empty and ``ebus_out_ready`` high, a word taken on edge k shows on edge k + 2.
+``ebus_out_valid`` and ``ebus_out_data`` hold while ``ebus_out_ready`` is low.
+``ebus_in_ready`` and ``ebus_out_valid`` come from flops and are low while
+``fab_rst_n`` is low; a reset drops the words held in the slices.
 
 Where requests meet
 -------------------
@@ -878,7 +970,9 @@ Where requests meet
        the last dispatch, then restarts as above
    * - ``fab_rst_n`` while events wait in the prefetch queue, or a ``RESTART`` waits
        at the head
-     - all of them are dropped with the ring. Words already dispatched apply
+     - all of them are dropped with the ring, but for an event due on the sample
+       side's first two edges after the reset, which is still dispatched (under
+       "Clocks and resets"). Words already dispatched apply
    * - Push that completes OKAY just before a reset's flush reaches the fabric side
      - the event is emptied with the ring, like every event pushed before the reset
    * - ``COMMIT`` late at dispatch, or passed at the head

@@ -67,7 +67,8 @@ enable.
      - in
      - 1
      - no
-     - the top's synchronized sample reset, used as it arrives
+     - the top's synchronized sample reset, used as it arrives by every register
+       but the envelope engine's, which take ``table_rst_n``
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -235,11 +236,12 @@ Event path in the top
        a whole fabric cycle before the read side can see it
    * - cross
      - ``smp_clk``
-     - Gray write pointer through ``sync_2ff``
+     - Gray write pointer through the three flops of ``sync_3ff``
    * - read
      - ``smp_clk``
-     - read issued only against a free slot of the prefetch queue. Read data is
-       taken at the macro pins on every edge
+     - read issued only against a free slot of the prefetch queue, and only while
+       the fabric side's open flag is seen. Read data is taken at the macro pins on
+       every edge
    * - decode
      - ``smp_clk``
      - update word, pending coherent time per channel and tone, first multiplier
@@ -262,9 +264,9 @@ Event path in the top
    * - release
      - ``smp_clk``, then ``fab_clk``
      - the release pointer advances one clock after an event leaves the head, and
-       its Gray copy crosses back through ``sync_2ff`` and one more register to
-       free the slot. The prefetch queue holds copies, so the ring level and the
-       full flag count every event that has not left the head
+       its Gray copy crosses back through the three flops of ``sync_3ff`` and one
+       more register to free the slot. The prefetch queue holds copies, so the ring
+       level and the full flag count every event that has not left the head
 
 The queue takes one event per clock, so a burst of due events leaves at one per
 clock, and the testbench's workload run measures 1,000 dispatches per 1,000
@@ -1382,12 +1384,19 @@ specification's 40 ns, four cycles of the slower mission clock.
      - ``fab_seen_n`` through ``sync_2ff`` on ``fab_clk``, cleared at once by
        ``fab_rst_n``
      - ring write side, ``LEAD``, order reference, ``STATUS``, ``NOW_HI``, the fabric
-       halves of both handshakes and the mirrors
+       halves of both handshakes but the ``LEAD`` handshake's copy of the value,
+       and the mirrors
    * - ``smp_flush_n``
      - ``smp_seen_n`` through ``sync_2ff`` on ``smp_clk``, cleared at once by
        ``smp_rst_sync_n``
      - ring read side, prefetch queue and multiplier, pending coherent times, a
-       held or armed restart, the sample halves of both handshakes
+       held or armed restart, the sample halves of both handshakes but the
+       snapshot registers
+   * - ``table_rst_n``, in each partition
+     - the partition's ``rst_n`` through ``sync_2ff`` on ``smp_clk``, ``rst_n``
+       itself in ``test_mode``
+     - the envelope engine and the three update strobes that drive it
+       (``stage_envelope``, ``table_write``, ``envelope_start``)
 
 A reset that crosses into a running domain must not clear part of that domain's
 registers between two edges. If ``fab_rst_n`` cleared the read pointer or the
@@ -1410,23 +1419,86 @@ flops later. Static timing then covers the flush like any other register output.
 - Together they reset everything, in either order of release.
 
 Each side of the ring has an open flag, which either seen net clears at once and
-which rises two edges after that side's flush ends. The flags cross through three
-flops each. The fabric side takes pushes and ``LEAD`` writes only while it sees
-the sample side's flag, and the sample side fetches only while it sees the fabric
-side's flag, so a stopped clock on either side keeps the ring closed. The ring's
-Gray pointers also cross through three flops, one more than the flushes, so a
-pointer cleared by the other side's reset arrives no earlier than the flush that
-stops this side reading it. A flush lasts at least two edges and its flag rises
-two edges after it ends, so a cleared pointer is at least four edges of its own
-clock older than the flag. That covers the extra register behind the read
-pointer's synchronizer and one edge of capture uncertainty at the mission clocks
-and in shift.
+which rises two edges after that side's flush ends. The fabric side's flag reaches
+the sample side (``fabric_open``) through the three flops of ``sync_3ff``, as the
+write pointer does. The sample side's flag reaches the fabric side (``ring_open``)
+through three flops and one more register, as the read pointer does through its
+``sync_3ff`` and ``rd_ptr_fab``. The fabric side takes pushes and ``LEAD`` writes
+only while it sees the sample side's flag, and the sample side fetches only while
+it sees the fabric side's flag, so a stopped clock on either side keeps the ring
+closed. The ring's Gray pointers cross through three flops, one more than the
+flushes, so a pointer cleared by the other side's reset arrives no earlier than
+the flush that stops this side reading it.
 
-After the later release each flush net ends within four edges of its clock, and
-``ring_open`` rises two ``smp_clk`` edges and three ``fab_clk`` edges after that,
-which the specification bounds at 6 ``smp_clk`` plus 6 ``fab_clk`` cycles. Until
-then every push and ``LEAD`` write gets an ERROR response, so no port takes a
-transfer while the logic behind it is in reset.
+A flush lasts at least two edges and its flag rises two edges after it ends, so
+with both clocks running a cleared pointer has stood for at least four edges of
+its own clock when the flag rises, and the edge that takes the flag takes the
+settled pointer as well. With the receiving clock stopped, the flag and the
+cleared pointer wait at its synchronizers and enter them on the same edge. Each
+then passes as many registers as the other, so the flag never arrives ahead of
+the pointer, whichever clocks stood and in whatever order.
+
+The handshakes keep to the same rule. The sample side takes a snapshot or a
+``LEAD`` value only while it sees ``fabric_open``, and the fabric side lands a
+snapshot, or counts a ``LEAD`` acknowledgement in ``lead_busy``, only while it sees
+``ring_open``. Neither half therefore takes the other's stale or cleared state as
+a transfer before that half has been flushed too. Two registers hold their values
+through a reset for this:
+
+- The snapshot (``snap_*``) has no reset, because a toggle may be in flight when a
+  reset comes and the fabric side can still land it on its next two edges. The
+  acknowledgement's synchronizer resets to 1 against ``req``'s 0, so that a reset
+  between two edges can only close the snapshot's clock gate, never open it.
+- The ``LEAD`` value crosses from the handshake's own copy (``lead_held``), which is
+  loaded with the write and never reset, so that a fabric reset cannot change it
+  while the sample side may still be taking it. Software reads the slave's
+  register, which ``fab_flush_n`` resets.
+
+After either reset the mirrors read 0 until the first snapshot taken with both
+sides open lands, also while ``smp_clk`` stands, and ``lead_busy`` reads 0. After
+``smp_rst_n`` alone the counters are cleared with the mirrors, so no snapshot
+sets ``IRQ_STATUS`` bits 2 to 4 for the reset.
+
+The envelope SRAM keeps its table through a reset, and its inputs have setup and
+hold windows against its clock, so they must not change between two edges. In
+each partition the envelope engine and the three update strobes that drive it
+therefore take ``table_rst_n``, which asserts and releases two ``smp_clk`` edges
+after ``rst_n``. The port registers then change only just after an edge, also when
+``smp_rst_n`` falls between two. A write already in the engine's queue may still
+drain in those two edges, and the table keeps every entry. The copy is released
+long before an update word can reach the engine, since the ring stays closed until
+both flushes have ended. The ring and FIFO SRAMs need no such copy, because they
+are emptied with their pointers.
+
+After the later release each flush net ends on the fourth edge of its clock,
+whichever reset is released last, and the sample side's flag rises on the sixth
+``smp_clk`` edge. The flag's synchronizer on the fabric side leaves its flush on
+the fourth ``fab_clk`` edge and takes the flag on the first edge after both, and
+``ring_open`` is loaded three edges after that. It therefore rises on the fourth
+``fab_clk`` edge after the flag, or on the eighth after the release if that is
+later, which at the mission clocks it usually is. With one edge of capture
+uncertainty in the reset synchronizer that sees an asynchronous release and one
+in the flag's synchronizer, the worst case is the later of 7 ``smp_clk`` plus
+5 ``fab_clk`` cycles and 9 ``fab_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Worst case
+     - 6 ``smp_clk`` plus 6 ``fab_clk``
+   * - 150 MHz
+     - 96.7 ns
+     - 100.0 ns
+   * - 135 MHz
+     - 101.9 ns
+     - 104.4 ns
+
+The specification's bound of 6 ``smp_clk`` plus 6 ``fab_clk`` cycles therefore
+holds at both grades. At other frequencies it holds while ``smp_clk`` runs at one
+to two times the ``fab_clk`` frequency, and outside that range the edges above
+give the time. Until ``ring_open`` rises every push and ``LEAD`` write gets an
+ERROR response, so no port takes a transfer while the logic behind it is in reset.
 
 Clock gating
 ------------
@@ -1450,10 +1522,10 @@ Where the banks are gated
   record 032), which drew 1.1 mW more a partition at global route (record 033).
 - At the top, synthesis gates the fabric slave's banks in the same way, 21 gates
   over 155 bits with up to eight flops each. It gates no register
-  whose clear comes from another register. Every sample-domain register of the top
-  and the fabric mirrors are cleared through a reset synchronizer
-  (``smp_flush_n``, ``smp_rst_sync_n`` or ``fab_flush_n``), so the RTL gates those
-  banks through the wrapper, each with the bank's whole load enable.
+  whose clear comes from another register. The top's sample-domain registers and
+  the fabric mirrors are cleared through a reset synchronizer (``smp_flush_n``,
+  ``smp_rst_sync_n`` or ``fab_flush_n``), and the snapshot has no reset, so the RTL
+  gates those banks through the wrapper, each with the bank's whole load enable.
 
 The RTL's gates are these, with the flop counts of trial-p's gate report.
 
@@ -1503,8 +1575,8 @@ The RTL's gates are these, with the flop counts of trial-p's gate report.
      - 1
      - the snapshot (``snap_*``)
      - 242
-     - a snapshot is taken, the edge that toggles ``req`` (``ack_smp`` equal to
-       ``req``)
+     - a snapshot is taken, the edge that toggles ``req`` (``fabric_open``, and
+       ``ack_smp`` equal to ``req``)
    * - ``u_snapshot.u_mirror_gate`` (top, ``fab_clk``)
      - 1
      - the fabric mirrors (``mirror_*``)
