@@ -416,13 +416,26 @@ foreach place $clusters {
   set votes {}
   foreach item [nearest_flops $centre_x $centre_y 16] { dict incr votes [lindex $item 4] }
   set port [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set reset [domain_reset $port]
   [$flop findITerm CLK] connect [[$block findBTerm $port] getNet]
-  [$flop findITerm RESET_B] connect [domain_reset $port]
+  [$flop findITerm RESET_B] connect $reset
   [$flop findITerm SCE] connect $scan_en
+
+  # The spare joins the chain between two flops on its own reset, so that the chain never takes
+  # an unpaired flop from one reset into the other, which the equivalence checker refuses.
   set previous ""
   foreach item [nearest_flops $centre_x $centre_y [llength $chain_flops]] {
-    if { [lindex $item 4] eq $port } { set previous [lindex $item 1]; break }
+    if { [lindex $item 4] ne $port } { continue }
+    set candidate [lindex $item 1]
+    if { [[$candidate findITerm RESET_B] getNet] ne $reset } { continue }
+    set same_reset 1
+    foreach iterm [[[$candidate findITerm Q] getNet] getITerms] {
+      if { [[$iterm getMTerm] getName] ne "SCD" } { continue }
+      if { [[[$iterm getInst] findITerm RESET_B] getNet] ne $reset } { set same_reset 0 }
+    }
+    if { $same_reset } { set previous $candidate; break }
   }
+  if { $previous eq "" } { error "$prefix: no chain member of the $port domain on its reset" }
   set chain_net [[$previous findITerm Q] getNet]
   set next_pins [lmap iterm [$chain_net getITerms] { if { [[$iterm getMTerm] getName] ne "SCD" } { continue }; set iterm }]
   set next_ports [lmap bterm [$chain_net getBTerms] { if { ![string match scan_out* [$bterm getName]] } { continue }; set bterm }]
