@@ -108,8 +108,11 @@ ci-channel: $(call channel_db,place)
 	    || { tail -n 30 $(CHANNEL_BUILD)/checks/$$mode/checks.log; exit 1; }; \
 	done
 
+# The proof is of mission use, with scan_en and test_mode held at 0. With test_mode free the checker
+# refuses the table reset's test-mode multiplexer as a clear that may pulse, and the scan shift
+# simulation judges test mode.
 equiv-channel: $(call channel_db,place)
-	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)
+	taskset -c $(CHANNEL_CPUS) env $(call equiv_run,$(CHANNEL),$(CHANNEL_RTL),$(CHANNEL_BUILD)/place/$(CHANNEL).v,$(CHANNEL_BUILD)/equiv,smp_clk,scan_en=0 test_mode=0,scan_out,$(CHANNEL_BUILD)/synth/hints,$(CHANNEL_THREADS),,)
 
 # PICTURES
 .PHONY: channel-routed-picture

@@ -37,14 +37,15 @@ equiv_out_routed_top := $(ROUTED_EQUIV)
 equiv_block_dds_top := --block $(BUILD)/dds_channel/final/dds_channel.v:dds_channel:2
 
 # routed_equiv CHECK,NETLIST,FOLDER,NAME
-# The verdict names the compare points proved and each one left open, with its cause.
+# The verdict names the compare points proved and each one left open, with its cause. Every proof is of
+# mission use, with scan_en and test_mode held at 0, as for the placed partition.
 define routed_equiv
 for file in $(2) $(equiv_hints_$(1)) $(equiv_rtl_$(1)); do \
   test -e $$file || { echo "FAIL equivalence $(1): $$file is missing"; exit 1; }; \
 done; \
 mkdir -p $(dir $(3)); \
 start=$$(date +%s); \
-taskset -c $(ROUTED_EQUIV_CPUS) env $(call equiv_run,$(equiv_top_$(1)),$(equiv_rtl_$(1)),$(2),$(3),$(equiv_clocks_$(1)),scan_en=0,scan_out,$(equiv_hints_$(1)),$(ROUTED_EQUIV_THREADS),$(equiv_boxes_$(1)),) > $(3).log 2>&1; \
+taskset -c $(ROUTED_EQUIV_CPUS) env $(call equiv_run,$(equiv_top_$(1)),$(equiv_rtl_$(1)),$(2),$(3),$(equiv_clocks_$(1)),scan_en=0 test_mode=0,scan_out,$(equiv_hints_$(1)),$(ROUTED_EQUIV_THREADS),$(equiv_boxes_$(1)),) > $(3).log 2>&1; \
 status=$$?; \
 $(call equiv_verdict,$(4),$(3),$$status,$$(( $$(date +%s) - start )),$(2),$(ROUTED_EQUIV_DROPPED),$(ROUTED_EQUIV_SINKS)) | tee $(3).verdict; \
 test $${PIPESTATUS[0]} -eq 0
