@@ -64,7 +64,7 @@
       "+test=restart_flight",
       "+test=env_stage",
       "+test=reset_cross,ring_reopen",
-      "+test=lead_spacing"
+      "+test=lead_spacing,lead_dispatch"
     ],
     "instance": "dut.u_chan0"
   },

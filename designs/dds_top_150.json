@@ -76,7 +76,7 @@
       "+test=restart_flight",
       "+test=env_stage",
       "+test=reset_cross,ring_reopen",
-      "+test=lead_spacing"
+      "+test=lead_spacing,lead_dispatch"
     ]
   },
   "spec": [

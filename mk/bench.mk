@@ -1,9 +1,10 @@
 # TESTBENCH
 # Every run of the self-checking top-level bench, in the simulator and in Verilator. The sign-off
 # takes at most twelve runs, so design.json gives some runs behind another in one simulation: ring_low and
-# ring_low_event behind ahb, and each reset case of one domain behind the run of its kind.
+# ring_low_event behind ahb, each reset case of one domain behind the run of its kind, and lead_dispatch
+# behind lead_spacing.
 BENCH_RUNS := workload spacing envelope restart fab_reset smp_reset reset_mix ahb restart_flight env_stage reset_cross lead_spacing ring_low ring_low_event \
-  sample_reset_counts fabric_reset_mirrors lead_reset ring_reopen table_reset
+  sample_reset_counts fabric_reset_mirrors lead_reset ring_reopen table_reset lead_dispatch
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 3
 BENCH_OPT ?= -O0
