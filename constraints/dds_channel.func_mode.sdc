@@ -13,8 +13,11 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     # With test_mode free, layout would time rst_n through the table reset's test-mode input at the
     # functional period. That input is live only in test mode, which the shift mode times at its own
     # period, so layout leaves its recovery out here and keeps its removal.
-    set_false_path -setup -from [get_ports rst_n] \
-        -to [get_cells {u_envelope.* u_update_apply.stage_envelope* u_update_apply.table_write* u_update_apply.envelope_start*}]
+    set_false_path -setup -from [get_ports rst_n] -to [get_cells {
+        u_envelope.staged_start* u_envelope.queue_head* u_envelope.queue_tail* u_envelope.queue_count*
+        u_envelope.port_en* u_envelope.port_write* u_envelope.port_addr* u_envelope.preread_busy*
+        u_envelope.preread_issued* u_envelope.look_* u_envelope.delay_* u_envelope.live_*
+        u_update_apply.stage_envelope* u_update_apply.table_write* u_update_apply.envelope_start*}]
 }
 
 source [file join [file dirname [info script]] dds_channel.common.sdc]
