@@ -709,12 +709,13 @@ runs that cover it.
        ``smp_clk`` rises five times or more. The ring reopens reading level 511 and
        full for one fabric cycle (a bounded check of the ring and reset logic,
        counterexample at step 57; none through 61 steps with up to four rises).
-     - None in base layer 4, whose RTL stays release 3.0's. The specification
-       says that a stopped clock keeps the ring closed, but not what follows when
-       the other clock stops in turn, and the case needs both. *Trestle-DDS
-       integration notes* give the sequence, what the host sees and how a chip
-       avoids it, under "Resets".
-     - Listed open in record 032. The bench's reset runs keep both clocks running.
+     - The sample side's flag reaches the fabric side through three flops and
+       one more register, as the read pointer does through its synchronizer and
+       ``rd_ptr_fab``, so ``ring_open`` never shows ahead of the cleared pointer,
+       whichever clocks stood and in whatever order (*Trestle-DDS plan*, "Resets").
+     - bench ``ring_reopen`` (behind ``reset_cross``): both clocks stopped in turn
+       with 1 to 12 rises of ``smp_clk``, every ``STATUS`` read checked for level
+       and full, failing on release 4.0's RTL from 6 rises on (record 035)
    * - DR-53
      - minor
      - The plan leaves the gates of the load-enable banks to synthesis. Synthesis
@@ -833,3 +834,77 @@ last column names the test and the runs that cover each fix.
        trial-u (record 033), which kept whole-bank gates; the clock checks of
        top-49, after a gate that drove its flops itself gave them 295.5 ps at
        the typical corner (record 034)
+
+Faults of the resets found after release 4.0
+---------------------------------------------
+
+A reading of release 4.0's RTL against the interface, with one domain reset alone
+and either clock standing, showed four faults of one family. Each structure that
+crosses between the clocks had a half that acted on the other half's stale or
+cleared state before that half was flushed too, and the envelope SRAM's inputs were
+cleared between clock edges. Each fault got a fix in the RTL and a directed test
+that fails on release 4.0's RTL at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-60
+     - serious
+     - ``smp_rst_n`` alone, both clocks running. The sample flush clears ``req`` and
+       the snapshot between edges, and with the acknowledgement's synchronizer
+       cleared too the snapshot's gate stays open. A toggle already in flight
+       lands a snapshot that is being cleared, and ``IRQ_STATUS`` bits 2 to 4 are
+       set with no count changed.
+     - The snapshot has no reset. The sample side takes a snapshot only while it
+       sees the fabric side's flag, and the acknowledgement's synchronizer resets
+       to 1 against ``req``'s 0, so that a reset can only close the gate.
+     - bench ``sample_reset_counts`` (behind ``smp_reset``): the reset placed in
+       the cycle before a snapshot lands, for each kind of count (record 035)
+   * - DR-61
+     - serious
+     - ``fab_rst_n`` alone while ``smp_clk`` stands. The fabric half lands the
+       sample half's last snapshot again, and when ``smp_clk`` runs the sample
+       flush makes it land a snapshot of zeros. The mirrors go back to 0 for
+       three cycles and ``IRQ_STATUS`` bits 2 and 4 are set again.
+     - The fabric side lands a snapshot only while it sees the sample side's
+       flag, so the mirrors read 0 until the first snapshot taken with both sides
+       open.
+     - bench ``fabric_reset_mirrors`` (behind ``fab_reset``), four rounds at
+       different stops of the handshake (record 035)
+   * - DR-62
+     - minor
+     - ``fab_rst_n`` alone while ``smp_clk`` stands, after a completed ``LEAD``
+       write. The fabric flush clears ``req`` while the sample side's ``ack``
+       keeps 1, so ``lead_busy`` reads 1 for as long as ``smp_clk`` stands. A
+       fabric reset just after a write could also change the value that the
+       sample side was taking.
+     - ``lead_busy`` counts the acknowledgement only while the fabric side sees the
+       sample side's flag, the sample side takes a value only while it sees the
+       fabric side's, and the value crosses from a copy in the handshake that no
+       reset clears.
+     - bench ``lead_reset`` (behind ``fab_reset``), after one and after three
+       writes (record 035)
+   * - DR-63
+     - serious
+     - ``smp_rst_n`` falls inside the envelope SRAM's setup or hold window while a
+       channel drains ``ENV_WRITE`` words. The port registers, the queue and the
+       positions are cleared at once, so a write can land at an address made of
+       old and cleared bits, in an entry that software loaded earlier.
+     - The table's port registers, the registers that feed them directly and the
+       update strobes that drive the engine take a copy of the channel's reset
+       through two flops, which asserts and releases on edges. The queue's entries
+       and the write data have no reset. The plan's rule that a partition never
+       synchronizes its own reset still holds for every other register. The
+       partition's pins are release 1.0's, so the copy is made inside it, and it
+       is released long before an update word can reach the engine.
+     - bench ``table_reset`` (behind ``envelope``) and the project's own probe that
+       every input of each table SRAM changes only in the first 50 ps after a
+       rising ``smp_clk`` edge, with ``smp_rst_n`` falling between edges while
+       writes drain (record 035)
+

@@ -68,7 +68,7 @@ enable.
      - 1
      - no
      - the top's synchronized sample reset, used as it arrives by every register
-       but the envelope engine's, which take ``table_rst_n``
+       but those at the envelope table's port, which take ``table_rst_n``
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -1395,7 +1395,8 @@ specification's 40 ns, four cycles of the slower mission clock.
    * - ``table_rst_n``, in each partition
      - the partition's ``rst_n`` through ``sync_2ff`` on ``smp_clk``, ``rst_n``
        itself in ``test_mode``
-     - the envelope engine and the three update strobes that drive it
+     - the envelope table's port registers and every register that feeds them
+       directly, with the three update strobes that drive the engine
        (``stage_envelope``, ``table_write``, ``envelope_start``)
 
 A reset that crosses into a running domain must not clear part of that domain's
@@ -1461,10 +1462,14 @@ sets ``IRQ_STATUS`` bits 2 to 4 for the reset.
 
 The envelope SRAM keeps its table through a reset, and its inputs have setup and
 hold windows against its clock, so they must not change between two edges. In
-each partition the envelope engine and the three update strobes that drive it
+each partition the port registers, every register that feeds them directly (the
+queue's pointers and count, the pre-read state, the staged start and the look-ahead
+position with its rate and limit) and the three update strobes that drive the engine
 therefore take ``table_rst_n``, which asserts and releases two ``smp_clk`` edges
-after ``rst_n``. The port registers then change only just after an edge, also when
-``smp_rst_n`` falls between two. A write already in the engine's queue may still
+after ``rst_n``. The queue's entries and the write data have no reset, since each is
+read only while it is valid. The port registers then change only just after an edge,
+also when ``smp_rst_n`` falls between two, and the rest of the engine keeps
+``rst_n``, so that synthesis still gates its load-enable banks. A write already in the engine's queue may still
 drain in those two edges, and the table keeps every entry. The copy is released
 long before an update word can reach the engine, since the ring stays closed until
 both flushes have ended. The ring and FIFO SRAMs need no such copy, because they
