@@ -1519,10 +1519,11 @@ Where the banks are gated
 
 - In the partition, synthesis gates every load-enable bank of four bits or more,
   apart from the banks behind the RTL's own gates, with up to 256 bits behind one
-  gate. The kit's fanout limit of eight splits the larger banks, which gives 104
-  gates over 792 bits, mostly of seven or eight flops, among them the FIFO's read
-  buffer, the envelope's write-queue entries and the staged tone and envelope
-  values. The 69 bits in sets of fewer than four keep their load enables. Left to
+  gate. The kit's fanout limit of eight splits the larger banks, which gives 80
+  gates over 604 bits, mostly of seven or eight flops, among them the FIFO's read
+  buffer and the staged tone values. It gates no bank whose enable reads a register
+  behind the table reset's test-mode multiplexer, so the RTL gates the envelope's
+  write queue, write data, staged entries and staged envelope (192 bits). The 69 bits in sets of fewer than four keep their load enables. Left to
   cost and drive, synthesis made gates of four or five flops (170 in trial-p,
   record 032), which drew 1.1 mW more a partition at global route (record 033).
 - At the top, synthesis gates the fabric slave's banks in the same way, 21 gates
@@ -1532,7 +1533,7 @@ Where the banks are gated
   ``smp_rst_sync_n`` or ``fab_flush_n``), and the snapshot has no reset, so the RTL
   gates those banks through the wrapper, each with the bank's whole load enable.
 
-The RTL's gates are these, with the flop counts of trial-p's gate report.
+The RTL's gates are these, with the flop counts of trial-p's gate report and, for the envelope's banks, of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1554,6 +1555,26 @@ The RTL's gates are these, with the flop counts of trial-p's gate report.
      - look-ahead and live position, entry pair, interpolation
      - 238
      - a start, a moving look-ahead position, or within 8 clocks of the stop
+   * - ``u_envelope.g_queue[k].u_entry_gate`` (partition)
+     - 4
+     - one entry of the envelope's write queue
+     - 24
+     - an ``ENV_WRITE`` word enters that entry
+   * - ``u_envelope.u_data_gate`` (partition)
+     - 1
+     - the table port's write data
+     - 16
+     - a queued write leaves for the table (``queue_pop``)
+   * - ``u_envelope.u_entry_0_gate`` to ``u_entry_2_gate`` (partition)
+     - 3
+     - one staged entry of the pre-read
+     - 16
+     - its pre-read result returns, or a drained write hits its address
+   * - ``u_envelope.u_staged_gate`` (partition)
+     - 1
+     - the staged envelope (start, limit, rate)
+     - 32
+     - an ``ENV`` stage word
    * - ``u_ebus_west.u_data_gate``, ``u_ebus_east.u_data_gate`` (top, ``fab_clk``)
      - 2
      - main and skid data registers of the electrode-bus stage
