@@ -1523,7 +1523,7 @@ Where the banks are gated
   gates over 604 bits, mostly of seven or eight flops, among them the FIFO's read
   buffer and the staged tone values. It gates no bank whose enable reads a register
   behind the table reset's test-mode multiplexer, so the RTL gates the envelope's
-  write queue, write data, staged entries and staged envelope (192 bits). The 69 bits in sets of fewer than four keep their load enables. Left to
+  write queue, write data, staged entries and staged envelope (192 bits). The 38 bits in sets of fewer than four keep their load enables. Left to
   cost and drive, synthesis made gates of four or five flops (170 in trial-p,
   record 032), which drew 1.1 mW more a partition at global route (record 033).
 - At the top, synthesis gates the fabric slave's banks in the same way, 21 gates
