@@ -40,4 +40,4 @@ report = "build/signoff/dds_channel_150.whole/report.json"
 # Each partition draws what its own sign-off run measured on the workload, rounded up to 0.1 mW, so
 # the top's drop and power count it.
 [power]
-macro_mw = { dds_channel = 15.9 }
+macro_mw = { dds_channel = 16.6 }
