@@ -132,6 +132,49 @@ It was recorded by ch-39, top-49, ch-40 and top-50 on a clean clone of 736a6f1 (
 Slack is in ns, setup at the slow corner and hold at the fast one.
 
 
+Reset repair at the head
+------------------------
+
+The head repairs release 4.0's resets of one domain alone: DR-52 in the ring and DR-60 to DR-63
+in the handshakes and the envelope table (*Trestle-DDS design review*, record 035). It changes
+base layers at both levels, so it is a new layout, built with the 150 MHz constraints. Its
+function outside those reset cases, its pins, die, macros, grades and ``ID`` (0x0DD5_0400) are
+release 4.0's. ``make signoff RECORD=1`` on a clean clone of d5610ef gave SIGNOFF PASS on all
+four configurations, with an empty pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - ``power_mw`` (limit)
+     - Release 4.0
+     - Setup, hold
+   * - ``dds_channel_150``
+     - ch-50
+     - 16.552 (18.0)
+     - 16.112
+     - +0.615, +0.085
+   * - ``dds_top_150``
+     - top-55
+     - 89.124 (95.0)
+     - 86.908
+     - +0.441, +0.056
+   * - ``dds_channel``
+     - ch-51
+     - 14.951 (16.3)
+     - 14.517
+     - +1.052, +0.085
+   * - ``dds_top``
+     - top-56
+     - 81.250 (86.5)
+     - 79.068
+     - +0.848, +0.056
+
+No hand-off was built from the head and no ``--release`` run was made. ``ID`` does not tell
+the head's layout from release 4.0's, because the reference model that the testbench checks
+against expects 0x0DD5_0400.
+
 Release 3.0 against base layer 3
 --------------------------------
 
@@ -235,18 +278,26 @@ Known weaknesses
 
 These are listed in the run records.
 
-- ``dds_top``'s mutant check reads 25 of 30 at 7.407 ns against 26: the locked testbench misses
-  the gated snapshot's mutant 26 at that period, which it catches at 6.667 ns, and mutant 0
-  shows only after 2^41 clocks. ``make bench-snapshot`` fails on both, but does not count for
-  the sign-off (record 034).
-- The top's starting utilization is 49.3% against the requirements' 54% with a band of 4
-  points: the gates removed the top's load-enable multiplexers inside release 2.0's outline,
-  which the release keeps (record 034).
-- The planted fault of the routed top's equivalence test (``phase_product``) ends without an
-  answer after 359 s on release 4.0's top, so ``make test-equiv-routed`` fails, though the
-  check fails that netlist (record 034).
-- The top has 161 hold cells against the aim of 100 (record 034); trial-r had 55 with gates of
-  four or five flops (record 033).
+- The top's starting utilization is 49.6% at the head (49.3% in release 4.0) against the
+  requirements' 54% with a band of 4 points: the gates removed the top's load-enable
+  multiplexers inside release 2.0's outline, which both layouts keep (records 034 and 035).
+- In release 4.0 the planted fault of the routed top's equivalence test (``phase_product``)
+  ended without an answer after 359 s, so ``make test-equiv-routed`` failed; on the head's top
+  it is found in 32 s (record 035).
+- The top has 206 hold cells at the head and 161 in release 4.0, against the aim of 100
+  (records 034 and 035); trial-r had 55 with gates of four or five flops (record 033).
+- The head's partition draws 0.44 mW more than release 4.0's at 150 MHz. Synthesis gates no
+  bank behind the table reset's test-mode multiplexer, so the RTL gates the envelope's banks
+  with gates of 16 to 32 flops, and the tree puts 47 more buffers behind them (record 035).
+- The head's envelope SRAM probe, which sees a table input change between clock edges, runs
+  only in the project's own bench runs; the sign-off's runs see such a fault only through the
+  samples. The twelve sign-off bench runs take about 48 s together in Verilator, over the
+  sign-off's guide of 40 s.
+- The head's equivalence proofs of the placed and routed netlists hold ``test_mode`` at 0 as
+  well as ``scan_en``; test mode rests on the scan shift simulation.
+- At the head, ``make prove-survivors`` and ``make test-equiv-gating`` fail: the survivors'
+  cases are release 4.0's and do not hold beside the table reset, and the gated-netlist proof of
+  the ``dispatch_go_term`` case ends without an answer within its 600 s (record 035).
 
 - The router counts the scan flop's clock-pin power 21% below the sign-off, which adds a
   state-free table to the state-dependent ones; the power breakdown gives both counts (record
@@ -256,12 +307,12 @@ These are listed in the run records.
   partition +0.585 ns against +0.43 ns (record 033).
 - The gates add clock trunks, 234 and 305 against release 3.0's 117 and 171, which release 4.0
   keeps as a cost (DR-57, record 034).
-- A bounded check of the ring and reset logic found that with ``smp_clk`` stopped through a
-  fabric reset, and ``fab_clk`` then stopped while ``smp_clk`` rises five times or more, the
-  ring reopens reading level 511 and full for one fabric cycle. The specification does not
-  cover the case, and the RTL is unchanged in release 4.0. *Trestle-DDS integration notes*
-  give the sequence and how a chip avoids it, and the case stays listed for the next
-  functional change (DR-52).
+- In release 4.0, with ``smp_clk`` stopped through a fabric reset and ``fab_clk`` then
+  stopped while ``smp_clk`` rises six times or more, the ring reopens with a false level for
+  one fabric cycle (DR-52). The head mends it, and ``ring_reopen`` covers it.
+- Release 4.0's resets of one domain alone can set ``IRQ_STATUS`` bits 2 to 4, load mirrors
+  with zeros, leave ``lead_busy`` at 1 and write the envelope table at a mixed address
+  (DR-60 to DR-63). The head mends them.
 - Among the partition's 20 worst setup paths in release 3.0, 9 of the 18 that run between
   registers launch after their capture, by up to 0.040 ns midway (record 031). In release 4.0,
   with the leaves under each gate sized to their partners (DR-56), 4 of 18 do at global route,
@@ -282,15 +333,17 @@ These are listed in the run records.
   the partition's 7,029 compare points and 46 of the top's 12,125 in release 4.0 (47 in release
   3.0); the project's own proofs of both routed netlists are complete.
 - The sign-off's mutant draw reaches no logic of the ring-low event; thirteen hand faults stand
-  for it, at both periods. The partition's control draw is 16 of 20.
-- Top coverage stands at 99.81% of lines and 99.89% of branches, as in release 3.0. The
-  partition's survivors 13, 92 and 101, whose RTL is release 3.0's, have no test of their own.
+  for it, at both periods. The head's partition draw catches 15 of 20 control mutants
+  (16 of 20 in release 4.0), against the bar of 14.
+- Top coverage stands at 99.81% of lines and 99.89% of branches, as in release 3.0. Of the
+  head partition's control survivors 93, 97, 100, 102 and 107, only 97 has a proof
+  (``make prove-survivors``); the others have no test of their own (record 035).
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it
   failed global route or cost setup.
 - The spare check's metal cases name gates and nets of the routed top's netlist, so they are
-  renamed with each new top layout. They name release 4.0's top (``_14794_``, ``_08795_`` and
-  ``_08408_``).
+  renamed with each new top layout. They name the head's top (``_14759_``, ``_08827_`` and
+  ``_08427_``).
 - ``make equiv-gating``, ``make equiv-release-3-0``, ``make equiv-release-2-1`` and
   ``make equiv-base-layer-3`` need their commits in the clone's history, so CI does not run them.
 - The mask comparison judges merged geometry, so a change that leaves a layer's merged area the
