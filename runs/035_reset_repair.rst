@@ -217,7 +217,8 @@ What was not run or stays open
   4.0's mutant numbers, and the control survivors 93, 100, 102 and 107 of the partition have
   neither a proof nor a test.
 - ``test-equiv-gating`` ran again on idle cores of the same clone and again ended
-  ``dispatch_go_term``'s gated-netlist proof without an answer (521 s), so the failing case of
+  ``dispatch_go_term``'s gated-netlist proof without an answer (521 s), and with a budget of
+  1,500 s it stopped without one after 670 s, so the failing case of
   release 4.0's gated proof is open; the proof itself passes (``equiv-gating``, 73 s).
 - The table probe sees an SRAM input change between edges only in the project's own bench runs.
 - The partition's extra 0.44 mW was not won back.
