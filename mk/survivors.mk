@@ -3,7 +3,8 @@
 # tests/cases/survivors as a patch against rtl/, applied to a copy with no fuzz, with the settings of its
 # proof in its header lines. The proof matches the two designs signal by signal, except the signals that
 # the case lets differ, and proves by signal correspondence and PDR that no output or box pin ever differs
-# from the first reset on. A case marked "expect: differs" changes an output: its proof must end with a
+# from the third step of the first reset on. A case that names a reset on its pause line is compared only
+# while that reset is high. A case marked "expect: differs" changes an output: its proof must end with a
 # counterexample, and a bounded check of the outputs alone must show one. A proof that ends undecided, or
 # runs out of time, fails.
 SURVIVOR_DIR ?= $(BUILD)/survivors
@@ -15,12 +16,19 @@ SURVIVOR_TIMEOUT := 1200
 # Signal correspondence merges the registers that both designs share before PDR starts, so that PDR works only
 # on those that may differ. Without it the proof of mutant 15 on the whole top stayed undecided after 1,200 s.
 SURVIVOR_ENGINE := abc scorr; pdr
+# The registers that both sides share are merged before the miter, so that they power up alike. A register
+# without a reset, such as the envelope's write data, would otherwise keep a power-up value of its own on
+# each side. The bounded check of the outputs alone starts every register at 0 instead.
 SURVIVOR_DEPTH := 24
+# A mutant register without its reset keeps its own power-up value until its first edge, and the channel's
+# table reset asserts only on the second edge after rst_n falls. The comparisons therefore begin in step 3.
+SURVIVOR_SETTLE := 3
 SURVIVOR_TOOLS := yosys sby yosys-abc python3
 SURVIVOR_RAMS := sram_1p_256x16 sram_2p_256x32
 # The SRAM wrappers give way to the boxes in cells.v.
 SURVIVOR_RTL := rtl/dds_pkg.sv $(filter-out $(addprefix rtl/lib/,$(addsuffix .sv,$(SURVIVOR_RAMS))),$(sort $(wildcard rtl/lib/*.sv))) \
   $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SURVIVOR_HARNESS := $(sort $(wildcard $(SURVIVOR_SOURCE)/*.sv))
 HELP_TARGETS += prove-survivors
 
 .PHONY: prove-survivors
@@ -44,7 +52,7 @@ prove-survivors:
 # of the case turned into ports: a box's outputs become inputs, which both sides share, and its inputs outputs.
 define survivor_sides
 echo "read_verilog $(SURVIVOR_SOURCE)/cells.v"; \
-echo "read_slang --top $$top $$(for box in $$boxes; do printf -- ' --blackboxed-module %s' $$box; done) $(addprefix $(1)/,$(SURVIVOR_RTL))"; \
+echo "read_slang --top $$top $$(for box in $$boxes; do printf -- ' --blackboxed-module %s' $$box; done) $(addprefix $(1)/,$(SURVIVOR_RTL)) $(SURVIVOR_HARNESS)"; \
 echo "hierarchy -top $$top"; \
 echo "proc"; \
 echo "flatten"; \
@@ -62,6 +70,19 @@ printf '%s\n' "[options]" "mode $(2)" "depth $(SURVIVOR_DEPTH)" "timeout $(SURVI
   "setundef -undriven -anyseq" "opt_clean" "" "[files]" "$(1)" "env.v"
 endef
 
+# survivor_checks MODEL writes the Yosys commands that turn the miter's comparisons in MODEL on from step
+# SURVIVOR_SETTLE, and only while the case's pause signal is high.
+define survivor_checks
+echo "read_rtlil $(1).il"; \
+if [ -n "$$pause" ]; then \
+  echo "select -assert-count 1 w:$$pause"; \
+  sed "s/^emiter\//connect -port /; s/\$$/ EN $$pause/" $(1).checks; \
+fi; \
+echo "chformal -assert -skip $(SURVIVOR_SETTLE)"; \
+echo "setattr -set init 1'0 w:*chformal*"; \
+echo "write_rtlil $(1).il"
+endef
+
 # survivor_status JOB
 survivor_status = $$(cut -d' ' -f1 $(1)/status 2>/dev/null || echo ERROR)
 
@@ -76,6 +97,7 @@ survivor-%: $(SURVIVOR_SOURCE)/%.patch
 	field() { sed -n "/^---/q; s/^# $$1: *//p" $<; }; \
 	top=$$(field top); boxes=$$(field boxes); clocks=$$(field clocks); ratio=$$(field ratio); \
 	resets=$$(field resets); held=$$(field held); differs=$$(field differs); expect=$$(field expect); \
+	pause=$$(field pause); \
 	[ -n "$$top" ] && [ -n "$$clocks" ] && [[ $$expect == equal || $$expect == differs ]] \
 	  || { verdict "TEST FAIL $*: $< lacks its top, clocks or expect line"; exit 1; }; \
 	\
@@ -104,10 +126,13 @@ survivor-%: $(SURVIVOR_SOURCE)/%.patch
 	  [ -z "$$port" ] || { verdict "TEST FAIL $*: $$port may differ, but it is an output or a box pin"; exit 1; }; \
 	fi; \
 	yosys -q -l $$out/proof_model.log -p "read_rtlil $$out/enabled.il; \
-	  equiv_make -blacklist $$out/differs.txt gold gate equiv; equiv_miter -trigger -assert emiter equiv; \
+	  equiv_make -blacklist $$out/differs.txt gold gate equiv; opt_merge equiv; equiv_miter -trigger -assert emiter equiv; \
 	  select -module emiter; equiv_remove -gold; select -clear; hierarchy -top emiter; opt_clean; \
-	  write_rtlil $$out/proof.il" > /dev/null \
+	  tee -q -o $$out/proof.checks select -list t:\$$assert; write_rtlil $$out/proof.il" > /dev/null \
 	  || { verdict "TEST FAIL $*: no miter ($$(grep -m 1 ERROR $$out/proof_model.log))"; exit 1; }; \
+	{ $(call survivor_checks,$$out/proof); } > $$out/proof_checks.ys; \
+	yosys -q -l $$out/proof_checks.log $$out/proof_checks.ys > /dev/null \
+	  || { verdict "TEST FAIL $*: the comparisons do not take the pause ($$(grep -m 1 ERROR $$out/proof_checks.log))"; exit 1; }; \
 	python3 scripts/survivor_proof.py env --clocks $$clocks --resets $$resets --held $$held \
 	  $${ratio:+--ratio $$ratio} > $$out/env.v; \
 	$(call survivor_sby,proof.il,prove,$(SURVIVOR_ENGINE)) > $$out/proof.sby; \
@@ -124,11 +149,14 @@ survivor-%: $(SURVIVOR_SOURCE)/%.patch
 	[ $$proof = FAIL ] || { verdict "TEST FAIL $*: the proof ends $$proof after $$took s, not with a counterexample"; exit 1; }; \
 	\
 	yosys -q -l $$out/outputs_model.log -p "read_rtlil $$out/enabled.il; \
-	  rename -hide gold/w:* gold/x:* %d; rename -hide gate/w:* gate/x:* %d; \
+	  rename -hide gold/w:* gold/x:* %d $${pause:+gold/w:$$pause %d}; rename -hide gate/w:* gate/x:* %d $${pause:+gate/w:$$pause %d}; \
 	  equiv_make gold gate equiv; equiv_miter -trigger -assert emiter equiv; \
-	  select -module emiter; equiv_remove -gold; select -clear; hierarchy -top emiter; opt_clean; \
-	  write_rtlil $$out/outputs.il" > /dev/null \
+	  select -module emiter; equiv_remove -gold; select -clear; hierarchy -top emiter; opt_clean; setundef -init -zero; \
+	  tee -q -o $$out/outputs.checks select -list t:\$$assert; write_rtlil $$out/outputs.il" > /dev/null \
 	  || { verdict "TEST FAIL $*: no miter of the outputs ($$(grep -m 1 ERROR $$out/outputs_model.log))"; exit 1; }; \
+	{ $(call survivor_checks,$$out/outputs); } > $$out/outputs_checks.ys; \
+	yosys -q -l $$out/outputs_checks.log $$out/outputs_checks.ys > /dev/null \
+	  || { verdict "TEST FAIL $*: the comparisons of the outputs do not take the pause ($$(grep -m 1 ERROR $$out/outputs_checks.log))"; exit 1; }; \
 	$(call survivor_sby,outputs.il,bmc,abc bmc3) > $$out/outputs.sby; \
 	( cd $$out && taskset -c $(SURVIVOR_CPUS) timeout $$(( $(SURVIVOR_TIMEOUT) + 60 )) sby -f outputs.sby > outputs.log 2>&1 ); \
 	outputs=$(call survivor_status,$$out/outputs); \
