@@ -295,9 +295,10 @@ These are listed in the run records.
   sign-off's guide of 40 s.
 - The head's equivalence proofs of the placed and routed netlists hold ``test_mode`` at 0 as
   well as ``scan_en``; test mode rests on the scan shift simulation.
-- At the head, ``make prove-survivors`` and ``make test-equiv-gating`` fail: the survivors'
-  cases are release 4.0's and do not hold beside the table reset, and the gated-netlist proof of
-  the ``dispatch_go_term`` case ends without an answer within its 600 s (record 035).
+- At the head, ``make test-equiv-gating`` fails: the gated-netlist proof of the
+  ``dispatch_go_term`` case ends without an answer within its 600 s. The recording also ran
+  release 4.0's survivor cases, which fail beside the table reset; the cases of the recorded
+  draws came after it (record 035).
 
 - The router counts the scan flop's clock-pin power 21% below the sign-off, which adds a
   state-free table to the state-dependent ones; the power breakdown gives both counts (record
@@ -336,8 +337,9 @@ These are listed in the run records.
   for it, at both periods. The head's partition draw catches 15 of 20 control mutants
   (16 of 20 in release 4.0), against the bar of 14.
 - Top coverage stands at 99.81% of lines and 99.89% of branches, as in release 3.0. Of the
-  head partition's control survivors 93, 97, 100, 102 and 107, only 97 has a proof
-  (``make prove-survivors``); the others have no test of their own (record 035).
+  head partition's control survivors 93, 97, 100, 102 and 107, all but 102 are proved
+  equivalent (``make prove-survivors``). 102 (``empty`` stuck at 1) changes ``chan_idle`` for
+  two cycles while a word is in the FIFO's read pipeline, and has no test (record 035).
 - The top's IR drop and power count each partition's power as a figure, so they are estimates.
 - The phase multiplier's first stage is not drawn towards the ring: three placements of it
   failed global route or cost setup.

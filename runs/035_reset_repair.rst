@@ -213,12 +213,29 @@ What was not run or stays open
 
 - No hand-off was built from the head and no ``signoff run --release`` was made, so the head
   is not a release. ``ID`` reads release 4.0's 0x0DD5_0400.
-- The survivors' proofs are not brought up to the new draws: their cases still carry release
-  4.0's mutant numbers, and the control survivors 93, 100, 102 and 107 of the partition have
-  neither a proof nor a test.
+- The survivors' proofs were brought up to the recorded draws after the recording (ea7e3a9).
+  Shared registers are merged before the comparison so that both designs power up alike, the
+  comparison starts in step 3, the envelope gate's cases compare only while ``rst_n`` is
+  high, and the partition stands behind the top's reset synchronizer. Top 15, 27 and 104 and
+  partition 93, 97, 100 and 107 are proved equivalent, ``rd_ptr_one_ahead`` replaces
+  ``rd_gray_reset_one`` as a planted difference that reaches an output, and the 11 cases pass
+  (see below). Partition control survivor 102 (``empty`` stuck at 1) changes ``chan_idle`` in
+  two cycles after one word arrives, and has no test.
 - ``test-equiv-gating`` ran again on idle cores of the same clone and again ended
   ``dispatch_go_term``'s gated-netlist proof without an answer (521 s), and with a budget of
   1,500 s it stopped without one after 670 s, so the failing case of
   release 4.0's gated proof is open; the proof itself passes (``equiv-gating``, 73 s).
 - The table probe sees an SRAM input change between edges only in the project's own bench runs.
 - The partition's extra 0.44 mW was not won back.
+
+``make prove-survivors`` on ea7e3a9 (10:53 to 11:03 on four cores, beside a CI run) printed:
+
+.. code-block:: text
+
+   TEST PASS flush_two_clocks: the proof fails and an output differs in step 16 (431 s)
+   TEST PASS mutant_104: no output differs from rtl/ after the first reset (signal correspondence and PDR, 19 s)
+   TEST PASS mutant_15: no output differs from rtl/ after the first reset (signal correspondence and PDR, 6 s)
+   TEST PASS mutant_27: no output differs from rtl/ after the first reset (signal correspondence and PDR, 58 s)
+   TEST PASS partition_mutant_93: no output differs from rtl/ after the first reset (signal correspondence and PDR, 156 s)
+   TEST PASS rd_ptr_one_ahead: the proof fails and an output differs in step 21 (55 s)
+   PASS survivors: 11 cases, 433 s

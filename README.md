@@ -39,9 +39,9 @@ The figures are the head's, from ch-50, top-55, ch-51 and top-56 and the project
 
 - Three of the recording's 28 project steps fail:
   - the top's starting utilization is 49.6% against the requirements' 54% (own check, 4-point band), since the gates removed the top's load-enable multiplexers inside release 2.0's outline, which the layout keeps;
-  - `make prove-survivors`: its cases are release 4.0's, the envelope's cases name only `rst_n` as the reset and fail beside the table reset's copy, and `rd_gray_reset_one` no longer changes an output now that `ring_open` waits one register more;
+  - `make prove-survivors`: the recorded clone held release 4.0's cases, which no longer hold beside the table reset. The cases of the recorded draws came after the recording (ea7e3a9) and pass on their own (record 035);
   - `make test-equiv-gating`: the gated-netlist proof of its `dispatch_go_term` case ends without an answer after about 525 s of its 600 s, in the recording and again on idle cores.
-- The partition's control survivors 93, 100, 102 and 107 have neither a proof nor a test.
+- The partition's control survivor 102 (`empty` stuck at 1) changes `chan_idle` for two cycles and has no test; 93, 97, 100 and 107 are proved equivalent.
 - The partition draws 0.44 mW more than release 4.0's at 150 MHz. Synthesis gates no bank behind the table reset's test-mode multiplexer, so the RTL gates the envelope's banks itself, and the buffers that the tree puts behind those gates cost the difference (record 035).
 - The table probe, which sees an envelope SRAM input change between clock edges, runs only in the project's own bench runs; the sign-off's runs see the fault only through the samples.
 - The twelve sign-off bench runs take about 48 s together in Verilator, over the sign-off's guide of 40 s.
@@ -68,7 +68,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make check-macro-power` | each top configuration's partition power against the partition's recorded figure, rounded up to 0.1 mW; `make test-check-macro-power` sees it fail on seven bad inputs |
 | `make bench-snapshot` | the snapshot handshake alone at both periods; `make test-bench-snapshot` sees it fail on mutants 0 and 26 of release 4.0's draw, on `req` toggling on every edge and on three faults of its own checks |
 | `make equiv-release-2-1` | base layer 3's RTL, from its commit, proved equal to release 2.1's patched copy but for `ID`; `make test-equiv-release-2-1` sees the proof fail on a swapped set and clear and on an unreplaced `ID` (both need the full history) |
-| `make prove-survivors` | the proofs that release 4.0's surviving mutants change no output, with three failing cases; on the head the envelope's cases and one failing case no longer hold (record 035) |
+| `make prove-survivors` | the proofs that the recorded draws' surviving mutants (top 15, 27 and 104, partition 93, 97, 100 and 107) and one further case change no output, with three failing cases |
 | `make sram-advance` | each SRAM clock's advance before its registers on the final layouts |
 | `make formal-timeline` | the proof of the timeline's 48-bit time sums and apply-now flag |
 | `make mask-compare MASKS_NEW=GDS` | a metal revision's top GDS against the head's, layer by layer, with only Metal1 to Metal4 and Via1 to Via3 allowed to change |
