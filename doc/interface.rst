@@ -873,7 +873,9 @@ accumulator is
 
 Reset sets the accumulator, the frequency, the offset and the amplitude of every
 tone to zero, and the envelope value to zero. Reset also clears the staged values,
-the load flag and the staged envelope. A restart does not touch the accumulators.
+the load flag and the staged envelope. An envelope started before the first ``ENV``
+stage after a reset plays 0, or the last value written to entry 0 since the reset.
+A restart does not touch the accumulators.
 
 The sine of one tone:
 
